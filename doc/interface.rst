@@ -1,0 +1,434 @@
+Interface
+=========
+
+The canceller is seen from outside through `sic_top`. The beam partition `sic_beam` is
+hardened once and placed six times, so its own ports are specified here as well, for the
+partition testbench and for chip integration of the partition views.
+
+All times are in cycles of `clk` (740.7 ps) unless an `axi_clk` cycle is named. A handshake
+transfers on a rising edge of its clock where valid and ready are both high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - `clk`
+     - in
+     - Core clock, 1.35 GHz. The only clock input.
+   * - `axi_clk_out`
+     - out
+     - `axi_clk`, which is `clk` gated on every second cycle (675 MHz, high for half a `clk`
+       cycle). Its rising edges coincide with rising edges of `clk`. The AXI ports are timed
+       against this pin.
+   * - `rst_n`
+     - in
+     - Core reset, active low, asynchronous at the pin.
+   * - `axi_rst_n`
+     - in
+     - AXI reset, active low, asynchronous at the pin.
+   * - `test_mode`
+     - in
+     - 1 in scan shift and capture. Enables `axi_clk` on every `clk` cycle and holds both
+       synchronized resets inactive.
+   * - `scan_en`
+     - in
+     - Scan shift enable. Also the test enable of every clock gate.
+
+Both resets pass through a two-stage synchronizer on their own clock and are synchronous
+inside. No register has an asynchronous reset, so `clk` must run while `rst_n` is low.
+
+Minimum reset lengths:
+
+* `rst_n` low for at least 16 `clk` cycles. This covers the synchronizer (3 cycles), the
+  4-cycle delay between the AXI slave's stop and the register file's reset described below,
+  and two `axi_clk` cycles for the slave to sample it.
+* `axi_rst_n` low for at least 8 `axi_clk` cycles (16 `clk` cycles). This covers the
+  synchronizer and a response channel that is held by a stalled master.
+
+Core reset alone (`rst_n`):
+
+* Clears the descriptor queue, the scheduler, the estimator, the replica broadcast, the
+  register file (to the reset values below) and every partition's pointers and pipelines.
+  SRAM contents are not cleared. The window counts start again from zero, so residuals are
+  first sent again 4,096 samples after reset.
+* While the core is in reset, `beam_in_ready`, `res_out_valid`, `desc_ready` and `rep_ready`
+  are low.
+* The AXI slave is told first. The synchronized core reset reaches the slave through one
+  `axi_clk` register, and the register file and the rest of the core stay out of reset for a
+  further 4 `clk` cycles. The slave drops AWREADY, WREADY and ARREADY and ends a transfer
+  that it had already accepted with SLVERR. It accepts transfers again on the second
+  `axi_clk` edge after the core has left reset.
+* The detector and the remodulator must discard every outstanding descriptor and replica
+  stream while `rst_n` is low. After reset the remodulator starts with the first replica
+  beat of the first new descriptor. `rep_last` lets the scheduler find a stream boundary
+  again if a source misses this rule (see Replica).
+
+AXI reset alone (`axi_rst_n`):
+
+* Clears the AXI slave. An outstanding register access that had already reached the
+  register file completes there, and its response is not sent.
+* The core is not affected, and traffic on every other port goes on.
+
+Beam samples and residuals
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - `beam_in_valid`
+     - in
+     - 6
+     - Sample valid, one bit a beam.
+   * - `beam_in_ready`
+     - out
+     - 6
+     - Sample ready.
+   * - `beam_in_data`
+     - in
+     - 192
+     - Beam p in bits 32p+31 to 32p. I in the upper 16 bits and Q in the lower 16, both
+       signed.
+   * - `res_out_valid`
+     - out
+     - 6
+     - Residual valid.
+   * - `res_out_ready`
+     - in
+     - 6
+     - Residual ready.
+   * - `res_out_data`
+     - out
+     - 192
+     - Residual samples, in the same format.
+
+The nominal rate is one sample every 8 cycles a beam. A beam accepts at most one sample every
+4 cycles, so that a beam that was held back can catch up. Its residual output sends at most
+one sample every 4 cycles.
+
+Sample n of a beam (counted from the end of the core reset, modulo 65,536) is written into
+the window when the fourth sample of its word arrives. Writing word k evicts word k - 1,024,
+whose four samples are then sent as residuals, in order. Residual m therefore is sample m
+after every cancellation that reached it. Before 1,024 words have been written, nothing is
+evicted.
+
+`beam_in_ready` is low while the residual buffer holds a whole word that has not been sent,
+so a stalled residual output stalls the input of the same beam. It is also low while the
+next write would evict the first word of a packet whose cancel pass has not finished in this
+beam (eviction hold). The other beams are not affected.
+
+Descriptors
+-----------
+
+`desc_valid`, `desc_ready` and `desc_data[63:0]`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 5:0
+     - mask
+     - Beams that carry the packet.
+   * - 21:6
+     - offset
+     - Sample index of the first sample, modulo 65,536.
+   * - 33:22
+     - length
+     - L, in samples: 64 to 2,048 in steps of 8.
+   * - 49:34
+     - doppler
+     - Coarse Doppler step, signed, in units of 2^-24 turns a sample.
+   * - 57:50
+     - tag
+     - Returned in LAST_TAG.
+   * - 63:58
+     - reserved
+     - Ignored.
+
+The queue holds 24 descriptors. `desc_ready` is low while it is full, so a descriptor offered
+to a full queue waits on the port and is never lost. A descriptor with an empty mask or a
+length out of range is dropped at the head of the queue, counted in CNT_DESC_ERR, and takes no
+replica stream.
+
+Replica
+-------
+
+`rep_valid`, `rep_ready`, `rep_last` and `rep_data[63:0]`. A beat holds four samples, sample
+j in bits 16j+15 to 16j, with I in the upper byte and Q in the lower byte, both signed. Each
+packet has two streams of L/4 beats, one for the estimate pass and one for the cancel pass,
+and `rep_last` is high on the last beat of each stream. The remodulator may pause anywhere in
+a stream.
+
+The scheduler raises `rep_ready` only for a stream that it expects. If `rep_last` arrives
+before beat L/4, or is missing on beat L/4, the packet is dropped in every beam, counted in
+CNT_REP_ERR, and the scheduler accepts and discards beats up to and including the next
+`rep_last`. A packet that is dropped for any reason after it was accepted from the queue has
+both of its streams accepted and discarded in the same way, so the next packet gets its own.
+
+Scheduling
+----------
+
+Let C be a beam's count of committed words (`win_count`), w0 = offset >> 2 the packet's first
+word and w1 = (offset + L - 1) >> 2 its last, all modulo 16,384. Differences are taken modulo
+16,384 and read as signed 14-bit numbers.
+
+* Committed: w1 - C < 0. Early: w1 - C >= 0, and the scheduler waits.
+* Evicted, or too close to eviction: C - w0 > 1,024 - M, where M = (L/2 + 64) / 16 + 2 words
+  is what the beam can ingest at its highest rate while the packet is processed, plus 2 words
+  for the pipeline between the pointer and the scheduler.
+* The head packet starts once every masked beam is committed and none is too close to
+  eviction. If one is too close, the packet is dropped and counted in CNT_STALE. If a
+  masked beam has not committed the packet within WAIT_LIMIT cycles of the descriptor
+  reaching the head of the queue, the packet is dropped and counted in CNT_TIMEOUT.
+* A packet is processed in every masked beam or in none.
+* From the pass command of the estimate pass until its cancel pass has been written back,
+  each masked beam holds its ingest before evicting the packet's first word. A remodulator
+  that pauses between the streams can therefore stall the masked beams' inputs, but never
+  corrupt a packet or a newer sample.
+
+Pass timing at the top input register: the estimate stream takes L/4 cycles without gaps,
+plus 1 when offset mod 4 is not 0. The cancel stream starts at most 54 cycles after the last
+estimate beat when the remodulator does not pause. The next packet's first estimate beat
+follows the last cancel beat by at least 4 cycles, plus 1 when that packet's offset mod 4 is
+not 0.
+
+Registers
+---------
+
+AXI4-Lite, 32-bit data, 12-bit byte address, one outstanding transfer. AW and W are accepted
+only together, in one cycle with AWVALID and WVALID both high, so that a core reset never
+finds a write with its address accepted and its data not. Unmapped addresses read 0 and
+ignore writes, with OKAY. A read and a write accepted in the same `axi_clk` cycle are served
+read first, so a read of the register being written returns the old value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - Bit 0 enables the scheduler. While it is 0 no packet leaves the queue.
+   * - 0x004
+     - WAIT_LIMIT
+     - RW
+     - 0x10000
+     - Bits 19:0, the commit wait limit in cycles.
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - Bits 4:0 queue level, bit 8 packet in progress, bits 21:16 beams whose window has
+       filled.
+   * - 0x010
+     - CNT_DONE
+     - RC
+     - 0
+     - Packets cancelled.
+   * - 0x014
+     - CNT_STALE
+     - RC
+     - 0
+     - Packets dropped as evicted or too close to eviction.
+   * - 0x018
+     - CNT_TIMEOUT
+     - RC
+     - 0
+     - Packets dropped at the wait limit.
+   * - 0x01C
+     - CNT_DESC_ERR
+     - RC
+     - 0
+     - Descriptors with an empty mask or a bad length.
+   * - 0x020
+     - CNT_REP_ERR
+     - RC
+     - 0
+     - Replica streams of the wrong length.
+   * - 0x024
+     - CNT_SAT
+     - RC
+     - 0
+     - Cycles in which some beam saturated a cancelled sample.
+   * - 0x028
+     - LAST_TAG
+     - RO
+     - 0
+     - Bits 7:0 tag of the last packet finished or dropped, bits 9:8 its outcome (0 done,
+       1 stale, 2 timeout, 3 replica error).
+   * - 0x02C
+     - FINE_STEP
+     - RO
+     - 0
+     - Bits 23:0, the last fine Doppler step, signed.
+   * - 0x040 + 4p
+     - BEAM_PARAM
+     - RO
+     - 0
+     - For beam p (0 to 5): amplitude in bits 31:16 and phase in bits 15:0 of its last cancel
+       pass.
+   * - 0x0FC
+     - ID
+     - RO
+     - 0x51C00001
+     - Block identifier.
+
+The counters are 32 bits and wrap. RC means that a write of any value clears the counter.
+When a clear and an increment meet in one cycle, the counter becomes 1, so no event is lost.
+
+Test
+----
+
+`scan_in[51:0]` and `scan_out[51:0]`. Chains 0 to 3 are the top's, and chain c of partition
+p is chain 4 + 8p + c. The chains are stitched after placement. In the RTL the top's scan
+outputs are tied low and the partitions' scan ports are passed through.
+
+Beam partition
+--------------
+
+Every port but `clk`, `scan_en`, `test_mode` and the scan ports is registered at the
+partition boundary, in both directions. `rst_n` is the top's synchronized core reset and is
+synchronous. The partition also holds it inactive while `test_mode` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - `clk`, `rst_n`, `test_mode`, `scan_en`
+     - in
+     - 1
+     - As at the top.
+   * - `scan_in`, `scan_out`
+     - in, out
+     - 8
+     - Chains 0 to 7.
+   * - `beam_in_valid`, `beam_in_ready`, `beam_in_data`
+     - in, out, in
+     - 1, 1, 32
+     - North edge, one beam's slice of the top ports.
+   * - `res_out_valid`, `res_out_ready`, `res_out_data`
+     - out, in, out
+     - 1, 1, 32
+     - North edge.
+   * - `rep_valid`, `rep_data`
+     - in
+     - 1, 64
+     - Replica beats, four samples in the top's format.
+   * - `cmd_valid`
+     - in
+     - 1
+     - One-cycle pulse that starts a pass in this beam.
+   * - `cmd_pass`
+     - in
+     - 1
+     - 0 for the estimate pass, 1 for the cancel pass.
+   * - `cmd_offset`
+     - in
+     - 16
+     - Packet offset.
+   * - `cmd_length`
+     - in
+     - 12
+     - L.
+   * - `cmd_step`
+     - in
+     - 24
+     - Phase step a sample, signed, 2^-24 turns.
+   * - `cmd_phase`
+     - in
+     - 16
+     - Phase at the packet's first sample, 2^-16 turns.
+   * - `cmd_amplitude`
+     - in
+     - 16
+     - Unsigned amplitude code.
+   * - `corr_valid`, `corr_data`
+     - out
+     - 1, 64
+     - Correlation sums of an estimate pass, on two consecutive cycles: S1 then S2. I in
+       bits 63:32 and Q in bits 31:0.
+   * - `win_count`
+     - out
+     - 14
+     - Committed words, modulo 16,384.
+   * - `win_full`
+     - out
+     - 1
+     - 1 once 1,024 words have been written since reset.
+   * - `stat_busy`
+     - out
+     - 1
+     - A pass is in progress or its write-backs are pending.
+   * - `stat_hold`
+     - out
+     - 1
+     - Ingest is held by the eviction hold.
+   * - `stat_saturated`
+     - out
+     - 1
+     - One-cycle pulse when a cancelled sample saturated.
+
+`cmd_offset`, `cmd_length` and `cmd_step` reach all six partitions on one shared bus, and
+`cmd_valid`, `cmd_phase` and `cmd_amplitude` on each partition's own wires. Only the masked
+beams get `cmd_valid`. The command is at the partition pins at least 2 cycles before the
+pass's first beat and is held until the pass's last beat. `rep_valid` reaches every partition
+on the same cycle. A pass has exactly L/4 beats, with gaps allowed.
+
+Timing inside the partition, counted from the top input register of a beat (edge 0):
+
+* Edge 3, partition input register. Edge 4, lane input register. Lane j always takes replica
+  sample 4t + j of beat t, unrotated. This is the same edge in all six partitions.
+* The window read for a beat is issued at a fixed edge R after edge 4, the same for both
+  passes. In the cancel pass the word is written back at R + 3, and never on an edge where
+  its bank is read.
+* A word that straddles two beats is read when the later beat's terms reach its bank. When
+  offset mod 4 is not 0, the pass has one word more than it has beats, and that word is read
+  on the edge after the last beat's word.
+* The correlation sums appear on `corr_valid` within 24 cycles of the last estimate beat at
+  the partition pins.
+* Ingest uses the bank slots that the pass leaves free and never waits for a pass, except
+  for the eviction hold.
+
+Numeric formats
+---------------
+
+The phase accumulator has 24 bits (one turn is 2^24). For sample m of the packet (m from 0 to
+L - 1) the rotation angle is phase * 2^8 + step * m, and the top 16 bits of it drive the
+CORDIC.
+
+* Estimate pass: phase is 0 and step is the coarse Doppler. The rotated replica is
+  r'[m] = rotate(r[m] * 2^6, angle), in 16-bit I and Q, so it carries the CORDIC gain
+  G = 1.6468.
+* Correlation: p[m] = x[m] * conj(r'[m]), exact. S1 sums m from 0 to L/2 - 1 and S2 from L/2
+  to L - 1, each exactly, and each is sent as its sum shifted right arithmetically by 12 bits
+  in 32-bit I and Q.
+* Cancel pass: phase and step come from the estimator. The term is
+  (r'[m] * amplitude + 2^13) >> 14, and the residual is x[m] - term, saturated to 16 bits.
+  Positions outside the packet are written back unchanged.
+* Estimator: the fine step is the angle of the sum over the mask of S2 * conj(S1), divided by
+  L/2. Each beam's phase is the angle of S1 + S2, moved back by the combined step times
+  (L - 1)/2. Each amplitude code is |S1 + S2| * 2^26 / (G^2 * 2^12 * E), where E is the
+  replica energy (the sum of I^2 + Q^2 over the packet's replica samples), with the CORDIC
+  gains of the estimate rotation, the vectoring and the cancel rotation folded into one
+  constant 1/G^3, and corrected for the loss that the uncorrected Doppler caused in the sum.
+
+A clean packet (no noise, amplitude and Doppler in range) is cancelled to at least the depth
+that the plan gives.
