@@ -402,7 +402,7 @@ Timing inside the partition, counted from the top input register of a beat (edge
 * A word that straddles two beats is read when the later beat's terms reach its bank. When
   offset mod 4 is not 0, the pass has one word more than it has beats, and that word is read
   on the edge after the last beat's word.
-* The correlation sums appear on `corr_valid` within 24 cycles of the last estimate beat at
+* The correlation sums appear on `corr_valid` within 16 cycles of the last estimate beat at
   the partition pins.
 * Ingest uses the bank slots that the pass leaves free and never waits for a pass, except
   for the eviction hold.
