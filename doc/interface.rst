@@ -199,8 +199,8 @@ word and w1 = (offset + L - 1) >> 2 its last, all modulo 16,384. Differences are
 Pass timing at the top input register: the estimate stream takes L/4 cycles without gaps,
 plus 1 when offset mod 4 is not 0. The cancel stream starts at most 54 cycles after the last
 estimate beat when the remodulator does not pause. The next packet's first estimate beat
-follows the last cancel beat by at least 4 cycles, plus 1 when that packet's offset mod 4 is
-not 0.
+follows the last cancel beat by at least 4 cycles, plus 1 when the cancelled packet's offset
+mod 4 is not 0, because its extra word is written back last.
 
 Registers
 ---------

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, and each finding below was
+shown with a concrete case. Findings 1 to 12 come from the first review and 13 to 17 from a
+second review of the plan. The plan and Interface carry the fixes. The last column names the
+runs of the top testbench or of the flow that cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Residuals leave only at eviction, so a detector that saw only residuals could not name a
+       packet still in the window. A 12-bit offset also confuses such a stale descriptor with
+       newer samples (a packet at samples 10,000 to 11,023 reaches the detector as residual from
+       cycle 112,792, when ring index 1,808 already holds sample 14,096 onward).
+     - serious
+     - The detector finds packets in the raw beams and uses residuals for weaker ones. The
+       offset is a 16-bit sample index, so stale and early descriptors are recognized, dropped
+       and counted.
+     - drops, with a stale, an early and a never committed descriptor. Not run yet.
+   * - 2
+     - The estimate pass read the window about two edges earlier than the cancel pass. Packet A
+       (offset 0, L = 1,024) then wrote back word 254 on the edge where packet B (offset 1,016)
+       read it, and one offset in four collided even without shared words.
+     - serious
+     - Both passes issue the read for a beat on the same edge after the top input register.
+     - Bank assertions in every run, and shared_words over all four bank phases. Not run yet.
+   * - 3
+     - Aligning the replica to the window words made a misaligned packet's samples reach the
+       lanes 5 cycles after the top input register, later with gaps in the stream, and split a
+       half of the packet inside a word.
+     - serious
+     - Lane j takes replica sample 4t + j unrotated, and ``word_align`` rotates window words
+       and terms by offset mod 4 with a one-word hold.
+     - Lane input assertion in all six partitions, and offsets with replica gaps. Not run yet.
+   * - 4
+     - A 16 um strip had 583 M4 and M6 tracks for 625 to 777 east-west signals beside the
+       estimator, and M7 over the partitions runs only north and south.
+     - serious
+     - The common command fields share one bus. The strip height is derived from the wire
+       count at half use of M2, M4 and M6 (576 wires, 26 um, top 492 by 240 um).
+     - Top global route, with its overflow and the strip's congestion map. Not run yet.
+   * - 5
+     - Registering ``scan_en`` and ``test_mode`` at the partition boundary put them in a scan
+       chain, and the partition's scan enable followed shifted data from the second shift
+       clock.
+     - serious
+     - ``clk``, ``scan_en``, ``test_mode`` and the scan ports pass through buffers only, held
+       by case analysis in each mode.
+     - Scan shift simulation through every chain of both levels. Not run yet.
+   * - 6
+     - A core reset alone during AXI traffic left the slave waiting for a read response from a
+       register file in reset, or answering OKAY to a write that was lost.
+     - serious
+     - The slave takes the synchronized core reset, holds its READY outputs low and ends an
+       accepted transfer with SLVERR. Finding 16 completes the sequence.
+     - core_reset, in each cycle of a read and a write, with an access in the first cycle
+       after. Not run yet.
+   * - 7
+     - Each beam's phase referred to the middle of the packet while the cancel ramp starts at
+       the first sample. With 20 degrees of residual Doppler over 1,024 samples the depth was
+       9.3 dB, and 2.7 dB at 45 degrees.
+     - serious
+     - The estimator moves each phase back by the combined step times (L - 1)/2 and corrects
+       the magnitude. The division by L/2 is a linear-mode CORDIC within its 30 cycles.
+     - depth, with residual Doppler. Not run yet.
+   * - 8
+     - Only the rotator's CORDIC gain was folded. The estimate rotation and the vectoring each
+       scale by 1.647, which left a residual of 1.7 times the packet.
+     - serious
+     - One constant 1/G^3 folds the three gains, and the linear-mode CORDIC gets normalized
+       inputs that keep its quotient below 2.
+     - depth. Not run yet.
+   * - 9
+     - The locked cell ceilings (84,000 and 60,000) are twice the planned sizes, so the size
+       check would pass a partition of 126,000 cells, more than sign-off fits.
+     - minor
+     - None. The lock is a ceiling, because synthesis settings alone move the count by half.
+       The plan keeps 42,000 and 30,000 and sets the lane count against them at the first
+       synthesis.
+     - Cell counts of the first synthesis. Not run yet.
+   * - 10
+     - The replica streams of a dropped packet were not drained, and the next packet would have
+       taken them.
+     - minor
+     - The scheduler accepts and discards both streams of a dropped packet.
+     - drops, with a dropped packet followed by a good one. Not run yet.
+   * - 11
+     - Fourteen micro-rotations reach only about 100 degrees, while the phases span the whole
+       circle.
+     - minor
+     - A quadrant pre-rotation in every CORDIC.
+     - depth, with phases in all four quadrants. Not run yet.
+   * - 12
+     - Sign-off adds the 3 mW of an SRAM to its Liberty clock power (about 3.6 mW), so each SRAM
+       counts about 6.7 mW rather than the 3 mW that the grid assumed.
+     - minor
+     - The partition grid is sized for 6.7 mW an SRAM, marked as an estimate.
+     - Sign-off IR drop of the partition. Not run yet.
+   * - 13
+     - L = 1,024 at offset 0 with 4,000 samples committed, and the remodulator pausing
+       600 cycles between the streams. Ingest evicted the packet's first words before the
+       cancel pass reached them.
+     - serious
+     - Each masked beam holds its ingest before evicting the packet's first word, from the
+       estimate command until the cancel write-backs land. The start check keeps margin M, and
+       this packet (C - w0 = 1,000 > 986) is dropped as stale. An input can stall, but a packet
+       is not corrupted.
+     - backpressure, with remodulator pauses between the streams, and drops. Not run yet.
+   * - 14
+     - Ingest and residuals ran at exactly the sample rate, so a beam that stalled once never
+       caught up and its shared packets were eventually all dropped.
+     - serious
+     - Ingest and the residual output take up to one sample every 4 cycles, and M is counted
+       at that rate.
+     - backpressure, catching up after a stall, and workload. Not run yet.
+   * - 15
+     - After a core reset the remodulator still held old streams, and replicas were paired with
+       the wrong descriptors.
+     - serious
+     - The detector and the remodulator discard outstanding packets while ``rst_n`` is low.
+       ``rep_last`` ends each stream, a length mismatch drops the packet (CNT_REP_ERR), and
+       the scheduler resynchronizes on the next ``rep_last``.
+     - core_reset and replica_errors. Not run yet.
+   * - 16
+     - A short core reset could pass the AXI slave unseen and hang it, or let it accept an
+       access during the reset.
+     - serious
+     - The slave is told first through one ``axi_clk`` register, the core enters reset
+       4 ``clk`` cycles later, and the slave treats the core as in reset until that delayed
+       reset ends. ``rst_n`` lasts at least 16 ``clk`` cycles and ``axi_rst_n`` at least 8
+       ``axi_clk`` cycles.
+     - reset_min, core_reset and axi_reset. Not run yet.
+   * - 17
+     - A core reset between the AW and W handshakes broke the AXI protocol and could write the
+       wrong register.
+     - serious
+     - AW and W are accepted only together, in one cycle.
+     - core_reset and queue_axi. Not run yet.

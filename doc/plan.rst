@@ -1,0 +1,544 @@
+Plan
+====
+
+Sabie-SIC is the six-beam joint interference canceller of the gateway ASIC. It keeps the last
+4,096 samples of each of six beams in SRAM and subtracts a scaled, rotated and Doppler-shifted
+copy of each decoded packet from the beams that carry it. A sample leaves as a residual
+4,096 samples after it arrived, with all the cancellation that the window allowed.
+
+The packet detector finds packets in the raw beams, which it takes from the channelizer beside
+us, and the remodulator rebuilds them as replicas. The detector then searches our residuals for
+weaker packets. The window is therefore the time that detection, decoding, remodulation and both
+of our passes share, 4,096 samples or 32,768 cycles at the nominal rate of one sample every
+8 cycles.
+
+We harden one beam partition, ``sic_beam``, and place it six times under the top level,
+``sic_top``. The top holds the descriptor queue, the scheduler, the replica broadcast, the joint
+estimator and the register file.
+
+=============== ============ ======================== ==================
+Level           Module       Instances                Planned cells
+=============== ============ ======================== ==================
+Beam partition  ``sic_beam`` ``u_beam_0`` to          42,000
+                             ``u_beam_5``
+Top             ``sic_top``  one                      30,000 of its own
+=============== ============ ======================== ==================
+
+Ports, numeric formats, registers and resets are fixed in Interface, and this plan refers to
+its sections by name.
+
+Processing a packet
+-------------------
+
+1. A descriptor (beam mask, window offset, length L, coarse Doppler and tag) enters the
+   24-entry queue. The offset is the index of the packet's first sample, counted per beam from
+   the end of reset, modulo 65,536. The ring needs 12 of those bits, and the other 4 let the
+   scheduler tell a stale or early descriptor from a current one.
+2. The scheduler starts the head packet once all beams of its mask have committed the whole
+   packet to SRAM and none is close to evicting it. Otherwise it waits or drops the packet, as
+   described under Scheduling and drops. A packet is processed in all beams of its mask or in
+   none.
+3. Estimate pass. The remodulator streams the replica once, as L/4 beats of four samples. Each
+   partition rotates it by the coarse Doppler ramp, multiplies each window sample by the
+   conjugate of the rotated replica and keeps the sums over the first half (S1) and the second
+   half (S2). The top accumulates the replica energy E.
+4. Joint estimator. The angle of the sum over the mask of S2 times conj(S1) is found by a
+   vectoring CORDIC and divided by L/2 in a linear-mode CORDIC, which gives the one fine Doppler
+   step. A vectoring CORDIC on each beam's S1 + S2 gives its phase and magnitude, and the
+   magnitude is divided by E in a linear-mode CORDIC with normalized inputs. Because S1 + S2
+   refers to the middle of the packet, each phase is moved back to the first sample by the
+   combined step times (L - 1)/2, and the magnitude is corrected for the loss that the
+   uncorrected Doppler caused.
+5. Cancel pass. The replica is streamed again. Each partition rotates it by the beam's phase
+   plus the combined Doppler ramp, scales it by the beam's amplitude, subtracts it from the
+   window with saturation and writes the word back 3 cycles after its read was issued.
+
+L runs from 64 to 2,048 samples in steps of 8, which makes each half of a packet a whole number
+of beats. The CORDICs use the rotation and vectoring forms of "Design and Implementation of
+Cosine Transforms Employing a CORDIC Processor" (section II, 'CORDIC Theory'), with
+14 micro-rotations. These reach only about 100 degrees, and each CORDIC therefore has a
+quadrant pre-rotation. The gain G = 1.6468 of the estimate rotation, the vectoring and the
+cancel rotation is folded into the amplitude as one constant 1/G^3. The exact formats are those
+of Interface, 'Numeric formats'.
+
+Pipeline
+--------
+
+A replica beat is registered at five edges on its way to the lanes. The edges below are counted
+from the top input register and are the same in all six partitions.
+
+==== ============================ ====================================================
+Edge Register                     Placed
+==== ============================ ====================================================
+0    top input register           west end of the strip
+1    strip stage                  strip, just west of the estimator
+2    per-partition stage          strip, under each partition
+3    partition input register     partition, south band
+4    lane input register          partition, lanes
+R    window read issued           partition, bank
+R+3  write-back (cancel pass)     partition, bank
+==== ============================ ====================================================
+
+Lane j always takes replica sample 4t + j of beat t, unrotated. Between edge 4 and the bank the
+lane has the rotator (pre-rotation and seven cycles of two micro-rotations), the amplitude
+scaling (two cycles) and the register stages that carry the cancellation terms to each bank.
+We therefore expect R near edge 15. The RTL fixes R, and it is the same for both passes and
+for any offset, because the estimate path is delayed to match the cancel path.
+
+The pass command's common fields (``cmd_pass``, ``cmd_offset``, ``cmd_length``, ``cmd_step``)
+travel once on a shared bus, and each beam's ``cmd_valid``, ``cmd_phase`` and ``cmd_amplitude``
+on its own wires. The correlation sums, window pointers and status return through a register
+under each partition and a second stage in front of the estimator or the scheduler.
+
+Cycle budget
+------------
+
+The budget is counted at the top input register, with 4 lanes.
+
+=========================================================== ====================================
+Step                                                        Cycles
+=========================================================== ====================================
+Estimate pass                                               L/4, plus 1 when offset mod 4 is
+                                                            not 0
+Last estimate beat to first cancel beat                     54 at most
+Cancel pass                                                 L/4, plus 1 when offset mod 4 is
+                                                            not 0
+Last cancel beat to the next packet's first estimate beat   4
+Total                                                       L/2 + 60 at most
+=========================================================== ====================================
+
+The extra cycle of a misaligned pass is its extra window word. The 54 cycles between the passes
+are made up as follows.
+
+* The sums of the last estimate beat leave the partition within 16 cycles of that beat reaching
+  its pins at edge 3. With the two return stages, and S2 one cycle after S1, both sums reach
+  the estimator about 22 cycles after the last estimate beat left the top input register.
+* The estimator needs about 30 cycles.
+* The cancel parameters must be at the partition pins 2 cycles before the first cancel beat,
+  which itself needs 3 cycles to get there from the top input register. Their load thus
+  overlaps the broadcast, and the 2 cycles left of the 54 cover the rest.
+
+At L = 1,024 the total is 256 + 1 + 54 + 256 + 1 + 4 = 572 cycles against the required
+L/2 + 64 = 576, or 2.36 million packets a second at 1.35 GHz against the required 2.34 million.
+The limit of 576 is checked by the workload run of the top testbench (see Targets).
+
+The lane count is the parameter ``LANES`` of both levels, planned at 4 and accepted from 2 to 4.
+The per-packet figure then follows 2L/lanes + 64 cycles, and the limit is restated for the
+chosen count. Only ``LANES`` = 4 is built so far, and no other value has been synthesized or
+simulated.
+
+Window
+------
+
+Sample n of a beam (counted from the end of reset) sits at ring index s = n mod 4,096 and
+belongs to word k = n >> 2. A word holds four samples and lives in one bank, which is two
+``sram_256x64`` wrappers side by side.
+
+============= ==================== =========================================
+Field         Value                Note
+============= ==================== =========================================
+Bank          (s >> 2) & 3         equal to k mod 4
+Address       s >> 4               0 to 255
+Position      s & 3                bits 32p+31 to 32p of the 128-bit word
+SRAM          A for positions 0, 1 A holds bits 63:0, B holds bits 127:64
+              B for positions 2, 3
+Sample        I in bits 31:16      both signed
+              Q in bits 15:0
+============= ==================== =========================================
+
+============ ============ ============ ====== ======== ========= =====
+Sample n     Ring index   Word k       Bank   Address  Position  SRAM
+============ ============ ============ ====== ======== ========= =====
+0            0            0            0      0        0         A
+6            6            1            1      0        2         B
+17           17           4            0      1        1         A
+4,095        4,095        1,023        3      255      3         B
+4,097        1            1,024        0      0        1         A
+============ ============ ============ ====== ======== ========= =====
+
+``beam_ingest`` packs four samples into a word and writes it when the fourth arrives, which
+commits the word and advances ``win_count``. Writing word k evicts word k - 1,024 from the same
+place (the last row above evicts word 0), and the four evicted samples go out as residuals in
+order. Nothing is evicted before 1,024 words have been written, which makes the residual latency
+4,096 samples.
+
+The nominal rate is one sample every 8 cycles, but ingest accepts up to one sample every
+4 cycles and the residual output sends up to one every 4 cycles. A beam that was held back can
+therefore catch up at twice the nominal rate. ``beam_in_ready`` is low while the residual buffer
+holds a whole word not yet sent, and during the eviction hold described under Scheduling and
+drops.
+
+Bank slots
+~~~~~~~~~~
+
+In a pass the words are read one an edge in ring order, and the word read at edge t is in bank
+(w0 + t) mod 4. In the cancel pass it is written back at t + 3, when another bank is being
+read. Each bank is thus busy on two consecutive edges out of four and free on the other
+two, and ``beam_ingest`` uses those for its read of the evicted word and its write of the new
+one. The table shows the slots for w0 mod 4 = 0.
+
+=========== ============ ============ ============ ============
+Edge mod 4  Bank 0       Bank 1       Bank 2       Bank 3
+=========== ============ ============ ============ ============
+0           pass read    write-back   ingest write ingest read
+1           ingest read  pass read    write-back   ingest write
+2           ingest write ingest read  pass read    write-back
+3           write-back   ingest write ingest read  pass read
+=========== ============ ============ ============ ============
+
+The estimate pass keeps the same slots, with its write-back slots idle. With gaps in the replica
+stream two reads of one bank are still at least 4 edges apart, and the two edges after each read
+stay free. Ingest therefore does not wait for a pass. At its highest rate a beam needs one such pair of
+slots every 16 cycles.
+
+The read-modify-write stays inside the bank. The SRAM output goes straight into the bank's own
+subtractors, and their result register drives the SRAM's write data. Only the cancellation terms
+(four lanes of 32 bits) travel from the lanes to the banks.
+
+Hazards
+~~~~~~~
+
+The plan closes two window hazards that the design review found (Design review, findings 2
+and 3).
+
+* Both passes issue the read for a beat on the same edge R after the top input register. The
+  4-cycle gap between packets at the top is then 4 cycles at the banks too, and each
+  write-back lands before the next packet's first read. For packet A (offset 0, L = 1,024)
+  followed by packet B (offset 1,016), which share words 254 and 255, A's last word is read at
+  R + 255 and written back at R + 258, while B reads word 254 at R + 259 at the earliest.
+* Alignment is done on the window side. Because lane j always takes replica sample 4t + j,
+  each replica sample reaches its lane at edge 4, with or without gaps in the stream.
+  ``word_align`` rotates window words to the lanes, and terms back to word positions, by
+  offset mod 4. A word that straddles two beats is read when the later beat's terms reach its
+  bank, and the earlier beat's terms wait in a one-word hold. A misaligned pass has L/4 + 1
+  words, and the last is read on the edge after the last beat's word. Since L/2 is a multiple
+  of 4, a beat always lies wholly in one half of the packet.
+
+The first and last words of a packet can be partial. Positions outside the packet are written
+back unchanged and add nothing to the sums.
+
+Scheduling and drops
+--------------------
+
+Let C be a beam's count of committed words, w0 = offset >> 2 the packet's first word and
+w1 = (offset + L - 1) >> 2 its last. All three are taken modulo 16,384, and their differences
+are read as signed 14-bit numbers. Interface, 'Scheduling', gives the exact conditions, which
+are these.
+
+* A beam has committed the packet when w1 - C < 0. Otherwise the packet is early, and the
+  scheduler waits.
+* A beam is too close to eviction when C - w0 > 1,024 - M, where M = (L/2 + 64)/16 + 2 words.
+  The first term is what the beam can ingest at one sample every 4 cycles while the packet is
+  processed, and the 2 words cover the pipeline between the pointer and the scheduler. Taking M
+  rounded up to a whole word gives the same comparison.
+* At L = 1,024, M is 38 words, and the packet starts only if all masked beams have
+  C - w0 <= 986. A packet at offset 0 with 4,000 samples committed (C = 1,000) is dropped and
+  counted in CNT_STALE.
+* A packet whose masked beams have not all committed it within WAIT_LIMIT cycles of reaching the
+  head of the queue is dropped and counted in CNT_TIMEOUT.
+
+The start check assumes that the remodulator does not pause. To cover a pause, each masked beam
+holds its ingest before evicting the packet's first word, from the estimate pass command until
+the cancel write-backs have landed (the eviction hold). A long pause can stall the inputs of the
+masked beams, but it cannot corrupt a packet or a newer sample.
+
+A descriptor with an empty mask or a length out of range is dropped at the head of the queue,
+counted in CNT_DESC_ERR, and takes no replica stream. The scheduler raises ``rep_ready`` only
+for a stream that it expects, and ``rep_last`` ends each stream. A stream of the wrong length
+drops the packet in all its beams and is counted in CNT_REP_ERR, and the scheduler discards
+beats up to and including the next ``rep_last``. A packet dropped after it left the queue has
+both of its streams accepted and discarded, and the next packet thus gets its own.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock at 1.35 GHz (740.7 ps) and the only clock input. ``axi_clk`` is
+``clk`` gated on every second cycle by ``clock_divider`` (675 MHz, 1,481.5 ps). Its rising edges
+coincide with those of ``clk``, and the paths between the two domains are synchronous and timed.
+It is forwarded on ``axi_clk_out``, and the AXI ports are timed against that pin.
+
+The only synchronizers are the two ``reset_sync`` wrappers, one for ``rst_n`` on ``clk`` and one
+for ``axi_rst_n`` on ``axi_clk``. Both resets are active low and asynchronous at the pins, and
+synchronous after the synchronizer. ASAP7 has no scan flop with an asynchronous reset. No
+register uses one, and ``clk`` must run during reset.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1, the divider passes every
+``clk`` pulse, both synchronized resets are held inactive, and all registers of both levels
+run on ``clk`` at 200 MHz. Each mode holds ``scan_en`` and ``test_mode`` constant by case
+analysis at the ports of both levels. All registers are scan flops, and the clock gates are
+ICGx1 cells behind ``clock_gate`` with their test enable on ``scan_en``. Each partition has
+eight chains and the top four, stitched after placement. Timing is signed off at the kit's SS
+(0.63 V, 100 C), TT and FF corners with 5% OCV, 25 ps of setup uncertainty and 8 ps of hold
+uncertainty in both modes.
+
+Core reset
+~~~~~~~~~~
+
+A core reset must not let the AXI slave hang, lose a write or accept an access while the
+register file is in reset. The sequence is as follows.
+
+* The synchronized core reset reaches the AXI slave first, through one ``axi_clk`` register.
+  The register file, the scheduler, the estimator and the partitions enter reset 4 ``clk``
+  cycles later.
+* From then on the slave holds AWREADY, WREADY and ARREADY low and ends a transfer that it had
+  already accepted with SLVERR. It treats the core as in reset until the delayed reset ends,
+  and accepts transfers again on the second ``axi_clk`` edge after that.
+* AW and W are accepted only together, in one cycle. A reset then cannot find a write whose
+  address was accepted without its data.
+* The detector and the remodulator discard all outstanding descriptors and replica streams
+  while ``rst_n`` is low. If a source misses this rule, ``rep_last`` lets the scheduler find a
+  stream boundary again.
+
+SRAM contents survive a core reset, but the window counts restart from zero. An AXI reset alone
+clears only the slave, and traffic on the other ports goes on.
+
+The minimum lengths are those of Interface, 'Clocks and resets'. ``rst_n`` must stay low for
+16 ``clk`` cycles, which covers the synchronizer (3 cycles), the 4-cycle delay and two
+``axi_clk`` cycles (4 ``clk`` cycles) for the slave to sample the reset. That is 11 cycles,
+and 16 leave a margin of 5.
+``axi_rst_n`` must stay low for 8 ``axi_clk`` cycles, which covers its synchronizer and a
+response channel held by a stalled master.
+
+Floorplan
+---------
+
+Beam partition
+~~~~~~~~~~~~~~
+
+The partition outline is about 78 by 207 um. Its 42,000 cells at about 0.12 um2 take 5,040 um2,
+and the eight SRAMs of 16.72 by 42 um take 5,618 um2. At 66% utilization (cells and macros over
+the core) that needs 10,658 / 0.66 = 16,148 um2. The height is set by four SRAMs stacked in a
+column (168 um) plus about 12 um for the north band and 27 um for the south band, and the width
+then follows as 16,148 / 207 = 78 um. We recompute the outline from the first synthesized
+netlist with scan, round it to the placement grid and then keep it fixed.
+
+* The four A SRAMs form a column along the west edge, mirrored so that their pins face east.
+  The four B SRAMs form a column along the east edge in R0, with their pins facing west. Each
+  column is stacked without gaps, which leaves no short rows between the SRAMs.
+* Bank b's two SRAMs sit at the same height and face each other across the middle column. A
+  2 um halo on each pin face leaves a middle column of 78 - 2 x (16.72 + 2) = 40.56 um.
+* Standard cells then have 9,856 um2 of free area, which the planned cells fill to 51%. This
+  leaves room for the growth of up to a quarter that sizing and hold repair usually add after
+  the scan netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Placed
+   * - ``window_bank`` (x4)
+     - middle column at its bank's height, against both SRAM pin faces
+   * - ``word_align``
+     - between the bank logic and the lanes, where read data and terms cross between the A
+       and B sides
+   * - lanes (``cordic_rotator``, ``amplitude_scale``, ``correlator``)
+     - centre of the middle column
+   * - ``beam_ingest``
+     - north band, under the beam ports
+   * - ``replica_input``, ``phase_ramp``, ``pass_control``
+     - south band, under the south ports
+
+The beam streams (68 signal pins) sit on the north edge and all other signals (254 pins) on
+the south edge, on M5, with ``clk`` at the middle of the south edge. Routing is M1 to M6. The
+SRAMs block M1 to M4, so only M5 and M6 cross them. Power uses M1 rails (doubled on M2 as in the
+kit's grid) and M5 and M6 straps. The M5 straps also pick up the SRAMs' M4 supply pins, and the
+partition's supply pins are on M6.
+
+Top
+~~~
+
+The six partitions stand in one row along the north edge, all in R0, at a pitch of 82 um with
+4 um plain channels between them. The width is 2 + 6 x 78 + 5 x 4 + 2 = 492 um. The height is
+a 4 um north margin for the beam port buffers, the 207 um partitions, a 3 um halo under them
+that keeps the partition pins free, and the 26 um logic strip along the south edge, 240 um in
+all. The outline is thus 492 by 240 um, or 2.05 to 1.
+
+Over the partitions the top has only M7, which runs north and south. All east-west signals of
+the top therefore run in the strip on M2, M4 and M6. The busiest point is the west side of the joint
+estimator, which sits at the middle of the strip. The table counts the wires that cross there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 10 10 10
+
+   * - Group
+     - Width
+     - Copies
+     - Wires
+   * - replica beat (``rep_valid``, ``rep_data``) to partitions 3 to 5
+     - 65
+     - 1
+     - 65
+   * - shared command fields (``cmd_pass``, ``cmd_offset``, ``cmd_length``, ``cmd_step``)
+     - 53
+     - 1
+     - 53
+   * - own ``cmd_valid`` from the scheduler, partitions 3 to 5
+     - 1
+     - 3
+     - 3
+   * - own ``cmd_phase`` and ``cmd_amplitude`` from the estimator, partitions 0 to 2
+     - 32
+     - 3
+     - 96
+   * - sums (``corr_valid``, ``corr_data``, S1 and S2 on two cycles), partitions 0 to 2
+     - 65
+     - 3
+     - 195
+   * - window pointers and status (``win_count``, ``win_full``, ``stat_*``), partitions 3 to 5
+     - 18
+     - 3
+     - 54
+   * - scheduler and estimator (energy 27, length 12, mask 6, start, done, combined step 24)
+     - 71
+     - 1
+     - 71
+   * - estimator results to the register file (data 32, index 3, valid)
+     - 36
+     - 1
+     - 36
+   * - core reset, ``scan_en``, ``test_mode``
+     - 3
+     - 1
+     - 3
+   * - Total
+     -
+     -
+     - 576
+
+The estimator writes FINE_STEP and the six BEAM_PARAM words into the register file one word a
+cycle after each estimate, which needs 36 wires instead of 216. On the east side of the
+estimator the count is 469, and it is lower at every other point of the strip.
+
+The horizontal tracks come from the technology LEF and the kit's track grid.
+
+===== ====== ==================================================== ==============
+Layer Pitch  Tracks                                               Per um
+===== ====== ==================================================== ==============
+M2    36 nm  7 in each 270 nm row, one of them under the rail     22.2
+M4    48 nm  all                                                  20.8
+M6    64 nm  all                                                  15.6
+Total                                                             58.7
+===== ====== ==================================================== ==============
+
+At half use the strip offers 29.3 tracks per um of height, so 576 wires need 19.6 um. We keep
+26 um (96 rows, 25.92 um), where the three layers have 576 + 540 + 405 = 1,521 tracks and the
+wires take 38% of them. The margin is for the strip's own cells. Their 30,000 cells take about
+3,600 um2, 28% of the strip on average but much more at the west end, where the queue alone has
+1,536 flops. We count the wires again from the written RTL before the top floorplan is fixed.
+
+* The west end of the strip holds the descriptor queue, the scheduler, the replica input and the
+  register file. The descriptor and replica pins are on the west edge beside it, and the AXI
+  pins on the south edge below it, next to ``axi_lite_slave``.
+* The replica's strip stage sits just west of the estimator, so that neither hop of the
+  broadcast is much longer than 250 um. Each partition's own stages sit directly under it.
+* Beam p's pins sit on the north edge directly above partition p, and the scan pins of
+  partition p on the south edge below it.
+* Signals use M1 to M7, with only M7 over the partitions. M8 and M9 carry power. The top's
+  straps reach the partitions' M6 supply pins through M7, and the strip's M5 straps reach M8
+  through stacked vias.
+
+The clock pin is at the middle of the south edge. The top's tree is balanced to the six
+partition clock pins, and the top's own registers are balanced to the partitions' registers
+with the clock latency of the partition's timing view.
+
+Power
+~~~~~
+
+Static IR drop may be at most 3% of the supply on each rail. A cell inside a partition sees the
+top's drop to the partition pins plus the partition's own, so we share the limit as 1% inside
+the partition and 2% in the top.
+
+Each SRAM is counted at 3 mW at full access on top of its Liberty clock power (about 3.6 mW with
+a free-running clock), so the grids are sized for about 6.7 mW an SRAM, or 54 mW for the eight
+SRAMs of a partition. This figure is an estimate, because the SRAM model is abstract.
+
+Port budgets
+------------
+
+The top's external delays are the required I/O delays. Both directions of a handshake take
+their interface's budget, and every port has a BUFx4_ASAP7_75t_R driver and a 5 fF load.
+
+=================== =========================================== ====== ============================
+Interface           Ports                                       Edge   Budget
+=================== =========================================== ====== ============================
+Beam samples in     ``beam_in_valid``, ``beam_in_ready``,       north  370 ps on ``clk``
+                    ``beam_in_data``
+Residuals out       ``res_out_valid``, ``res_out_ready``,       north  300 ps on ``clk``
+                    ``res_out_data``
+Descriptors         ``desc_valid``, ``desc_ready``,             west   300 ps on ``clk``
+                    ``desc_data``
+Replica             ``rep_valid``, ``rep_ready``, ``rep_last``, west   330 ps on ``clk``
+                    ``rep_data``
+Control             ``axi_*``                                   south  590 ps on ``axi_clk`` at
+                                                                       ``axi_clk_out``
+Test                ``scan_in``, ``scan_out``                   south  40% of the 5 ns period in
+                                                                       ``shift``, 50% of the
+                                                                       ``clk`` period in ``func``
+Clock and resets    ``clk``, ``rst_n``, ``axi_rst_n``           south  none, the resets are
+                                                                       asynchronous
+=================== =========================================== ====== ============================
+
+Every partition port but ``clk``, ``scan_en``, ``test_mode`` and the scan ports is registered
+at the partition boundary. Each boundary path therefore runs from a register in one level to a
+register in the other. Its cycle is split once between the levels, and one set of budgets
+serves all six instances.
+
+* A south-edge port connects to the top's per-partition stage under the partition. The
+  partition's input or output delay is the top's share of that path (clock to output, wire and
+  buffers, and the clock skew between the two registers), taken at the worst of the six
+  instances. The partition's share is what remains of the period after the setup uncertainty.
+* A north-edge port connects straight to a top pin through a port buffer in the north margin.
+  The partition's budget is then the top's budget for that interface plus the buffer and the
+  4 um wire.
+* ``clk``, ``scan_en``, ``test_mode`` and the scan ports pass through buffers only. ``scan_en``
+  and ``test_mode`` are constants by case analysis. The scan ports take the top's scan budget
+  in each mode plus the wire from the top's south pins across the strip.
+
+The numbers are set in the constraints. They will be rebudgeted once, from the first flat timing
+run with extracted parasitics, and that run's record will give each port's budget against its
+worst slack over the six instances, before and after.
+
+Targets
+-------
+
+None of these targets has been measured yet.
+
+=========================== ========================================= ==========================================
+Target                      Value                                     Measured by
+=========================== ========================================= ==========================================
+Core clock                  740.7 ps at SS with 5% OCV, hold at FF    sign-off timing, both modes, extracted
+                            too                                       parasitics
+Throughput                  L/2 + 64 cycles, 576 at L = 1,024         workload run of the top testbench
+                                                                      (``bench_packet_cycles``)
+Cells                       42,000 a partition, 30,000 top, planned   synthesis report of the first netlist
+                            (locked ceilings 84,000 and 60,000)
+Partition utilization       66% at the start, outline then fixed      floorplan check in CI
+Top outline                 about 2 to 1, channels at most 8 um       floorplan check in CI
+SLVT share                  at most 28% of cells                      project script on the routed netlists
+IR drop                     1% partition, 2% top                      sign-off drop check at each level
+Routing layers              partition M1 to M6, top M1 to M7,         sign-off routing check
+                            M8 and M9 for power
+Scan                        8 chains a partition, 4 at the top        scan shift simulation through every
+                                                                      chain
+Flat timing                 every instance meets, both levels         project flat timing script
+                            together
+Broadcast and write-back    4 cycles at most, equal in all six, no    testbench assertions
+                            bank read and written on one edge
+Cancellation depth          see below                                 depth run of the top testbench
+=========================== ========================================= ==========================================
+
+Cancellation depth
+------------------
+
+A clean packet (no noise, amplitude and Doppler in range) must be cancelled to at least the depth
+that the reference model's study gives, and that figure will be entered here.
+
+References
+----------
+
+* Interface.
+* Design review.
+* Sharaf El-Din El-Nahas, Ammar Mottie Al Hosainy and Magdy M. Saeb, "Design and
+  Implementation of Cosine Transforms Employing a CORDIC Processor", 24th National Radio
+  Science Conference (NRSC 2007), section II, 'CORDIC Theory'.
