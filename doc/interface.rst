@@ -111,8 +111,9 @@ Beam samples and residuals
      - Residual samples, in the same format.
 
 The nominal rate is one sample every 8 cycles a beam. A beam accepts at most one sample every
-4 cycles, so that a beam that was held back can catch up. Its residual output sends at most
-one sample every 4 cycles.
+4 cycles, so that a beam that was held back can catch up, and `beam_in_ready` is then high for
+one cycle in four at most. Its residual output sends at most one sample every 4 cycles.
+`res_out_valid` stays high until the sample is taken, as the valid/ready rule requires.
 
 Sample n of a beam (counted from the end of the core reset, modulo 65,536) is written into
 the window when the fourth sample of its word arrives. Writing word k evicts word k - 1,024,
@@ -302,8 +303,12 @@ Beam partition
 --------------
 
 Every port but `clk`, `scan_en`, `test_mode` and the scan ports is registered at the
-partition boundary, in both directions. `rst_n` is the top's synchronized core reset and is
-synchronous. The partition also holds it inactive while `test_mode` is 1.
+partition boundary, in both directions. The one exception to a plain input register is
+`res_out_ready`, which drives only the load enables of the residual output registers, so that a
+held residual is sent exactly once. No path crosses the partition combinationally.
+
+`rst_n` is the top's synchronized core reset and is synchronous. The partition also holds it
+inactive while `test_mode` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +408,8 @@ Timing inside the partition, counted from the top input register of a beat (edge
   offset mod 4 is not 0, the pass has one word more than it has beats, and that word is read
   on the edge after the last beat's word.
 * The correlation sums appear on `corr_valid` within 16 cycles of the last estimate beat at
-  the partition pins.
+  the partition pins, or 17 when offset mod 4 is not 0, because the extra word is read one
+  edge later.
 * Ingest uses the bank slots that the pass leaves free and never waits for a pass, except
   for the eviction hold.
 
