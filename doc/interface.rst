@@ -430,11 +430,44 @@ CORDIC.
   (r'[m] * amplitude + 2^13) >> 14, and the residual is x[m] - term, saturated to 16 bits.
   Positions outside the packet are written back unchanged.
 * Estimator: the fine step is the angle of the sum over the mask of S2 * conj(S1), divided by
-  L/2. Each beam's phase is the angle of S1 + S2, moved back by the combined step times
-  (L - 1)/2. Each amplitude code is |S1 + S2| * 2^26 / (G^2 * 2^12 * E), where E is the
-  replica energy (the sum of I^2 + Q^2 over the packet's replica samples), with the CORDIC
+  L/2. Each beam's phase is the angle of S1 + S2, moved back by the fine step times
+  (L - 1)/2, because the estimate pass had already removed the coarse ramp. The cancel step
+  is the coarse step plus the fine step. Each amplitude code is the magnitude of S1 + S2
+  times 2^26 / (G^2 * 2^12 * E), where E is the replica energy (the sum of I^2 + Q^2 over the packet's replica samples), with the CORDIC
   gains of the estimate rotation, the vectoring and the cancel rotation folded into one
   constant 1/G^3, and corrected for the loss that the uncorrected Doppler caused in the sum.
 
-A clean packet (no noise, amplitude and Doppler in range) is cancelled to at least the depth
-that the plan gives.
+Cancellation depth
+------------------
+
+A clean packet is cancelled by at least 50 dB, counted as the packet's energy in the window
+over the energy left in its samples after the cancel pass. This holds for a replica of
+constant envelope, a residual Doppler after the coarse step within half a bin (at most
+1/(2L) turns a sample), any phase, and amplitudes that keep the window samples within 16 bits.
+The reference model's study gives 53.8 dB as its worst case over 4,860 such packets.
+
+A replica whose envelope varies loses depth once there is residual Doppler, because the
+estimator takes the replica's energy as spread evenly over the packet. The study gives, for a
+filtered QPSK replica:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Residual Doppler
+     - L = 64
+     - L = 1,024
+     - L = 2,048
+   * - 0
+     - 56 dB
+     - 64 dB
+     - 63 dB
+   * - 0.1/L
+     - 28 dB
+     - 38 dB
+     - 40 dB
+   * - 0.25/L
+     - 16 dB
+     - 32 dB
+     - 32 dB
+
+No depth is specified for such replicas.
