@@ -171,9 +171,12 @@ and `rep_last` is high on the last beat of each stream. The remodulator may paus
 a stream.
 
 The scheduler raises `rep_ready` only for a stream that it expects. If `rep_last` arrives
-before beat L/4, or is missing on beat L/4, the packet is dropped in every beam, counted in
-CNT_REP_ERR, and the scheduler accepts and discards beats up to and including the next
-`rep_last`. A packet that is dropped for any reason after it was accepted from the queue has
+before beat L/4, or is missing on beat L/4, the packet is counted in CNT_REP_ERR and the
+scheduler accepts and discards beats up to and including the next `rep_last`. An error in the
+estimate stream drops the packet in every beam: its cancel pass is run with amplitude 0, which
+writes every word back unchanged and releases the eviction hold. An error in the cancel stream
+is found only at its end, so the words already cancelled in every masked beam stay cancelled
+and the rest of the packet is written back unchanged. A packet that is dropped for any reason after it was accepted from the queue has
 both of its streams accepted and discarded in the same way, so the next packet gets its own.
 
 Scheduling
