@@ -75,16 +75,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=offsets",
-      "+test=descriptors",
-      "+test=backpressure",
-      "+test=replica_errors",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=resets",
-      "+test=depth"
-    ]
+      "+test=offsets +seed=2",
+      "+test=descriptors +seed=3",
+      "+test=backpressure +seed=5",
+      "+test=replica_errors +seed=6",
+      "+test=registers +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=axi_reset +seed=9",
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=depth +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "Makefile",
@@ -93,7 +94,8 @@
     ]
   },
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "sic_beam"
   ],
   "platform": "asap7",
   "spec": "doc/plan.rst",

@@ -57,7 +57,6 @@ module beam_ingest (
     in_data_q <= beam_in_data;
   end
 
-  assign ready_allowed = (ready_wait_q == 2'd0) & ~residual_waiting_q & ~hold_block;
   assign sample_taken = in_valid_q & ready_seen_q;
   assign beam_in_ready = ready_q;
 
@@ -164,6 +163,15 @@ module beam_ingest (
     end
   end
 
+  // INPUT PACING
+  // Ready is offered every 4 cycles. Only the sample that completes a word
+  // waits, until the word before it has left the write buffer and the waiting
+  // residual buffer is free, so a pass's use of the banks never slows input.
+  logic word_free;
+
+  assign word_free = (word_state_q == WORD_IDLE) & ~residual_waiting_q;
+  assign ready_allowed = (ready_wait_q == 2'd0) & ~hold_block & ((position_q != 2'd3) | word_free);
+
   // RESIDUAL BUFFERS
   // The evicted word is caught in the waiting buffer and moves to the sending
   // buffer once that is empty. Input stops while a whole word waits.
@@ -216,7 +224,8 @@ module beam_ingest (
   // OUTPUT HANDSHAKE
   // Valid holds until the detector takes the sample. res_out_ready feeds only
   // the enables of these output registers, so a sample is never sent twice and
-  // no path crosses the partition. A new sample follows at most every 4 cycles.
+  // no path crosses the partition. The next sample is offered 3 cycles after
+  // one is taken, so samples leave at most one every 4 cycles.
   assign sample_sent = res_out_valid & res_out_ready;
   assign offer = (offer_wait_q == 2'd0) & (sending_count_q != 3'd0) & ~res_out_valid;
 
@@ -237,7 +246,7 @@ module beam_ingest (
         sending_index_q <= sending_index_q + 2'd1;
       end
       res_out_valid <= offer | (res_out_valid & ~res_out_ready);
-      offer_wait_q <= offer ? 2'd3 : offer_wait_q - {1'b0, offer_wait_q != 2'd0};
+      offer_wait_q <= sample_sent ? 2'd3 : offer_wait_q - {1'b0, offer_wait_q != 2'd0};
     end
   end
 

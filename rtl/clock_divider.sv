@@ -8,9 +8,15 @@ module clock_divider (
   logic toggle_q;
 
   // Free-running with no reset, so axi_clk runs through both resets. Its
-  // phase after power-up does not matter.
+  // phase after power-up does not matter. Written as an if so that a
+  // four-state simulation leaves X on the first edge, as the hardware leaves
+  // any power-up state.
   always_ff @(posedge clk) begin
-    toggle_q <= ~toggle_q;
+    if (toggle_q) begin
+      toggle_q <= 1'b0;
+    end else begin
+      toggle_q <= 1'b1;
+    end
   end
 
   // The gate passes the pulse after the edge where toggle_q was 1, so the

@@ -1,0 +1,1239 @@
+// Self-checking top-level testbench of the six-beam canceller.
+module sic_top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import sic_tb_pkg::*;
+
+  // CLOCK AND RESETS
+  logic clk;
+  logic rst_n;
+  logic axi_rst_n;
+  real period_ns;
+
+  initial begin
+    clk = 0;
+    period_ns = 0.7407;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DUT PORTS
+  logic         axi_clk_out;
+  logic [51:0]  scan_out;
+  logic [5:0]   beam_in_valid;
+  logic [5:0]   beam_in_ready;
+  logic [191:0] beam_in_data;
+  logic [5:0]   res_out_valid;
+  logic [5:0]   res_out_ready;
+  logic [191:0] res_out_data;
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [63:0]  desc_data;
+  logic         rep_valid;
+  logic         rep_ready;
+  logic         rep_last;
+  logic [63:0]  rep_data;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic [2:0]   axi_awprot;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  sic_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .axi_clk_out   (axi_clk_out),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (52'h0),
+    .scan_out      (scan_out),
+    .beam_in_valid (beam_in_valid),
+    .beam_in_ready (beam_in_ready),
+    .beam_in_data  (beam_in_data),
+    .res_out_valid (res_out_valid),
+    .res_out_ready (res_out_ready),
+    .res_out_data  (res_out_data),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .rep_valid     (rep_valid),
+    .rep_ready     (rep_ready),
+    .rep_last      (rep_last),
+    .rep_data      (rep_data),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awprot    (axi_awprot),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arprot    (axi_arprot),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp)
+  );
+
+  // BENCH MODELS
+  tb_beam_model u_beams (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .beam_in_valid (beam_in_valid),
+    .beam_in_ready (beam_in_ready),
+    .beam_in_data  (beam_in_data),
+    .res_out_valid (res_out_valid),
+    .res_out_ready (res_out_ready),
+    .res_out_data  (res_out_data)
+  );
+
+  tb_packet_source u_packets (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data),
+    .rep_valid  (rep_valid),
+    .rep_ready  (rep_ready),
+    .rep_last   (rep_last),
+    .rep_data   (rep_data)
+  );
+
+  tb_axi_master u_axi (
+    .axi_clk   (axi_clk_out),
+    .axi_rst_n (axi_rst_n),
+    .awvalid   (axi_awvalid),
+    .awready   (axi_awready),
+    .awaddr    (axi_awaddr),
+    .awprot    (axi_awprot),
+    .wvalid    (axi_wvalid),
+    .wready    (axi_wready),
+    .wdata     (axi_wdata),
+    .wstrb     (axi_wstrb),
+    .bvalid    (axi_bvalid),
+    .bready    (axi_bready),
+    .bresp     (axi_bresp),
+    .arvalid   (axi_arvalid),
+    .arready   (axi_arready),
+    .araddr    (axi_araddr),
+    .arprot    (axi_arprot),
+    .rvalid    (axi_rvalid),
+    .rready    (axi_rready),
+    .rdata     (axi_rdata),
+    .rresp     (axi_rresp)
+  );
+
+  // CYCLE COUNT AND RESET WINDOWS
+  // Edges are counted where the design samples the reset pins, and the quiet
+  // flags change on the falling edge so that every checker reads the same value.
+  // A port may still accept during the first 12 edges of a core reset (pin
+  // synchronizer, the slave's notice and the 4-cycle delay before the core).
+  int core_low_edges;
+  int core_high_edges;
+  int core_last_low;
+  int axi_low_edges;
+  int axi_high_edges;
+  int axi_last_low;
+  int core_fall_cycle;
+  int core_rise_cycle;
+  int axi_fall_cycle;
+  int axi_rise_cycle;
+  int watchdog_cycles;
+  string test_name;
+
+  initial begin
+    cycle = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_last_low = 0;
+    axi_low_edges = 0;
+    axi_high_edges = 0;
+    axi_last_low = 0;
+    core_fall_cycle = -1;
+    core_rise_cycle = -1;
+    axi_fall_cycle = -1;
+    axi_rise_cycle = -1;
+    core_quiet = 0;
+    axi_quiet = 0;
+    outputs_settled = 0;
+    error_count = 0;
+    error_limit = 25;
+    watchdog_cycles = 70000;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_high_edges == 0) begin
+        core_last_low = core_low_edges;
+      end
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    if (!axi_rst_n) begin
+      axi_low_edges++;
+      axi_high_edges = 0;
+    end else begin
+      if (axi_high_edges == 0) begin
+        axi_last_low = axi_low_edges;
+      end
+      axi_high_edges++;
+      axi_low_edges = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+    core_quiet = core_low_edges >= 12 || (core_high_edges >= 1 && core_high_edges <= 2 && core_last_low >= 12);
+    axi_quiet = axi_low_edges >= 10 || (axi_high_edges >= 1 && axi_high_edges <= 2 && axi_last_low >= 10);
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL cycle %0d: watchdog, the run did not finish", cycle);
+      $finish;
+    end
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL cycle %0d: stopped after %0d failures", cycle, error_count);
+      $finish;
+    end
+  end
+
+  // AXI CLOCK
+  int axi_edge_cycle;
+
+  initial begin
+    axi_edge_cycle = -1;
+  end
+
+  always @(posedge axi_clk_out) begin
+    if (outputs_settled && axi_edge_cycle >= 0 && cycle - axi_edge_cycle != 2) begin
+      fail($sformatf("axi_clk_out rose %0d clk cycles after its last rising edge", cycle - axi_edge_cycle));
+    end
+    axi_edge_cycle = cycle;
+  end
+
+  always @(posedge clk) begin
+    if (outputs_settled && $isunknown(axi_clk_out)) begin
+      fail("axi_clk_out is unknown");
+    end
+    if (outputs_settled && cycle - axi_edge_cycle > 4) begin
+      fail("axi_clk_out stopped");
+      axi_edge_cycle = cycle;
+    end
+  end
+
+  // RESET PULSES
+  // Pins change on the falling edge, so a pulse of N cycles is sampled low on N rising edges.
+  task automatic pulse_resets(input bit core, input bit axi, input int length);
+    int first_edge;
+    @(negedge clk);
+    #0.001;
+    first_edge = cycle;
+    if (core) begin
+      rst_n = 0;
+      core_fall_cycle = cycle;
+    end
+    if (axi) begin
+      axi_rst_n = 0;
+      axi_fall_cycle = cycle;
+    end
+    repeat (length) @(negedge clk);
+    #0.001;
+    if (core) begin
+      rst_n = 1;
+      core_rise_cycle = cycle;
+    end
+    if (axi) begin
+      axi_rst_n = 1;
+      axi_rise_cycle = cycle;
+    end
+    note($sformatf("%s%s reset pin low on rising edges %0d to %0d", core ? "core" : "", axi ? " AXI" : "",
+                   first_edge, cycle - 1));
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int least_sent();
+    int least;
+    least = HISTORY;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (beam_enable[beam] && sent_count[beam] < least) begin
+        least = sent_count[beam];
+      end
+    end
+    return least;
+  endfunction
+
+  task automatic wait_sent(input int count);
+    int waited;
+    waited = 0;
+    while (least_sent() < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100000) begin
+        fail($sformatf("beams did not reach %0d input samples (least %0d)", count, least_sent()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_streams(input int id, input int limit);
+    int waited;
+    waited = 0;
+    while (!pkt_streams_done[id]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("replica streams of tag %0d not taken within %0d cycles", pkt_tag[id], limit));
+        return;
+      end
+    end
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    u_axi.write(address, data, response, completed);
+    if (!completed) begin
+      fail($sformatf("write of %h to %h got no response", data, address));
+    end else if (response !== RESP_OKAY) begin
+      fail($sformatf("write of %h to %h answered %b", data, address, response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    u_axi.read(address, data, response, completed);
+    if (!completed) begin
+      fail($sformatf("read of %h got no response", address));
+    end else if (response !== RESP_OKAY) begin
+      fail($sformatf("read of %h answered %b", address, response));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (%h) reads %h, expected %h under mask %h", name, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic wait_tag(input int id, input int outcome, input int limit);
+    logic [31:0] data;
+    logic [9:0] expected;
+    int start;
+    start = cycle;
+    expected = {2'(outcome), 8'(pkt_tag[id])};
+    forever begin
+      reg_read(REG_LAST_TAG, data);
+      if (data[9:0] === expected) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("LAST_TAG reads %h, expected tag %0d with outcome %0d", data[9:0], pkt_tag[id], outcome));
+        return;
+      end
+    end
+  endtask
+
+  // PACKET PLANNING
+  function automatic int plan(input int mask, input int offset, input int length, input int inject_mask,
+                              input real amplitude_low, input real amplitude_high, input real residual_turns);
+    int id;
+    id = new_packet(mask, offset, length, random_range(-4000, 4000),
+                    random_real(-residual_turns, residual_turns));
+    set_random_beams(id, inject_mask, amplitude_low, amplitude_high);
+    return id;
+  endfunction
+
+  function automatic void launch(input int id);
+    if (pkt_inject_mask[id] != 0) begin
+      u_beams.place_packet(id);
+    end
+    descriptor_fifo.push_back(id);
+  endfunction
+
+  // RUN FRAME
+  task automatic start_run();
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    verbose = $test$plusargs("verbose");
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_gap[beam] = 0;
+      beam_enable[beam] = 1;
+      beam_stop_at[beam] = HISTORY;
+      residual_stall_percent[beam] = 0;
+      residual_hold[beam] = 0;
+      sent_count[beam] = 0;
+      residual_count[beam] = 0;
+    end
+    background_level = 24;
+    replica_pause_percent = 0;
+    packet_count = 0;
+    rst_n = 0;
+    axi_rst_n = 0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1;
+    axi_rst_n = 1;
+    core_rise_cycle = cycle;
+    axi_rise_cycle = cycle;
+    wait_cycles(8);
+    outputs_settled = 1;
+    $asserton;
+  endtask
+
+  // Runs the input until every cancelled packet has left the window, drains the
+  // residuals and compares the counters with the packets' planned outcomes.
+  task automatic finish_run(input bit check_counters);
+    int last_end;
+    int waited;
+    int expected;
+    int checked;
+    real worst;
+    logic [31:0] data;
+    for (int id = 0; id < packet_count; id++) begin
+      wait_streams(id, 60000);
+    end
+
+    // each beam runs until its last cancelled packet has left the window
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      last_end = 0;
+      for (int id = 0; id < packet_count; id++) begin
+        if (pkt_outcome[id] == OUTCOME_DONE && pkt_mask[id][beam] && pkt_inject_mask[id][beam]
+            && pkt_offset[id] + pkt_length[id] > last_end) begin
+          last_end = pkt_offset[id] + pkt_length[id];
+        end
+      end
+      waited = 0;
+      while (last_end > 0 && sent_count[beam] < last_end + WINDOW_SAMPLES + 8 && waited < 100000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (last_end > 0 && sent_count[beam] < last_end + WINDOW_SAMPLES + 8) begin
+        fail($sformatf("beam %0d stopped at %0d input samples", beam, sent_count[beam]));
+      end
+    end
+
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_enable[beam] = 0;
+      residual_hold[beam] = 0;
+      residual_stall_percent[beam] = 0;
+    end
+    wait_cycles(300);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      expected = 4 * (sent_count[beam] / 4 - WINDOW_WORDS);
+      if (expected < 0) begin
+        expected = 0;
+      end
+      if (residual_count[beam] != expected) begin
+        fail($sformatf("beam %0d sent %0d residuals after %0d input samples, expected %0d", beam,
+                       residual_count[beam], sent_count[beam], expected));
+      end
+    end
+    for (int id = 0; id < packet_count; id++) begin
+      if (pkt_outcome[id] == OUTCOME_DONE && pkt_descriptor_cycle[id] >= 0
+          && pkt_beams_checked[id] != $countones(pkt_mask[id] & pkt_inject_mask[id])) begin
+        fail($sformatf("tag %0d: only %0d of its beams were checked", pkt_tag[id], pkt_beams_checked[id]));
+      end
+      if (pkt_descriptor_cycle[id] < 0) begin
+        fail($sformatf("descriptor of tag %0d was never accepted", pkt_tag[id]));
+      end
+    end
+    if (!u_packets.idle()) begin
+      fail("descriptors or replica streams were left at the source");
+    end
+
+    // summary
+    worst = 1000.0;
+    checked = 0;
+    for (int id = 0; id < packet_count; id++) begin
+      if (pkt_beams_checked[id] > 0) begin
+        checked += pkt_beams_checked[id];
+        if (pkt_worst_depth[id] < worst) begin
+          worst = pkt_worst_depth[id];
+        end
+      end
+    end
+    if (checked > 0) begin
+      $display("worst cancellation %.1f dB over %0d packet beams", worst, checked);
+    end
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (u_beams.residual_spacing_errors[beam] > 0) begin
+        $display("beam %0d sent %0d residuals less than 4 cycles after the previous one", beam,
+                 u_beams.residual_spacing_errors[beam]);
+      end
+    end
+
+    if (check_counters) begin
+      expect_reg(REG_CNT_DONE, expected_count(OUTCOME_DONE), '1, "CNT_DONE");
+      expect_reg(REG_CNT_STALE, expected_count(OUTCOME_STALE), '1, "CNT_STALE");
+      expect_reg(REG_CNT_TIMEOUT, expected_count(OUTCOME_TIMEOUT), '1, "CNT_TIMEOUT");
+      expect_reg(REG_CNT_DESC_ERR, expected_count(OUTCOME_DESCRIPTOR), '1, "CNT_DESC_ERR");
+      expect_reg(REG_CNT_REP_ERR, expected_count(OUTCOME_REPLICA), '1, "CNT_REP_ERR");
+    end
+    reg_read(REG_STATUS, data);
+    if (data[4:0] != 0 || data[8] != 0) begin
+      fail($sformatf("STATUS %h: queue or packet still busy at the end", data));
+    end
+    verdict();
+  endtask
+
+  task automatic verdict();
+    wait_cycles(4);
+    if (error_count == 0) begin
+      $display("run %s finished at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures", error_count);
+    end
+    $finish;
+  endtask
+
+  // REGISTER OUTCOME AFTER A RESET DURING A TRANSFER
+  // The reset pulse starts delay core cycles after the transfer is posted, or
+  // before it when delay is negative.
+  logic [31:0] wait_limit_now;
+
+  task automatic reset_during_transfer(input bit is_write, input bit core, input bit axi,
+                                       input int delay, input int length);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    int accepted_cycle;
+    bit accepted_after;
+    logic [31:0] expected;
+    string label;
+
+    value = 32'h0008_0000 | 32'((delay + 64) * 16 + (core ? 4 : 0) + (axi ? 2 : 0) + (is_write ? 1 : 0));
+    label = $sformatf("%s with %s%s reset %0d cycles in", is_write ? "write" : "read", core ? "core" : "",
+                      axi ? " AXI" : "", delay);
+    u_axi.write_accept_cycle = -1;
+    u_axi.read_accept_cycle = -1;
+    fork
+      begin
+        wait_cycles(delay < 0 ? -delay : 0);
+        if (is_write) begin
+          u_axi.write(REG_WAIT_LIMIT, value, response, completed);
+        end else begin
+          u_axi.read(REG_WAIT_LIMIT, data, response, completed);
+        end
+      end
+      begin
+        wait_cycles(delay > 0 ? delay : 0);
+        pulse_resets(core, axi, length);
+      end
+    join
+    accepted_cycle = is_write ? u_axi.write_accept_cycle : u_axi.read_accept_cycle;
+    accepted_after = accepted_cycle >= 0 && core && accepted_cycle >= core_rise_cycle;
+    note($sformatf("%s: accepted on edge %0d, reset edges %0d to %0d, %s %b", label, accepted_cycle,
+                   core ? core_fall_cycle : axi_fall_cycle, (core ? core_rise_cycle : axi_rise_cycle) - 1,
+                   completed ? "answered" : "no answer", is_write ? response : response));
+
+    // the transfer itself
+    if (completed && core && accepted_after && response !== RESP_OKAY) begin
+      fail($sformatf("%s: accepted after the reset but answered %b", label, response));
+    end
+    if (completed && core && !accepted_after && response !== RESP_OKAY && response !== RESP_SLVERR) begin
+      fail($sformatf("%s: answered %b", label, response));
+    end
+    if (completed && !core && response !== RESP_OKAY) begin
+      fail($sformatf("%s: answered %b without a core reset", label, response));
+    end
+    if (!is_write && completed && response === RESP_OKAY) begin
+      if (core && accepted_after) begin
+        expected = WAIT_LIMIT_RESET;
+      end else begin
+        expected = wait_limit_now;
+      end
+      if (data !== expected) begin
+        fail($sformatf("%s: read %h, expected %h", label, data, expected));
+      end
+    end
+    if (!completed && !axi) begin
+      fail($sformatf("%s: no response", label));
+    end
+
+    // an access on the first AXI edge after the reset, and where the write landed
+    reg_read(REG_WAIT_LIMIT, data);
+    if (core) begin
+      expected = is_write && accepted_after ? value : WAIT_LIMIT_RESET;
+      if (data !== expected) begin
+        fail($sformatf("%s: WAIT_LIMIT reads %h afterwards, expected %h", label, data, expected));
+      end
+    end else if (is_write) begin
+      if (completed && data !== value) begin
+        fail($sformatf("%s: WAIT_LIMIT reads %h after an answered write of %h", label, data, value));
+      end else if (data !== value && data !== wait_limit_now) begin
+        fail($sformatf("%s: WAIT_LIMIT reads %h, neither %h nor %h", label, data, wait_limit_now, value));
+      end
+    end else if (data !== wait_limit_now) begin
+      fail($sformatf("%s: WAIT_LIMIT changed to %h", label, data));
+    end
+    wait_limit_now = data;
+    expect_reg(REG_CTRL, core ? 32'h0 : 32'h1, 32'h1, {label, ": CTRL"});
+    if (core) begin
+      reg_write(REG_CTRL, 32'h1);
+    end
+  endtask
+
+  task automatic sweep(input bit is_write, input bit core, input bit axi, input int first, input int last,
+                       input int length);
+    reg_write(REG_WAIT_LIMIT, 32'h0004_1000);
+    wait_limit_now = 32'h0004_1000;
+    for (int delay = first; delay <= last; delay++) begin
+      reset_during_transfer(is_write, core, axi, delay, length);
+      if (core) begin
+        reg_write(REG_WAIT_LIMIT, 32'h0004_1000);
+        wait_limit_now = 32'h0004_1000;
+      end
+    end
+  endtask
+
+  // TESTS
+  // Back-to-back 1,024-sample packets on all six beams. The scheduler is held
+  // until eight packets are committed, and the later ones commit while the
+  // first are processed, so the queue never runs dry. The last two cross the
+  // end of the ring.
+  // Each sample lies in about three packets. A beam keeps one amplitude within
+  // 25% for all of them, because a packet much weaker than its neighbours is
+  // limited by their cross-correlation and not by the design.
+  task automatic test_workload();
+    int ids[10];
+    int first_word;
+    int span;
+    int start;
+    int start_count[BEAMS];
+    real level[BEAMS];
+    start_run();
+    first_word = 40;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      level[beam] = random_real(4.0, 20.0);
+    end
+    for (int k = 0; k < 10; k++) begin
+      ids[k] = plan(6'h3F, 4 * (first_word + 90 * k) + random_range(0, 3), 1024, 6'h3F, 1.0, 1.0, 0.06);
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        pkt_amplitude[ids[k]][beam] = level[beam] * random_real(0.8, 1.25);
+      end
+      launch(ids[k]);
+    end
+    wait_sent(4 * 940);
+    reg_write(REG_CTRL, 32'h1);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      start_count[beam] = sent_count[beam];
+    end
+    start = cycle;
+    wait_streams(ids[9], 20000);
+
+    // No packet comes near eviction here, so no hold applies and every beam
+    // takes a sample every 4 cycles while the passes run.
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (sent_count[beam] - start_count[beam] < (cycle - start) / 4 - 2) begin
+        fail($sformatf("beam %0d took %0d samples in the %0d cycles of the passes, %0d at one every 4 cycles", beam,
+                       sent_count[beam] - start_count[beam], cycle - start, (cycle - start) / 4));
+      end
+    end
+    for (int k = 1; k < 10; k++) begin
+      if (pkt_estimate_first[ids[k]] <= pkt_estimate_first[ids[k - 1]]) begin
+        fail($sformatf("packet %0d started before packet %0d", k, k - 1));
+      end
+    end
+    span = pkt_estimate_first[ids[9]] - pkt_estimate_first[ids[0]];
+    $display("FIGURE packet_cycles %0d", (span + 8) / 9);
+    if ((span + 8) / 9 > PACKET_CYCLES_LIMIT) begin
+      $display("packet_cycles %0d is above the limit of %0d", (span + 8) / 9, PACKET_CYCLES_LIMIT);
+    end
+    finish_run(1);
+  endtask
+
+  // Every offset mod 4, lengths from 64 to 2,048 and replica gaps, then chains of
+  // packets processed back to back whose ranges share a word, with the shared
+  // word in each of the four banks.
+  task automatic test_offsets();
+    int offsets[8] = '{101, 230, 443, 702, 2781, 3042, 3120, 3231};
+    int lengths[8] = '{64, 136, 256, 2048, 256, 72, 104, 64};
+    int masks[8] = '{6'h01, 6'h03, 6'h3F, 6'h15, 6'h2A, 6'h30, 6'h12, 6'h3F};
+    int last;
+    start_run();
+    reg_write(REG_CTRL, 32'h1);
+    replica_pause_percent = 20;
+    for (int k = 0; k < 8; k++) begin
+      last = plan(masks[k], offsets[k], lengths[k], 6'h3F, 2.0, 40.0, 0.05);
+      launch(last);
+    end
+    for (int chain = 0; chain < 4; chain++) begin
+      plan_chain(16 * (208 + 26 * chain) + 4 * chain, 206 - 2 * chain);
+    end
+    wait_streams(last, 30000);
+    replica_pause_percent = 0;
+    finish_run(1);
+  endtask
+
+  // Three packets released together. The second starts overlap samples before
+  // the end of the first, and the third right after the second, so each pair
+  // shares a word. Their common samples make the first's estimate see the second,
+  // so a chain keeps one amplitude within 25% in each beam.
+  task automatic plan_chain(input int start, input int overlap_start);
+    int first;
+    int second;
+    int third;
+    int next;
+    real level;
+    next = start + overlap_start;
+    first = plan(6'h3F, start, 208, 6'h3F, 1.0, 1.0, 0.05);
+    second = plan(6'h3F, next, 136, 6'h3F, 1.0, 1.0, 0.05);
+    third = plan(6'h3F, next + 136, 64, 6'h3F, 1.0, 1.0, 0.05);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      level = random_real(3.0, 30.0);
+      pkt_amplitude[first][beam] = level * random_real(0.8, 1.25);
+      pkt_amplitude[second][beam] = level * random_real(0.8, 1.25);
+      pkt_amplitude[third][beam] = level * random_real(0.8, 1.25);
+    end
+    pkt_release_samples[first] = next + 200;
+    pkt_release_samples[second] = next + 200;
+    launch(first);
+    launch(second);
+    launch(third);
+  endtask
+
+  // Early, timed-out, stale and malformed descriptors, each followed by a good packet.
+  task automatic test_descriptors();
+    int early;
+    int far_ahead;
+    int held_beam;
+    int evicted;
+    int close;
+    int after_stale;
+    int empty_mask;
+    int too_long;
+    int odd_length;
+    int too_short;
+    int after_errors;
+    start_run();
+    reg_write(REG_WAIT_LIMIT, 1500);
+    reg_write(REG_CTRL, 32'h1);
+
+    early = plan(6'h3F, 200, 512, 6'h3F, 3.0, 30.0, 0.05);
+    pkt_release_samples[early] = 560;
+    far_ahead = plan(6'h3F, 9000, 64, 6'h00, 0.0, 0.0, 0.0);
+    pkt_outcome[far_ahead] = OUTCOME_TIMEOUT;
+    pkt_release_samples[far_ahead] = 0;
+    held_beam = plan(6'h21, 1300, 256, 6'h21, 3.0, 30.0, 0.05);
+    pkt_outcome[held_beam] = OUTCOME_TIMEOUT;
+    pkt_release_mask[held_beam] = 6'h01;
+    evicted = plan(6'h0F, 40, 64, 6'h0F, 3.0, 30.0, 0.05);
+    pkt_outcome[evicted] = OUTCOME_STALE;
+    pkt_release_mask[evicted] = 6'h01;
+    pkt_release_samples[evicted] = 4400;
+    close = plan(6'h0F, 400, 256, 6'h00, 0.0, 0.0, 0.0);
+    pkt_outcome[close] = OUTCOME_STALE;
+    pkt_release_mask[close] = 6'h01;
+    pkt_release_samples[close] = 4 * (100 + 1020);
+    after_stale = plan(6'h1F, 2002, 512, 6'h1F, 3.0, 30.0, 0.05);
+    empty_mask = plan(6'h00, 2000, 64, 6'h00, 0.0, 0.0, 0.0);
+    too_long = plan(6'h3F, 2100, 2056, 6'h00, 0.0, 0.0, 0.0);
+    odd_length = plan(6'h3F, 2200, 100, 6'h00, 0.0, 0.0, 0.0);
+    too_short = plan(6'h3F, 2300, 56, 6'h00, 0.0, 0.0, 0.0);
+    after_errors = plan(6'h1F, 2561, 256, 6'h1F, 3.0, 30.0, 0.05);
+    for (int id = far_ahead; id <= after_errors; id++) begin
+      pkt_release_hold[id] = 1;
+    end
+    for (int id = empty_mask; id <= too_short; id++) begin
+      pkt_outcome[id] = OUTCOME_DESCRIPTOR;
+      pkt_release_samples[id] = 0;
+    end
+    for (int id = early; id <= after_errors; id++) begin
+      launch(id);
+    end
+
+    // beam 5 stops inside the packet that then commits in beam 0 only
+    beam_stop_at[5] = 1480;
+
+    // early descriptor, then one that can never commit
+    wait_tag(early, OUTCOME_DONE, 8000);
+    pkt_release_hold[far_ahead] = 0;
+    wait_tag(far_ahead, OUTCOME_TIMEOUT, 4000);
+    pkt_release_hold[held_beam] = 0;
+    wait_tag(held_beam, OUTCOME_TIMEOUT, 8000);
+    beam_stop_at[5] = HISTORY;
+
+    // evicted, then too close to eviction with a good packet right behind it
+    pkt_release_hold[evicted] = 0;
+    wait_tag(evicted, OUTCOME_STALE, 40000);
+    pkt_release_hold[close] = 0;
+    pkt_release_hold[after_stale] = 0;
+    wait_tag(close, OUTCOME_STALE, 4000);
+    wait_tag(after_stale, OUTCOME_DONE, 4000);
+
+    // malformed descriptors take no replica stream
+    for (int id = empty_mask; id <= after_errors; id++) begin
+      pkt_release_hold[id] = 0;
+    end
+    wait_tag(after_errors, OUTCOME_DONE, 4000);
+    finish_run(1);
+  endtask
+
+  // Residual backpressure, catch-up at the fast rate, and the eviction hold.
+  task automatic test_backpressure();
+    int hold_packet;
+    int stalled;
+    int start_count[BEAMS];
+    int backlog;
+    int waited;
+    start_run();
+    reg_write(REG_CTRL, 32'h1);
+    residual_stall_percent[0] = 25;
+    residual_stall_percent[1] = 10;
+    hold_packet = plan(6'h08, 100, 64, 6'h08, 5.0, 30.0, 0.05);
+    pkt_release_mask[hold_packet] = 6'h08;
+    pkt_release_samples[hold_packet] = 4 * (25 + 1000);
+    pkt_cancel_delay[hold_packet] = 1500;
+    launch(plan(6'h3F, 300, 512, 6'h3F, 3.0, 30.0, 0.05));
+    launch(plan(6'h07, 900, 256, 6'h07, 3.0, 30.0, 0.05));
+    launch(plan(6'h04, 1500, 512, 6'h3F, 3.0, 30.0, 0.05));
+    launch(hold_packet);
+
+    // nominal rate once the window has filled
+    wait_streams(hold_packet, 40000);
+    wait_sent(4200);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_gap[beam] = 8;
+    end
+    wait_cycles(400);
+
+    // beam 2 residual held low
+    residual_hold[2] = 1;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      start_count[beam] = sent_count[beam];
+    end
+    wait_cycles(800);
+    stalled = sent_count[2] - start_count[2];
+    if (stalled > 16) begin
+      fail($sformatf("beam 2 took %0d samples while its residual output was held", stalled));
+    end
+    for (int beam = 3; beam < BEAMS; beam++) begin
+      if (sent_count[beam] - start_count[beam] < 96) begin
+        fail($sformatf("beam %0d took only %0d samples in 800 cycles while beam 2 was held", beam,
+                       sent_count[beam] - start_count[beam]));
+      end
+    end
+    residual_hold[2] = 0;
+    backlog = u_beams.due_count[2] - sent_count[2];
+    waited = 0;
+    while (u_beams.due_count[2] - sent_count[2] > 1 && waited < 8 * backlog + 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_beams.due_count[2] - sent_count[2] > 1) begin
+      fail($sformatf("beam 2 did not catch up a backlog of %0d samples in %0d cycles", backlog, waited));
+    end
+    note($sformatf("beam 2 caught up %0d samples in %0d cycles", backlog, waited));
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_gap[beam] = 0;
+    end
+    finish_run(1);
+  endtask
+
+  // Replica streams that end early or miss rep_last, each followed by a good packet.
+  task automatic test_replica_errors();
+    int ids[6];
+    int offsets[6] = '{200, 520, 1100, 1300, 1850, 1950};
+    int lengths[6] = '{256, 512, 136, 512, 64, 512};
+    int masks[6] = '{6'h3F, 6'h3F, 6'h3F, 6'h2D, 6'h3F, 6'h3F};
+    start_run();
+    reg_write(REG_CTRL, 32'h1);
+    replica_pause_percent = 25;
+    for (int k = 0; k < 6; k++) begin
+      ids[k] = plan(masks[k], offsets[k], lengths[k], 6'h3F, 3.0, 30.0, 0.05);
+      pkt_release_hold[ids[k]] = k != 0;
+    end
+    pkt_fault[ids[0]] = FAULT_EARLY_LAST;
+    pkt_fault_beats[ids[0]] = 20;
+    pkt_fault[ids[2]] = FAULT_MISSING_LAST;
+    pkt_fault[ids[4]] = FAULT_EARLY_LAST;
+    pkt_fault_beats[ids[4]] = 1;
+    for (int k = 0; k < 6; k++) begin
+      if (pkt_fault[ids[k]] != FAULT_NONE) begin
+        pkt_outcome[ids[k]] = OUTCOME_REPLICA;
+      end
+      launch(ids[k]);
+    end
+    for (int k = 0; k < 6; k++) begin
+      pkt_release_hold[ids[k]] = 0;
+      wait_tag(ids[k], pkt_outcome[ids[k]], 10000);
+    end
+    finish_run(1);
+  endtask
+
+  // Reset values, register access rules and a full descriptor queue.
+  task automatic test_registers();
+    logic [11:0] unmapped[8] = '{12'h00C, 12'h030, 12'h03C, 12'h058, 12'h0F8, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] read_only[9] = '{REG_STATUS, REG_LAST_TAG, REG_FINE_STEP, 12'h040, 12'h044, 12'h048,
+                                  12'h04C, 12'h050, REG_ID};
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit completed;
+    bit same_cycle;
+    int ids[30];
+    int mask;
+    int accepted;
+    bit busy_seen;
+    start_run();
+
+    // thirty short packets, released together once all are committed
+    for (int k = 0; k < 30; k++) begin
+      mask = random_range(1, 63);
+      ids[k] = plan(mask, 200 + 72 * k, 64, mask, 4.0, 40.0, 0.05);
+      pkt_release_samples[ids[k]] = 2500;
+      launch(ids[k]);
+    end
+
+    // reset values
+    check_reset_values("after reset");
+
+    // read and write registers
+    reg_write(REG_WAIT_LIMIT, 32'h000A_BCDE);
+    expect_reg(REG_WAIT_LIMIT, 32'h000A_BCDE, 32'h000F_FFFF, "WAIT_LIMIT");
+    reg_write(REG_WAIT_LIMIT, 32'hFFF1_2345);
+    expect_reg(REG_WAIT_LIMIT, 32'h0001_2345, 32'h000F_FFFF, "WAIT_LIMIT");
+    reg_write(REG_CTRL, 32'h1);
+    expect_reg(REG_CTRL, 32'h1, 32'h1, "CTRL");
+    reg_write(REG_CTRL, 32'h0);
+    expect_reg(REG_CTRL, 32'h0, 32'h1, "CTRL");
+    reg_write(REG_WAIT_LIMIT, WAIT_LIMIT_RESET);
+
+    // writes to read-only and unmapped addresses change nothing
+    foreach (read_only[k]) begin
+      reg_write(read_only[k], 32'hFFFF_FFFF);
+    end
+    foreach (unmapped[k]) begin
+      expect_reg(unmapped[k], 32'h0, '1, $sformatf("unmapped %h", unmapped[k]));
+      reg_write(unmapped[k], 32'hFFFF_FFFF);
+    end
+    check_reset_values("after writes to read-only and unmapped addresses");
+
+    // a write and a read of one register on the same edge
+    u_axi.write_and_read(REG_WAIT_LIMIT, 32'h0000_BEEF, write_response, read_data, read_response, completed,
+                         same_cycle);
+    if (!completed || write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
+      fail("simultaneous write and read of WAIT_LIMIT failed");
+    end else if (same_cycle && read_data !== WAIT_LIMIT_RESET) begin
+      fail($sformatf("read accepted with a write of WAIT_LIMIT returned %h, not the old value", read_data));
+    end else if (!same_cycle) begin
+      $display("write and read of WAIT_LIMIT offered together were accepted on AXI edges %0d and %0d, read %h",
+               u_axi.write_edge, u_axi.read_edge, read_data);
+    end
+    expect_reg(REG_WAIT_LIMIT, 32'h0000_BEEF, '1, "WAIT_LIMIT after the simultaneous write");
+
+    // responses held by the master
+    u_axi.response_delay = 12;
+    reg_write(REG_WAIT_LIMIT, 32'h0000_CAFE);
+    expect_reg(REG_WAIT_LIMIT, 32'h0000_CAFE, '1, "WAIT_LIMIT with held responses");
+    u_axi.response_delay = 0;
+    reg_write(REG_WAIT_LIMIT, WAIT_LIMIT_RESET);
+
+    // the queue fills against the stopped scheduler
+    wait_sent(2500);
+    wait_cycles(200);
+    accepted = 0;
+    for (int k = 0; k < 30; k++) begin
+      accepted += pkt_descriptor_cycle[ids[k]] >= 0;
+    end
+    if (accepted != QUEUE_ENTRIES) begin
+      fail($sformatf("queue took %0d descriptors, it holds %0d", accepted, QUEUE_ENTRIES));
+    end
+    if (desc_ready !== 1'b0 || desc_valid !== 1'b1) begin
+      fail("desc_ready is not low with a descriptor waiting on a full queue");
+    end
+    expect_reg(REG_STATUS, 32'(QUEUE_ENTRIES), 32'h1F, "STATUS queue level");
+    reg_write(REG_CTRL, 32'h1);
+    busy_seen = 0;
+    while (!pkt_streams_done[ids[29]] && cycle < 40000) begin
+      reg_read(REG_STATUS, data);
+      busy_seen |= data[8];
+    end
+    if (!busy_seen) begin
+      fail("STATUS never showed a packet in progress");
+    end
+    wait_cycles(100);
+    expect_reg(REG_STATUS, 32'h0, 32'h11F, "STATUS after the queue drained");
+    expect_reg(REG_CNT_DONE, 30, '1, "CNT_DONE");
+    expect_reg(REG_LAST_TAG, {22'h0, 2'(OUTCOME_DONE), 8'(pkt_tag[ids[29]])}, 32'h3FF, "LAST_TAG");
+    reg_write(REG_CNT_DONE, 32'h1234);
+    expect_reg(REG_CNT_DONE, 0, '1, "CNT_DONE after a clear");
+
+    // window filled in every beam
+    wait_sent(WINDOW_SAMPLES + 16);
+    wait_cycles(50);
+    expect_reg(REG_STATUS, 32'h003F_0000, 32'h003F_0000, "STATUS filled windows");
+    finish_run(0);
+  endtask
+
+  task automatic check_reset_values(input string when);
+    expect_reg(REG_CTRL, 32'h0, '1, {"CTRL ", when});
+    expect_reg(REG_WAIT_LIMIT, WAIT_LIMIT_RESET, '1, {"WAIT_LIMIT ", when});
+    expect_reg(REG_STATUS, 32'h0, '1, {"STATUS ", when});
+    expect_reg(REG_CNT_DONE, 32'h0, '1, {"CNT_DONE ", when});
+    expect_reg(REG_CNT_STALE, 32'h0, '1, {"CNT_STALE ", when});
+    expect_reg(REG_CNT_TIMEOUT, 32'h0, '1, {"CNT_TIMEOUT ", when});
+    expect_reg(REG_CNT_DESC_ERR, 32'h0, '1, {"CNT_DESC_ERR ", when});
+    expect_reg(REG_CNT_REP_ERR, 32'h0, '1, {"CNT_REP_ERR ", when});
+    expect_reg(REG_CNT_SAT, 32'h0, '1, {"CNT_SAT ", when});
+    expect_reg(REG_LAST_TAG, 32'h0, '1, {"LAST_TAG ", when});
+    expect_reg(REG_FINE_STEP, 32'h0, '1, {"FINE_STEP ", when});
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      expect_reg(REG_BEAM_PARAM + 12'(4 * beam), 32'h0, '1, $sformatf("BEAM_PARAM %0d %s", beam, when));
+    end
+    expect_reg(REG_ID, ID_VALUE, '1, {"ID ", when});
+  endtask
+
+  // Core reset in mid-traffic and in every cycle of an AXI write and read.
+  task automatic test_core_reset();
+    int first;
+    int queued;
+    start_run();
+    reg_write(REG_WAIT_LIMIT, 32'h0000_1234);
+    reg_write(REG_CTRL, 32'h1);
+    first = plan(6'h3F, 100, 512, 6'h3F, 3.0, 30.0, 0.05);
+    queued = plan(6'h3F, 700, 256, 6'h3F, 3.0, 30.0, 0.05);
+    pkt_release_samples[queued] = 0;
+    launch(first);
+    launch(queued);
+    launch(plan(6'h3F, 1000, 64, 6'h3F, 3.0, 30.0, 0.05));
+    while (pkt_estimate_first[first] < 0 && cycle < 20000) begin
+      wait_cycles(1);
+    end
+    wait_cycles(100);
+
+    // mid-traffic, with a packet in its estimate pass and one queued
+    pulse_resets(1, 0, 20);
+    check_reset_values("after a core reset");
+    reg_write(REG_CTRL, 32'h1);
+
+    sweep(1, 1, 0, -6, 16, RESET_CYCLES);
+    sweep(0, 1, 0, -6, 16, RESET_CYCLES);
+
+    // the window restarts and cancels again
+    launch(plan(6'h3F, 100, 512, 6'h3F, 3.0, 30.0, 0.05));
+    launch(plan(6'h15, 700, 256, 6'h3F, 3.0, 30.0, 0.05));
+    finish_run(1);
+  endtask
+
+  // AXI reset in mid-traffic: the beams and packets go on untouched.
+  task automatic test_axi_reset();
+    int first;
+    int id;
+    int sent_before[BEAMS];
+    int offsets[5] = '{200, 800, 1900, 2200, 2800};
+    int lengths[5] = '{512, 1024, 256, 512, 104};
+    int masks[5] = '{6'h3F, 6'h3F, 6'h2A, 6'h15, 6'h3F};
+    start_run();
+    reg_write(REG_CTRL, 32'h1);
+    replica_pause_percent = 10;
+    for (int k = 0; k < 5; k++) begin
+      id = plan(masks[k], offsets[k], lengths[k], 6'h3F, 3.0, 30.0, 0.05);
+      launch(id);
+      if (k == 0) begin
+        first = id;
+      end
+    end
+    while (pkt_estimate_first[first] < 0 && cycle < 20000) begin
+      wait_cycles(1);
+    end
+
+    // during the first estimate pass
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      sent_before[beam] = sent_count[beam];
+    end
+    pulse_resets(0, 1, 40);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (sent_count[beam] - sent_before[beam] < 8) begin
+        fail($sformatf("beam %0d took %0d samples during a 40-cycle AXI reset", beam,
+                       sent_count[beam] - sent_before[beam]));
+      end
+    end
+    expect_reg(REG_CTRL, 32'h1, 32'h1, "CTRL after an AXI reset");
+    sweep(1, 0, 1, -6, 16, RESET_CYCLES);
+    sweep(0, 0, 1, -6, 16, RESET_CYCLES);
+    finish_run(1);
+  endtask
+
+  // Both resets at their minimum lengths, alone, together and across transfers.
+  task automatic test_resets();
+    start_run();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_WAIT_LIMIT, 32'h0000_4321);
+
+    // core reset alone
+    pulse_resets(1, 0, RESET_CYCLES);
+    check_reset_values("after a minimum core reset");
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_WAIT_LIMIT, 32'h0000_4321);
+
+    // AXI reset alone
+    pulse_resets(0, 1, RESET_CYCLES);
+    expect_reg(REG_CTRL, 32'h1, '1, "CTRL after a minimum AXI reset");
+    expect_reg(REG_WAIT_LIMIT, 32'h0000_4321, '1, "WAIT_LIMIT after a minimum AXI reset");
+
+    // both, with the AXI reset shifted against the core reset
+    for (int shift = -3; shift <= 3; shift++) begin
+      fork
+        begin
+          wait_cycles(shift < 0 ? -shift : 0);
+          pulse_resets(1, 0, RESET_CYCLES);
+        end
+        begin
+          wait_cycles(shift > 0 ? shift : 0);
+          pulse_resets(0, 1, RESET_CYCLES);
+        end
+      join
+      check_reset_values($sformatf("after both resets %0d cycles apart", shift));
+    end
+    reg_write(REG_CTRL, 32'h1);
+
+    // in each cycle of a transfer between the domains
+    sweep(0, 1, 0, -4, 14, RESET_CYCLES);
+    sweep(1, 0, 1, -4, 14, RESET_CYCLES);
+    sweep(1, 1, 1, -4, 14, RESET_CYCLES);
+
+    launch(plan(6'h3F, 100, 256, 6'h3F, 3.0, 30.0, 0.05));
+    finish_run(1);
+  endtask
+
+  // Cancellation depth of clean packets with residual Doppler, phases in all
+  // four quadrants and amplitudes from 1.5 to 120.
+  task automatic test_depth();
+    int offsets[7] = '{100, 380, 921, 1962, 2043, 2580, 3110};
+    int lengths[7] = '{256, 512, 1024, 64, 512, 512, 128};
+    int masks[7] = '{6'h01, 6'h03, 6'h3F, 6'h3F, 6'h12, 6'h21, 6'h0C};
+    int dopplers[7] = '{0, 9000, -20000, 30000, -3000, 500, -30000};
+    real residuals[7] = '{0.0, 0.06, -0.125, 0.1, 0.125, 0.03, -0.08};
+    real amplitudes[6] = '{1.5, 6.0, 25.0, 120.0, 60.0, 3.0};
+    int ids[7];
+    int id;
+    int spikes;
+    logic [31:0] data;
+    real expected;
+    real seen;
+    real difference;
+    start_run();
+    reg_write(REG_CTRL, 32'h1);
+    background_level = 2;
+    for (int k = 0; k < 7; k++) begin
+      id = new_packet(masks[k], offsets[k], lengths[k], dopplers[k], residuals[k]);
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        if (masks[k][beam]) begin
+          pkt_amplitude[id][beam] = amplitudes[(beam + k) % 6];
+          pkt_phase[id][beam] = 0.25 * ((beam + k) % 4) + random_real(0.02, 0.23);
+        end
+      end
+      pkt_inject_mask[id] = masks[k];
+      pkt_release_hold[id] = k != 0;
+      ids[k] = id;
+    end
+    pkt_amplitude[ids[5]][0] = 60.0;
+    for (int k = 0; k < 7; k++) begin
+      launch(ids[k]);
+    end
+    u_beams.place_spikes(ids[5], 0, 2);
+    spikes = pkt_spike_count[ids[5]];
+
+    for (int k = 0; k < 7; k++) begin
+      id = ids[k];
+      pkt_release_hold[id] = 0;
+      wait_tag(id, OUTCOME_DONE, 10000);
+
+      // fine step against the residual Doppler
+      reg_read(REG_FINE_STEP, data);
+      expected = residuals[k] / real'(lengths[k]) * 16777216.0;
+      seen = real'($signed(data[23:0]));
+      if (seen - expected > 0.05 / real'(lengths[k]) * 16777216.0
+          || expected - seen > 0.05 / real'(lengths[k]) * 16777216.0) begin
+        fail($sformatf("tag %0d: FINE_STEP %0d, expected about %0d", pkt_tag[id], $rtoi(seen), $rtoi(expected)));
+      end
+
+      // amplitude code and phase of each masked beam
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        if (masks[k][beam]) begin
+          reg_read(REG_BEAM_PARAM + 12'(4 * beam), data);
+          expected = 256.0 * pkt_amplitude[id][beam] / CORDIC_GAIN;
+          seen = real'(data[31:16]);
+          if (seen > expected * 1.05 + 2.0 || seen < expected * 0.95 - 2.0) begin
+            fail($sformatf("tag %0d beam %0d: amplitude code %0d, expected about %0d", pkt_tag[id], beam,
+                           data[31:16], $rtoi(expected)));
+          end
+          expected = pkt_phase[id][beam] - $floor(pkt_phase[id][beam]);
+          seen = real'(data[15:0]) / 65536.0;
+          difference = seen - expected;
+          difference = difference - $floor(difference + 0.5);
+          if (difference > 0.016 || difference < -0.016) begin
+            fail($sformatf("tag %0d beam %0d: phase %.4f turns, expected about %.4f", pkt_tag[id], beam, seen,
+                           expected));
+          end
+        end
+      end
+    end
+    expect_reg(REG_CNT_SAT, 32'(spikes), '1, "CNT_SAT");
+    finish_run(1);
+  endtask
+
+  // The design's own assertions are held off until the first reset has gone
+  // through the synchronizers, because its state is random or X before that.
+  initial begin
+    $assertoff;
+  end
+
+  // DISPATCH
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload":       test_workload();
+      "offsets":        test_offsets();
+      "descriptors":    test_descriptors();
+      "backpressure":   test_backpressure();
+      "replica_errors": test_replica_errors();
+      "registers":      test_registers();
+      "core_reset":     test_core_reset();
+      "axi_reset":      test_axi_reset();
+      "resets":         test_resets();
+      "depth":          test_depth();
+      default: begin
+        $display("BENCH FAIL: unknown test '%s'", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
