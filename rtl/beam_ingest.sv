@@ -224,8 +224,8 @@ module beam_ingest (
   // OUTPUT HANDSHAKE
   // Valid holds until the detector takes the sample. res_out_ready feeds only
   // the enables of these output registers, so a sample is never sent twice and
-  // no path crosses the partition. The next sample is offered 3 cycles after
-  // one is taken, so samples leave at most one every 4 cycles.
+  // no path crosses the partition. The next sample is offered so that it can
+  // be taken 4 cycles after the last one at the earliest.
   assign sample_sent = res_out_valid & res_out_ready;
   assign offer = (offer_wait_q == 2'd0) & (sending_count_q != 3'd0) & ~res_out_valid;
 
@@ -246,7 +246,7 @@ module beam_ingest (
         sending_index_q <= sending_index_q + 2'd1;
       end
       res_out_valid <= offer | (res_out_valid & ~res_out_ready);
-      offer_wait_q <= sample_sent ? 2'd3 : offer_wait_q - {1'b0, offer_wait_q != 2'd0};
+      offer_wait_q <= sample_sent ? 2'd2 : offer_wait_q - {1'b0, offer_wait_q != 2'd0};
     end
   end
 
