@@ -446,7 +446,9 @@ Cancellation depth
 A clean packet is cancelled by at least 50 dB, counted as the packet's energy in the window
 over the energy left in its samples after the cancel pass. This holds for a replica of
 constant envelope, a residual Doppler after the coarse step within half a bin (at most
-1/(2L) turns a sample), any phase, and amplitudes that keep the window samples within 16 bits.
+1/(2L) turns a sample), any phase, and a packet gain over the replica from 4 to 160, which
+keeps the window samples within 16 bits. Below a gain of 4 the rounding of the window samples
+to 16 bits sets the floor.
 The reference model's study gives 53.8 dB as its worst case over 4,860 such packets.
 
 A replica whose envelope varies loses depth once there is residual Doppler, because the
