@@ -2,8 +2,15 @@
 package sic_tb_pkg;
 
   // LIMITS
-  // Cancellation depth of a clean packet, in dB below the packet energy.
+  // Cancellation depth in dB below the packet energy. The clean figure holds for a
+  // constant-envelope replica, a gain within the clean range, a residual Doppler
+  // within half a bin and no background.
   localparam real DEPTH_DB = 20.0;
+  localparam real CLEAN_DEPTH_DB = 50.0;
+  localparam real CLEAN_GAIN_LOW = 4.0;
+  localparam real CLEAN_GAIN_HIGH = 160.0;
+  localparam real CLEAN_RESIDUAL_TURNS = 0.5;   // times 1/L turns a sample
+  localparam int CLEAN_LEVEL = 90;              // I and Q of a clean replica sample
   localparam int PACKET_CYCLES_LIMIT = 576;
 
   // SIZES
@@ -72,6 +79,7 @@ package sic_tb_pkg;
 
   // REPLICA CONTROL
   int replica_pause_percent;
+  bit clean_packets;
 
   // PACKET TABLE
   int packet_count;
@@ -94,6 +102,7 @@ package sic_tb_pkg;
   int pkt_release_mask[MAX_PACKETS];
   bit pkt_release_hold[MAX_PACKETS];
   int pkt_spike_count[MAX_PACKETS];
+  bit pkt_clean[MAX_PACKETS];           // held to CLEAN_DEPTH_DB
 
   // PACKET OBSERVATIONS
   int pkt_descriptor_cycle[MAX_PACKETS];
@@ -198,8 +207,10 @@ package sic_tb_pkg;
     descriptor_fifo.delete();
   endfunction
 
-  // A new packet has a random QPSK-like replica, no signal and default handling.
-  // The caller sets amplitudes and phases and then places it in the beams.
+  // A new packet has a random replica, no signal and default handling. While
+  // clean_packets is set, the replica has a constant envelope and the packet is
+  // held to the clean depth. The caller sets amplitudes and phases and then
+  // places the packet in the beams.
   function automatic int new_packet(input int mask, input int offset, input int length,
                                     input int doppler, input real residual_turns);
     int id;
@@ -221,7 +232,10 @@ package sic_tb_pkg;
     end
     qpsk = next_random() % 2 == 0;
     for (int index = 0; index < MAX_LENGTH; index++) begin
-      if (qpsk) begin
+      if (clean_packets) begin
+        pkt_replica_i[id][index] = byte'(next_random() % 2 == 0 ? CLEAN_LEVEL : -CLEAN_LEVEL);
+        pkt_replica_q[id][index] = byte'(next_random() % 2 == 0 ? CLEAN_LEVEL : -CLEAN_LEVEL);
+      end else if (qpsk) begin
         pkt_replica_i[id][index] = byte'(random_range(96, 127) * (next_random() % 2 == 0 ? 1 : -1));
         pkt_replica_q[id][index] = byte'(random_range(96, 127) * (next_random() % 2 == 0 ? 1 : -1));
       end else begin
@@ -233,6 +247,7 @@ package sic_tb_pkg;
       pkt_amplitude[id][beam] = 0.0;
       pkt_phase[id][beam] = 0.0;
     end
+    pkt_clean[id] = clean_packets;
     pkt_inject_mask[id] = 0;
     pkt_outcome[id] = OUTCOME_DONE;
     pkt_fault[id] = FAULT_NONE;

@@ -399,6 +399,7 @@ module sic_top_tb;
     end
     background_level = 24;
     replica_pause_percent = 0;
+    clean_packets = 0;
     packet_count = 0;
     rst_n = 0;
     axi_rst_n = 0;
@@ -419,7 +420,9 @@ module sic_top_tb;
     int waited;
     int expected;
     int checked;
+    int clean_checked;
     real worst;
+    real clean_worst;
     logic [31:0] data;
     for (int id = 0; id < packet_count; id++) begin
       wait_streams(id, 60000);
@@ -476,6 +479,8 @@ module sic_top_tb;
     // summary
     worst = 1000.0;
     checked = 0;
+    clean_worst = 1000.0;
+    clean_checked = 0;
     for (int id = 0; id < packet_count; id++) begin
       if (pkt_beams_checked[id] > 0) begin
         checked += pkt_beams_checked[id];
@@ -483,9 +488,18 @@ module sic_top_tb;
           worst = pkt_worst_depth[id];
         end
       end
+      if (pkt_beams_checked[id] > 0 && pkt_clean[id]) begin
+        clean_checked += pkt_beams_checked[id];
+        if (pkt_worst_depth[id] < clean_worst) begin
+          clean_worst = pkt_worst_depth[id];
+        end
+      end
     end
     if (checked > 0) begin
       $display("worst cancellation %.1f dB over %0d packet beams", worst, checked);
+    end
+    if (clean_checked > 0) begin
+      $display("worst clean cancellation %.1f dB over %0d packet beams", clean_worst, clean_checked);
     end
     for (int beam = 0; beam < BEAMS; beam++) begin
       if (u_beams.residual_spacing_errors[beam] > 0) begin
@@ -1140,7 +1154,7 @@ module sic_top_tb;
     int masks[7] = '{6'h01, 6'h03, 6'h3F, 6'h3F, 6'h12, 6'h21, 6'h0C};
     int dopplers[7] = '{0, 9000, -20000, 30000, -3000, 500, -30000};
     real residuals[7] = '{0.0, 0.06, -0.125, 0.1, 0.125, 0.03, -0.08};
-    real amplitudes[6] = '{1.5, 6.0, 25.0, 120.0, 60.0, 3.0};
+    real amplitudes[6] = '{CLEAN_GAIN_LOW, 6.0, 25.0, 120.0, 60.0, CLEAN_GAIN_HIGH};
     int ids[7];
     int id;
     int spikes;
@@ -1150,7 +1164,8 @@ module sic_top_tb;
     real difference;
     start_run();
     reg_write(REG_CTRL, 32'h1);
-    background_level = 2;
+    background_level = 0;
+    clean_packets = 1;
     for (int k = 0; k < 7; k++) begin
       id = new_packet(masks[k], offsets[k], lengths[k], dopplers[k], residuals[k]);
       for (int beam = 0; beam < BEAMS; beam++) begin

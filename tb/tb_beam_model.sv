@@ -106,6 +106,9 @@ module tb_beam_model
           fail("bench packet beyond the recorded history");
           return;
         end
+        if (cancelled && pkt_mask[id][beam] && pkt_clean[id]) begin
+          check_clean(id, beam);
+        end
         for (int index = 0; index < length; index++) begin
           signal_i[beam][offset + index] += packet_signal_i(id, beam, index);
           signal_q[beam][offset + index] += packet_signal_q(id, beam, index);
@@ -126,6 +129,25 @@ module tb_beam_model
     end
   endfunction
 
+  // A packet held to the clean depth must be one that the figure covers.
+  function automatic void check_clean(input int id, input int beam);
+    real residual;
+    int wrong;
+    residual = (pkt_frequency[id] - real'(pkt_doppler[id]) / 16777216.0) * real'(pkt_length[id]);
+    wrong = 0;
+    for (int index = 0; index < pkt_length[id]; index++) begin
+      if (int'(pkt_replica_i[id][index]) ** 2 + int'(pkt_replica_q[id][index]) ** 2 != 2 * CLEAN_LEVEL ** 2) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0 || background_level != 0
+        || pkt_amplitude[id][beam] < CLEAN_GAIN_LOW || pkt_amplitude[id][beam] > CLEAN_GAIN_HIGH
+        || residual > CLEAN_RESIDUAL_TURNS || residual < -CLEAN_RESIDUAL_TURNS) begin
+      fail($sformatf("bench tag %0d beam %0d is not clean: gain %.2f, residual Doppler %.3f/L, background %0d, %0d replica samples off the envelope",
+                     pkt_tag[id], beam, pkt_amplitude[id][beam], residual, background_level, wrong));
+    end
+  endfunction
+
   // Background spikes on I that make the cancelled sample saturate low.
   function automatic void place_spikes(input int id, input int beam, input int count);
     int placed;
@@ -142,11 +164,16 @@ module tb_beam_model
       end
     end
     pkt_spike_count[id] = placed;
+
+    // The spikes enter the joint estimate of every beam, so the packet is no longer clean.
+    pkt_clean[id] = 0;
   endfunction
 
   // RESIDUAL CHECK
   function automatic void finish_depth(input int id, input int beam);
     real depth;
+    real needed;
+    needed = pkt_clean[id] ? CLEAN_DEPTH_DB : DEPTH_DB;
     if (error_energy[id][beam] <= 0.0) begin
       depth = 200.0;
     end else begin
@@ -157,9 +184,9 @@ module tb_beam_model
     end
     pkt_beams_checked[id]++;
     note($sformatf("tag %0d beam %0d cancelled to %.1f dB", pkt_tag[id], beam, depth));
-    if (depth < DEPTH_DB) begin
+    if (depth < needed) begin
       fail($sformatf("tag %0d (offset %0d, length %0d) beam %0d: residual only %.1f dB below the packet, %.1f dB needed",
-                     pkt_tag[id], pkt_offset[id], pkt_length[id], beam, depth, DEPTH_DB));
+                     pkt_tag[id], pkt_offset[id], pkt_length[id], beam, depth, needed));
     end
   endfunction
 
