@@ -1,0 +1,231 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD     := build
+NUM_CORES ?= 4
+export NUM_CORES
+
+include tools/tools.mk
+
+# KIT
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST      ?= LVT RVT
+vt_tag        = $(if $(filter SLVT,$(1)),SL,$(patsubst %VT,%,$(1)))
+cell_libs     = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+
+export TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF      := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export SET_RC_TCL  := $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SRAM_LEF           := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB           := $(LIB_DIR)/fakeram_256x64.lib
+SLOW_CELL_LIBS     := $(call cell_libs,SS)
+FAST_CELL_LIBS     := $(call cell_libs,FF)
+TYPICAL_CELL_LIBS  := $(call cell_libs,TT)
+
+# The platform's weak cells are barred everywhere. Synthesis also gets no scan
+# flops and no flops without a scan twin, so that every register can be swapped.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* \
+                         ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
+
+# DESIGN
+RTL_FILES ?= $(wildcard rtl/*.sv)
+export FLOW_DIR         := flow
+export SCAN_ENABLE_PORT := scan_en
+export SCAN_IN_PORT     := scan_in
+export SCAN_OUT_PORT    := scan_out
+export SCAN_OUT_BUFFER  := BUFx2_ASAP7_75t_R
+
+# Per level: the flow's SDC, the macros, and the blocks that stay boxes.
+VIEWS                    := $(BUILD)/sic_beam/views
+SDC_sic_beam             := constraints/sic_beam_func.sdc
+SDC_sic_top              := constraints/sic_top_func.sdc
+MACRO_LEFS_sic_beam      := $(SRAM_LEF)
+MACRO_LEFS_sic_top       := $(VIEWS)/sic_beam.lef
+SLOW_MACRO_LIBS_sic_beam := $(SRAM_LIB)
+SLOW_MACRO_LIBS_sic_top  := $(VIEWS)/sic_beam_slow.lib
+FAST_MACRO_LIBS_sic_beam := $(SRAM_LIB)
+FAST_MACRO_LIBS_sic_top  := $(VIEWS)/sic_beam_fast.lib
+BLACKBOXES_sic_beam      :=
+BLACKBOXES_sic_top       := sic_beam
+ASYNC_RESETS_sic_beam    :=
+ASYNC_RESETS_sic_top     := rst_n axi_rst_n
+CHECKS_sic_beam          := utilization macros pins layers
+CHECKS_sic_top           := outline macros pins layers
+
+FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl report.tcl scan.tcl $(1).tcl) $(wildcard $(FLOW_DIR)/$(1)_*.tcl)
+LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
+
+.PHONY: all ci place synth views pictures early bench mutants checks check-fault equivalence clean FORCE
+all: place views checks pictures
+
+# What CI runs on every landing. The mutant runs include lock, design and bench.
+ci: place views checks early mutants equivalence
+place: detail-sic_beam detail-sic_top
+synth: synth-sic_beam synth-sic_top
+pictures: picture-sic_beam picture-sic_top
+early: early-sic_beam early-sic_top
+bench: bench-sic_beam bench-sic_top
+mutants: mutants-sic_beam mutants-sic_top
+checks: check-sic_beam check-sic_top check-fault vt-sic_beam vt-sic_top
+equivalence: equivalence-sic_beam equivalence-sic_top
+
+# $(call stamp,FILES,WORDS) writes the checksums of FILES and the WORDS to the
+# target, and touches it only when they differ from what it holds. A stage
+# depends on its stamp alone, so it is redone when the content of its inputs
+# or settings changes, never for a date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# $(call run,LOG) runs the recipe's command into a log, and shows its end on failure.
+run = > $(1) 2>&1 || { tail -30 $(1); exit 1; }
+
+# Environment of a layout step of level $(1).
+stage_env = DESIGN_NAME=$(1) SDC_FILE=$(SDC_$(1)) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
+            ADDITIONAL_LEFS="$(MACRO_LEFS_$(1))" \
+            SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS_$(1))" \
+            FAST_LIB_FILES="$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS_$(1))" \
+            TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(SRAM_LIB)" \
+            SCAN_CHAIN_REPORT=$(BUILD)/$(1)/reports/scan_chains.txt \
+            REPORT_DIR=$(BUILD)/$(1)/reports
+
+# SYNTHESIS
+synth-%: $(BUILD)/%/synth.v ;
+
+$(BUILD)/%/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_$*) tools/synth.tcl $(SLOW_MACRO_LIBS_$*),$* $(VT_LIST) $(SYNTH_DONT_USE))
+
+$(BUILD)/sic_top/synth.sum: $(VIEWS)/sic_beam_slow.lib
+$(BUILD)/sic_top/floorplan.sum: $(VIEWS)/sic_beam_fast.lib
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
+	@echo "synthesis $*"
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@rm -rf $(@D)/stages
+	@SYNTH_TOP=$* SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_THREADS=$(NUM_CORES) SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SLOW_MACRO_LIBS_$*)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEFS="$(call LEFS,$*)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_$*) \
+	$(SYNTHESIZE) $(call run,$(@D)/logs/synth.log)
+
+# LAYOUT STAGES
+# floorplan: outline, scan swap, macros, pins, taps and power grid
+# place: global placement and scan stitching
+# detail: repair and detailed placement
+floorplan-%: $(BUILD)/%/floorplan.odb ;
+globalplace-%: $(BUILD)/%/place.odb ;
+detail-%: $(BUILD)/%/detail.odb ;
+
+$(BUILD)/%/floorplan.sum: FORCE | $(BUILD)/%/synth.v
+	$(call stamp,$(BUILD)/$*/synth.v $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/floorplan.tcl \
+	    $(MACRO_LEFS_$*) $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
+	@echo "floorplan $*"
+	@$(call stage_env,$*) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/floorplan.def \
+	$(LAYOUT) $(FLOW_DIR)/floorplan.tcl $(call run,$(@D)/logs/floorplan.log)
+	@grep -E "^(outline|macros|floorplan):" $(@D)/logs/floorplan.log
+
+$(BUILD)/%/place.sum: FORCE | $(BUILD)/%/floorplan.odb
+	$(call stamp,$(BUILD)/$*/floorplan.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/place.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.sum
+	@echo "global placement $*"
+	@$(call stage_env,$*) INPUT_DB=$(@D)/floorplan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/place.def \
+	$(LAYOUT) $(FLOW_DIR)/place.tcl $(call run,$(@D)/logs/place.log)
+	@grep -E "^(scan|place):" $(@D)/logs/place.log
+
+$(BUILD)/%/detail.sum: FORCE | $(BUILD)/%/place.odb
+	$(call stamp,$(BUILD)/$*/place.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/detail.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+
+$(BUILD)/%/detail.odb: $(BUILD)/%/detail.sum
+	@echo "detailed placement $*"
+	@$(call stage_env,$*) INPUT_DB=$(@D)/place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/detail.def OUTPUT_NETLIST=$(@D)/detail.v \
+	$(LAYOUT) $(FLOW_DIR)/detail.tcl $(call run,$(@D)/logs/detail.log)
+	@grep -E "^detail:" $(@D)/logs/detail.log
+
+# PARTITION VIEWS
+# From the partition's last database, one session a corner. The top
+# synthesizes and places against these.
+views: $(VIEWS)/sic_beam.lef $(VIEWS)/sic_beam_slow.lib $(VIEWS)/sic_beam_typical.lib $(VIEWS)/sic_beam_fast.lib
+
+$(BUILD)/sic_beam/views.sum: FORCE | $(BUILD)/sic_beam/detail.odb
+	$(call stamp,$(BUILD)/sic_beam/detail.odb $(SDC_sic_beam) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,)
+
+$(VIEWS)/sic_beam.lef $(VIEWS)/sic_beam_slow.lib: $(BUILD)/sic_beam/views.sum
+	@echo "slow views sic_beam"
+	@mkdir -p $(VIEWS)
+	@$(call stage_env,sic_beam) CORNERS=slow INPUT_DB=$(BUILD)/sic_beam/detail.odb \
+	OUTPUT_LIB=$(VIEWS)/sic_beam_slow.lib OUTPUT_LEF=$(VIEWS)/sic_beam.lef \
+	$(LAYOUT) $(FLOW_DIR)/views.tcl $(call run,$(BUILD)/sic_beam/logs/views_slow.log)
+
+$(VIEWS)/sic_beam_%.lib: $(BUILD)/sic_beam/views.sum
+	@echo "$* view sic_beam"
+	@mkdir -p $(VIEWS)
+	@$(call stage_env,sic_beam) CORNERS=$* INPUT_DB=$(BUILD)/sic_beam/detail.odb OUTPUT_LIB=$@ \
+	$(LAYOUT) $(FLOW_DIR)/views.tcl $(call run,$(BUILD)/sic_beam/logs/views_$*.log)
+
+# PICTURES
+picture-%: $(BUILD)/%/detail.png ;
+
+$(BUILD)/%/detail.png: $(BUILD)/%/detail.odb
+	@DEF_FILE=$(BUILD)/$*/detail.def IMAGE=$@ IMAGE_RESOLUTION=0.1 LEF_FILES="$(call LEFS,$*)" \
+	$(VIEWER) $(FLOW_DIR)/picture.tcl $(call run,$(@D)/logs/picture.log)
+
+# FLOORPLAN AND SCAN TARGETS
+# The floorplan's utilization, outline, macros, pins and layers, then the
+# placed layout's macros, keep-outs, pins and chains.
+check_env = LEF_FILES="$(call LEFS,$(1))" SETTINGS=$(FLOW_DIR)/$(1).tcl
+
+check-%: $(BUILD)/%/detail.odb
+	@$(call check_env,$*) DEF_FILE=$(BUILD)/$*/floorplan.def CHECKS="$(CHECKS_$*)" \
+	$(VIEWER) scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|floorplan check|Error)"; test $${PIPESTATUS[0]} -eq 0
+	@$(call check_env,$*) DEF_FILE=$(BUILD)/$*/detail.def CHECKS="macros keepouts pins chains" \
+	$(VIEWER) scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|floorplan check|Error)"; test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on a placed partition with one SRAM turned to R0.
+check-fault: $(BUILD)/sic_beam/detail.odb
+	@mkdir -p $(BUILD)/sic_beam/fault
+	@awk '!done && /fakeram_256x64/ && / FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' \
+	    $(BUILD)/sic_beam/detail.def > $(BUILD)/sic_beam/fault/turned.def
+	@if $(call check_env,sic_beam) DEF_FILE=$(BUILD)/sic_beam/fault/turned.def CHECKS="macros" \
+	    $(VIEWER) scripts/check_floorplan.tcl > $(BUILD)/sic_beam/fault/check.log 2>&1; then \
+	    echo "check-fault: the check passed a turned SRAM"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/sic_beam/fault/check.log
+	@echo "check-fault: the check failed on the turned SRAM, as it must"
+
+# SLVT share of the placed cells.
+vt-%: $(BUILD)/%/detail.odb
+	@python3 scripts/check_vt.py $(BUILD)/$*/detail.v 28
+
+# SIGN-OFF ITEMS
+# Constraints and taps on the placed layout, and the RTL's own checks.
+early-%: $(BUILD)/%/detail.odb views
+	signoff run signoff/$*.toml -j $(NUM_CORES) --early $(BUILD)/$*/detail.def --out $(BUILD)/signoff/$*.early
+
+bench-%:
+	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+
+mutants-%:
+	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.mutants
+
+# EQUIVALENCE
+# The last netlist of the flow, scan and all, against the RTL in functional mode.
+equivalence-%: $(BUILD)/%/detail.odb
+	@echo "equivalence $*"
+	@$(EQUIVALENCE) $* $(BUILD)/$*/detail.v $(BUILD)/$*/stages $(BUILD)/$*/equivalence \
+	    "$(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS_$*)" "$(BLACKBOXES_$*)" "$(ASYNC_RESETS_$*)" $(RTL_FILES)
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)/sic_beam $(BUILD)/sic_top $(BUILD)/signoff

@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME).tcl
+source $::env(FLOW_DIR)/report.tcl
+
+# REPAIR
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage detail
+if {[info exists IR_MACRO_POWER]} {
+    report_supply_drop $IR_MACRO_POWER
+}
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog $::env(OUTPUT_NETLIST)

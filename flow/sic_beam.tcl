@@ -1,0 +1,61 @@
+# FLOORPLAN
+set PLACE_SITE asap7sc7p5t
+set CORE_UTILIZATION 66            ;# standard cells with scan and macros over the core
+set CORE_MARGIN 1.0                ;# room between the die edge and the rows for the pins' vias
+
+# The width is chosen so that the top comes out TOP_ASPECT:1. Across, the top
+# adds five 4 um channels and two 2 um edges to the six partitions. Down, it
+# adds the 4 um north margin, the 25.65 um strip, the 4 um channel over it
+# and its 1 um south core margin (see flow/sic_top.tcl).
+set TOP_ASPECT 2.0
+set TOP_EXTRA_WIDTH 24.0
+set TOP_EXTRA_HEIGHT 34.65
+
+set NORTH_UNITS {u_beam_ingest.*}  ;# units of the band under the north pins
+set SOUTH_UNITS {u_replica_input.* u_phase_ramp.* u_pass_control.*}
+set BAND_MIN 5.4                   ;# least band, for the port buffers
+
+# MACROS
+set SRAM_MASTER fakeram_256x64
+set SRAM_BANK_PATTERN {bank\D*(\d+)}    ;# bank index in the SRAM's instance name
+set SRAM_A_PATTERN {*sram_a*}           ;# SRAM A of a bank, positions 0 and 1
+set MACRO_PIN_KEEPOUT 1.08              ;# hard keep-out along the pin face, 20 sites
+set MACRO_PIN_ZONE 4.32                 ;# soft blockage beyond it for hold buffers
+
+# PINS
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set NORTH_PINS {beam_in_* res_out_*}
+
+# TAPS
+# Rows stop MACRO_PIN_KEEPOUT short of the SRAM pin faces.
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE 25
+set MACRO_ROWS_HALO_X $MACRO_PIN_KEEPOUT
+set MACRO_ROWS_HALO_Y 0.54
+
+# POWER GRID
+# Partition supply pins are its M6 straps, which the top meets from M7. The
+# drop is set by the rails' way to the nearest M5 strap: with each SRAM at
+# 6.7 mW and the cells at the slow corner's default activity (about 150 mW in
+# all), the estimate after placement gave 1.7% at an M5 pitch of 5.4 um and
+# 1.0% at 2.7 um, against the 1% that the partition may take.
+set SUPPLY_PIN_LAYER M6
+set IR_MACRO_POWER {fakeram_256x64 0.0067}
+set PDN_M5_WIDTH 0.12
+set PDN_M5_SPACING 0.072
+set PDN_M5_PITCH 2.7
+set PDN_M6_WIDTH 0.288
+set PDN_M6_SPACING 0.096
+set PDN_M6_PITCH 5.4
+
+# PLACEMENT
+# Global routing of the placed partition overflowed 128 tracks at a density of
+# 0.70 (M3 past the SRAM corners) and 45 at 0.62 with the wider pin zone.
+set PLACE_DENSITY 0.62
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+
+# SCAN
+set SCAN_CHAINS 8
+set SCAN_NOT_LAST {}

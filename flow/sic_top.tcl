@@ -1,0 +1,65 @@
+# FLOORPLAN
+# Six partitions in one row along the north edge at the partition pitch, the
+# logic strip under them along the south edge.
+set PLACE_SITE asap7sc7p5t
+set PARTITION_MASTER sic_beam
+set PARTITION_PATTERN {u_beam_(\d+)}   ;# partition index in the instance name
+set PARTITION_CHANNEL 4.0              ;# plain channel between partitions
+set EDGE_MARGIN 2.0                    ;# east and west, half a channel
+set CORE_MARGIN 1.0                    ;# keeps the rails and straps off the die edge
+set NORTH_MARGIN 4.0                   ;# port buffers for the beam pins
+set STRIP_CHANNEL 4.0                  ;# between the strip and the partitions' south pins
+
+# About 700 signals run east and west beside the estimator: the shared
+# replica and command buses (118), the own command and return wires of three
+# partitions (3 x 115) and the estimator's results to the register file at
+# the west end (about 220). They take three quarters of the M4 and M6 tracks,
+# and M2 stays with the strip's own cells.
+set STRIP_SIGNALS 700
+set STRIP_TRACK_SHARE 0.75
+set STRIP_LAYERS {M4 M6}
+
+# PINS
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set WEST_PINS {desc_* rep_*}
+set AXI_PINS {axi_*}
+set AXI_SPAN 0.3                        ;# west share of the south edge for the AXI pins
+
+# TAPS
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE 25
+set MACRO_ROWS_HALO_X [expr {$PARTITION_CHANNEL / 2}]
+set MACRO_ROWS_HALO_Y 0.54
+
+# POWER GRID
+# Strip cells on M1 rails doubled on M2, M5 and M6 straps in the strip, M7
+# straps over everything that reach the partitions' M6 pins, and M8 and M9 for
+# the supply. The via pitches keep V6 and V8 arrays inside the deck's spacing.
+set SUPPLY_PIN_LAYER M9
+set PDN_M5_WIDTH 0.12
+set PDN_M5_SPACING 0.072
+set PDN_M5_PITCH 5.4
+set PDN_M6_WIDTH 0.288
+set PDN_M6_SPACING 0.096
+set PDN_M6_PITCH 5.4
+set PDN_M7_WIDTH 0.544
+set PDN_M7_SPACING 0.128
+set PDN_M7_PITCH 10.8
+set PDN_M8_WIDTH 1.6
+set PDN_M8_SPACING 1.0
+set PDN_M8_PITCH 21.6
+set PDN_M9_WIDTH 1.6
+set PDN_M9_SPACING 1.0
+set PDN_M9_PITCH 21.6
+set PDN_V6_CUT_PITCH 0.078
+set PDN_V8_CUT_PITCH 0.114
+
+# PLACEMENT
+set PLACE_DENSITY 0.70
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# SCAN
+set SCAN_CHAINS 4
+set SCAN_NOT_LAST {u_core_reset_sync.stage1_q* u_axi_reset_sync.stage1_q*}

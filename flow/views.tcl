@@ -1,0 +1,12 @@
+# A timing model would fold the port drivers into every arc, so the views
+# are written from the constraints without them.
+proc set_driving_cell {args} {}
+
+source $::env(FLOW_DIR)/load.tcl
+estimate_parasitics -placement
+
+# VIEWS
+write_timing_model -corner $::env(CORNERS) -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(OUTPUT_LIB)
+if {[info exists ::env(OUTPUT_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
+}
