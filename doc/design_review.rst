@@ -24,14 +24,14 @@ runs of the top testbench or of the flow that cover each case.
      - The detector finds packets in the raw beams and uses residuals for weaker ones. The
        offset is a 16-bit sample index, so stale and early descriptors are recognized, dropped
        and counted.
-     - drops, with a stale, an early and a never committed descriptor. Not run yet.
+     - Bench run descriptors, with a stale, an early and a never committed descriptor. Passes (run B1).
    * - 2
      - The estimate pass read the window about two edges earlier than the cancel pass. Packet A
        (offset 0, L = 1,024) then wrote back word 254 on the edge where packet B (offset 1,016)
        read it, and one offset in four collided even without shared words.
      - serious
      - Both passes issue the read for a beat on the same edge after the top input register.
-     - Bank assertions in every run, and shared_words over all four bank phases. Not run yet.
+     - Bank assertions in every run, and bench run offsets with shared words over all four bank phases. Passes (run B1).
    * - 3
      - Aligning the replica to the window words made a misaligned packet's samples reach the
        lanes 5 cycles after the top input register, later with gaps in the stream, and split a
@@ -39,14 +39,14 @@ runs of the top testbench or of the flow that cover each case.
      - serious
      - Lane j takes replica sample 4t + j unrotated, and ``word_align`` rotates window words
        and terms by offset mod 4 with a one-word hold.
-     - Lane input assertion in all six partitions, and offsets with replica gaps. Not run yet.
+     - Lane input assertion in all six partitions, and bench run offsets with replica gaps. Passes (run B1).
    * - 4
      - A 16 um strip had 583 M4 and M6 tracks for 625 to 777 east-west signals beside the
        estimator, and M7 over the partitions runs only north and south.
      - serious
      - The common command fields share one bus. The strip height is derived from the wire
        count at half use of M2, M4 and M6 (576 wires, 26 um, top 492 by 240 um).
-     - Top global route, with its overflow and the strip's congestion map. Not run yet.
+     - Top global route, with its overflow and the strip's congestion map. Not run yet; the strip is 25.65 um for 700 signals (run P8).
    * - 5
      - Registering ``scan_en`` and ``test_mode`` at the partition boundary put them in a scan
        chain, and the partition's scan enable followed shifted data from the second shift
@@ -70,14 +70,14 @@ runs of the top testbench or of the flow that cover each case.
      - serious
      - The estimator moves each phase back by the combined step times (L - 1)/2 and corrects
        the magnitude. The division by L/2 is a linear-mode CORDIC within its 30 cycles.
-     - depth, with residual Doppler. Not run yet.
+     - Bench run depth, with residual Doppler, and the model's study. Passes, 59.3 dB worst against 50 dB.
    * - 8
      - Only the rotator's CORDIC gain was folded. The estimate rotation and the vectoring each
        scale by 1.647, which left a residual of 1.7 times the packet.
      - serious
      - One constant 1/G^3 folds the three gains, and the linear-mode CORDIC gets normalized
        inputs that keep its quotient below 2.
-     - depth. Not run yet.
+     - Bench run depth and the model's study. Passes.
    * - 9
      - The locked cell ceilings (84,000 and 60,000) are twice the planned sizes, so the size
        check would pass a partition of 126,000 cells, more than sign-off fits.
@@ -85,19 +85,19 @@ runs of the top testbench or of the flow that cover each case.
      - None. The lock is a ceiling, because synthesis settings alone move the count by half.
        The plan keeps 42,000 and 30,000 and sets the lane count against them at the first
        synthesis.
-     - Cell counts of the first synthesis. Not run yet.
+     - Cell counts of the first synthesis: 49,319 in the partition and 33,317 in the top (runs P1 and P3).
    * - 10
      - The replica streams of a dropped packet were not drained, and the next packet would have
        taken them.
      - minor
      - The scheduler accepts and discards both streams of a dropped packet.
-     - drops, with a dropped packet followed by a good one. Not run yet.
+     - Bench run descriptors, with a dropped packet followed by a good one. Passes (run B1).
    * - 11
      - Fourteen micro-rotations reach only about 100 degrees, while the phases span the whole
        circle.
      - minor
      - A quadrant pre-rotation in every CORDIC.
-     - depth, with phases in all four quadrants. Not run yet.
+     - Bench run depth, with phases in all four quadrants. Passes.
    * - 12
      - Sign-off adds the 3 mW of an SRAM to its Liberty clock power (about 3.6 mW), so each SRAM
        counts about 6.7 mW rather than the 3 mW that the grid assumed.
@@ -113,14 +113,14 @@ runs of the top testbench or of the flow that cover each case.
        estimate command until the cancel write-backs land. The start check keeps margin M, and
        this packet (C - w0 = 1,000 > 986) is dropped as stale. An input can stall, but a packet
        is not corrupted.
-     - backpressure, with remodulator pauses between the streams, and drops. Not run yet.
+     - Bench run backpressure, with a cancel stream delayed past the eviction point, and descriptors. Passes (run B1).
    * - 14
      - Ingest and residuals ran at exactly the sample rate, so a beam that stalled once never
        caught up and its shared packets were eventually all dropped.
      - serious
      - Ingest and the residual output take up to one sample every 4 cycles, and M is counted
        at that rate.
-     - backpressure, catching up after a stall, and workload. Not run yet.
+     - Bench run backpressure, catching up after an 800-cycle stall, and workload. Passes (run B1).
    * - 15
      - After a core reset the remodulator still held old streams, and replicas were paired with
        the wrong descriptors.
@@ -128,7 +128,7 @@ runs of the top testbench or of the flow that cover each case.
      - The detector and the remodulator discard outstanding packets while ``rst_n`` is low.
        ``rep_last`` ends each stream, a length mismatch drops the packet (CNT_REP_ERR), and
        the scheduler resynchronizes on the next ``rep_last``.
-     - core_reset and replica_errors. Not run yet.
+     - Bench runs core_reset and replica_errors. Passes (run B1).
    * - 16
      - A short core reset could pass the AXI slave unseen and hang it, or let it accept an
        access during the reset.
@@ -137,10 +137,10 @@ runs of the top testbench or of the flow that cover each case.
        4 ``clk`` cycles later, and the slave treats the core as in reset until that delayed
        reset ends. ``rst_n`` lasts at least 16 ``clk`` cycles and ``axi_rst_n`` at least 8
        ``axi_clk`` cycles.
-     - reset_min, core_reset and axi_reset. Not run yet.
+     - Bench runs resets, core_reset and axi_reset. Passes (run B1).
    * - 17
      - A core reset between the AW and W handshakes broke the AXI protocol and could write the
        wrong register.
      - serious
      - AW and W are accepted only together, in one cycle.
-     - core_reset and queue_axi. Not run yet.
+     - Bench runs core_reset and registers. Passes (run B1).

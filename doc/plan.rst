@@ -305,21 +305,27 @@ Floorplan
 Beam partition
 ~~~~~~~~~~~~~~
 
-The partition outline is about 78 by 207 um. Its 42,000 cells at about 0.12 um2 take 5,040 um2,
-and the eight SRAMs of 16.72 by 42 um take 5,618 um2. At 66% utilization (cells and macros over
-the core) that needs 10,658 / 0.66 = 16,148 um2. The height is set by four SRAMs stacked in a
-column (168 um) plus about 12 um for the north band and 27 um for the south band, and the width
-then follows as 16,148 / 207 = 78 um. We recompute the outline from the first synthesized
-netlist with scan, round it to the placement grid and then keep it fixed.
+The plan's first estimate was about 78 by 207 um. Its 42,000 cells at about 0.12 um2 take
+5,040 um2, and the eight SRAMs of 16.72 by 42 um take 5,618 um2. At 66% utilization (cells and
+macros over the core) that needs 10,658 / 0.66 = 16,148 um2, and a column of four SRAMs (168 um)
+with the north and south bands gave the height.
+
+The first synthesized netlist with scan (run P5) took 7,030 um2 of cells, not 5,040, so the
+core needs (7,030 + 5,618) / 0.66 = 19,164 um2. The area is fixed by the 66% start, so the
+partition's width decides the top's shape (see Top below). We take the width that makes the
+top 2:1: six partitions of width W at a 4 um channel pitch, over a strip and margins of about
+34 um, give 6 x (W + 4) = 2 x (19,164 / W + 34), whose root rounded to the placement grid is a
+core of 83.05 by 230.85 um and a die of 85.104 by 233.010 um (utilization 65.97% at the start).
+The flow's outline script does this sum from the synthesized area, so the outline follows the
+netlist until RTL freeze and is then kept fixed.
 
 * The four A SRAMs form a column along the west edge, mirrored so that their pins face east.
   The four B SRAMs form a column along the east edge in R0, with their pins facing west. Each
   column is stacked without gaps, which leaves no short rows between the SRAMs.
 * Bank b's two SRAMs sit at the same height and face each other across the middle column. A
-  2 um halo on each pin face leaves a middle column of 78 - 2 x (16.72 + 2) = 40.56 um.
-* Standard cells then have 9,856 um2 of free area, which the planned cells fill to 51%. This
-  leaves room for the growth of up to a quarter that sizing and hold repair usually add after
-  the scan netlist.
+  2 um halo on each pin face leaves a middle column of 83.05 - 2 x (16.72 + 2) = 45.6 um.
+* Standard cells then have about 13,550 um2 of free area, which the synthesized cells with
+  scan fill to 52%. Repair and the clock tree take this to 67.6% of the core (run P8).
 
 .. list-table::
    :header-rows: 1
@@ -347,11 +353,13 @@ partition's supply pins are on M6.
 Top
 ~~~
 
-The six partitions stand in one row along the north edge, all in R0, at a pitch of 82 um with
-4 um plain channels between them. The width is 2 + 6 x 78 + 5 x 4 + 2 = 492 um. The height is
-a 4 um north margin for the beam port buffers, the 207 um partitions, a 3 um halo under them
-that keeps the partition pins free, and the 26 um logic strip along the south edge, 240 um in
-all. The outline is thus 492 by 240 um, or 2.05 to 1.
+The six partitions stand in one row along the north edge, all in R0, at a pitch of 89.104 um
+with 4 um plain channels between them. The height is a 4 um north margin for the beam port
+buffers, the 233.010 um partitions, a halo under them that keeps the partition pins free, and
+the 25.65 um logic strip along the south edge. The die is 534.624 by 267.840 um, 2.00 to 1
+(run P8). With the first estimate of 78 by 207 um partitions it would have been 492 by 240 um;
+at the planned 78 um width and the real area it was 492 by 289 um, 1.70 to 1, which the outline
+check failed.
 
 Over the partitions the top has only M7, which runs north and south. All east-west signals of
 the top therefore run in the strip on M2, M4 and M6. The busiest point is the west side of the joint

@@ -1,0 +1,90 @@
+Runs
+====
+
+One row a run that decided something. Slack is the slow-corner setup slack of the placed
+design (ideal clocks, estimated wires), in ps. Hold, overflow and DRC are not measured before
+the clock tree and routing, so they stand as "not run".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P1
+     - sic_beam
+     - detailed placement
+     - +16.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 78.0 x 262.7 um, 54,472 cells
+     - `p1_first_partition.rst`
+   * - P3
+     - sic_top
+     - detailed placement
+     - -165 then -4.8
+     - not read
+     - not run
+     - not run
+     - not run
+     - 492 x 296 um, 33,317 cells synthesized
+     - `p3_top_north_margin.rst`
+   * - P4
+     - sic_beam
+     - detailed placement, grid
+     - +19.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - as P2
+     - `p4_partition_grid.rst`
+   * - P5
+     - both
+     - detailed placement
+     - +19.6 / -8.2
+     - 0 / -28
+     - not run
+     - 128 tracks (partition)
+     - not run
+     - partition 85.1 x 233.0 um, top 534.6 x 267.8 um
+     - `p5_outline_two_to_one.rst`
+   * - P6
+     - sic_beam
+     - global route on the placed database
+     - +17.6
+     - 0
+     - not run
+     - 45 tracks
+     - not run
+     - as P5
+     - `p6_partition_congestion.rst`
+   * - P8
+     - both
+     - detailed placement
+     - +12.3 / -25.0
+     - 0 / -202
+     - not run
+     - 264 tracks (partition)
+     - not run
+     - 50,719 and 37,979 cells
+     - `p8_unit_bands.rst`
+   * - B1
+     - sic_top
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - packet_cycles 568
+     - `b1_bench_pacing.rst`

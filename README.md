@@ -1,0 +1,78 @@
+# Sabie-SIC joint interference canceller
+
+Sabie-SIC is the six-beam joint interference canceller of a satellite IoT gateway ASIC, in
+ASAP7 at 1.35 GHz. It keeps the last 4,096 samples of each of six beams in SRAM and subtracts
+a scaled, rotated and Doppler-shifted copy of each decoded packet from every beam that carries
+it, with one Doppler estimate shared by the beams. One beam partition, `sic_beam` (eight
+256x64 SRAMs), is hardened once and placed six times under the top level, `sic_top`, which
+holds the descriptor queue, the scheduler, the replica broadcast, the joint estimator and the
+register file.
+
+![Placed top level: six partitions in a row over the south logic strip](doc/images/sic_top_placed.png)
+
+The design is **not signed off**. Both levels are placed; clock trees, routing, GDS and the
+sign-off run are the next work. What is open is listed in `signoff/pending` and below.
+
+## Targets and results
+
+Figures from the flow at commit `379f4cd` (runs P8 and P9 in `runs/`) and the sign-off bench
+at commit `76f854b`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, SS with 5% OCV | 740.7 ps | placed WNS +12.3 ps (partition), -25.0 ps (top) | P8 |
+| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`) | B1 |
+| Cancellation depth, clean packet | 50 dB | 59.3 dB worst over 19 packet beams | bench `depth` |
+| Partition utilization at start | 66% | 65.97% | P8 |
+| Top outline | about 2:1, channels at most 8 um | 534.6 x 267.8 um (2.00:1), 4 um channels | P8 |
+| Partition outline | derived | 85.104 x 233.010 um | P8 |
+| Partition cells (planned 42,000, lock 84,000) | | 46,157 synthesized, 50,719 placed | P8 |
+| Top cells of its own (planned 30,000, lock 60,000) | | 33,486 synthesized, 37,979 placed | P8 |
+| SLVT share | at most 28% | 0% at both levels | P8 |
+| Partition IR drop | 1% | 0.89% (estimate at placement) | P7 |
+| Equivalence of the placed netlist with the RTL | proved | proved at both levels | P9 |
+| Lanes per beam | 2 to 4 | 4 (2 and 3 not built) | |
+| Hold, routing, DRC, LVS, flat timing | | not run yet | |
+
+## Building
+
+The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
+Verilator, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's
+sign-off and judges every level. The synthesis, layout, simulation and equivalence tools, their
+versions and the step that each runs are listed in `tools/README.rst`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: both levels through placement, own floorplan and Vt checks, `signoff --early` on each placed level, the bench and mutants through `signoff`, and equivalence of each placed netlist with the RTL |
+| `make all` | Both levels through placement, the partition's views, checks and pictures |
+| `python3 model/sic_run.py depth` | The reference model's cancellation-depth study |
+
+`build/` holds every result and is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/` | Self-checking top-level testbench (its own README lists the runs) |
+| `model/` | Bit-exact reference model and the generators of `tests/cases/` and `rtl/loss_table.sv` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Floorplan, macro and pin placement, power grid, scan and placement scripts |
+| `scripts/` | Own checks: floorplan targets, Vt share |
+| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `designs/` | Design descriptions for the sign-off command |
+| `doc/` | Plan, interface specification and design review |
+| `runs/` | Run table and records |
+| `tools/` | Everything that names a particular tool |
+
+## Open items
+
+- Clock trees, routing, GDS, hold, the partition's final views and the sign-off run at both
+  levels have not been run.
+- The partition's global route at placement overflows on M3 and M5 around the SRAM corners
+  (264 tracks with the unit bands, run P8).
+- The top's worst placed path is inside the joint estimator, a product and a sum in one
+  cycle (run P8).
+- Only four lanes per beam are built.
+- Flat timing across both levels, the scan shift simulation and the four-state reset
+  simulation have no script yet.
