@@ -73,7 +73,7 @@ pictures: picture-sic_beam picture-sic_top
 early: early-sic_beam early-sic_top
 bench: bench-sic_beam bench-sic_top
 mutants: mutants-sic_beam mutants-sic_top
-checks: check-sic_beam check-sic_top check-fault vt-sic_beam vt-sic_top
+checks: check-sic_beam check-sic_top check-fault vt-sic_beam vt-sic_top slack-sic_beam slack-sic_top slack-fault
 equivalence: equivalence-sic_beam equivalence-sic_top
 
 # $(call stamp,FILES,WORDS) writes the checksums of FILES and the WORDS to the
@@ -217,6 +217,19 @@ bench-%:
 
 mutants-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.mutants
+
+# SLACK
+# Negative placed slack fails unless signoff/pending lists it; the fault run
+# holds the top's slack to an empty list and must fail.
+slack-%: $(BUILD)/%/detail.odb
+	@python3 scripts/check_slack.py $(BUILD)/$*/logs/detail.log $* signoff/pending
+
+slack-fault: $(BUILD)/sic_top/detail.odb
+	@mkdir -p $(BUILD)/sic_top/fault
+	@: > $(BUILD)/sic_top/fault/empty_pending
+	@if python3 scripts/check_slack.py $(BUILD)/sic_top/logs/detail.log sic_top $(BUILD)/sic_top/fault/empty_pending; then \
+	    echo "FAIL  slack check passed an unlisted negative slack"; exit 1; \
+	else echo "PASS  slack check fails on an unlisted negative slack"; fi
 
 # EQUIVALENCE
 # The last netlist of the flow, scan and all, against the RTL in functional mode.
