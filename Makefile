@@ -216,7 +216,7 @@ bench-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/$*.bench
 
 mutants-%:
-	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.mutants
+	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.mutants
 
 # SLACK
 # Negative placed slack fails unless signoff/pending lists it; the fault run
