@@ -6,3 +6,9 @@ SYNTHESIZE   = gatesyn tools/synth.tcl
 LAYOUT       = laypnr -exit
 VIEWER       = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 EQUIVALENCE  = bash tools/equivalence.sh
+
+# $(call simulate,TOP,FILE_LIST,DEFINES,PLUSARGS) runs a testbench in four
+# states and exits non-zero on $fatal, $error or a failed assertion. The gate
+# version turns the cell models' delays and timing checks off.
+simulate       = poppy sim --threads $(NUM_CORES) --top $(1) -f $(2) $(addprefix -D ,$(3)) $(4)
+simulate_gates = poppy sim -nospecify --threads $(NUM_CORES) --top $(1) -f $(2) $(addprefix -D ,$(3)) $(4)
