@@ -66,7 +66,7 @@ LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
 all: place views checks pictures
 
 # What CI runs on every landing. The mutant runs include lock, design and bench.
-ci: place views checks early mutants equivalence
+ci: place views checks early mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault
 place: detail-sic_beam detail-sic_top
 synth: synth-sic_beam synth-sic_top
 pictures: picture-sic_beam picture-sic_top
@@ -153,6 +153,51 @@ $(BUILD)/%/detail.odb: $(BUILD)/%/detail.sum
 	$(LAYOUT) $(FLOW_DIR)/detail.tcl $(call run,$(@D)/logs/detail.log)
 	@grep -E "^detail:" $(@D)/logs/detail.log
 
+# clock tree: tree, port budgets against it, setup and hold repair
+# groute: global route and repair on its parasitics
+# route: detailed route and fill
+# gds: the routed layout merged with the cells' layouts
+cts-%: $(BUILD)/%/cts.odb ;
+groute-%: $(BUILD)/%/groute.odb ;
+route-%: $(BUILD)/%/route.odb ;
+gds-%: $(BUILD)/%/final.gds ;
+
+$(BUILD)/%/cts.sum: FORCE | $(BUILD)/%/detail.odb
+	$(call stamp,$(BUILD)/$*/detail.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/cts.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
+	@echo "clock tree $*"
+	@$(call stage_env,$*) INPUT_DB=$(@D)/detail.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/cts.def \
+	$(LAYOUT) $(FLOW_DIR)/cts.tcl $(call run,$(@D)/logs/cts.log)
+	@grep -E "^cts" $(@D)/logs/cts.log
+
+$(BUILD)/%/groute.sum: FORCE | $(BUILD)/%/cts.odb
+	$(call stamp,$(BUILD)/$*/cts.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/groute.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+
+$(BUILD)/%/groute.odb: $(BUILD)/%/groute.sum
+	@echo "global route $*"
+	@$(call stage_env,$*) INPUT_DB=$(@D)/cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/groute.def OUTPUT_GUIDES=$(@D)/groute.guide \
+	$(LAYOUT) $(FLOW_DIR)/groute.tcl $(call run,$(@D)/logs/groute.log)
+	@grep -E "^groute|GRT-9038|GRT-9011" $(@D)/logs/groute.log
+
+$(BUILD)/%/route.sum: FORCE | $(BUILD)/%/groute.odb
+	$(call stamp,$(BUILD)/$*/groute.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/route.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.sum
+	@echo "detailed route $*"
+	@$(call stage_env,$*) INPUT_DB=$(@D)/groute.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/route.def OUTPUT_NETLIST=$(@D)/route.v \
+	$(LAYOUT) $(FLOW_DIR)/route.tcl $(call run,$(@D)/logs/route.log)
+	@grep -E "^route" $(@D)/logs/route.log
+
+$(BUILD)/%/gds.sum: FORCE | $(BUILD)/%/route.odb
+	$(call stamp,$(BUILD)/$*/route.def $(FLOW_DIR)/gds.py $(call LEFS,$*),$(GDS_FILES))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.sum
+	@echo "gds $*"
+	@DEF_FILE=$(@D)/route.def GDS_FILE=$@ LEF_FILES="$(call LEFS,$*)" CELL_GDS="$(GDS_FILES)" \
+	$(GDS_MERGE) $(FLOW_DIR)/gds.py $(call run,$(@D)/logs/gds.log)
+	@grep -E "^gds" $(@D)/logs/gds.log
+
 # PARTITION VIEWS
 # From the partition's last database, one session a corner. The top
 # synthesizes and places against these.
@@ -237,6 +282,89 @@ equivalence-%: $(BUILD)/%/detail.odb
 	@echo "equivalence $*"
 	@$(EQUIVALENCE) $* $(BUILD)/$*/detail.v $(BUILD)/$*/stages $(BUILD)/$*/equivalence \
 	    "$(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS_$*)" "$(BLACKBOXES_$*)" "$(ASYNC_RESETS_$*)" $(RTL_FILES)
+
+# SIMULATION
+# The scan shift runs on the placed netlists with the kit's cell models, the
+# top with all six partitions. The reset run is the RTL from an unknown state.
+SIM_DIR     ?= $(BUILD)/sim
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODEL  := sim/fakeram_256x64.sv
+
+.PHONY: scan-shift scan-shift-sic_beam scan-shift-sic_top scan-shift-fault reset-x reset-x-fault
+scan-shift: scan-shift-sic_beam scan-shift-sic_top
+
+SCAN_CHAINS_sic_beam   := 8
+SCAN_CHAINS_sic_top    := 52
+SCAN_NETLISTS_sic_beam := $(BUILD)/sic_beam/detail.v
+SCAN_NETLISTS_sic_top  := $(BUILD)/sic_beam/detail.v $(BUILD)/sic_top/detail.v
+SCAN_REPORTS_sic_beam  := $(BUILD)/sic_beam/reports/scan_chains.txt
+SCAN_REPORTS_sic_top   := $(BUILD)/sic_top/reports/scan_chains.txt $(BUILD)/sic_beam/reports/scan_chains.txt
+
+$(SIM_DIR)/cells/files.f: scripts/cell_models.sh
+	@bash scripts/cell_models.sh $(CELL_MODELS) $(@D)
+
+# $(call scan_shift,LEVEL,NETLISTS,RUN) shifts every chain of LEVEL and leaves
+# the simulator's status in $$status and its log in $(SIM_DIR)/RUN.log.
+define scan_shift
+	rm -f $(SIM_DIR)/$(3).log; \
+	python3 scripts/scan_expect.py $(SIM_DIR)/$(3)_chains.txt $(SCAN_REPORTS_$(1)) && \
+	cat $(SIM_DIR)/cells/files.f > $(SIM_DIR)/$(3).f && \
+	printf '%s\n' $(SRAM_MODEL) $(2) tests/scan_shift_tb.sv >> $(SIM_DIR)/$(3).f && \
+	$(call simulate_gates,scan_shift_tb,$(SIM_DIR)/$(3).f,SCAN_DESIGN=$(1) SCAN_CHAINS=$(SCAN_CHAINS_$(1)),+chains=$(SIM_DIR)/$(3)_chains.txt) \
+	    > $(SIM_DIR)/$(3).log 2>&1; status=$$?; touch $(SIM_DIR)/$(3).log; \
+	grep -E "^(PASS|FAIL|FATAL|ERROR|Error)" $(SIM_DIR)/$(3).log | head -20
+endef
+
+scan-shift-sic_beam: $(BUILD)/sic_beam/detail.odb $(SIM_DIR)/cells/files.f
+	@$(call scan_shift,sic_beam,$(SCAN_NETLISTS_sic_beam),scan_sic_beam); exit $$status
+
+scan-shift-sic_top: $(BUILD)/sic_beam/detail.odb $(BUILD)/sic_top/detail.odb $(SIM_DIR)/cells/files.f
+	@$(call scan_shift,sic_top,$(SCAN_NETLISTS_sic_top),scan_sic_top); exit $$status
+
+# Each broken copy must fail on exactly the chain that was broken: two scan
+# inputs swapped in partition chain 3, an open scan input in partition chain
+# 5, and a swap in the top's own chain 2.
+scan-shift-fault: $(BUILD)/sic_beam/detail.odb $(BUILD)/sic_top/detail.odb $(SIM_DIR)/cells/files.f
+	@python3 scripts/scan_fault.py $(BUILD)/sic_beam/detail.v $(SCAN_REPORTS_sic_beam) 3 swap $(SIM_DIR)/fault_swap.v
+	@$(call scan_shift,sic_beam,$(SIM_DIR)/fault_swap.v,scan_fault_swap); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL  chain 3:" $(SIM_DIR)/scan_fault_swap.log; then \
+	    echo "FAIL  scan shift missed two swapped scan inputs"; exit 1; fi
+	@python3 scripts/scan_fault.py $(BUILD)/sic_beam/detail.v $(SCAN_REPORTS_sic_beam) 5 open $(SIM_DIR)/fault_open.v
+	@$(call scan_shift,sic_beam,$(SIM_DIR)/fault_open.v,scan_fault_open); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL  chain 5:" $(SIM_DIR)/scan_fault_open.log; then \
+	    echo "FAIL  scan shift missed an open scan input"; exit 1; fi
+	@python3 scripts/scan_fault.py $(BUILD)/sic_top/detail.v $(BUILD)/sic_top/reports/scan_chains.txt 2 swap $(SIM_DIR)/fault_top.v
+	@$(call scan_shift,sic_top,$(BUILD)/sic_beam/detail.v $(SIM_DIR)/fault_top.v,scan_fault_top); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL  chain 2:" $(SIM_DIR)/scan_fault_top.log; then \
+	    echo "FAIL  scan shift missed two swapped scan inputs in the top"; exit 1; fi
+	@echo "PASS  scan shift fails on each broken chain"
+
+# $(call reset_x,RTL_FILES,RUN)
+define reset_x
+	rm -f $(SIM_DIR)/$(2).log; \
+	ls $(1) $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v > $(SIM_DIR)/$(2).f && \
+	printf '%s\n' $(SRAM_MODEL) tests/reset_x_tb.sv >> $(SIM_DIR)/$(2).f && \
+	$(call simulate,reset_x_tb,$(SIM_DIR)/$(2).f,,) > $(SIM_DIR)/$(2).log 2>&1; status=$$?; touch $(SIM_DIR)/$(2).log; \
+	grep -E "^(PASS|FAIL|FATAL|ERROR|Error|note)" $(SIM_DIR)/$(2).log | head -20
+endef
+
+reset-x:
+	@mkdir -p $(SIM_DIR)
+	@$(call reset_x,$(RTL_FILES),reset_x); exit $$status
+
+# A copy of the RTL in which the AXI slave's write response valid keeps its
+# value through reset must fail.
+reset-x-fault:
+	@rm -rf $(SIM_DIR)/reset_fault
+	@mkdir -p $(SIM_DIR)/reset_fault
+	@cp $(RTL_FILES) $(SIM_DIR)/reset_fault/
+	@sed -i "s/bvalid_q <= 1'b0;/bvalid_q <= bvalid_q;/" $(SIM_DIR)/reset_fault/axi_lite_slave.sv
+	@if cmp -s rtl/axi_lite_slave.sv $(SIM_DIR)/reset_fault/axi_lite_slave.sv; then \
+	    echo "FAIL  reset-x-fault: the fault was not applied"; exit 1; fi
+	@$(call reset_x,$(addprefix $(SIM_DIR)/reset_fault/,$(notdir $(RTL_FILES))),reset_x_fault); \
+	if [ $$status -eq 0 ] || ! grep -q "unknown: axi_bvalid" $(SIM_DIR)/reset_x_fault.log; then \
+	    echo "FAIL  reset check missed a register without reset"; exit 1; fi
+	@echo "PASS  reset check fails on a register without reset"
 
 FORCE:
 

@@ -8,9 +8,9 @@ module clock_divider (
   logic toggle_q;
 
   // Free-running with no reset, so axi_clk runs through both resets. Its
-  // phase after power-up does not matter. Written as an if so that a
-  // four-state simulation leaves X on the first edge, as the hardware leaves
-  // any power-up state.
+  // phase after power-up does not matter. Written as an if, which takes the
+  // else arm on X, so that a four-state simulation leaves X on the first edge
+  // as the hardware leaves any power-up state.
   always_ff @(posedge clk) begin
     if (toggle_q) begin
       toggle_q <= 1'b0;
