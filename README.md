@@ -31,6 +31,10 @@ at commit `76f854b`.
 | SLVT share | at most 28% | 0% at both levels | P8 |
 | Partition IR drop | 1% | 0.89% (estimate at placement) | P7 |
 | Equivalence of the placed netlist with the RTL | proved | proved at both levels | P9 |
+| Bench coverage, lines and branches | 90% | passes at both levels | sign-off coverage check |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95% (top), 90% and 80% (partition) | sign-off mutant check |
+| Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; top 2,013 and 2,014 flops; all 52 shift | scan-shift |
+| Control outputs after reset from X | known | known from reset cycle 7 of 16 | reset-x |
 | Lanes per beam | 2 to 4 | 4 (2 and 3 not built) | |
 | Hold, routing, DRC, LVS, flat timing | | not run yet | |
 
@@ -43,7 +47,7 @@ versions and the step that each runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: both levels through placement, own floorplan and Vt checks, `signoff --early` on each placed level, the bench and mutants through `signoff`, and equivalence of each placed netlist with the RTL |
+| `make ci` | The test command: both levels through placement, own floorplan, Vt and slack checks, `signoff --early` on each placed level, the bench, coverage and mutants through `signoff`, equivalence of each placed netlist with the RTL, the scan shift through every chain and the four-state reset run, each own check with a run that must fail on a bad input |
 | `make all` | Both levels through placement, the partition's views, checks and pictures |
 | `python3 model/sic_run.py depth` | The reference model's cancellation-depth study |
 
@@ -74,5 +78,4 @@ versions and the step that each runs are listed in `tools/README.rst`.
 - The top's worst placed path is inside the joint estimator, a product and a sum in one
   cycle (run P8).
 - Only four lanes per beam are built.
-- Flat timing across both levels, the scan shift simulation and the four-state reset
-  simulation have no script yet.
+- Flat timing across both levels has no script yet.
