@@ -59,6 +59,7 @@
       "tb/tb_beam_model.sv",
       "tb/tb_packet_source.sv",
       "tb/tb_axi_master.sv",
+      "tb/tb_exact_case.sv",
       "tb/sic_top_tb.sv"
     ],
     "inc": [],
@@ -77,7 +78,8 @@
       "+test=core_reset +seed=8",
       "+test=axi_reset +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=depth +seed=11"
+      "+test=depth +seed=11",
+      "+test=exact"
     ],
     "timescale": "1ns/1ps"
   },

@@ -53,6 +53,17 @@ module sic_top_tb;
   logic [31:0]  axi_rdata;
   logic [1:0]   axi_rresp;
 
+  // EXACT-CASE DRIVERS
+  logic         exact_active;
+  logic [5:0]   exact_beam_in_valid;
+  logic [191:0] exact_beam_in_data;
+  logic [5:0]   exact_res_out_ready;
+  logic         exact_desc_valid;
+  logic [63:0]  exact_desc_data;
+  logic         exact_rep_valid;
+  logic         exact_rep_last;
+  logic [63:0]  exact_rep_data;
+
   sic_top dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -62,19 +73,19 @@ module sic_top_tb;
     .scan_en       (1'b0),
     .scan_in       (52'h0),
     .scan_out      (scan_out),
-    .beam_in_valid (beam_in_valid),
+    .beam_in_valid (exact_active ? exact_beam_in_valid : beam_in_valid),
     .beam_in_ready (beam_in_ready),
-    .beam_in_data  (beam_in_data),
+    .beam_in_data  (exact_active ? exact_beam_in_data : beam_in_data),
     .res_out_valid (res_out_valid),
-    .res_out_ready (res_out_ready),
+    .res_out_ready (exact_active ? exact_res_out_ready : res_out_ready),
     .res_out_data  (res_out_data),
-    .desc_valid    (desc_valid),
+    .desc_valid    (exact_active ? exact_desc_valid : desc_valid),
     .desc_ready    (desc_ready),
-    .desc_data     (desc_data),
-    .rep_valid     (rep_valid),
+    .desc_data     (exact_active ? exact_desc_data : desc_data),
+    .rep_valid     (exact_active ? exact_rep_valid : rep_valid),
     .rep_ready     (rep_ready),
-    .rep_last      (rep_last),
-    .rep_data      (rep_data),
+    .rep_last      (exact_active ? exact_rep_last : rep_last),
+    .rep_data      (exact_active ? exact_rep_data : rep_data),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
@@ -119,6 +130,8 @@ module sic_top_tb;
     .rep_last   (rep_last),
     .rep_data   (rep_data)
   );
+
+  tb_exact_case u_exact (.*);
 
   tb_axi_master u_axi (
     .axi_clk   (axi_clk_out),
@@ -1244,6 +1257,7 @@ module sic_top_tb;
       "axi_reset":      test_axi_reset();
       "resets":         test_resets();
       "depth":          test_depth();
+      "exact":          u_exact.run();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $finish;
