@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row a run that decided something. Slack is the slow-corner setup slack of the placed
+One row a run that decided something. Runs P1 to P8 were made while the flow was written, before
+its first commit; P9 and CI1 repeat P8's figures from committed files (the flow gives the same
+figures on every run at a fixed thread count). Slack is the slow-corner setup slack of the placed
 design (ideal clocks, estimated wires), in ps. Hold, overflow and DRC are not measured before
 the clock tree and routing, so they stand as "not run".
 
@@ -88,3 +90,20 @@ the clock tree and routing, so they stand as "not run".
      - 
      - packet_cycles 568
      - `b1_bench_pacing.rst`
+   * - CI1
+     - both
+     - CI from a clean clone of 51f67dd
+     - +12.3 / -25.0
+     - 0 / -202
+     - not run
+     - not run
+     - not run
+     - as P8; mutants 27/30 and 29/30
+     - `b2_mutants.rst`
+
+CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
+levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
+constrained, exceptions and sdc pass at both levels), the bench with coverage and mutants
+(partition 27 of 30 and 16 of 20 control mutants caught, top 29 of 30 and 19 of 20), equivalence
+of both placed netlists with the RTL, the scan shift through all 8 and 52 chains, and the
+four-state reset run.
