@@ -32,15 +32,12 @@ the reference model on a case that `model/write_exact_case.py` writes.
      - not read
      - 16 of 20
 
-Survivors that remain, each a weakness of the bench that a later test should close:
+Survivors that remain in CI1. Each is a weakness of the bench that needs a test; why each
+survives has not been analysed yet.
 
-* `rtl/carry_save_adder.sv:14` and `:12`, and `rtl/correlation_reduce.sv:66`: carries of the
-  amplitude scaling's and the lane reduction's adder trees whose error does not reach a
-  residual in the exact case's packets (high bits that only very large sums use).
-* `rtl/pass_control.sv:396` and `:534`: lost resets of `lane_valid_q` and `saturated_q`, which are
-  rewritten before any use after reset.
-* `rtl/pass_control.sv:251` and `:499`: `beat_read` and `move_current` inverted, which only the
-  timing of a replica gap at a word boundary shows.
-* `rtl/joint_estimator.sv:91`: `sum_valid` stuck at 1, which changes the estimator's
-  intermediate registers but not its result when inputs are held until done.
-* `rtl/pass_control.sv:469`: `release_previous` stuck at 1.
+* `rtl/carry_save_adder.sv:14` and `:12`, in the amplitude scaling's and the lane reduction's
+  adder trees, and `rtl/correlation_reduce.sv:66`, a carry register of the lane reduction.
+* `rtl/pass_control.sv:396` and `:534`: lost resets of `lane_valid_q` and `saturated_q`.
+* `rtl/pass_control.sv:251` and `:499`: `beat_read` and `move_current` inverted.
+* `rtl/pass_control.sv:469`: `release_previous` stuck at 1 (top).
+* `rtl/joint_estimator.sv:91`: `sum_valid` stuck at 1 (top).
