@@ -30,24 +30,29 @@ BEAM_STRIDE = 0x2000
 
 # PACKETS
 # Offsets cover every residue mod 4, and packets 3 and 4 share a word. Weak
-# replicas and small gains keep the sums of packets 1, 3 and 5 below 2^16, so
-# that their low bits reach the estimate, and the replica energies range from
-# 2^12 to 2^22. A gain of 0 in a masked beam leaves only the background there.
-# The spikes of packets 2 and 4 saturate every bank, word position, I and Q of
-# every beam.
+# replicas and small gains keep the sums of packets 1, 3, 5 and 6 below 2^16,
+# so that their low bits reach the estimate, and each beam has one of them with
+# large samples. The replica of packet 5 is only a few steps high, which makes
+# the low product bits count most. The gains are graded so that the sums'
+# normalization shifts spread over most of their range, and a gain of 0 in a
+# masked beam leaves only the background. The spikes of packets 2 and 4
+# saturate every bank, word position, I and Q of every beam. Lengths that are
+# not powers of two give the fine step's division a full reciprocal.
 PACKETS = [
     dict(offset=40, length=256, mask=0x3F, coarse=9000, residual=0.2, replica="envelope",
          gains=(4, 12, 40, 90, 160, 25), spikes=()),
-    dict(offset=397, length=64, mask=0x04, coarse=-3000, residual=-0.3, replica="uniform", limit=12,
+    dict(offset=397, length=72, mask=0x04, coarse=-3000, residual=-0.3, replica="uniform", limit=12,
          gains=(0, 0, 100, 30, 0, 0), spikes=()),
     dict(offset=530, length=128, mask=0x3F, coarse=30000, residual=0.1, replica="filtered",
          gains=(160, 100, 130, 110, 150, 120), spikes=(0, 1)),
     dict(offset=811, length=96, mask=0x3B, coarse=-20000, residual=0.45, replica="uniform", limit=56,
-         gains=(0, 4, 30, 6, 0, 0), spikes=()),
+         gains=(16, 8, 30, 1, 0, 0), spikes=()),
     dict(offset=907, length=200, mask=0x3F, coarse=-32768, residual=-0.4, replica="uniform", limit=128,
          gains=(60, 140, 160, 100, 80, 120), spikes=(2, 3)),
-    dict(offset=1180, length=64, mask=0x3F, coarse=0, residual=0.0, replica="uniform", limit=24,
-         gains=(10, 6, 0, 16, 12, 20), spikes=()),
+    dict(offset=1180, length=64, mask=0x3F, coarse=0, residual=0.0, replica="uniform", limit=4,
+         gains=(8, 0, 120, 400, 1000, 240), spikes=()),
+    dict(offset=1301, length=120, mask=0x1D, coarse=4321, residual=-0.15, replica="uniform", limit=20,
+         gains=(40, 5, 0, 3, 70, 0), spikes=()),
 ]
 SPIKE_LEVEL = 2500                          # least packet I and Q at a spike
 
@@ -174,6 +179,8 @@ def write_case(path, seed, case):
     count = case["count"]
     if count > BEAM_STRIDE:
         raise SystemExit(f"{count} samples a beam do not fit the stride of {BEAM_STRIDE}")
+    if RECORD_BASE + RECORD_WORDS * len(PACKETS) > REPLICA_BASE:
+        raise SystemExit(f"{len(PACKETS)} packet records overrun the replica beats")
     lines = [
         "// Exact case of the top-level testbench (run 'exact').",
         f"// Written by: python3 model/write_exact_case.py --seed {seed}",
