@@ -22,7 +22,11 @@ export TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF      := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 export SET_RC_TCL  := $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RCX_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 SRAM_LEF           := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_TECH           := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES          := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_MERGE          := QT_QPA_PLATFORM=offscreen klayout -zz -r
 SRAM_LIB           := $(LIB_DIR)/fakeram_256x64.lib
 SLOW_CELL_LIBS     := $(call cell_libs,SS)
 FAST_CELL_LIBS     := $(call cell_libs,FF)
@@ -163,7 +167,7 @@ route-%: $(BUILD)/%/route.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 
 $(BUILD)/%/cts.sum: FORCE | $(BUILD)/%/detail.odb
-	$(call stamp,$(BUILD)/$*/detail.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/cts.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/detail.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/cts.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	@echo "clock tree $*"
@@ -172,16 +176,16 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	@grep -E "^cts" $(@D)/logs/cts.log
 
 $(BUILD)/%/groute.sum: FORCE | $(BUILD)/%/cts.odb
-	$(call stamp,$(BUILD)/$*/cts.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/groute.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/cts.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/groute.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/groute.odb: $(BUILD)/%/groute.sum
 	@echo "global route $*"
-	@$(call stage_env,$*) INPUT_DB=$(@D)/cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/groute.def OUTPUT_GUIDES=$(@D)/groute.guide \
+	@$(call stage_env,$*) INPUT_DB=$(@D)/cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/groute.def \
 	$(LAYOUT) $(FLOW_DIR)/groute.tcl $(call run,$(@D)/logs/groute.log)
 	@grep -E "^groute|GRT-9038|GRT-9011" $(@D)/logs/groute.log
 
 $(BUILD)/%/route.sum: FORCE | $(BUILD)/%/groute.odb
-	$(call stamp,$(BUILD)/$*/groute.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/route.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/groute.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/route.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
 	@echo "detailed route $*"
@@ -190,11 +194,11 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
 	@grep -E "^route" $(@D)/logs/route.log
 
 $(BUILD)/%/gds.sum: FORCE | $(BUILD)/%/route.odb
-	$(call stamp,$(BUILD)/$*/route.def $(FLOW_DIR)/gds.py $(call LEFS,$*),$(GDS_FILES))
+	$(call stamp,$(BUILD)/$*/route.def $(FLOW_DIR)/gds.py $(call LEFS,$*) $(GDS_FILES) $(GDS_TECH),)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.sum
 	@echo "gds $*"
-	@DEF_FILE=$(@D)/route.def GDS_FILE=$@ LEF_FILES="$(call LEFS,$*)" CELL_GDS="$(GDS_FILES)" \
+	@DEF_FILE=$(@D)/route.def GDS_FILE=$@ TECH_FILE=$(GDS_TECH) LEF_FILES="$(call LEFS,$*)" CELL_GDS="$(GDS_FILES)" \
 	$(GDS_MERGE) $(FLOW_DIR)/gds.py $(call run,$(@D)/logs/gds.log)
 	@grep -E "^gds" $(@D)/logs/gds.log
 
@@ -218,6 +222,23 @@ $(VIEWS)/sic_beam_%.lib: $(BUILD)/sic_beam/views.sum
 	@mkdir -p $(VIEWS)
 	@$(call stage_env,sic_beam) CORNERS=$* INPUT_DB=$(BUILD)/sic_beam/detail.odb OUTPUT_LIB=$@ \
 	$(LAYOUT) $(FLOW_DIR)/views.tcl $(call run,$(BUILD)/sic_beam/logs/views_$*.log)
+
+# The top's clock tree and later stages time the partitions by the views of
+# the routed partition, whose clock pin drives its own tree.
+ROUTED_VIEWS := $(BUILD)/sic_beam/routed_views
+TOP_TREE_STAGES := $(addprefix $(BUILD)/sic_top/,cts.sum cts.odb groute.sum groute.odb route.sum route.odb)
+$(TOP_TREE_STAGES): private SLOW_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_slow.lib
+$(TOP_TREE_STAGES): private FAST_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_fast.lib
+$(BUILD)/sic_top/cts.sum: $(ROUTED_VIEWS)/sic_beam_slow.lib $(ROUTED_VIEWS)/sic_beam_fast.lib
+
+$(BUILD)/sic_beam/routed_views.sum: FORCE | $(BUILD)/sic_beam/route.odb
+	$(call stamp,$(BUILD)/sic_beam/route.odb $(SDC_sic_beam) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,)
+
+$(ROUTED_VIEWS)/sic_beam_%.lib: $(BUILD)/sic_beam/routed_views.sum
+	@echo "$* view of the routed sic_beam"
+	@mkdir -p $(ROUTED_VIEWS)
+	@$(call stage_env,sic_beam) CORNERS=$* CLOCK_TREE_BUILT=1 INPUT_DB=$(BUILD)/sic_beam/route.odb OUTPUT_LIB=$@ \
+	$(LAYOUT) $(FLOW_DIR)/views.tcl $(call run,$(BUILD)/sic_beam/logs/routed_views_$*.log)
 
 # PICTURES
 picture-%: $(BUILD)/%/detail.png ;

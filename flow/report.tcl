@@ -59,3 +59,12 @@ proc report_supply_drop {macro_power} {
         analyze_power_grid -net $net_name -corner slow -vsrc $sources
     }
 }
+
+# Hold at the fast corner, on its own line.
+proc report_hold {stage} {
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    puts [format "%s: hold wns %.1f ps, tns %.0f ps" $stage $wns $tns]
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 \
+        > $::env(REPORT_DIR)/${stage}_hold_paths.txt
+}

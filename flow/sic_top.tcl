@@ -63,3 +63,22 @@ set MAX_ROUTING_LAYER M7
 # SCAN
 set SCAN_CHAINS 4
 set SCAN_NOT_LAST {u_core_reset_sync.stage1_q* u_axi_reset_sync.stage1_q*}
+
+# CLOCK TREE
+# As in the partition. The partitions stay on the tree, which balances their
+# own latency from their timing views.
+set CLOCK_PORT clk
+set CLOCK_SINK_MASTERS SDFH*
+set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set CTS_MAX_SKEW 30
+set CLOCK_WIRE_LAYER M5
+set MIN_CLOCK_LAYER M4
+
+# TIMING REPAIR
+set HOLD_MARGIN 5
+
+# ROUTING
+set ROUTING_ADJUSTMENTS {}
+set ROUTE_SLACK_FLOOR -37          ;# 5% of the period
+set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}   ;# every threshold that the rows hold

@@ -2,7 +2,14 @@
 # are written from the constraints without them.
 proc set_driving_cell {args} {}
 
+# Behind a tree, the clocks are propagated and the budgets count from them.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 source $::env(FLOW_DIR)/load.tcl
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 # VIEWS

@@ -1,0 +1,101 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME).tcl
+source $::env(FLOW_DIR)/report.tcl
+
+set block [ord::get_db_block]
+set clock_net [$block findNet [get_name [get_nets -of_objects [get_ports $CLOCK_PORT]]]]
+
+# SRAM CLOCK PINS
+# Left on the clock, the SRAMs get a tree of their own that is clocked well
+# ahead of the registers, which costs hold buffers at every SRAM input. They
+# are taken off for the build and joined to the nearest register leaf after.
+# A hardened partition stays on the tree, which balances its own latency.
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[info exists SRAM_MASTER] && [[[$iterm getInst] getMaster] getName] eq $SRAM_MASTER} {
+        lappend macro_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# TREE
+# The platform prices clock wires at 51 ohm/um. The tree is priced as M5
+# wire instead, which has 19.
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW -no_inverters
+
+# Leaves are buffer outputs that reach scan flops directly. A leaf whose
+# buffers lead back to a clock gate rather than to the port is gated, and
+# never takes an SRAM.
+proc ungated_driver {net clock_net} {
+    while {$net ne $clock_net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match $CLOCK_SINK_MASTERS [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]] || [ungated_driver $net $clock_net] eq ""} continue
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            dict set leaves [$net getName] [lrange [$driver getAvgXY] 1 2]
+        }
+    }
+}
+foreach iterm $macro_pins {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set best ""
+    dict for {name xy} $leaves {
+        set distance [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    $iterm connect [$block findNet $best]
+    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $best [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# PORT BUDGETS
+# Counted from the mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_stage cts_before_repair
+report_hold cts_before_repair
+
+# REPAIR
+# The scan enable is left free here, so that the shift paths from flop to flop
+# get hold buffers too. It has no input delay, so it times nothing else.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+repair_timing -setup
+repair_timing -hold -hold_margin $HOLD_MARGIN
+report_hold cts_shift_free
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_stage cts
+report_hold cts
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
