@@ -90,6 +90,36 @@ the clock tree and routing, so they stand as "not run".
      - 
      - packet_cycles 568
      - `b1_bench_pacing.rst`
+   * - P10
+     - sic_beam
+     - clock tree and repair
+     - -0.3
+     - 0
+     - +6.7
+     - not run
+     - not run
+     - 54,412 cells, 69.57%
+     - `p10_partition_clock_tree.rst`
+   * - P11
+     - sic_beam
+     - detailed route, fill, GDS
+     - +16.7 (extracted)
+     - 0
+     - +2.1
+     - none
+     - 0 (router)
+     - 85.104 x 233.010 um, 55,616 cells, 70.51%
+     - `p11_partition_route.rst`
+   * - P12
+     - sic_top
+     - global route (detailed route refused)
+     - -49.8
+     - -1,116
+     - +9.9
+     - none
+     - not run
+     - 534.624 x 267.840 um, 43,998 cells
+     - `p12_top_clock_tree.rst`
    * - CI1
      - both
      - CI from a clean clone of 51f67dd

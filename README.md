@@ -10,17 +10,21 @@ register file.
 
 ![Placed top level: six partitions in a row over the south logic strip](doc/images/sic_top_placed.png)
 
-The design is **not signed off**. Both levels are placed; clock trees, routing, GDS and the
-sign-off run are the next work. What is open is listed in `signoff/pending` and below.
+The design is **not signed off**. The partition is routed to GDS with no router violation; the
+top is placed, has its clock tree and is globally routed, but misses setup by 49.8 ps there. No
+whole sign-off run has been made yet. What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures from the flow at commit `379f4cd` (runs P8 and P9 in `runs/`) and the sign-off bench
-at commit `76f854b`.
+Figures from the flow through placement at commit `379f4cd` (runs P8, P9 and the clean-clone CI
+run CI1 at `51f67dd`), the routing stages at commit `8bcb212` (runs P10 to P12), and the sign-off
+bench and mutant checks of CI1. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS with 5% OCV | 740.7 ps | placed WNS +12.3 ps (partition), -25.0 ps (top) | P8 |
+| Partition after routing, extracted | setup and hold met | +16.7 ps setup, +2.1 ps hold, 0 router violations | P11 |
+| Top after clock tree and global route | setup and hold met | -49.8 ps setup, +9.9 ps hold, no overflow | P12 |
 | Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`) | B1 |
 | Cancellation depth, clean packet | 50 dB | 59.3 dB worst over 19 packet beams | bench `depth` |
 | Partition utilization at start | 66% | 65.97% | P8 |
@@ -36,7 +40,7 @@ at commit `76f854b`.
 | Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; top 2,013 and 2,014 flops; all 52 shift | scan-shift |
 | Control outputs after reset from X | known | known from reset cycle 7 of 16 | reset-x |
 | Lanes per beam | 2 to 4 | 4 (2 and 3 not built) | |
-| Hold, routing, DRC, LVS, flat timing | | not run yet | |
+| Sign-off DRC, LVS, IR drop, power, flat timing | | not run yet | |
 
 ## Building
 
@@ -49,6 +53,7 @@ versions and the step that each runs are listed in `tools/README.rst`.
 |---|---|
 | `make ci` | The test command: both levels through placement, own floorplan, Vt and slack checks, `signoff --early` on each placed level, the bench, coverage and mutants through `signoff`, equivalence of each placed netlist with the RTL, the scan shift through every chain and the four-state reset run, each own check with a run that must fail on a bad input |
 | `make all` | Both levels through placement, the partition's views, checks and pictures |
+| `make gds-sic_beam`, `make groute-sic_top` | The clock tree, routing and GDS stages, outside CI |
 | `python3 model/sic_run.py depth` | The reference model's cancellation-depth study |
 
 `build/` holds every result and is never committed.
@@ -71,10 +76,9 @@ versions and the step that each runs are listed in `tools/README.rst`.
 
 ## Open items
 
-- Clock trees, routing, GDS, hold, the partition's final views and the sign-off run at both
-  levels have not been run.
-- The partition's global route at placement overflows on M3 and M5 around the SRAM corners
-  (264 tracks with the unit bands, run P8).
+- No whole sign-off run, kit DRC or LVS at either level; the top is not detail-routed.
+- The top's tree clocks its own registers about 110 ps after the partitions' registers, which
+  costs most of its -49.8 ps on the inputs into the partitions (run P12).
 - The top's worst placed path is inside the joint estimator, a product and a sum in one
   cycle (run P8).
 - Only four lanes per beam are built.
