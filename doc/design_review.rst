@@ -46,7 +46,7 @@ runs of the top testbench or of the flow that cover each case.
      - serious
      - The common command fields share one bus. The strip height is derived from the wire
        count at half use of M2, M4 and M6 (576 wires, 26 um, top 492 by 240 um).
-     - Top global route, with its overflow and the strip's congestion map. Not run yet; the strip is 25.65 um for 700 signals (run P8).
+     - Top global route after the clock tree: no overflow on the real track capacity, with the strip 25.65 um high for 700 signals (run P12).
    * - 5
      - Registering ``scan_en`` and ``test_mode`` at the partition boundary put them in a scan
        chain, and the partition's scan enable followed shifted data from the second shift
@@ -54,15 +54,15 @@ runs of the top testbench or of the flow that cover each case.
      - serious
      - ``clk``, ``scan_en``, ``test_mode`` and the scan ports pass through buffers only, held
        by case analysis in each mode.
-     - Scan shift simulation through every chain of both levels. Not run yet.
+     - Scan shift simulation through all 8 partition chains and all 52 chains of the top, with the placed netlists (scan-shift, in CI).
    * - 6
      - A core reset alone during AXI traffic left the slave waiting for a read response from a
        register file in reset, or answering OKAY to a write that was lost.
      - serious
      - The slave takes the synchronized core reset, holds its READY outputs low and ends an
        accepted transfer with SLVERR. Finding 16 completes the sequence.
-     - core_reset, in each cycle of a read and a write, with an access in the first cycle
-       after. Not run yet.
+     - Bench run core_reset, in each cycle of a read and a write, with an access in the first
+       cycle after. Passes (run B1).
    * - 7
      - Each beam's phase referred to the middle of the packet while the cancel ramp starts at
        the first sample. With 20 degrees of residual Doppler over 1,024 samples the depth was
@@ -103,7 +103,7 @@ runs of the top testbench or of the flow that cover each case.
        counts about 6.7 mW rather than the 3 mW that the grid assumed.
      - minor
      - The partition grid is sized for 6.7 mW an SRAM, marked as an estimate.
-     - Sign-off IR drop of the partition. Not run yet.
+     - Sign-off IR drop of the partition: not run yet. The flow's estimate after placement is 0.89% (run P7).
    * - 13
      - L = 1,024 at offset 0 with 4,000 samples committed, and the remodulator pausing
        600 cycles between the streams. Ingest evicted the packet's first words before the
