@@ -82,4 +82,8 @@ versions and the step that each runs are listed in `tools/README.rst`.
 - The top's worst placed path is inside the joint estimator, a product and a sum in one
   cycle (run P8).
 - Only four lanes per beam are built.
+- The kit's 256x64 SRAM has no layout, so it stands in the partition's GDS as its LEF view, and
+  its Liberty is typical only (derated by 10%); figures that rest on it are estimates.
+- Synthesis gives more cells than planned (46,157 in the partition against 42,000, 33,486 in
+  the top against 30,000), within the locked ceilings.
 - Flat timing across both levels has no script yet.
