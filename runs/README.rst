@@ -137,3 +137,7 @@ constrained, exceptions and sdc pass at both levels), the bench with coverage an
 (partition 27 of 30 and 16 of 20 control mutants caught, top 29 of 30 and 19 of 20), equivalence
 of both placed netlists with the RTL, the scan shift through all 8 and 52 chains, and the
 four-state reset run.
+
+CI3 repeated CI1 on commit 22c8c12, after the routing stages were added outside CI: exit 0 in
+about 25 minutes, with the same figures (mutants 27 of 30 and 16 of 20 in the partition, 29 of
+30 and 19 of 20 in the top; equivalence proved at both levels).
