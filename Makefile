@@ -62,6 +62,7 @@ ASYNC_RESETS_sic_beam    :=
 ASYNC_RESETS_sic_top     := rst_n axi_rst_n
 CHECKS_sic_beam          := utilization macros pins layers
 CHECKS_sic_top           := outline macros pins layers
+LATENCY_sic_top           = $(ROUTED_VIEWS)/sic_beam_slow.latency
 
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl report.tcl scan.tcl $(1).tcl) $(wildcard $(FLOW_DIR)/$(1)_*.tcl)
 LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
@@ -167,11 +168,11 @@ route-%: $(BUILD)/%/route.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 
 $(BUILD)/%/cts.sum: FORCE | $(BUILD)/%/detail.odb
-	$(call stamp,$(BUILD)/$*/detail.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/cts.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/detail.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/cts.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*) $(LATENCY_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	@echo "clock tree $*"
-	@$(call stage_env,$*) INPUT_DB=$(@D)/detail.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/cts.def \
+	@$(call stage_env,$*) $(if $(LATENCY_$*),PARTITION_LATENCY=$(LATENCY_$*)) INPUT_DB=$(@D)/detail.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/cts.def \
 	$(LAYOUT) $(FLOW_DIR)/cts.tcl $(call run,$(@D)/logs/cts.log)
 	@grep -E "^cts" $(@D)/logs/cts.log
 
@@ -229,7 +230,8 @@ ROUTED_VIEWS := $(BUILD)/sic_beam/routed_views
 TOP_TREE_STAGES := $(addprefix $(BUILD)/sic_top/,cts.sum cts.odb groute.sum groute.odb route.sum route.odb)
 $(TOP_TREE_STAGES): private SLOW_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_slow.lib
 $(TOP_TREE_STAGES): private FAST_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_fast.lib
-$(BUILD)/sic_top/cts.sum: $(ROUTED_VIEWS)/sic_beam_slow.lib $(ROUTED_VIEWS)/sic_beam_fast.lib
+$(BUILD)/sic_top/cts.sum: $(ROUTED_VIEWS)/sic_beam_slow.lib $(ROUTED_VIEWS)/sic_beam_fast.lib $(LATENCY_sic_top)
+$(ROUTED_VIEWS)/sic_beam_%.latency: $(ROUTED_VIEWS)/sic_beam_%.lib ;
 
 $(BUILD)/sic_beam/routed_views.sum: FORCE | $(BUILD)/sic_beam/route.odb
 	$(call stamp,$(BUILD)/sic_beam/route.odb $(SDC_sic_beam) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,)
@@ -238,6 +240,7 @@ $(ROUTED_VIEWS)/sic_beam_%.lib: $(BUILD)/sic_beam/routed_views.sum
 	@echo "$* view of the routed sic_beam"
 	@mkdir -p $(ROUTED_VIEWS)
 	@$(call stage_env,sic_beam) CORNERS=$* CLOCK_TREE_BUILT=1 INPUT_DB=$(BUILD)/sic_beam/route.odb OUTPUT_LIB=$@ \
+	SPEF_FILE=$(BUILD)/sic_beam/reports/route.spef OUTPUT_LATENCY=$(ROUTED_VIEWS)/sic_beam_$*.latency \
 	$(LAYOUT) $(FLOW_DIR)/views.tcl $(call run,$(BUILD)/sic_beam/logs/routed_views_$*.log)
 
 # PICTURES

@@ -76,6 +76,47 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# The tree balances a hardened partition by the longest path of the
+# partition's own tree, so the partition's registers are clocked ahead of the
+# top's. Buffers in front of each partition's clock pin bring the mean arrival
+# at its registers, at the slow corner, to the top registers' mean.
+proc pin_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising arrival at $pin: $text"
+    }
+    expr {($early + $late) / 2}
+}
+if {[info exists ::env(PARTITION_LATENCY)]} {
+    set file [open $::env(PARTITION_LATENCY)]
+    set partition_mean [string trim [read $file]]
+    close $file
+    set top_mean [mean_clock_arrival $CLOCK_PORT slow]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $PARTITION_MASTER} continue
+        set name [$inst getName]
+        set pin $name/$PARTITION_CLOCK_PIN
+        set before [pin_arrival $pin slow]
+        lassign [lrange [[$inst findITerm $PARTITION_CLOCK_PIN] getAvgXY] 1 2] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu - $PARTITION_DELAY_OFFSET}]]
+        set buffers 0
+        while {$top_mean - $partition_mean - [pin_arrival $pin slow] > $PARTITION_DELAY_STEP / 2} {
+            if {$buffers == $PARTITION_DELAY_MAX} {
+                error "$pin still early after $buffers buffers"
+            }
+            insert_buffer -buffer_cell $PARTITION_DELAY_CELL -load_pins [get_pins $pin] -location $location \
+                -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+            incr buffers
+            estimate_parasitics -placement
+        }
+        set after [pin_arrival $pin slow]
+        puts [format "cts: %s %d delay buffers, pin %.1f -> %.1f ps, registers %.1f ps against the top's %.1f ps" \
+            $pin $buffers $before $after [expr {$after + $partition_mean}] $top_mean]
+    }
+}
 report_clock_skew -digits 1
 report_stage cts_before_repair
 report_hold cts_before_repair

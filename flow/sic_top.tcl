@@ -4,7 +4,8 @@
 set PLACE_SITE asap7sc7p5t
 set PARTITION_MASTER sic_beam
 set PARTITION_PATTERN {u_beam_(\d+)}   ;# partition index in the instance name
-set PARTITION_CHANNEL 4.0              ;# plain channel between partitions
+set PARTITION_CHANNEL 4.0              ;# plain channel between partitions, to a whole pin track
+set PARTITION_PIN_LAYER M5
 set EDGE_MARGIN 2.0                    ;# east and west, half a channel
 set CORE_MARGIN 1.0                    ;# keeps the rails and straps off the die edge
 set NORTH_MARGIN 4.0                   ;# port buffers for the beam pins
@@ -74,6 +75,14 @@ set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set CTS_MAX_SKEW 30
 set CLOCK_WIRE_LAYER M5
 set MIN_CLOCK_LAYER M4
+
+# Delay in front of each partition's clock pin, in steps of one buffer
+# placed in the channel under the pin.
+set PARTITION_CLOCK_PIN clk
+set PARTITION_DELAY_CELL BUFx2_ASAP7_75t_R
+set PARTITION_DELAY_STEP 16            ;# one buffer at the slow corner
+set PARTITION_DELAY_MAX 12
+set PARTITION_DELAY_OFFSET 2.0         ;# below the partition's south edge
 
 # TIMING REPAIR
 set HOLD_MARGIN 5

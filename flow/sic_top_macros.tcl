@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
     if {![regexp $PARTITION_PATTERN $name -> index]} {
         error "no partition index in $name"
     }
-    set x [expr {$EDGE_MARGIN + $index * $partition_pitch}]
+    set x [expr {round(($EDGE_MARGIN + $index * $partition_pitch) / $pin_pitch) * $pin_pitch}]
     place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     incr placed

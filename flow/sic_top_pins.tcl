@@ -22,7 +22,7 @@ for {set beam 0} {$beam < 6} {incr beam} {
     for {set bit [expr {32 * $beam}]} {$bit < 32 * ($beam + 1)} {incr bit} {
         lappend names "beam_in_data\[$bit\]" "res_out_data\[$bit\]"
     }
-    set x0 [expr {$EDGE_MARGIN + $beam * $partition_pitch}]
+    set x0 [expr {round(($EDGE_MARGIN + $beam * $partition_pitch) / $pin_pitch) * $pin_pitch}]
     set x1 [expr {$x0 + $partition_width}]
     set_io_pin_constraint -pin_names $names -region top:$x0-$x1
     lappend placed_ports {*}$names

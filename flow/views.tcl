@@ -10,10 +10,22 @@ source $::env(FLOW_DIR)/load.tcl
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -corner $::env(CORNERS) -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(OUTPUT_LIB)
 if {[info exists ::env(OUTPUT_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
+}
+
+# The mean clock arrival at the registers, from the clock pin. The top's tree
+# balances its own registers to it.
+if {[info exists ::env(OUTPUT_LATENCY)]} {
+    set file [open $::env(OUTPUT_LATENCY) w]
+    puts $file [format %.1f [mean_clock_arrival clk]]
+    close $file
 }

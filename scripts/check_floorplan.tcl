@@ -125,8 +125,11 @@ if {"macros" in $::env(CHECKS) && [info exists PARTITION_MASTER]} {
         regexp $PARTITION_PATTERN [$inst getName] -> index
         set box [$inst getBBox]
         set x [expr {round($EDGE_MARGIN * $dbu + $index * ([$box getDX] + $PARTITION_CHANNEL * $dbu))}]
-        verdict [expr {[$inst getOrient] eq "R0" && [$box xMin] == $x && [$box yMax] == [$die yMax] - round($NORTH_MARGIN * $dbu)}] \
+        set pin_pitch [[[[ord::get_db] getTech] findLayer $PARTITION_PIN_LAYER] getPitch]
+        verdict [expr {[$inst getOrient] eq "R0" && abs([$box xMin] - $x) <= 3 * $pin_pitch \
+                       && [$box yMax] == [$die yMax] - round($NORTH_MARGIN * $dbu)}] \
             "[$inst getName] in R0 at place $index of the row under the north margin"
+        verdict [expr {[$box xMin] % $pin_pitch == 0}] "[$inst getName] on a whole $PARTITION_PIN_LAYER track pitch"
     }
 }
 
@@ -183,9 +186,8 @@ if {"pins" in $::env(CHECKS)} {
         } else {
             if {[regexp {^(beam_in|res_out)_([a-z]+)\[(\d+)\]$} $name -> stream kind bit]} {
                 set beam [expr {$kind eq "data" ? $bit / 32 : $bit}]
-                set width [[[lindex [macros_of $PARTITION_MASTER] 0] getMaster] getWidth]
-                set x0 [expr {round($EDGE_MARGIN * $dbu) + $beam * ($width + round($PARTITION_CHANNEL * $dbu))}]
-                set ok [expr {$edge eq "north" && $x >= $x0 && $x <= $x0 + $width}]
+                set box [[$block findInst "u_beam_$beam"] getBBox]
+                set ok [expr {$edge eq "north" && $x >= [$box xMin] && $x <= [$box xMax]}]
             } elseif {[matches $name $WEST_PINS]} {
                 set ok [expr {$edge eq "west"}]
             } else {
