@@ -63,11 +63,13 @@ ASYNC_RESETS_sic_top     := rst_n axi_rst_n
 CHECKS_sic_beam          := utilization macros pins layers
 CHECKS_sic_top           := outline macros pins layers
 LATENCY_sic_top           = $(ROUTED_VIEWS)/sic_beam_slow.latency
+GDS_MACROS_sic_top       := $(BUILD)/sic_beam/final.gds
+$(BUILD)/sic_top/gds.sum: $(BUILD)/sic_beam/final.gds
 
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl report.tcl scan.tcl $(1).tcl) $(wildcard $(FLOW_DIR)/$(1)_*.tcl)
 LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
 
-.PHONY: all ci place synth views pictures early bench mutants checks check-fault equivalence clean FORCE
+.PHONY: all ci place synth views routed-views pictures early bench mutants checks check-fault equivalence clean FORCE
 all: place views checks pictures
 
 # What CI runs on every landing. The mutant runs include lock, design and bench.
@@ -161,10 +163,12 @@ $(BUILD)/%/detail.odb: $(BUILD)/%/detail.sum
 # clock tree: tree, port budgets against it, setup and hold repair
 # groute: global route and repair on its parasitics
 # route: detailed route and fill
-# gds: the routed layout merged with the cells' layouts
+# gds: the routed layout merged with the cells' and partitions' layouts (the
+# merge finds a relative path from the DEF's folder, so all paths are absolute)
 cts-%: $(BUILD)/%/cts.odb ;
 groute-%: $(BUILD)/%/groute.odb ;
 route-%: $(BUILD)/%/route.odb ;
+eco-%: $(BUILD)/%/final.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 
 $(BUILD)/%/cts.sum: FORCE | $(BUILD)/%/detail.odb
@@ -194,12 +198,24 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
 	$(LAYOUT) $(FLOW_DIR)/route.tcl $(call run,$(@D)/logs/route.log)
 	@grep -E "^route" $(@D)/logs/route.log
 
-$(BUILD)/%/gds.sum: FORCE | $(BUILD)/%/route.odb
-	$(call stamp,$(BUILD)/$*/route.def $(FLOW_DIR)/gds.py $(call LEFS,$*) $(GDS_FILES) $(GDS_TECH),)
+# eco: repair on the extracted parasitics of the routed layout, and an
+# incremental route; its database is the level's final one
+$(BUILD)/%/eco.sum: FORCE | $(BUILD)/%/route.odb
+	$(call stamp,$(BUILD)/$*/route.odb $(BUILD)/$*/reports/route.spef $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/eco.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/eco.sum
+	@echo "eco $*"
+	@$(call stage_env,$*) INPUT_DB=$(@D)/route.odb INPUT_SPEF=$(@D)/reports/route.spef OUTPUT_DB=$@ \
+	OUTPUT_DEF=$(@D)/final.def OUTPUT_NETLIST=$(@D)/final.v OUTPUT_SPEF=$(@D)/reports/final.spef \
+	$(LAYOUT) $(FLOW_DIR)/eco.tcl $(call run,$(@D)/logs/eco.log)
+	@grep -E "^eco" $(@D)/logs/eco.log
+
+$(BUILD)/%/gds.sum: FORCE | $(BUILD)/%/final.odb
+	$(call stamp,$(BUILD)/$*/final.def $(FLOW_DIR)/gds.py $(call LEFS,$*) $(GDS_FILES) $(GDS_MACROS_$*) $(GDS_TECH),)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.sum
 	@echo "gds $*"
-	@DEF_FILE=$(@D)/route.def GDS_FILE=$@ TECH_FILE=$(GDS_TECH) LEF_FILES="$(call LEFS,$*)" CELL_GDS="$(GDS_FILES)" \
+	@DEF_FILE=$(@D)/final.def GDS_FILE=$@ TECH_FILE=$(GDS_TECH) LEF_FILES="$(abspath $(call LEFS,$*))" CELL_GDS="$(GDS_FILES) $(abspath $(GDS_MACROS_$*))" \
 	$(GDS_MERGE) $(FLOW_DIR)/gds.py $(call run,$(@D)/logs/gds.log)
 	@grep -E "^gds" $(@D)/logs/gds.log
 
@@ -227,20 +243,21 @@ $(VIEWS)/sic_beam_%.lib: $(BUILD)/sic_beam/views.sum
 # The top's clock tree and later stages time the partitions by the views of
 # the routed partition, whose clock pin drives its own tree.
 ROUTED_VIEWS := $(BUILD)/sic_beam/routed_views
-TOP_TREE_STAGES := $(addprefix $(BUILD)/sic_top/,cts.sum cts.odb groute.sum groute.odb route.sum route.odb)
+TOP_TREE_STAGES := $(addprefix $(BUILD)/sic_top/,cts.sum cts.odb groute.sum groute.odb route.sum route.odb eco.sum final.odb)
 $(TOP_TREE_STAGES): private SLOW_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_slow.lib
 $(TOP_TREE_STAGES): private FAST_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_fast.lib
 $(BUILD)/sic_top/cts.sum: $(ROUTED_VIEWS)/sic_beam_slow.lib $(ROUTED_VIEWS)/sic_beam_fast.lib $(LATENCY_sic_top)
 $(ROUTED_VIEWS)/sic_beam_%.latency: $(ROUTED_VIEWS)/sic_beam_%.lib ;
+routed-views: $(addprefix $(ROUTED_VIEWS)/sic_beam_,slow.lib typical.lib fast.lib)
 
-$(BUILD)/sic_beam/routed_views.sum: FORCE | $(BUILD)/sic_beam/route.odb
-	$(call stamp,$(BUILD)/sic_beam/route.odb $(SDC_sic_beam) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,)
+$(BUILD)/sic_beam/routed_views.sum: FORCE | $(BUILD)/sic_beam/final.odb
+	$(call stamp,$(BUILD)/sic_beam/final.odb $(BUILD)/sic_beam/reports/final.spef $(SDC_sic_beam) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,)
 
 $(ROUTED_VIEWS)/sic_beam_%.lib: $(BUILD)/sic_beam/routed_views.sum
 	@echo "$* view of the routed sic_beam"
 	@mkdir -p $(ROUTED_VIEWS)
-	@$(call stage_env,sic_beam) CORNERS=$* CLOCK_TREE_BUILT=1 INPUT_DB=$(BUILD)/sic_beam/route.odb OUTPUT_LIB=$@ \
-	SPEF_FILE=$(BUILD)/sic_beam/reports/route.spef OUTPUT_LATENCY=$(ROUTED_VIEWS)/sic_beam_$*.latency \
+	@$(call stage_env,sic_beam) CORNERS=$* CLOCK_TREE_BUILT=1 INPUT_DB=$(BUILD)/sic_beam/final.odb OUTPUT_LIB=$@ \
+	SPEF_FILE=$(BUILD)/sic_beam/reports/final.spef OUTPUT_LATENCY=$(ROUTED_VIEWS)/sic_beam_$*.latency \
 	$(LAYOUT) $(FLOW_DIR)/views.tcl $(call run,$(BUILD)/sic_beam/logs/routed_views_$*.log)
 
 # PICTURES

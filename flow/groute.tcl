@@ -23,7 +23,7 @@ report_hold groute_before_repair
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $GROUTE_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 detailed_placement

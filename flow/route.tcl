@@ -46,3 +46,4 @@ foreach corner $corners {
 report_stage route
 report_hold route
 puts "route: drc violations $violations"
+puts "route: unrouted nets [unrouted_nets]"

@@ -73,6 +73,7 @@ set MIN_CLOCK_LAYER M4
 
 # TIMING REPAIR
 set HOLD_MARGIN 5
+set GROUTE_SETUP_MARGIN 0
 
 # ROUTING
 # Global route works on the full track capacity. With the platform's 0.25 on
@@ -81,4 +82,6 @@ set HOLD_MARGIN 5
 # with no violation.
 set ROUTING_ADJUSTMENTS {}
 set ROUTE_SLACK_FLOOR -37          ;# 5% of the period
+set ECO_SETUP_MARGIN 5
+set ECO_HOLD_MARGIN 3
 set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}   ;# every threshold that the rows hold

@@ -55,6 +55,7 @@ set PDN_M9_SPACING 1.0
 set PDN_M9_PITCH 21.6
 set PDN_V6_CUT_PITCH 0.078
 set PDN_V8_CUT_PITCH 0.114
+set PARTITION_PDN_HALO 0.3
 
 # PLACEMENT
 set PLACE_DENSITY 0.70
@@ -86,8 +87,13 @@ set PARTITION_DELAY_OFFSET 2.0         ;# below the partition's south edge
 
 # TIMING REPAIR
 set HOLD_MARGIN 5
+# The top lost 35 ps from global to detailed route, mostly on the scan
+# outputs' hold buffers, so its repair at global route aims that much higher.
+set GROUTE_SETUP_MARGIN 25
 
 # ROUTING
 set ROUTING_ADJUSTMENTS {}
 set ROUTE_SLACK_FLOOR -37          ;# 5% of the period
+set ECO_SETUP_MARGIN 5
+set ECO_HOLD_MARGIN 3
 set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}   ;# every threshold that the rows hold

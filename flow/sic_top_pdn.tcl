@@ -21,8 +21,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $PDN_V8_CUT_PITCH
 
 # PARTITION GRID
-# The partitions' supply pins are their M6 straps, met by the M7 straps.
-define_pdn_grid -name partition -macro -cells $PARTITION_MASTER -halo {0 0 0 0}
+# The partitions' supply pins are their M6 straps, met by the M7 straps. The
+# top's own M5 and M6 straps stop short of the partitions, since a strap that
+# ends on a partition's strap of the other supply breaks M6 spacing.
+set halo $PARTITION_PDN_HALO
+define_pdn_grid -name partition -macro -cells $PARTITION_MASTER -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $PDN_V6_CUT_PITCH
 
 pdngen

@@ -14,13 +14,14 @@ synth = "build/sic_top/synth.v"
 def = "build/sic_top/final.def"
 gds = "build/sic_top/final.gds"
 
-# The partition, hardened once and placed six times. Its views come from its
-# own flow.
+# The partition, hardened once and placed six times. Its timing views are
+# written from its final routed database with extracted parasitics, one
+# session a corner.
 [[macro]]
 name = "sic_beam"
 lef = "build/sic_beam/views/sic_beam.lef"
 gds = "build/sic_beam/final.gds"
-lib = { slow = "build/sic_beam/views/sic_beam_slow.lib", typical = "build/sic_beam/views/sic_beam_typical.lib", fast = "build/sic_beam/views/sic_beam_fast.lib" }
+lib = { slow = "build/sic_beam/routed_views/sic_beam_slow.lib", typical = "build/sic_beam/routed_views/sic_beam_typical.lib", fast = "build/sic_beam/routed_views/sic_beam_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
