@@ -407,6 +407,64 @@ reset-x-fault:
 	    echo "FAIL  reset check missed a register without reset"; exit 1; fi
 	@echo "PASS  reset check fails on a register without reset"
 
+# FLAT TIMING
+# Both levels linked as one design from their netlists, one corner a session,
+# with the partition's parasitics read once for each instance. The budget
+# table holds the partition's port budgets against the worst flat slack
+# through each port group, and FLAT_AFTER_SDC adds a column of new budgets.
+LAST_STAGE     ?= final
+FLAT_DIR       := $(BUILD)/flat
+FLAT_STAGE     ?= $(LAST_STAGE)
+FLAT_AFTER_SDC ?=
+FLAT_INPUTS     = $(BUILD)/sic_beam/$(FLAT_STAGE).odb $(BUILD)/sic_top/$(FLAT_STAGE).odb
+FLAT_SPEF       = $(BUILD)/sic_beam/reports/$(FLAT_STAGE).spef
+FLAT_LIBS_slow := $(SLOW_CELL_LIBS) $(SRAM_LIB)
+FLAT_LIBS_fast := $(FAST_CELL_LIBS) $(SRAM_LIB)
+FLAT_PORTS     := rep_* cmd_* corr_* win_* stat_* beam_in_* res_out_* rst_n scan_in* scan_out*
+
+# $(call flat_env,CORNER,PARTITION_SPEF,OUTPUT_DIR)
+flat_env = DESIGN_NAME=sic_top PARTITION_NAME=sic_beam PORT_GROUPS="$(FLAT_PORTS)" CORNER=$(1) LIB_FILES="$(FLAT_LIBS_$(1))" \
+           SDC_FILE=$(SDC_sic_top) TOP_NETLIST=$(BUILD)/sic_top/$(FLAT_STAGE).v \
+           TOP_SPEF=$(BUILD)/sic_top/reports/$(FLAT_STAGE).spef \
+           PARTITION_NETLIST=$(BUILD)/sic_beam/$(FLAT_STAGE).v PARTITION_SPEF=$(2) OUTPUT_DIR=$(3)
+
+.PHONY: flat flat-slow flat-fast flat-table flat-fault
+flat: flat-slow flat-fast flat-table
+
+flat-slow flat-fast: flat-%: | $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)/$*
+	@$(call flat_env,$*,$(FLAT_SPEF),$(FLAT_DIR)/$*) \
+	$(LAYOUT) scripts/flat_timing.tcl $(call run,$(FLAT_DIR)/$*/flat.log)
+	@grep "^flat:" $(FLAT_DIR)/$*/flat.log
+
+flat-table: flat-slow flat-fast
+	@python3 scripts/budget_table.py $(SDC_sic_beam) $(FLAT_DIR)/slow $(FLAT_DIR)/fast \
+	    $(if $(FLAT_AFTER_SDC),--after-sdc $(FLAT_AFTER_SDC)) -o $(FLAT_DIR)/budget_table.rst
+	@cat $(FLAT_DIR)/budget_table.rst
+
+# $(call flat_fault,RUN,ENVIRONMENT,MESSAGE) runs a session that must stop
+# with MESSAGE.
+define flat_fault
+	@if $(2) $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/fault/$(1).log 2>&1; then \
+	    echo "FAIL  flat timing passed the $(1) case"; exit 1; fi
+	@grep -o "flat: $(3).*" $(FLAT_DIR)/fault/$(1).log
+endef
+
+# The session must stop without the partition's parasitics, with them cut to
+# their first 20,000 nets (which leaves nets of every instance bare), with
+# rst_n left out of the port groups, and under an SDC without clocks.
+flat-fault: | $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)/fault
+	$(call flat_fault,missing,$(call flat_env,slow,$(FLAT_DIR)/fault/missing.spef,$(FLAT_DIR)/fault),missing PARTITION_SPEF)
+	@awk '/^\*D_NET/ && ++nets > 20000 { exit } { print }' $(FLAT_SPEF) > $(FLAT_DIR)/fault/partial.spef
+	$(call flat_fault,partial,$(call flat_env,slow,$(FLAT_DIR)/fault/partial.spef,$(FLAT_DIR)/fault),[0-9]* loaded nets have no parasitics)
+	$(call flat_fault,ungrouped,$(call flat_env,slow,$(FLAT_SPEF),$(FLAT_DIR)/fault) \
+	    PORT_GROUPS="$(filter-out rst_n,$(FLAT_PORTS))",.*rst_n is timed but in no port group)
+	@: > $(FLAT_DIR)/fault/empty.sdc
+	$(call flat_fault,unclocked,$(call flat_env,slow,$(FLAT_SPEF),$(FLAT_DIR)/fault) \
+	    SDC_FILE=$(FLAT_DIR)/fault/empty.sdc,no setup path)
+	@echo "PASS  flat timing fails on missing or partial parasitics, an ungrouped port and no paths"
+
 FORCE:
 
 clean:

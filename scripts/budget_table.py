@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""Writes the partition's port budgets against the worst flat slack through each port group."""
+import argparse
+import csv
+import fnmatch
+import re
+import shlex
+import sys
+from pathlib import Path
+
+DIRECTIONS = {"input": "in", "output": "out"}
+DELAY_COMMANDS = {"set_input_delay": "input", "set_output_delay": "output"}
+
+
+def fail(message):
+    print(f"budget table: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def sdc_lines(path):
+    text = Path(path).read_text()
+    text = re.sub(r"\\\n", " ", text)
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            yield number, line
+
+
+def port_patterns(argument, variables, where):
+    match = re.fullmatch(r"\[get_ports\s+(\{[^}]*\}|\S+)\]", argument)
+    if match:
+        return match.group(1).strip("{}").split()
+    match = re.fullmatch(r"\$(\w+)", argument)
+    if match and match.group(1) in variables:
+        return variables[match.group(1)]
+    fail(f"{where}: cannot read the ports of {argument}")
+
+
+def read_budgets(path):
+    """The -max delay of each port pattern, in the order that the SDC sets them."""
+    if not Path(path).is_file():
+        fail(f"missing SDC {path}")
+    variables = {}
+    budgets = []
+    for number, line in sdc_lines(path):
+        where = f"{path}:{number}"
+        match = re.fullmatch(r"set\s+(\w+)\s+(\[get_ports\s+.*\])", line)
+        if match:
+            variables[match.group(1)] = port_patterns(match.group(2), variables, where)
+            continue
+        command = line.split()[0]
+        if command not in DELAY_COMMANDS:
+            continue
+        words = shlex.split(line.replace("{*}", ""), posix=False)
+        if "-min" in words and "-max" not in words:
+            continue
+        numbers = [word for word in words[1:-1] if re.fullmatch(r"-?[0-9.]+", word)]
+        target = re.search(r"(\$\w+|\[get_ports\s+(\{[^}]*\}|[^\]]+)\])$", line)
+        if len(numbers) != 1 or not target:
+            fail(f"{where}: cannot read the delay or the ports of: {line}")
+        patterns = port_patterns(target.group(1), variables, where)
+        budgets.append((DELAY_COMMANDS[command], patterns, float(numbers[0])))
+    if not budgets:
+        fail(f"no port delays in {path}")
+    return budgets
+
+
+def budget_of(port, direction, budgets):
+    """The last delay that matches the port, as in the SDC."""
+    base = re.sub(r"\[[0-9]+\]$", "", port)
+    found = None
+    for budget_direction, patterns, value in budgets:
+        if budget_direction != direction:
+            continue
+        if any(fnmatch.fnmatchcase(port, pattern) or fnmatch.fnmatchcase(base, pattern) for pattern in patterns):
+            found = value
+    return found
+
+
+def read_csv(folder, name):
+    path = Path(folder) / name
+    if not path.is_file():
+        fail(f"missing flat result {path}")
+    with open(path, newline="") as file:
+        rows = list(csv.DictReader(file))
+    if not rows:
+        fail(f"no rows in {path}")
+    return rows
+
+
+def read_flat(folders):
+    """Worst setup and hold of each port group and direction over the corners given."""
+    groups = {}
+    ports = {}
+    corners = []
+    for folder in folders:
+        summary = read_csv(folder, "summary.csv")
+        corners.append(summary[0]["corner"])
+        for row in summary:
+            if row["scope"] != "port_group":
+                continue
+            key = (row["name"], row["direction"])
+            entry = groups.setdefault(key, {"order": len(groups)})
+            for check in ("setup", "hold"):
+                if row[f"{check}_ps"] == "":
+                    fail(f"{folder}: no {check} slack for {key[0]} {key[1]}")
+                slack = float(row[f"{check}_ps"])
+                if check not in entry or slack < entry[check][0]:
+                    entry[check] = (slack, row[f"{check}_instance"], row["corner"])
+        for row in read_csv(folder, "ports.csv"):
+            ports[row["port"]] = (row["group"], row["direction"])
+    if len(set(corners)) != len(corners):
+        fail(f"the flat results repeat a corner: {' '.join(corners)}")
+    return groups, ports
+
+
+def group_budgets(ports, budgets, sdc):
+    """The budget of each group and direction, from the budgets of its ports."""
+    values = {}
+    for port, (group, direction) in sorted(ports.items()):
+        value = budget_of(port, direction, budgets)
+        if value is None:
+            fail(f"{sdc} gives port {port} ({direction}) no -max delay")
+        values.setdefault((group, direction), set()).add(value)
+    return {key: " or ".join(f"{value:g}" for value in sorted(found)) for key, found in values.items()}
+
+
+def slack_cell(entry):
+    slack, instance, corner = entry
+    return f"{slack:.1f}", f"{instance} ({corner})"
+
+
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("sdc", help="the partition's SDC")
+    parser.add_argument("flat", nargs="+", help="folders of flat timing results, one a corner")
+    parser.add_argument("--after-sdc", help="the partition's SDC with changed budgets")
+    parser.add_argument("--after-flat", nargs="+", help="flat timing results under the changed budgets")
+    parser.add_argument("-o", "--output", help="file to write, instead of standard output")
+    arguments = parser.parse_args()
+    if arguments.after_flat and not arguments.after_sdc:
+        parser.error("--after-flat needs --after-sdc")
+
+    groups, ports = read_flat(arguments.flat)
+    before = group_budgets(ports, read_budgets(arguments.sdc), arguments.sdc)
+    after = None
+    after_groups = None
+    if arguments.after_sdc:
+        after = group_budgets(ports, read_budgets(arguments.after_sdc), arguments.after_sdc)
+    if arguments.after_flat:
+        after_groups, _ = read_flat(arguments.after_flat)
+
+    header = ["Port group", "Direction", "Budget (ps)"]
+    if after is not None:
+        header = ["Port group", "Direction", "Budget before (ps)", "Budget after (ps)"]
+    if after_groups is None:
+        header += ["Worst setup slack (ps)", "Instance", "Worst hold slack (ps)", "Instance"]
+    else:
+        header += ["Setup slack before (ps)", "Hold slack before (ps)", "Setup slack after (ps)", "Hold slack after (ps)"]
+
+    rows = []
+    for key, entry in sorted(groups.items(), key=lambda item: item[1]["order"]):
+        group, direction = key
+        if key not in before:
+            fail(f"port group {group} {direction} has no ports in ports.csv")
+        row = [f"``{group}``", DIRECTIONS[direction], before[key]]
+        if after is not None:
+            row.append(after[key])
+        if after_groups is None:
+            row += [*slack_cell(entry["setup"]), *slack_cell(entry["hold"])]
+        else:
+            if key not in after_groups:
+                fail(f"port group {group} {direction} is missing from the later flat results")
+            for source in (entry, after_groups[key]):
+                for check in ("setup", "hold"):
+                    slack, instance, corner = source[check]
+                    row.append(f"{slack:.1f} ({instance}, {corner})")
+        rows.append(row)
+
+    text = list_table("Port budgets against flat slack", header, rows)
+    if arguments.output:
+        Path(arguments.output).write_text(text)
+    else:
+        sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,246 @@
+# INPUTS
+foreach name {LIB_FILES PARTITION_NETLIST TOP_NETLIST PARTITION_SPEF TOP_SPEF SDC_FILE} {
+    foreach file $::env($name) {
+        if {![file readable $file]} {
+            error "flat: missing $name file $file"
+        }
+    }
+}
+set corner $::env(CORNER)
+set output_dir $::env(OUTPUT_DIR)
+file mkdir $output_dir
+set_thread_count $::env(NUM_CORES)
+
+# LIBRARIES
+# One corner a session, so that no clock latency mixes the slow and fast views.
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+set_cmd_units -time ps -capacitance fF
+
+# DESIGN
+# The partition comes from its netlist, so that every instance is timed
+# through its own cells rather than through a timing view.
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design $::env(DESIGN_NAME)
+
+set partitions {}
+foreach cell [get_cells -quiet -filter "ref_name == $::env(PARTITION_NAME)" *] {
+    lappend partitions [get_full_name $cell]
+}
+set partitions [lsort $partitions]
+if {![llength $partitions]} {
+    error "flat: no instance of $::env(PARTITION_NAME) in $::env(DESIGN_NAME)"
+}
+foreach instance $partitions {
+    if {![llength [get_cells -quiet $instance/*]]} {
+        error "flat: $instance has no cells, so it was not linked from the partition netlist"
+    }
+}
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach instance $partitions {
+    read_spef -path $instance $::env(PARTITION_SPEF)
+}
+
+# CONSTRAINTS
+# The top's SDC counts its port budgets from the clock tree, which it finds
+# by arrival, so the parasitics are read before it.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The top's SDC has no SRAM, so the derate of the SRAM's typical-only view is
+# repeated here as the partition's SDC gives it.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# ANNOTATION
+# A driver without parasitics counts only where its net has a load, across
+# the partition's ports too. Dangling outputs (the second output of an adder,
+# buffers on a tie net) have none.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set lines [split $annotation "\n"]
+set first [lsearch -regexp $lines {^Found [0-9]+ unannotated drivers}]
+set second [lsearch -regexp $lines {^Found [0-9]+ partially unannotated drivers}]
+if {$first < 0 || $second < $first} {
+    error "flat: unreadable parasitic annotation report"
+}
+set unannotated {}
+set dangling 0
+set file [open $output_dir/unannotated.txt w]
+foreach line [concat [lrange $lines $first+1 $second-1] [lrange $lines $second+1 end]] {
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        error "flat: unannotated driver $name is no pin of the design"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {[llength $net]} {
+        with_output_to_variable report {report_net [get_full_name $net]}
+        if {![regexp -line {^\s*Number of loads: ([0-9]+)} $report -> loads]} {
+            error "flat: no load count in the report of net [get_full_name $net]"
+        }
+    }
+    if {$loads > 0} {
+        lappend unannotated $name
+        puts $file "$name loads $loads"
+    } else {
+        incr dangling
+    }
+}
+close $file
+
+set annotation_limit 5
+if {[llength $unannotated] > $annotation_limit} {
+    error "flat: [llength $unannotated] loaded nets have no parasitics (limit $annotation_limit), listed in $output_dir/unannotated.txt"
+}
+
+# SLACK
+# The worst path of each path group under the given filter, as
+# {slack startpoint endpoint}.
+proc worst_path {delay label args} {
+    set worst {}
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+        set slack [expr {[$path_end slack] * 1e12}]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+        }
+    }
+    if {![llength $worst]} {
+        error "flat: no [expr {$delay eq "max" ? "setup" : "hold"}] path $label"
+    }
+    return $worst
+}
+
+proc csv_row {fields} {
+    set quoted {}
+    foreach field $fields {
+        if {[string first , $field] >= 0 || [string first \" $field] >= 0} {
+            set field "\"[string map {\" \"\"} $field]\""
+        }
+        lappend quoted $field
+    }
+    join $quoted ,
+}
+
+proc csv_slack {value} {
+    if {![string is double -strict $value] || abs($value) > 1e9} {
+        return ""
+    }
+    format %.1f $value
+}
+
+set summary [open $output_dir/summary.csv w]
+puts $summary "corner,scope,name,direction,ports,setup_ps,setup_instance,setup_startpoint,setup_endpoint,hold_ps,hold_instance,hold_startpoint,hold_endpoint"
+
+set setup [worst_path max "in the design"]
+set hold [worst_path min "in the design"]
+puts $summary [csv_row [list $corner design $::env(DESIGN_NAME) "" "" \
+    [csv_slack [lindex $setup 0]] "" {*}[lrange $setup 1 2] \
+    [csv_slack [lindex $hold 0]] "" {*}[lrange $hold 1 2]]]
+puts [format "flat: %s corner, %d partitions, %d loaded nets without parasitics, %d dangling drivers" \
+    $corner [llength $partitions] [llength $unannotated] $dangling]
+puts [format "flat: %s setup wns %.1f ps (%s to %s)" $corner {*}$setup]
+puts [format "flat: %s hold wns %.1f ps (%s to %s)" $corner {*}$hold]
+
+# Each instance: paths that start or end among its cells.
+foreach instance $partitions {
+    set cells [get_cells $instance/*]
+    foreach delay {max min} {
+        set into [worst_path $delay "into $instance" -to $cells]
+        set from [worst_path $delay "from $instance" -from $cells]
+        set worst($delay) [expr {[lindex $into 0] <= [lindex $from 0] ? $into : $from}]
+    }
+    puts $summary [csv_row [list $corner instance $instance "" "" \
+        [csv_slack [lindex $worst(max) 0]] $instance {*}[lrange $worst(max) 1 2] \
+        [csv_slack [lindex $worst(min) 0]] $instance {*}[lrange $worst(min) 1 2]]]
+    puts [format "flat: %s %s setup %.1f ps, hold %.1f ps" $corner $instance [lindex $worst(max) 0] [lindex $worst(min) 0]]
+}
+
+# PORT GROUPS
+# Paths through the partition's ports, into it through its inputs and out
+# of it through its outputs, for each instance and worst across them.
+set groups [open $output_dir/port_groups.csv w]
+puts $groups "corner,instance,group,direction,ports,setup_ps,setup_startpoint,setup_endpoint,hold_ps,hold_startpoint,hold_endpoint"
+set ports [open $output_dir/ports.csv w]
+puts $ports "corner,instance,port,group,direction,setup_ps,hold_ps"
+set grouped {}
+set worst_group(max) {}
+set worst_group(min) {}
+
+foreach group $::env(PORT_GROUPS) {
+    foreach direction {input output} {
+        set across(max) {}
+        set across(min) {}
+        set width 0
+        foreach instance $partitions {
+            set pins [get_pins -quiet -filter "direction == $direction" $instance/$group]
+            if {![llength $pins]} {
+                continue
+            }
+            set width [llength $pins]
+            set row [list $corner $instance $group $direction $width]
+            foreach delay {max min} {
+                set path [worst_path $delay "through $instance/$group ($direction)" -through $pins]
+                lappend row [csv_slack [lindex $path 0]] {*}[lrange $path 1 2]
+                if {![llength $across($delay)] || [lindex $path 0] < [lindex $across($delay) 0]} {
+                    set across($delay) [list [lindex $path 0] $instance {*}[lrange $path 1 2]]
+                }
+            }
+            puts $groups [csv_row $row]
+
+            foreach pin $pins {
+                set name [get_full_name $pin]
+                dict set grouped $name $group
+                puts $ports [csv_row [list $corner $instance [string range $name [string length $instance/] end] \
+                    $group $direction [csv_slack [get_property $pin slack_max]] [csv_slack [get_property $pin slack_min]]]]
+            }
+        }
+        if {!$width} {
+            continue
+        }
+        puts $summary [csv_row [list $corner port_group $group $direction $width \
+            [csv_slack [lindex $across(max) 0]] {*}[lrange $across(max) 1 3] \
+            [csv_slack [lindex $across(min) 0]] {*}[lrange $across(min) 1 3]]]
+        foreach delay {max min} {
+            if {![llength $worst_group($delay)] || [lindex $across($delay) 0] < [lindex $worst_group($delay) 0]} {
+                set worst_group($delay) [list [lindex $across($delay) 0] "$group $direction" [lindex $across($delay) 1]]
+            }
+        }
+    }
+}
+close $groups
+close $ports
+close $summary
+puts [format "flat: %s ports setup %.1f ps (%s, %s), hold %.1f ps (%s, %s)" $corner {*}$worst_group(max) {*}$worst_group(min)]
+
+# A port outside every group must carry no timed path, or its slack would
+# go unreported. The clock port is timed by the tree, not by a budget.
+foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+        set name [get_full_name $pin]
+        if {[dict exists $grouped $name]} {
+            continue
+        }
+        set inside [get_pins -quiet -of_objects [get_nets -quiet $name]]
+        if {[llength $inside] && [sta::is_clock [lindex $inside 0]]} {
+            continue
+        }
+        if {[csv_slack [get_property $pin slack_max]] ne "" || [csv_slack [get_property $pin slack_min]] ne ""} {
+            error "flat: $name is timed but in no port group"
+        }
+    }
+}
+
+# PATHS
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 \
+    > $output_dir/setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 \
+    > $output_dir/hold_paths.txt
