@@ -465,6 +465,83 @@ flat-fault: | $(FLAT_INPUTS)
 	    SDC_FILE=$(FLAT_DIR)/fault/empty.sdc,no setup path)
 	@echo "PASS  flat timing fails on missing or partial parasitics, an ungrouped port and no paths"
 
+# OWN TARGET SCRIPTS
+# Clock insertion delay and the skew of the port registers at each level and
+# corner, and each level's static IR drop against its share of the budget.
+# They read each level's last routed database.
+OWN_DIR              := $(BUILD)/own
+OWN_CORNERS          := slow fast
+# Partition registers against the top's mean, as a share of the period
+PARTITION_OFFSET_PCT := 5
+IR_BUDGET_PCT        := 3
+IR_SHARE_sic_beam    := 1
+IR_SHARE_sic_top     := 2
+
+# $(call own_env,LEVEL,CORNER)
+own_env = $(call stage_env,$(1)) CORNERS=$(2) INPUT_DB=$(BUILD)/$(1)/$(LAST_STAGE).odb \
+          SPEF_FILE=$(BUILD)/$(1)/reports/$(LAST_STAGE).spef REPORT_DIR=$(OWN_DIR)/$(1)
+run_level  = $(word 1,$(subst -, ,$(1)))
+run_corner = $(word 2,$(subst -, ,$(1)))
+
+CLOCK_RUNS := $(foreach level,sic_beam sic_top,$(foreach corner,$(OWN_CORNERS),clock-report-$(level)-$(corner)))
+.PHONY: clock-report clock-report-fault ir-share ir-share-fault $(CLOCK_RUNS)
+clock-report: $(CLOCK_RUNS)
+
+# The top takes the partitions at the routed partition's views and latency.
+TOP_OWN_RUNS := $(filter clock-report-sic_top-%,$(CLOCK_RUNS)) clock-report-fault $(OWN_DIR)/ir_sic_top.txt
+$(TOP_OWN_RUNS): private SLOW_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_slow.lib
+$(TOP_OWN_RUNS): private FAST_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_fast.lib
+$(filter clock-report-sic_top-%,$(CLOCK_RUNS)) clock-report-fault $(OWN_DIR)/ir_sic_top.txt: \
+    | $(ROUTED_VIEWS)/sic_beam_slow.lib $(ROUTED_VIEWS)/sic_beam_fast.lib
+$(foreach corner,$(OWN_CORNERS),clock-report-sic_top-$(corner)): clock-report-sic_top-%: | $(ROUTED_VIEWS)/sic_beam_%.latency
+
+$(filter clock-report-sic_beam-%,$(CLOCK_RUNS)): | $(BUILD)/sic_beam/$(LAST_STAGE).odb
+$(filter clock-report-sic_top-%,$(CLOCK_RUNS)): | $(BUILD)/sic_top/$(LAST_STAGE).odb
+$(CLOCK_RUNS): clock-report-%:
+	@mkdir -p $(OWN_DIR)
+	@$(call own_env,$(call run_level,$*),$(call run_corner,$*)) CLOCK_REPORT=$(OWN_DIR)/clock_$*.rpt \
+	PARTITION_OFFSET_PCT=$(PARTITION_OFFSET_PCT) PARTITION_LATENCY=$(ROUTED_VIEWS)/sic_beam_$(call run_corner,$*).latency \
+	$(LAYOUT) scripts/clock_report.tcl $(call run,$(OWN_DIR)/clock_$*.log)
+	@grep "^clock:" $(OWN_DIR)/clock_$*.log
+
+# The top must fail with the partition's slow latency 100 ps too long.
+clock-report-fault: | $(BUILD)/sic_top/$(LAST_STAGE).odb $(ROUTED_VIEWS)/sic_beam_slow.latency
+	@mkdir -p $(OWN_DIR)/fault
+	@awk '{ printf "%.1f\n", $$1 + 100 }' $(ROUTED_VIEWS)/sic_beam_slow.latency > $(OWN_DIR)/fault/sic_beam_slow.latency
+	@if $(call own_env,sic_top,slow) CLOCK_REPORT=$(OWN_DIR)/fault/clock.rpt PARTITION_OFFSET_PCT=$(PARTITION_OFFSET_PCT) \
+	    PARTITION_LATENCY=$(OWN_DIR)/fault/sic_beam_slow.latency \
+	    $(LAYOUT) scripts/clock_report.tcl > $(OWN_DIR)/fault/clock.log 2>&1; then \
+	    echo "FAIL  clock report passed a partition latency 100 ps too long"; exit 1; fi
+	@grep "^clock: FAIL" $(OWN_DIR)/fault/clock.log
+	@echo "PASS  clock report fails on a partition latency 100 ps too long"
+
+# The partition runs first, because the top takes its total power.
+ir-share: $(OWN_DIR)/ir_sic_beam.txt $(OWN_DIR)/ir_sic_top.txt
+	@python3 scripts/ir_budget.py --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE) \
+	    $(OWN_DIR)/ir_sic_beam.txt:$(IR_SHARE_sic_beam) $(OWN_DIR)/ir_sic_top.txt:$(IR_SHARE_sic_top)
+
+$(OWN_DIR)/ir_sic_top.txt: $(OWN_DIR)/ir_sic_beam.txt
+$(OWN_DIR)/ir_%.txt: FORCE | $(BUILD)/%/$(LAST_STAGE).odb
+	@mkdir -p $(OWN_DIR)/$*
+	@$(call own_env,$*,slow) IR_RESULT=$@ PARTITION_RESULT=$(OWN_DIR)/ir_sic_beam.txt \
+	$(LAYOUT) scripts/ir_share.tcl $(call run,$(OWN_DIR)/$*/ir.log)
+	@grep "^ir:" $(OWN_DIR)/$*/ir.log
+
+# The summary must fail with the partition's share at 0.01%, and on a
+# partition result without its VSS line.
+ir-share-fault: $(OWN_DIR)/ir_sic_beam.txt $(OWN_DIR)/ir_sic_top.txt
+	@mkdir -p $(OWN_DIR)/fault
+	@if python3 scripts/ir_budget.py --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE) \
+	    $(OWN_DIR)/ir_sic_beam.txt:0.01 $(OWN_DIR)/ir_sic_top.txt:$(IR_SHARE_sic_top) > $(OWN_DIR)/fault/share.log 2>&1; then \
+	    echo "FAIL  IR summary passed a share of 0.01%"; exit 1; fi
+	@grep "^FAIL  sic_beam VDD" $(OWN_DIR)/fault/share.log
+	@grep -v "^drop VSS" $(OWN_DIR)/ir_sic_beam.txt > $(OWN_DIR)/fault/no_vss.txt
+	@if python3 scripts/ir_budget.py --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE) \
+	    $(OWN_DIR)/fault/no_vss.txt:$(IR_SHARE_sic_beam) $(OWN_DIR)/ir_sic_top.txt:$(IR_SHARE_sic_top) > $(OWN_DIR)/fault/no_vss.log 2>&1; then \
+	    echo "FAIL  IR summary passed a result without VSS"; exit 1; fi
+	@grep "^ir: no VSS drop" $(OWN_DIR)/fault/no_vss.log
+	@echo "PASS  IR summary fails on a share of 0.01% and on a missing rail"
+
 FORCE:
 
 clean:
