@@ -411,11 +411,17 @@ reset-x-fault:
 # Both levels linked as one design from their netlists, one corner a session,
 # with the partition's parasitics read once for each instance. The budget
 # table holds the partition's port budgets against the worst flat slack
-# through each port group, and FLAT_AFTER_SDC adds a column of new budgets.
-LAST_STAGE     ?= final
-FLAT_DIR       := $(BUILD)/flat
-FLAT_STAGE     ?= $(LAST_STAGE)
-FLAT_AFTER_SDC ?=
+# through each port group. It proposes new budgets from the time that the top
+# uses at each port group in its worst instance, which the partition alone
+# must still meet. FLAT_AFTER_SDC and FLAT_AFTER_DIRS add the columns after a
+# rebudget.
+LAST_STAGE      ?= final
+FLAT_DIR        := $(BUILD)/flat
+FLAT_ALONE_DIR  := $(BUILD)/flat_partition
+FLAT_STAGE      ?= $(LAST_STAGE)
+FLAT_AFTER_SDC  ?=
+FLAT_AFTER_DIRS ?=
+FLAT_MARGIN     := 25  # setup uncertainty
 FLAT_INPUTS     = $(BUILD)/sic_beam/$(FLAT_STAGE).odb $(BUILD)/sic_top/$(FLAT_STAGE).odb
 FLAT_SPEF       = $(BUILD)/sic_beam/reports/$(FLAT_STAGE).spef
 FLAT_LIBS_slow := $(SLOW_CELL_LIBS) $(SRAM_LIB)
@@ -423,13 +429,14 @@ FLAT_LIBS_fast := $(FAST_CELL_LIBS) $(SRAM_LIB)
 FLAT_PORTS     := rep_* cmd_* corr_* win_* stat_* beam_in_* res_out_* rst_n scan_in* scan_out*
 
 # $(call flat_env,CORNER,PARTITION_SPEF,OUTPUT_DIR)
-flat_env = DESIGN_NAME=sic_top PARTITION_NAME=sic_beam PORT_GROUPS="$(FLAT_PORTS)" CORNER=$(1) LIB_FILES="$(FLAT_LIBS_$(1))" \
+flat_env = DESIGN_NAME=sic_top PARTITION_NAME=sic_beam CLOCK_NAME=clk PORT_GROUPS="$(FLAT_PORTS)" \
+           CORNER=$(1) LIB_FILES="$(FLAT_LIBS_$(1))" \
            SDC_FILE=$(SDC_sic_top) TOP_NETLIST=$(BUILD)/sic_top/$(FLAT_STAGE).v \
            TOP_SPEF=$(BUILD)/sic_top/reports/$(FLAT_STAGE).spef \
            PARTITION_NETLIST=$(BUILD)/sic_beam/$(FLAT_STAGE).v PARTITION_SPEF=$(2) OUTPUT_DIR=$(3)
 
-.PHONY: flat flat-slow flat-fast flat-table flat-fault
-flat: flat-slow flat-fast flat-table
+.PHONY: flat flat-slow flat-fast flat-alone flat-table flat-fault
+flat: flat-slow flat-fast flat-alone flat-table
 
 flat-slow flat-fast: flat-%: | $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)/$*
@@ -437,9 +444,22 @@ flat-slow flat-fast: flat-%: | $(FLAT_INPUTS)
 	$(LAYOUT) scripts/flat_timing.tcl $(call run,$(FLAT_DIR)/$*/flat.log)
 	@grep "^flat:" $(FLAT_DIR)/$*/flat.log
 
-flat-table: flat-slow flat-fast
+# The partition alone, from its own layout and SDC at the slow corner.
+# $(call alone_env,SDC_FILE,OUTPUT_DIR)
+alone_env = DESIGN_NAME=sic_beam PORT_GROUPS="$(FLAT_PORTS)" CORNER=slow LIB_FILES="$(FLAT_LIBS_slow)" \
+            SDC_FILE=$(1) PARTITION_NETLIST=$(BUILD)/sic_beam/$(FLAT_STAGE).v PARTITION_SPEF=$(FLAT_SPEF) OUTPUT_DIR=$(2)
+
+flat-alone: | $(BUILD)/sic_beam/$(FLAT_STAGE).odb
+	@mkdir -p $(FLAT_ALONE_DIR)
+	@$(call alone_env,$(SDC_sic_beam),$(FLAT_ALONE_DIR)) \
+	$(LAYOUT) scripts/partition_ports.tcl $(call run,$(FLAT_ALONE_DIR)/alone.log)
+	@grep "^partition ports:" $(FLAT_ALONE_DIR)/alone.log
+
+flat-table: flat-slow flat-fast flat-alone
 	@python3 scripts/budget_table.py $(SDC_sic_beam) $(FLAT_DIR)/slow $(FLAT_DIR)/fast \
-	    $(if $(FLAT_AFTER_SDC),--after-sdc $(FLAT_AFTER_SDC)) -o $(FLAT_DIR)/budget_table.rst
+	    --alone $(FLAT_ALONE_DIR) --budget-corner slow --margin $(FLAT_MARGIN) \
+	    $(if $(FLAT_AFTER_SDC),--after-sdc $(FLAT_AFTER_SDC)) $(if $(FLAT_AFTER_DIRS),--after-flat $(FLAT_AFTER_DIRS)) \
+	    -o $(FLAT_DIR)/budget_table.rst
 	@cat $(FLAT_DIR)/budget_table.rst
 
 # $(call flat_fault,RUN,ENVIRONMENT,MESSAGE) runs a session that must stop
@@ -452,8 +472,10 @@ endef
 
 # The session must stop without the partition's parasitics, with them cut to
 # their first 20,000 nets (which leaves nets of every instance bare), with
-# rst_n left out of the port groups, and under an SDC without clocks.
-flat-fault: | $(FLAT_INPUTS)
+# rst_n left out of the port groups, and under an SDC without clocks. The
+# partition alone must stop under that SDC too, and the table must stop when
+# the partition alone lacks a port group.
+flat-fault: flat-slow flat-alone | $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)/fault
 	$(call flat_fault,missing,$(call flat_env,slow,$(FLAT_DIR)/fault/missing.spef,$(FLAT_DIR)/fault),missing PARTITION_SPEF)
 	@awk '/^\*D_NET/ && ++nets > 20000 { exit } { print }' $(FLAT_SPEF) > $(FLAT_DIR)/fault/partial.spef
@@ -463,7 +485,15 @@ flat-fault: | $(FLAT_INPUTS)
 	@: > $(FLAT_DIR)/fault/empty.sdc
 	$(call flat_fault,unclocked,$(call flat_env,slow,$(FLAT_SPEF),$(FLAT_DIR)/fault) \
 	    SDC_FILE=$(FLAT_DIR)/fault/empty.sdc,no setup path)
-	@echo "PASS  flat timing fails on missing or partial parasitics, an ungrouped port and no paths"
+	@if $(call alone_env,$(FLAT_DIR)/fault/empty.sdc,$(FLAT_DIR)/fault) $(LAYOUT) scripts/partition_ports.tcl \
+	    > $(FLAT_DIR)/fault/alone.log 2>&1; then echo "FAIL  the partition alone passed without clocks"; exit 1; fi
+	@grep -o "partition ports: no setup path.*" $(FLAT_DIR)/fault/alone.log
+	@mkdir -p $(FLAT_DIR)/fault/alone
+	@grep -v ",rst_n," $(FLAT_ALONE_DIR)/ports.csv > $(FLAT_DIR)/fault/alone/ports.csv
+	@if python3 scripts/budget_table.py $(SDC_sic_beam) $(FLAT_DIR)/slow --alone $(FLAT_DIR)/fault/alone \
+	    > $(FLAT_DIR)/fault/table.log 2>&1; then echo "FAIL  the budget table passed without rst_n alone"; exit 1; fi
+	@grep -o "budget table: .*rst_n.*" $(FLAT_DIR)/fault/table.log
+	@echo "PASS  flat timing fails on missing or partial parasitics, an ungrouped port and no paths, the partition alone on no paths, the table on a missing group"
 
 # OWN TARGET SCRIPTS
 # Clock insertion delay and the skew of the port registers at each level and

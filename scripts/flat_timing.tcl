@@ -130,25 +130,77 @@ proc csv_row {fields} {
     join $quoted ,
 }
 
-proc csv_slack {value} {
+# A time that the timer has set, or empty for none.
+proc known_time {value} {
     if {![string is double -strict $value] || abs($value) > 1e9} {
+        return ""
+    }
+    return $value
+}
+
+proc csv_slack {value} {
+    if {[known_time $value] eq ""} {
         return ""
     }
     format %.1f $value
 }
 
 set summary [open $output_dir/summary.csv w]
-puts $summary "corner,scope,name,direction,ports,setup_ps,setup_instance,setup_startpoint,setup_endpoint,hold_ps,hold_instance,hold_startpoint,hold_endpoint"
+puts $summary "corner,scope,name,direction,ports,setup_ps,setup_instance,setup_startpoint,setup_endpoint,hold_ps,hold_instance,hold_startpoint,hold_endpoint,external_ps,external_instance,clock_mean_ps"
 
 set setup [worst_path max "in the design"]
 set hold [worst_path min "in the design"]
 puts $summary [csv_row [list $corner design $::env(DESIGN_NAME) "" "" \
     [csv_slack [lindex $setup 0]] "" {*}[lrange $setup 1 2] \
-    [csv_slack [lindex $hold 0]] "" {*}[lrange $hold 1 2]]]
+    [csv_slack [lindex $hold 0]] "" {*}[lrange $hold 1 2] "" "" ""]]
 puts [format "flat: %s corner, %d partitions, %d loaded nets without parasitics, %d dangling drivers" \
     $corner [llength $partitions] [llength $unannotated] $dangling]
 puts [format "flat: %s setup wns %.1f ps (%s to %s)" $corner {*}$setup]
 puts [format "flat: %s hold wns %.1f ps (%s to %s)" $corner {*}$hold]
+
+# CLOCK ARRIVAL
+# The partition's budgets count from the mean clock arrival at its rising-edge
+# registers, midway between early and late, without macros and clock gates.
+set clock [get_clocks $::env(CLOCK_NAME)]
+set period [get_property $clock period]
+foreach instance $partitions {
+    set arrival_sum($instance) 0.0
+    set arrival_count($instance) 0
+}
+foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set instance [lindex [split [get_full_name $pin] /] 0]
+    if {![info exists arrival_count($instance)]} {
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+        continue
+    }
+    set gate 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+            set gate 1
+        }
+    }
+    if {$gate} {
+        continue
+    }
+    set early [known_time [get_property $pin arrival_min_rise]]
+    set late [known_time [get_property $pin arrival_max_rise]]
+    if {$early eq "" || $late eq ""} {
+        error "flat: no rising clock arrival at [get_full_name $pin]"
+    }
+    set arrival_sum($instance) [expr {$arrival_sum($instance) + ($early + $late) / 2.0}]
+    incr arrival_count($instance)
+}
+foreach instance $partitions {
+    if {!$arrival_count($instance)} {
+        error "flat: no register of $instance is clocked by [get_full_name $clock]"
+    }
+    set clock_mean($instance) [expr {$arrival_sum($instance) / $arrival_count($instance)}]
+    puts [format "flat: %s %s mean clock arrival %.1f ps at %d registers" \
+        $corner $instance $clock_mean($instance) $arrival_count($instance)]
+}
 
 # Each instance: paths that start or end among its cells.
 foreach instance $partitions {
@@ -160,15 +212,52 @@ foreach instance $partitions {
     }
     puts $summary [csv_row [list $corner instance $instance "" "" \
         [csv_slack [lindex $worst(max) 0]] $instance {*}[lrange $worst(max) 1 2] \
-        [csv_slack [lindex $worst(min) 0]] $instance {*}[lrange $worst(min) 1 2]]]
+        [csv_slack [lindex $worst(min) 0]] $instance {*}[lrange $worst(min) 1 2] "" "" \
+        [format %.1f $clock_mean($instance)]]]
     puts [format "flat: %s %s setup %.1f ps, hold %.1f ps" $corner $instance [lindex $worst(max) 0] [lindex $worst(min) 0]]
+}
+
+# EXTERNAL TIME
+# The time that the outside of an instance uses at a port, counted from the
+# instance's mean clock arrival as its budget is. For an input it is the
+# latest arrival at the pin, for an output the period less the required time
+# at the pin. The timer gives a hierarchical pin the arrival and required time
+# of its net's driver, so the top's last wire to an input counts as inside and
+# the partition's wire from an output counts as outside. An output's time holds
+# the top's setup uncertainty, which the partition's SDC adds to its budget again.
+proc external_time {instance group direction pins} {
+    set worst ""
+    foreach pin $pins {
+        foreach edge {rise fall} {
+            set arrival [known_time [get_property $pin arrival_max_$edge]]
+            if {$arrival eq ""} {
+                continue
+            }
+            if {$direction eq "input"} {
+                set used [expr {$arrival - $::clock_mean($instance)}]
+            } else {
+                set slack [known_time [get_property $pin slack_max_$edge]]
+                if {$slack eq ""} {
+                    continue
+                }
+                set used [expr {$::period - ($arrival + $slack - $::clock_mean($instance))}]
+            }
+            if {$worst eq "" || $used > $worst} {
+                set worst $used
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "flat: no timed pin in $instance/$group ($direction)"
+    }
+    return $worst
 }
 
 # PORT GROUPS
 # Paths through the partition's ports, into it through its inputs and out
 # of it through its outputs, for each instance and worst across them.
 set groups [open $output_dir/port_groups.csv w]
-puts $groups "corner,instance,group,direction,ports,setup_ps,setup_startpoint,setup_endpoint,hold_ps,hold_startpoint,hold_endpoint"
+puts $groups "corner,instance,group,direction,ports,setup_ps,setup_startpoint,setup_endpoint,hold_ps,hold_startpoint,hold_endpoint,external_ps"
 set ports [open $output_dir/ports.csv w]
 puts $ports "corner,instance,port,group,direction,setup_ps,hold_ps"
 set grouped {}
@@ -179,6 +268,7 @@ foreach group $::env(PORT_GROUPS) {
     foreach direction {input output} {
         set across(max) {}
         set across(min) {}
+        set outside {}
         set width 0
         foreach instance $partitions {
             set pins [get_pins -quiet -filter "direction == $direction" $instance/$group]
@@ -194,6 +284,11 @@ foreach group $::env(PORT_GROUPS) {
                     set across($delay) [list [lindex $path 0] $instance {*}[lrange $path 1 2]]
                 }
             }
+            set used [external_time $instance $group $direction $pins]
+            lappend row [format %.1f $used]
+            if {![llength $outside] || $used > [lindex $outside 0]} {
+                set outside [list $used $instance]
+            }
             puts $groups [csv_row $row]
 
             foreach pin $pins {
@@ -208,7 +303,9 @@ foreach group $::env(PORT_GROUPS) {
         }
         puts $summary [csv_row [list $corner port_group $group $direction $width \
             [csv_slack [lindex $across(max) 0]] {*}[lrange $across(max) 1 3] \
-            [csv_slack [lindex $across(min) 0]] {*}[lrange $across(min) 1 3]]]
+            [csv_slack [lindex $across(min) 0]] {*}[lrange $across(min) 1 3] \
+            [format %.1f [lindex $outside 0]] [lindex $outside 1] ""]]
+        puts [format "flat: %s %s %s uses %.1f ps outside (%s)" $corner $group $direction {*}$outside]
         foreach delay {max min} {
             if {![llength $worst_group($delay)] || [lindex $across($delay) 0] < [lindex $worst_group($delay) 0]} {
                 set worst_group($delay) [list [lindex $across($delay) 0] "$group $direction" [lindex $across($delay) 1]]
