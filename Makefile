@@ -69,18 +69,22 @@ $(BUILD)/sic_top/gds.sum: $(BUILD)/sic_beam/final.gds
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl report.tcl scan.tcl $(1).tcl) $(wildcard $(FLOW_DIR)/$(1)_*.tcl)
 LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
 
-.PHONY: all ci place synth views routed-views pictures early bench mutants checks check-fault equivalence clean FORCE
+.PHONY: all ci place route routed-checks signoff synth views routed-views pictures early bench mutants checks check-fault equivalence clean FORCE
 all: place views checks pictures
 
-# What CI runs on every landing. The mutant runs include lock, design and bench.
-ci: place views checks early mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault
+# What CI runs on every landing: both levels through the ECO stage and GDS,
+# the own checks, the mutant runs (which include lock, design and bench) and
+# the proofs and simulations of the final netlists.
+ci: place views checks early route routed-checks mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault
 place: detail-sic_beam detail-sic_top
+route: gds-sic_beam gds-sic_top
+routed-checks: routed-slack-sic_beam routed-slack-sic_top routed-slack-fault
 synth: synth-sic_beam synth-sic_top
 pictures: picture-sic_beam picture-sic_top
 early: early-sic_beam early-sic_top
 bench: bench-sic_beam bench-sic_top
 mutants: mutants-sic_beam mutants-sic_top
-checks: check-sic_beam check-sic_top check-fault vt-sic_beam vt-sic_top slack-sic_beam slack-sic_top slack-fault
+checks: check-sic_beam check-sic_top check-fault vt-sic_beam vt-sic_top vt-fault slack-sic_beam slack-sic_top slack-fault
 equivalence: equivalence-sic_beam equivalence-sic_top
 
 # $(call stamp,FILES,WORDS) writes the checksums of FILES and the WORDS to the
@@ -290,8 +294,16 @@ check-fault: $(BUILD)/sic_beam/detail.odb
 	@echo "check-fault: the check failed on the turned SRAM, as it must"
 
 # SLVT share of the placed cells.
-vt-%: $(BUILD)/%/detail.odb
-	@python3 scripts/check_vt.py $(BUILD)/$*/detail.v 28
+vt-%: $(BUILD)/%/final.odb
+	@python3 scripts/check_vt.py $(BUILD)/$*/final.v 28
+
+# A copy of the partition with every RVT cell turned SLVT must fail.
+vt-fault: $(BUILD)/sic_beam/final.odb
+	@mkdir -p $(BUILD)/sic_beam/fault
+	@sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(BUILD)/sic_beam/final.v > $(BUILD)/sic_beam/fault/slvt.v
+	@if python3 scripts/check_vt.py $(BUILD)/sic_beam/fault/slvt.v 28; then \
+	    echo "FAIL  Vt check passed an SLVT share over 28%"; exit 1; \
+	else echo "PASS  Vt check fails on an SLVT share over 28%"; fi
 
 # SIGN-OFF ITEMS
 # Constraints and taps on the placed layout, and the RTL's own checks.
@@ -304,11 +316,41 @@ bench-%:
 mutants-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.mutants
 
+# SIGN-OFF
+# Every level to GDS, then the command on each level whole, the partition
+# first because the top's levels check reads its result, then the own
+# scripts. Every step runs, and the target fails at the end if any failed.
+SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
+               flat flat-fault clock-report clock-report-fault ir-share ir-share-fault
+
+signoff: route routed-views
+	@failed=""; \
+	for level in sic_beam sic_top; do \
+	    signoff run signoff/$$level.toml -j $(NUM_CORES) || failed="$$failed signoff-$$level"; \
+	done; \
+	for target in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own script passed"
+
 # SLACK
 # Negative placed slack fails unless signoff/pending lists it; the fault run
 # holds the top's slack to an empty list and must fail.
 slack-%: $(BUILD)/%/detail.odb
 	@python3 scripts/check_slack.py $(BUILD)/$*/logs/detail.log $* signoff/pending
+
+# After the ECO stage: setup, hold, router violations and unrouted nets. The
+# fault run gives the top's log a negative slack and must fail.
+routed-slack-%: $(BUILD)/%/final.odb
+	@python3 scripts/check_slack.py $(BUILD)/$*/logs/eco.log $* signoff/pending eco
+
+routed-slack-fault: $(BUILD)/sic_top/final.odb
+	@mkdir -p $(BUILD)/sic_top/fault
+	@sed -E 's/^eco: wns [0-9.]+ ps/eco: wns -12.0 ps/' $(BUILD)/sic_top/logs/eco.log > $(BUILD)/sic_top/fault/eco.log
+	@if python3 scripts/check_slack.py $(BUILD)/sic_top/fault/eco.log sic_top signoff/pending eco; then \
+	    echo "FAIL  routed check passed an unlisted negative slack"; exit 1; \
+	else echo "PASS  routed check fails on an unlisted negative slack"; fi
 
 slack-fault: $(BUILD)/sic_top/detail.odb
 	@mkdir -p $(BUILD)/sic_top/fault
@@ -319,9 +361,9 @@ slack-fault: $(BUILD)/sic_top/detail.odb
 
 # EQUIVALENCE
 # The last netlist of the flow, scan and all, against the RTL in functional mode.
-equivalence-%: $(BUILD)/%/detail.odb
+equivalence-%: $(BUILD)/%/final.odb
 	@echo "equivalence $*"
-	@$(EQUIVALENCE) $* $(BUILD)/$*/detail.v $(BUILD)/$*/stages $(BUILD)/$*/equivalence \
+	@$(EQUIVALENCE) $* $(BUILD)/$*/final.v $(BUILD)/$*/stages $(BUILD)/$*/equivalence \
 	    "$(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS_$*)" "$(BLACKBOXES_$*)" "$(ASYNC_RESETS_$*)" $(RTL_FILES)
 
 # SIMULATION
@@ -336,8 +378,8 @@ scan-shift: scan-shift-sic_beam scan-shift-sic_top
 
 SCAN_CHAINS_sic_beam   := 8
 SCAN_CHAINS_sic_top    := 52
-SCAN_NETLISTS_sic_beam := $(BUILD)/sic_beam/detail.v
-SCAN_NETLISTS_sic_top  := $(BUILD)/sic_beam/detail.v $(BUILD)/sic_top/detail.v
+SCAN_NETLISTS_sic_beam := $(BUILD)/sic_beam/final.v
+SCAN_NETLISTS_sic_top  := $(BUILD)/sic_beam/final.v $(BUILD)/sic_top/final.v
 SCAN_REPORTS_sic_beam  := $(BUILD)/sic_beam/reports/scan_chains.txt
 SCAN_REPORTS_sic_top   := $(BUILD)/sic_top/reports/scan_chains.txt $(BUILD)/sic_beam/reports/scan_chains.txt
 
@@ -356,26 +398,26 @@ define scan_shift
 	grep -E "^(PASS|FAIL|FATAL|ERROR|Error)" $(SIM_DIR)/$(3).log | head -20
 endef
 
-scan-shift-sic_beam: $(BUILD)/sic_beam/detail.odb $(SIM_DIR)/cells/files.f
+scan-shift-sic_beam: $(BUILD)/sic_beam/final.odb $(SIM_DIR)/cells/files.f
 	@$(call scan_shift,sic_beam,$(SCAN_NETLISTS_sic_beam),scan_sic_beam); exit $$status
 
-scan-shift-sic_top: $(BUILD)/sic_beam/detail.odb $(BUILD)/sic_top/detail.odb $(SIM_DIR)/cells/files.f
+scan-shift-sic_top: $(BUILD)/sic_beam/final.odb $(BUILD)/sic_top/final.odb $(SIM_DIR)/cells/files.f
 	@$(call scan_shift,sic_top,$(SCAN_NETLISTS_sic_top),scan_sic_top); exit $$status
 
 # Each broken copy must fail on exactly the chain that was broken: two scan
 # inputs swapped in partition chain 3, an open scan input in partition chain
 # 5, and a swap in the top's own chain 2.
-scan-shift-fault: $(BUILD)/sic_beam/detail.odb $(BUILD)/sic_top/detail.odb $(SIM_DIR)/cells/files.f
-	@python3 scripts/scan_fault.py $(BUILD)/sic_beam/detail.v $(SCAN_REPORTS_sic_beam) 3 swap $(SIM_DIR)/fault_swap.v
+scan-shift-fault: $(BUILD)/sic_beam/final.odb $(BUILD)/sic_top/final.odb $(SIM_DIR)/cells/files.f
+	@python3 scripts/scan_fault.py $(BUILD)/sic_beam/final.v $(SCAN_REPORTS_sic_beam) 3 swap $(SIM_DIR)/fault_swap.v
 	@$(call scan_shift,sic_beam,$(SIM_DIR)/fault_swap.v,scan_fault_swap); \
 	if [ $$status -eq 0 ] || ! grep -q "^FAIL  chain 3:" $(SIM_DIR)/scan_fault_swap.log; then \
 	    echo "FAIL  scan shift missed two swapped scan inputs"; exit 1; fi
-	@python3 scripts/scan_fault.py $(BUILD)/sic_beam/detail.v $(SCAN_REPORTS_sic_beam) 5 open $(SIM_DIR)/fault_open.v
+	@python3 scripts/scan_fault.py $(BUILD)/sic_beam/final.v $(SCAN_REPORTS_sic_beam) 5 open $(SIM_DIR)/fault_open.v
 	@$(call scan_shift,sic_beam,$(SIM_DIR)/fault_open.v,scan_fault_open); \
 	if [ $$status -eq 0 ] || ! grep -q "^FAIL  chain 5:" $(SIM_DIR)/scan_fault_open.log; then \
 	    echo "FAIL  scan shift missed an open scan input"; exit 1; fi
-	@python3 scripts/scan_fault.py $(BUILD)/sic_top/detail.v $(BUILD)/sic_top/reports/scan_chains.txt 2 swap $(SIM_DIR)/fault_top.v
-	@$(call scan_shift,sic_top,$(BUILD)/sic_beam/detail.v $(SIM_DIR)/fault_top.v,scan_fault_top); \
+	@python3 scripts/scan_fault.py $(BUILD)/sic_top/final.v $(BUILD)/sic_top/reports/scan_chains.txt 2 swap $(SIM_DIR)/fault_top.v
+	@$(call scan_shift,sic_top,$(BUILD)/sic_beam/final.v $(SIM_DIR)/fault_top.v,scan_fault_top); \
 	if [ $$status -eq 0 ] || ! grep -q "^FAIL  chain 2:" $(SIM_DIR)/scan_fault_top.log; then \
 	    echo "FAIL  scan shift missed two swapped scan inputs in the top"; exit 1; fi
 	@echo "PASS  scan shift fails on each broken chain"

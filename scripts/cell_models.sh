@@ -13,9 +13,11 @@ for threshold in L SL; do
     done
 done
 
-# Tap cells have no model
+# Tap, filler and decap cells have no model
 for threshold in R L SL; do
-    echo "module TAPCELL_ASAP7_75t_$threshold; endmodule"
+    for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do
+        echo "module ${cell}_ASAP7_75t_$threshold; endmodule"
+    done
 done > "$out/tap_cells.v"
 
 ls "$models"/asap7sc7p5t_*_RVT_*.v "$out"/*.v > "$out/files.f"

@@ -1,32 +1,58 @@
 #!/usr/bin/env python3
-"""Fails on negative setup slack of a layout stage unless signoff/pending lists it."""
+"""Fails on a layout stage's negative slack, router violations or unrouted
+nets unless signoff/pending lists them."""
 import re
 import sys
 
 log_path, level, pending_path = sys.argv[1], sys.argv[2], sys.argv[3]
-key = f"placed_slack_{level}"
+stage = sys.argv[4] if len(sys.argv) > 4 else "detail"
 
-found = None
-for line in open(log_path):
-    match = re.match(r"detail: wns (-?[0-9.]+) ps, tns (-?[0-9.]+) ps", line)
-    if match:
-        found = (float(match.group(1)), float(match.group(2)))
-if found is None:
-    print(f"FAIL  {key}: no slack line in {log_path}")
-    sys.exit(1)
+# KEYS AND LINES
+# Each figure of the stage's log, the key that lists it as pending, and
+# whether it fails below zero or above it.
+NUMBER = r"(-?[0-9.]+)"
+if stage == "detail":
+    figures = [
+        (f"placed_slack_{level}", rf"^detail: wns {NUMBER} ps, tns {NUMBER} ps", "slack"),
+    ]
+else:
+    figures = [
+        (f"routed_setup_{level}", rf"^{stage}: wns {NUMBER} ps, tns {NUMBER} ps", "slack"),
+        (f"routed_hold_{level}", rf"^{stage}: hold wns {NUMBER} ps, tns {NUMBER} ps", "slack"),
+        (f"router_drc_{level}", rf"^{stage}: drc violations {NUMBER}$", "count"),
+        (f"unrouted_{level}", rf"^{stage}: unrouted nets {NUMBER}$", "count"),
+    ]
 
-listed = False
+listed = set()
 for line in open(pending_path):
     words = line.split()
-    if words and words[0] == key:
-        listed = True
+    if words:
+        listed.add(words[0])
 
-wns, tns = found
-if wns >= 0.0:
-    print(f"PASS  {key}: WNS {wns:.1f} ps, TNS {tns:.0f} ps")
-    sys.exit(0)
-if listed:
-    print(f"OPEN  {key}: WNS {wns:.1f} ps, TNS {tns:.0f} ps, listed in {pending_path}")
-    sys.exit(0)
-print(f"FAIL  {key}: WNS {wns:.1f} ps, TNS {tns:.0f} ps, not listed in {pending_path}")
-sys.exit(1)
+lines = open(log_path).read().splitlines()
+failed = False
+for key, pattern, kind in figures:
+    found = None
+    for line in lines:
+        match = re.match(pattern, line)
+        if match:
+            found = [float(value) for value in match.groups()]
+    if found is None:
+        print(f"FAIL  {key}: no line for it in {log_path}")
+        failed = True
+        continue
+    if kind == "slack":
+        text = f"WNS {found[0]:.1f} ps, TNS {found[1]:.0f} ps"
+        bad = found[0] < 0.0
+    else:
+        text = f"{found[0]:.0f}"
+        bad = found[0] > 0
+    if not bad:
+        print(f"PASS  {key}: {text}")
+    elif key in listed:
+        print(f"OPEN  {key}: {text}, listed in {pending_path}")
+    else:
+        print(f"FAIL  {key}: {text}, not listed in {pending_path}")
+        failed = True
+
+sys.exit(1 if failed else 0)

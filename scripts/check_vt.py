@@ -4,7 +4,10 @@ from collections import Counter
 
 netlist, limit = sys.argv[1], float(sys.argv[2])
 flavours = Counter()
+# Fill, decap and tap cells have no logic and are not counted.
 for master in re.findall(r"^\s*(\w+_ASAP7_75t_(?:SL|L|R))\s", open(netlist).read(), re.M):
+    if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+        continue
     flavours[master.rsplit("_", 1)[1]] += 1
 
 total = sum(flavours.values())
