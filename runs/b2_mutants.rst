@@ -32,8 +32,8 @@ the reference model on a case that `model/write_exact_case.py` writes.
      - not read
      - 16 of 20
 
-Survivors that remain in CI1. Each is a weakness of the bench that needs a test; why each
-survives has not been analysed yet.
+Survivors that remain in CI1. Each is a weakness of the bench that needs a test. Run B3 below
+takes them one by one.
 
 * `rtl/carry_save_adder.sv:14` and `:12`, in the amplitude scaling's and the lane reduction's
   adder trees, and `rtl/correlation_reduce.sv:66`, a carry register of the lane reduction.
@@ -41,3 +41,92 @@ survives has not been analysed yet.
 * `rtl/pass_control.sv:251` and `:499`: `beat_read` and `move_current` inverted.
 * `rtl/pass_control.sv:469`: `release_previous` stuck at 1 (top).
 * `rtl/joint_estimator.sv:91`: `sum_valid` stuck at 1 (top).
+
+Run B3: tests for the CI1 survivors
+-----------------------------------
+
+B3 repeats the bench, coverage and mutant checks of both levels
+(`signoff run signoff/sic_top.toml --only lock,design,bench,coverage,mutants`, and the same
+with `signoff/sic_beam.toml`) after one change to the bench, described below. Every run passes
+on the unmutated RTL, and the draw is the same as in CI1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - CI1
+     - B3
+   * - Top, all mutants
+     - 29 of 30
+     - 29 of 30
+   * - Top, control mutants
+     - 19 of 20
+     - 20 of 20
+   * - Partition, all mutants
+     - 27 of 30
+     - 27 of 30
+   * - Partition, control mutants
+     - 16 of 20
+     - 16 of 20
+
+The top's control survivor is now caught::
+
+    94,control,caught,"test=backpressure,seed=5",rtl/pass_control.sv:469: u_beam_3.u_pass_control.release_previous stuck at 1
+    BENCH FAIL cycle 17081: tag 33 (offset 100, length 64) beam 3: residual only 0.0 dB below the packet, 20.0 dB needed
+
+When the next packet's estimate command comes before a packet's last write-back, the older
+packet moves to the second slot of the eviction hold. With `release_previous` stuck at 1 that
+slot is freed on the next cycle, so the older packet's release later clears the newer packet's
+slot instead, and the newer packet loses its protection for the rest of its passes. No run had
+a packet that needs the hold start right behind another one in the same beam. In
+`backpressure` the packet whose cancel stream is delayed past the eviction point now follows a
+64-sample packet at offset 201 in beam 3, and starts 5 cycles after that packet's last cancel
+beat. The run fails if that gap exceeds 16 cycles, so that the case cannot silently go away.
+With the mutant, beam 3 evicts the delayed packet before its cancel pass. We saw the gap check
+fail once, on a copy of the bench that releases the delayed packet 400 samples later::
+
+    BENCH FAIL cycle 19561: tag 33 started 1516 cycles after tag 40, not back to back
+
+That packet is then also dropped as too close to eviction, as Interface, Scheduling requires,
+so the same run also reports its depth and the counters.
+
+We traced each remaining survivor to the ports. For most of them we found no input that the
+interface allows which changes an output, so they stay as survivors, within the bars
+(26 of 30 and 14 of 20 at each level).
+
+* `rtl/pass_control.sv:396` and `:534`, lost resets of `lane_valid_q` and `saturated_q`. Each
+  register takes a signal that is itself reset (`data_estimate_q`, and the banks' own
+  `saturated_q`), so both are 0 from the second cycle of any reset. The partition's reset is
+  the top pin sampled on `clk`, so only a pin pulse sampled low on a single edge, far below the
+  16-cycle minimum, could show them. A mid-traffic reset with the register set cannot, and
+  `core_reset` already has one during an estimate pass.
+* `rtl/pass_control.sv:251`, `beat_read` inverted for `read_offset_q`. The mutant loads the
+  offset on the idle cycles before a pass's first beat instead of on the beats, and both give
+  the command's offset. They differ only if the first beat reaches the partition on the first
+  cycle after its command is registered, which the 2-cycle lead of the command (Interface,
+  Beam partition) rules out. The new back-to-back pair in `backpressure` (offset 1 mod 4, then
+  0 mod 4) does not catch it.
+* `rtl/pass_control.sv:499`, `move_current` inverted. The older packet's slot takes the newer
+  packet's first word one cycle after the move, so the older packet loses its hold only until
+  its own last write-back, long after its first word was written back. At most
+  `beam_in_ready` rises a few cycles early. The interface does not give the write-back edge
+  R as a number, so the bench cannot check that timing, and the new `backpressure` case does
+  not catch it.
+* `rtl/joint_estimator.sv:91`, `sum_valid` stuck at 1 (top). Outside the six summing steps the
+  beam select rests on beam 0, so the extra loads write beam 0's own normalization shift again.
+  They would differ only if beam 0's sums changed while the estimator runs, and the collector
+  holds them from the last correlation result until the next estimate pass.
+* `rtl/carry_save_adder.sv:14`, in lane 2's quadrature amplitude scaling. The mutant adds 16
+  to the product below the rounding point. A bit model of the Booth rows and the adder tree
+  shows that, for one amplitude code, at most 6 of the 42,000 multiplicands in the rotated
+  replica's range give a different term, and most codes have none. The 1,230 lane-2
+  quadrature terms of the exact case hit none. A case that does would need an amplitude code
+  and a lane-2 replica sample whose rotated Q value is one of those few, held through the
+  estimator, and has not been built.
+* `rtl/correlation_reduce.sv:66`, `in_phase_carry_q[6]` inverted. This moves the in-phase sum
+  by 64 before the 12-bit shift, so a sent sum changes by one in its last bit in about one sum
+  in 64, and then reaches the estimate only if the sums are small. The exact case has 68
+  in-phase sums. A case built for it would pick sums whose low 12 bits lie within 64 of a
+  multiple of 4,096. It has not been built.
+* `rtl/carry_save_adder.sv:12`, bit 42 of the lane reduction's last sum row stuck at 1. Not
+  analysed.

@@ -831,8 +831,11 @@ module sic_top_tb;
   endtask
 
   // Residual backpressure, catch-up at the fast rate, and the eviction hold.
+  // The held packet follows another one in its beam back to back, so its
+  // estimate command arrives while the first packet's write-backs are pending.
   task automatic test_backpressure();
     int hold_packet;
+    int before_hold;
     int stalled;
     int start_count[BEAMS];
     int backlog;
@@ -845,13 +848,21 @@ module sic_top_tb;
     pkt_release_mask[hold_packet] = 6'h08;
     pkt_release_samples[hold_packet] = 4 * (25 + 1000);
     pkt_cancel_delay[hold_packet] = 1500;
+    before_hold = plan(6'h0C, 201, 64, 6'h0C, 5.0, 30.0, 0.05);
+    pkt_release_mask[before_hold] = 6'h08;
+    pkt_release_samples[before_hold] = pkt_release_samples[hold_packet];
     launch(plan(6'h3F, 300, 512, 6'h3F, 3.0, 30.0, 0.05));
     launch(plan(6'h07, 900, 256, 6'h07, 3.0, 30.0, 0.05));
     launch(plan(6'h04, 1500, 512, 6'h3F, 3.0, 30.0, 0.05));
+    launch(before_hold);
     launch(hold_packet);
 
     // nominal rate once the window has filled
     wait_streams(hold_packet, 40000);
+    if (pkt_estimate_first[hold_packet] - pkt_cancel_last[before_hold] > 16) begin
+      fail($sformatf("tag %0d started %0d cycles after tag %0d, not back to back", pkt_tag[hold_packet],
+                     pkt_estimate_first[hold_packet] - pkt_cancel_last[before_hold], pkt_tag[before_hold]));
+    end
     wait_sent(4200);
     for (int beam = 0; beam < BEAMS; beam++) begin
       beam_gap[beam] = 8;
