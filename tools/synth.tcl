@@ -32,6 +32,12 @@ link_design
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# A level may ask synthesis for more setup margin than its constraints give,
+# for what its layout loses against the synthesis estimate.
+if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)] && $::env(SYNTH_SETUP_UNCERTAINTY) ne ""} {
+    set_clock_uncertainty -setup $::env(SYNTH_SETUP_UNCERTAINTY) [all_clocks]
+}
+
 # BUILD
 synthesize -stages $stages
 report_results > $reports/results.txt
