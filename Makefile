@@ -63,6 +63,10 @@ ASYNC_RESETS_sic_top     := rst_n axi_rst_n
 CHECKS_sic_beam          := utilization macros pins layers
 CHECKS_sic_top           := outline macros pins layers
 LATENCY_sic_top           = $(ROUTED_VIEWS)/sic_beam_slow.latency
+# The top's joint estimator lost 17 ps from its synthesis estimate to the
+# routed layout, which the ECO could not win back (run P15), so its synthesis
+# aims 40 ps past the constraints' 25 ps of setup uncertainty.
+SYNTH_SETUP_UNCERTAINTY_sic_top := 65
 GDS_MACROS_sic_top       := $(BUILD)/sic_beam/final.gds
 $(BUILD)/sic_top/gds.sum: $(BUILD)/sic_beam/final.gds
 
@@ -113,7 +117,7 @@ stage_env = DESIGN_NAME=$(1) SDC_FILE=$(SDC_$(1)) SYNTH_NETLIST=$(BUILD)/$(1)/sy
 synth-%: $(BUILD)/%/synth.v ;
 
 $(BUILD)/%/synth.sum: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_$*) tools/synth.tcl $(SLOW_MACRO_LIBS_$*),$* $(VT_LIST) $(SYNTH_DONT_USE))
+	$(call stamp,$(RTL_FILES) $(SDC_$*) tools/synth.tcl $(SLOW_MACRO_LIBS_$*),$* $(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_SETUP_UNCERTAINTY_$*))
 
 $(BUILD)/sic_top/synth.sum: $(VIEWS)/sic_beam_slow.lib
 $(BUILD)/sic_top/floorplan.sum: $(VIEWS)/sic_beam_fast.lib
@@ -126,6 +130,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	SYNTH_THREADS=$(NUM_CORES) SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SLOW_MACRO_LIBS_$*)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEFS="$(call LEFS,$*)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_$*) \
+	SYNTH_SETUP_UNCERTAINTY="$(SYNTH_SETUP_UNCERTAINTY_$*)" \
 	$(SYNTHESIZE) $(call run,$(@D)/logs/synth.log)
 
 # LAYOUT STAGES

@@ -65,9 +65,25 @@ foreach iterm $macro_pins {
             set best_distance $distance
         }
     }
-    $iterm connect [$block findNet $best]
-    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $best [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    # An SRAM's clock pin and its wire would load the leaf past the slew limit
+    # of the leaf's registers. Each SRAM gets a buffer of its own beside the
+    # leaf's driver, fed from the same net, so that it is clocked at the
+    # level of the leaf's registers.
+    set leaf_driver ""
+    foreach driver [[$block findNet $best] getITerms] {
+        if {[$driver isOutputSignal]} {
+            set leaf_driver [$driver getInst]
+        }
+    }
+    $iterm connect [[$leaf_driver findITerm A] getNet]
+    set name [[$iterm getInst] getName]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [dict get $leaves $best] driver_x driver_y
+    insert_buffer -buffer_cell $SRAM_CLOCK_BUFFER -load_pins [get_pins $name/[[$iterm getMTerm] getName]] \
+        -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+        -buffer_name clkbuf_sram -net_name clknet_sram
+    puts [format "cts: %s/%s through its own buffer beside the driver of %s, %.1f um away" $name \
+        [[$iterm getMTerm] getName] $best [expr {double($best_distance) / $dbu}]]
 }
 
 # PORT BUDGETS
@@ -81,7 +97,8 @@ estimate_parasitics -placement
 # The tree balances a hardened partition by the longest path of the
 # partition's own tree, so the partition's registers are clocked ahead of the
 # top's. Buffers in front of each partition's clock pin bring the mean arrival
-# at its registers, at the slow corner, to the top registers' mean.
+# at its registers, at the slow corner, to the top registers' mean plus
+# PARTITION_CLOCK_OFFSET.
 proc pin_arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -103,7 +120,7 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
         lassign [lrange [[$inst findITerm $PARTITION_CLOCK_PIN] getAvgXY] 1 2] x y
         set location [list [expr {double($x) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu - $PARTITION_DELAY_OFFSET}]]
         set buffers 0
-        while {$top_mean - $partition_mean - [pin_arrival $pin slow] > $PARTITION_DELAY_STEP / 2} {
+        while {$top_mean + $PARTITION_CLOCK_OFFSET - $partition_mean - [pin_arrival $pin slow] > $PARTITION_DELAY_STEP / 2} {
             if {$buffers == $PARTITION_DELAY_MAX} {
                 error "$pin still early after $buffers buffers"
             }

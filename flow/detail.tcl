@@ -10,8 +10,15 @@ repair_design
 repair_timing -setup
 
 # DETAILED PLACEMENT
+# Legalizing can pull a repair buffer away from its loads, so the repair runs
+# once more on the legal placement.
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+report_stage detail_legalized
+repair_design
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

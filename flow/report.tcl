@@ -81,3 +81,24 @@ proc unrouted_nets {} {
     }
     return $count
 }
+
+# Detailed route with the router's report, and the count of its violations.
+# The router writes no report through a link, so the path comes resolved.
+proc route_in_detail {drc_report} {
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations 0
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        set violations [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    return $violations
+}
+
+# Fill and decap cells in every free site, tied to the supplies.
+proc fill_rows {fill_cells} {
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}

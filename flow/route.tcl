@@ -14,21 +14,8 @@ if {$wns < $ROUTE_SLACK_FLOOR} {
 }
 
 # DETAILED ROUTE
-# The router writes no report through a link, so the path is resolved first.
-set drc_report [file normalize $::env(REPORT_DIR)/route_drc.rpt]
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
-
-# FILL
-filler_placement $FILL_CELLS
-global_connect
-check_placement -verbose
+set violations [route_in_detail [file normalize $::env(REPORT_DIR)/route_drc.rpt]]
+fill_rows $FILL_CELLS
 
 # Extraction drops the router's patches, so the layout is written first.
 write_db $::env(OUTPUT_DB)

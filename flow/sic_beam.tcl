@@ -11,6 +11,11 @@ set TOP_ASPECT 2.0
 set TOP_EXTRA_WIDTH 24.0
 set TOP_EXTRA_HEIGHT 34.65
 
+# The outline was frozen at RTL freeze as the sum above gave it for the
+# netlist of that commit (run P8). The sum is still printed, to show how far
+# a later netlist has moved from it.
+set FROZEN_CORE {83.052 230.850}
+
 set NORTH_UNITS {u_beam_ingest.*}  ;# units of the band under the north pins
 set SOUTH_UNITS {u_replica_input.* u_phase_ramp.* u_pass_control.*}
 set BAND_MIN 5.4                   ;# least band, for the port buffers
@@ -68,6 +73,7 @@ set CLOCK_SINK_MASTERS SDFH*
 set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set CTS_MAX_SKEW 30
+set SRAM_CLOCK_BUFFER BUFx4_ASAP7_75t_L
 set CLOCK_WIRE_LAYER M5
 set MIN_CLOCK_LAYER M4
 
@@ -84,4 +90,5 @@ set ROUTING_ADJUSTMENTS {}
 set ROUTE_SLACK_FLOOR -37          ;# 5% of the period
 set ECO_SETUP_MARGIN 5
 set ECO_HOLD_MARGIN 3
+set ECO_ROUNDS 2
 set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}   ;# every threshold that the rows hold

@@ -85,6 +85,11 @@ set PARTITION_DELAY_STEP 16            ;# one buffer at the slow corner
 set PARTITION_DELAY_MAX 12
 set PARTITION_DELAY_OFFSET 2.0         ;# below the partition's south edge
 
+# The partitions' outputs to top pins had the least flat slack in run F1 (7 to
+# 19 ps, against 20 ps and more on their inputs), so their registers are
+# clocked a little ahead of the top's.
+set PARTITION_CLOCK_OFFSET -10
+
 # TIMING REPAIR
 set HOLD_MARGIN 5
 # The top lost 35 ps from global to detailed route, mostly on the scan
@@ -96,4 +101,5 @@ set ROUTING_ADJUSTMENTS {}
 set ROUTE_SLACK_FLOOR -37          ;# 5% of the period
 set ECO_SETUP_MARGIN 5
 set ECO_HOLD_MARGIN 3
+set ECO_ROUNDS 2
 set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}   ;# every threshold that the rows hold
