@@ -26,31 +26,36 @@ set_load 5 [all_outputs]
 # pins is registered inside the partition, and on the top side it is either a
 # register of the top placed under the partition or a top pin with one buffer.
 #
-# Ports fed by a top register under the partition: that register's clock to
-# output at SS with derate (about 60 ps) and up to 40 um of buffered strip wire
-# (about 60 ps) fit in 250 ps with room for skew between the levels. The
-# partition keeps 740.7 - 250 - 25 = 465 ps for its pin to register path.
+# First budgets, before the flat run: 250 ps where a top register under the
+# partition drives or takes the port, 400 ps for rst_n from the top's reset
+# tree, the top's budget plus 30 ps for the north buffer and wire on the beam
+# ports, and the top's 50% plus 130 ps of strip wire on the scan ports.
 #
-# rst_n comes from the top's reset register through one tree to all six
-# partitions, up to 450 um of buffered wire, so it gets 400 ps.
-#
-# Beam ports: the top budget (370 ps for beam_in_*, 300 ps for res_out_*) plus
-# 30 ps for the buffer in the top's north margin and the 4 um of wire to the
-# partition pin.
-#
-# Scan ports in functional mode: the top's 50% (370 ps) plus 130 ps for the
-# wire from the top's south pins across the strip to the partition.
+# The one rebudget, from the first flat timing run (run F1): rep_*, cmd_*,
+# stat_* and rst_n take the time that the worst of the six instances used
+# outside the partition, plus the 25 ps setup uncertainty, rounded up to
+# 10 ps. The other groups keep their first budgets, because the partition
+# alone has not the slack to give them more, and flat timing meets there.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set registered_inputs [get_ports {rep_* cmd_*}]
-set registered_outputs [get_ports {corr_* win_* stat_*}]
-set_input_delay {*}$outside -max 250 $registered_inputs
-set_input_delay {*}$outside -min 0 $registered_inputs
-set_output_delay {*}$outside -max 250 $registered_outputs
-set_output_delay {*}$outside -min 0 $registered_outputs
+set replica_inputs [get_ports rep_*]
+set_input_delay {*}$outside -max 350 $replica_inputs
+set_input_delay {*}$outside -min 0 $replica_inputs
 
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set command_inputs [get_ports cmd_*]
+set_input_delay {*}$outside -max 420 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+
+set sum_outputs [get_ports {corr_* win_*}]
+set_output_delay {*}$outside -max 250 $sum_outputs
+set_output_delay {*}$outside -min 0 $sum_outputs
+
+set status_outputs [get_ports stat_*]
+set_output_delay {*}$outside -max 370 $status_outputs
+set_output_delay {*}$outside -min 0 $status_outputs
+
+set_input_delay {*}$outside -max 410 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 set_input_delay {*}$outside -max 400 [get_ports {beam_in_valid beam_in_data*}]

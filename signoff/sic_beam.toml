@@ -10,28 +10,40 @@ name = "shift"
 sdc = ["constraints/sic_beam_shift.sdc"]
 
 # PORT BUDGETS
-# As derived in the partition's SDC of each mode: 250 ps where a top register
-# under the partition drives or takes the port, 400 ps for the reset tree, the
-# top's own budget plus its north buffer for the beam streams, and the top's
-# scan budget plus the strip wire for the scan ports.
+# As derived in the partition's SDC of each mode, after the one rebudget from
+# the first flat timing run.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.410]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["rep_*", "cmd_*"]
+name = "rep_*"
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.350]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["corr_*", "win_*", "stat_*"]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["corr_*", "win_*"]
 modes = ["func"]
 output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.370]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
