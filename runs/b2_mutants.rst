@@ -130,3 +130,113 @@ interface allows which changes an output, so they stay as survivors, within the 
   multiple of 4,096. It has not been built.
 * `rtl/carry_save_adder.sv:12`, bit 42 of the lane reduction's last sum row stuck at 1. Not
   analysed.
+
+Run B4: a second exact case for the datapath
+--------------------------------------------
+
+B4 repeats the bench, coverage and mutant checks of both levels
+(`signoff run signoff/sic_beam.toml -j 2 --only lock,design,bench,coverage,mutants`, and the
+same with `signoff/sic_top.toml`), with the default draw, after one change to the bench. The
+`exact` run now replays a second case, `tests/cases/exact_datapath.hex`, after a core reset
+at the end of the first. `model/write_exact_case.py --case datapath` writes it, and
+`tb/README.rst` describes its ten packets. Each one aims at a class of tree faults rather than
+at one drawn mutant:
+
+* A 1,024-sample packet at full scale, with sums of about 2^25.5 (45,913,240 in beam 0), on
+  the in-phase axis in the first half and on the quadrature axis in the second. In a bit
+  model of the lane reduction, bit 42 of its sum row stayed 1 for every sum of the first case
+  and for every random one we tried, and fell to 0 only for positive sums above about 2^25
+  (between 34,264,554 and 41,117,465 at full scale). This packet gives such sums.
+* Two packets with sums below 2^10 in all six beams, whose 12 discarded low bits are tuned to
+  all ones in one half and to zero in the other (seen as 4095 and 0 for I and Q in every
+  beam). Any error below bit 12 of either sign then moves a sent sum, and the phase follows.
+* Seven one-beam packets, two in beam 0, whose amplitude codes have a negative first Booth
+  digit and whose replica samples put the I or Q term next to a rounding step of the product.
+  At codes without that digit, the fault of survivor 5 cannot act at all.
+
+Every run passes on the unmutated RTL. The exact run takes 53,035 cycles (2.3 s) instead of
+about 23,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - B3
+     - B4
+   * - Top, all mutants
+     - 29 of 30
+     - 29 of 30
+   * - Top, control mutants
+     - 20 of 20
+     - 20 of 20
+   * - Partition, all mutants
+     - 27 of 30
+     - 30 of 30
+   * - Partition, control mutants
+     - 16 of 20
+     - 16 of 20
+
+The top's one survivor, `rtl/joint_estimator.sv:91`, stays as B3 describes it. The three
+datapath survivors of the partition are now caught by `exact`::
+
+    5,all,caught,test=exact,"rtl/carry_save_adder.sv:14: g_lane[2].u_scale.u_quadrature_rows.u_tree.g_adder[6].u_adder.b[3] stuck at 1 ...
+    15,all,caught,test=exact,"rtl/correlation_reduce.sv:66: u_correlation_reduce.in_phase_carry_q[6] inverted ...
+    20,all,caught,test=exact,"rtl/carry_save_adder.sv:12: u_correlation_reduce.u_in_phase_tree.g_adder[5].u_adder.sum[42] stuck at 1 ...
+
+The draw is the default one, so these figures alone show only the three listed mutants. For
+the class, `python3 model/write_exact_case.py --case datapath --faults` counts the faults of a
+bit model of the trees that change a cancel term or an estimate: every gate pin of every
+carry-save adder stuck at 0, stuck at 1 or inverted, and every bit of the reduction registers.
+It counts cancel passes only, so the estimate pass (code 2^14) adds nothing to the figures.
+Many of these faults cannot be seen at any port (carries out of the top bit, pins that the
+Booth rows hold constant), so no case reaches 100%. The figures are the least and the mean over
+the instances (per beam, lane and I or Q for the multipliers, per beam and I or Q for the
+reduction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faults detected (least, mean)
+     - First case
+     - Datapath case
+     - Both
+   * - Multiplier trees, beam 0 (10,521 each)
+     - 59.4%, 62.2%
+     - 73.9%, 74.2%
+     - 74.1%, 74.5%
+   * - Multiplier trees, all beams
+     - 58.5%, 63.0%
+     - 68.7%, 71.8%
+     - 71.1%, 73.7%
+   * - Reduction trees, beam 0 (12,474 each)
+     - 55.5%, 55.6%
+     - 65.8%, 66.4%
+     - 73.3%, 73.6%
+   * - Reduction trees, all beams
+     - 51.1%, 55.0%
+     - 63.8%, 65.9%
+     - 70.9%, 73.7%
+   * - Reduction registers, beam 0 (264 each)
+     - 67.0%, 68.9%
+     - 84.8%, 85.2%
+     - 86.0%, 87.3%
+   * - Reduction registers, all beams
+     - 63.3%, 68.2%
+     - 82.6%, 84.6%
+     - 85.2%, 87.4%
+
+In the same model, survivors 5, 15 and 20 are missed by the first case and detected by the
+second. To see the exact run fail on a bad input outside the mutant tool, we simulated two
+altered copies of `correlation_reduce.sv` (in every beam), each with the first case passing
+and the second failing::
+
+    sum row bit 42 forced to 1:
+    BENCH FAIL cycle 27537: tests/cases/exact_datapath.hex packet 0: FINE_STEP (02c) reads 00002027, expected 00002004 under mask 00ffffff
+    in_phase_carry_q bit 6 inverted:
+    BENCH FAIL cycle 27771: tests/cases/exact_datapath.hex packet 1: BEAM_PARAM 0 (040) reads 01b7c472, expected 01b7c468 under mask ffffffff
+
+Not done. We did not repeat the mutant check with another `--seed`, so the class figures
+above rest on the bit model alone. The model leaves out the correlator's own lane trees,
+which earlier draws already catch, and it does not prove that a missed fault is
+undetectable. The probes and the tuning rest on the reference model's estimate, so a change
+to the estimator or to the case's packets needs both cases to be written again.

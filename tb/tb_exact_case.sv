@@ -31,6 +31,7 @@ module tb_exact_case
   localparam int MAX_CASE_PACKETS = 15;
 
   logic [31:0] case_words [CASE_WORDS];
+  string case_path;
   int sample_total;
   int case_packets;
 
@@ -146,8 +147,8 @@ module tb_exact_case
           end
           if (seen !== expected) begin
             if (mismatches[beam] == 0) begin
-              fail($sformatf("beam %0d residual %0d, %s: expected %h (I %0d Q %0d), seen %h (I %0d Q %0d)", beam,
-                             received[beam], place(received[beam]), expected, $signed(expected[31:16]),
+              fail($sformatf("%s: beam %0d residual %0d, %s: expected %h (I %0d Q %0d), seen %h (I %0d Q %0d)",
+                             case_path, beam, received[beam], place(received[beam]), expected, $signed(expected[31:16]),
                              $signed(expected[15:0]), seen, $signed(seen[31:16]), $signed(seen[15:0])));
             end
             mismatches[beam]++;
@@ -233,19 +234,10 @@ module tb_exact_case
   endtask
 
   // RUN
+  // Without +exact_case the run replays the main case and then the datapath
+  // case, with a core reset between them so that each starts from sample 0.
   task automatic run();
     string path;
-    int count;
-    path = "tests/cases/exact_case.hex";
-    void'($value$plusargs("exact_case=%s", path));
-    $readmemh(path, case_words);
-    sample_total = int'(case_words[0]);
-    case_packets = int'(case_words[1]);
-    if (sample_total <= WINDOW_SAMPLES || sample_total > BEAM_STRIDE || case_packets < 1
-        || case_packets > MAX_CASE_PACKETS) begin
-      $display("BENCH FAIL: %s holds no usable case (%0d samples, %0d packets)", path, sample_total, case_packets);
-      $finish;
-    end
 
     // The beam and packet models stay parked while this run drives the ports.
     exact_active = 1;
@@ -253,6 +245,45 @@ module tb_exact_case
     for (int beam = 0; beam < BEAMS; beam++) begin
       beam_enable[beam] = 0;
       residual_hold[beam] = 1;
+    end
+    if ($value$plusargs("exact_case=%s", path)) begin
+      play(path);
+    end else begin
+      play("tests/cases/exact_case.hex");
+      restart();
+      play("tests/cases/exact_datapath.hex");
+    end
+    sic_top_tb.verdict();
+  endtask
+
+  task automatic restart();
+    driving = 0;
+    repeat (4) @(posedge clk);
+    sic_top_tb.pulse_resets(1, 0, RESET_CYCLES);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      sent[beam] = 0;
+      received[beam] = 0;
+      mismatches[beam] = 0;
+    end
+    request = -1;
+    packet = 0;
+    stream = 0;
+    beat = 0;
+    streaming = 0;
+    streams_done = 0;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic play(input string path);
+    int count;
+    case_path = path;
+    $readmemh(path, case_words);
+    sample_total = int'(case_words[0]);
+    case_packets = int'(case_words[1]);
+    if (sample_total <= WINDOW_SAMPLES || sample_total > BEAM_STRIDE || case_packets < 1
+        || case_packets > MAX_CASE_PACKETS) begin
+      $display("BENCH FAIL: %s holds no usable case (%0d samples, %0d packets)", path, sample_total, case_packets);
+      $finish;
     end
     sic_top_tb.reg_write(REG_CTRL, 32'h1);
     driving = 1;
@@ -264,10 +295,10 @@ module tb_exact_case
       request = number;
       wait_done(number, 20000);
       sic_top_tb.expect_reg(REG_FINE_STEP, record(number, 4), 32'h00FF_FFFF,
-                            $sformatf("exact packet %0d: FINE_STEP", number));
+                            $sformatf("%s packet %0d: FINE_STEP", path, number));
       for (int beam = 0; beam < BEAMS; beam++) begin
         sic_top_tb.expect_reg(REG_BEAM_PARAM + 12'(4 * beam), record(number, 5 + beam), '1,
-                              $sformatf("exact packet %0d: BEAM_PARAM %0d", number, beam));
+                              $sformatf("%s packet %0d: BEAM_PARAM %0d", path, number, beam));
       end
     end
 
@@ -286,11 +317,11 @@ module tb_exact_case
     repeat (200) @(posedge clk);
     for (int beam = 0; beam < BEAMS; beam++) begin
       if (received[beam] != residual_total()) begin
-        fail($sformatf("beam %0d sent %0d residuals after %0d inputs, expected %0d", beam, received[beam],
+        fail($sformatf("%s: beam %0d sent %0d residuals after %0d inputs, expected %0d", path, beam, received[beam],
                        sent[beam], residual_total()));
       end
       if (mismatches[beam] > 0) begin
-        fail($sformatf("beam %0d: %0d of %0d residuals differ from the model", beam, mismatches[beam],
+        fail($sformatf("%s: beam %0d: %0d of %0d residuals differ from the model", path, beam, mismatches[beam],
                        received[beam]));
       end
     end
@@ -302,7 +333,6 @@ module tb_exact_case
     sic_top_tb.expect_reg(REG_CNT_TIMEOUT, 32'h0, '1, "CNT_TIMEOUT");
     sic_top_tb.expect_reg(REG_CNT_DESC_ERR, 32'h0, '1, "CNT_DESC_ERR");
     sic_top_tb.expect_reg(REG_CNT_REP_ERR, 32'h0, '1, "CNT_REP_ERR");
-    sic_top_tb.verdict();
   endtask
 
 endmodule
