@@ -50,6 +50,7 @@ export SCAN_OUT_BUFFER  := BUFx2_ASAP7_75t_R
 VIEWS                    := $(BUILD)/sic_beam/views
 SDC_sic_beam             := constraints/sic_beam_func.sdc
 SDC_sic_top              := constraints/sic_top_func.sdc
+HOLD_SDC_sic_top         := constraints/sic_top_flow_hold.sdc
 MACRO_LEFS_sic_beam      := $(SRAM_LEF)
 MACRO_LEFS_sic_top       := $(VIEWS)/sic_beam.lef
 SLOW_MACRO_LIBS_sic_beam := $(SRAM_LIB)
@@ -105,7 +106,7 @@ endef
 run = > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 
 # Environment of a layout step of level $(1).
-stage_env = DESIGN_NAME=$(1) SDC_FILE=$(SDC_$(1)) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
+stage_env = DESIGN_NAME=$(1) SDC_FILE=$(SDC_$(1)) HOLD_SDC_FILE=$(HOLD_SDC_$(1)) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
             ADDITIONAL_LEFS="$(MACRO_LEFS_$(1))" \
             SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS_$(1))" \
             FAST_LIB_FILES="$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS_$(1))" \
@@ -142,7 +143,7 @@ globalplace-%: $(BUILD)/%/place.odb ;
 detail-%: $(BUILD)/%/detail.odb ;
 
 $(BUILD)/%/floorplan.sum: FORCE | $(BUILD)/%/synth.v
-	$(call stamp,$(BUILD)/$*/synth.v $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/floorplan.tcl \
+	$(call stamp,$(BUILD)/$*/synth.v $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/floorplan.tcl \
 	    $(MACRO_LEFS_$*) $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
@@ -152,7 +153,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
 	@grep -E "^(outline|macros|floorplan):" $(@D)/logs/floorplan.log
 
 $(BUILD)/%/place.sum: FORCE | $(BUILD)/%/floorplan.odb
-	$(call stamp,$(BUILD)/$*/floorplan.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/place.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/floorplan.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/place.tcl,$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	@echo "global placement $*"
@@ -161,7 +162,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	@grep -E "^(scan|place):" $(@D)/logs/place.log
 
 $(BUILD)/%/detail.sum: FORCE | $(BUILD)/%/place.odb
-	$(call stamp,$(BUILD)/$*/place.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/detail.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/place.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/detail.tcl,$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/detail.odb: $(BUILD)/%/detail.sum
 	@echo "detailed placement $*"
@@ -181,7 +182,7 @@ eco-%: $(BUILD)/%/final.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 
 $(BUILD)/%/cts.sum: FORCE | $(BUILD)/%/detail.odb
-	$(call stamp,$(BUILD)/$*/detail.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/cts.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*) $(LATENCY_$*),$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/detail.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/cts.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*) $(LATENCY_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	@echo "clock tree $*"
@@ -190,7 +191,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	@grep -E "^cts" $(@D)/logs/cts.log
 
 $(BUILD)/%/groute.sum: FORCE | $(BUILD)/%/cts.odb
-	$(call stamp,$(BUILD)/$*/cts.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/groute.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/cts.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/groute.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/groute.odb: $(BUILD)/%/groute.sum
 	@echo "global route $*"
@@ -199,7 +200,7 @@ $(BUILD)/%/groute.odb: $(BUILD)/%/groute.sum
 	@grep -E "^groute|GRT-9038|GRT-9011" $(@D)/logs/groute.log
 
 $(BUILD)/%/route.sum: FORCE | $(BUILD)/%/groute.odb
-	$(call stamp,$(BUILD)/$*/groute.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/route.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/groute.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/route.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
 	@echo "detailed route $*"
@@ -210,7 +211,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
 # eco: repair on the extracted parasitics of the routed layout, and an
 # incremental route; its database is the level's final one
 $(BUILD)/%/eco.sum: FORCE | $(BUILD)/%/route.odb
-	$(call stamp,$(BUILD)/$*/route.odb $(BUILD)/$*/reports/route.spef $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/eco.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/route.odb $(BUILD)/$*/reports/route.spef $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/eco.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.sum
 	@echo "eco $*"
@@ -341,7 +342,8 @@ signoff: route routed-views
 
 # SLACK
 # Negative placed slack fails unless signoff/pending lists it; the fault run
-# holds the top's slack to an empty list and must fail.
+# gives the top's log a negative slack, holds it to an empty list and must
+# fail.
 slack-%: $(BUILD)/%/detail.odb
 	@python3 scripts/check_slack.py $(BUILD)/$*/logs/detail.log $* signoff/pending
 
@@ -352,7 +354,7 @@ routed-slack-%: $(BUILD)/%/final.odb
 
 routed-slack-fault: $(BUILD)/sic_top/final.odb
 	@mkdir -p $(BUILD)/sic_top/fault
-	@sed -E 's/^eco: wns [0-9.]+ ps/eco: wns -12.0 ps/' $(BUILD)/sic_top/logs/eco.log > $(BUILD)/sic_top/fault/eco.log
+	@sed -E 's/^eco: wns [-0-9.]+ ps/eco: wns -12.0 ps/' $(BUILD)/sic_top/logs/eco.log > $(BUILD)/sic_top/fault/eco.log
 	@if python3 scripts/check_slack.py $(BUILD)/sic_top/fault/eco.log sic_top signoff/pending eco; then \
 	    echo "FAIL  routed check passed an unlisted negative slack"; exit 1; \
 	else echo "PASS  routed check fails on an unlisted negative slack"; fi
@@ -360,7 +362,8 @@ routed-slack-fault: $(BUILD)/sic_top/final.odb
 slack-fault: $(BUILD)/sic_top/detail.odb
 	@mkdir -p $(BUILD)/sic_top/fault
 	@: > $(BUILD)/sic_top/fault/empty_pending
-	@if python3 scripts/check_slack.py $(BUILD)/sic_top/logs/detail.log sic_top $(BUILD)/sic_top/fault/empty_pending; then \
+	@sed -E 's/^detail: wns [-0-9.]+ ps/detail: wns -12.0 ps/' $(BUILD)/sic_top/logs/detail.log > $(BUILD)/sic_top/fault/detail.log
+	@if python3 scripts/check_slack.py $(BUILD)/sic_top/fault/detail.log sic_top $(BUILD)/sic_top/fault/empty_pending; then \
 	    echo "FAIL  slack check passed an unlisted negative slack"; exit 1; \
 	else echo "PASS  slack check fails on an unlisted negative slack"; fi
 

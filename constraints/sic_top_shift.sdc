@@ -29,3 +29,10 @@ set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# RESETS
+# Both resets are asynchronous at the pins and go to two-stage synchronizers,
+# which test_mode holds inactive here. One shift period bounds the wire to the
+# first stage, and hold does not apply.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -215,6 +215,10 @@ finds a write with its address accepted and its data not. Unmapped addresses rea
 ignore writes, with OKAY. A read and a write accepted in the same `axi_clk` cycle are served
 read first, so a read of the register being written returns the old value.
 
+Every register is a 32-bit word, so address bits 1:0 are not decoded, and `axi_awprot` and
+`axi_arprot` do not change an access. `axi_wstrb` bit n enables the write of byte n. No
+writable field lies above bit 19, so write data bits 31:20 and strobe bit 3 write nothing.
+
 .. list-table::
    :header-rows: 1
 

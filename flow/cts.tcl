@@ -89,7 +89,7 @@ foreach iterm $macro_pins {
 # PORT BUDGETS
 # Counted from the mean clock arrival once the tree stands.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -6,6 +6,11 @@ source $::env(FLOW_DIR)/report.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
 buffer_ports
+if {[info exists KEEP_PORT_BUFFERS]} {
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set_dont_touch [get_nets [get_name $port]]
+    }
+}
 repair_design
 repair_timing -setup
 

@@ -22,6 +22,16 @@ foreach corner $corners {
     }
 }
 
+# CONSTRAINTS
+# The level's functional constraints and, where a level has them, the flow's
+# own additions for hold repair.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::env(HOLD_SDC_FILE)] && $::env(HOLD_SDC_FILE) ne ""} {
+        read_sdc $::env(HOLD_SDC_FILE)
+    }
+}
+
 # DESIGN
 if {[info exists ::env(INPUT_DB)]} {
     read_db $::env(INPUT_DB)
@@ -29,7 +39,7 @@ if {[info exists ::env(INPUT_DB)]} {
     read_verilog $::env(SYNTH_NETLIST)
     link_design $::env(DESIGN_NAME)
 }
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(SET_RC_TCL)
 set_thread_count $::env(NUM_CORES)

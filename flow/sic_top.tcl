@@ -37,6 +37,9 @@ set MACRO_ROWS_HALO_Y 0.54
 # Strip cells on M1 rails doubled on M2, M5 and M6 straps in the strip, M7
 # straps over everything that reach the partitions' M6 pins, and M8 and M9 for
 # the supply. The via pitches keep V6 and V8 arrays inside the deck's spacing.
+# Sign-off draws each partition's current at its centre, where the grid at
+# pitches of 10.8 um on M7 and 21.6 um on M8 and M9 dropped VSS by 2.01%
+# against the top's 2% (run S3); M7 and M8/M9 now stand twice as dense.
 set SUPPLY_PIN_LAYER M9
 set PDN_M5_WIDTH 0.12
 set PDN_M5_SPACING 0.072
@@ -46,18 +49,22 @@ set PDN_M6_SPACING 0.096
 set PDN_M6_PITCH 5.4
 set PDN_M7_WIDTH 0.544
 set PDN_M7_SPACING 0.128
-set PDN_M7_PITCH 10.8
+set PDN_M7_PITCH 5.4
 set PDN_M8_WIDTH 1.6
 set PDN_M8_SPACING 1.0
-set PDN_M8_PITCH 21.6
+set PDN_M8_PITCH 10.8
 set PDN_M9_WIDTH 1.6
 set PDN_M9_SPACING 1.0
-set PDN_M9_PITCH 21.6
+set PDN_M9_PITCH 10.8
 set PDN_V6_CUT_PITCH 0.078
 set PDN_V8_CUT_PITCH 0.114
 set PARTITION_PDN_HALO 0.3
 
 # PLACEMENT
+# Repair took the port buffer of desc_valid out again, which sign-off's
+# electrical check fails (run S3), so the nets between the top's ports and
+# their buffers are kept as they are.
+set KEEP_PORT_BUFFERS 1
 set PLACE_DENSITY 0.70
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7

@@ -38,8 +38,28 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken by a two-stage synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets inactive during shift"
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot*", "axi_awprot*"]
+reason = "every register is a whole 32-bit word, so the two low address bits are not decoded, and the protection bits do not change an access (Interface, 'Registers')"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register field lies above bit 19 (WAIT_LIMIT is bits 19:0, the others narrower), so a write ignores these data bits (Interface, 'Registers')"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb[3]"]
+reason = "the strobe of byte 3 enables no register bits, because no writable field lies above bit 19 (Interface, 'Registers')"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "descriptor bits 63:58 are reserved and ignored (Interface, 'Descriptors')"
+
+# RETIMED
+[[retimed]]
+registers = ["u_joint_estimator.*"]
+reason = "synthesis names the joint estimator's two-dimensional product registers by three indices where the RTL's reader flattens them, so the register check pairs none of them and every register behind them differs; the equivalence proof of the final netlist with the RTL (make equivalence) covers them"
