@@ -556,6 +556,14 @@ PARTITION_OFFSET_PCT := 5
 IR_BUDGET_PCT        := 3
 IR_SHARE_sic_beam    := 1
 IR_SHARE_sic_top     := 2
+# The drop is taken at the corner and supply of the sign-off power check, and
+# each level's total power from that level's sign-off report.
+IR_CORNER            := typical
+IR_SUPPLY_VOLTS      := 0.70
+SIGNOFF_REPORT_sic_beam := $(BUILD)/signoff/sic_beam/report.json
+SIGNOFF_REPORT_sic_top  := $(BUILD)/signoff/sic_top/report.json
+TYPICAL_MACRO_LIBS_sic_beam := $(SRAM_LIB)
+TYPICAL_MACRO_LIBS_sic_top  := $(ROUTED_VIEWS)/sic_beam_typical.lib
 
 # $(call own_env,LEVEL,CORNER)
 own_env = $(call stage_env,$(1)) CORNERS=$(2) INPUT_DB=$(BUILD)/$(1)/$(LAST_STAGE).odb \
@@ -568,11 +576,10 @@ CLOCK_RUNS := $(foreach level,sic_beam sic_top,$(foreach corner,$(OWN_CORNERS),c
 clock-report: $(CLOCK_RUNS)
 
 # The top takes the partitions at the routed partition's views and latency.
-TOP_OWN_RUNS := $(filter clock-report-sic_top-%,$(CLOCK_RUNS)) clock-report-fault $(OWN_DIR)/ir_sic_top.txt
+TOP_OWN_RUNS := $(filter clock-report-sic_top-%,$(CLOCK_RUNS)) clock-report-fault
 $(TOP_OWN_RUNS): private SLOW_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_slow.lib
 $(TOP_OWN_RUNS): private FAST_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_fast.lib
-$(filter clock-report-sic_top-%,$(CLOCK_RUNS)) clock-report-fault $(OWN_DIR)/ir_sic_top.txt: \
-    | $(ROUTED_VIEWS)/sic_beam_slow.lib $(ROUTED_VIEWS)/sic_beam_fast.lib
+$(TOP_OWN_RUNS): | $(ROUTED_VIEWS)/sic_beam_slow.lib $(ROUTED_VIEWS)/sic_beam_fast.lib
 $(foreach corner,$(OWN_CORNERS),clock-report-sic_top-$(corner)): clock-report-sic_top-%: | $(ROUTED_VIEWS)/sic_beam_%.latency
 
 $(filter clock-report-sic_beam-%,$(CLOCK_RUNS)): | $(BUILD)/sic_beam/$(LAST_STAGE).odb
@@ -596,31 +603,47 @@ clock-report-fault: | $(BUILD)/sic_top/$(LAST_STAGE).odb $(ROUTED_VIEWS)/sic_bea
 	@echo "PASS  clock report fails on a partition latency 100 ps too long"
 
 # The partition runs first, because the top takes its total power.
+ir_summary = python3 scripts/ir_budget.py summary --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE)
 ir-share: $(OWN_DIR)/ir_sic_beam.txt $(OWN_DIR)/ir_sic_top.txt
-	@python3 scripts/ir_budget.py --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE) \
-	    $(OWN_DIR)/ir_sic_beam.txt:$(IR_SHARE_sic_beam) $(OWN_DIR)/ir_sic_top.txt:$(IR_SHARE_sic_top)
+	@$(ir_summary) $(OWN_DIR)/ir_sic_beam.txt:$(IR_SHARE_sic_beam) $(OWN_DIR)/ir_sic_top.txt:$(IR_SHARE_sic_top)
 
-$(OWN_DIR)/ir_sic_top.txt: $(OWN_DIR)/ir_sic_beam.txt
+$(OWN_DIR)/ir_sic_top.txt: $(OWN_DIR)/ir_sic_beam.txt | $(ROUTED_VIEWS)/sic_beam_typical.lib
 $(OWN_DIR)/ir_%.txt: FORCE | $(BUILD)/%/$(LAST_STAGE).odb
 	@mkdir -p $(OWN_DIR)/$*
-	@$(call own_env,$*,slow) IR_RESULT=$@ PARTITION_RESULT=$(OWN_DIR)/ir_sic_beam.txt \
+	@rm -f $@
+	@python3 scripts/ir_budget.py power $(SIGNOFF_REPORT_$*) > $(OWN_DIR)/$*/signoff_power.txt
+	@$(call own_env,$*,$(IR_CORNER)) TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(TYPICAL_MACRO_LIBS_$*)" \
+	IR_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) SIGNOFF_POWER=$(OWN_DIR)/$*/signoff_power.txt \
+	IR_RESULT=$@ PARTITION_RESULT=$(OWN_DIR)/ir_sic_beam.txt \
 	$(LAYOUT) scripts/ir_share.tcl $(call run,$(OWN_DIR)/$*/ir.log)
 	@grep "^ir:" $(OWN_DIR)/$*/ir.log
 
-# The summary must fail with the partition's share at 0.01%, and on a
-# partition result without its VSS line.
+# The summary must fail with the partition's share at 0.01% and on a
+# partition result without its VSS line, and the run must stop on a missing
+# sign-off report and on one without its power figure.
 ir-share-fault: $(OWN_DIR)/ir_sic_beam.txt $(OWN_DIR)/ir_sic_top.txt
 	@mkdir -p $(OWN_DIR)/fault
-	@if python3 scripts/ir_budget.py --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE) \
-	    $(OWN_DIR)/ir_sic_beam.txt:0.01 $(OWN_DIR)/ir_sic_top.txt:$(IR_SHARE_sic_top) > $(OWN_DIR)/fault/share.log 2>&1; then \
+	@if $(ir_summary) $(OWN_DIR)/ir_sic_beam.txt:0.01 $(OWN_DIR)/ir_sic_top.txt:$(IR_SHARE_sic_top) \
+	    > $(OWN_DIR)/fault/share.log 2>&1; then \
 	    echo "FAIL  IR summary passed a share of 0.01%"; exit 1; fi
 	@grep "^FAIL  sic_beam VDD" $(OWN_DIR)/fault/share.log
 	@grep -v "^drop VSS" $(OWN_DIR)/ir_sic_beam.txt > $(OWN_DIR)/fault/no_vss.txt
-	@if python3 scripts/ir_budget.py --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE) \
-	    $(OWN_DIR)/fault/no_vss.txt:$(IR_SHARE_sic_beam) $(OWN_DIR)/ir_sic_top.txt:$(IR_SHARE_sic_top) > $(OWN_DIR)/fault/no_vss.log 2>&1; then \
+	@if $(ir_summary) $(OWN_DIR)/fault/no_vss.txt:$(IR_SHARE_sic_beam) $(OWN_DIR)/ir_sic_top.txt:$(IR_SHARE_sic_top) \
+	    > $(OWN_DIR)/fault/no_vss.log 2>&1; then \
 	    echo "FAIL  IR summary passed a result without VSS"; exit 1; fi
 	@grep "^ir: no VSS drop" $(OWN_DIR)/fault/no_vss.log
-	@echo "PASS  IR summary fails on a share of 0.01% and on a missing rail"
+	@rm -rf $(OWN_DIR)/fault/missing
+	@if $(MAKE) --no-print-directory OWN_DIR=$(OWN_DIR)/fault/missing \
+	    SIGNOFF_REPORT_sic_beam=$(OWN_DIR)/fault/missing/report.json $(OWN_DIR)/fault/missing/ir_sic_beam.txt \
+	    > $(OWN_DIR)/fault/missing.log 2>&1; then \
+	    echo "FAIL  IR run passed without a sign-off report"; exit 1; fi
+	@grep "^ir: no sign-off report at $(OWN_DIR)/fault/missing/report.json" $(OWN_DIR)/fault/missing.log
+	@test ! -e $(OWN_DIR)/fault/missing/ir_sic_beam.txt
+	@sed 's/"power_mw": \([0-9]\)/"total_mw": \1/' $(SIGNOFF_REPORT_sic_beam) > $(OWN_DIR)/fault/no_power.json
+	@if python3 scripts/ir_budget.py power $(OWN_DIR)/fault/no_power.json > $(OWN_DIR)/fault/no_power.log 2>&1; then \
+	    echo "FAIL  IR run passed a sign-off report without power_mw"; exit 1; fi
+	@grep "^ir: no power_mw figure" $(OWN_DIR)/fault/no_power.log
+	@echo "PASS  IR summary fails on a share of 0.01% and on a missing rail, the run on a missing report or figure"
 
 FORCE:
 

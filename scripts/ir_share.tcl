@@ -1,9 +1,34 @@
+# SIGN-OFF POWER
+# Read before the layout, so that a missing figure fails at once.
+proc read_figures {path keys} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set figures {}
+    foreach key $keys {
+        if {![regexp -line "^$key (\[0-9.eE+-\]+)\$" $text -> value] || ![string is double -strict $value]} {
+            error "no $key line in $path"
+        }
+        dict set figures $key $value
+    }
+    return $figures
+}
+set signoff [read_figures $::env(SIGNOFF_POWER) {power macro_power}]
+set signoff_watts [dict get $signoff power]
+set signoff_macro_watts [dict get $signoff macro_power]
+
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME).tcl
 source $::env(FLOW_DIR)/report.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
+
+set corner $::env(CORNERS)
+set supply_volts $::env(IR_SUPPLY_VOLTS)
+if {[llength $corner] != 1 || ![string is double -strict $supply_volts]} {
+    error "the drop takes one corner and its supply, not '$corner' at '$supply_volts'"
+}
 
 # LAYER RESISTANCE
 # The platform's RC settings stop at M7, and the grid solver refuses the top's
@@ -20,13 +45,7 @@ if {[info exists IR_MACRO_POWER]} {
     set macro_power $IR_MACRO_POWER
 }
 if {[info exists PARTITION_MASTER]} {
-    set file [open $::env(PARTITION_RESULT)]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^power ([0-9.eE+-]+)$} $text -> watts]} {
-        error "no power line in $::env(PARTITION_RESULT)"
-    }
-    dict set macro_power $PARTITION_MASTER $watts
+    dict set macro_power $PARTITION_MASTER [dict get [read_figures $::env(PARTITION_RESULT) power] power]
 }
 
 set block [ord::get_db_block]
@@ -42,44 +61,88 @@ foreach inst [$block getInsts] {
     set macro_watts [expr {$macro_watts + [dict get $macro_power $master]}]
 }
 
+# The sign-off total already holds the macros, so they are taken out of it
+# once and the cells get the rest. A macro figure far from the own one means
+# that the report counts other macros, or none.
+if {abs($signoff_macro_watts - $macro_watts) > 0.05 * $macro_watts} {
+    error [format "sign-off macro power %.2f mW against the own %.2f mW" \
+        [expr {1000 * $signoff_macro_watts}] [expr {1000 * $macro_watts}]]
+}
+set cell_watts [expr {$signoff_watts - $macro_watts}]
+if {$cell_watts <= 0} {
+    error [format "sign-off power %.2f mW leaves nothing for the cells" [expr {1000 * $signoff_watts}]]
+}
+set total_watts $signoff_watts
+
+# CELL POWER
 # The design's power comes as internal, switching, leakage and total, first
 # for the whole and then for the sequential, combinational, clock, macro and
 # pad groups. The macros' own Liberty power gives way to the figures above.
-set groups [sta::design_power [lindex [sta::scenes] 0]]
-set cell_watts [expr {[lindex $groups 3] - [lindex $groups 19]}]
-set total_watts [expr {$cell_watts + $macro_watts}]
+set scene [lindex [sta::scenes] 0]
+set groups [sta::design_power $scene]
+set default_cell_watts [expr {[lindex $groups 3] - [lindex $groups 19]}]
+set scale [expr {$cell_watts / $default_cell_watts}]
+
+# Every cell keeps its default-activity share of the workload's total, since
+# no per-instance activity is read here.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set watts [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]
+    if {$watts > 0} {
+        set_pdnsim_inst_power -inst $name -power [expr {$scale * $watts}] -corner $corner
+    }
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_power $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master] -corner $corner
+    }
+}
+
+# SUPPLY SOURCES
+# The flow's own drop estimate writes its sources at the slow supply, so the
+# same model is written here at this corner's: a source every 5 um along each
+# supply pin, as the parent feeds them.
+set dbu [$block getDbUnitsPerMicron]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set volts [expr {$net_name eq "VDD" ? $supply_volts : 0.0}]
+    set file [open $::env(REPORT_DIR)/${net_name}_sources.csv w]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set horizontal [expr {[$box getDX] > [$box getDY]}]
+                set length [expr {$horizontal ? [$box getDX] : [$box getDY]}]
+                for {set step $dbu} {$step < $length} {incr step [expr {5 * $dbu}]} {
+                    set x [expr {double($horizontal ? [$box xMin] + $step : ([$box xMin] + [$box xMax]) / 2) / $dbu}]
+                    set y [expr {double($horizontal ? ([$box yMin] + [$box yMax]) / 2 : [$box yMin] + $step) / $dbu}]
+                    puts $file "$x, $y, 0.2, $volts"
+                }
+            }
+        }
+    }
+    close $file
+}
 
 # DROP
-# The project's own estimate, fed along the supply pins, and then each pin's
-# voltage from the same solution.
-report_supply_drop $macro_power
-
-# Supply voltage that the sources of a net were given.
-proc source_volts {net_name} {
-    set file [open $::env(REPORT_DIR)/${net_name}_sources.csv]
-    set volts [string trim [lindex [split [gets $file] ,] 3]]
-    close $file
-    if {![string is double -strict $volts]} {
-        error "no source voltage for $net_name"
-    }
-    return $volts
-}
-set nominal [source_volts VDD]
-
 set result [open $::env(IR_RESULT) w]
 puts $result "design $::env(DESIGN_NAME)"
-puts $result "corner slow"
+puts $result "corner $corner"
+puts $result "supply $supply_volts"
 puts $result "power $total_watts"
 puts $result "cell_power $cell_watts"
+puts $result "default_cell_power $default_cell_watts"
 puts $result "macros $macros"
 puts $result "macro_power $macro_watts"
+puts $result "signoff_macro_power $signoff_macro_watts"
 foreach net_name {VDD VSS} {
     set voltages $::env(REPORT_DIR)/${net_name}_voltages.csv
     file delete $voltages
-    analyze_power_grid -net $net_name -corner slow -vsrc $::env(REPORT_DIR)/${net_name}_sources.csv \
-        -voltage_file $voltages -allow_reuse
+    analyze_power_grid -net $net_name -corner $corner -vsrc $::env(REPORT_DIR)/${net_name}_sources.csv \
+        -voltage_file $voltages
 
-    set supply [source_volts $net_name]
+    set supply [expr {$net_name eq "VDD" ? $supply_volts : 0.0}]
     set file [open $voltages]
     gets $file
     set worst ""
@@ -95,11 +158,12 @@ foreach net_name {VDD VSS} {
     if {$worst eq ""} {
         error "no pin voltages in $voltages"
     }
-    set percent [expr {100.0 * $worst / $nominal}]
+    set percent [expr {100.0 * $worst / $supply_volts}]
     puts $result [format "drop %s %.4f %.4f %s %s %s" $net_name [expr {1000 * $worst}] $percent {*}$where]
     puts [format "ir: %s %s %.2f mV, %.2f%% of %.2f V, worst at %s (%s, %s um)" \
-        $::env(DESIGN_NAME) $net_name [expr {1000 * $worst}] $percent $nominal {*}$where]
+        $::env(DESIGN_NAME) $net_name [expr {1000 * $worst}] $percent $supply_volts {*}$where]
 }
 close $result
-puts [format "ir: %s %.1f mW, cells %.1f mW, %d macros %.1f mW" \
-    $::env(DESIGN_NAME) [expr {1000 * $total_watts}] [expr {1000 * $cell_watts}] $macros [expr {1000 * $macro_watts}]]
+puts [format "ir: %s %s corner, %.1f mW, cells %.1f mW (%.3f of %.1f mW default activity), %d macros %.1f mW" \
+    $::env(DESIGN_NAME) $corner [expr {1000 * $total_watts}] [expr {1000 * $cell_watts}] $scale \
+    [expr {1000 * $default_cell_watts}] $macros [expr {1000 * $macro_watts}]]
