@@ -7,8 +7,15 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
 buffer_ports
 if {[info exists KEEP_PORT_BUFFERS]} {
-    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-        set_dont_touch [get_nets [get_name $port]]
+    # Only a net between a port and its one buffer is kept. Constant ports
+    # have no port buffer, and their long nets must stay open to repair.
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            set_dont_touch [get_nets [$net getName]]
+        }
     }
 }
 repair_design
