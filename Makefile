@@ -74,7 +74,7 @@ $(BUILD)/sic_top/gds.sum: $(BUILD)/sic_beam/final.gds
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl report.tcl scan.tcl $(1).tcl) $(wildcard $(FLOW_DIR)/$(1)_*.tcl)
 LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
 
-.PHONY: all ci place route routed-checks signoff synth views routed-views pictures early bench mutants checks check-fault equivalence clean FORCE
+.PHONY: all ci place route routed-checks signoff synth views routed-views pictures routed-pictures early bench mutants checks check-fault equivalence clean FORCE
 all: place views checks pictures
 
 # What CI runs on every landing: both levels through the ECO stage and GDS,
@@ -276,6 +276,15 @@ picture-%: $(BUILD)/%/detail.png ;
 $(BUILD)/%/detail.png: $(BUILD)/%/detail.odb
 	@DEF_FILE=$(BUILD)/$*/detail.def IMAGE=$@ IMAGE_RESOLUTION=0.1 LEF_FILES="$(call LEFS,$*)" \
 	$(VIEWER) $(FLOW_DIR)/picture.tcl $(call run,$(@D)/logs/picture.log)
+
+# The final layouts with their signal wires, about 800 pixels across.
+IMAGE_RESOLUTION_sic_beam := 0.3
+IMAGE_RESOLUTION_sic_top  := 0.67
+routed-pictures: $(BUILD)/sic_beam/final.png $(BUILD)/sic_top/final.png
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb
+	@DEF_FILE=$(BUILD)/$*/final.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) IMAGE_NETS=1 \
+	LEF_FILES="$(call LEFS,$*)" $(VIEWER) $(FLOW_DIR)/picture.tcl $(call run,$(@D)/logs/final_picture.log)
 
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan's utilization, outline, macros, pins and layers, then the
