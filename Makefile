@@ -80,7 +80,7 @@ all: place views checks pictures
 # What CI runs on every landing: both levels through the ECO stage and GDS,
 # the own checks, the mutant runs (which include lock, design and bench) and
 # the proofs and simulations of the final netlists.
-ci: place views checks early route routed-checks mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault
+ci: place views route checks early routed-checks mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault
 place: detail-sic_beam detail-sic_top
 route: gds-sic_beam gds-sic_top
 routed-checks: routed-slack-sic_beam routed-slack-sic_top routed-slack-fault
@@ -322,7 +322,7 @@ vt-fault: $(BUILD)/sic_beam/final.odb
 
 # SIGN-OFF ITEMS
 # Constraints and taps on the placed layout, and the RTL's own checks.
-early-%: $(BUILD)/%/detail.odb views
+early-%: $(BUILD)/%/detail.odb views routed-views
 	signoff run signoff/$*.toml -j $(NUM_CORES) --early $(BUILD)/$*/detail.def --out $(BUILD)/signoff/$*.early
 
 bench-%:
