@@ -46,7 +46,7 @@ runs of the top testbench or of the flow that cover each case.
      - serious
      - The common command fields share one bus. The strip height is derived from the wire
        count at half use of M2, M4 and M6 (576 wires, 26 um, top 492 by 240 um).
-     - Top global route after the clock tree: no overflow on the real track capacity, with the strip 25.65 um high for 700 signals (run P12).
+     - Top global route after the clock tree: no overflow on the real track capacity, with the strip 25.65 um high for 700 signals (runs P12 to P15), and the top routed with no violation.
    * - 5
      - Registering ``scan_en`` and ``test_mode`` at the partition boundary put them in a scan
        chain, and the partition's scan enable followed shifted data from the second shift
@@ -54,7 +54,7 @@ runs of the top testbench or of the flow that cover each case.
      - serious
      - ``clk``, ``scan_en``, ``test_mode`` and the scan ports pass through buffers only, held
        by case analysis in each mode.
-     - Scan shift simulation through all 8 partition chains and all 52 chains of the top, with the placed netlists (scan-shift, in CI).
+     - Scan shift simulation through all 8 partition chains and all 52 chains of the top, with the final routed netlists (scan-shift, in CI).
    * - 6
      - A core reset alone during AXI traffic left the slave waiting for a read response from a
        register file in reset, or answering OKAY to a write that was lost.
@@ -103,7 +103,7 @@ runs of the top testbench or of the flow that cover each case.
        counts about 6.7 mW rather than the 3 mW that the grid assumed.
      - minor
      - The partition grid is sized for 6.7 mW an SRAM, marked as an estimate.
-     - Sign-off IR drop of the partition: not run yet. The flow's estimate after placement is 0.89% (run P7).
+     - Sign-off IR drop of the partition with the SRAMs at 3 mW on top of their Liberty power: 0.26% against its 1% (run S2).
    * - 13
      - L = 1,024 at offset 0 with 4,000 samples committed, and the remodulator pausing
        600 cycles between the streams. Ingest evicted the packet's first words before the

@@ -316,8 +316,10 @@ partition's width decides the top's shape (see Top below). We take the width tha
 top 2:1: six partitions of width W at a 4 um channel pitch, over a strip and margins of about
 34 um, give 6 x (W + 4) = 2 x (19,164 / W + 34), whose root rounded to the placement grid is a
 core of 83.05 by 230.85 um and a die of 85.104 by 233.010 um (utilization 65.97% at the start).
-The flow's outline script does this sum from the synthesized area, so the outline follows the
-netlist until RTL freeze and is then kept fixed.
+The flow's outline script does this sum from the synthesized area. The outline followed the
+netlist until RTL freeze and is now fixed at that core (see RTL freeze below); the script still
+prints the sum for the current netlist, which after the rebudget of the port constraints needs
+83.160 by 231.120 um, and the fixed core holds it at 66.15%.
 
 * The four A SRAMs form a column along the west edge, mirrored so that their pins face east.
   The four B SRAMs form a column along the east edge in R0, with their pins facing west. Each
@@ -353,11 +355,12 @@ partition's supply pins are on M6.
 Top
 ~~~
 
-The six partitions stand in one row along the north edge, all in R0, at a pitch of 89.104 um
-with 4 um plain channels between them. The height is a 4 um north margin for the beam port
-buffers, the 233.010 um partitions, a halo under them that keeps the partition pins free, and
-the 25.65 um logic strip along the south edge. The die is 534.624 by 267.840 um, 2.00 to 1
-(run P8). With the first estimate of 78 by 207 um partitions it would have been 492 by 240 um;
+The six partitions stand in one row along the north edge, all in R0, at a pitch of 89.088 um
+with 3.984 um plain channels between them. The partitions' pins lie on their own M5 tracks, so
+the pitch and each partition's x are whole M5 pitches (48 nm), which keeps those pins on the
+top's tracks (run P13). The height is a 4 um north margin for the beam port buffers, the
+233.010 um partitions, a halo under them that keeps the partition pins free, and the 25.65 um
+logic strip along the south edge. The die is 534.544 by 267.840 um, 2.00 to 1. With the first estimate of 78 by 207 um partitions it would have been 492 by 240 um;
 at the planned 78 um width and the real area it was 492 by 289 um, 1.70 to 1, which the outline
 check failed.
 
@@ -448,7 +451,33 @@ wires take 38% of them. The margin is for the strip's own cells. Their 30,000 ce
 
 The clock pin is at the middle of the south edge. The top's tree is balanced to the six
 partition clock pins, and the top's own registers are balanced to the partitions' registers
-with the clock latency of the partition's timing view.
+with the clock latency of the partition's timing view. The tree builder balances a partition by
+the longest path of its own tree (``max_clock_tree_path``, 310 ps at SS), while the partition's
+registers sit near the mean of that tree, so it left them about 60 ps ahead of the top's (run
+P13). The partition's views session therefore also writes the mean arrival at its registers
+from the clock pin (222.8 ps at SS on the final partition), and after the tree the top's clock
+stage puts one to four buffers in front of each partition's clock pin, until that pin's arrival
+plus the partition's mean lies within half a buffer of the top registers' mean less 10 ps. The
+10 ps favour the partitions' outputs to top pins, which had the least flat slack.
+
+Inside the partition each SRAM's clock pin hangs on a buffer of its own beside the driver of
+the nearest register leaf, fed from that leaf's input net. The SRAMs are kept off the tree while
+it is built, so that they are not clocked ahead of the registers, and their own buffers keep
+their pins' load off the registers' leaves.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 97c4fa9, the last commit that changed ``rtl/``. After the freeze an
+RTL change needs a reason from a report, a review or a failing test. The outlines that the 66%
+start and the 2:1 top give for that RTL are:
+
+=========== ========================= ============ ============ ===========================
+Level       Die (um)                  Die (um2)    Core (um2)   Start
+=========== ========================= ============ ============ ===========================
+sic_beam    85.104 x 233.010          19,830.1     19,172.6     65.97% (run P8)
+sic_top     534.544 x 267.840         143,172.3    141,473.0    2.00:1, channels 3.984 um
+=========== ========================= ============ ============ ===========================
 
 Power
 ~~~~~
@@ -503,14 +532,127 @@ serves all six instances.
   and ``test_mode`` are constants by case analysis. The scan ports take the top's scan budget
   in each mode plus the wire from the top's south pins across the strip.
 
-The numbers are set in the constraints. They will be rebudgeted once, from the first flat timing
-run with extracted parasitics, and that run's record will give each port's budget against its
-worst slack over the six instances, before and after.
+The numbers are set in the partition's constraints, and were rebudgeted once, from the first
+flat timing run with extracted parasitics (run F1). Where the worst of the six instances used
+more time outside the partition than its budget and the partition alone had the slack to give
+it, the budget became that time plus the 25 ps setup uncertainty, rounded up to 10 ps. That
+raised ``rep_*``, ``cmd_*``, ``stat_*`` and ``rst_n``. The other groups keep their budgets,
+because the partition alone has not the slack to give them more. The table gives each port
+group's budget against its worst flat slack over the six instances (setup at SS, hold at FF),
+before and after. It is written by ``scripts/budget_table.py``.
+
+.. list-table:: Partition port budgets against flat slack, before (run F1) and after (run F2)
+   :header-rows: 1
+
+   * - Port group
+     - Direction
+     - Budget before (ps)
+     - Budget after (ps)
+     - Setup slack before (ps)
+     - Hold slack before (ps)
+     - Setup slack after (ps)
+     - Hold slack after (ps)
+   * - ``rep_*``
+     - in
+     - 250
+     - 350
+     - 201.8 (u_beam_5, slow)
+     - 37.4 (u_beam_3, fast)
+     - 146.0 (u_beam_5, slow)
+     - 55.9 (u_beam_3, fast)
+   * - ``cmd_*``
+     - in
+     - 250
+     - 420
+     - 144.8 (u_beam_4, slow)
+     - 39.3 (u_beam_3, fast)
+     - 116.4 (u_beam_5, slow)
+     - 55.4 (u_beam_4, fast)
+   * - ``corr_*``
+     - out
+     - 250
+     - 250
+     - 15.2 (u_beam_0, slow)
+     - 80.5 (u_beam_4, fast)
+     - 40.6 (u_beam_0, slow)
+     - 78.1 (u_beam_3, fast)
+   * - ``win_*``
+     - out
+     - 250
+     - 250
+     - 47.0 (u_beam_5, slow)
+     - 105.2 (u_beam_2, fast)
+     - 72.4 (u_beam_5, slow)
+     - 100.7 (u_beam_1, fast)
+   * - ``stat_*``
+     - out
+     - 250
+     - 370
+     - 161.6 (u_beam_5, slow)
+     - 76.1 (u_beam_1, fast)
+     - 181.1 (u_beam_5, slow)
+     - 52.8 (u_beam_1, fast)
+   * - ``beam_in_*``
+     - in
+     - 400
+     - 400
+     - 26.3 (u_beam_0, slow)
+     - 21.8 (u_beam_1, fast)
+     - 17.1 (u_beam_3, slow)
+     - 22.8 (u_beam_2, fast)
+   * - ``beam_in_*``
+     - out
+     - 400
+     - 400
+     - 19.1 (u_beam_3, slow)
+     - 66.5 (u_beam_5, fast)
+     - 58.1 (u_beam_2, slow)
+     - 50.0 (u_beam_1, fast)
+   * - ``res_out_*``
+     - in
+     - 330
+     - 330
+     - 20.4 (u_beam_1, slow)
+     - 25.7 (u_beam_5, fast)
+     - 36.9 (u_beam_4, slow)
+     - 26.8 (u_beam_5, fast)
+   * - ``res_out_*``
+     - out
+     - 330
+     - 330
+     - 7.3 (u_beam_2, slow)
+     - 61.1 (u_beam_0, fast)
+     - 58.1 (u_beam_3, slow)
+     - 46.5 (u_beam_1, fast)
+   * - ``rst_n``
+     - in
+     - 400
+     - 410
+     - 155.6 (u_beam_2, slow)
+     - 123.3 (u_beam_1, fast)
+     - 95.6 (u_beam_5, slow)
+     - 119.3 (u_beam_1, fast)
+   * - ``scan_in*``
+     - in
+     - 500
+     - 500
+     - 43.0 (u_beam_0, slow)
+     - 23.8 (u_beam_1, fast)
+     - 38.6 (u_beam_0, slow)
+     - 25.4 (u_beam_1, fast)
+   * - ``scan_out*``
+     - out
+     - 500
+     - 500
+     - 8.5 (u_beam_2, slow)
+     - 67.7 (u_beam_4, fast)
+     - 7.2 (u_beam_2, slow)
+     - 38.9 (u_beam_1, fast)
 
 Targets
 -------
 
-None of these targets has been measured yet.
+The README gives each target's measured figure with the run that made it.
 
 =========================== ========================================= ==========================================
 Target                      Value                                     Measured by

@@ -3,9 +3,11 @@ Runs
 
 One row a run that decided something. Runs P1 to P8 were made while the flow was written, before
 its first commit; P9 and CI1 repeat P8's figures from committed files (the flow gives the same
-figures on every run at a fixed thread count). Slack is the slow-corner setup slack of the placed
-design (ideal clocks, estimated wires), in ps. Hold, overflow and DRC are not measured before
-the clock tree and routing, so they stand as "not run".
+figures on every run at a fixed thread count). Slack is setup slack at SS and hold slack at FF,
+in ps: of the placed design for placement stages (ideal clocks, estimated wires, hold not run),
+on extracted parasitics for routed stages, and as the sign-off command read it for runs S1 to
+S4. Two figures with a slash are partition / top. F runs are flat timing of both levels with
+all six instances, and S runs whole ``signoff run`` at one level in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +122,116 @@ the clock tree and routing, so they stand as "not run".
      - not run
      - 534.624 x 267.840 um, 43,998 cells
      - `p12_top_clock_tree.rst`
+   * - P13
+     - sic_top
+     - global route after the partition clock balance
+     - -3.4
+     - -3
+     - +7.7
+     - none
+     - not run
+     - 534.544 x 267.840 um
+     - `p13_top_clock_balance.rst`
+   * - P14
+     - both
+     - detailed route and ECO
+     - +16.7 / +4.3 (extracted)
+     - 0 / 0
+     - +3.5 / +9.4
+     - none
+     - 0 (router)
+     - 55,867 and 42,794 cells
+     - `p14_top_route_eco.rst`
+   * - F1
+     - both, flat
+     - flat timing of the final layouts, first run
+     - +7.3 (SS)
+     - 
+     - +3.5 (FF)
+     - 
+     - 
+     - six instances
+     - `f1_flat_rebudget.rst`
+   * - S1
+     - sic_beam
+     - whole sign-off run
+     - +19.1
+     - 
+     - +2.1
+     - 
+     - 0 (kit deck, sampled)
+     - clock slew and record failed
+     - `s1_s2_partition_signoff.rst`
+   * - P15
+     - both
+     - synthesis to ECO after the rebudget
+     - +15.0 / +5.4 (extracted)
+     - 0 / 0
+     - +10.1 / +7.9
+     - none
+     - 0 (router)
+     - 57,039 and 43,200 cells
+     - `p15_closure_after_rebudget.rst`
+   * - F2
+     - both, flat
+     - flat timing after the rebudget
+     - +7.2 (SS)
+     - 
+     - +7.9 (FF)
+     - 
+     - 
+     - six instances
+     - `f1_flat_rebudget.rst`
+   * - S2
+     - sic_beam
+     - whole sign-off run, recorded
+     - +14.9
+     - 
+     - +9.8
+     - 
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS
+     - `s1_s2_partition_signoff.rst`
+   * - S3
+     - sic_top
+     - whole sign-off run
+     - +20.9
+     - 
+     - -49.9 (shift)
+     - 
+     - 0 (kit deck, sampled)
+     - six checks failed
+     - `s3_s4_top_signoff.rst`
+   * - F3
+     - both, flat
+     - flat timing of the final layouts
+     - +4.1 (SS)
+     - 
+     - +9.4 (FF)
+     - 
+     - 
+     - six instances
+     - `f1_flat_rebudget.rst`
+   * - S4
+     - sic_top
+     - whole sign-off run, recorded
+     - +17.9
+     - 
+     - +6.2 (shift)
+     - 
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS
+     - `s3_s4_top_signoff.rst`
+   * - B3, B4
+     - sic_top
+     - testbench, mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 30 of 30 (partition), 29 of 30 (top)
+     - `b2_mutants.rst`
    * - CI1
      - both
      - CI from a clean clone of 51f67dd

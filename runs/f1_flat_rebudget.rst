@@ -32,6 +32,10 @@ after cc3680a). The partition was then rebuilt, and the top with the new partiti
 F2 is flat timing on those final layouts (partition +15.0 ps, top +5.4 ps): worst setup +7.2 ps
 at SS (``u_beam_2``, ``scan_out[24]``), worst hold +7.9 ps at FF, every instance met.
 
+Run F3 is flat timing on the final layouts after the top's sign-off fixes of run S3 (commit
+55744fd): worst setup +4.1 ps at SS (``beam_in_data[162]`` into ``u_beam_5``), worst hold
++9.4 ps at FF, every instance met. The budgets were not changed again.
+
 The table is written by ``scripts/budget_table.py`` from the two runs' results. The setup
 slack is the worst at SS over the six instances, the hold slack the worst at FF.
 

@@ -8,55 +8,72 @@ it, with one Doppler estimate shared by the beams. One beam partition, `sic_beam
 holds the descriptor queue, the scheduler, the replica broadcast, the joint estimator and the
 register file.
 
-![Placed top level: six partitions in a row over the south logic strip](doc/images/sic_top_placed.png)
+![Routed top level: six partitions in a row over the south logic strip](doc/images/sic_top_routed.png)
 
-The design is **not signed off**. The partition is routed to GDS with no router violation; the
-top is placed, has its clock tree and is globally routed, but misses setup by 49.8 ps there. No
-whole sign-off run has been made yet. What is open is listed in `signoff/pending` and below.
+Both levels are routed to GDS with no router violation, and flat timing of both levels meets
+in all six instances. The partition is signed off: its whole sign-off run ended with SIGNOFF
+PASS (run S2), and so is the top: its whole sign-off run, with the partition as its hardened block, ended with SIGNOFF PASS (run S4).
 
 ## Targets and results
 
-Figures from the flow through placement at commit `379f4cd` (runs P8, P9 and the clean-clone CI
-run CI1 at `51f67dd`), the routing stages at commit `8bcb212` (runs P10 to P12), and the sign-off
-bench and mutant checks of CI1. Run records are in `runs/`.
+Each figure names the run that made it; the records are in `runs/`. The final layouts are
+those of commit 55744fd, whose flow gives the same figures on every run at a fixed thread
+count.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with 5% OCV | 740.7 ps | placed WNS +12.3 ps (partition), -25.0 ps (top) | P8 |
-| Partition after routing, extracted | setup and hold met | +16.7 ps setup, +2.1 ps hold, 0 router violations | P11 |
-| Top after clock tree and global route | setup and hold met | -49.8 ps setup, +9.9 ps hold, no overflow | P12 |
-| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`) | B1 |
+| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +14.9 ps setup, +9.8 ps hold (sign-off) | S2 |
+| | | top +17.9 ps setup, +6.2 ps hold (sign-off, partitions by their views) | S4 |
+| Flat timing, all six instances, extracted | meets | +4.1 ps setup at SS, +9.4 ps hold at FF | F3 |
+| Port budgets rebudgeted once from the first flat run | one table | 4 of 12 port groups raised; table in `doc/plan.rst` and `runs/` | F1, F2 |
+| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`) | S2, S4 |
 | Cancellation depth, clean packet | 50 dB | 59.3 dB worst over 19 packet beams | bench `depth` |
-| Partition utilization at start | 66% | 65.97% | P8 |
-| Top outline | about 2:1, channels at most 8 um | 534.6 x 267.8 um (2.00:1), 4 um channels | P8 |
-| Partition outline | derived | 85.104 x 233.010 um | P8 |
-| Partition cells (planned 42,000, lock 84,000) | | 46,157 synthesized, 50,719 placed | P8 |
-| Top cells of its own (planned 30,000, lock 60,000) | | 33,486 synthesized, 37,979 placed | P8 |
-| SLVT share | at most 28% | 0% at both levels | P8 |
-| Partition IR drop | 1% | 0.89% (estimate at placement) | P7 |
-| Equivalence of the placed netlist with the RTL | proved | proved at both levels | P9 |
-| Bench coverage, lines and branches | 90% | passes at both levels | sign-off coverage check |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95% (top), 90% and 80% (partition) | sign-off mutant check |
-| Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; top 2,013 and 2,014 flops; all 52 shift | scan-shift |
-| Control outputs after reset from X | known | known from reset cycle 7 of 16 | reset-x |
+| Partition utilization at start | 66% | 65.97% at RTL freeze, 66.15% for the netlist after the rebudget | P8, P15 |
+| Partition outline | fixed at RTL freeze | 85.104 x 233.010 um, 19,830.1 um2 | P8 |
+| Top outline | about 2:1, channels at most 8 um | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | P13 |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S2, S4 |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks` |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26% (sign-off); top 0.82% (sign-off); own estimate of both together VDD 0.57%, VSS 0.47% | S2, S4, `make ir-share` |
+| Partition registers against the top's | within 5% of the period | furthest +11.7 ps at SS | `make clock-report` |
+| Router violations, unrouted nets | none | 0 and 0 at both levels | P15 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S2, S4 |
+| Equivalence of the final netlist with the RTL | proved | proved at both levels | `make equivalence` |
+| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.4% and 98.7% | S2, S4 |
+| Mutants caught, all and control | 85% and 70% | partition 100% and 80%; top 96.7% and 100% | S2, S4 |
+| Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; all 52 shift through the final netlists | `make scan-shift` |
+| Control outputs after reset from X | known | known from reset cycle 7 of 16 | `make reset-x` |
+| Cells, partition (planned 42,000, lock 84,000) | | 46,089 synthesized, 54,674 placed and routed | S2 |
+| Cells, top of its own (planned 30,000, lock 60,000) | | 34,929 synthesized, 42,053 placed and routed; 310,136 at all levels | S4 |
+| Power at TT, sustained workload | | partition 61.8 mW; top with its six partitions 382.0 mW | S2, S4 |
 | Lanes per beam | 2 to 4 | 4 (2 and 3 not built) | |
-| Sign-off DRC, LVS, IR drop, power, flat timing | | not run yet | |
 
 ## Building
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
-Verilator, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's
-sign-off and judges every level. The synthesis, layout, simulation and equivalence tools, their
-versions and the step that each runs are listed in `tools/README.rst`.
+KLayout, Verilator, Python 3 with NumPy, and the sign-off command `signoff`, which is the
+project's sign-off and judges every level. The synthesis, layout, simulation and equivalence
+tools, their versions and the step that each runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: both levels through placement, own floorplan, Vt and slack checks, `signoff --early` on each placed level, the bench, coverage and mutants through `signoff`, equivalence of each placed netlist with the RTL, the scan shift through every chain and the four-state reset run, each own check with a run that must fail on a bad input |
-| `make all` | Both levels through placement, the partition's views, checks and pictures |
-| `make gds-sic_beam`, `make groute-sic_top` | The clock tree, routing and GDS stages, outside CI |
+| `make ci` | The test command: both levels through detailed route, the ECO stage and GDS; the floorplan, Vt, placed and routed slack checks (negative slack, router violations and unrouted nets fail unless `signoff/pending` lists them); `signoff --early` on each placed level; the bench, coverage and mutants through `signoff`; equivalence of each final netlist with the RTL; the scan shift through every chain and the four-state reset run. Each own check has a run that must fail on a bad input. |
+| `make signoff` | Every level from a clean checkout to GDS, the whole sign-off run of the partition and then the top, and the own scripts: checks, routed checks, equivalence, scan shift, reset run, flat timing with its budget table, clock report and IR shares. |
+| `make gds-sic_top` | Both levels to GDS, with the partition's views in between |
+| `make flat` | Flat timing of both levels at SS and FF, and the port budget table |
+| `make routed-pictures` | The pictures of the final layouts in `doc/images/` |
 | `python3 model/sic_run.py depth` | The reference model's cancellation-depth study |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. The hand-off views of each level are in
+`build/LEVEL/`: `final.gds`, `final.def`, `final.v`, `reports/final.spef`, and for the
+partition `views/sic_beam.lef` and `routed_views/sic_beam_{slow,typical,fast}.lib`. The
+constraints are `constraints/LEVEL_{func,shift}.sdc`.
+
+## RTL freeze
+
+The RTL is frozen at commit 97c4fa9, the last commit that changed `rtl/`. The outlines that
+the 66% start and the 2:1 top give are the partition's 85.104 x 233.010 um (19,830.1 um2) and
+the top's 534.544 x 267.840 um (143,172.3 um2). After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -65,25 +82,29 @@ versions and the step that each runs are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | Self-checking top-level testbench (its own README lists the runs) |
 | `model/` | Bit-exact reference model and the generators of `tests/cases/` and `rtl/loss_table.sv` |
-| `constraints/` | SDC by level and mode |
-| `flow/` | Floorplan, macro and pin placement, power grid, scan and placement scripts |
-| `scripts/` | Own checks: floorplan targets, Vt share |
+| `tests/` | Generated cases, the scan shift and the reset testbenches |
+| `constraints/` | SDC by level and mode, and the top's flow-only hold additions |
+| `flow/` | Floorplan, macros, pins, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
+| `scripts/` | Own checks and reports: floorplan targets, Vt share, slack, flat timing and budgets, clock insertion and skew, IR shares |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions for the sign-off command |
 | `doc/` | Plan, interface specification and design review |
-| `runs/` | Run table and records |
+| `runs/` | Run table and records, and `signoff.csv` that the sign-off runs recorded |
 | `tools/` | Everything that names a particular tool |
 
 ## Open items
 
-- No whole sign-off run, kit DRC or LVS at either level; the top is not detail-routed.
-- The top's tree clocks its own registers about 110 ps after the partitions' registers, which
-  costs most of its -49.8 ps on the inputs into the partitions (run P12).
-- The top's worst placed path is inside the joint estimator, a product and a sum in one
-  cycle (run P8).
-- Only four lanes per beam are built.
+- `signoff/pending` is empty: both levels passed their whole sign-off runs (S2, S4).
 - The kit's 256x64 SRAM has no layout, so it stands in the partition's GDS as its LEF view, and
-  its Liberty is typical only (derated by 10%); figures that rest on it are estimates.
-- Synthesis gives more cells than planned (46,157 in the partition against 42,000, 33,486 in
-  the top against 30,000), within the locked ceilings.
-- Flat timing across both levels has no script yet.
+  its Liberty is typical only (derated by 10%); figures that rest on it are estimates. ASAP7 has
+  no LVS deck, so LVS traces metal to the cells' pins without extracting devices, and the DRC
+  deck runs on a sample of the die's windows.
+- Four control mutants survive in the partition and one in the top. Each is analysed in
+  `runs/b2_mutants.rst`; five of them change no output that the interface lets a test observe.
+- Not tested by the bench: offsets past 65,536 samples, a counter clear meeting an increment in
+  one cycle, a read and write accepted on one edge, cancel-stream length faults, a remodulator
+  that keeps sending an old stream after a core reset (`tb/README.rst`).
+- Flat timing was not run in shift mode or at TT.
+- Only four lanes per beam are built.
+- Synthesis gives more cells than planned (46,089 in the partition against 42,000), within the
+  locked ceilings.
