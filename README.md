@@ -33,8 +33,8 @@ count.
 | Top outline | about 2:1, channels at most 8 um | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | P13 |
 | Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S2, S4 |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks` |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26% (sign-off); top 0.82% (sign-off); own estimate of both together VDD 0.57%, VSS 0.47% | S2, S4, `make ir-share` |
-| Partition registers against the top's | within 5% of the period | furthest +11.7 ps at SS | `make clock-report` |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26% (sign-off); top 0.82% (sign-off); own estimate of both together VDD 0.54%, VSS 0.49% | S2, S4, `make ir-share` |
+| Partition registers against the top's, insertion delay | within 5% of the period | furthest +10.2 ps at SS and +15.1 ps at FF; top insertion 398 to 416 ps at SS, partition 229 to 289 ps | `make clock-report` |
 | Router violations, unrouted nets | none | 0 and 0 at both levels | P15 |
 | DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S2, S4 |
 | Equivalence of the final netlist with the RTL | proved | proved at both levels | `make equivalence` |
