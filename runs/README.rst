@@ -222,6 +222,16 @@ all six instances, and S runs whole ``signoff run`` at one level in both modes.
      - 0 (kit deck, sampled)
      - SIGNOFF PASS
      - `s3_s4_top_signoff.rst`
+   * - S5
+     - both
+     - make signoff from a clean checkout
+     - +14.9 / +17.9
+     - 
+     - +9.8 / +6.2
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS at both levels, own scripts pass
+     - `s5_make_signoff.rst`
    * - B3, B4
      - sic_top
      - testbench, mutant check
@@ -253,3 +263,10 @@ four-state reset run.
 CI3 repeated CI1 on commit 22c8c12, after the routing stages were added outside CI: exit 0 in
 about 25 minutes, with the same figures (mutants 27 of 30 and 16 of 20 in the partition, 29 of
 30 and 19 of 20 in the top; equivalence proved at both levels).
+
+CI4 ran `.ci/run` on a clean clone of commit 55744fd, the last commit that changed the flow,
+with CI now going through detailed route, the ECO stage and GDS at both levels: exit 0 in 22.6
+minutes at four threads. Its final layouts gave the same figures as the eight-thread runs
+(partition +15.0 ps setup and +10.1 ps hold, top +3.6 ps and +9.4 ps, no router violation or
+unrouted net), and its mutant runs caught 30 of 30 and 29 of 30.
+

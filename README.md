@@ -11,8 +11,10 @@ register file.
 ![Routed top level: six partitions in a row over the south logic strip](doc/images/sic_top_routed.png)
 
 Both levels are routed to GDS with no router violation, and flat timing of both levels meets
-in all six instances. The partition is signed off: its whole sign-off run ended with SIGNOFF
-PASS (run S2), and so is the top: its whole sign-off run, with the partition as its hardened block, ended with SIGNOFF PASS (run S4).
+in all six instances (run F3). Both levels are signed off. The partition's whole sign-off run
+ended with SIGNOFF PASS (run S2), and so did the top's, with the partition as its hardened
+block (run S4). `make signoff` from a clean checkout repeats both with the same figures and
+passes every own script (run S5).
 
 ## Targets and results
 
