@@ -1,7 +1,7 @@
 S5: make signoff from a clean checkout
 ======================================
 
-``make signoff`` ran on a clean clone of commit bf3d241 at six threads, with an empty build
+``make signoff`` ran on a clean clone of commit 218b832 at six threads, with an empty build
 folder, and ended with exit 0 in 70.4 minutes::
 
     SIGNOFF PASS sic_beam: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
