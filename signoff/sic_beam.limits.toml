@@ -24,3 +24,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# OUTLINE
+# The partition's rectangle at 66% starting utilization, held for die cost:
+# 85.104 x 233.010 um, as fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 19830.1

@@ -96,3 +96,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_packet_cycles"
 max = 576
+
+# OUTLINE
+# The top's rectangle of about 2:1 around six partitions in a row and the
+# south strip: 534.544 x 267.840 um, as fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 143172.3
