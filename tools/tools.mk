@@ -7,6 +7,9 @@ LAYOUT       = laypnr -exit
 VIEWER       = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 EQUIVALENCE  = bash tools/equivalence.sh
 
+# Options of laypnr's own, read by the flow's common loader.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call simulate,TOP,FILE_LIST,DEFINES,PLUSARGS) runs a testbench in four
 # states and exits non-zero on $fatal, $error or a failed assertion. The gate
 # version turns the cell models' delays and timing checks off.
