@@ -143,7 +143,7 @@ report_hold cts_before_repair
 # get hold buffers too. It has no input delay, so it times nothing else.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$::hold_repair_options
 report_hold cts_shift_free
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 

@@ -29,7 +29,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     global_route -start_incremental
     unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_placing_again
-    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -skip_placing_again
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -skip_placing_again {*}$::hold_repair_options
     set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
     detailed_placement
     check_placement -verbose

@@ -24,7 +24,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design
 repair_timing -setup -setup_margin $GROUTE_SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$::hold_repair_options
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 detailed_placement
 check_placement -verbose

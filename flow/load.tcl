@@ -1,3 +1,10 @@
+# TOOL OPTIONS
+# Options that only the layout tool in use takes are kept with the tools.
+set ::hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # TECHNOLOGY AND CELLS
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {

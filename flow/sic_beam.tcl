@@ -89,6 +89,8 @@ set GROUTE_SETUP_MARGIN 0
 set ROUTING_ADJUSTMENTS {}
 set ROUTE_SLACK_FLOOR -37          ;# 5% of the period
 set ECO_SETUP_MARGIN 5
-set ECO_HOLD_MARGIN 3
+# Hold inside the partition reads a few ps worse in place, behind the top's
+# clock pin buffers, than alone, so the last repair keeps that much in hand.
+set ECO_HOLD_MARGIN 8
 set ECO_ROUNDS 2
 set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}   ;# every threshold that the rows hold

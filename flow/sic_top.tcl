@@ -107,6 +107,9 @@ set GROUTE_SETUP_MARGIN 25
 set ROUTING_ADJUSTMENTS {}
 set ROUTE_SLACK_FLOOR -37          ;# 5% of the period
 set ECO_SETUP_MARGIN 5
-set ECO_HOLD_MARGIN 3
+# Flat timing counts the top's port delays from the mean of every register,
+# the partitions' too, which lies about 9 ps ahead of the top's own mean, so
+# the top's last repair keeps 10 ps of hold in hand.
+set ECO_HOLD_MARGIN 10
 set ECO_ROUNDS 2
 set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}   ;# every threshold that the rows hold
