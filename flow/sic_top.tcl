@@ -10,6 +10,7 @@ set EDGE_MARGIN 2.0                    ;# east and west, half a channel
 set CORE_MARGIN 1.0                    ;# keeps the rails and straps off the die edge
 set NORTH_MARGIN 4.0                   ;# port buffers for the beam pins
 set STRIP_CHANNEL 4.0                  ;# between the strip and the partitions' south pins
+set STAGE_BAND_HEIGHT 8.64             ;# each partition's register stage, under its south pins
 
 # About 700 signals run east and west beside the estimator: the shared
 # replica and command buses (118), the own command and return wires of three
