@@ -120,7 +120,9 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
         lassign [lrange [[$inst findITerm $PARTITION_CLOCK_PIN] getAvgXY] 1 2] x y
         set location [list [expr {double($x) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu - $PARTITION_DELAY_OFFSET}]]
         set buffers 0
-        while {$top_mean + $PARTITION_CLOCK_OFFSET - $partition_mean - [pin_arrival $pin slow] > $PARTITION_DELAY_STEP / 2} {
+        set step $PARTITION_DELAY_STEP
+        set arrival $before
+        while {$top_mean + $PARTITION_CLOCK_OFFSET - $partition_mean - $arrival > $step / 2} {
             if {$buffers == $PARTITION_DELAY_MAX} {
                 error "$pin still early after $buffers buffers"
             }
@@ -128,6 +130,8 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
                 -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
             incr buffers
             estimate_parasitics -placement
+            set step [expr {[pin_arrival $pin slow] - $arrival}]
+            set arrival [pin_arrival $pin slow]
         }
         set after [pin_arrival $pin slow]
         puts [format "cts: %s %d delay buffers, pin %.1f -> %.1f ps, registers %.1f ps against the top's %.1f ps" \

@@ -86,10 +86,14 @@ set CLOCK_WIRE_LAYER M5
 set MIN_CLOCK_LAYER M4
 
 # Delay in front of each partition's clock pin, in steps of one buffer
-# placed in the channel under the pin.
+# placed in the channel under the pin. A buffer of the RVT set with its wire
+# gave 28 ps at the slow corner, and five of the six partitions ended 15 ps
+# past their aim, which the fast corner made 25 ps, and the top padded the
+# north inputs' hold for it. The LVT buffer gives finer steps, and each step
+# after the first is judged by the delay that the last one added.
 set PARTITION_CLOCK_PIN clk
-set PARTITION_DELAY_CELL BUFx2_ASAP7_75t_R
-set PARTITION_DELAY_STEP 16            ;# one buffer at the slow corner
+set PARTITION_DELAY_CELL BUFx2_ASAP7_75t_L   ;# also the Makefile's PARTITION_CLOCK_DRIVER
+set PARTITION_DELAY_STEP 20            ;# first guess of one buffer at the slow corner
 set PARTITION_DELAY_MAX 12
 set PARTITION_DELAY_OFFSET 2.0         ;# below the partition's south edge
 
