@@ -340,10 +340,13 @@ mutants-%:
 # first because the top's levels check reads its result, then the own
 # scripts. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
-               flat flat-fault clock-report clock-report-fault ir-share ir-share-fault
+               flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault
 
+# The hand-off comes first, because each level's rebuilt check compares the
+# committed views with it.
 signoff: route routed-views
 	@failed=""; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	for level in sic_beam sic_top; do \
 	    signoff run signoff/$$level.toml -j $(NUM_CORES) || failed="$$failed signoff-$$level"; \
 	done; \
@@ -662,3 +665,98 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)/sic_beam $(BUILD)/sic_top $(BUILD)/signoff
+
+# HAND-OFF
+# The views of both levels from their final layouts, and a manifest of them.
+# These targets read the final stages and views but never make them, so run
+# route and routed-views first. A missing, empty or stale view fails.
+HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_WORK     := $(HANDOFF_DIR)/work
+HANDOFF_LEVELS   := sic_beam sic_top
+HANDOFF_FAULT    := $(HANDOFF_DIR)/fault
+COMMITTED_VIEWS  := views
+# Each level's GDS, and the partition's timing views, must have been made
+# from the final layout as it stands, and the top from the partition's.
+HANDOFF_ARGS_sic_beam := --lef $(VIEWS)/sic_beam.lef --liberty $(ROUTED_VIEWS) \
+                         --made-from gds.sum=$(BUILD)/sic_beam/final.def \
+                         --made-from routed_views.sum=$(BUILD)/sic_beam/final.odb \
+                         --made-from routed_views.sum=$(BUILD)/sic_beam/reports/final.spef
+HANDOFF_ARGS_sic_top  := --block-chains $(HANDOFF_DIR)/sic_beam/sic_beam_scan_chains.txt \
+                         --made-from gds.sum=$(BUILD)/sic_top/final.def \
+                         --made-from gds.sum=$(BUILD)/sic_beam/final.gds \
+                         --made-from gds.sum=$(VIEWS)/sic_beam.lef \
+                         $(foreach corner,slow fast,--made-from cts.sum=$(ROUTED_VIEWS)/sic_beam_$(corner).lib)
+HANDOFF_LEF_sic_beam  := $(HANDOFF_WORK)/sic_beam/sic_beam.lef
+handoff_manifest = python3 scripts/handoff.py manifest --out $(1) --work $(2) $(HANDOFF_LEVELS)
+
+.PHONY: handoff handoff-views handoff-fault $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+	@$(call handoff_manifest,$(HANDOFF_DIR),$(HANDOFF_WORK))
+
+# The top's chains pass through the partition's, so the partition goes first.
+handoff-sic_top: handoff-sic_beam
+
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
+	@echo "hand-off $*"
+	@rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_WORK)/$*
+	@mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_WORK)/$*
+	@test -s $(BUILD)/$*/final.odb || { echo "handoff: missing $(BUILD)/$*/final.odb"; exit 1; }
+	@INPUT_DB=$(BUILD)/$*/final.odb OUTPUT_NETLIST=$(HANDOFF_DIR)/$*/$*.v OUTPUT_PG_NETLIST=$(HANDOFF_DIR)/$*/$*_pg.v \
+	$(if $(HANDOFF_LEF_$*),OUTPUT_LEF=$(HANDOFF_LEF_$*)) SCAN_TRACE=$(HANDOFF_WORK)/$*/scan_trace.txt \
+	$(LAYOUT) scripts/handoff.tcl $(call run,$(HANDOFF_WORK)/$*/session.log)
+	@grep "^handoff:" $(HANDOFF_WORK)/$*/session.log
+	@python3 scripts/handoff.py level $* --build $(BUILD) --out $(HANDOFF_DIR) --work $(HANDOFF_WORK) $(HANDOFF_ARGS_$*)
+
+# The committed views: the partition's abstract and timing views and both
+# levels' scan chains. The constraints are committed in constraints/ already.
+handoff-views:
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(HANDOFF_DIR)/sic_beam/sic_beam,.lef _slow.lib _typical.lib _fast.lib _scan_chains.txt) $(COMMITTED_VIEWS)/
+	cp $(HANDOFF_DIR)/sic_top/sic_top_scan_chains.txt $(COMMITTED_VIEWS)/
+
+# Copies of the hand-off as links, each with one fault: the manifest must fail
+# on an empty view and on a missing one, the description of the top's chains
+# when a partition chain leaves on another chain's port, the trace on a
+# partition whose 100th flop of chain 5 has lost its scan input, and the
+# partition's views when its GDS stamp names another DEF.
+handoff-fault:
+	@rm -rf $(HANDOFF_FAULT)
+	@mkdir -p $(HANDOFF_FAULT)/empty $(HANDOFF_FAULT)/missing $(HANDOFF_FAULT)/work/sic_top
+	@for case in empty missing; do \
+	    for level in $(HANDOFF_LEVELS); do \
+	        cp -as $(abspath $(HANDOFF_DIR)/$$level) $(HANDOFF_FAULT)/$$case/$$level || exit 1; \
+	    done; \
+	done
+	@rm $(HANDOFF_FAULT)/empty/sic_beam/sic_beam_fast.lib
+	@: > $(HANDOFF_FAULT)/empty/sic_beam/sic_beam_fast.lib
+	@if $(call handoff_manifest,$(HANDOFF_FAULT)/empty,$(HANDOFF_WORK)) > $(HANDOFF_FAULT)/empty.log 2>&1; then \
+	    echo "FAIL  the manifest passed an empty view"; exit 1; fi
+	@grep "^handoff: empty .*sic_beam_fast.lib" $(HANDOFF_FAULT)/empty.log
+	@rm $(HANDOFF_FAULT)/missing/sic_top/sic_top.spef
+	@if $(call handoff_manifest,$(HANDOFF_FAULT)/missing,$(HANDOFF_WORK)) > $(HANDOFF_FAULT)/missing.log 2>&1; then \
+	    echo "FAIL  the manifest passed a missing view"; exit 1; fi
+	@grep "^handoff: missing .*sic_top.spef" $(HANDOFF_FAULT)/missing.log
+	@sed 's/^  through u_beam_2 scan_in\[3\] scan_out\[3\]$$/  through u_beam_2 scan_in[3] scan_out[4]/' \
+	    $(HANDOFF_WORK)/sic_top/scan_trace.txt > $(HANDOFF_FAULT)/work/sic_top/scan_trace.txt
+	@if cmp -s $(HANDOFF_WORK)/sic_top/scan_trace.txt $(HANDOFF_FAULT)/work/sic_top/scan_trace.txt; then \
+	    echo "FAIL  handoff-fault: the chain fault was not applied"; exit 1; fi
+	@mkdir -p $(HANDOFF_FAULT)/chains/sic_top
+	@if python3 scripts/handoff.py level sic_top --build $(BUILD) --out $(HANDOFF_FAULT)/chains --work $(HANDOFF_FAULT)/work \
+	    $(HANDOFF_ARGS_sic_top) > $(HANDOFF_FAULT)/chains.log 2>&1; then \
+	    echo "FAIL  the chain description passed a partition chain on the wrong port"; exit 1; fi
+	@grep "^handoff: chain 23 passes u_beam_2" $(HANDOFF_FAULT)/chains.log
+	@flop=$$(awk '/^chain / { chain = $$2 } chain == 5 && $$1 == 100 { print $$2; exit }' \
+	    $(HANDOFF_DIR)/sic_beam/sic_beam_scan_chains.txt); \
+	INPUT_DB=$(BUILD)/sic_beam/final.odb OUTPUT_DB=$(HANDOFF_FAULT)/open.odb FAULT_FLOP="$$flop" \
+	$(LAYOUT) scripts/handoff_fault.tcl $(call run,$(HANDOFF_FAULT)/open_db.log)
+	@if INPUT_DB=$(HANDOFF_FAULT)/open.odb OUTPUT_NETLIST=$(HANDOFF_FAULT)/open.v OUTPUT_PG_NETLIST=$(HANDOFF_FAULT)/open_pg.v \
+	    SCAN_TRACE=$(HANDOFF_FAULT)/open_trace.txt $(LAYOUT) scripts/handoff.tcl > $(HANDOFF_FAULT)/open.log 2>&1; then \
+	    echo "FAIL  the chain trace passed an open scan input"; exit 1; fi
+	@grep "^handoff: chain 5: net .* reaches 0 scan inputs after 99 steps" $(HANDOFF_FAULT)/open.log
+	@mkdir -p $(HANDOFF_FAULT)/build/sic_beam $(HANDOFF_FAULT)/stale/sic_beam
+	@awk '$$2 ~ /\/final\.def$$/ { $$1 = sprintf("%064d", 0) } { print }' $(BUILD)/sic_beam/gds.sum > $(HANDOFF_FAULT)/build/sic_beam/gds.sum
+	@if python3 scripts/handoff.py level sic_beam --build $(HANDOFF_FAULT)/build --out $(HANDOFF_FAULT)/stale \
+	    --work $(HANDOFF_WORK) $(HANDOFF_ARGS_sic_beam) > $(HANDOFF_FAULT)/stale.log 2>&1; then \
+	    echo "FAIL  the hand-off passed a GDS merged from another DEF"; exit 1; fi
+	@grep "^handoff: .*gds.sum was made from another sic_beam/final.def" $(HANDOFF_FAULT)/stale.log
+	@echo "PASS  the hand-off fails on an empty view, a missing view, a stale GDS, a chain on the wrong port and an open scan input"

@@ -97,3 +97,18 @@ name = "fakeram_256x64"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 reason = "the scan flops are swapped in and the chains stitched on the placed database, and the RTL ties the scan outputs low"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing views and scan chains equal those that make
+# handoff writes from the final layout (make handoff-views copies them over).
+[[rebuilt]]
+committed = "views/sic_beam.lef"
+built = "build/handoff/sic_beam/sic_beam.lef"
+
+[[rebuilt]]
+committed = "views/sic_beam_*.lib"
+built = "build/handoff/sic_beam/sic_beam_*.lib"
+
+[[rebuilt]]
+committed = "views/sic_beam_scan_chains.txt"
+built = "build/handoff/sic_beam/sic_beam_scan_chains.txt"
