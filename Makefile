@@ -474,13 +474,17 @@ reset-x-fault:
 	@echo "PASS  reset check fails on a register without reset"
 
 # FLAT TIMING
-# Both levels linked as one design from their netlists, one corner a session,
-# with the partition's parasitics read once for each instance. The budget
-# table holds the partition's port budgets against the worst flat slack
-# through each port group. It proposes new budgets from the time that the top
-# uses at each port group in its worst instance, which the partition alone
-# must still meet. FLAT_AFTER_SDC and FLAT_AFTER_DIRS add the columns after a
-# rebudget.
+# Both levels linked as one design from their netlists, one mode and corner a
+# session, with the partition's parasitics read once for each instance and
+# the top's constraints of the mode. The budget table holds the partition's
+# port budgets against the worst flat slack through each port group. It
+# proposes new budgets from the time that the top uses at each port group in
+# its worst instance, which the partition alone must still meet.
+# FLAT_AFTER_SDC and FLAT_AFTER_DIRS add the columns after a rebudget. The
+# summary fails on negative slack and the budget use on a group over its
+# budget in any instance at the slow corner, unless signoff/pending lists
+# them. The views comparison times the top with the partitions by their
+# routed views, as the top's sign-off does, against flat timing.
 LAST_STAGE      ?= final
 FLAT_DIR        := $(BUILD)/flat
 FLAT_ALONE_DIR  := $(BUILD)/flat_partition
@@ -493,16 +497,42 @@ FLAT_SPEF       = $(BUILD)/sic_beam/reports/$(FLAT_STAGE).spef
 FLAT_LIBS_slow := $(SLOW_CELL_LIBS) $(SRAM_LIB)
 FLAT_LIBS_fast := $(FAST_CELL_LIBS) $(SRAM_LIB)
 FLAT_PORTS     := rep_* cmd_* corr_* win_* stat_* beam_in_* res_out_* rst_n scan_in* scan_out*
+FLAT_SDC_func          := $(SDC_sic_top)
+FLAT_SDC_shift         := constraints/sic_top_shift.sdc
+FLAT_PARTITION_SDC_func  := $(SDC_sic_beam)
+FLAT_PARTITION_SDC_shift := constraints/sic_beam_shift.sdc
+FLAT_RUNS      := slow fast shift_slow shift_fast
 
-# $(call flat_env,CORNER,PARTITION_SPEF,OUTPUT_DIR)
+# $(call flat_env,CORNER,PARTITION_SPEF,OUTPUT_DIR[,MODE])
+flat_mode = $(if $(1),$(1),func)
 flat_env = DESIGN_NAME=sic_top PARTITION_NAME=sic_beam CLOCK_NAME=clk PORT_GROUPS="$(FLAT_PORTS)" \
-           CORNER=$(1) LIB_FILES="$(FLAT_LIBS_$(1))" \
-           SDC_FILE=$(SDC_sic_top) TOP_NETLIST=$(BUILD)/sic_top/$(FLAT_STAGE).v \
+           MODE=$(call flat_mode,$(4)) CORNER=$(1) LIB_FILES="$(FLAT_LIBS_$(1))" \
+           SDC_FILE=$(FLAT_SDC_$(call flat_mode,$(4))) TOP_NETLIST=$(BUILD)/sic_top/$(FLAT_STAGE).v \
            TOP_SPEF=$(BUILD)/sic_top/reports/$(FLAT_STAGE).spef \
            PARTITION_NETLIST=$(BUILD)/sic_beam/$(FLAT_STAGE).v PARTITION_SPEF=$(2) OUTPUT_DIR=$(3)
 
-.PHONY: flat flat-slow flat-fast flat-alone flat-table flat-fault
-flat: flat-slow flat-fast flat-alone flat-table
+# $(call flat_summary,PENDING,OUTPUT) and $(call flat_use,MODE,RUN,PENDING,OUTPUT)
+flat_summary = python3 scripts/flat_summary.py $(1) $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)) -o $(2)
+flat_use     = python3 scripts/budget_use.py $(FLAT_PARTITION_SDC_$(1)) $(FLAT_DIR)/$(2) $(3) -o $(4)
+flat_checks  = status=0; \
+               $(call flat_summary,signoff/pending,$(FLAT_DIR)/summary) || status=1; \
+               $(call flat_use,func,slow,signoff/pending,$(FLAT_DIR)/budget_use_func) || status=1; \
+               $(call flat_use,shift,shift_slow,signoff/pending,$(FLAT_DIR)/budget_use_shift) || status=1; \
+               exit $$status
+
+.PHONY: flat flat-slow flat-fast flat-shift-slow flat-shift-fast flat-alone flat-table flat-views flat-views-slow \
+        flat-views-fast flat-checks flat-fault
+flat: flat-slow flat-fast flat-shift-slow flat-shift-fast flat-alone flat-table flat-views
+	@$(flat_checks)
+
+flat-checks: flat-slow flat-fast flat-shift-slow flat-shift-fast
+	@$(flat_checks)
+
+flat-shift-slow flat-shift-fast: flat-shift-%: | $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)/shift_$*
+	@$(call flat_env,$*,$(FLAT_SPEF),$(FLAT_DIR)/shift_$*,shift) \
+	$(LAYOUT) scripts/flat_timing.tcl $(call run,$(FLAT_DIR)/shift_$*/flat.log)
+	@grep "^flat:" $(FLAT_DIR)/shift_$*/flat.log
 
 flat-slow flat-fast: flat-%: | $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)/$*
@@ -528,6 +558,20 @@ flat-table: flat-slow flat-fast flat-alone
 	    -o $(FLAT_DIR)/budget_table.rst
 	@cat $(FLAT_DIR)/budget_table.rst
 
+# The top alone in functional mode, with each partition as a cell of its
+# routed view of the corner.
+flat-views-slow flat-views-fast: flat-views-%: | $(BUILD)/sic_top/$(FLAT_STAGE).odb $(ROUTED_VIEWS)/sic_beam_%.lib
+	@mkdir -p $(FLAT_DIR)/views_$*
+	@DESIGN_NAME=sic_top PARTITION_NAME=sic_beam PORT_GROUPS="$(FLAT_PORTS)" MODE=func CORNER=$* \
+	LIB_FILES="$(FLAT_LIBS_$*) $(ROUTED_VIEWS)/sic_beam_$*.lib" SDC_FILE=$(SDC_sic_top) \
+	TOP_NETLIST=$(BUILD)/sic_top/$(FLAT_STAGE).v TOP_SPEF=$(BUILD)/sic_top/reports/$(FLAT_STAGE).spef \
+	OUTPUT_DIR=$(FLAT_DIR)/views_$* $(LAYOUT) scripts/view_timing.tcl $(call run,$(FLAT_DIR)/views_$*/views.log)
+	@grep "^views:" $(FLAT_DIR)/views_$*/views.log
+
+flat-views: flat-views-slow flat-views-fast flat-slow flat-fast
+	@python3 scripts/views_against_flat.py --views $(FLAT_DIR)/views_slow $(FLAT_DIR)/views_fast \
+	    --flat $(FLAT_DIR)/slow $(FLAT_DIR)/fast -o $(FLAT_DIR)/views_against_flat
+
 # $(call flat_fault,RUN,ENVIRONMENT,MESSAGE) runs a session that must stop
 # with MESSAGE.
 define flat_fault
@@ -540,7 +584,10 @@ endef
 # their first 20,000 nets (which leaves nets of every instance bare), with
 # rst_n left out of the port groups, and under an SDC without clocks. The
 # partition alone must stop under that SDC too, and the table must stop when
-# the partition alone lacks a port group.
+# the partition alone lacks a port group. The budget use must fail on a copy
+# of the slow results in which rep_* uses 9,999 ps in u_beam_0, on an open
+# items file with a line it cannot read, and on a row for a group within its
+# budget. The summary must fail on a copy with -3 ps of setup in u_beam_2.
 flat-fault: flat-slow flat-alone | $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)/fault
 	$(call flat_fault,missing,$(call flat_env,slow,$(FLAT_DIR)/fault/missing.spef,$(FLAT_DIR)/fault),missing PARTITION_SPEF)
@@ -559,7 +606,30 @@ flat-fault: flat-slow flat-alone | $(FLAT_INPUTS)
 	@if python3 scripts/budget_table.py $(SDC_sic_beam) $(FLAT_DIR)/slow --alone $(FLAT_DIR)/fault/alone \
 	    > $(FLAT_DIR)/fault/table.log 2>&1; then echo "FAIL  the budget table passed without rst_n alone"; exit 1; fi
 	@grep -o "budget table: .*rst_n.*" $(FLAT_DIR)/fault/table.log
-	@echo "PASS  flat timing fails on missing or partial parasitics, an ungrouped port and no paths, the partition alone on no paths, the table on a missing group"
+	@mkdir -p $(FLAT_DIR)/fault/over $(FLAT_DIR)/fault/within $(FLAT_DIR)/fault/negative
+	@cp $(FLAT_DIR)/slow/ports.csv $(FLAT_DIR)/fault/over/
+	@cp $(FLAT_DIR)/slow/ports.csv $(FLAT_DIR)/fault/within/
+	@awk -F, -v OFS=, 'NR > 1 && $$3 == "u_beam_0" && $$4 == "rep_*" { $$NF = 9999 } { print }' \
+	    $(FLAT_DIR)/slow/port_groups.csv > $(FLAT_DIR)/fault/over/port_groups.csv
+	@awk -F, -v OFS=, 'NR > 1 { $$NF = 0 } { print }' $(FLAT_DIR)/slow/port_groups.csv > $(FLAT_DIR)/fault/within/port_groups.csv
+	@: > $(FLAT_DIR)/fault/empty_pending
+	@printf 'budget_use_func_rep_inputs: over by 10 ps\n' > $(FLAT_DIR)/fault/unreadable_pending
+	@printf 'budget_use_func_rep_inputs  over by 10 ps\n' > $(FLAT_DIR)/fault/stale_pending
+	@if $(call flat_use,func,fault/over,$(FLAT_DIR)/fault/empty_pending,$(FLAT_DIR)/fault/over/use) \
+	    > $(FLAT_DIR)/fault/over.log 2>&1; then echo "FAIL  the budget use passed a group over its budget"; exit 1; fi
+	@grep "^FAIL  budget_use_func_rep_inputs: 9999.0 ps of 350 ps (u_beam_0)" $(FLAT_DIR)/fault/over.log
+	@if $(call flat_use,func,slow,$(FLAT_DIR)/fault/unreadable_pending,$(FLAT_DIR)/fault/unreadable) \
+	    > $(FLAT_DIR)/fault/unreadable.log 2>&1; then echo "FAIL  the budget use passed an unreadable open item"; exit 1; fi
+	@grep -o "budget use: .*cannot read the key of.*" $(FLAT_DIR)/fault/unreadable.log
+	@if $(call flat_use,func,fault/within,$(FLAT_DIR)/fault/stale_pending,$(FLAT_DIR)/fault/within/use) \
+	    > $(FLAT_DIR)/fault/within.log 2>&1; then echo "FAIL  the budget use passed a row for a group within budget"; exit 1; fi
+	@grep "^FAIL  budget_use_func_rep_inputs: listed" $(FLAT_DIR)/fault/within.log
+	@awk -F, -v OFS=, '$$3 == "instance" && $$4 == "u_beam_2" { $$7 = -3.0 } { print }' \
+	    $(FLAT_DIR)/slow/summary.csv > $(FLAT_DIR)/fault/negative/summary.csv
+	@if python3 scripts/flat_summary.py $(FLAT_DIR)/fault/empty_pending $(FLAT_DIR)/fault/negative -o $(FLAT_DIR)/fault/negative/summary \
+	    > $(FLAT_DIR)/fault/negative.log 2>&1; then echo "FAIL  the flat summary passed a negative slack"; exit 1; fi
+	@grep "^FAIL  flat_setup_func_slow: -3.0 ps (u_beam_2" $(FLAT_DIR)/fault/negative.log
+	@echo "PASS  flat timing fails on missing or partial parasitics, an ungrouped port and no paths, the partition alone on no paths, the table on a missing group, the budget use on a group over budget, an unreadable open item and a stale one, the summary on negative slack"
 
 # OWN TARGET SCRIPTS
 # Clock insertion delay and the skew of the port registers at each level and

@@ -28,6 +28,9 @@ def sdc_lines(path):
 
 
 def port_patterns(argument, variables, where):
+    # The delay's direction already limits all_inputs and all_outputs.
+    if re.fullmatch(r"\[all_(inputs|outputs)\]", argument):
+        return ["*"]
     match = re.fullmatch(r"\[get_ports\s+(\{[^}]*\}|\S+)\]", argument)
     if match:
         return match.group(1).strip("{}").split()
@@ -56,7 +59,7 @@ def read_budgets(path):
         if "-min" in words and "-max" not in words:
             continue
         numbers = [word for word in words[1:-1] if re.fullmatch(r"-?[0-9.]+", word)]
-        target = re.search(r"(\$\w+|\[get_ports\s+(\{[^}]*\}|[^\]]+)\])$", line)
+        target = re.search(r"(\$\w+|\[get_ports\s+(\{[^}]*\}|[^\]]+)\]|\[all_(inputs|outputs)\])$", line)
         if len(numbers) != 1 or not target:
             fail(f"{where}: cannot read the delay or the ports of: {line}")
         patterns = port_patterns(target.group(1), variables, where)

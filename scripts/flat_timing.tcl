@@ -7,6 +7,10 @@ foreach name {LIB_FILES PARTITION_NETLIST TOP_NETLIST PARTITION_SPEF TOP_SPEF SD
     }
 }
 set corner $::env(CORNER)
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
 set output_dir $::env(OUTPUT_DIR)
 file mkdir $output_dir
 set_thread_count $::env(NUM_CORES)
@@ -146,17 +150,17 @@ proc csv_slack {value} {
 }
 
 set summary [open $output_dir/summary.csv w]
-puts $summary "corner,scope,name,direction,ports,setup_ps,setup_instance,setup_startpoint,setup_endpoint,hold_ps,hold_instance,hold_startpoint,hold_endpoint,external_ps,external_instance,clock_mean_ps"
+puts $summary "mode,corner,scope,name,direction,ports,setup_ps,setup_instance,setup_startpoint,setup_endpoint,hold_ps,hold_instance,hold_startpoint,hold_endpoint,external_ps,external_instance,clock_mean_ps"
 
 set setup [worst_path max "in the design"]
 set hold [worst_path min "in the design"]
-puts $summary [csv_row [list $corner design $::env(DESIGN_NAME) "" "" \
+puts $summary [csv_row [list $mode $corner design $::env(DESIGN_NAME) "" "" \
     [csv_slack [lindex $setup 0]] "" {*}[lrange $setup 1 2] \
     [csv_slack [lindex $hold 0]] "" {*}[lrange $hold 1 2] "" "" ""]]
-puts [format "flat: %s corner, %d partitions, %d loaded nets without parasitics, %d dangling drivers" \
-    $corner [llength $partitions] [llength $unannotated] $dangling]
-puts [format "flat: %s setup wns %.1f ps (%s to %s)" $corner {*}$setup]
-puts [format "flat: %s hold wns %.1f ps (%s to %s)" $corner {*}$hold]
+puts [format "flat: %s %s corner, %d partitions, %d loaded nets without parasitics, %d dangling drivers" \
+    $mode $corner [llength $partitions] [llength $unannotated] $dangling]
+puts [format "flat: %s %s setup wns %.1f ps (%s to %s)" $mode $corner {*}$setup]
+puts [format "flat: %s %s hold wns %.1f ps (%s to %s)" $mode $corner {*}$hold]
 
 # CLOCK ARRIVAL
 # The partition's budgets count from the mean clock arrival at its rising-edge
@@ -165,6 +169,8 @@ set clock [get_clocks $::env(CLOCK_NAME)]
 set period [get_property $clock period]
 foreach instance $partitions {
     set arrival_sum($instance) 0.0
+    set early_sum($instance) 0.0
+    set late_sum($instance) 0.0
     set arrival_count($instance) 0
 }
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -191,6 +197,8 @@ foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         error "flat: no rising clock arrival at [get_full_name $pin]"
     }
     set arrival_sum($instance) [expr {$arrival_sum($instance) + ($early + $late) / 2.0}]
+    set early_sum($instance) [expr {$early_sum($instance) + $early}]
+    set late_sum($instance) [expr {$late_sum($instance) + $late}]
     incr arrival_count($instance)
 }
 foreach instance $partitions {
@@ -198,8 +206,10 @@ foreach instance $partitions {
         error "flat: no register of $instance is clocked by [get_full_name $clock]"
     }
     set clock_mean($instance) [expr {$arrival_sum($instance) / $arrival_count($instance)}]
-    puts [format "flat: %s %s mean clock arrival %.1f ps at %d registers" \
-        $corner $instance $clock_mean($instance) $arrival_count($instance)]
+    set clock_early($instance) [expr {$early_sum($instance) / $arrival_count($instance)}]
+    set clock_late($instance) [expr {$late_sum($instance) / $arrival_count($instance)}]
+    puts [format "flat: %s %s %s mean clock arrival %.1f ps at %d registers" \
+        $mode $corner $instance $clock_mean($instance) $arrival_count($instance)]
 }
 
 # Each instance: paths that start or end among its cells.
@@ -210,18 +220,21 @@ foreach instance $partitions {
         set from [worst_path $delay "from $instance" -from $cells]
         set worst($delay) [expr {[lindex $into 0] <= [lindex $from 0] ? $into : $from}]
     }
-    puts $summary [csv_row [list $corner instance $instance "" "" \
+    puts $summary [csv_row [list $mode $corner instance $instance "" "" \
         [csv_slack [lindex $worst(max) 0]] $instance {*}[lrange $worst(max) 1 2] \
         [csv_slack [lindex $worst(min) 0]] $instance {*}[lrange $worst(min) 1 2] "" "" \
         [format %.1f $clock_mean($instance)]]]
-    puts [format "flat: %s %s setup %.1f ps, hold %.1f ps" $corner $instance [lindex $worst(max) 0] [lindex $worst(min) 0]]
+    puts [format "flat: %s %s %s setup %.1f ps, hold %.1f ps" $mode $corner $instance [lindex $worst(max) 0] [lindex $worst(min) 0]]
 }
 
 # EXTERNAL TIME
 # The time that the outside of an instance uses at a port, counted from the
 # instance's mean clock arrival as its budget is. For an input it is the
 # latest arrival at the pin, for an output the period less the required time
-# at the pin. The timer gives a hierarchical pin the arrival and required time
+# at the pin. The partition's own timing puts an input delay on its reference
+# register's late arrival and an output delay on its early one, so the mean
+# is taken late for inputs and early for outputs, 5% either side of the
+# midway figure. The timer gives a hierarchical pin the arrival and required time
 # of its net's driver, so the top's last wire to an input counts as inside and
 # the partition's wire from an output counts as outside. An output's time holds
 # the top's setup uncertainty, which the partition's SDC adds to its budget again.
@@ -234,13 +247,13 @@ proc external_time {instance group direction pins} {
                 continue
             }
             if {$direction eq "input"} {
-                set used [expr {$arrival - $::clock_mean($instance)}]
+                set used [expr {$arrival - $::clock_late($instance)}]
             } else {
                 set slack [known_time [get_property $pin slack_max_$edge]]
                 if {$slack eq ""} {
                     continue
                 }
-                set used [expr {$::period - ($arrival + $slack - $::clock_mean($instance))}]
+                set used [expr {$::period - ($arrival + $slack - $::clock_early($instance))}]
             }
             if {$worst eq "" || $used > $worst} {
                 set worst $used
@@ -253,13 +266,28 @@ proc external_time {instance group direction pins} {
     return $worst
 }
 
+# The logic value that case analysis gives the net at a partition pin, or
+# empty where it switches. A hierarchical pin has no value of its own, so it
+# is read from a leaf pin on the same net. An output that the top leaves
+# open has none and counts as switching.
+proc held_value {pin} {
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        if {![catch {sta::pin_sim_logic_value $other} value]} {
+            return [expr {$value in {0 1} ? $value : ""}]
+        }
+    }
+    return ""
+}
+
 # PORT GROUPS
 # Paths through the partition's ports, into it through its inputs and out
-# of it through its outputs, for each instance and worst across them.
+# of it through its outputs, for each instance and worst across them. A
+# group that the mode holds constant in every instance (rst_n in shift) has
+# no paths and is left out.
 set groups [open $output_dir/port_groups.csv w]
-puts $groups "corner,instance,group,direction,ports,setup_ps,setup_startpoint,setup_endpoint,hold_ps,hold_startpoint,hold_endpoint,external_ps"
+puts $groups "mode,corner,instance,group,direction,ports,setup_ps,setup_startpoint,setup_endpoint,hold_ps,hold_startpoint,hold_endpoint,external_ps"
 set ports [open $output_dir/ports.csv w]
-puts $ports "corner,instance,port,group,direction,setup_ps,hold_ps"
+puts $ports "mode,corner,instance,port,group,direction,setup_ps,hold_ps"
 set grouped {}
 set worst_group(max) {}
 set worst_group(min) {}
@@ -270,13 +298,22 @@ foreach group $::env(PORT_GROUPS) {
         set across(min) {}
         set outside {}
         set width 0
+        set held {}
         foreach instance $partitions {
             set pins [get_pins -quiet -filter "direction == $direction" $instance/$group]
             if {![llength $pins]} {
                 continue
             }
+            set values [lsort -unique [lmap pin $pins {held_value $pin}]]
+            if {"" ni $values} {
+                lappend held $instance
+                foreach pin $pins {
+                    dict set grouped [get_full_name $pin] $group
+                }
+                continue
+            }
             set width [llength $pins]
-            set row [list $corner $instance $group $direction $width]
+            set row [list $mode $corner $instance $group $direction $width]
             foreach delay {max min} {
                 set path [worst_path $delay "through $instance/$group ($direction)" -through $pins]
                 lappend row [csv_slack [lindex $path 0]] {*}[lrange $path 1 2]
@@ -294,18 +331,24 @@ foreach group $::env(PORT_GROUPS) {
             foreach pin $pins {
                 set name [get_full_name $pin]
                 dict set grouped $name $group
-                puts $ports [csv_row [list $corner $instance [string range $name [string length $instance/] end] \
+                puts $ports [csv_row [list $mode $corner $instance [string range $name [string length $instance/] end] \
                     $group $direction [csv_slack [get_property $pin slack_max]] [csv_slack [get_property $pin slack_min]]]]
             }
+        }
+        if {[llength $held] && $width} {
+            error "flat: $group ($direction) is held constant in [join $held {, }] but not in every instance"
+        }
+        if {[llength $held]} {
+            puts [format "flat: %s %s %s %s is held constant in every instance" $mode $corner $group $direction]
         }
         if {!$width} {
             continue
         }
-        puts $summary [csv_row [list $corner port_group $group $direction $width \
+        puts $summary [csv_row [list $mode $corner port_group $group $direction $width \
             [csv_slack [lindex $across(max) 0]] {*}[lrange $across(max) 1 3] \
             [csv_slack [lindex $across(min) 0]] {*}[lrange $across(min) 1 3] \
             [format %.1f [lindex $outside 0]] [lindex $outside 1] ""]]
-        puts [format "flat: %s %s %s uses %.1f ps outside (%s)" $corner $group $direction {*}$outside]
+        puts [format "flat: %s %s %s %s uses %.1f ps outside (%s)" $mode $corner $group $direction {*}$outside]
         foreach delay {max min} {
             if {![llength $worst_group($delay)] || [lindex $across($delay) 0] < [lindex $worst_group($delay) 0]} {
                 set worst_group($delay) [list [lindex $across($delay) 0] "$group $direction" [lindex $across($delay) 1]]
@@ -316,7 +359,7 @@ foreach group $::env(PORT_GROUPS) {
 close $groups
 close $ports
 close $summary
-puts [format "flat: %s ports setup %.1f ps (%s, %s), hold %.1f ps (%s, %s)" $corner {*}$worst_group(max) {*}$worst_group(min)]
+puts [format "flat: %s %s ports setup %.1f ps (%s, %s), hold %.1f ps (%s, %s)" $mode $corner {*}$worst_group(max) {*}$worst_group(min)]
 
 # A port outside every group must carry no timed path, or its slack would
 # go unreported. The clock port is timed by the tree, not by a budget.
