@@ -830,3 +830,107 @@ handoff-fault:
 	    echo "FAIL  the hand-off passed a GDS merged from another DEF"; exit 1; fi
 	@grep "^handoff: .*gds.sum was made from another sic_beam/final.def" $(HANDOFF_FAULT)/stale.log
 	@echo "PASS  the hand-off fails on an empty view, a missing view, a stale GDS, a chain on the wrong port and an open scan input"
+
+# KNOWN RISKS
+# The boundary wires of each partition instance beside its flat slack, the
+# partition's congestion around the banks, and the pictures of the final
+# layouts for the documents. They read the final layouts and the flat runs
+# as they stand and never rebuild them: a missing input stops the target.
+RISK_DIR      := $(BUILD)/risks
+RISK_GROUPS   := rep_* cmd_* corr_* win_*
+RISK_LAYERS   := M2 M3 M4 M5 M6 M7
+RISK_IMAGES   := doc/images
+RISK_IMAGE_KB := 400
+PICTURE_SHEET := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/picture_sheet.py
+RISK_TOP_DB   := $(BUILD)/sic_top/$(LAST_STAGE).odb
+RISK_BEAM_DB  := $(BUILD)/sic_beam/$(LAST_STAGE).odb
+RISK_PICTURES := $(addprefix $(RISK_IMAGES)/,sic_top_placement.png sic_top_strip_layers.png sic_beam_congestion.png sic_top_clock_tree.png)
+
+# $(call risk_inputs,FILES) stops on a missing or empty input.
+risk_inputs = for file in $(1); do test -s $$file || { echo "risks: missing $$file"; exit 1; }; done
+# $(call check_images,FILES,LIMIT_KB) fails on a picture that is missing or larger than the limit.
+check_images = for image in $(1); do \
+	    test -s $$image || { echo "FAIL  $$image is missing"; exit 1; }; \
+	    size=$$(( ($$(stat -c %s $$image) + 1023) / 1024 )); \
+	    if [ $$size -gt $(2) ]; then echo "FAIL  $$image is $$size kB, over $(2) kB"; exit 1; fi; \
+	    echo "PASS  $$image is $$size kB"; done
+
+# $(call risk_trace_env,PORT_GROUPS,OUTPUT) and $(call risk_table,TRACES,FLAT_DIR)
+risk_trace_env = LEF_FILES="$(call LEFS,sic_top)" LIB_FILES="$(SLOW_CELL_LIBS) $(ROUTED_VIEWS)/sic_beam_slow.lib" \
+                 TOP_DB=$(RISK_TOP_DB) PARTITION_NAME=sic_beam PORT_GROUPS="$(1)" OUTPUT=$(2)
+risk_table = python3 scripts/risk_wires.py $(1) $(2)/slow $(2)/fast --groups $(foreach group,$(RISK_GROUPS),'$(group)')
+
+.PHONY: risks risk-wires risk-congestion risk-pictures risks-fault
+risks: risk-wires risk-congestion risk-pictures
+
+risk-wires:
+	@$(call risk_inputs,$(RISK_TOP_DB) $(FLAT_DIR)/slow/port_groups.csv $(FLAT_DIR)/slow/ports.csv $(FLAT_DIR)/fast/port_groups.csv)
+	@mkdir -p $(RISK_DIR)
+	@$(call risk_trace_env,$(RISK_GROUPS),$(RISK_DIR)/wires.csv) \
+	$(LAYOUT) scripts/risk_wires.tcl $(call run,$(RISK_DIR)/wires.log)
+	@grep "^wires:" $(RISK_DIR)/wires.log
+	@$(call risk_table,$(RISK_DIR)/wires.csv,$(FLAT_DIR)) -o $(RISK_DIR)/port_wires.rst
+
+# Global route of the partition's final placement in a session of its own,
+# with the flow's routing settings and nothing written back.
+risk-congestion:
+	@$(call risk_inputs,$(RISK_BEAM_DB))
+	@mkdir -p $(RISK_DIR)/congestion
+	@$(call stage_env,sic_beam) CORNERS=slow INPUT_DB=$(RISK_BEAM_DB) REPORT_DIR=$(RISK_DIR)/congestion \
+	OUTPUT_DIR=$(RISK_DIR)/congestion $(LAYOUT) scripts/risk_congestion.tcl $(call run,$(RISK_DIR)/congestion/congestion.log)
+	@grep -A 12 "GRT-0096" $(RISK_DIR)/congestion/congestion.log
+	@grep "^congestion: .*written" $(RISK_DIR)/congestion/congestion.log
+
+# The top's placement and signal wires with the supplies hidden, its strip
+# layer by layer, the partition's congestion map and the top's clock tree.
+risk-pictures:
+	@$(call risk_inputs,$(BUILD)/sic_top/final.def $(BUILD)/sic_beam/final.def)
+	@rm -rf $(RISK_DIR)/pictures
+	@mkdir -p $(RISK_DIR)/pictures $(RISK_IMAGES)
+	@LEF_FILES="$(call LEFS,sic_top)" DEF_FILE=$(BUILD)/sic_top/final.def IMAGE=$(RISK_DIR)/pictures/placement.png \
+	IMAGE_RESOLUTION=0.45 IMAGE_LAYERS="$(RISK_LAYERS)" IMAGE_STRIP_OVERLAP=6 IMAGE_LAYER_DIR=$(RISK_DIR)/pictures \
+	$(VIEWER) scripts/picture_routing.tcl $(call run,$(RISK_DIR)/pictures/routing.log)
+	@PANELS="$(RISK_DIR)/pictures/placement.png" IMAGE=$(RISK_IMAGES)/sic_top_placement.png $(PICTURE_SHEET)
+	@PANELS="cells=$(RISK_DIR)/pictures/density.png $(foreach layer,$(RISK_LAYERS),$(layer)=$(RISK_DIR)/pictures/$(layer).png)" \
+	IMAGE=$(RISK_IMAGES)/sic_top_strip_layers.png $(PICTURE_SHEET)
+	@SETTINGS=$(FLOW_DIR)/sic_beam.tcl LEF_FILES="$(call LEFS,sic_beam)" LIB_FILES="$(SLOW_CELL_LIBS) $(SRAM_LIB)" \
+	DEF_FILE=$(BUILD)/sic_beam/final.def SDC_FILE=$(SDC_sic_beam) IMAGE_HEATMAP="ShowLegend 1" IMAGE_RESOLUTION=0.2 \
+	IMAGE=$(RISK_DIR)/pictures/congestion.png $(VIEWER) scripts/picture_congestion.tcl $(call run,$(RISK_DIR)/pictures/congestion.log)
+	@grep -A 12 "GRT-0096" $(RISK_DIR)/pictures/congestion.log
+	@PANELS="$(RISK_DIR)/pictures/congestion.png" IMAGE=$(RISK_IMAGES)/sic_beam_congestion.png $(PICTURE_SHEET)
+	@LEF_FILES="$(call LEFS,sic_top)" DEF_FILE=$(BUILD)/sic_top/final.def IMAGE_RESOLUTION=0.25 IMAGE_SECTIONS=2 \
+	IMAGE_STRIP_OVERLAP=6 IMAGE_PANEL_DIR=$(RISK_DIR)/pictures $(VIEWER) scripts/picture_clock.tcl $(call run,$(RISK_DIR)/pictures/clock.log)
+	@grep "^picture: .*clock nets" $(RISK_DIR)/pictures/clock.log
+	@PANELS="west=$(RISK_DIR)/pictures/clock_0.png east=$(RISK_DIR)/pictures/clock_1.png" \
+	IMAGE=$(RISK_IMAGES)/sic_top_clock_tree.png $(PICTURE_SHEET)
+	@$(call check_images,$(RISK_PICTURES),$(RISK_IMAGE_KB))
+
+# The table must stop on flat results without one instance's group, the
+# trace on a port group that matches no port, the congestion report on
+# settings that name no SRAM A, and the picture check on a limit of 1 kB.
+risks-fault:
+	@$(call risk_inputs,$(RISK_DIR)/wires.csv $(RISK_TOP_DB) $(RISK_BEAM_DB) $(RISK_PICTURES))
+	@rm -rf $(RISK_DIR)/fault
+	@mkdir -p $(RISK_DIR)/fault/flat/slow $(RISK_DIR)/fault/flat/fast $(RISK_DIR)/fault/flow
+	@cp $(FLAT_DIR)/slow/port_groups.csv $(RISK_DIR)/fault/flat/slow/
+	@cp $(FLAT_DIR)/fast/port_groups.csv $(RISK_DIR)/fault/flat/fast/
+	@awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i } \
+	    NR == 1 || $$column["instance"] != "u_beam_3" || $$column["group"] != "corr_*"' \
+	    $(FLAT_DIR)/slow/ports.csv > $(RISK_DIR)/fault/flat/slow/ports.csv
+	@if $(call risk_table,$(RISK_DIR)/wires.csv,$(RISK_DIR)/fault/flat) -o $(RISK_DIR)/fault/port_wires.rst \
+	    > $(RISK_DIR)/fault/table.log 2>&1; then echo "FAIL  the wire table passed without u_beam_3's corr_* ports"; exit 1; fi
+	@grep "^risk wires: no port slack at slow for u_beam_3 corr_\*" $(RISK_DIR)/fault/table.log
+	@if $(call risk_trace_env,$(RISK_GROUPS) nothing_*,$(RISK_DIR)/fault/wires.csv) $(LAYOUT) scripts/risk_wires.tcl \
+	    > $(RISK_DIR)/fault/trace.log 2>&1; then echo "FAIL  the trace passed a group without ports"; exit 1; fi
+	@grep -o "wires: no connected port of u_beam_0 matches nothing_\*" $(RISK_DIR)/fault/trace.log
+	@cp $(FLOW_DIR)/load.tcl $(RISK_DIR)/fault/flow/
+	@sed 's/^set SRAM_A_PATTERN .*/set SRAM_A_PATTERN {*no_such_sram*}/' $(FLOW_DIR)/sic_beam.tcl > $(RISK_DIR)/fault/flow/sic_beam.tcl
+	@if cmp -s $(FLOW_DIR)/sic_beam.tcl $(RISK_DIR)/fault/flow/sic_beam.tcl; then echo "FAIL  the SRAM fault was not applied"; exit 1; fi
+	@if $(call stage_env,sic_beam) FLOW_DIR=$(RISK_DIR)/fault/flow CORNERS=slow INPUT_DB=$(RISK_BEAM_DB) \
+	    REPORT_DIR=$(RISK_DIR)/fault OUTPUT_DIR=$(RISK_DIR)/fault $(LAYOUT) scripts/risk_congestion.tcl \
+	    > $(RISK_DIR)/fault/congestion.log 2>&1; then echo "FAIL  the congestion report passed without SRAM A"; exit 1; fi
+	@grep -o "congestion: bank [0-9] has two SRAMs B" $(RISK_DIR)/fault/congestion.log
+	@if ( $(call check_images,$(RISK_PICTURES),1) ) > $(RISK_DIR)/fault/images.log 2>&1; then \
+	    echo "FAIL  the picture check passed a limit of 1 kB"; exit 1; fi
+	@grep "^FAIL" $(RISK_DIR)/fault/images.log
+	@echo "PASS  the risk reports fail on a missing port group, a group without ports and unnamed SRAMs, the pictures on their size"
