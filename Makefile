@@ -253,9 +253,11 @@ $(VIEWS)/sic_beam_%.lib: $(BUILD)/sic_beam/views.sum
 # The top's clock tree and later stages time the partitions by the views of
 # the routed partition, whose clock pin drives its own tree.
 ROUTED_VIEWS := $(BUILD)/sic_beam/routed_views
-# The cell in front of each partition clock pin in the top (PARTITION_DELAY_CELL
-# in flow/sic_top.tcl), which drives the pin when the views' latency is taken.
-PARTITION_CLOCK_DRIVER := BUFx2_ASAP7_75t_L
+# The slew at the partition's clock pin in place, behind the top's delay
+# buffer, at each corner (final layouts of run P16), for the views' latency.
+CLOCK_PIN_SLEW_slow    := 38
+CLOCK_PIN_SLEW_typical := 27
+CLOCK_PIN_SLEW_fast    := 21
 TOP_TREE_STAGES := $(addprefix $(BUILD)/sic_top/,cts.sum cts.odb groute.sum groute.odb route.sum route.odb eco.sum final.odb)
 $(TOP_TREE_STAGES): private SLOW_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_slow.lib
 $(TOP_TREE_STAGES): private FAST_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_fast.lib
@@ -264,13 +266,13 @@ $(ROUTED_VIEWS)/sic_beam_%.latency: $(ROUTED_VIEWS)/sic_beam_%.lib ;
 routed-views: $(addprefix $(ROUTED_VIEWS)/sic_beam_,slow.lib typical.lib fast.lib)
 
 $(BUILD)/sic_beam/routed_views.sum: FORCE | $(BUILD)/sic_beam/final.odb
-	$(call stamp,$(BUILD)/sic_beam/final.odb $(BUILD)/sic_beam/reports/final.spef $(SDC_sic_beam) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,$(PARTITION_CLOCK_DRIVER))
+	$(call stamp,$(BUILD)/sic_beam/final.odb $(BUILD)/sic_beam/reports/final.spef $(SDC_sic_beam) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,$(foreach corner,slow typical fast,$(CLOCK_PIN_SLEW_$(corner))))
 
 $(ROUTED_VIEWS)/sic_beam_%.lib: $(BUILD)/sic_beam/routed_views.sum
 	@echo "$* view of the routed sic_beam"
 	@mkdir -p $(ROUTED_VIEWS)
 	@$(call stage_env,sic_beam) CORNERS=$* CLOCK_TREE_BUILT=1 INPUT_DB=$(BUILD)/sic_beam/final.odb OUTPUT_LIB=$@ \
-	CLOCK_PIN_DRIVER=$(PARTITION_CLOCK_DRIVER) \
+	CLOCK_PIN_SLEW=$(CLOCK_PIN_SLEW_$*) \
 	SPEF_FILE=$(BUILD)/sic_beam/reports/final.spef OUTPUT_LATENCY=$(ROUTED_VIEWS)/sic_beam_$*.latency \
 	$(LAYOUT) $(FLOW_DIR)/views.tcl $(call run,$(BUILD)/sic_beam/logs/routed_views_$*.log)
 

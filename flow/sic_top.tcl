@@ -92,7 +92,7 @@ set MIN_CLOCK_LAYER M4
 # north inputs' hold for it. The LVT buffer gives finer steps, and each step
 # after the first is judged by the delay that the last one added.
 set PARTITION_CLOCK_PIN clk
-set PARTITION_DELAY_CELL BUFx2_ASAP7_75t_L   ;# also the Makefile's PARTITION_CLOCK_DRIVER
+set PARTITION_DELAY_CELL BUFx2_ASAP7_75t_L
 set PARTITION_DELAY_STEP 20            ;# first guess of one buffer at the slow corner
 set PARTITION_DELAY_MAX 12
 set PARTITION_DELAY_OFFSET 2.0         ;# below the partition's south edge

@@ -1,6 +1,5 @@
 # A timing model would fold the port drivers into every arc, so the views
 # are written from the constraints without them.
-rename set_driving_cell constraints_set_driving_cell
 proc set_driving_cell {args} {}
 
 # Behind a tree, the clocks are propagated and the budgets count from them.
@@ -24,11 +23,11 @@ if {[info exists ::env(OUTPUT_LEF)]} {
 }
 
 # The mean clock arrival at the registers, from the clock pin. The top's tree
-# balances its own registers to it. The pin is driven here by the cell that
-# drives it in the top, since with an ideal edge the mean came out about
-# 11 ps short at the slow corner and 5 ps at the fast one (run F4).
+# balances its own registers to it, so the pin gets the slew that the top's
+# delay buffer gives it in place. With an ideal edge the mean came out about
+# 9 ps short at the slow corner.
 if {[info exists ::env(OUTPUT_LATENCY)]} {
-    constraints_set_driving_cell -lib_cell $::env(CLOCK_PIN_DRIVER) -pin Y [get_ports clk]
+    set_input_transition $::env(CLOCK_PIN_SLEW) [get_ports clk]
     set file [open $::env(OUTPUT_LATENCY) w]
     puts $file [format %.1f [mean_clock_arrival clk]]
     close $file
