@@ -1,95 +1,11 @@
 #!/usr/bin/env python3
 """Writes the partition's port budgets against the worst flat slack through each port group, and proposes new ones."""
 import argparse
-import csv
-import fnmatch
 import math
-import re
-import shlex
 import sys
 from pathlib import Path
 
-DIRECTIONS = {"input": "in", "output": "out"}
-DELAY_COMMANDS = {"set_input_delay": "input", "set_output_delay": "output"}
-
-
-def fail(message):
-    print(f"budget table: {message}", file=sys.stderr)
-    sys.exit(1)
-
-
-def sdc_lines(path):
-    text = Path(path).read_text()
-    text = re.sub(r"\\\n", " ", text)
-    for number, line in enumerate(text.splitlines(), 1):
-        line = line.strip()
-        if line and not line.startswith("#"):
-            yield number, line
-
-
-def port_patterns(argument, variables, where):
-    # The delay's direction already limits all_inputs and all_outputs.
-    if re.fullmatch(r"\[all_(inputs|outputs)\]", argument):
-        return ["*"]
-    match = re.fullmatch(r"\[get_ports\s+(\{[^}]*\}|\S+)\]", argument)
-    if match:
-        return match.group(1).strip("{}").split()
-    match = re.fullmatch(r"\$(\w+)", argument)
-    if match and match.group(1) in variables:
-        return variables[match.group(1)]
-    fail(f"{where}: cannot read the ports of {argument}")
-
-
-def read_budgets(path):
-    """The -max delay of each port pattern, in the order that the SDC sets them."""
-    if not Path(path).is_file():
-        fail(f"missing SDC {path}")
-    variables = {}
-    budgets = []
-    for number, line in sdc_lines(path):
-        where = f"{path}:{number}"
-        match = re.fullmatch(r"set\s+(\w+)\s+(\[get_ports\s+.*\])", line)
-        if match:
-            variables[match.group(1)] = port_patterns(match.group(2), variables, where)
-            continue
-        command = line.split()[0]
-        if command not in DELAY_COMMANDS:
-            continue
-        words = shlex.split(line.replace("{*}", ""), posix=False)
-        if "-min" in words and "-max" not in words:
-            continue
-        numbers = [word for word in words[1:-1] if re.fullmatch(r"-?[0-9.]+", word)]
-        target = re.search(r"(\$\w+|\[get_ports\s+(\{[^}]*\}|[^\]]+)\]|\[all_(inputs|outputs)\])$", line)
-        if len(numbers) != 1 or not target:
-            fail(f"{where}: cannot read the delay or the ports of: {line}")
-        patterns = port_patterns(target.group(1), variables, where)
-        budgets.append((DELAY_COMMANDS[command], patterns, float(numbers[0])))
-    if not budgets:
-        fail(f"no port delays in {path}")
-    return budgets
-
-
-def budget_of(port, direction, budgets):
-    """The last delay that matches the port, as in the SDC."""
-    base = re.sub(r"\[[0-9]+\]$", "", port)
-    found = None
-    for budget_direction, patterns, value in budgets:
-        if budget_direction != direction:
-            continue
-        if any(fnmatch.fnmatchcase(port, pattern) or fnmatch.fnmatchcase(base, pattern) for pattern in patterns):
-            found = value
-    return found
-
-
-def read_csv(folder, name):
-    path = Path(folder) / name
-    if not path.is_file():
-        fail(f"missing flat result {path}")
-    with open(path, newline="") as file:
-        rows = list(csv.DictReader(file))
-    if not rows:
-        fail(f"no rows in {path}")
-    return rows
+from flat_results import DIRECTIONS, fail, group_budgets, list_table, read_budgets, read_rows
 
 
 def read_flat(folders, budget_corner=None):
@@ -99,7 +15,7 @@ def read_flat(folders, budget_corner=None):
     ports = {}
     corners = []
     for folder in folders:
-        summary = read_csv(folder, "summary.csv")
+        summary = read_rows(Path(folder) / "summary.csv")
         corners.append(summary[0]["corner"])
         for row in summary:
             if row["scope"] != "port_group":
@@ -116,7 +32,7 @@ def read_flat(folders, budget_corner=None):
                 if row.get("external_ps", "") == "":
                     fail(f"{folder}: no external time for {key[0]} {key[1]}")
                 entry["external"] = (float(row["external_ps"]), row["external_instance"])
-        for row in read_csv(folder, "ports.csv"):
+        for row in read_rows(Path(folder) / "ports.csv"):
             ports[row["port"]] = (row["group"], row["direction"])
     if len(set(corners)) != len(corners):
         fail(f"the flat results repeat a corner: {' '.join(corners)}")
@@ -128,7 +44,7 @@ def read_flat(folders, budget_corner=None):
 def read_alone(folder):
     """Setup slack of each port group and direction in the partition alone."""
     slacks = {}
-    for row in read_csv(folder, "ports.csv"):
+    for row in read_rows(Path(folder) / "ports.csv"):
         if row["setup_ps"] == "":
             fail(f"{folder}: no setup slack for {row['group']} {row['direction']}")
         slacks[(row["group"], row["direction"])] = float(row["setup_ps"])
@@ -147,17 +63,6 @@ def propose(used, old, alone, margin, step):
     return f"{new:g}", f"partition slack {left:.1f} ps"
 
 
-def group_budgets(ports, budgets, sdc):
-    """The budgets of each group and direction, from the budgets of its ports."""
-    values = {}
-    for port, (group, direction) in sorted(ports.items()):
-        value = budget_of(port, direction, budgets)
-        if value is None:
-            fail(f"{sdc} gives port {port} ({direction}) no -max delay")
-        values.setdefault((group, direction), set()).add(value)
-    return values
-
-
 def budget_cell(values):
     return " or ".join(f"{value:g}" for value in sorted(values))
 
@@ -165,14 +70,6 @@ def budget_cell(values):
 def slack_cell(entry):
     slack, instance, corner = entry
     return f"{slack:.1f}", f"{instance} ({corner})"
-
-
-def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
-    return "\n".join(lines) + "\n"
 
 
 def main():

@@ -2,28 +2,12 @@
 """Holds the time that flat timing finds used outside the partition, in every
 instance, to the partition's port budgets."""
 import argparse
-import csv
 import re
 import sys
 from pathlib import Path
 
-from budget_table import DIRECTIONS, budget_of, read_budgets, sdc_lines
-from pending import PendingError, read_pending
-
-
-def fail(message):
-    print(f"budget use: {message}", file=sys.stderr)
-    sys.exit(1)
-
-
-def read_rows(path):
-    if not path.is_file():
-        fail(f"missing flat result {path}")
-    with open(path, newline="") as file:
-        rows = list(csv.DictReader(file))
-    if not rows:
-        fail(f"no rows in {path}")
-    return rows
+from flat_results import (DIRECTIONS, OpenItems, fail, group_budgets, list_table, read_budgets, read_rows, sdc_lines,
+                          write_tables)
 
 
 def setup_uncertainty(sdc):
@@ -42,14 +26,6 @@ def key_of(mode, group, direction):
     return f"budget_use_{mode}_{stem}_{direction}s"
 
 
-def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
-    return "\n".join(lines) + "\n"
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdc", help="the partition's SDC of the mode")
@@ -59,22 +35,15 @@ def main():
     parser.add_argument("-o", "--output", required=True, help="path of the tables, without .rst or .csv")
     arguments = parser.parse_args()
 
-    try:
-        listed = read_pending(arguments.pending)
-    except PendingError as error:
-        fail(str(error))
+    open_items = OpenItems(arguments.pending)
     budgets = read_budgets(arguments.sdc)
     uncertainty = setup_uncertainty(arguments.sdc)
     folder = Path(arguments.flat)
 
     # BUDGETS
     # Each group takes the one budget that the SDC gives all its ports.
-    group_budget = {}
-    for row in read_rows(folder / "ports.csv"):
-        value = budget_of(row["port"], row["direction"], budgets)
-        if value is None:
-            fail(f"{arguments.sdc} gives port {row['port']} ({row['direction']}) no -max delay")
-        group_budget.setdefault((row["group"], row["direction"]), set()).add(value)
+    ports = {row["port"]: (row["group"], row["direction"]) for row in read_rows(folder / "ports.csv")}
+    group_budget = group_budgets(ports, budgets, arguments.sdc)
     for (group, direction), values in group_budget.items():
         if len(values) != 1:
             fail(f"the ports of {group} ({direction}) have different budgets, {sorted(values)}")
@@ -112,45 +81,27 @@ def main():
     # CHECK
     rows = []
     long_rows = []
-    failed = False
-    over_keys = set()
     for (group, direction), values in used.items():
         budget = next(iter(group_budget[(group, direction)]))
         worst = max(values, key=values.get)
         over = values[worst] - budget
         key = key_of(mode, group, direction)
-        if over <= 0:
-            status = "within"
-            print(f"PASS  {key}: {values[worst]:.1f} ps of {budget:g} ps ({worst})")
-        elif key in listed:
-            status = "over, listed"
-            over_keys.add(key)
-            print(f"OPEN  {key}: {values[worst]:.1f} ps of {budget:g} ps ({worst}), listed in {arguments.pending}")
-        else:
-            status = "over"
-            failed = True
-            print(f"FAIL  {key}: {values[worst]:.1f} ps of {budget:g} ps ({worst}), not listed in {arguments.pending}")
+        result = open_items.check(key, f"{values[worst]:.1f} ps of {budget:g} ps ({worst})", over <= 0)
+        status = {"PASS": "within", "OPEN": "over, listed", "FAIL": "over"}[result]
         rows.append([f"``{group}``", DIRECTIONS[direction], f"{budget:g}"]
                     + [f"{values[instance]:.1f}" for instance in instances]
                     + [f"{over:+.1f} ({worst})", status])
         long_rows.extend([mode, arguments.corner, group, direction, f"{budget:g}", instance,
                           f"{values[instance]:.1f}", f"{values[instance] - budget:.1f}"] for instance in instances)
 
-    prefix = f"budget_use_{mode}_"
-    for key in sorted(listed):
-        if key.startswith(prefix) and key not in over_keys:
-            print(f"FAIL  {key}: listed in {arguments.pending}, but no group of that name is over its budget")
-            failed = True
+    open_items.check_stale(f"budget_use_{mode}_", "no group of that name is over its budget")
 
     header = ["Port group", "Direction", "Budget (ps)"] + [f"``{instance}``" for instance in instances] \
         + ["Worst over budget (ps)", "Status"]
     title = f"Time used outside the partition at the {arguments.corner} corner, mode {mode} (ps)"
-    Path(f"{arguments.output}.rst").write_text(list_table(title, header, rows))
-    with open(f"{arguments.output}.csv", "w", newline="") as file:
-        writer = csv.writer(file)
-        writer.writerow(["mode", "corner", "group", "direction", "budget_ps", "instance", "used_ps", "over_ps"])
-        writer.writerows(long_rows)
-    sys.exit(1 if failed else 0)
+    write_tables(arguments.output, list_table(title, header, rows),
+                 ["mode", "corner", "group", "direction", "budget_ps", "instance", "used_ps", "over_ps"], long_rows)
+    sys.exit(1 if open_items.failed else 0)
 
 
 if __name__ == "__main__":

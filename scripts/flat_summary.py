@@ -3,34 +3,17 @@
 every instance, by mode and corner, and fails on negative slack that
 signoff/pending does not list."""
 import argparse
-import csv
 import sys
 from pathlib import Path
 
-from pending import PendingError, read_pending
+from flat_results import OpenItems, fail, list_table, read_rows, write_tables
 
 CHECKS = ("setup", "hold")
 
 
-def fail(message):
-    print(f"flat summary: {message}", file=sys.stderr)
-    sys.exit(1)
-
-
-def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
-    return "\n".join(lines) + "\n"
-
-
 def read_summary(folder):
     path = Path(folder) / "summary.csv"
-    if not path.is_file():
-        fail(f"missing flat result {path}")
-    with open(path, newline="") as file:
-        rows = [row for row in csv.DictReader(file) if row["scope"] in ("design", "instance")]
+    rows = [row for row in read_rows(path) if row["scope"] in ("design", "instance")]
     if not any(row["scope"] == "design" for row in rows) or not any(row["scope"] == "instance" for row in rows):
         fail(f"{path} lacks the design or the instance rows")
     for row in rows:
@@ -47,10 +30,7 @@ def main():
     parser.add_argument("-o", "--output", required=True, help="path of the tables, without .rst or .csv")
     arguments = parser.parse_args()
 
-    try:
-        listed = read_pending(arguments.pending)
-    except PendingError as error:
-        fail(str(error))
+    open_items = OpenItems(arguments.pending)
 
     # RESULTS
     slack = {}
@@ -71,8 +51,6 @@ def main():
             slack[(key, row["name"])] = {check: (float(row[f"{check}_ps"]), row[f"{check}_endpoint"]) for check in CHECKS}
 
     # CHECK
-    failed = False
-    failing = set()
     for mode in modes:
         for corner in corners:
             present = [name for name in names if ((mode, corner), name) in slack]
@@ -84,19 +62,8 @@ def main():
                 name, (value, endpoint) = min(((name, slack[((mode, corner), name)][check]) for name in names),
                                               key=lambda item: item[1][0])
                 key = f"flat_{check}_{mode}_{corner}"
-                text = f"{value:.1f} ps ({name}, {endpoint})"
-                if value >= 0:
-                    print(f"PASS  {key}: {text}")
-                elif key in listed:
-                    failing.add(key)
-                    print(f"OPEN  {key}: {text}, listed in {arguments.pending}")
-                else:
-                    failed = True
-                    print(f"FAIL  {key}: {text}, not listed in {arguments.pending}")
-    for key in sorted(listed):
-        if key.startswith("flat_") and key not in failing:
-            print(f"FAIL  {key}: listed in {arguments.pending}, but nothing of that name fails")
-            failed = True
+                open_items.check(key, f"{value:.1f} ps ({name}, {endpoint})", value >= 0)
+    open_items.check_stale("flat_", "nothing of that name fails")
 
     # TABLES
     text = []
@@ -105,14 +72,11 @@ def main():
         rows = [[f"``{name}``"] + [f"{slack[((mode, corner), name)][check][0]:.1f}" for corner in corners for check in CHECKS]
                 for name in names]
         text.append(list_table(f"Flat timing, mode {mode}, worst slack", header, rows))
-    Path(f"{arguments.output}.rst").write_text("\n".join(text))
-    with open(f"{arguments.output}.csv", "w", newline="") as file:
-        writer = csv.writer(file)
-        writer.writerow(["mode", "corner", "scope", "check", "slack_ps", "endpoint"])
-        for ((mode, corner), name), checks in slack.items():
-            for check in CHECKS:
-                writer.writerow([mode, corner, name, check, f"{checks[check][0]:.1f}", checks[check][1]])
-    sys.exit(1 if failed else 0)
+    columns = ["mode", "corner", "scope", "check", "slack_ps", "endpoint"]
+    long_rows = [[mode, corner, name, check, f"{checks[check][0]:.1f}", checks[check][1]]
+                 for ((mode, corner), name), checks in slack.items() for check in CHECKS]
+    write_tables(arguments.output, "\n".join(text), columns, long_rows)
+    sys.exit(1 if open_items.failed else 0)
 
 
 if __name__ == "__main__":

@@ -1,11 +1,8 @@
+source [file join [file dirname [info script]] timing_session.tcl]
+
 # INPUTS
-foreach name {LIB_FILES PARTITION_NETLIST TOP_NETLIST PARTITION_SPEF TOP_SPEF SDC_FILE} {
-    foreach file $::env($name) {
-        if {![file readable $file]} {
-            error "flat: missing $name file $file"
-        }
-    }
-}
+set message_prefix flat
+check_inputs {LIB_FILES PARTITION_NETLIST TOP_NETLIST PARTITION_SPEF TOP_SPEF SDC_FILE}
 set corner $::env(CORNER)
 set mode func
 if {[info exists ::env(MODE)]} {
@@ -15,28 +12,12 @@ set output_dir $::env(OUTPUT_DIR)
 file mkdir $output_dir
 set_thread_count $::env(NUM_CORES)
 
-# LIBRARIES
-# One corner a session, so that no clock latency mixes the slow and fast views.
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
-set_cmd_units -time ps -capacitance fF
-
 # DESIGN
-# The partition comes from its netlist, so that every instance is timed
-# through its own cells rather than through a timing view.
-read_verilog $::env(PARTITION_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design $::env(DESIGN_NAME)
-
-set partitions {}
-foreach cell [get_cells -quiet -filter "ref_name == $::env(PARTITION_NAME)" *] {
-    lappend partitions [get_full_name $cell]
-}
-set partitions [lsort $partitions]
-if {![llength $partitions]} {
-    error "flat: no instance of $::env(PARTITION_NAME) in $::env(DESIGN_NAME)"
-}
+# One corner a session, so that no clock latency mixes the slow and fast
+# views. The partition comes from its netlist, so that every instance is
+# timed through its own cells rather than through a timing view.
+load_design [list $::env(PARTITION_NETLIST) $::env(TOP_NETLIST)]
+set partitions [partition_instances]
 foreach instance $partitions {
     if {![llength [get_cells -quiet $instance/*]]} {
         error "flat: $instance has no cells, so it was not linked from the partition netlist"
@@ -52,9 +33,7 @@ foreach instance $partitions {
 # CONSTRAINTS
 # The top's SDC counts its port budgets from the clock tree, which it finds
 # by arrival, so the parasitics are read before it.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
 
 # The top's SDC has no SRAM, so the derate of the SRAM's typical-only view is
 # repeated here as the partition's SDC gives it.
@@ -107,33 +86,6 @@ if {[llength $unannotated] > $annotation_limit} {
 }
 
 # SLACK
-# The worst path of each path group under the given filter, as
-# {slack startpoint endpoint}.
-proc worst_path {delay label args} {
-    set worst {}
-    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
-        set slack [expr {[$path_end slack] * 1e12}]
-        if {![llength $worst] || $slack < [lindex $worst 0]} {
-            set worst [list $slack [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
-        }
-    }
-    if {![llength $worst]} {
-        error "flat: no [expr {$delay eq "max" ? "setup" : "hold"}] path $label"
-    }
-    return $worst
-}
-
-proc csv_row {fields} {
-    set quoted {}
-    foreach field $fields {
-        if {[string first , $field] >= 0 || [string first \" $field] >= 0} {
-            set field "\"[string map {\" \"\"} $field]\""
-        }
-        lappend quoted $field
-    }
-    join $quoted ,
-}
-
 # A time that the timer has set, or empty for none.
 proc known_time {value} {
     if {![string is double -strict $value] || abs($value) > 1e9} {

@@ -1,31 +1,21 @@
+source [file join [file dirname [info script]] timing_session.tcl]
+
 # INPUTS
-foreach name {LIB_FILES PARTITION_NETLIST PARTITION_SPEF SDC_FILE} {
-    foreach file $::env($name) {
-        if {![file readable $file]} {
-            error "partition ports: missing $name file $file"
-        }
-    }
-}
+set message_prefix "partition ports"
+check_inputs {LIB_FILES PARTITION_NETLIST PARTITION_SPEF SDC_FILE}
 set corner $::env(CORNER)
 set output_dir $::env(OUTPUT_DIR)
 file mkdir $output_dir
 set_thread_count $::env(NUM_CORES)
 
 # DESIGN
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
-set_cmd_units -time ps -capacitance fF
-read_verilog $::env(PARTITION_NETLIST)
-link_design $::env(DESIGN_NAME)
+load_design [list $::env(PARTITION_NETLIST)]
 read_spef $::env(PARTITION_SPEF)
 
 # CONSTRAINTS
 # The budgets count from the tree's mean arrival, so the clock is propagated
 # and the parasitics are read before the SDC.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
 
 # PORT GROUPS
 # Worst setup slack from each group's inputs and to its outputs, under the
@@ -39,18 +29,9 @@ foreach group $::env(PORT_GROUPS) {
             continue
         }
         set side [expr {$direction eq "input" ? "-from" : "-to"}]
-        set worst {}
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 1 $side $ports] {
-            set slack [expr {[$path_end slack] * 1e12}]
-            if {![llength $worst] || $slack < [lindex $worst 0]} {
-                set worst [list $slack [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
-            }
-        }
-        if {![llength $worst] || abs([lindex $worst 0]) > 1e9} {
-            error "partition ports: no setup path $side $group ($direction)"
-        }
+        set worst [worst_path max "$side $group ($direction)" $side $ports]
         set fields [list $corner $group $direction [llength $ports] [format %.1f [lindex $worst 0]] {*}[lrange $worst 1 2]]
-        puts $file [join [lmap field $fields {expr {[string first , $field] >= 0 ? "\"$field\"" : $field}}] ,]
+        puts $file [csv_row $fields]
         puts [format "partition ports: %s %s %s slack %.1f ps (%s to %s)" $corner $group $direction {*}$worst]
     }
 }

@@ -1,11 +1,8 @@
+source [file join [file dirname [info script]] timing_session.tcl]
+
 # INPUTS
-foreach name {LIB_FILES TOP_NETLIST TOP_SPEF SDC_FILE} {
-    foreach file $::env($name) {
-        if {![file readable $file]} {
-            error "views: missing $name file $file"
-        }
-    }
-}
+set message_prefix views
+check_inputs {LIB_FILES TOP_NETLIST TOP_SPEF SDC_FILE}
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set output_dir $::env(OUTPUT_DIR)
@@ -15,17 +12,8 @@ set_thread_count $::env(NUM_CORES)
 # DESIGN
 # The top as its own sign-off times it: the partitions are cells of their
 # routed timing view, and only the top's parasitics are read.
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
-set_cmd_units -time ps -capacitance fF
-read_verilog $::env(TOP_NETLIST)
-link_design $::env(DESIGN_NAME)
-
-set partitions [lsort [lmap cell [get_cells -quiet -filter "ref_name == $::env(PARTITION_NAME)" *] {get_full_name $cell}]]
-if {![llength $partitions]} {
-    error "views: no instance of $::env(PARTITION_NAME) in $::env(DESIGN_NAME)"
-}
+load_design [list $::env(TOP_NETLIST)]
+set partitions [partition_instances]
 foreach instance $partitions {
     if {![get_property [get_cells $instance] is_macro]} {
         error "views: $instance is linked as a module, not as its timing view"
@@ -33,36 +21,9 @@ foreach instance $partitions {
 }
 
 read_spef $::env(TOP_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
 
 # SLACK
-proc worst_path {delay label args} {
-    set worst {}
-    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
-        set slack [expr {[$path_end slack] * 1e12}]
-        if {![llength $worst] || $slack < [lindex $worst 0]} {
-            set worst [list $slack [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
-        }
-    }
-    if {![llength $worst] || abs([lindex $worst 0]) > 1e9} {
-        error "views: no [expr {$delay eq "max" ? "setup" : "hold"}] path $label"
-    }
-    return $worst
-}
-
-proc csv_row {fields} {
-    set quoted {}
-    foreach field $fields {
-        if {[string first , $field] >= 0 || [string first \" $field] >= 0} {
-            set field "\"[string map {\" \"\"} $field]\""
-        }
-        lappend quoted $field
-    }
-    join $quoted ,
-}
-
 set setup [worst_path max "in the design"]
 set hold [worst_path min "in the design"]
 puts [format "views: %s %s setup wns %.1f ps (%s to %s)" $mode $corner {*}$setup]

@@ -2,41 +2,21 @@
 """Sets each partition port group's worst slack with the partitions timed by
 their views against flat timing: setup at the slow corner, hold at the fast."""
 import argparse
-import csv
-import sys
 from pathlib import Path
 
-from budget_table import DIRECTIONS
+from flat_results import DIRECTIONS, fail, list_table, read_rows, write_tables
 
 CHECKS = (("setup", "slow"), ("hold", "fast"))
 
 
-def fail(message):
-    print(f"views against flat: {message}", file=sys.stderr)
-    sys.exit(1)
-
-
 def read_groups(folder, corner):
     path = Path(folder) / "port_groups.csv"
-    if not path.is_file():
-        fail(f"missing result {path}")
     slacks = {}
-    with open(path, newline="") as file:
-        for row in csv.DictReader(file):
-            if row["corner"] != corner:
-                fail(f"{path} holds the {row['corner']} corner, not the {corner}")
-            slacks[(row["group"], row["direction"], row["instance"])] = row
-    if not slacks:
-        fail(f"no rows in {path}")
+    for row in read_rows(path, "result"):
+        if row["corner"] != corner:
+            fail(f"{path} holds the {row['corner']} corner, not the {corner}")
+        slacks[(row["group"], row["direction"], row["instance"])] = row
     return slacks
-
-
-def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
-    return "\n".join(lines) + "\n"
 
 
 def main():
@@ -89,12 +69,9 @@ def main():
               "Setup SS, views (ps)", "Setup SS, flat (ps)", "Difference (ps)",
               "Hold FF, views (ps)", "Hold FF, flat (ps)", "Difference (ps)",
               "Largest difference in one instance (ps)"]
-    Path(f"{arguments.output}.rst").write_text(
-        list_table("Worst slack over the six instances, partitions by their views against flat", header, rows))
-    with open(f"{arguments.output}.csv", "w", newline="") as file:
-        writer = csv.writer(file)
-        writer.writerow(["group", "direction", "instance", "check", "corner", "views_ps", "flat_ps", "difference_ps"])
-        writer.writerows(per_instance)
+    title = "Worst slack over the six instances, partitions by their views against flat"
+    columns = ["group", "direction", "instance", "check", "corner", "views_ps", "flat_ps", "difference_ps"]
+    write_tables(arguments.output, list_table(title, header, rows), columns, per_instance)
     print(f"views against flat: {len(rows)} port groups, {marked} differ by more than {arguments.limit:g} ps in some instance")
 
 
