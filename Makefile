@@ -71,7 +71,7 @@ SYNTH_SETUP_UNCERTAINTY_sic_top := 65
 GDS_MACROS_sic_top       := $(BUILD)/sic_beam/final.gds
 $(BUILD)/sic_top/gds.sum: $(BUILD)/sic_beam/final.gds
 
-FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl report.tcl scan.tcl $(1).tcl) $(wildcard $(FLOW_DIR)/$(1)_*.tcl) $(LAYOUT_HOOKS)
+FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl report.tcl scan.tcl spares.tcl $(1).tcl) $(wildcard $(FLOW_DIR)/$(1)_*.tcl) $(LAYOUT_HOOKS)
 LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
 
 .PHONY: all ci place route routed-checks signoff synth views routed-views pictures routed-pictures early bench mutants checks check-fault equivalence clean FORCE

@@ -9,6 +9,10 @@ global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # SCAN CHAINS
 scan_stitch $SCAN_CHAINS $SCAN_NOT_LAST
+
+# SPARE CELLS
+# After the chains, so that no spare flop joins one.
+source $::env(FLOW_DIR)/spares.tcl
 global_connect
 
 estimate_parasitics -placement

@@ -65,6 +65,36 @@ set MAX_ROUTING_LAYER M6
 set SCAN_CHAINS 8
 set SCAN_NOT_LAST {}
 
+# SPARE CELLS
+# Groups of spare cells for metal-only fixes: on a grid through the rows,
+# between each bank's SRAMs, and at the middle of each lane's rotator and
+# scaling registers and of its correlator's.
+# The kit has no 2:1 multiplexer, so AO22 with the group's inverter on the
+# select stands in. Each cell's tie sets its output to rest at 0.
+set SPARE_PREFIX spare
+set SPARE_CELLS {
+    NAND2x1_ASAP7_75t_L 2 high
+    NOR2x1_ASAP7_75t_L  2 high
+    AOI21x1_ASAP7_75t_L 1 high
+    OAI21x1_ASAP7_75t_L 1 high
+    XOR2x2_ASAP7_75t_L  1 low
+    INVx2_ASAP7_75t_L   1 high
+    INVx4_ASAP7_75t_L   1 high
+    BUFx2_ASAP7_75t_L   1 low
+    BUFx4_ASAP7_75t_L   1 low
+    AO22x1_ASAP7_75t_L  1 low
+    SDFHx1_ASAP7_75t_R  1 low
+}
+set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_L
+set SPARE_TIE_LOW TIELOx1_ASAP7_75t_L
+set SPARE_PITCH_X 14.0
+set SPARE_PITCH_Y 21.0
+set SPARE_UNITS {
+    bank {^g_bank\D*(\d+)\D*u_sram}
+    lane {^g_lane\D*(\d+)}
+    correlator {^g_correlator\D*(\d+)}
+}
+
 # CLOCK TREE
 # LVT buffers only, no inverters, so that an SRAM can take any ungated leaf.
 # The skew bound keeps the registers on port paths near the mean arrival.

@@ -74,6 +74,33 @@ set MAX_ROUTING_LAYER M7
 set SCAN_CHAINS 4
 set SCAN_NOT_LAST {u_core_reset_sync.stage1_q* u_axi_reset_sync.stage1_q*}
 
+# SPARE CELLS
+# As in the partition, on a grid along the strip and at the middle of the
+# descriptor queue, the scheduler and the register file.
+set SPARE_PREFIX spare
+set SPARE_CELLS {
+    NAND2x1_ASAP7_75t_L 2 high
+    NOR2x1_ASAP7_75t_L  2 high
+    AOI21x1_ASAP7_75t_L 1 high
+    OAI21x1_ASAP7_75t_L 1 high
+    XOR2x2_ASAP7_75t_L  1 low
+    INVx2_ASAP7_75t_L   1 high
+    INVx4_ASAP7_75t_L   1 high
+    BUFx2_ASAP7_75t_L   1 low
+    BUFx4_ASAP7_75t_L   1 low
+    AO22x1_ASAP7_75t_L  1 low
+    SDFHx1_ASAP7_75t_R  1 low
+}
+set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_L
+set SPARE_TIE_LOW TIELOx1_ASAP7_75t_L
+set SPARE_PITCH_X 29.6
+set SPARE_PITCH_Y 12.8
+set SPARE_UNITS {
+    descriptor_queue {^u_descriptor_queue\.}
+    scheduler {^u_scheduler\.}
+    register_file {^u_register_file\.}
+}
+
 # CLOCK TREE
 # As in the partition. The partitions stay on the tree, which balances their
 # own latency from their timing views.
