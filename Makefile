@@ -303,7 +303,8 @@ check-%: $(BUILD)/%/detail.odb
 	@$(call check_env,$*) DEF_FILE=$(BUILD)/$*/detail.def CHECKS="macros keepouts pins chains" \
 	$(VIEWER) scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|floorplan check|Error)"; test $${PIPESTATUS[0]} -eq 0
 
-# The check must fail on a placed partition with one SRAM turned to R0.
+# The check must fail on a placed partition with one SRAM turned to R0, and
+# on one where a spare flop's D pin is taken off its tie.
 check-fault: $(BUILD)/sic_beam/detail.odb
 	@mkdir -p $(BUILD)/sic_beam/fault
 	@awk '!done && /fakeram_256x64/ && / FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' \
@@ -312,7 +313,13 @@ check-fault: $(BUILD)/sic_beam/detail.odb
 	    $(VIEWER) scripts/check_floorplan.tcl > $(BUILD)/sic_beam/fault/check.log 2>&1; then \
 	    echo "check-fault: the check passed a turned SRAM"; exit 1; fi
 	@grep "^FAIL" $(BUILD)/sic_beam/fault/check.log
-	@echo "check-fault: the check failed on the turned SRAM, as it must"
+	@pin=$$(grep -o -m1 "( spare_[^ ]* D )" $(BUILD)/sic_beam/detail.def) && \
+	    sed "s/$$pin//" $(BUILD)/sic_beam/detail.def > $(BUILD)/sic_beam/fault/untied.def
+	@if $(call check_env,sic_beam) DEF_FILE=$(BUILD)/sic_beam/fault/untied.def CHECKS="chains" \
+	    $(VIEWER) scripts/check_floorplan.tcl > $(BUILD)/sic_beam/fault/untied.log 2>&1; then \
+	    echo "check-fault: the check passed a spare flop with an open input"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/sic_beam/fault/untied.log
+	@echo "check-fault: the check failed on the turned SRAM and on the open spare input, as it must"
 
 # SLVT share of the placed cells.
 vt-%: $(BUILD)/%/final.odb

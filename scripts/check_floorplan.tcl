@@ -233,11 +233,16 @@ if {"layers" in $::env(CHECKS)} {
 
 # SCAN CHAINS
 # From each scan input, through SI and QN, to its scan output; every scan
-# flop in exactly one chain, and every SE on scan_en.
+# flop in exactly one chain, and every SE on scan_en. Spare flops stand
+# outside the chains, on the clock, with every other input on a tie cell.
 if {"chains" in $::env(CHECKS)} {
     set flops {}
+    set spares {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[info exists SPARE_PREFIX] && [string match ${SPARE_PREFIX}_* [$inst getName]]} {
+            lappend spares $inst
+        } else {
             dict set flops [$inst getName] 0
         }
     }
@@ -283,6 +288,10 @@ if {"chains" in $::env(CHECKS)} {
                 break
             }
             set inst [$next getInst]
+            if {![dict exists $flops [$inst getName]]} {
+                set ended "the spare flop [$inst getName]"
+                break
+            }
             if {[dict get $flops [$inst getName]]} {
                 set ended "a loop"
                 break
@@ -308,6 +317,29 @@ if {"chains" in $::env(CHECKS)} {
         }
     }
     verdict [expr {$enabled == [dict size $flops]}] "scan_en reaches SE of all [dict size $flops] scan flops ($enabled)"
+    set loose {}
+    foreach inst $spares {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach term [$net getITerms] {
+                    if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            set clock [expr {[$iterm getSigType] eq "CLOCK"}]
+            if {$net eq "NULL" || $tied == $clock} {
+                lappend loose "[$inst getName]/[pin_name $iterm]"
+            }
+        }
+    }
+    if {[info exists SPARE_PREFIX]} {
+        verdict [expr {[llength $spares] > 0 && [llength $loose] == 0}] \
+            "[llength $spares] spare flops with CLK on the clock and every other input tied; wrong: [lrange $loose 0 4]"
+    }
 }
 
 if {$failures} {
