@@ -490,6 +490,82 @@ Each SRAM is counted at 3 mW at full access on top of its Liberty clock power (a
 a free-running clock), so the grids are sized for about 6.7 mW an SRAM, or 54 mW for the eight
 SRAMs of a partition. This figure is an estimate, because the SRAM model is abstract.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for metal-only fixes, about 1% of their standard-cell
+area. They are added after the first global placement, once the scan chains are stitched, so
+that no spare flop joins a chain. Detailed placement then legalizes them with the other cells.
+A group stands in one row and holds the cells below, with one TIEHIx1 and one TIELOx1 in its
+middle (15 cells, 1.65 um2). The gates are LVT, the faster of the flow's two thresholds, and
+the flop is the RVT scan flop that most registers use.
+
+=========== ===== ==========================================
+Cell        Count Inputs
+=========== ===== ==========================================
+NAND2x1     2     TIEHI
+NOR2x1      2     TIEHI
+AOI21x1     1     TIEHI
+OAI21x1     1     TIEHI
+XOR2x2      1     TIELO
+INVx2       1     TIEHI
+INVx4       1     TIEHI
+BUFx2       1     TIELO
+BUFx4       1     TIELO
+AO22x1      1     TIELO
+SDFHx1      1     CLK on the clock, D, SI and SE on TIELO
+=========== ===== ==========================================
+
+Inverting cells sit on the TIEHI and the others on the TIELO, so every spare output rests at 0,
+and every output is left open. The kit has no 2:1 multiplexer, so a multiplexer is the AO22x1
+with the group's INVx2 on the select. The spare flop hangs on the clock tree like any register,
+because a register with a tied clock is unclocked to the timer and fails the check of the
+constraints in sign-off. It stays out of the scan chains.
+
+Spare gates, tie cells and tie nets are dont_touch, because repair resizes or removes cells that
+drive nothing. The spare flops are not, because the tree builder stops on a dont_touch register
+on the clock. They came through every stage unchanged all the same (run P16).
+
+.. list-table:: Spare groups (run P16)
+   :header-rows: 1
+
+   * - Level
+     - Where
+     - Groups
+     - Cells
+     - Area
+   * - ``sic_beam``
+     - grid of 6 by 11 points (about 14 by 21 um) that fall on rows clear of the SRAMs, their pin
+       keep-outs and the hold-buffer zones (34), between the two SRAMs of each bank (4), at the
+       middle of each lane's rotator and scaling registers (4) and of each correlator's (4)
+     - 46
+     - 690
+     - 75.8 um2, 0.94% of the final cell area of 8,041.8 um2
+   * - ``sic_top``
+     - grid of 18 by 21 points (about 29.6 by 12.7 um), of which only two rows fall in the strip
+       (36), and at the middle of the descriptor queue, the scheduler and the register file (3)
+     - 39
+     - 585
+     - 64.3 um2, 0.96% of the final cell area of 6,694.8 um2
+
+A group whose point lies in one of the partition's unit bands joins that band's unit, because
+the placer keeps a band to its own unit's cells. Each level's ``reports/spares.txt`` lists the
+groups with their points. A spare is named ``spare_GROUP_CELL_N`` (``spare_bank_2_NAND2x1_1``),
+and a group's tie nets ``spare_GROUP_high`` and ``spare_GROUP_low``.
+
+A metal-only fix takes the nearest group that has the cell it needs.
+
+* Each input of the spare is disconnected from its tie net and connected to its new driver. The
+  tie net keeps its other pins, so the tie cell stays in use.
+* The spare's output is connected to the loads, which are taken off their old driver.
+* An input that the fix holds constant (B of a NAND2x1 used as an inverter) stays on the group's
+  TIEHI, or moves to its TIELO.
+* A spare flop keeps its clock leaf. Its D, and SE and SI if it is to join a chain, move off
+  the TIELO, and the scan shift test then needs the new chain order.
+* Only the touched nets lose their wires and are routed again (incremental global route, then
+  detailed route). No cell is moved or resized, so the fix changes metal and vias alone, which a
+  sign-off configuration for the fix can hold with a frozen check on the base layers.
+
 Port budgets
 ------------
 

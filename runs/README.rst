@@ -252,6 +252,16 @@ all six instances, and S runs whole ``signoff run`` at one level in both modes.
      - not run
      - as P8; mutants 27/30 and 29/30
      - `b2_mutants.rst`
+   * - P16
+     - both
+     - synthesis to GDS with spare cells
+     - +10.8 / +4.7 (extracted)
+     - 0 / 0
+     - +10.1 / +10.3
+     - none
+     - 0 (router)
+     - 57,110 and 44,739 cells, 46 and 39 spare groups
+     - `p16_spare_cells.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
