@@ -176,8 +176,9 @@ foreach {group x y} $points {
 close $report
 
 # Repair would remove or resize cells that drive nothing, so the spare gates,
-# the tie cells and the tie nets are kept. A kept flop on the clock stops the
-# tree builder, so the spare flops are left free.
+# the tie cells and the tie nets are kept. The spare flops are left free,
+# because a tree builder may refuse to rewire a kept register on the clock,
+# and repair leaves them alone as clocked registers.
 set area 0.0
 foreach inst [$block getInsts] {
     if {![string match ${SPARE_PREFIX}_* [$inst getName]]} continue

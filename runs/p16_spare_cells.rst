@@ -19,9 +19,11 @@ tied low. The partition is then clean, and the top gives the same three warnings
 before the spares (two inputs without an input delay, one output without an output delay, nine
 unconstrained endpoints).
 
-dont_touch. A dont_touch register on the clock stops the tree builder, so only the spare gates,
-the tie cells and the tie nets are dont_touch. The spare flops came through the tree, both
-repairs and the ECO stage unchanged: all 46 and 39 are still SDFHx1_ASAP7_75t_R, each on a
+dont_touch. Only the spare gates, the tie cells and the tie nets are dont_touch, because a tree
+builder may refuse to rewire a dont_touch register on the clock. Ours did not: on a copy of the
+placed partition with the 46 spare flops made dont_touch, the clock stage ran without a fault
+and hung all 46 on register leaves. They are left free all the same, since nothing needs the
+mark. The spare flops came through the tree, both repairs and the ECO stage unchanged: all 46 and 39 are still SDFHx1_ASAP7_75t_R, each on a
 register leaf of the tree. No spare was resized, and none lies more than 8.4 um (partition) or
 4.2 um (top) from where it was put, half of them within 0.8 um. With tied clocks they had been
 dont_touch, and the tree builder ran without a fault, since it never saw them.
