@@ -140,10 +140,14 @@ module joint_estimator (
   end
 
   // DOPPLER MANTISSAS, TWO BEAMS A STEP
+  // Register arrays have one dimension and are written element by element,
+  // so the mantissas and products are indexed by side * 4 + word. The
+  // sign-off register check cannot pair a register array of two dimensions,
+  // or one assigned whole, with the synthesized netlist.
   logic signed [31:0] pair_word    [2][4];
   logic               pair_mask    [2];
   logic [31:0]        pair_shifted [2][4];
-  logic signed [11:0] mantissa     [2][4];
+  logic signed [11:0] mantissa     [8];
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
@@ -160,14 +164,14 @@ module joint_estimator (
   always_ff @(posedge pipe_clk) begin
     for (int side = 0; side < 2; side++) begin
       for (int word = 0; word < 4; word++) begin
-        mantissa[side][word] <= pair_mask[side] ? pair_shifted[side][word][31:20] : 12'sd0;
+        mantissa[4 * side + word] <= pair_mask[side] ? pair_shifted[side][word][31:20] : 12'sd0;
       end
     end
   end
 
   // DOPPLER PRODUCTS AND SUM
   // Per beam S2 * conj(S1) = (a2 a1 + b2 b1) + j (b2 a1 - a2 b1).
-  logic signed [23:0] doppler_product [2][4];
+  logic signed [23:0] doppler_product [8];
   logic signed [25:0] pair_i;
   logic signed [25:0] pair_q;
   logic signed [26:0] doppler_i;
@@ -175,16 +179,16 @@ module joint_estimator (
 
   always_ff @(posedge pipe_clk) begin
     for (int side = 0; side < 2; side++) begin
-      doppler_product[side][0] <= mantissa[side][2] * mantissa[side][0];
-      doppler_product[side][1] <= mantissa[side][3] * mantissa[side][1];
-      doppler_product[side][2] <= mantissa[side][3] * mantissa[side][0];
-      doppler_product[side][3] <= mantissa[side][2] * mantissa[side][1];
+      doppler_product[4 * side]     <= mantissa[4 * side + 2] * mantissa[4 * side];
+      doppler_product[4 * side + 1] <= mantissa[4 * side + 3] * mantissa[4 * side + 1];
+      doppler_product[4 * side + 2] <= mantissa[4 * side + 3] * mantissa[4 * side];
+      doppler_product[4 * side + 3] <= mantissa[4 * side + 2] * mantissa[4 * side + 1];
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    pair_i <= 26'(doppler_product[0][0]) + 26'(doppler_product[0][1]) + 26'(doppler_product[1][0]) + 26'(doppler_product[1][1]);
-    pair_q <= 26'(doppler_product[0][2]) - 26'(doppler_product[0][3]) + 26'(doppler_product[1][2]) - 26'(doppler_product[1][3]);
+    pair_i <= 26'(doppler_product[0]) + 26'(doppler_product[1]) + 26'(doppler_product[4]) + 26'(doppler_product[5]);
+    pair_q <= 26'(doppler_product[2]) - 26'(doppler_product[3]) + 26'(doppler_product[6]) - 26'(doppler_product[7]);
     if (accumulate_first) begin
       doppler_i <= 27'(pair_i);
       doppler_q <= 27'(pair_q);
@@ -466,10 +470,10 @@ module joint_estimator (
   always_ff @(posedge pipe_clk) begin
     for (int index = 0; index < 3; index++) begin
       amplitude_a[index] <= batch_a_ahead ? beam_magnitude[index] : beam_magnitude[index + 3];
+      scale_q[index] <= batch_scale[index];
+      scale_qq[index] <= scale_q[index];
+      scale_qqq[index] <= scale_qq[index];
     end
-    scale_q <= batch_scale;
-    scale_qq <= scale_q;
-    scale_qqq <= scale_qq;
   end
 
   for (genvar index = 0; index < 3; index++) begin : g_amplitude

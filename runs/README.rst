@@ -7,7 +7,8 @@ figures on every run at a fixed thread count). Slack is setup slack at SS and ho
 in ps: of the placed design for placement stages (ideal clocks, estimated wires, hold not run),
 on extracted parasitics for routed stages, and as the sign-off command read it for runs S1 to
 S4. Two figures with a slash are partition / top. F runs are flat timing of both levels with
-all six instances, and S runs whole ``signoff run`` at one level in both modes.
+all six instances, S runs whole ``signoff run`` at one level in both modes, and R runs are
+the sign-off register check run alone.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +243,26 @@ all six instances, and S runs whole ``signoff run`` at one level in both modes.
      - 
      - mutants 30 of 30 (partition), 29 of 30 (top)
      - `b2_mutants.rst`
+   * - R1
+     - sic_top
+     - register check on the synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34,935 cells; 241 registers differ, none after the fix
+     - `r1_r2_estimator_register_names.rst`
+   * - R2
+     - sic_top
+     - synthesis to GDS, register check on the final layout
+     - +3.6 (extracted)
+     - 0
+     - +9.4
+     - none
+     - 0 (router)
+     - 43,545 cells; register check passes
+     - `r1_r2_estimator_register_names.rst`
    * - CI1
      - both
      - CI from a clean clone of 51f67dd

@@ -29,7 +29,8 @@ Causes and fixes (commits 2c90a8c and the one after it):
   is ignored.
 * Synthesis names the joint estimator's two-dimensional registers by three indices, so the
   register check paired none of them; the module is listed under ``[[retimed]]``, covered by the
-  equivalence proof of the final netlist.
+  equivalence proof of the final netlist. Runs R1 and R2 later found the cause, made the
+  register arrays one-dimensional and took the entry out.
 * The shift-mode reset crossing entry matched nothing, since shift mode is not searched, and
   was removed.
 

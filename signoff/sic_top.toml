@@ -59,11 +59,6 @@ what = "unread_input"
 names = ["desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
 reason = "descriptor bits 63:58 are reserved and ignored (Interface, 'Descriptors')"
 
-# RETIMED
-[[retimed]]
-registers = ["u_joint_estimator.*"]
-reason = "synthesis names the joint estimator's two-dimensional product registers by three indices where the RTL's reader flattens them, so the register check pairs none of them and every register behind them differs; the equivalence proof of the final netlist with the RTL (make equivalence) covers them"
-
 # HAND-OFF VIEWS
 # The committed scan chains equal those that make handoff traces from the
 # final layout (make handoff-views copies them over).
