@@ -525,9 +525,9 @@ constraints in sign-off. It stays out of the scan chains.
 Spare gates, tie cells and tie nets are dont_touch, because repair resizes or removes cells that
 drive nothing. The spare flops are left free, because a tree builder may refuse to rewire a
 dont_touch register on the clock. They came through every stage unchanged all the same (run
-P16).
+P17).
 
-.. list-table:: Spare groups (run P16)
+.. list-table:: Spare groups (run P17)
    :header-rows: 1
 
    * - Level

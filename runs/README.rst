@@ -273,7 +273,7 @@ the sign-off register check run alone.
      - not run
      - as P8; mutants 27/30 and 29/30
      - `b2_mutants.rst`
-   * - P16
+   * - P17
      - both
      - synthesis to GDS with spare cells
      - +10.8 / +4.7 (extracted)
@@ -282,7 +282,7 @@ the sign-off register check run alone.
      - none
      - 0 (router)
      - 57,110 and 44,739 cells, 46 and 39 spare groups
-     - `p16_spare_cells.rst`
+     - `p17_spare_cells.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,

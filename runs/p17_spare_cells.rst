@@ -1,4 +1,4 @@
-P16: spare cells at both levels
+P17: spare cells at both levels
 ===============================
 
 Both levels were built again from synthesis to GDS at four threads with spare cell groups added
