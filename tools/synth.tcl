@@ -23,8 +23,17 @@ read_lef $::env(SYNTH_LEFS)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+# A count by module keeps every module's border but optimises across it.
+if {[info exists ::env(SYNTH_BY_MODULE)] && $::env(SYNTH_BY_MODULE) ne ""} {
+    set_keep_hierarchy -all -across
+}
 foreach box $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $box
+}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        read_rtl -define $define
+    }
 }
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 link_design
