@@ -17,6 +17,8 @@
     "rtl/phase_ramp.sv",
     "rtl/replica_input.sv",
     "rtl/word_align.sv",
+    "rtl/lane_serializer.sv",
+    "rtl/term_gather.sv",
     "rtl/window_bank.sv",
     "rtl/beam_ingest.sv",
     "rtl/pass_control.sv",

@@ -1,5 +1,7 @@
 // Pass sequencing, window read requests, eviction hold and partition status.
-module pass_control (
+module pass_control #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
@@ -21,17 +23,20 @@ module pass_control (
   // REPLICA AND ANGLES
   input  logic         beat_valid,         // a beat is in the partition input register
   output logic         beat_accept,
+  output logic         lane_beat,          // the beat accepted last is in the lane input register
   output logic         command,
   output logic [15:0]  phase,
   output logic [23:0]  step,
 
   // ROTATOR AND SCALING
+  input  logic         group_valid,        // fewer lanes: a group leaves the lane serializer
   output logic [7:0]   rotator_enable,
   output logic         product_enable,
   output logic         term_enable,
   output logic [8:0]   scale_one,
   output logic [7:0]   scale_two,         // digit 8 of an unsigned code is never 2 or negative
   output logic [7:0]   scale_negative,
+  output logic         term_head,          // fewer lanes: the group that term_enable loads starts a beat
 
   // WINDOW READS
   output logic [3:0]   read_request,       // one-hot bank, read on the edge after next
@@ -47,6 +52,7 @@ module pass_control (
   input  logic [3:0]   bank_saturated,
 
   // CORRELATOR
+  input  logic         correlator_group,   // fewer lanes: a group enters the correlator input registers
   output logic         lane_load,
   output logic         lane_product_enable,
   output logic         accumulate_enable,
@@ -142,8 +148,11 @@ module pass_control (
 
   // BEAT TAGS
   // Stage k holds the tags of the beat whose data is in the lane pipeline
-  // register at edge 4 + k, counted from the top input register.
-  localparam int TAG_STAGES = 9;
+  // register at edge 4 + k, counted from the top input register. With fewer
+  // than four lanes a beat's last positions follow one cycle after its
+  // first, so its word is read one stage later.
+  localparam int READ_STAGE = (LANES == 4) ? 8 : 9;
+  localparam int TAG_STAGES = READ_STAGE + 1;
 
   logic [TAG_STAGES-1:0] tag_valid_q;
   logic [TAG_STAGES-1:0] tag_cancel_q;
@@ -170,8 +179,44 @@ module pass_control (
     tag_second_q <= {tag_second_q[TAG_STAGES-2:0], beat_second};
   end
 
-  assign rotator_enable = tag_valid_q[7:0];
-  assign product_enable = tag_valid_q[8];
+  assign lane_beat = tag_valid_q[0];
+
+  // LANE STAGES
+  logic       scale_cancel;
+  logic [8:0] group_valid_q;     // fewer lanes: group at stage k + 1
+  logic [7:0] group_cancel_q;
+
+  if (LANES == 4) begin : g_beat_lanes
+    assign rotator_enable = tag_valid_q[7:0];
+    assign product_enable = tag_valid_q[8];
+    assign scale_cancel = tag_cancel_q[7];
+    assign term_head = 1'b0;
+    assign group_valid_q = '0;
+    assign group_cancel_q = '0;
+  end else begin : g_group_lanes
+    // Groups move through the lanes one a cycle. The first group of a beat
+    // is at stage 0 with the beat, and the beat's pass follows its tail.
+    logic group_cancel;
+
+    assign group_cancel = tag_valid_q[0] ? tag_cancel_q[0] : tag_cancel_q[1];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        group_valid_q <= '0;
+      end else begin
+        group_valid_q <= {group_valid_q[7:0], group_valid};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      group_cancel_q <= {group_cancel_q[6:0], group_cancel};
+    end
+
+    assign rotator_enable = {group_valid_q[6:0], group_valid};
+    assign product_enable = group_valid_q[7];
+    assign scale_cancel = group_cancel_q[6];
+    assign term_head = tag_valid_q[READ_STAGE];
+  end
 
   // AMPLITUDE CODE
   // The estimate pass goes through the same multipliers with the code 2^14,
@@ -210,9 +255,9 @@ module pass_control (
   // The digits reach every multiplier row, so they come from a register,
   // loaded for the beat that enters the product stage next.
   always_ff @(posedge clk) begin
-    scale_one <= tag_cancel_q[7] ? cancel_one_q : 9'h080;
-    scale_two <= tag_cancel_q[7] ? cancel_two_q : 8'h00;
-    scale_negative <= tag_cancel_q[7] ? cancel_negative_q : 8'h00;
+    scale_one <= scale_cancel ? cancel_one_q : 9'h080;
+    scale_two <= scale_cancel ? cancel_two_q : 8'h00;
+    scale_negative <= scale_cancel ? cancel_negative_q : 8'h00;
   end
 
   // READ REQUESTS
@@ -233,17 +278,37 @@ module pass_control (
   logic       beat_aligned;
   logic [9:0] request_word;
 
-  assign beat_read = tag_valid_q[8];
-  assign beat_word = tag_first_q[8] ? cmd_offset_q[11:2] : read_pointer_q;
-  assign beat_offset = tag_first_q[8] ? cmd_offset_q[1:0] : read_offset_q;
+  assign beat_read = tag_valid_q[READ_STAGE];
+  assign beat_word = tag_first_q[READ_STAGE] ? cmd_offset_q[11:2] : read_pointer_q;
+  assign beat_offset = tag_first_q[READ_STAGE] ? cmd_offset_q[1:0] : read_offset_q;
   assign beat_aligned = (beat_offset == 2'd0);
   assign request_word = extra_pending_q ? read_pointer_q : beat_word;
+
+  // With fewer lanes the extra word waits one more edge, so that its
+  // correlator group does not follow the last beat's groups without a gap.
+  logic extra_due;
+  logic extra_wait_q;
+
+  if (LANES == 4) begin : g_extra_next
+    assign extra_due = beat_read & tag_last_q[READ_STAGE] & ~beat_aligned;
+    assign extra_wait_q = 1'b0;
+  end else begin : g_extra_later
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        extra_wait_q <= 1'b0;
+      end else begin
+        extra_wait_q <= beat_read & tag_last_q[READ_STAGE] & ~beat_aligned;
+      end
+    end
+
+    assign extra_due = extra_wait_q;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       extra_pending_q <= 1'b0;
     end else begin
-      extra_pending_q <= beat_read & tag_last_q[8] & ~beat_aligned;
+      extra_pending_q <= extra_due;
     end
   end
 
@@ -251,10 +316,10 @@ module pass_control (
     if (beat_read) begin
       read_pointer_q <= beat_word + 10'd1;
       read_offset_q <= beat_offset;
-      read_cancel_q <= tag_cancel_q[8];
-      held_start_q <= tag_start_q[8];
-      held_end_q <= tag_end_q[8];
-      held_second_q <= tag_second_q[8];
+      read_cancel_q <= tag_cancel_q[READ_STAGE];
+      held_start_q <= tag_start_q[READ_STAGE];
+      held_end_q <= tag_end_q[READ_STAGE];
+      held_second_q <= tag_second_q[READ_STAGE];
     end
   end
 
@@ -286,21 +351,25 @@ module pass_control (
 
   always_ff @(posedge clk) begin
     request_address_q <= request_word[9:2];
-    request_cancel_q <= extra_pending_q ? read_cancel_q : tag_cancel_q[8];
-    request_first_q <= beat_read & tag_first_q[8];
+    request_cancel_q <= extra_pending_q ? read_cancel_q : tag_cancel_q[READ_STAGE];
+    request_first_q <= beat_read & tag_first_q[READ_STAGE];
     request_extra_q <= extra_pending_q;
     request_offset_q <= extra_pending_q ? read_offset_q : beat_offset;
-    request_final_q <= extra_pending_q | (tag_last_q[8] & beat_aligned);
-    request_lane_valid_q <= extra_pending_q | (beat_read & (beat_aligned | ~tag_first_q[8]));
-    request_lane_start_q <= (beat_read & beat_aligned) ? tag_start_q[8] : held_start_q;
-    request_lane_end_q <= (beat_read & beat_aligned) ? tag_end_q[8] : held_end_q;
-    request_lane_second_q <= (beat_read & beat_aligned) ? tag_second_q[8] : held_second_q;
+    request_final_q <= extra_pending_q | (tag_last_q[READ_STAGE] & beat_aligned);
+    request_lane_valid_q <= extra_pending_q | (beat_read & (beat_aligned | ~tag_first_q[READ_STAGE]));
+    request_lane_start_q <= (beat_read & beat_aligned) ? tag_start_q[READ_STAGE] : held_start_q;
+    request_lane_end_q <= (beat_read & beat_aligned) ? tag_end_q[READ_STAGE] : held_end_q;
+    request_lane_second_q <= (beat_read & beat_aligned) ? tag_second_q[READ_STAGE] : held_second_q;
   end
 
   assign read_request = request_bank_q;
   assign read_cancel = request_cancel_q;
   assign read_address = request_address_q;
-  assign term_enable = request_valid_q & ~request_extra_q;
+  if (LANES == 4) begin : g_beat_terms
+    assign term_enable = request_valid_q & ~request_extra_q;
+  end else begin : g_group_terms
+    assign term_enable = group_valid_q[8];
+  end
 
   // READ EVENTS
   // Issue stage: the read goes to the SRAM on the next edge and its terms are
@@ -392,6 +461,41 @@ module pass_control (
 
   assign lane_load = data_estimate_q & data_lane_valid_q;
 
+  // With fewer lanes a beat's first group loads with it and its last group
+  // one cycle later, so a half starts with the first and ends with the last.
+  logic group_load;
+  logic group_start;
+  logic group_end;
+  logic group_second;
+  logic tail_end_q;
+  logic tail_second_q;
+
+  if (LANES == 4) begin : g_beat_correlator
+    assign group_load = lane_load;
+    assign group_start = data_lane_start_q;
+    assign group_end = data_lane_end_q;
+    assign group_second = data_lane_second_q;
+    assign tail_end_q = 1'b0;
+    assign tail_second_q = 1'b0;
+  end else begin : g_group_correlator
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        tail_end_q <= 1'b0;
+      end else begin
+        tail_end_q <= lane_load & data_lane_end_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tail_second_q <= data_lane_second_q;
+    end
+
+    assign group_load = correlator_group;
+    assign group_start = lane_load & data_lane_start_q;
+    assign group_end = tail_end_q;
+    assign group_second = tail_second_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane_valid_q <= 1'b0;
@@ -399,7 +503,7 @@ module pass_control (
       sum_end_q <= 1'b0;
       reduced_q <= 1'b0;
     end else begin
-      lane_valid_q <= lane_load;
+      lane_valid_q <= group_load;
       product_valid_q <= lane_valid_q;
       sum_end_q <= product_valid_q & product_end_q;
       reduced_q <= sum_end_q;
@@ -407,9 +511,9 @@ module pass_control (
   end
 
   always_ff @(posedge clk) begin
-    lane_start_q <= data_lane_start_q;
-    lane_end_q <= data_lane_end_q;
-    lane_second_q <= data_lane_second_q;
+    lane_start_q <= group_start;
+    lane_end_q <= group_end;
+    lane_second_q <= group_second;
     product_start_q <= lane_start_q;
     product_end_q <= lane_end_q;
     product_second_q <= lane_second_q;
@@ -424,9 +528,17 @@ module pass_control (
     .gated_clk   (start_clk)
   );
 
-  // Each half sum starts from -(L / 8) * 2^33 in every lane.
-  always_ff @(posedge start_clk) begin
-    start_value <= 14'd0 - {2'd0, cmd_length_q};
+  // Each half sum starts from -(L / 8) * 2^33 in every lane. With fewer
+  // lanes the lanes take unequal shares of a half, so lane 0 alone starts
+  // from -(L / 2) * 2^33 and the others from zero.
+  if (LANES == 4) begin : g_equal_start
+    always_ff @(posedge start_clk) begin
+      start_value <= 14'd0 - {2'd0, cmd_length_q};
+    end
+  end else begin : g_first_lane_start
+    always_ff @(posedge start_clk) begin
+      start_value <= 14'd0 - {cmd_length_q, 2'd0};
+    end
   end
 
   assign lane_product_enable = lane_valid_q;
@@ -535,7 +647,7 @@ module pass_control (
       busy_q <= 1'b0;
       saturated_q <= 1'b0;
     end else begin
-      busy_q <= pass_active_q | (|tag_valid_q) | request_valid_q | extra_pending_q | issue_valid_q | data_estimate_q | data_release_q | release_issue_q | release_due_q | lane_valid_q | product_valid_q | sum_end_q | reduced_q;
+      busy_q <= pass_active_q | (|tag_valid_q) | request_valid_q | extra_pending_q | issue_valid_q | data_estimate_q | data_release_q | release_issue_q | release_due_q | lane_valid_q | product_valid_q | sum_end_q | reduced_q | (|group_valid_q) | extra_wait_q | tail_end_q;
       saturated_q <= |bank_saturated;
     end
   end

@@ -1,14 +1,12 @@
 // Phase accumulator and the lane angles of each replica beat.
-module phase_ramp #(
-  parameter int LANES = 4
-) (
+module phase_ramp (
   input  logic                   clk,
   input  logic                   scan_en,
   input  logic                   command,        // a pass command is in the command register
   input  logic [15:0]            phase,          // turns * 2^16 at the first sample
   input  logic [23:0]            step,           // turns * 2^24 a sample, signed
   input  logic                   beat_accept,
-  output logic [LANES-1:0][15:0] lane_angle_q    // top 16 bits of the 24-bit angle
+  output logic [3:0][15:0]       lane_angle_q    // top 16 bits of the 24-bit angle
 );
 
   // The base angle belongs to sample 4t of the beat at the partition input,
@@ -54,7 +52,7 @@ module phase_ramp #(
     triple_step_q <= triple_step[23:2];
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [23:2] offset;
     logic [23:2] angle;
 

@@ -1,7 +1,5 @@
 // Partition input register for the replica beats and the lane input register.
-module replica_input #(
-  parameter int LANES = 4
-) (
+module replica_input (
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   scan_en,
@@ -9,7 +7,7 @@ module replica_input #(
   input  logic [63:0]            rep_data,
   input  logic                   beat_accept,   // the beat in the input register belongs to a pass here
   output logic                   beat_valid_q,  // a beat is in the input register
-  output logic [LANES-1:0][15:0] lane_sample_q  // I in 15:8, Q in 7:0
+  output logic [3:0][15:0]       lane_sample_q  // I in 15:8, Q in 7:0
 );
 
   // PARTITION INPUT REGISTER
@@ -28,7 +26,7 @@ module replica_input #(
   end
 
   // LANE INPUT REGISTER
-  // Lane j always takes sample 4t + j of beat t, whatever the offset.
+  // Position j always takes sample 4t + j of beat t, whatever the offset.
   logic lane_clk;
 
   clock_gate u_lane_gate (
@@ -38,7 +36,7 @@ module replica_input #(
     .gated_clk   (lane_clk)
   );
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     always_ff @(posedge lane_clk) begin
       lane_sample_q[lane] <= rep_data_q[16*lane +: 16];
     end
@@ -47,7 +45,7 @@ module replica_input #(
   // CHECKS
   lane_input_one_cycle_after_beat: assert property (
     @(posedge clk) disable iff (!reset_n)
-    $past(beat_accept) |-> lane_sample_q == $past(rep_data_q[16*LANES-1:0])
+    $past(beat_accept) |-> lane_sample_q == $past(rep_data_q)
   );
 
   lane_input_only_after_beat: assert property (

@@ -1,5 +1,7 @@
 // Packet scheduler: head checks, pass commands, replica flow and drops.
-module scheduler (
+module scheduler #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -176,10 +178,21 @@ module scheduler (
 
   // DERIVED WORDS AND LIMITS
   // With L a multiple of 8, the last word is w0 + L/4, less one for an
-  // aligned packet, and 1,024 - M is 1,018 - L/32.
+  // aligned packet, and 1,024 - M is 1,018 - L/32 at four lanes, 1,018 - L/16
+  // at two and 1,018 - L/24 rounded down at three.
+  logic [9:0] evict_margin;
+
+  if (LANES == 4) begin : g_margin_four
+    assign evict_margin = {3'b0, candidate_length_q[11:5]};
+  end else if (LANES == 2) begin : g_margin_two
+    assign evict_margin = {2'b0, candidate_length_q[11:4]};
+  end else begin : g_margin_three
+    assign evict_margin = 10'(({1'b0, candidate_length_q[11:3]} + 10'd2) / 10'd3);
+  end
+
   always_ff @(posedge clk) begin
     last_word_q <= candidate_offset_q[15:2] + {4'b0, candidate_length_q[11:2]} - {13'b0, ~candidate_misaligned};
-    evict_limit_q <= 10'd1018 - {3'b0, candidate_length_q[11:5]};
+    evict_limit_q <= 10'd1018 - evict_margin;
     descriptor_bad_q <= candidate_mask_q == '0 || candidate_length_q[2:0] != 3'd0 || candidate_length_q < 12'd64 || candidate_length_q > 12'd2048;
   end
 
@@ -252,14 +265,68 @@ module scheduler (
   assign pop = act_bad | act_stale | act_timeout | act_start;
 
   // PASS BEATS
+  logic fill_hold;
+
   assign forward = state_q == STREAM && beat_valid && !remaining_zero_q;
-  assign filler = state_q == FILL;
+  assign filler = state_q == FILL && !fill_hold;
   assign pass_beat = forward | filler;
   assign pass_end = pass_beat & remaining_one_q;
 
   assign stream_end = state_q == STREAM && beat_valid && beat_last;
   assign fill_needed = !remaining_zero_q && !remaining_one_q;
-  assign pass_complete = (stream_end && !fill_needed) || (state_q == FILL && remaining_one_q);
+  assign pass_complete = (stream_end && !fill_needed) || (filler && remaining_one_q);
+
+  // BEAT PACING
+  // With fewer lanes the partitions take a beat in two cycles, so two lanes
+  // need a free cycle after every beat and three lanes one after three beats
+  // in a row. Every beat in the input register counts, discarded ones too.
+  // The estimate stream also gets a free cycle at the start of its second
+  // half, because a correlator cycle must not hold samples of both halves.
+  // Zero beats that fill a short stream keep the rate alone, because the sums
+  // of a short estimate stream are not used.
+  logic rep_hold;
+
+  if (LANES == 4) begin : g_pace_free
+    assign fill_hold = 1'b0;
+    assign rep_hold = 1'b0;
+  end else begin : g_pace_lanes
+    logic       taken;
+    logic [2:0] taken_q;         // beats at the input register one to three cycles ago
+    logic       run_full;
+    logic       run_was_full;
+    logic       near_half;
+
+    assign taken = beat_valid | filler;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        taken_q <= '0;
+      end else begin
+        taken_q <= {taken_q[1:0], taken};
+      end
+    end
+
+    if (LANES == 2) begin : g_two
+      assign run_full = taken;
+      assign run_was_full = taken_q[0];
+    end else begin : g_three
+      assign run_full = taken & taken_q[0] & taken_q[1];
+      assign run_was_full = &taken_q;
+    end
+
+    // Aligned, the correlator takes beat t with word t, so the free cycle
+    // goes before the half's first beat. Misaligned, it takes beat t with
+    // word t + 1, so the free cycle goes before the half's second beat.
+    assign near_half = !cmd_pass_q && state_q == STREAM && remaining_q == {1'b0, cmd_length_q[11:3]} + {9'd0, ~current_misaligned_q};
+    assign rep_hold = run_full | (taken & near_half);
+    assign fill_hold = run_was_full;
+
+    beats_paced_for_the_lanes: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      pass_beat |-> !run_was_full
+    );
+  end
+
   assign length_error = state_q == STREAM && beat_valid && beat_last != remaining_one_q && !packet_error_q;
 
   assign issue_estimate = act_start;
@@ -292,7 +359,13 @@ module scheduler (
     end
   end
 
-  assign quiet_ok = quiet_q >= 6'd2 + {5'b0, gap_extra_q};
+  // The extra word of a misaligned packet is read one edge later with fewer
+  // lanes, so its write-back needs one more idle cycle.
+  if (LANES == 4) begin : g_gap_four
+    assign quiet_ok = quiet_q >= 6'd2 + {5'b0, gap_extra_q};
+  end else begin : g_gap_lanes
+    assign quiet_ok = quiet_q >= 6'd2 + {4'b0, gap_extra_q, 1'b0};
+  end
 
   // STATE
   always_comb begin
@@ -394,7 +467,7 @@ module scheduler (
   // next rep_last, which also ends the packet, so its cancel pass is made
   // of zero beats alone.
   assign rep_opening = (state_q == OPEN && quiet_ok && !merged_q) || act_stale || act_timeout;
-  assign rep_closing = rep_valid && rep_ready_q && rep_last && !(state_q == DRAIN && drain_two_q);
+  assign rep_closing = rep_valid && rep_ready && rep_last && !(state_q == DRAIN && drain_two_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -404,7 +477,7 @@ module scheduler (
       rep_ready_q <= rep_opening | (rep_ready_q & ~rep_closing);
       if (act_stale || act_timeout) begin
         drain_two_q <= 1'b1;
-      end else if (rep_valid && rep_ready_q && rep_last) begin
+      end else if (rep_valid && rep_ready && rep_last) begin
         drain_two_q <= 1'b0;
       end
     end
@@ -478,7 +551,7 @@ module scheduler (
   end
 
   // OUTPUTS
-  assign rep_ready = rep_ready_q;
+  assign rep_ready = rep_ready_q & ~rep_hold;
   assign cmd_valid = cmd_valid_q;
   assign cmd_pass = cmd_pass_q;
   assign cmd_offset = cmd_offset_q;
@@ -505,16 +578,20 @@ module scheduler (
   assert property (@(posedge clk) disable iff (!rst_n) cmd_valid_q != '0 |-> !pass_beat);
   assert property (@(posedge clk) disable iff (!rst_n) pass_beat |-> $past(cmd_valid_q) == '0);
 
-  // Four idle cycles, or five with a misaligned packet, between the last
-  // cancel beat and the next estimate beat.
+  // Four idle cycles, or five with a misaligned packet (six with fewer
+  // lanes), between the last cancel beat and the next estimate beat.
   assert property (@(posedge clk) disable iff (!rst_n)
     pass_beat && !cmd_pass_q |->
       !$past(pass_beat && cmd_pass_q, 1) && !$past(pass_beat && cmd_pass_q, 2) && !$past(pass_beat && cmd_pass_q, 3) &&
-      !(gap_extra_q && $past(pass_beat && cmd_pass_q, 4)));
+      !(gap_extra_q && $past(pass_beat && cmd_pass_q, 4)) && !(gap_extra_q && LANES < 4 && $past(pass_beat && cmd_pass_q, 5)));
 
   // The cancel stream is open by the 53rd cycle after the last estimate beat,
-  // so its first beat reaches the input register within 54.
+  // so its first beat reaches the input register within 54. With fewer lanes
+  // the sums come up to three cycles later, and the bound is three cycles
+  // longer.
+  localparam logic [5:0] QUIET_LIMIT = (LANES == 4) ? 6'd52 : 6'd55;
+
   assert property (@(posedge clk) disable iff (!rst_n)
-    !packet_error_q && (state_q == COLLECT || state_q == ESTIMATE || (state_q == OPEN && cmd_pass_q)) |-> quiet_q <= 6'd52);
+    !packet_error_q && (state_q == COLLECT || state_q == ESTIMATE || (state_q == OPEN && cmd_pass_q)) |-> quiet_q <= QUIET_LIMIT);
 
 endmodule

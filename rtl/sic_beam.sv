@@ -1,6 +1,10 @@
 // Beam partition: window, lanes and read-modify-write for one beam.
+`ifndef SIC_LANES
+`define SIC_LANES 4
+`endif
+
 module sic_beam #(
-  parameter int LANES = 4
+  parameter int LANES = `SIC_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -56,6 +60,10 @@ module sic_beam #(
   // PASS CONTROL
   logic                   beat_valid;
   logic                   beat_accept;
+  logic                   lane_beat;
+  logic                   group_valid;
+  logic                   term_head;
+  logic                   correlator_group;
   logic                   command;
   logic [15:0]            phase;
   logic [23:0]            step;
@@ -87,7 +95,9 @@ module sic_beam #(
   logic                   second_output;
   logic                   hold_block;
 
-  pass_control u_pass_control (
+  pass_control #(
+    .LANES (LANES)
+  ) u_pass_control (
     .clk                 (clk),
     .reset_n             (reset_n),
     .scan_en             (scan_en),
@@ -103,15 +113,18 @@ module sic_beam #(
     .stat_saturated      (stat_saturated),
     .beat_valid          (beat_valid),
     .beat_accept         (beat_accept),
+    .lane_beat           (lane_beat),
     .command             (command),
     .phase               (phase),
     .step                (step),
+    .group_valid         (group_valid),
     .rotator_enable      (rotator_enable),
     .product_enable      (product_enable),
     .term_enable         (term_enable),
     .scale_one           (scale_one),
     .scale_two           (scale_two),
     .scale_negative      (scale_negative),
+    .term_head           (term_head),
     .read_request        (read_request),
     .read_cancel         (read_cancel),
     .read_address        (read_address),
@@ -123,6 +136,7 @@ module sic_beam #(
     .window_bank         (window_bank),
     .window_offset       (window_offset),
     .bank_saturated      (bank_saturated),
+    .correlator_group    (correlator_group),
     .lane_load           (lane_load),
     .lane_product_enable (lane_product_enable),
     .accumulate_enable   (accumulate_enable),
@@ -138,13 +152,14 @@ module sic_beam #(
   );
 
   // REPLICA LANES
+  logic [3:0][15:0]       beat_sample;
+  logic [3:0][15:0]       beat_angle;
   logic [LANES-1:0][15:0] lane_sample;
   logic [LANES-1:0][15:0] lane_angle;
   logic [LANES-1:0][31:0] term;
+  logic [3:0][31:0]       beat_term;
 
-  replica_input #(
-    .LANES (LANES)
-  ) u_replica_input (
+  replica_input u_replica_input (
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
@@ -152,20 +167,65 @@ module sic_beam #(
     .rep_data      (rep_data),
     .beat_accept   (beat_accept),
     .beat_valid_q  (beat_valid),
-    .lane_sample_q (lane_sample)
+    .lane_sample_q (beat_sample)
   );
 
-  phase_ramp #(
-    .LANES (LANES)
-  ) u_phase_ramp (
+  phase_ramp u_phase_ramp (
     .clk          (clk),
     .scan_en      (scan_en),
     .command      (command),
     .phase        (phase),
     .step         (step),
     .beat_accept  (beat_accept),
-    .lane_angle_q (lane_angle)
+    .lane_angle_q (beat_angle)
   );
+
+  // With fewer lanes than positions a beat goes through the lanes in two
+  // groups, and its terms are gathered again before the word alignment.
+  if (LANES == 4) begin : g_whole_beats
+    assign lane_sample = beat_sample;
+    assign lane_angle = beat_angle;
+    assign group_valid = 1'b0;
+    assign beat_term = term;
+  end else begin : g_split_beats
+    logic [3:0][31:0]       beat_pair;
+    logic [LANES-1:0][31:0] lane_pair;
+
+    for (genvar position = 0; position < 4; position++) begin : g_position
+      assign beat_pair[position] = {beat_angle[position], beat_sample[position]};
+    end
+
+    lane_serializer #(
+      .LANES (LANES),
+      .WIDTH (32)
+    ) u_replica_serializer (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .scan_en     (scan_en),
+      .beat_valid  (lane_beat),
+      .beat        (beat_pair),
+      .group_valid (group_valid),
+      .lane_valid  (),
+      .group       (lane_pair)
+    );
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign lane_angle[lane] = lane_pair[lane][31:16];
+      assign lane_sample[lane] = lane_pair[lane][15:0];
+    end
+
+    term_gather #(
+      .LANES (LANES)
+    ) u_term_gather (
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .scan_en    (scan_en),
+      .group_load (term_enable),
+      .beat_head  (term_head),
+      .term       (term),
+      .beat_term  (beat_term)
+    );
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [31:0] rotated;
@@ -195,26 +255,24 @@ module sic_beam #(
   // ALIGNMENT
   logic [127:0]           bank_term;
   logic [3:0][127:0]      read_data;
-  logic [LANES-1:0][31:0] window_lanes;
-  logic [LANES-1:0][31:0] replica_lanes;
+  logic [3:0][31:0]       window_positions;
+  logic [3:0][31:0]       replica_positions;
 
-  word_align #(
-    .LANES (LANES)
-  ) u_word_align (
+  word_align u_word_align (
     .clk           (clk),
     .scan_en       (scan_en),
     .term_event    (term_event),
     .term_first    (term_first),
     .term_extra    (term_extra),
     .term_offset   (term_offset),
-    .term          (term),
+    .term          (beat_term),
     .bank_term     (bank_term),
     .window_event  (window_event),
     .window_bank   (window_bank),
     .window_offset (window_offset),
     .read_data     (read_data),
-    .window_lanes  (window_lanes),
-    .replica_lanes (replica_lanes)
+    .window_lanes  (window_positions),
+    .replica_lanes (replica_positions)
   );
 
   // WINDOW BANKS
@@ -246,20 +304,84 @@ module sic_beam #(
   end
 
   // CORRELATOR
+  logic [LANES-1:0][31:0] window_lanes;
+  logic [LANES-1:0][31:0] replica_lanes;
+  logic                   correlator_load;
+  logic [LANES-1:0]       lane_accumulate;
+  logic [LANES-1:0][13:0] lane_start_value;
   logic [LANES-1:0][43:0] in_phase_sum;
   logic [LANES-1:0][43:0] in_phase_carry;
   logic [LANES-1:0][43:0] quadrature_sum;
   logic [LANES-1:0][43:0] quadrature_carry;
 
+  if (LANES == 4) begin : g_whole_correlator
+    assign window_lanes = window_positions;
+    assign replica_lanes = replica_positions;
+    assign correlator_load = lane_load;
+    assign correlator_group = 1'b0;
+    assign lane_accumulate = {LANES{accumulate_enable}};
+    assign lane_start_value = {LANES{start_value}};
+  end else begin : g_split_correlator
+    // A lane adds only the groups in which it holds a sample, and a half
+    // always starts with a whole group.
+    logic [3:0][63:0]       beat_pair;
+    logic [LANES-1:0][63:0] lane_pair;
+    logic [LANES-1:0]       lane_valid;
+    logic [LANES-1:0]       input_valid_q;
+    logic [LANES-1:0]       product_valid_q;
+
+    for (genvar position = 0; position < 4; position++) begin : g_position
+      assign beat_pair[position] = {window_positions[position], replica_positions[position]};
+    end
+
+    lane_serializer #(
+      .LANES (LANES),
+      .WIDTH (64)
+    ) u_correlator_serializer (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .scan_en     (scan_en),
+      .beat_valid  (lane_load),
+      .beat        (beat_pair),
+      .group_valid (correlator_group),
+      .lane_valid  (lane_valid),
+      .group       (lane_pair)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        input_valid_q <= '0;
+        product_valid_q <= '0;
+      end else begin
+        input_valid_q <= lane_valid & {LANES{correlator_group}};
+        product_valid_q <= input_valid_q;
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign window_lanes[lane] = lane_pair[lane][63:32];
+      assign replica_lanes[lane] = lane_pair[lane][31:0];
+      assign lane_start_value[lane] = (lane == 0) ? start_value : 14'd0;
+    end
+
+    assign correlator_load = correlator_group;
+    assign lane_accumulate = {LANES{accumulate_enable}} & product_valid_q;
+
+    half_starts_with_whole_group: assert property (
+      @(posedge clk) disable iff (!reset_n)
+      accumulate_enable && accumulate_start |-> &product_valid_q
+    );
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_correlator
     correlator u_correlator (
       .clk                (clk),
       .scan_en            (scan_en),
-      .load               (lane_load),
+      .load               (correlator_load),
       .product_enable     (lane_product_enable),
-      .accumulate_enable  (accumulate_enable),
+      .accumulate_enable  (lane_accumulate[lane]),
       .accumulate_start   (accumulate_start),
-      .start_value        (start_value),
+      .start_value        (lane_start_value[lane]),
       .window             (window_lanes[lane]),
       .replica            (replica_lanes[lane]),
       .in_phase_sum_q     (in_phase_sum[lane]),

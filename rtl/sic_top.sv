@@ -1,5 +1,11 @@
 // Six-beam joint interference canceller.
-module sic_top (
+`ifndef SIC_LANES
+`define SIC_LANES 4
+`endif
+
+module sic_top #(
+  parameter int LANES = `SIC_LANES
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         axi_rst_n,
@@ -191,7 +197,9 @@ module sic_top (
   );
 
   // SCHEDULER
-  scheduler u_scheduler (
+  scheduler #(
+    .LANES (LANES)
+  ) u_scheduler (
     .clk                 (clk),
     .rst_n               (core_reset_n),
     .enable              (enable),
@@ -303,7 +311,9 @@ module sic_top (
   end
 
   // BEAM PARTITIONS
-  sic_beam u_beam_0 (
+  sic_beam #(
+    .LANES (LANES)
+  ) u_beam_0 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -334,7 +344,9 @@ module sic_top (
     .stat_saturated (beam_stat_saturated[0])
   );
 
-  sic_beam u_beam_1 (
+  sic_beam #(
+    .LANES (LANES)
+  ) u_beam_1 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -365,7 +377,9 @@ module sic_top (
     .stat_saturated (beam_stat_saturated[1])
   );
 
-  sic_beam u_beam_2 (
+  sic_beam #(
+    .LANES (LANES)
+  ) u_beam_2 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -396,7 +410,9 @@ module sic_top (
     .stat_saturated (beam_stat_saturated[2])
   );
 
-  sic_beam u_beam_3 (
+  sic_beam #(
+    .LANES (LANES)
+  ) u_beam_3 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -427,7 +443,9 @@ module sic_top (
     .stat_saturated (beam_stat_saturated[3])
   );
 
-  sic_beam u_beam_4 (
+  sic_beam #(
+    .LANES (LANES)
+  ) u_beam_4 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -458,7 +476,9 @@ module sic_top (
     .stat_saturated (beam_stat_saturated[4])
   );
 
-  sic_beam u_beam_5 (
+  sic_beam #(
+    .LANES (LANES)
+  ) u_beam_5 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),

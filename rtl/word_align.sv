@@ -1,7 +1,5 @@
 // Offset alignment between the lanes and the window words, with a one-word hold each way.
-module word_align #(
-  parameter int LANES = 4
-) (
+module word_align (
   input  logic                   clk,
   input  logic                   scan_en,
 
@@ -10,7 +8,7 @@ module word_align #(
   input  logic                   term_first,        // first word of the packet
   input  logic                   term_extra,        // word after the last beat
   input  logic [1:0]             term_offset,       // offset mod 4
-  input  logic [LANES-1:0][31:0] term,              // lane order, beat of this read
+  input  logic [3:0][31:0]       term,              // lane order, beat of this read
   output logic [127:0]           bank_term,         // word order
 
   // WINDOW TOWARD THE LANES
@@ -18,8 +16,8 @@ module word_align #(
   input  logic [3:0]             window_bank,       // one-hot bank of that read
   input  logic [1:0]             window_offset,
   input  logic [3:0][127:0]      read_data,
-  output logic [LANES-1:0][31:0] window_lanes,
-  output logic [LANES-1:0][31:0] replica_lanes
+  output logic [3:0][31:0]       window_lanes,
+  output logic [3:0][31:0]       replica_lanes
 );
 
   logic hold_clk;
@@ -43,8 +41,8 @@ module word_align #(
   // The previous beat's lanes complete a word that straddles two beats. The
   // second hold keeps one beat more for the estimate, whose window lanes of a
   // beat are only complete when the next word has been read.
-  logic [LANES-1:0][31:0] previous_term_q;
-  logic [LANES-1:0][31:0] earlier_term_q;
+  logic [3:0][31:0] previous_term_q;
+  logic [3:0][31:0] earlier_term_q;
 
   always_ff @(posedge hold_clk) begin
     previous_term_q <= term;
@@ -89,7 +87,7 @@ module word_align #(
   assign window_sequence = {window_word, previous_word_q, 32'd0};
   assign window_start = (window_offset == 2'd0) ? 3'd4 : {1'b0, window_offset};
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign window_lanes[lane] = window_sequence[window_start + 3'(lane)];
     assign replica_lanes[lane] = (window_offset == 2'd0) ? previous_term_q[lane] : earlier_term_q[lane];
   end
