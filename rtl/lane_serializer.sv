@@ -3,13 +3,13 @@ module lane_serializer #(
   parameter int LANES = 2,
   parameter int WIDTH = 32
 ) (
-  input  logic                   clk,
-  input  logic                   reset_n,
-  input  logic                   scan_en,
-  input  logic                   beat_valid,         // a beat is at the input in this cycle only
-  input  logic [3:0][WIDTH-1:0]  beat,
-  output logic                   group_valid,
-  output logic [LANES-1:0]       lane_valid,
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       scan_en,
+  input  logic                       beat_valid,   // a beat is at the input in this cycle only
+  input  logic [3:0][WIDTH-1:0]      beat,
+  output logic                       group_valid,
+  output logic [LANES-1:0]           lane_valid,
   output logic [LANES-1:0][WIDTH-1:0] group
 );
 
@@ -19,9 +19,9 @@ module lane_serializer #(
   // complete one cycle after it arrived.
   localparam int SPILL = 4 - LANES;
 
-  logic [1:0] tail_q;            // lanes taken by the previous beat's tail
-  logic [1:0] tail_next;
-  logic       previous_clk;
+  logic [1:0]            tail_q;        // lanes taken by the previous beat's tail
+  logic [1:0]            tail_next;
+  logic                  previous_clk;
   logic [3:0][WIDTH-1:0] previous_q;
 
   assign tail_next = beat_valid ? tail_q + 2'(SPILL) : 2'd0;

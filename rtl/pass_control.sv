@@ -195,7 +195,7 @@ module pass_control #(
     assign group_cancel_q = '0;
   end else begin : g_group_lanes
     // Groups move through the lanes one a cycle. The first group of a beat
-    // is at stage 0 with the beat, and the beat's pass follows its tail.
+    // is at stage 0 with the beat, and its word is read after the second.
     logic group_cancel;
 
     assign group_cancel = tag_valid_q[0] ? tag_cancel_q[0] : tag_cancel_q[1];

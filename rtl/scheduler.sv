@@ -284,19 +284,22 @@ module scheduler #(
   // half, because a correlator cycle must not hold samples of both halves.
   // Zero beats that fill a short stream keep the rate alone, because the sums
   // of a short estimate stream are not used.
-  logic rep_hold;
+
+  logic rep_ready_out;
 
   if (LANES == 4) begin : g_pace_free
     assign fill_hold = 1'b0;
-    assign rep_hold = 1'b0;
+    assign rep_ready_out = rep_ready_q;
   end else begin : g_pace_lanes
     logic       taken;
-    logic [2:0] taken_q;         // beats at the input register one to three cycles ago
-    logic       run_full;
+    logic [2:0] taken_q;         // beats in the input register one to three cycles ago
     logic       run_was_full;
-    logic       near_half;
+    logic       accepted;
+    logic       hold_next;
+    logic       ready_q;
 
     assign taken = beat_valid | filler;
+    assign accepted = rep_valid & rep_ready;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -306,19 +309,55 @@ module scheduler #(
       end
     end
 
-    if (LANES == 2) begin : g_two
-      assign run_full = taken;
-      assign run_was_full = taken_q[0];
-    end else begin : g_three
-      assign run_full = taken & taken_q[0] & taken_q[1];
-      assign run_was_full = &taken_q;
-    end
-
     // Aligned, the correlator takes beat t with word t, so the free cycle
     // goes before the half's first beat. Misaligned, it takes beat t with
-    // word t + 1, so the free cycle goes before the half's second beat.
-    assign near_half = !cmd_pass_q && state_q == STREAM && remaining_q == {1'b0, cmd_length_q[11:3]} + {9'd0, ~current_misaligned_q};
-    assign rep_hold = run_full | (taken & near_half);
+    // word t + 1, so the free cycle goes before the half's second beat. The
+    // mark is only met inside an estimate stream, which no other state
+    // interrupts before the count has passed it.
+    logic [9:0] half_mark_q;     // beats still owed when the free cycle is due
+    logic       at_mark_next;
+    logic       at_mark_q;
+
+    always_ff @(posedge clk) begin
+      if (issue_estimate) begin
+        half_mark_q <= {1'b0, candidate_length_q[11:3]} + {9'd0, ~candidate_misaligned};
+      end
+    end
+
+    always_comb begin
+      at_mark_next = at_mark_q;
+      if (issue_estimate || issue_cancel) begin
+        at_mark_next = 1'b0;
+      end else if (pass_beat) begin
+        at_mark_next = !cmd_pass_q && remaining_q - 10'd1 == half_mark_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      at_mark_q <= at_mark_next;
+    end
+
+    // The ready for the next cycle is registered, because rep_ready leaves
+    // the chip. A beat accepted now is in the input register then. Zero
+    // beats need no term here, because rep_ready_q is low while they fill
+    // a stream and for two cycles after.
+    if (LANES == 2) begin : g_two
+      assign run_was_full = taken_q[0];
+      assign hold_next = accepted;
+    end else begin : g_three
+      assign run_was_full = &taken_q;
+      assign hold_next = accepted & ((taken & taken_q[0]) | at_mark_next);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_q <= 1'b0;
+      end else begin
+        ready_q <= (rep_opening | (rep_ready_q & ~rep_closing)) & ~hold_next;
+      end
+    end
+
+    assign rep_ready_out = ready_q;
     assign fill_hold = run_was_full;
 
     beats_paced_for_the_lanes: assert property (
@@ -551,7 +590,7 @@ module scheduler #(
   end
 
   // OUTPUTS
-  assign rep_ready = rep_ready_q & ~rep_hold;
+  assign rep_ready = rep_ready_out;
   assign cmd_valid = cmd_valid_q;
   assign cmd_pass = cmd_pass_q;
   assign cmd_offset = cmd_offset_q;

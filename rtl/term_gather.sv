@@ -15,10 +15,10 @@ module term_gather #(
   // serializer sent them, so the same count of tail lanes follows them here.
   localparam int SPILL = 4 - LANES;
 
-  logic [1:0] tail_q;
-  logic [1:0] term_tail_q;       // tail lanes of the group in term
-  logic [1:0] held_tail_q;       // tail lanes of the group in held_q
-  logic       held_clk;
+  logic [1:0]             tail_q;
+  logic [1:0]             term_tail_q;   // tail lanes of the group in term
+  logic [1:0]             held_tail_q;   // tail lanes of the group in held_q
+  logic                   held_clk;
   logic [LANES-1:0][31:0] held_q;
 
   always_ff @(posedge clk) begin
