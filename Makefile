@@ -4,6 +4,12 @@ SHELL := /bin/bash
 
 BUILD     := build
 NUM_CORES ?= 4
+
+# Lanes per beam. A count other than the planned four builds in its own folder.
+LANES ?= 4
+ifneq ($(LANES),4)
+BUILD := build/lanes_$(LANES)
+endif
 export NUM_CORES
 
 include tools/tools.mk
@@ -74,7 +80,7 @@ $(BUILD)/sic_top/gds.sum: $(BUILD)/sic_beam/final.gds
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl report.tcl scan.tcl spares.tcl $(1).tcl) $(wildcard $(FLOW_DIR)/$(1)_*.tcl) $(LAYOUT_HOOKS)
 LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
 
-.PHONY: all ci place route routed-checks signoff synth views routed-views pictures routed-pictures early bench mutants checks check-fault equivalence clean FORCE
+.PHONY: all ci place route routed-checks signoff synth views routed-views pictures routed-pictures early bench bench-lanes-fault mutants checks check-fault equivalence clean FORCE
 all: place views checks pictures
 
 # What CI runs on every landing: both levels through the ECO stage and GDS,
@@ -118,7 +124,7 @@ stage_env = DESIGN_NAME=$(1) SDC_FILE=$(SDC_$(1)) HOLD_SDC_FILE=$(HOLD_SDC_$(1))
 synth-%: $(BUILD)/%/synth.v ;
 
 $(BUILD)/%/synth.sum: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_$*) tools/synth.tcl $(SLOW_MACRO_LIBS_$*),$* $(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_SETUP_UNCERTAINTY_$*))
+	$(call stamp,$(RTL_FILES) $(SDC_$*) tools/synth.tcl $(SLOW_MACRO_LIBS_$*),$* $(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_SETUP_UNCERTAINTY_$*) LANES=$(LANES) $(SYNTH_BY_MODULE))
 
 $(BUILD)/sic_top/synth.sum: $(VIEWS)/sic_beam_slow.lib
 $(BUILD)/sic_top/floorplan.sum: $(VIEWS)/sic_beam_fast.lib
@@ -131,8 +137,14 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	SYNTH_THREADS=$(NUM_CORES) SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SLOW_MACRO_LIBS_$*)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEFS="$(call LEFS,$*)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_$*) \
-	SYNTH_SETUP_UNCERTAINTY="$(SYNTH_SETUP_UNCERTAINTY_$*)" \
-	$(SYNTHESIZE) $(call run,$(@D)/logs/synth.log)
+	SYNTH_SETUP_UNCERTAINTY="$(SYNTH_SETUP_UNCERTAINTY_$*)" SYNTH_DEFINES="SIC_LANES=$(LANES)" \
+	SYNTH_BY_MODULE="$(SYNTH_BY_MODULE)" $(SYNTHESIZE) $(call run,$(@D)/logs/synth.log)
+
+# Cells of each unit, from a synthesis that keeps every module's border but
+# optimizes across it. The top's also needs the partition's views.
+modules-%: FORCE
+	@$(MAKE) --no-print-directory synth-$* BUILD=$(BUILD)/modules VIEWS=$(VIEWS) SYNTH_BY_MODULE=1
+	@python3 scripts/module_cells.py $(BUILD)/modules/$*/synth.v $*
 
 # LAYOUT STAGES
 # floorplan: outline, scan swap, macros, pins, taps and power grid
@@ -338,8 +350,60 @@ vt-fault: $(BUILD)/sic_beam/final.odb
 early-%: $(BUILD)/%/detail.odb views routed-views
 	signoff run signoff/$*.toml -j $(NUM_CORES) --early $(BUILD)/$*/detail.def --out $(BUILD)/signoff/$*.early
 
+ifeq ($(LANES),4)
 bench-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+else
+# Another lane count is defined for the simulator, because the bench may not
+# override the design's parameters. The bench is built with Verilator, the
+# simulator of the sign-off bench, because the project's simulator fails the
+# exact run even at four lanes (run L1). Every run of the design's bench list
+# must end with BENCH PASS and print no BENCH FAIL. BENCH_RTL and BENCH_RUNS
+# take another copy of the RTL and a single run, for the fault run below.
+BENCH_DIR  = $(BUILD)/bench/$*
+BENCH_RTL ?= rtl
+BENCH_RUNS ?=
+
+bench-%: FORCE
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    designs/$*.json | sed 's#^rtl/#$(BENCH_RTL)/#' > $(BENCH_DIR)/files.f
+	@if [ -n "$(BENCH_RUNS)" ]; then echo "$(BENCH_RUNS)"; else \
+	    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$*.json; \
+	 fi > $(BENCH_DIR)/runs.txt
+	@echo "bench $* at $(LANES) lanes: building"
+	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module sic_top_tb \
+	    -DSIC_LANES=$(LANES) --timescale 1ns/1ps -Mdir $(BENCH_DIR)/obj -j $(NUM_CORES) \
+	    $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL) -f $(BENCH_DIR)/files.f \
+	    $(call run,$(BENCH_DIR)/build.log)
+	@failed=0; \
+	while read -r plusargs; do \
+	    name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); \
+	    $(BENCH_DIR)/obj/Vsic_top_tb $$plusargs +period_ns=0.7407 > $(BENCH_DIR)/$$name.log 2>&1 < /dev/null; \
+	    if grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$name.log; then \
+	        echo "PASS  $$plusargs"; \
+	    else \
+	        echo "FAIL  $$plusargs"; grep -m 5 "BENCH FAIL\|Assertion\|rror" $(BENCH_DIR)/$$name.log; failed=1; \
+	    fi; \
+	    grep "^FIGURE" $(BENCH_DIR)/$$name.log || true; \
+	done < $(BENCH_DIR)/runs.txt; \
+	if [ $$failed -eq 0 ]; then echo "bench $* at $(LANES) lanes passed"; else echo "bench $* at $(LANES) lanes failed"; exit 1; fi
+endif
+
+# A copy of the RTL whose scheduler sends beats at the four-lane rate, and
+# no longer checks its own pacing, must fail the two-lane workload run.
+bench-lanes-fault: FORCE
+	@rm -rf $(BUILD)/lanes_fault
+	@mkdir -p $(BUILD)/lanes_fault/rtl
+	@cp rtl/*.sv $(BUILD)/lanes_fault/rtl/
+	@sed -i -e 's/assign hold_next = accepted;/assign hold_next = 1'"'"'b0;/' \
+	    -e 's/pass_beat |-> !run_was_full/1'"'"'b1/' $(BUILD)/lanes_fault/rtl/scheduler.sv
+	@if cmp -s rtl/scheduler.sv $(BUILD)/lanes_fault/rtl/scheduler.sv; then echo "FAIL  the fault was not planted"; exit 1; fi
+	@if $(MAKE) --no-print-directory bench-sic_top LANES=2 BUILD=$(BUILD)/lanes_fault BENCH_RTL=$(BUILD)/lanes_fault/rtl \
+	    BENCH_RUNS="+test=workload" > $(BUILD)/lanes_fault/bench.log 2>&1; then \
+	    echo "FAIL  the two-lane bench passed beats at the four-lane rate"; exit 1; fi
+	@grep -m 3 "^FAIL\|BENCH FAIL\|Assertion" $(BUILD)/lanes_fault/bench.log
+	@echo "PASS  the two-lane bench fails on beats at the four-lane rate"
 
 mutants-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.mutants
