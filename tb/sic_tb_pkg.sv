@@ -11,7 +11,16 @@ package sic_tb_pkg;
   localparam real CLEAN_GAIN_HIGH = 160.0;
   localparam real CLEAN_RESIDUAL_TURNS = 0.5;   // times 1/L turns a sample
   localparam int CLEAN_LEVEL = 90;              // I and Q of a clean replica sample
-  localparam int PACKET_CYCLES_LIMIT = 576;
+  // LANES
+  // The lane count of the design under test, 4 unless the build defines
+  // SIC_LANES. The packet time at L = 1,024 follows Plan, 'Lane count'.
+`ifdef SIC_LANES
+  localparam int LANES = `SIC_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+  localparam int PACKET_CYCLES_LIMIT = (LANES == 4) ? 576 : (LANES == 3) ? 746 : 1088;
+  localparam int CANCEL_START_LIMIT = (LANES == 4) ? 54 : 57;
 
   // SIZES
   localparam int BEAMS = 6;

@@ -698,7 +698,7 @@ module sic_top_tb;
     span = pkt_estimate_first[ids[9]] - pkt_estimate_first[ids[0]];
     $display("FIGURE packet_cycles %0d", (span + 8) / 9);
     if ((span + 8) / 9 > PACKET_CYCLES_LIMIT) begin
-      $display("packet_cycles %0d is above the limit of %0d", (span + 8) / 9, PACKET_CYCLES_LIMIT);
+      fail($sformatf("packet_cycles %0d is above the limit of %0d at %0d lanes", (span + 8) / 9, PACKET_CYCLES_LIMIT, LANES));
     end
     finish_run(1);
   endtask

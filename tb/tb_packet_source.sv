@@ -78,11 +78,11 @@ module tb_packet_source
       return;
     end
     span = pkt_estimate_last[id] - pkt_estimate_first[id] + 1;
-    if (!stream_paused[id][0] && span > pkt_length[id] / 4 + misaligned) begin
+    if (!stream_paused[id][0] && span > (pkt_length[id] + LANES - 1) / LANES + misaligned) begin
       fail($sformatf("tag %0d: estimate stream took %0d cycles for %0d beats", pkt_tag[id], span, pkt_length[id] / 4));
     end
     span = pkt_cancel_first[id] - pkt_estimate_last[id];
-    if (!stream_paused[id][1] && pkt_cancel_delay[id] == 0 && span > 54) begin
+    if (!stream_paused[id][1] && pkt_cancel_delay[id] == 0 && span > CANCEL_START_LIMIT) begin
       fail($sformatf("tag %0d: cancel stream started %0d cycles after the last estimate beat", pkt_tag[id], span));
     end
   endfunction
