@@ -170,7 +170,18 @@ packet has two streams of L/4 beats, one for the estimate pass and one for the c
 and `rep_last` is high on the last beat of each stream. The remodulator may pause anywhere in
 a stream.
 
-The scheduler raises `rep_ready` only for a stream that it expects. If `rep_last` arrives
+The scheduler raises `rep_ready` only for a stream that it expects. With fewer than four lanes
+(Plan, 'Lane count') it also paces the stream, and `rep_ready` can fall for a cycle without a
+transfer:
+
+* With two lanes, `rep_ready` is low in the cycle after a beat was accepted.
+* With three lanes, it is low in the cycle after three beats were accepted in consecutive
+  cycles.
+* In the estimate stream, if a beat was accepted in the previous cycle, it is low before beat
+  L/8 (the first of the second half), or before beat L/8 + 1 when offset mod 4 is not 0.
+  Beats are counted from 0.
+
+If `rep_last` arrives
 before beat L/4, or is missing on beat L/4, the packet is counted in CNT_REP_ERR and the
 scheduler accepts and discards beats up to and including the next `rep_last`. An error in the
 estimate stream drops the packet in every beam: its cancel pass is run with amplitude 0, which
@@ -187,9 +198,10 @@ word and w1 = (offset + L - 1) >> 2 its last, all modulo 16,384. Differences are
 16,384 and read as signed 14-bit numbers.
 
 * Committed: w1 - C < 0. Early: w1 - C >= 0, and the scheduler waits.
-* Evicted, or too close to eviction: C - w0 > 1,024 - M, where M = (L/2 + 64) / 16 + 2 words
-  is what the beam can ingest at its highest rate while the packet is processed, plus 2 words
-  for the pipeline between the pointer and the scheduler.
+* Evicted, or too close to eviction: C - w0 > 1,024 - M, where M = (2L/lanes + 64) / 16 + 2
+  words, rounded up, is what the beam can ingest at its highest rate while the packet is
+  processed, plus 2 words for the pipeline between the pointer and the scheduler. With four
+  lanes M = (L/2 + 64) / 16 + 2.
 * The head packet starts once every masked beam is committed and none is too close to
   eviction. If one is too close, the packet is dropped and counted in CNT_STALE. If a
   masked beam has not committed the packet within WAIT_LIMIT cycles of the descriptor
@@ -200,11 +212,26 @@ word and w1 = (offset + L - 1) >> 2 its last, all modulo 16,384. Differences are
   that pauses between the streams can therefore stall the masked beams' inputs, but never
   corrupt a packet or a newer sample.
 
-Pass timing at the top input register: the estimate stream takes L/4 cycles without gaps,
-plus 1 when offset mod 4 is not 0. The cancel stream starts at most 54 cycles after the last
-estimate beat when the remodulator does not pause. The next packet's first estimate beat
-follows the last cancel beat by at least 4 cycles, plus 1 when the cancelled packet's offset
-mod 4 is not 0, because its extra word is written back last.
+Pass timing at the top input register, when the remodulator does not pause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - 4 lanes
+     - 2 or 3 lanes
+   * - Estimate stream, first beat to last beat inclusive
+     - L/4 cycles, plus 1 when offset mod 4 is not 0
+     - ceil(L/lanes) cycles at most, plus 1 when offset mod 4 is not 0
+   * - Last estimate beat to first cancel beat
+     - 54 cycles at most
+     - 57 cycles at most
+   * - Last cancel beat to the next packet's first estimate beat
+     - 4 cycles at least, plus 1 when the cancelled packet's offset mod 4 is not 0
+     - 4 cycles at least, plus 2 when the cancelled packet's offset mod 4 is not 0
+
+The extra cycles after a misaligned packet are there because its extra word is written back
+last.
 
 Registers
 ---------
@@ -402,21 +429,23 @@ inactive while `test_mode` is 1.
 `cmd_valid`, `cmd_phase` and `cmd_amplitude` on each partition's own wires. Only the masked
 beams get `cmd_valid`. The command is at the partition pins at least 2 cycles before the
 pass's first beat and is held until the pass's last beat. `rep_valid` reaches every partition
-on the same cycle. A pass has exactly L/4 beats, with gaps allowed.
+on the same cycle. A pass has exactly L/4 beats, with gaps allowed, and with fewer than four
+lanes the beats keep the pacing of Replica.
 
 Timing inside the partition, counted from the top input register of a beat (edge 0):
 
 * Edge 3, partition input register. Edge 4, lane input register. Lane j always takes replica
   sample 4t + j of beat t, unrotated. This is the same edge in all six partitions.
 * The window read for a beat is issued at a fixed edge R after edge 4, the same for both
-  passes. In the cancel pass the word is written back at R + 3, and never on an edge where
-  its bank is read.
+  passes. R is one edge later with fewer than four lanes, because a beat then leaves the
+  lanes in two cycles. In the cancel pass the word is written back at R + 3, and never on an
+  edge where its bank is read.
 * A word that straddles two beats is read when the later beat's terms reach its bank. When
   offset mod 4 is not 0, the pass has one word more than it has beats, and that word is read
-  on the edge after the last beat's word.
+  on the edge after the last beat's word, or two edges after with fewer than four lanes.
 * The correlation sums appear on `corr_valid` within 16 cycles of the last estimate beat at
   the partition pins, or 17 when offset mod 4 is not 0, because the extra word is read one
-  edge later.
+  edge later. With fewer than four lanes they are 18 and 20.
 * Ingest uses the bank slots that the pass leaves free and never waits for a pass, except
   for the eviction hold.
 

@@ -16,13 +16,15 @@ We harden one beam partition, ``sic_beam``, and place it six times under the top
 ``sic_top``. The top holds the descriptor queue, the scheduler, the replica broadcast, the joint
 estimator and the register file.
 
-=============== ============ ======================== ==================
-Level           Module       Instances                Planned cells
-=============== ============ ======================== ==================
-Beam partition  ``sic_beam`` ``u_beam_0`` to          42,000
+=============== ============ ======================== ================== ====================
+Level           Module       Instances                Planned cells      Synthesized, 4 lanes
+=============== ============ ======================== ================== ====================
+Beam partition  ``sic_beam`` ``u_beam_0`` to          42,000             46,089 (run S2)
                              ``u_beam_5``
-Top             ``sic_top``  one                      30,000 of its own
-=============== ============ ======================== ==================
+Top             ``sic_top``  one                      30,000 of its own  34,929 (run S4)
+=============== ============ ======================== ================== ====================
+
+Both levels came out larger than planned. Sizes below gives the synthesized counts by unit.
 
 Ports, numeric formats, registers and resets are fixed in Interface, and this plan refers to
 its sections by name.
@@ -122,10 +124,92 @@ At L = 1,024 the total is 256 + 1 + 54 + 256 + 1 + 4 = 572 cycles against the re
 L/2 + 64 = 576, or 2.36 million packets a second at 1.35 GHz against the required 2.34 million.
 The limit of 576 is checked by the workload run of the top testbench (see Targets).
 
+Lane count
+~~~~~~~~~~
+
 The lane count is the parameter ``LANES`` of both levels, planned at 4 and accepted from 2 to 4.
-The per-packet figure then follows 2L/lanes + 64 cycles, and the limit is restated for the
-chosen count. Only ``LANES`` = 4 is built so far, and no other value has been synthesized or
-simulated.
+Its default is the macro ``SIC_LANES``, or 4 where that is not defined, so that the testbench
+can run another count without overriding a parameter. A replica beat and a window word still
+hold four samples, so with two or three lanes each beat goes through the lanes in two cycles.
+
+* The top paces the replica with ``rep_ready``. With two lanes it takes no beat in the cycle
+  after a beat, and with three lanes none after three beats in consecutive cycles. Every beat
+  in the top input register counts, discarded ones and the zero beats that fill a short stream
+  too. Beats then reach the partitions no faster than the lanes take them.
+* The lane input register still holds the whole beat and its four angles at edge 4. The
+  broadcast keeps its 4 cycles and its equal latency in all six partitions.
+* A lane serializer behind that register gives every lane one sample a cycle. A beat takes the
+  lanes that the previous beat's last samples leave free, and its own remaining samples take
+  the first lanes of the next cycle. A beat has more samples than there are lanes, so every
+  beat spans exactly two cycles.
+* After the amplitude scaling the terms of each beat are gathered back into its four
+  positions. The word read for a beat is therefore issued one edge later than with four lanes,
+  on the same edge R for both passes and in all six partitions. The word alignment, the bank
+  slots and the write-back at R + 3 are those of four lanes.
+* In the estimate pass the aligned window samples and rotated replica go through a second
+  serializer in front of the correlator lanes. A lane adds only the cycles in which it holds a
+  sample, so the lanes take unequal shares of a half. Lane 0 therefore starts each half from
+  -(L/2) * 2^33 and the other lanes from zero, which removes the offsets of all L/2 products.
+* A correlator cycle must not hold samples of both halves. The top holds ``rep_ready`` low
+  for one cycle before the first beat of the estimate stream's second half, or before its
+  second beat when offset mod 4 is not 0, because the correlator then takes beat t with word
+  t + 1. With two lanes that cycle is free anyway.
+* The extra word of a misaligned pass is read two edges after the last beat's word instead of
+  one, so that its correlator cycle does not follow the last beat's without a gap. Its
+  write-back is one edge later too, so after a misaligned packet the next first estimate beat
+  follows the last cancel beat by 6 cycles instead of 5.
+* The correlation sums leave the partition up to 3 cycles later: one for the later read, one
+  for the second cycle of the last beat and one for the later extra word. The last estimate
+  beat is then followed by the first cancel beat within 57 cycles instead of 54.
+
+The budget below is counted at the top input register from one packet's first estimate beat to
+the next packet's, without pauses in the replica stream. With three lanes the beats come in runs
+of three, and a pass has ceil(L/12) - 1 free cycles between them, plus at most one for the
+second half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - 3 lanes
+     - 2 lanes
+   * - Estimate stream, first to last beat
+     - L/4 - 1 + ceil(L/12) at most
+     - L/2 - 2
+   * - Last estimate beat to first cancel beat
+     - 57 at most
+     - 57 at most
+   * - Cancel stream, first to last beat
+     - L/4 - 2 + ceil(L/12)
+     - L/2 - 2
+   * - Last cancel beat to the next packet's first estimate beat
+     - 4, or 6 misaligned
+     - 4, or 6 misaligned
+   * - Total at L = 1,024
+     - 743
+     - 1,083
+   * - Limit at L = 1,024, from 2L/lanes + 64
+     - 746
+     - 1,088
+
+At L = 1,024 with three lanes each half of 128 beats makes 43 runs with 42 free cycles, and
+one free cycle lies between the halves, so each stream takes 340 cycles from its first beat to
+its last. The total is 340 + 57 + 340 + 6 = 743 cycles. With two lanes it is 510 + 57 + 510 + 6
+= 1,083. The specification's figure 2L/3 + 64 is 746.7 cycles at three lanes. The bench's
+figure is a whole number of cycles, rounded up from the mean spacing, so we hold it to 746.
+
+=========== ============================ ============================
+Lanes       Limit at L = 1,024 (cycles)  Packets a second at 1.35 GHz
+=========== ============================ ============================
+4           576                          2.34 million
+3           746                          1.81 million
+2           1,088                        1.24 million
+=========== ============================ ============================
+
+The workload run of the top testbench prints ``FIGURE packet_cycles`` and fails above the limit
+of the lane count it was built for. Lane counts 2 and 3 pass the testbench and synthesize (runs
+L1 and L2). Only four lanes are laid out and signed off.
 
 Window
 ------
@@ -211,8 +295,9 @@ and 3).
   ``word_align`` rotates window words to the lanes, and terms back to word positions, by
   offset mod 4. A word that straddles two beats is read when the later beat's terms reach its
   bank, and the earlier beat's terms wait in a one-word hold. A misaligned pass has L/4 + 1
-  words, and the last is read on the edge after the last beat's word. Since L/2 is a multiple
-  of 4, a beat always lies wholly in one half of the packet.
+  words, and the last is read on the edge after the last beat's word (two edges after with
+  fewer lanes, see Lane count). Since L/2 is a multiple of 4, a beat always lies wholly in one
+  half of the packet.
 
 The first and last words of a packet can be partial. Positions outside the packet are written
 back unchanged and add nothing to the sums.
@@ -227,12 +312,13 @@ are these.
 
 * A beam has committed the packet when w1 - C < 0. Otherwise the packet is early, and the
   scheduler waits.
-* A beam is too close to eviction when C - w0 > 1,024 - M, where M = (L/2 + 64)/16 + 2 words.
-  The first term is what the beam can ingest at one sample every 4 cycles while the packet is
-  processed, and the 2 words cover the pipeline between the pointer and the scheduler. Taking M
-  rounded up to a whole word gives the same comparison.
-* At L = 1,024, M is 38 words, and the packet starts only if all masked beams have
-  C - w0 <= 986. A packet at offset 0 with 4,000 samples committed (C = 1,000) is dropped and
+* A beam is too close to eviction when C - w0 > 1,024 - M, where M = (2L/lanes + 64)/16 + 2
+  words. The first term is what the beam can ingest at one sample every 4 cycles while the
+  packet is processed, and the 2 words cover the pipeline between the pointer and the
+  scheduler. Taking M rounded up to a whole word gives the same comparison, so 1,024 - M is
+  1,018 - L/32 with four lanes, 1,018 - L/16 with two and 1,018 - ceil(L/24) with three.
+* At L = 1,024 with four lanes, M is 38 words, and the packet starts only if all masked beams
+  have C - w0 <= 986. A packet at offset 0 with 4,000 samples committed (C = 1,000) is dropped and
   counted in CNT_STALE.
 * A packet whose masked beams have not all committed it within WAIT_LIMIT cycles of reaching the
   head of the queue is dropped and counted in CNT_TIMEOUT.
@@ -298,6 +384,179 @@ The minimum lengths are those of Interface, 'Clocks and resets'. ``rst_n`` must 
 and 16 leave a margin of 5.
 ``axi_rst_n`` must stay low for 8 ``axi_clk`` cycles, which covers its synchronizer and a
 response channel held by a stalled master.
+
+Sizes
+-----
+
+The requirements plan about 42,000 cells a partition and 30,000 for the top's own logic, or
+about 282,000 in all. Synthesis of the four-lane RTL gives more. We keep the design as it is
+synthesized: nothing was added or left out to move a count toward its plan, and the locked
+ceilings of 84,000 and 60,000 still hold.
+
+=============== ============== ============ ======== =====
+Level           Planned        Synthesized  Over     Run
+=============== ============== ============ ======== =====
+Partition       42,000         46,089       9.7%     S2
+Top, own cells  30,000         34,929       16.4%    S4
+All levels      about 282,000  310,136      10.0%    S4
+=============== ============== ============ ======== =====
+
+The count at all levels is the sign-off command's, which takes each partition at its 45,869
+logic cells. The plan gave one figure a level and none a unit. To see where the cells are, a
+second synthesis keeps every module's border while it optimizes across them (``make
+modules-LEVEL``). It gives the same 46,089 cells for the partition, and 34,228 for the top, 2%
+below the top's flat netlist because the optimization differs at the borders.
+
+.. list-table:: Partition cells by unit, four lanes
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells
+     - Registers
+     - Share
+   * - ``cordic_rotator``
+     - 4
+     - 15,529
+     - 1,284
+     - 33.7%
+   * - ``correlator``
+     - 4
+     - 14,005
+     - 2,080
+     - 30.4%
+   * - ``amplitude_scale``
+     - 4
+     - 6,065
+     - 640
+     - 13.2%
+   * - ``window_bank``
+     - 4
+     - 4,640
+     - 1,120
+     - 10.1%
+   * - ``beam_ingest``
+     - 1
+     - 1,348
+     - 578
+     - 2.9%
+   * - ``correlation_reduce``
+     - 1
+     - 1,265
+     - 241
+     - 2.7%
+   * - ``pass_control``
+     - 1
+     - 899
+     - 339
+     - 2.0%
+   * - ``phase_ramp``
+     - 1
+     - 521
+     - 108
+     - 1.1%
+   * - ``word_align``
+     - 1
+     - 356
+     - 352
+     - 0.8%
+   * - ``replica_input``
+     - 1
+     - 195
+     - 129
+     - 0.4%
+   * - partition level (port registers, buffers and logic between units)
+     -
+     - 1,266
+     -
+     - 2.7%
+   * - Total
+     -
+     - 46,089
+     - 6,872
+     -
+
+The lanes set the partition's size. The four rotators, correlators and scalers take 35,599
+cells, 77% of the partition, and their structure is where the plan's figure fell short.
+
+* A rotator lane (3,882 cells, 321 registers) is unrolled in full. The quadrant step and each
+  of the seven stages of two micro-rotations register x, y and the residual angle, and the
+  two micro-rotations of a stage are two 18-bit add-subtract steps in series.
+* A correlator lane (3,501 cells, 520 registers) has four 16 by 16 Booth products. To fit a
+  cycle at 1.35 GHz the products and both 44-bit half sums are held in carry-save form, so 440
+  of its registers hold sum and carry pairs.
+* A scaling lane (1,516 cells) multiplies both parts of the rotated replica by the 16-bit
+  amplitude with nine Booth digits, over two cycles.
+
+.. list-table:: Top cells by unit, four lanes
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells
+     - Registers
+     - Share
+   * - ``joint_estimator``
+     - 1
+     - 19,438
+     - 2,388
+     - 56.8%
+   * - ``scheduler`` (with ``window_check``)
+     - 1
+     - 2,722
+     - 598
+     - 8.0%
+   * - ``replica_broadcast``
+     - 1
+     - 2,164
+     - 842
+     - 6.3%
+   * - ``register_file``
+     - 1
+     - 2,149
+     - 480
+     - 6.3%
+   * - ``correlation_collect``
+     - 1
+     - 1,980
+     - 780
+     - 5.8%
+   * - ``descriptor_queue``
+     - 1
+     - 1,676
+     - 1,472
+     - 4.9%
+   * - ``partition_stage``
+     - 6
+     - 1,620
+     - 1,398
+     - 4.7%
+   * - ``axi_lite_slave``
+     - 1
+     - 227
+     - 88
+     - 0.7%
+   * - ``reset_sync`` (2) and ``clock_divider``
+     - 3
+     - 9
+     - 5
+     - 0.0%
+   * - top level (port buffers and logic between units)
+     -
+     - 2,243
+     -
+     - 6.6%
+   * - Total
+     -
+     - 34,228
+     - 8,055
+     -
+
+The joint estimator is larger than the rest of the top together, and it holds the top's excess.
+It brings the 24 sums of six beams to one exponent and combines them across the mask in its own
+logic (11,380 cells), and it has a vectoring CORDIC (3,711 cells), four pipelined multipliers
+(4,053 cells), two serial dividers and the loss table. These run within the 30 cycles between
+the passes, so its datapaths are wide and parallel.
 
 Floorplan
 ---------
@@ -736,10 +995,11 @@ Target                      Value                                     Measured b
 =========================== ========================================= ==========================================
 Core clock                  740.7 ps at SS with 5% OCV, hold at FF    sign-off timing, both modes, extracted
                             too                                       parasitics
-Throughput                  L/2 + 64 cycles, 576 at L = 1,024         workload run of the top testbench
-                                                                      (``bench_packet_cycles``)
+Throughput                  2L/lanes + 64 cycles, 576 at L = 1,024    workload run of the top testbench
+                            with four lanes (Lane count)              (``bench_packet_cycles``)
 Cells                       42,000 a partition, 30,000 top, planned   synthesis report of the first netlist
-                            (locked ceilings 84,000 and 60,000)
+                            (locked ceilings 84,000 and 60,000);      (Sizes)
+                            46,089 and 34,929 synthesized
 Partition utilization       66% at the start, outline then fixed      floorplan check in CI
 Top outline                 about 2 to 1, channels at most 8 um       floorplan check in CI
 SLVT share                  at most 28% of cells                      project script on the routed netlists
