@@ -7,8 +7,9 @@ figures on every run at a fixed thread count). Slack is setup slack at SS and ho
 in ps: of the placed design for placement stages (ideal clocks, estimated wires, hold not run),
 on extracted parasitics for routed stages, and as the sign-off command read it for runs S1 to
 S4. Two figures with a slash are partition / top. F runs are flat timing of both levels with
-all six instances, S runs whole ``signoff run`` at one level in both modes, and R runs are
-the sign-off register check run alone.
+all six instances, S runs whole ``signoff run`` at one level in both modes, R runs are the
+sign-off register check run alone, and L runs build other lane counts than the planned four,
+through synthesis and the top testbench only.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +284,26 @@ the sign-off register check run alone.
      - 0 (router)
      - 57,110 and 44,739 cells, 46 and 39 spare groups
      - `p17_spare_cells.rst`
+   * - L1
+     - sic_beam
+     - synthesis and top testbench, two lanes
+     - synthesis estimate +5
+     - not read
+     - not run
+     - not run
+     - not run
+     - 29,702 cells, 4,267.6 um2; packet_cycles 1,082 (limit 1,088)
+     - `l1_lane_counts.rst`
+   * - L2
+     - sic_beam
+     - synthesis and top testbench, three lanes
+     - synthesis estimate +3
+     - not read
+     - not run
+     - not run
+     - not run
+     - 38,340 cells, 5,517.7 um2; packet_cycles 742 (limit 746)
+     - `l1_lane_counts.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,

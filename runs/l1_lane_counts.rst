@@ -1,0 +1,135 @@
+L1, L2: two and three lanes per beam
+====================================
+
+The lane count ``LANES`` now builds at 2 and 3 as well as 4 (Plan, 'Lane count'). Run L1 is
+two lanes and run L2 three. Both synthesized the partition and passed all eleven runs of the
+top testbench, including the bit-exact ``exact`` run. Neither count was laid out.
+
+Commands, from the repository's root at the commit that adds this record:
+
+* ``make synth-sic_beam LANES=2`` and ``LANES=3``, into ``build/lanes_2`` and ``build/lanes_3``
+* ``make modules-sic_beam LANES=2`` and ``LANES=3`` for the counts by unit
+* ``make bench-sic_top LANES=2`` and ``LANES=3``
+* ``make bench-lanes-fault``
+* ``make synth-sic_beam`` and ``make bench-sic_top`` at four lanes
+* the top's synthesis at each lane count with the recipe of ``synth-sic_top``, run by hand
+  with the partition's timing view of the RTL-freeze build, because the target would first lay
+  out the partition to make that view
+* ``tools/equivalence.sh`` on each four-lane netlist against the RTL of commit 99008d2,
+  taken out with ``git archive 99008d2 rtl``
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4 lanes
+     - 3 lanes (L2)
+     - 2 lanes (L1)
+   * - Partition cells, synthesized, without the 8 SRAMs
+     - 46,089
+     - 38,340
+     - 29,702
+   * - Partition registers
+     - 6,872
+     - 6,297
+     - 5,262
+   * - Partition cell area (um2)
+     - 6,562.9
+     - 5,517.7
+     - 4,267.6
+   * - Clock at synthesis, by its layout estimate
+     - met by 2 ps
+     - met by 3 ps
+     - met by 5 ps
+   * - Rotators, correlators and scalers (cells, by unit)
+     - 35,599
+     - 26,570
+     - 18,149
+   * - Top's own cells, synthesized
+     - 34,929
+     - 34,700
+     - 35,232
+   * - ``FIGURE packet_cycles`` (workload run)
+     - 568
+     - 742
+     - 1,082
+   * - Limit, from 2L/lanes + 64
+     - 576
+     - 746
+     - 1,088
+   * - Top testbench
+     - 11 of 11
+     - 11 of 11
+     - 11 of 11
+
+The four-lane figures are those of runs S2 and S4. The unit counts come from the synthesis that
+keeps the module borders (``make modules-sic_beam``), which gives the same totals as the flat
+netlists at every lane count. The top's own cells change in the scheduler's pacing alone; the
+rest of the difference is synthesis drawing the joint estimator anew, as it does for any change
+of the text. The top at two and three lanes was synthesized with the four-lane partition's
+timing view, whose ports are the same.
+
+The lane serializers and the term gathering take 763 cells at two lanes and 552 at three, and
+the pass control's group stages 26 registers more. The window banks, ingest and word alignment
+keep their registers at every lane count.
+
+Four lanes unchanged
+--------------------
+
+After the changes both levels at four lanes synthesize to netlists that are byte for byte those
+of commit 99008d2, the commit before them (and those of the main build): 46,097 cells in the
+partition with its SRAMs and 34,935 in the top with its six partitions. Equivalence of each new
+netlist with the RTL of 99008d2 was proved with ``tools/equivalence.sh`` (partition 8 boxes, top
+6 boxes, both EQUIVALENT in mode replace). The four-lane bench through the sign-off command
+passes with ``bench_packet_cycles=568``, as before.
+
+Bring-up failures
+-----------------
+
+The first two-lane workload run took every beat of the first estimate stream but its last::
+
+    BENCH FAIL cycle 35075: replica streams of tag 96 not taken within 20000 cycles
+
+The scheduler ended a stream on ``rep_valid && rep_ready_q && rep_last``. With four lanes
+``rep_ready`` is ``rep_ready_q``, but with pacing the last beat could be offered in a cycle in
+which ``rep_ready`` was held low, and the stream was closed without taking it. The stream now
+ends on the handshake itself. The four-lane netlist is the same either way.
+
+The first three-lane synthesis of the top missed the clock estimate by 177 ps on a path from
+``cmd_length_q`` through the second-half compare into ``rep_ready``, an output port with a
+330 ps budget. The compare now runs a cycle ahead, and the next cycle's ready is registered, so
+that ``rep_ready`` comes from a register as with four lanes. The top's worst path is then the
+same as at four lanes (61 ps over the estimate, ``beam_in_ready``, which layout closed in run
+P15).
+
+The project's simulator fails the ``exact`` run at every lane count, four included, where the
+sign-off bench passes it::
+
+    BENCH FAIL cycle 21223: exact packet 0: descriptor or replica streams not taken within 20000 cycles
+
+The other ten runs passed in it at two lanes. The bench at two and three lanes is therefore built
+with Verilator, the simulator of the sign-off bench (``tools/README.rst``).
+
+Fault run
+---------
+
+``make bench-lanes-fault`` copies the RTL, sets the scheduler's pacing at two lanes to nothing
+and removes its own pacing assertion, and runs the two-lane workload. It must fail, and did, on
+the partition's check that every beat fits two cycles of the lanes::
+
+    FAIL  +test=workload
+    %Error: lane_serializer.sv:66: Assertion failed in
+        sic_top_tb.dut.u_beam_0.g_split_beats.u_replica_serializer.beat_fits_two_cycles
+    PASS  the two-lane bench fails on beats at the four-lane rate
+
+Not run
+-------
+
+* No floorplan, layout or sign-off at two or three lanes. The partition outline, which RTL
+  freeze fixed for four lanes, was not derived for them.
+* Coverage and mutants of the bench were not run at two or three lanes, nor the scan shift or
+  the four-state reset run.
+* The lane-count design has not had the independent review that an architecture change gets.

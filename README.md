@@ -44,10 +44,10 @@ count.
 | Mutants caught, all and control | 85% and 70% | partition 100% and 80%; top 96.7% and 100% | S2, S4 |
 | Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; all 52 shift through the final netlists | `make scan-shift` |
 | Control outputs after reset from X | known | known from reset cycle 7 of 16 | `make reset-x` |
-| Cells, partition (planned 42,000, lock 84,000) | | 46,089 synthesized, 54,674 placed and routed | S2 |
+| Cells, partition (planned 42,000, lock 84,000) | | 46,089 synthesized, 54,674 placed and routed; by unit in Plan, 'Sizes' | S2 |
 | Cells, top of its own (planned 30,000, lock 60,000) | | 34,929 synthesized, 42,053 placed and routed; 310,136 at all levels | S4 |
 | Power at TT, sustained workload | | partition 61.8 mW; top with its six partitions 382.0 mW | S2, S4 |
-| Lanes per beam | 2 to 4 | 4 (2 and 3 not built) | |
+| Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench (packet_cycles 742 and 1,082 against 746 and 1,088) and synthesize to 38,340 and 29,702 partition cells, not laid out | L2, L1 |
 
 ## Building
 
@@ -62,6 +62,8 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 | `make signoff` | Every level from a clean checkout to GDS, the whole sign-off run of the partition and then the top, and the own scripts: checks, routed checks, equivalence, scan shift, reset run, flat timing with its budget table, clock report and IR shares. |
 | `make gds-sic_top` | Both levels to GDS, with the partition's views in between |
 | `make flat` | Flat timing of both levels at SS and FF, and the port budget table |
+| `make bench-sic_top LANES=3` | The top testbench at another lane count (2 or 3), with its own build folder `build/lanes_N`; `make synth-sic_beam LANES=3` synthesizes the partition there |
+| `make modules-sic_beam` | The partition's synthesized cells by unit |
 | `make routed-pictures` | The pictures of the final layouts in `doc/images/` |
 | `python3 model/sic_run.py depth` | The reference model's cancellation-depth study |
 
@@ -107,6 +109,7 @@ from a report, a review or a failing test.
   one cycle, a read and write accepted on one edge, cancel-stream length faults, a remodulator
   that keeps sending an old stream after a core reset (`tb/README.rst`).
 - Flat timing was not run in shift mode or at TT.
-- Only four lanes per beam are built.
-- Synthesis gives more cells than planned (46,089 in the partition against 42,000), within the
-  locked ceilings.
+- Lane counts 3 and 2 are simulated and synthesized only, with no layout or sign-off, and the
+  coverage and mutant runs were not made for them (runs L1 and L2).
+- Synthesis gives more cells than planned (46,089 in the partition against 42,000, 34,929 in the
+  top against 30,000), within the locked ceilings. The plan's Sizes section gives them by unit.
