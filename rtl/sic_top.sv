@@ -3,9 +3,7 @@
 `define SIC_LANES 4
 `endif
 
-module sic_top #(
-  parameter int LANES = `SIC_LANES
-) (
+module sic_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         axi_rst_n,
@@ -53,6 +51,10 @@ module sic_top #(
   output logic [31:0]  axi_rdata,
   output logic [1:0]   axi_rresp
 );
+
+  // Lanes per beam. The partitions take the same count from the macro, so
+  // that their instances carry no parameter.
+  localparam int LANES = `SIC_LANES;
 
   // CLOCKS AND RESETS
   logic          axi_clk;
@@ -311,9 +313,7 @@ module sic_top #(
   end
 
   // BEAM PARTITIONS
-  sic_beam #(
-    .LANES (LANES)
-  ) u_beam_0 (
+  sic_beam u_beam_0 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -344,9 +344,7 @@ module sic_top #(
     .stat_saturated (beam_stat_saturated[0])
   );
 
-  sic_beam #(
-    .LANES (LANES)
-  ) u_beam_1 (
+  sic_beam u_beam_1 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -377,9 +375,7 @@ module sic_top #(
     .stat_saturated (beam_stat_saturated[1])
   );
 
-  sic_beam #(
-    .LANES (LANES)
-  ) u_beam_2 (
+  sic_beam u_beam_2 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -410,9 +406,7 @@ module sic_top #(
     .stat_saturated (beam_stat_saturated[2])
   );
 
-  sic_beam #(
-    .LANES (LANES)
-  ) u_beam_3 (
+  sic_beam u_beam_3 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -443,9 +437,7 @@ module sic_top #(
     .stat_saturated (beam_stat_saturated[3])
   );
 
-  sic_beam #(
-    .LANES (LANES)
-  ) u_beam_4 (
+  sic_beam u_beam_4 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -476,9 +468,7 @@ module sic_top #(
     .stat_saturated (beam_stat_saturated[4])
   );
 
-  sic_beam #(
-    .LANES (LANES)
-  ) u_beam_5 (
+  sic_beam u_beam_5 (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
