@@ -127,10 +127,12 @@ The limit of 576 is checked by the workload run of the top testbench (see Target
 Lane count
 ~~~~~~~~~~
 
-The lane count is the parameter ``LANES`` of both levels, planned at 4 and accepted from 2 to 4.
-Its default is the macro ``SIC_LANES``, or 4 where that is not defined, so that the testbench
-can run another count without overriding a parameter. A replica beat and a window word still
-hold four samples, so with two or three lanes each beat goes through the lanes in two cycles.
+The lane count is set by the macro ``SIC_LANES``, or is 4 where that is not defined. It is
+planned at 4 and accepted from 2 to 4. It is the default of the partition's parameter ``LANES``
+and the top's own count, and the top's partition instances take it from the macro too, so that
+neither a testbench nor the top overrides a parameter of the partition. A replica beat and a
+window word still hold four samples, so with two or three lanes each beat goes through the
+lanes in two cycles.
 
 * The top paces the replica with ``rep_ready``. With two lanes it takes no beat in the cycle
   after a beat, and with three lanes none after three beats in consecutive cycles. Every beat

@@ -105,6 +105,15 @@ that ``rep_ready`` comes from a register as with four lanes. The top's worst pat
 same as at four lanes (61 ps over the estimate, ``beam_in_ready``, which layout closed in run
 P15).
 
+The partition's bench through the sign-off command then failed its design check, because the
+top passed its lane count to the six partitions::
+
+    fail bench/parameters: 6 overrides of the design's parameters: rtl/sic_top.sv:314 sic_beam #, ...
+
+The partition is tested through the top, so the top counts as a bench of it. The top now takes
+its count from the macro ``SIC_LANES`` as a local parameter, and its partition instances carry
+no parameter but take the same macro as their default. The four-lane netlists stayed the same.
+
 The project's simulator fails the ``exact`` run at every lane count, four included, where the
 sign-off bench passes it::
 
