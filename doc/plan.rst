@@ -729,9 +729,10 @@ their pins' load off the registers' leaves.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 97c4fa9, the last commit that changed ``rtl/``. After the freeze an
-RTL change needs a reason from a report, a review or a failing test. The outlines that the 66%
-start and the 2:1 top give for that RTL are:
+The RTL is frozen at commit 97c4fa9. The later commits to ``rtl/`` add the two- and three-lane
+configurations, and at four lanes both levels still synthesize to the same netlists, byte for
+byte (runs L1 and L2). After the freeze an RTL change needs a reason from a report, a review or
+a failing test. The outlines that the 66% start and the 2:1 top give for that RTL are:
 
 =========== ========================= ============ ============ ===========================
 Level       Die (um)                  Die (um2)    Core (um2)   Start

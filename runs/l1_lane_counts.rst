@@ -84,7 +84,12 @@ of commit 99008d2, the commit before them (and those of the main build): 46,097 
 partition with its SRAMs and 34,935 in the top with its six partitions. Equivalence of each new
 netlist with the RTL of 99008d2 was proved with ``tools/equivalence.sh`` (partition 8 boxes, top
 6 boxes, both EQUIVALENT in mode replace). The four-lane bench through the sign-off command
-passes with ``bench_packet_cycles=568``, as before.
+passes at both levels with ``bench_packet_cycles=568``, as before. Its coverage and mutant runs
+(``make mutants-sic_beam`` and ``mutants-sic_top``) give the figures of runs S2 and S4: lines
+and branches 100% and 100% in the partition and 99.4% and 98.7% in the top, mutants 100% and
+80% (control) in the partition and 96.7% and 100% in the top. The survivors are those of run
+B3, at lines that the change moved. The code of the other lane counts lies in generate branches
+that four lanes switch off, which coverage does not count.
 
 Bring-up failures
 -----------------
@@ -114,13 +119,13 @@ The partition is tested through the top, so the top counts as a bench of it. The
 its count from the macro ``SIC_LANES`` as a local parameter, and its partition instances carry
 no parameter but take the same macro as their default. The four-lane netlists stayed the same.
 
-The project's simulator fails the ``exact`` run at every lane count, four included, where the
-sign-off bench passes it::
+The project's simulator fails the ``exact`` run at two lanes and at four, where the sign-off
+bench passes it::
 
     BENCH FAIL cycle 21223: exact packet 0: descriptor or replica streams not taken within 20000 cycles
 
 The other ten runs passed in it at two lanes. The bench at two and three lanes is therefore built
-with Verilator, the simulator of the sign-off bench (``tools/README.rst``).
+with Verilator, the simulator of the sign-off bench (Tools, 'Notes').
 
 Fault run
 ---------

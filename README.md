@@ -74,10 +74,11 @@ constraints are `constraints/LEVEL_{func,shift}.sdc`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 97c4fa9, the last commit that changed `rtl/`. The outlines that
-the 66% start and the 2:1 top give are the partition's 85.104 x 233.010 um (19,830.1 um2) and
-the top's 534.544 x 267.840 um (143,172.3 um2). After the freeze an RTL change needs a reason
-from a report, a review or a failing test.
+The RTL is frozen at commit 97c4fa9. The later commits to `rtl/` add the two- and three-lane
+configurations, and at four lanes both levels still synthesize to the same netlists, byte for
+byte (runs L1 and L2). The outlines that the 66% start and the 2:1 top give are the partition's
+85.104 x 233.010 um (19,830.1 um2) and the top's 534.544 x 267.840 um (143,172.3 um2). After the
+freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
