@@ -15,3 +15,8 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 # version turns the cell models' delays and timing checks off.
 simulate       = poppy sim --threads $(NUM_CORES) --top $(1) -f $(2) $(addprefix -D ,$(3)) $(4)
 simulate_gates = poppy sim -nospecify --threads $(NUM_CORES) --top $(1) -f $(2) $(addprefix -D ,$(3)) $(4)
+
+# $(MUTANT_EQUIVALENCE) TOP PATCH FOLDER LIBS RESETS RESET_CYCLES FILES proves
+# the RTL with PATCH applied equal to the RTL after a reset, under the harness
+# TOP among FILES.
+MUTANT_EQUIVALENCE = bash tools/mutant_equivalence.sh
