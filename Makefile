@@ -463,6 +463,40 @@ equivalence-%: $(BUILD)/%/final.odb
 	@$(EQUIVALENCE) $* $(BUILD)/$*/final.v $(BUILD)/$*/stages $(BUILD)/$*/equivalence \
 	    "$(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS_$*)" "$(BLACKBOXES_$*)" "$(ASYNC_RESETS_$*)" $(RTL_FILES)
 
+# MUTANT PROOFS
+# Survivors that no port can show are proved equal to the design under the
+# rules of Interface that hide them: resets of at least 3 edges, the pass
+# command 2 cycles ahead of its first beat and held through the pass, and sums
+# that stay still while the estimator runs. The fault run proves a mutant that
+# the bench catches, which must fail.
+PROOF_DIR       := $(BUILD)/proofs
+PROOF_LIBS      := $(SLOW_CELL_LIBS) $(SRAM_LIB)
+PROOFS_BEAM     := pass_control_251_read_offset pass_control_396_lane_valid_reset pass_control_534_saturated_reset
+PROOFS_TOP      := joint_estimator_91_sum_valid
+PROOF_TOP_beam  := beam_proof_harness
+PROOF_TOP_top   := estimator_proof_harness
+
+.PHONY: mutant-proofs mutant-proof-fault
+mutant-proofs: $(addprefix mutant-proof-,$(PROOFS_BEAM) $(PROOFS_TOP))
+
+$(addprefix mutant-proof-,$(PROOFS_BEAM)): mutant-proof-%:
+	@echo "mutant proof $*"
+	@$(MUTANT_EQUIVALENCE) $(PROOF_TOP_beam) tests/mutants/$*.patch $(PROOF_DIR)/$* "$(PROOF_LIBS)" rst_n 24 \
+	    $(RTL_FILES) tests/mutants/$(PROOF_TOP_beam).sv
+
+$(addprefix mutant-proof-,$(PROOFS_TOP)): mutant-proof-%:
+	@echo "mutant proof $*"
+	@$(MUTANT_EQUIVALENCE) $(PROOF_TOP_top) tests/mutants/$*.patch $(PROOF_DIR)/$* "$(PROOF_LIBS)" rst_n 4 \
+	    $(RTL_FILES) tests/mutants/$(PROOF_TOP_top).sv
+
+mutant-proof-fault:
+	@$(MUTANT_EQUIVALENCE) $(PROOF_TOP_beam) tests/mutants/pass_control_100_cancel_command.patch \
+	    $(PROOF_DIR)/pass_control_100_cancel_command "$(PROOF_LIBS)" rst_n 24 \
+	    $(RTL_FILES) tests/mutants/$(PROOF_TOP_beam).sv; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "FAIL  mutant proof gave exit $$status, not a difference, on a mutant that the bench catches"; exit 1; \
+	else echo "PASS  mutant proof finds the difference of a mutant that the bench catches"; fi
+
 # SIMULATION
 # The scan shift runs on the placed netlists with the kit's cell models, the
 # top with all six partitions. The reset run is the RTL from an unknown state.

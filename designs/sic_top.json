@@ -87,6 +87,7 @@
       "+test=axi_reset +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=depth +seed=11",
+      "+test=wrap +seed=12",
       "+test=exact"
     ],
     "timescale": "1ns/1ps"

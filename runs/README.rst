@@ -264,6 +264,26 @@ through synthesis and the top testbench only.
      - 0 (router)
      - 43,545 cells; register check passes
      - `r1_r2_estimator_register_names.rst`
+   * - B5
+     - both
+     - testbench, coverage, mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 30 of 30 and 17 of 20 (partition), 29 of 30 and 20 of 20 (top); bench 19.5 s
+     - `b5_bench_cases.rst`, `b2_mutants.rst`
+   * - B6
+     - sic_beam, estimator
+     - mutant proofs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no proof; fault run finds its difference
+     - `b6_mutant_proofs.rst`
    * - CI1
      - both
      - CI from a clean clone of 51f67dd

@@ -240,3 +240,73 @@ above rest on the bit model alone. The model leaves out the correlator's own lan
 which earlier draws already catch, and it does not prove that a missed fault is
 undetectable. The probes and the tuning rest on the reference model's estimate, so a change
 to the estimator or to the case's packets needs both cases to be written again.
+
+Run B5: a test for the hold survivor, and proofs for the rest
+-------------------------------------------------------------
+
+B5 repeats the mutant checks of both levels (`make NUM_CORES=3 mutants-sic_beam`, 503 s, and
+`make NUM_CORES=2 mutants-sic_top`, 1,164 s, each `--only lock,design,bench,coverage,mutants`)
+with the default draw, after the bench cases of run B5 in `b5_bench_cases.rst`. Every run
+passes on the unmutated RTL, and coverage passes at both levels (partition 100% of lines and
+branches, top 99.7% and 98.9%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - B4
+     - B5
+   * - Top, all mutants
+     - 29 of 30
+     - 29 of 30
+   * - Top, control mutants
+     - 20 of 20
+     - 20 of 20
+   * - Partition, all mutants
+     - 30 of 30
+     - 30 of 30
+   * - Partition, control mutants
+     - 16 of 20
+     - 17 of 20
+
+`rtl/pass_control.sv:499` (`move_current` inverted) is now caught::
+
+    100,control,caught,"test=backpressure,seed=5","rtl/pass_control.sv:499: u_pass_control.move_current inverted ...
+    BENCH FAIL cycle 20069: beam 4 took a sample 10 cycles after the last cancel beat of tag 68,
+    which tag 75 followed back to back, while beam 3 waited 21 cycles after that of tag 33 alone
+
+The analysis under B3 holds: the older packet loses its hold about 11 cycles early. The
+interface gives no number for R, but it does fix R for every pass, so the cancel pass ends at
+the same edge after its last beat whether or not another packet follows. `backpressure` now
+holds a packet in beam 4 that another one follows back to back and requires that beam 4 take
+its next sample no sooner after the last cancel beat than beam 3 does after a held packet
+alone (21 cycles in both on the design).
+
+The other four survivors change nothing that a port can show under the rules of Interface,
+so we tried to prove that with the equivalence checker (`make mutant-proofs`, run B6 in
+`b6_mutant_proofs.rst`). The patches in `tests/mutants/` are written by hand, one for each
+mutant as the mutant check describes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Patch
+     - Rule that hides it
+   * - `rtl/pass_control.sv:251`, `beat_read` inverted for `read_offset_q`
+     - `pass_control_251_read_offset.patch`
+     - the command 2 cycles ahead of the first beat (Interface, 'Beam partition')
+   * - `rtl/pass_control.sv:396`, lost reset of `lane_valid_q`
+     - `pass_control_396_lane_valid_reset.patch`
+     - a reset of more than 2 edges
+   * - `rtl/pass_control.sv:534`, lost reset of `saturated_q`
+     - `pass_control_534_saturated_reset.patch`
+     - a reset of more than 2 edges, outputs read only out of reset
+   * - `rtl/joint_estimator.sv:91`, `sum_valid` stuck at 1 (top)
+     - `joint_estimator_91_sum_valid.patch`
+     - sums held by the collector while the estimator runs
+
+B6 found no difference, but it did not prove any of them either (see its record), so they stay
+survivors, within the bars. `pass_control_499_move_current.patch` is kept for the fault run
+of the bench case.
+

@@ -26,7 +26,9 @@ package sic_tb_pkg;
   localparam int BEAMS = 6;
   localparam int WINDOW_SAMPLES = 4096;
   localparam int WINDOW_WORDS = 1024;
-  localparam int HISTORY = 65536;
+  localparam int HISTORY = 65536;            // bench records, kept as a ring of sample counts
+  localparam int OFFSET_WRAP = 65536;        // the descriptor offset is modulo this
+  localparam int NEVER = 32'h7FFF_FFFF;
   localparam int MAX_PACKETS = 96;
   localparam int MAX_LENGTH = 2048;
   localparam int QUEUE_ENTRIES = 24;
@@ -65,6 +67,8 @@ package sic_tb_pkg;
   localparam int FAULT_NONE = 0;
   localparam int FAULT_EARLY_LAST = 1;
   localparam int FAULT_MISSING_LAST = 2;
+  localparam int FAULT_CANCEL_SHORT = 3;     // rep_last on cancel beat fault_beats - 1
+  localparam int FAULT_CANCEL_LONG = 4;      // no rep_last on cancel beat L/4 - 1, fault_beats more follow
 
   // RUN STATE
   int cycle;
@@ -89,6 +93,7 @@ package sic_tb_pkg;
   // REPLICA CONTROL
   int replica_pause_percent;
   bit clean_packets;
+  bit keep_stream_through_reset;        // the remodulator misses the reset rule once
 
   // PACKET TABLE
   int packet_count;
@@ -112,6 +117,8 @@ package sic_tb_pkg;
   bit pkt_release_hold[MAX_PACKETS];
   int pkt_spike_count[MAX_PACKETS];
   bit pkt_clean[MAX_PACKETS];           // held to CLEAN_DEPTH_DB
+  int pkt_cancel_samples[MAX_PACKETS];  // leading samples that must be cancelled, or -1 by outcome
+  int pkt_unjudged_samples[MAX_PACKETS];  // samples after those that may be either
 
   // PACKET OBSERVATIONS
   int pkt_descriptor_cycle[MAX_PACKETS];
@@ -266,6 +273,8 @@ package sic_tb_pkg;
     pkt_release_mask[id] = mask;
     pkt_release_hold[id] = 0;
     pkt_spike_count[id] = 0;
+    pkt_cancel_samples[id] = -1;
+    pkt_unjudged_samples[id] = 0;
     pkt_descriptor_cycle[id] = -1;
     pkt_estimate_first[id] = -1;
     pkt_estimate_last[id] = -1;
@@ -302,6 +311,14 @@ package sic_tb_pkg;
 
   function automatic bit descriptor_valid(input int mask, input int length);
     return mask != 0 && length >= 64 && length <= 2048 && length % 8 == 0;
+  endfunction
+
+  // Samples at the start of the packet that the design must cancel.
+  function automatic int cancel_extent(input int id);
+    if (pkt_cancel_samples[id] >= 0) begin
+      return pkt_cancel_samples[id];
+    end
+    return pkt_outcome[id] == OUTCOME_DONE ? pkt_length[id] : 0;
   endfunction
 
   function automatic int expected_count(input int outcome);

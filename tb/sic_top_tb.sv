@@ -292,7 +292,7 @@ module sic_top_tb;
 
   function automatic int least_sent();
     int least;
-    least = HISTORY;
+    least = NEVER;
     for (int beam = 0; beam < BEAMS; beam++) begin
       if (beam_enable[beam] && sent_count[beam] < least) begin
         least = sent_count[beam];
@@ -404,7 +404,7 @@ module sic_top_tb;
     for (int beam = 0; beam < BEAMS; beam++) begin
       beam_gap[beam] = 0;
       beam_enable[beam] = 1;
-      beam_stop_at[beam] = HISTORY;
+      beam_stop_at[beam] = NEVER;
       residual_stall_percent[beam] = 0;
       residual_hold[beam] = 0;
       sent_count[beam] = 0;
@@ -413,6 +413,7 @@ module sic_top_tb;
     background_level = 24;
     replica_pause_percent = 0;
     clean_packets = 0;
+    keep_stream_through_reset = 0;
     packet_count = 0;
     rst_n = 0;
     axi_rst_n = 0;
@@ -434,6 +435,7 @@ module sic_top_tb;
     int expected;
     int checked;
     int clean_checked;
+    int cancel_faults;
     real worst;
     real clean_worst;
     logic [31:0] data;
@@ -445,7 +447,7 @@ module sic_top_tb;
     for (int beam = 0; beam < BEAMS; beam++) begin
       last_end = 0;
       for (int id = 0; id < packet_count; id++) begin
-        if (pkt_outcome[id] == OUTCOME_DONE && pkt_mask[id][beam] && pkt_inject_mask[id][beam]
+        if (cancel_extent(id) > 0 && pkt_mask[id][beam] && pkt_inject_mask[id][beam]
             && pkt_offset[id] + pkt_length[id] > last_end) begin
           last_end = pkt_offset[id] + pkt_length[id];
         end
@@ -477,7 +479,7 @@ module sic_top_tb;
       end
     end
     for (int id = 0; id < packet_count; id++) begin
-      if (pkt_outcome[id] == OUTCOME_DONE && pkt_descriptor_cycle[id] >= 0
+      if (cancel_extent(id) > 0 && pkt_descriptor_cycle[id] >= 0
           && pkt_beams_checked[id] != $countones(pkt_mask[id] & pkt_inject_mask[id])) begin
         fail($sformatf("tag %0d: only %0d of its beams were checked", pkt_tag[id], pkt_beams_checked[id]));
       end
@@ -522,7 +524,19 @@ module sic_top_tb;
     end
 
     if (check_counters) begin
-      expect_reg(REG_CNT_DONE, expected_count(OUTCOME_DONE), '1, "CNT_DONE");
+      cancel_faults = 0;
+      for (int id = 0; id < packet_count; id++) begin
+        if ((pkt_fault[id] == FAULT_CANCEL_SHORT || pkt_fault[id] == FAULT_CANCEL_LONG) && pkt_descriptor_cycle[id] >= 0) begin
+          cancel_faults++;
+        end
+      end
+      reg_read(REG_CNT_DONE, data);
+      if (data != expected_count(OUTCOME_DONE) && (cancel_faults == 0 || data != expected_count(OUTCOME_DONE) + cancel_faults)) begin
+        fail($sformatf("CNT_DONE (%h) reads %0d, expected %0d", REG_CNT_DONE, data, expected_count(OUTCOME_DONE)));
+      end else if (cancel_faults > 0) begin
+        $display("CNT_DONE %0d with %0d done packets and %0d whose cancel stream had the wrong length", data,
+                 expected_count(OUTCOME_DONE), cancel_faults);
+      end
       expect_reg(REG_CNT_STALE, expected_count(OUTCOME_STALE), '1, "CNT_STALE");
       expect_reg(REG_CNT_TIMEOUT, expected_count(OUTCOME_TIMEOUT), '1, "CNT_TIMEOUT");
       expect_reg(REG_CNT_DESC_ERR, expected_count(OUTCOME_DESCRIPTOR), '1, "CNT_DESC_ERR");
@@ -812,7 +826,7 @@ module sic_top_tb;
     wait_tag(far_ahead, OUTCOME_TIMEOUT, 4000);
     pkt_release_hold[held_beam] = 0;
     wait_tag(held_beam, OUTCOME_TIMEOUT, 8000);
-    beam_stop_at[5] = HISTORY;
+    beam_stop_at[5] = NEVER;
 
     // evicted, then too close to eviction with a good packet right behind it
     pkt_release_hold[evicted] = 0;
@@ -830,12 +844,38 @@ module sic_top_tb;
     finish_run(1);
   endtask
 
+  // First input accepted by a beam after the last cancel beat of a packet that
+  // held it, counted from that beat, or -1 when the beam was not held.
+  int release_delay[2];
+
+  task automatic measure_release(input int id, input int beam, input int slot);
+    release_delay[slot] = -1;
+    while (pkt_cancel_last[id] < 0) begin
+      @(posedge clk);
+    end
+    if (pkt_cancel_last[id] - u_beams.last_accept_cycle[beam] < 200) begin
+      return;
+    end
+    while (u_beams.last_accept_cycle[beam] < pkt_cancel_last[id] && cycle - pkt_cancel_last[id] < 2000) begin
+      @(posedge clk);
+    end
+    release_delay[slot] = u_beams.last_accept_cycle[beam] - pkt_cancel_last[id];
+    note($sformatf("beam %0d took a sample %0d cycles after the last cancel beat of tag %0d", beam,
+                   release_delay[slot], pkt_tag[id]));
+  endtask
+
   // Residual backpressure, catch-up at the fast rate, and the eviction hold.
   // The held packet follows another one in its beam back to back, so its
   // estimate command arrives while the first packet's write-backs are pending.
+  // A second held packet in beam 4 is followed back to back by another, whose
+  // estimate command arrives while the held packet's write-backs are pending.
+  // The cancel pass ends at a fixed edge after its last beat, so beam 4 must not
+  // take a sample sooner after that beat than beam 3 did after its own.
   task automatic test_backpressure();
     int hold_packet;
     int before_hold;
+    int held_ahead;
+    int follower;
     int stalled;
     int start_count[BEAMS];
     int backlog;
@@ -854,15 +894,52 @@ module sic_top_tb;
     launch(plan(6'h3F, 300, 512, 6'h3F, 3.0, 30.0, 0.05));
     launch(plan(6'h07, 900, 256, 6'h07, 3.0, 30.0, 0.05));
     launch(plan(6'h04, 1500, 512, 6'h3F, 3.0, 30.0, 0.05));
+    held_ahead = plan(6'h10, 820, 64, 6'h10, 5.0, 30.0, 0.05);
+    pkt_release_hold[held_ahead] = 1;
+    pkt_cancel_delay[held_ahead] = 800;
+    follower = plan(6'h10, 1100, 64, 6'h10, 5.0, 30.0, 0.05);
+    pkt_release_hold[follower] = 1;
     launch(before_hold);
     launch(hold_packet);
+    launch(held_ahead);
+    launch(follower);
 
-    // nominal rate once the window has filled
+    fork
+      measure_release(hold_packet, 3, 0);
+    join_none
     wait_streams(hold_packet, 40000);
     if (pkt_estimate_first[hold_packet] - pkt_cancel_last[before_hold] > 16) begin
       fail($sformatf("tag %0d started %0d cycles after tag %0d, not back to back", pkt_tag[hold_packet],
                      pkt_estimate_first[hold_packet] - pkt_cancel_last[before_hold], pkt_tag[before_hold]));
     end
+
+    // beam 4 held by a packet that another follows back to back, released
+    // 36 samples before its first word would be evicted
+    if (sent_count[4] >= 4 * (205 + 1024) - 136) begin
+      fail($sformatf("beam 4 reached %0d samples before its held packet could start", sent_count[4]));
+    end
+    while (sent_count[4] < 4 * (205 + 1024) - 136) begin
+      wait_cycles(1);
+    end
+    fork
+      measure_release(held_ahead, 4, 1);
+    join_none
+    pkt_release_hold[held_ahead] = 0;
+    pkt_release_hold[follower] = 0;
+    wait_streams(follower, 6000);
+    if (pkt_estimate_first[follower] - pkt_cancel_last[held_ahead] > 16) begin
+      fail($sformatf("tag %0d started %0d cycles after tag %0d, not back to back", pkt_tag[follower],
+                     pkt_estimate_first[follower] - pkt_cancel_last[held_ahead], pkt_tag[held_ahead]));
+    end
+    if (release_delay[0] < 0 || release_delay[1] < 0) begin
+      fail($sformatf("beam 3 or 4 was not held at the last cancel beat (%0d, %0d)", release_delay[0],
+                     release_delay[1]));
+    end else if (release_delay[1] < release_delay[0]) begin
+      fail($sformatf("beam 4 took a sample %0d cycles after the last cancel beat of tag %0d, which tag %0d followed back to back, while beam 3 waited %0d cycles after that of tag %0d alone",
+                     release_delay[1], pkt_tag[held_ahead], pkt_tag[follower], release_delay[0], pkt_tag[hold_packet]));
+    end
+    $display("eviction hold ended %0d cycles after the last cancel beat alone and %0d with a packet back to back",
+             release_delay[0], release_delay[1]);
     wait_sent(4200);
     for (int beam = 0; beam < BEAMS; beam++) begin
       beam_gap[beam] = 8;
@@ -902,16 +979,20 @@ module sic_top_tb;
     finish_run(1);
   endtask
 
-  // Replica streams that end early or miss rep_last, each followed by a good packet.
+  // Replica streams that end early or miss rep_last, each followed by a good
+  // packet. In the estimate stream the packet is dropped in every beam. In the
+  // cancel stream the beats before the fault are cancelled and the rest of the
+  // packet is written back unchanged. The words next to the fault, and the last
+  // word of a stream that runs long, may be either.
   task automatic test_replica_errors();
-    int ids[6];
-    int offsets[6] = '{200, 520, 1100, 1300, 1850, 1950};
-    int lengths[6] = '{256, 512, 136, 512, 64, 512};
-    int masks[6] = '{6'h3F, 6'h3F, 6'h3F, 6'h2D, 6'h3F, 6'h3F};
+    int ids[10];
+    int offsets[10] = '{200, 520, 1100, 1300, 1850, 1950, 2602, 2900, 3001, 3300};
+    int lengths[10] = '{256, 512, 136, 512, 64, 512, 256, 64, 256, 128};
+    int masks[10] = '{6'h3F, 6'h3F, 6'h3F, 6'h2D, 6'h3F, 6'h3F, 6'h3F, 6'h15, 6'h3B, 6'h3F};
     start_run();
     reg_write(REG_CTRL, 32'h1);
     replica_pause_percent = 25;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 10; k++) begin
       ids[k] = plan(masks[k], offsets[k], lengths[k], 6'h3F, 3.0, 30.0, 0.05);
       pkt_release_hold[ids[k]] = k != 0;
     end
@@ -920,13 +1001,21 @@ module sic_top_tb;
     pkt_fault[ids[2]] = FAULT_MISSING_LAST;
     pkt_fault[ids[4]] = FAULT_EARLY_LAST;
     pkt_fault_beats[ids[4]] = 1;
-    for (int k = 0; k < 6; k++) begin
+    pkt_fault[ids[6]] = FAULT_CANCEL_SHORT;
+    pkt_fault_beats[ids[6]] = 30;
+    pkt_cancel_samples[ids[6]] = 4 * (30 - 2);
+    pkt_unjudged_samples[ids[6]] = 12;
+    pkt_fault[ids[8]] = FAULT_CANCEL_LONG;
+    pkt_fault_beats[ids[8]] = 6;
+    pkt_cancel_samples[ids[8]] = lengths[8] - 8;
+    pkt_unjudged_samples[ids[8]] = 8;
+    for (int k = 0; k < 10; k++) begin
       if (pkt_fault[ids[k]] != FAULT_NONE) begin
         pkt_outcome[ids[k]] = OUTCOME_REPLICA;
       end
       launch(ids[k]);
     end
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 10; k++) begin
       pkt_release_hold[ids[k]] = 0;
       wait_tag(ids[k], pkt_outcome[ids[k]], 10000);
     end
@@ -939,11 +1028,6 @@ module sic_top_tb;
     logic [11:0] read_only[9] = '{REG_STATUS, REG_LAST_TAG, REG_FINE_STEP, 12'h040, 12'h044, 12'h048,
                                   12'h04C, 12'h050, REG_ID};
     logic [31:0] data;
-    logic [31:0] read_data;
-    logic [1:0] write_response;
-    logic [1:0] read_response;
-    bit completed;
-    bit same_cycle;
     int ids[30];
     int mask;
     int accepted;
@@ -982,18 +1066,8 @@ module sic_top_tb;
     end
     check_reset_values("after writes to read-only and unmapped addresses");
 
-    // a write and a read of one register on the same edge
-    u_axi.write_and_read(REG_WAIT_LIMIT, 32'h0000_BEEF, write_response, read_data, read_response, completed,
-                         same_cycle);
-    if (!completed || write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
-      fail("simultaneous write and read of WAIT_LIMIT failed");
-    end else if (same_cycle && read_data !== WAIT_LIMIT_RESET) begin
-      fail($sformatf("read accepted with a write of WAIT_LIMIT returned %h, not the old value", read_data));
-    end else if (!same_cycle) begin
-      $display("write and read of WAIT_LIMIT offered together were accepted on AXI edges %0d and %0d, read %h",
-               u_axi.write_edge, u_axi.read_edge, read_data);
-    end
-    expect_reg(REG_WAIT_LIMIT, 32'h0000_BEEF, '1, "WAIT_LIMIT after the simultaneous write");
+    // a write and a read of one register offered together and apart
+    check_write_read_order();
 
     // responses held by the master
     u_axi.response_delay = 12;
@@ -1036,7 +1110,125 @@ module sic_top_tb;
     wait_sent(WINDOW_SAMPLES + 16);
     wait_cycles(50);
     expect_reg(REG_STATUS, 32'h003F_0000, 32'h003F_0000, "STATUS filled windows");
+
+    // a clear of a counter in the cycle that it counts
+    check_clear_meets_increment();
     finish_run(0);
+  endtask
+
+  // The read is offered up to three AXI cycles before or after the write, with
+  // prompt and with held responses. A read accepted with the write or before it
+  // returns the old value, and one accepted after the write was answered the new.
+  task automatic check_write_read_order();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] read_data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit completed;
+    bit same_cycle;
+    int together;
+    int trials;
+    string label;
+    together = 0;
+    trials = 0;
+    old_value = 32'h0000_BEEF;
+    reg_write(REG_WAIT_LIMIT, old_value);
+    for (int delay = 0; delay <= 12; delay += 12) begin
+      u_axi.response_delay = delay;
+      for (int lag = -3; lag <= 3; lag++) begin
+        new_value = 32'h0002_0000 | 32'((delay + 1) * 16 + lag + 4);
+        label = $sformatf("write and read of WAIT_LIMIT, read %0d AXI cycles after the write, responses held %0d",
+                          lag, delay);
+        u_axi.write_and_read(REG_WAIT_LIMIT, new_value, lag, write_response, read_data, read_response, completed,
+                             same_cycle);
+        trials++;
+        together += same_cycle;
+        note($sformatf("%s: write accepted on edge %0d, read on edge %0d, read %h", label, u_axi.write_edge,
+                       u_axi.read_edge, read_data));
+        if (!completed || write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
+          fail($sformatf("%s: answered %b and %b", label, write_response, read_response));
+        end else if (u_axi.read_edge <= u_axi.write_edge && read_data !== old_value) begin
+          fail($sformatf("%s: read accepted on AXI edge %0d and write on %0d, read %h, not the old value %h", label,
+                         u_axi.read_edge, u_axi.write_edge, read_data, old_value));
+        end else if (u_axi.read_accept_cycle > u_axi.write_response_cycle && read_data !== new_value) begin
+          fail($sformatf("%s: read accepted after the write was answered returned %h, not %h", label, read_data,
+                         new_value));
+        end else if (read_data !== old_value && read_data !== new_value) begin
+          fail($sformatf("%s: read %h, neither %h nor %h", label, read_data, old_value, new_value));
+        end
+        expect_reg(REG_WAIT_LIMIT, new_value, '1, {label, ": WAIT_LIMIT afterwards"});
+        old_value = new_value;
+      end
+    end
+    u_axi.response_delay = 0;
+    $display("write and read of one register accepted on one AXI edge in %0d of %0d trials", together, trials);
+    reg_write(REG_WAIT_LIMIT, WAIT_LIMIT_RESET);
+  endtask
+
+  // A malformed descriptor is counted in CNT_DESC_ERR a fixed time after it is
+  // accepted, and a clear a fixed time after its write. The descriptor is moved
+  // one cycle a trial across the clear, so that one trial puts both in the same
+  // cycle. Each trial counts one error before the clear. The counter must end at
+  // 0 while the error comes before the clear and at 1 from the trial where they
+  // meet on, never above 1.
+  task automatic check_clear_meets_increment();
+    int bad;
+    int seen[41];
+    int apart[41];
+    logic [31:0] data;
+    int zeros;
+    int ones;
+    bad = plan(6'h00, 0, 64, 6'h00, 0.0, 0.0, 0.0);
+    pkt_outcome[bad] = OUTCOME_DESCRIPTOR;
+    pkt_release_samples[bad] = 0;
+    for (int shift = 0; shift <= 40; shift++) begin
+      descriptor_fifo.push_back(bad);
+      wait_cycles(40);
+      @(posedge axi_clk_out);
+      fork
+        begin
+          wait_cycles(20);
+          reg_write(REG_CNT_DESC_ERR, 32'h0);
+        end
+        begin
+          wait_cycles(shift);
+          descriptor_fifo.push_back(bad);
+        end
+      join
+      wait_cycles(40);
+      reg_read(REG_CNT_DESC_ERR, data);
+      seen[shift] = int'(data);
+      apart[shift] = pkt_descriptor_cycle[bad] - u_axi.write_accept_cycle;
+      note($sformatf("descriptor accepted %0d cycles after the clear, CNT_DESC_ERR %0d", apart[shift], data));
+    end
+    zeros = 0;
+    ones = 0;
+    for (int shift = 0; shift <= 40; shift++) begin
+      if (seen[shift] > 1) begin
+        fail($sformatf("CNT_DESC_ERR reads %0d after a clear and one error, with the error accepted %0d cycles after the clear",
+                       seen[shift], apart[shift]));
+      end
+      if (shift > 0 && apart[shift] != apart[shift - 1] + 1) begin
+        fail($sformatf("descriptor accepted %0d cycles after the clear in one trial and %0d in the next", apart[shift - 1],
+                       apart[shift]));
+      end
+      if (shift > 0 && seen[shift] < seen[shift - 1]) begin
+        fail($sformatf("CNT_DESC_ERR reads %0d with the error %0d cycles after the clear, and %0d with it %0d cycles after",
+                       seen[shift - 1], apart[shift - 1], seen[shift], apart[shift]));
+      end
+      zeros += seen[shift] == 0;
+      ones += seen[shift] == 1;
+    end
+    if (zeros == 0 || ones == 0) begin
+      fail($sformatf("the sweep did not cross the clear: %0d trials ended at 0 and %0d at 1", zeros, ones));
+    end
+    for (int shift = 1; shift <= 40; shift++) begin
+      if (seen[shift - 1] == 0 && seen[shift] == 1) begin
+        $display("CNT_DESC_ERR holds an error accepted %0d cycles after the clear's write, not one accepted %0d cycles after",
+                 apart[shift], apart[shift - 1]);
+      end
+    end
   endtask
 
   task automatic check_reset_values(input string when);
@@ -1080,6 +1272,8 @@ module sic_top_tb;
     check_reset_values("after a core reset");
     reg_write(REG_CTRL, 32'h1);
 
+    check_stale_stream();
+
     sweep(1, 1, 0, -6, 16, RESET_CYCLES);
     sweep(0, 1, 0, -6, 16, RESET_CYCLES);
 
@@ -1087,6 +1281,73 @@ module sic_top_tb;
     launch(plan(6'h3F, 100, 512, 6'h3F, 3.0, 30.0, 0.05));
     launch(plan(6'h15, 700, 256, 6'h3F, 3.0, 30.0, 0.05));
     finish_run(1);
+  endtask
+
+  // A remodulator that keeps sending the rest of its estimate stream after a
+  // core reset. No stream is expected until a descriptor arrives, so the old
+  // beats wait on the port. The first packet then takes them as its estimate
+  // stream, finds rep_last early and is dropped in every beam, and its own
+  // estimate stream serves as its cancel stream. Its cancel stream is then left
+  // over, and nothing takes it until the next reset clears the remodulator.
+  task automatic check_stale_stream();
+    int old;
+    int next;
+    int kept;
+    bit ready_seen;
+    old = plan(6'h3F, 100, 512, 6'h3F, 3.0, 30.0, 0.05);
+    launch(old);
+    while (pkt_estimate_first[old] < 0 && cycle < 60000) begin
+      wait_cycles(1);
+    end
+    wait_cycles(100);
+    keep_stream_through_reset = 1;
+    pulse_resets(1, 0, RESET_CYCLES);
+    keep_stream_through_reset = 0;
+    kept = u_packets.leftover.size();
+    if (kept == 0 || kept >= 64) begin
+      fail($sformatf("the remodulator kept %0d beats through the reset, not 1 to 63", kept));
+    end
+    reg_write(REG_CTRL, 32'h1);
+
+    // no descriptor, so no stream is expected
+    ready_seen = 0;
+    repeat (300) begin
+      @(posedge clk);
+      ready_seen |= rep_ready === 1'b1;
+    end
+    if (ready_seen || u_packets.leftover_taken != 0) begin
+      fail($sformatf("rep_ready rose with no packet after the reset, and %0d of %0d old beats were taken",
+                     u_packets.leftover_taken, kept));
+    end
+
+    // the first packet takes the old beats
+    next = plan(6'h3F, 300, 256, 6'h3F, 3.0, 30.0, 0.05);
+    pkt_outcome[next] = OUTCOME_REPLICA;
+    launch(next);
+    wait_tag(next, OUTCOME_REPLICA, 8000);
+    wait_cycles(200);
+    if (u_packets.leftover_taken != kept) begin
+      fail($sformatf("tag %0d took %0d of the %0d old beats", pkt_tag[next], u_packets.leftover_taken, kept));
+    end
+    if (u_packets.stream_id != next || u_packets.stream_number != 1 || u_packets.beat != 0) begin
+      fail($sformatf("tag %0d took its own streams up to beat %0d of stream %0d, not its estimate stream alone",
+                     pkt_tag[next], u_packets.beat, u_packets.stream_number));
+    end
+    ready_seen = 0;
+    repeat (300) begin
+      @(posedge clk);
+      ready_seen |= rep_ready === 1'b1;
+    end
+    if (ready_seen) begin
+      fail($sformatf("rep_ready rose for the left-over cancel stream of tag %0d", pkt_tag[next]));
+    end
+    expect_reg(REG_CNT_REP_ERR, 32'h1, '1, "CNT_REP_ERR after a stale replica stream");
+    expect_reg(REG_CNT_DONE, 32'h0, '1, "CNT_DONE after a stale replica stream");
+
+    // its samples leave the window unchanged
+    wait_sent(pkt_offset[next] + pkt_length[next] + WINDOW_SAMPLES + 8);
+    wait_cycles(100);
+    note($sformatf("stale stream case: %0d old beats kept and taken", kept));
   endtask
 
   // AXI reset in mid-traffic: the beams and packets go on untouched.
@@ -1167,6 +1428,54 @@ module sic_top_tb;
     sweep(1, 1, 1, -4, 14, RESET_CYCLES);
 
     launch(plan(6'h3F, 100, 256, 6'h3F, 3.0, 30.0, 0.05));
+    finish_run(1);
+  endtask
+
+  // Descriptors across the wrap of the 16-bit offset at sample 65,536. The beams
+  // run past it at one sample every 4 cycles. An early packet just past the wrap
+  // sits at the head of the queue before it, then packets that end at the wrap
+  // and cross it. After the wrap come a current packet and a stale one whose
+  // offsets lie below the wrap, and a last packet past it.
+  task automatic test_wrap();
+    int early;
+    int at_end;
+    int crossing;
+    int late;
+    int stale;
+    int last;
+    start_run();
+    watchdog_cycles = 320000;
+    reg_write(REG_CTRL, 32'h1);
+    launch(plan(6'h3F, 1000, 256, 6'h3F, 3.0, 30.0, 0.05));
+    launch(plan(6'h15, 21001, 512, 6'h3F, 3.0, 30.0, 0.05));
+    launch(plan(6'h2A, 41002, 1024, 6'h3F, 3.0, 30.0, 0.05));
+    for (int count = 16000; count < OFFSET_WRAP - 8000; count += 16000) begin
+      wait_sent(count);
+    end
+    wait_sent(OFFSET_WRAP - 8000);
+
+    early = plan(6'h07, OFFSET_WRAP + 8, 64, 6'h07, 3.0, 30.0, 0.05);
+    at_end = plan(6'h07, OFFSET_WRAP - 256, 256, 6'h07, 3.0, 30.0, 0.05);
+    crossing = plan(6'h38, OFFSET_WRAP - 115, 512, 6'h38, 3.0, 30.0, 0.05);
+    late = plan(6'h3F, OFFSET_WRAP - 1936, 256, 6'h3F, 3.0, 30.0, 0.05);
+    stale = plan(6'h3F, OFFSET_WRAP - 4136, 256, 6'h3F, 3.0, 30.0, 0.05);
+    last = plan(6'h3F, OFFSET_WRAP + 1465, 512, 6'h3F, 3.0, 30.0, 0.05);
+    pkt_outcome[stale] = OUTCOME_STALE;
+    pkt_release_samples[early] = OFFSET_WRAP - 600;
+    pkt_release_samples[at_end] = OFFSET_WRAP - 600;
+    pkt_release_samples[crossing] = OFFSET_WRAP - 600;
+    pkt_release_samples[late] = OFFSET_WRAP + 464;
+    pkt_release_samples[stale] = OFFSET_WRAP + 464;
+    launch(early);
+    launch(at_end);
+    launch(crossing);
+    launch(late);
+    launch(stale);
+    launch(last);
+
+    wait_tag(early, OUTCOME_DONE, 40000);
+    wait_tag(crossing, OUTCOME_DONE, 8000);
+    wait_tag(last, OUTCOME_DONE, 12000);
     finish_run(1);
   endtask
 
@@ -1268,6 +1577,7 @@ module sic_top_tb;
       "axi_reset":      test_axi_reset();
       "resets":         test_resets();
       "depth":          test_depth();
+      "wrap":           test_wrap();
       "exact":          u_exact.run();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);

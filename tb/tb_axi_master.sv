@@ -30,6 +30,7 @@ module tb_axi_master
   int response_delay;        // AXI cycles that BREADY and RREADY stay low
   int write_accept_cycle;    // core cycle of the last write acceptance
   int read_accept_cycle;
+  int write_response_cycle;  // core cycle of the last write response
   bit write_outstanding;
   bit read_outstanding;
   int busy;
@@ -38,6 +39,7 @@ module tb_axi_master
     response_delay = 0;
     write_accept_cycle = -1;
     read_accept_cycle = -1;
+    write_response_cycle = -1;
     write_outstanding = 0;
     read_outstanding = 0;
     busy = 0;
@@ -122,6 +124,9 @@ module tb_axi_master
   int waited;
   int write_edge;
   int read_edge;
+  int request_read_lag;      // AXI cycles by which the read is offered after the write
+  int write_start;
+  int read_start;
   bit result_write_completed;
   bit result_read_completed;
   logic [1:0] result_write_response;
@@ -157,18 +162,32 @@ module tb_axi_master
       write_delay = response_delay;
       read_delay = response_delay;
       waited = 0;
-      if (request_write) begin
+      write_start = request_read && request_read_lag < 0 ? -request_read_lag : 0;
+      read_start = request_write && request_read_lag > 0 ? request_read_lag : 0;
+      if (request_write && write_start == 0) begin
         awaddr <= request_address;
         wdata <= request_data;
         awvalid <= 1;
         wvalid <= 1;
       end
-      if (request_read) begin
+      if (request_read && read_start == 0) begin
         araddr <= request_address;
         arvalid <= 1;
       end
     end else if (active) begin
       waited++;
+
+      // a lagging request is offered now
+      if (request_write && write_start > 0 && waited == write_start) begin
+        awaddr <= request_address;
+        wdata <= request_data;
+        awvalid <= 1;
+        wvalid <= 1;
+      end
+      if (request_read && read_start > 0 && waited == read_start) begin
+        araddr <= request_address;
+        arvalid <= 1;
+      end
 
       // acceptance
       if (write_wait && !write_accepted && awvalid && awready === 1'b1 && wready === 1'b1) begin
@@ -187,6 +206,7 @@ module tb_axi_master
 
       // responses
       if (write_wait && bready && bvalid === 1'b1) begin
+        write_response_cycle = cycle;
         result_write_response = bresp;
         result_write_completed = 1;
         write_wait = 0;
@@ -232,7 +252,7 @@ module tb_axi_master
 
   // TRANSFERS
   // completed is 0 when an AXI reset ended the transfer, which then gets no response.
-  task automatic transfer(input bit do_write, input bit do_read, input logic [11:0] address,
+  task automatic transfer(input bit do_write, input bit do_read, input int read_lag, input logic [11:0] address,
                           input logic [31:0] data, output logic [1:0] write_response,
                           output logic [31:0] read_data, output logic [1:0] read_response,
                           output bit write_completed, output bit read_completed, output bit same_cycle);
@@ -247,6 +267,7 @@ module tb_axi_master
     result_read_data = 'x;
     request_write = do_write;
     request_read = do_read;
+    request_read_lag = read_lag;
     request_address = address;
     request_data = data;
     finished = 0;
@@ -269,7 +290,7 @@ module tb_axi_master
     logic [1:0] unused_response;
     bit read_completed;
     bit same_cycle;
-    transfer(1, 0, address, data, response, unused_data, unused_response, completed, read_completed, same_cycle);
+    transfer(1, 0, 0, address, data, response, unused_data, unused_response, completed, read_completed, same_cycle);
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data,
@@ -277,17 +298,18 @@ module tb_axi_master
     logic [1:0] unused_response;
     bit write_completed;
     bit same_cycle;
-    transfer(0, 1, address, 32'h0, unused_response, data, response, write_completed, completed, same_cycle);
+    transfer(0, 1, 0, address, 32'h0, unused_response, data, response, write_completed, completed, same_cycle);
   endtask
 
-  // A write and a read of one address offered on the same edge.
-  task automatic write_and_read(input logic [11:0] address, input logic [31:0] data,
+  // A write and a read of one address, the read offered read_lag AXI cycles
+  // after the write (before it when negative).
+  task automatic write_and_read(input logic [11:0] address, input logic [31:0] data, input int read_lag,
                                 output logic [1:0] write_response, output logic [31:0] read_data,
                                 output logic [1:0] read_response, output bit completed, output bit same_cycle);
     bit write_completed;
     bit read_completed;
-    transfer(1, 1, address, data, write_response, read_data, read_response, write_completed, read_completed,
-             same_cycle);
+    transfer(1, 1, read_lag, address, data, write_response, read_data, read_response, write_completed,
+             read_completed, same_cycle);
     completed = write_completed && read_completed;
   endtask
 

@@ -13,7 +13,9 @@ module tb_beam_model
 );
 
   // WINDOW RECORDS
-  // Every array is indexed by the sample count since the end of the last core reset.
+  // Every array is indexed by the sample count since the end of the last core
+  // reset, modulo HISTORY. A slot is cleared once its residual has been checked,
+  // so that a run can go on past the wrap of the 16-bit offset.
   logic [31:0] input_sample [BEAMS][HISTORY];
   real signal_i [BEAMS][HISTORY];    // everything placed in the beam
   real signal_q [BEAMS][HISTORY];
@@ -21,6 +23,7 @@ module tb_beam_model
   real cancel_q [BEAMS][HISTORY];
   real weight [BEAMS][HISTORY];      // their summed power
   byte covered [BEAMS][HISTORY];
+  bit unjudged [BEAMS][HISTORY];     // either cancelled or unchanged
   int written_end [BEAMS];
 
   real error_energy [MAX_PACKETS][BEAMS];
@@ -46,6 +49,7 @@ module tb_beam_model
         cancel_q[beam][index] = 0.0;
         weight[beam][index] = 0.0;
         covered[beam][index] = 0;
+        unjudged[beam][index] = 0;
       end
       written_end[beam] = 0;
       due_count[beam] = 0;
@@ -64,15 +68,22 @@ module tb_beam_model
   end
 
   // EPOCH
+  function automatic void clear_slot(input int beam, input int index);
+    int slot;
+    slot = index % HISTORY;
+    signal_i[beam][slot] = 0.0;
+    signal_q[beam][slot] = 0.0;
+    cancel_i[beam][slot] = 0.0;
+    cancel_q[beam][slot] = 0.0;
+    weight[beam][slot] = 0.0;
+    covered[beam][slot] = 0;
+    unjudged[beam][slot] = 0;
+  endfunction
+
   function automatic void start_epoch();
     for (int beam = 0; beam < BEAMS; beam++) begin
-      for (int index = 0; index < written_end[beam]; index++) begin
-        signal_i[beam][index] = 0.0;
-        signal_q[beam][index] = 0.0;
-        cancel_i[beam][index] = 0.0;
-        cancel_q[beam][index] = 0.0;
-        weight[beam][index] = 0.0;
-        covered[beam][index] = 0;
+      for (int index = 0; index < written_end[beam] && index < HISTORY; index++) begin
+        clear_slot(beam, index);
       end
       written_end[beam] = 0;
       sent_count[beam] = 0;
@@ -86,14 +97,17 @@ module tb_beam_model
 
   // PACKET PLACEMENT
   // The signal goes into every beam of the inject mask, and the cancellation
-  // into the masked beams when the packet is expected to be cancelled.
+  // into the masked beams over the samples that must be cancelled.
   function automatic void place_packet(input int id);
     int offset;
     int length;
+    int extent;
     bit cancelled;
+    int slot;
     offset = pkt_offset[id];
     length = pkt_length[id];
-    cancelled = pkt_outcome[id] == OUTCOME_DONE;
+    extent = cancel_extent(id);
+    cancelled = extent > 0;
     for (int beam = 0; beam < BEAMS; beam++) begin
       packet_energy[id][beam] = 0.0;
       error_energy[id][beam] = 0.0;
@@ -102,7 +116,7 @@ module tb_beam_model
           fail($sformatf("bench placed tag %0d in beam %0d at sample %0d after sample %0d was sent",
                          pkt_tag[id], beam, offset, sent_count[beam]));
         end
-        if (offset + length >= HISTORY) begin
+        if (offset + length > residual_count[beam] + HISTORY) begin
           fail("bench packet beyond the recorded history");
           return;
         end
@@ -110,16 +124,23 @@ module tb_beam_model
           check_clean(id, beam);
         end
         for (int index = 0; index < length; index++) begin
-          signal_i[beam][offset + index] += packet_signal_i(id, beam, index);
-          signal_q[beam][offset + index] += packet_signal_q(id, beam, index);
+          slot = (offset + index) % HISTORY;
+          signal_i[beam][slot] += packet_signal_i(id, beam, index);
+          signal_q[beam][slot] += packet_signal_q(id, beam, index);
         end
         if (cancelled && pkt_mask[id][beam]) begin
-          for (int index = 0; index < length; index++) begin
-            cancel_i[beam][offset + index] += packet_signal_i(id, beam, index);
-            cancel_q[beam][offset + index] += packet_signal_q(id, beam, index);
-            weight[beam][offset + index] += packet_power(id, beam, index);
-            covered[beam][offset + index] += 1;
+          for (int index = 0; index < extent; index++) begin
+            slot = (offset + index) % HISTORY;
+            cancel_i[beam][slot] += packet_signal_i(id, beam, index);
+            cancel_q[beam][slot] += packet_signal_q(id, beam, index);
+            weight[beam][slot] += packet_power(id, beam, index);
+            covered[beam][slot] += 1;
             packet_energy[id][beam] += packet_power(id, beam, index);
+          end
+        end
+        if (pkt_mask[id][beam]) begin
+          for (int index = extent; index < extent + pkt_unjudged_samples[id] && index < length; index++) begin
+            unjudged[beam][(offset + index) % HISTORY] = 1;
           end
         end
         if (offset + length > written_end[beam]) begin
@@ -156,7 +177,7 @@ module tb_beam_model
     index = 16;
     while (placed < count && index < pkt_length[id]) begin
       if (packet_signal_i(id, beam, index) > 3000.0) begin
-        signal_i[beam][pkt_offset[id] + index] -= 35268.0;
+        signal_i[beam][(pkt_offset[id] + index) % HISTORY] -= 35268.0;
         placed++;
         index += 64;
       end else begin
@@ -196,35 +217,35 @@ module tb_beam_model
     real ideal_q;
     real error;
     int relative;
-    if (index >= HISTORY) begin
-      fail("bench run longer than the recorded history");
-      return;
-    end
+    int slot;
+    slot = index % HISTORY;
     if (sent_count[beam] < 4 * (index / 4 + WINDOW_WORDS + 1)) begin
       fail($sformatf("beam %0d sent residual %0d after only %0d input samples", beam, index, sent_count[beam]));
     end
-    expected = input_sample[beam][index];
+    expected = input_sample[beam][slot];
     if ($isunknown(seen)) begin
       fail($sformatf("beam %0d residual %0d is unknown (%h)", beam, index, seen));
       return;
     end
-    if (covered[beam][index] == 0) begin
+    if (unjudged[beam][slot]) begin
+      return;
+    end
+    if (covered[beam][slot] == 0) begin
       if (seen !== expected) begin
         fail($sformatf("beam %0d residual %0d: expected %h (input unchanged), seen %h", beam, index, expected, seen));
       end
       return;
     end
-    ideal_i = saturate(real'($signed(expected[31:16])) - cancel_i[beam][index]);
-    ideal_q = saturate(real'($signed(expected[15:0])) - cancel_q[beam][index]);
+    ideal_i = saturate(real'($signed(expected[31:16])) - cancel_i[beam][slot]);
+    ideal_q = saturate(real'($signed(expected[15:0])) - cancel_q[beam][slot]);
     error = (real'($signed(seen[31:16])) - ideal_i) ** 2 + (real'($signed(seen[15:0])) - ideal_q) ** 2;
     for (int id = 0; id < packet_count; id++) begin
       relative = index - pkt_offset[id];
-      if (pkt_outcome[id] == OUTCOME_DONE && pkt_mask[id][beam] && pkt_inject_mask[id][beam]
-          && relative >= 0 && relative < pkt_length[id]) begin
-        if (weight[beam][index] > 0.0) begin
-          error_energy[id][beam] += error * packet_power(id, beam, relative) / weight[beam][index];
+      if (pkt_mask[id][beam] && pkt_inject_mask[id][beam] && relative >= 0 && relative < cancel_extent(id)) begin
+        if (weight[beam][slot] > 0.0) begin
+          error_energy[id][beam] += error * packet_power(id, beam, relative) / weight[beam][slot];
         end
-        if (relative == pkt_length[id] - 1) begin
+        if (relative == cancel_extent(id) - 1) begin
           finish_depth(id, beam);
         end
       end
@@ -296,6 +317,7 @@ module tb_beam_model
         if (reset_seen) begin
           check_residual(beam, residual_count[beam], res_out_data[32 * beam +: 32]);
         end
+        clear_slot(beam, residual_count[beam]);
         residual_count[beam]++;
       end
 
@@ -311,8 +333,8 @@ module tb_beam_model
       // next input sample
       if (!offered) begin
         if (beam_enable[beam] && due_count[beam] > sent_count[beam] && sent_count[beam] < beam_stop_at[beam]) begin
-          input_sample[beam][sent_count[beam]] = make_sample(beam, sent_count[beam]);
-          beam_in_data[32 * beam +: 32] <= input_sample[beam][sent_count[beam]];
+          input_sample[beam][sent_count[beam] % HISTORY] = make_sample(beam, sent_count[beam]);
+          beam_in_data[32 * beam +: 32] <= input_sample[beam][sent_count[beam] % HISTORY];
           beam_in_valid[beam] <= 1'b1;
         end else begin
           beam_in_valid[beam] <= 1'b0;

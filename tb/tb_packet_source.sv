@@ -21,6 +21,8 @@ module tb_packet_source
   int pause_left;
   int last_cancel_cycle;
   bit stream_paused [MAX_PACKETS][2];
+  logic [64:0] leftover[$];  // rep_last and data of an old stream kept through a reset
+  int leftover_taken;
 
   initial begin
     descriptor_id = -1;
@@ -29,6 +31,7 @@ module tb_packet_source
     beat = 0;
     pause_left = 0;
     last_cancel_cycle = -1000;
+    leftover_taken = 0;
     desc_valid = 0;
     desc_data = '0;
     rep_valid = 0;
@@ -49,12 +52,19 @@ module tb_packet_source
   endfunction
 
   function automatic bit idle();
-    return descriptor_id < 0 && stream_id < 0 && replica_fifo.size() == 0 && descriptor_fifo.size() == 0;
+    return descriptor_id < 0 && stream_id < 0 && replica_fifo.size() == 0 && descriptor_fifo.size() == 0
+           && leftover.size() == 0;
   endfunction
 
   function automatic int stream_beats(input int id, input int number);
     if (number == 0 && pkt_fault[id] == FAULT_EARLY_LAST) begin
       return pkt_fault_beats[id];
+    end
+    if (number == 1 && pkt_fault[id] == FAULT_CANCEL_SHORT) begin
+      return pkt_fault_beats[id];
+    end
+    if (number == 1 && pkt_fault[id] == FAULT_CANCEL_LONG) begin
+      return pkt_length[id] / 4 + pkt_fault_beats[id];
     end
     return pkt_length[id] / 4;
   endfunction
@@ -101,10 +111,24 @@ module tb_packet_source
       fail("rep_ready high while the core is in reset");
     end
 
-    // Both models drop everything they hold while the core is in reset.
+    // Both models drop everything they hold while the core is in reset. A
+    // remodulator that misses this rule keeps the rest of its current stream,
+    // the beat on the port included, and sends it first after the reset.
+    if (!rst_n && keep_stream_through_reset && stream_id >= 0) begin
+      for (int index = beat; index < stream_beats(stream_id, stream_number); index++) begin
+        leftover.push_back({1'(index == stream_beats(stream_id, stream_number) - 1), beat_data(stream_id, index)});
+      end
+      note($sformatf("remodulator keeps %0d beats of tag %0d's %s stream through the reset", leftover.size(),
+                     pkt_tag[stream_id], stream_number == 0 ? "estimate" : "cancel"));
+      stream_id = -1;
+      leftover_taken = 0;
+    end
     if (!rst_n) begin
       clear_packets();
       replica_fifo.delete();
+      if (!keep_stream_through_reset) begin
+        leftover.delete();
+      end
       descriptor_id = -1;
       stream_id = -1;
       pause_left = 0;
@@ -134,7 +158,10 @@ module tb_packet_source
       desc_data <= descriptor_id >= 0 ? descriptor_word(descriptor_id) : 64'h0;
 
       // replica handshake
-      if (rep_valid && rep_ready === 1'b1) begin
+      if (rep_valid && rep_ready === 1'b1 && leftover.size() > 0) begin
+        void'(leftover.pop_front());
+        leftover_taken++;
+      end else if (rep_valid && rep_ready === 1'b1) begin
         id = stream_id;
         last_beat = beat == stream_beats(id, stream_number) - 1;
         if (stream_number == 0) begin
@@ -181,14 +208,18 @@ module tb_packet_source
       end
 
       // next beat
-      if (stream_id < 0 && replica_fifo.size() > 0) begin
+      if (stream_id < 0 && replica_fifo.size() > 0 && leftover.size() == 0) begin
         stream_id = replica_fifo.pop_front();
         stream_number = 0;
         beat = 0;
         stream_paused[stream_id][0] = 0;
         stream_paused[stream_id][1] = 0;
       end
-      if (stream_id >= 0 && pause_left > 0) begin
+      if (leftover.size() > 0) begin
+        rep_valid <= 1;
+        rep_data <= leftover[0][63:0];
+        rep_last <= leftover[0][64];
+      end else if (stream_id >= 0 && pause_left > 0) begin
         pause_left--;
         stream_paused[stream_id][stream_number] = 1;
         rep_valid <= 0;
