@@ -40,6 +40,11 @@ Runs
      - registers merged by synthesis, 1,800 s budget
      - no answer (exit 2) after 1,660 s. The checker adds that the reset leaves registers
        unset, so the claim may hold with unset registers chosen after the reset
+   * - `joint_estimator_91_sum_valid`
+     - registers kept by name, stages as hints, unset registers chosen after the reset,
+       900 s budget at 3 threads (`PROOF_UNSET_REGISTERS=chosen_after_reset`)
+     - no answer (exit 2) after 820 s of search. The checker names `sum_valid` as the point
+       that breaks the relation
    * - `pass_control_100_cancel_command` (fault run, `make mutant-proof-fault`)
      - registers kept by name
      - difference found (exit 1) in 36 s, as required. The bench catches this mutant in
@@ -53,10 +58,16 @@ Runs
 Diagnosis
 ---------
 
+Each run took the whole budget: about 22 minutes for each partition run at one thread, 30
+minutes for the first estimator run and 14 minutes for the third. In every run the bounded
+search found no input sequence that parts the two designs, which is evidence but not a proof.
+
 The lost reset of `saturated_q` leaves the mutant's register different from the design's
 for one edge after each reset starts, while the outputs are masked. The checker looks for a
 relation between the two designs' registers that holds on every edge, and with free mid-run
-resets no plain equality holds for that register. A proof of these mutants then needs either
+resets no plain equality holds for that register. The estimator's `sum_valid` register
+likewise differs from the design's on most steps, and its loads rewrite a value that is
+already there only because the sums are held. A proof of these mutants then needs either
 a relation that the checker is told (its hints take such files, which we have not written)
 or a harness that allows the reset only at the start. The second does not cover a reset in
 mid-traffic unless the checker starts both designs from independent states, which its job
