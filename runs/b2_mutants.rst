@@ -306,6 +306,10 @@ mutant as the mutant check describes it:
      - `joint_estimator_91_sum_valid.patch`
      - sums held by the collector while the estimator runs
 
+The line numbers in this record are those of `rtl/pass_control.sv` at commit 99008d2, and since
+lane counts 2 and 3 were added, lines 251, 396, 469, 499 and 534 are now lines 316, 500, 581, 611
+and 646.
+
 B6 found no difference, but it did not prove any of them either (see its record), so they stay
 survivors, within the bars. `pass_control_499_move_current.patch` is kept for the fault run
 of the bench case.

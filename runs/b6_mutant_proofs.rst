@@ -10,6 +10,8 @@ the runs reached a proof.
 reference netlist of the unchanged RTL and a synthesis of the copy, both under a harness, and
 proves the two equal after a reset (`tools/mutant_equivalence.sh`). The registers may differ,
 and only the outputs are compared.
+A patch is named by its mutant's line at commit 99008d2, and since lane counts 2 and 3 were
+added, lines 100, 251, 396 and 534 of `rtl/pass_control.sv` are now lines 106, 316, 500 and 646.
 
 * `tests/mutants/beam_proof_harness.sv` wraps `sic_beam`. Each reset lasts at least 3 edges,
   a command comes only between passes, its fields are held from the command to the last beat,
