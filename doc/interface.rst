@@ -178,11 +178,11 @@ transfer:
 * With three lanes, it is low in the cycle after three beats were accepted in consecutive
   cycles.
 * In the estimate stream, if a beat was accepted in the previous cycle, it is low before beat
-  L/8 (the first of the second half), or before beat L/8 + 1 when offset mod 4 is not 0.
-  Beats are counted from 0.
+  L/8 (the first of the second half), or before beat L/8 + 1 when offset mod 4 is not 0,
+  counting the stream's beats from 0.
 
 If `rep_last` arrives
-before beat L/4, or is missing on beat L/4, the packet is counted in CNT_REP_ERR and the
+on an earlier beat than the stream's L/4-th, or is missing on that beat, the packet is counted in CNT_REP_ERR and the
 scheduler accepts and discards beats up to and including the next `rep_last`. An error in the
 estimate stream drops the packet in every beam: its cancel pass is run with amplitude 0, which
 writes every word back unchanged and releases the eviction hold. An error in the cancel stream
@@ -225,7 +225,7 @@ Pass timing at the top input register, when the remodulator does not pause:
      - ceil(L/lanes) cycles at most, plus 1 when offset mod 4 is not 0
    * - Last estimate beat to first cancel beat
      - 54 cycles at most
-     - 57 cycles at most
+     - 58 cycles at most
    * - Last cancel beat to the next packet's first estimate beat
      - 4 cycles at least, plus 1 when the cancelled packet's offset mod 4 is not 0
      - 4 cycles at least, plus 2 when the cancelled packet's offset mod 4 is not 0

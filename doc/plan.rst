@@ -161,8 +161,9 @@ lanes in two cycles.
   write-back is one edge later too, so after a misaligned packet the next first estimate beat
   follows the last cancel beat by 6 cycles instead of 5.
 * The correlation sums leave the partition up to 3 cycles later: one for the later read, one
-  for the second cycle of the last beat and one for the later extra word. The last estimate
-  beat is then followed by the first cancel beat within 57 cycles instead of 54.
+  for the second cycle of the last beat and one for the later extra word. Counted from the
+  last beat at the top input register, the first cancel beat then follows within 56 cycles
+  for an aligned packet and 58 for a misaligned one.
 
 The budget below is counted at the top input register from one packet's first estimate beat to
 the next packet's, without pauses in the replica stream. With three lanes the beats come in runs
@@ -180,8 +181,8 @@ second half.
      - L/4 - 1 + ceil(L/12) at most
      - L/2 - 2
    * - Last estimate beat to first cancel beat
-     - 57 at most
-     - 57 at most
+     - 58 at most
+     - 58 at most
    * - Cancel stream, first to last beat
      - L/4 - 2 + ceil(L/12)
      - L/2 - 2
@@ -189,16 +190,16 @@ second half.
      - 4, or 6 misaligned
      - 4, or 6 misaligned
    * - Total at L = 1,024
-     - 743
-     - 1,083
+     - 744
+     - 1,084
    * - Limit at L = 1,024, from 2L/lanes + 64
      - 746
      - 1,088
 
 At L = 1,024 with three lanes each half of 128 beats makes 43 runs with 42 free cycles, and
 one free cycle lies between the halves, so each stream takes 340 cycles from its first beat to
-its last. The total is 340 + 57 + 340 + 6 = 743 cycles. With two lanes it is 510 + 57 + 510 + 6
-= 1,083. The specification's figure 2L/3 + 64 is 746.7 cycles at three lanes. The bench's
+its last. The total is at most 340 + 58 + 340 + 6 = 744 cycles. With two lanes it is at most
+510 + 58 + 510 + 6 = 1,084. The specification's figure 2L/3 + 64 is 746.7 cycles at three lanes. The bench's
 figure is a whole number of cycles, rounded up from the mean spacing, so we hold it to 746.
 
 =========== ============================ ============================
