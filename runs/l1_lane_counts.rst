@@ -60,7 +60,7 @@ Results
      - 576
      - 746
      - 1,088
-   * - Top testbench
+   * - Top testbench, at the commit that adds this record
      - 11 of 11
      - 11 of 11
      - 11 of 11
@@ -126,6 +126,69 @@ bench passes it::
 
 The other ten runs passed in it at two lanes. The bench at two and three lanes is therefore built
 with Verilator, the simulator of the sign-off bench (Tools, 'Notes').
+
+Bench with the cases of run B5
+------------------------------
+
+Run B5 then added the ``wrap`` run and new cases to the top testbench, twelve runs in all. At
+four lanes they passed, but at two lanes ``core_reset`` failed in its stale stream case::
+
+    BENCH FAIL cycle 5182: the remodulator kept 77 beats through the reset, not 1 to 63
+    BENCH FAIL cycle 7759: tag 33 took its own streams up to beat 0 of stream 0, not its estimate stream alone
+
+Both failures were in the bench, not the design. The case resets the core 100 cycles after the
+first beat of a 128-beat estimate stream, and it needs fewer beats left over than the next
+packet's stream has (64), so that the packet finds ``rep_last`` early. At four lanes 102 beats had
+been taken and 26 were left. With two lanes the scheduler takes a beat only every second
+cycle (Interface, 'Replica'), so 51 had been taken and 77 were left. The packet then took 64 of
+them, found no ``rep_last`` on its last beat and discarded on to the old ``rep_last``, which
+ends the packet, as in the missing-``rep_last`` case of ``replica_errors``. None of its own
+beats were taken, and the second failure follows from the first. This is the longer old stream
+that the bench lists as not covered.
+
+The case now counts its waits in beats at the lane count's pacing, as ceil(4n/lanes) cycles for
+n beats. The reset falls 100 beats' time after the first beat (100, 134 and 200 cycles at
+four, three and two lanes). With that change alone, two lanes left 27 beats but failed the
+check of the stream position, which came 200 cycles after the packet's error was seen::
+
+    BENCH FAIL cycle 7789: tag 33 took its own streams up to beat 58 of stream 0, not its estimate stream alone
+    BENCH FAIL cycle 8089: rep_ready rose for the left-over cancel stream of tag 33
+
+After the early ``rep_last`` the scheduler fills the estimate pass with zero beats and then
+discards the packet's own 64-beat estimate stream, all at the lanes' pacing. At two lanes that
+stream began at cycle 7673 and needed 128 cycles, so it was still running at the check. That
+wait is now 200 beats' time as well (200, 267 and 400 cycles). At four lanes both waits are the
+same as before, and the case kept 26 beats at cycle 5166 and ended at cycle 23927, as before.
+The testbench alone changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Lanes
+     - Runs passed
+     - ``packet_cycles``
+     - Beats kept in ``core_reset``
+   * - ``make NUM_CORES=3 bench-sic_top``, through the sign-off command
+     - 4
+     - 12 of 12 (bench 15 of 15 items)
+     - 568
+     - 26
+   * - ``make NUM_CORES=3 bench-sic_top LANES=3``
+     - 3
+     - 12 of 12
+     - 742
+     - 26
+   * - ``make NUM_CORES=3 bench-sic_top LANES=2``
+     - 2
+     - 12 of 12
+     - 1,082
+     - 27
+
+The beats kept come from ``+test=core_reset +seed=8 +verbose`` on the same sources, built with
+Verilator at each lane count. The two failing runs above serve as the fault runs of the
+case's two checks. The partition's bench, coverage and mutants were not run again after the
+change.
 
 Fault run
 ---------

@@ -1289,23 +1289,29 @@ module sic_top_tb;
   // stream, finds rep_last early and is dropped in every beam, and its own
   // estimate stream serves as its cancel stream. Its cancel stream is then left
   // over, and nothing takes it until the next reset clears the remodulator.
+  // The reset falls about 100 beats into the old 128-beat stream at the pacing
+  // of the lane count, so that fewer beats are left than the next packet's
+  // stream has. A longer remainder would end that packet at the old rep_last.
   task automatic check_stale_stream();
     int old;
     int next;
+    int next_length;
     int kept;
     bit ready_seen;
     old = plan(6'h3F, 100, 512, 6'h3F, 3.0, 30.0, 0.05);
+    next_length = 256;
     launch(old);
     while (pkt_estimate_first[old] < 0 && cycle < 60000) begin
       wait_cycles(1);
     end
-    wait_cycles(100);
+    wait_cycles((400 + LANES - 1) / LANES);
     keep_stream_through_reset = 1;
     pulse_resets(1, 0, RESET_CYCLES);
     keep_stream_through_reset = 0;
     kept = u_packets.leftover.size();
-    if (kept == 0 || kept >= 64) begin
-      fail($sformatf("the remodulator kept %0d beats through the reset, not 1 to 63", kept));
+    if (kept == 0 || kept >= next_length / 4) begin
+      fail($sformatf("the remodulator kept %0d beats through the reset at %0d lanes, not 1 to %0d", kept, LANES,
+                     next_length / 4 - 1));
     end
     reg_write(REG_CTRL, 32'h1);
 
@@ -1321,11 +1327,14 @@ module sic_top_tb;
     end
 
     // the first packet takes the old beats
-    next = plan(6'h3F, 300, 256, 6'h3F, 3.0, 30.0, 0.05);
+    next = plan(6'h3F, 300, next_length, 6'h3F, 3.0, 30.0, 0.05);
     pkt_outcome[next] = OUTCOME_REPLICA;
     launch(next);
     wait_tag(next, OUTCOME_REPLICA, 8000);
-    wait_cycles(200);
+
+    // The error is recorded at the early rep_last. The zero beats that fill the
+    // estimate pass and the stream discarded after it are paced like any beats.
+    wait_cycles((800 + LANES - 1) / LANES);
     if (u_packets.leftover_taken != kept) begin
       fail($sformatf("tag %0d took %0d of the %0d old beats", pkt_tag[next], u_packets.leftover_taken, kept));
     end
