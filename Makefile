@@ -266,7 +266,7 @@ $(VIEWS)/sic_beam_%.lib: $(BUILD)/sic_beam/views.sum
 # the routed partition, whose clock pin drives its own tree.
 ROUTED_VIEWS := $(BUILD)/sic_beam/routed_views
 # The slew at the partition's clock pin in place, behind the top's delay
-# buffer, at each corner (final layouts of run P16), for the views' latency.
+# buffer, at each corner (flat timing of attempt 3 of run P16), for the views' latency.
 CLOCK_PIN_SLEW_slow    := 38
 CLOCK_PIN_SLEW_typical := 27
 CLOCK_PIN_SLEW_fast    := 21
@@ -413,7 +413,10 @@ mutants-%:
 # first because the top's levels check reads its result, then the own
 # scripts. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
-               flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault
+               flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault \
+               risks risks-fault mutant-proof-fault bench-lanes-fault
+# SIGNOFF_FLAGS=--release runs the command with the release bars.
+SIGNOFF_FLAGS ?=
 
 # The hand-off comes first, because each level's rebuilt check compares the
 # committed views with it.
@@ -421,7 +424,7 @@ signoff: route routed-views
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	for level in sic_beam sic_top; do \
-	    signoff run signoff/$$level.toml -j $(NUM_CORES) || failed="$$failed signoff-$$level"; \
+	    signoff run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$$level"; \
 	done; \
 	for target in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
