@@ -9,7 +9,8 @@ on extracted parasitics for routed stages, and as the sign-off command read it f
 S4. Two figures with a slash are partition / top. F runs are flat timing of both levels with
 all six instances, S runs whole ``signoff run`` at one level in both modes, R runs are the
 sign-off register check run alone, and L runs build other lane counts than the planned four,
-through synthesis and the top testbench only.
+through synthesis and the top testbench only. K runs analyse the known risks on the final
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +325,76 @@ through synthesis and the top testbench only.
      - not run
      - 38,340 cells, 5,517.7 um2; packet_cycles 742 (limit 746)
      - `l1_lane_counts.rst`
+   * - P16
+     - both
+     - synthesis to GDS, three attempts at the port budgets
+     - +5.1 / +26.4 (attempt 3, extracted)
+     - 0 / 0
+     - +8.1 / +6.1
+     - none
+     - 0 (router)
+     - nine of twelve port groups within budget
+     - `p16_boundary_budgets.rst`
+   * - F4
+     - both
+     - flat timing in both modes, budget use, views against flat, on S4's layouts
+     - +4.1
+     - 
+     - +9.4
+     - 
+     - 
+     - shift hold -47.9 ps at ``axi_clk_out``
+     - `f4_budget_use_and_views.rst`
+   * - F5
+     - both
+     - flat timing in both modes on the final layouts
+     - +4.7
+     - 
+     - +8.1
+     - 
+     - 
+     - shift hold -21.3 ps at ``axi_clk_out``; three port groups over budget
+     - `f5_final_flat.rst`
+   * - S6
+     - sic_beam
+     - whole sign-off run, --record
+     - +17.0
+     - 
+     - +5.7
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS; 53,374 placed cells
+     - `s6_s7_final_signoff.rst`
+   * - S7
+     - sic_top
+     - whole sign-off run, --record
+     - +21.4
+     - 
+     - +3.9
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS; 41,962 placed cells, 309,705 at all levels
+     - `s6_s7_final_signoff.rst`
+   * - K1
+     - sic_top
+     - boundary wires by instance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `k1_boundary_wires.rst`
+   * - K2
+     - sic_beam
+     - congestion around the banks
+     - 
+     - 
+     - 
+     - none
+     - 
+     - 
+     - `k2_bank_congestion.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,

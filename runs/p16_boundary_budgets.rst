@@ -32,11 +32,10 @@ Causes
   partition, and partition 5's command stage spread from x = 204 to 445 um. The return
   groups then used 353 ps (``corr_*``) and 343 ps (``win_*``) against 250 ps.
 * The partition's mean clock arrival, which the top's tree balances its registers to, was
-  taken with an ideal edge at the partition's clock pin. Driven by the top's delay buffer, the
-  partition's registers are reached 17.4 ps later at SS (240.0 ps against 222.6 ps) and 7.8 ps
-  later at FF. The top's delay buffers also came in 28 ps steps, so five partitions ended
-  15 ps past their aim at SS, and about 25 ps at FF, where the top then padded the north
-  inputs' hold.
+  taken with an ideal edge at the partition's clock pin: 222.6 ps at SS, where flat timing
+  finds 231 ps behind the top's delay buffer. The top's delay buffers also came in 28 ps
+  steps, so five partitions ended 15 ps past their aim at SS, and about 25 ps at FF, where the
+  top then padded the north inputs' hold.
 
 Attempts
 --------
@@ -49,9 +48,11 @@ Attempts
 2. The partition clock pins' delay cell is the LVT buffer, whose steps are finer, and each
    step after the first is judged by the delay that the last one added.
 3. The partition's latency is taken with the top's delay cell driving its clock pin
-   (``flow/views.tcl``). The top's last repair keeps 10 ps of hold in hand, because flat
-   timing counts the top's port delays from the chip-wide mean, which now lies about 9 ps
-   ahead of the top's own.
+   (``flow/views.tcl``), which gave 240.0 ps at SS, 9 ps over the in-place figure. The final
+   flow sets the slew that the pin has in place at each corner instead (38, 27 and 21 ps,
+   measured in flat timing on attempt 3), which gives 231.4 ps. The top's last repair keeps
+   10 ps of hold in hand, because flat timing counts the top's port delays from the chip-wide
+   mean, which lay about 9 ps ahead of the top's own.
 
 Worst time used outside the partition at SS over the six instances, in ps, counted as above
 (F3 recounted on its layouts):
@@ -65,82 +66,101 @@ Worst time used outside the partition at SS over the six instances, in ps, count
      - Attempt 1
      - Attempt 2
      - Attempt 3
+     - Final (F5)
    * - ``rep_*`` in
      - 350
      - 307
      - 298
      - 293
      - 279
+     - 301
    * - ``cmd_*`` in
      - 420
      - 355
      - 279
      - 261
      - 283
+     - 307
    * - ``corr_*`` out
      - 250
      - 307
      - 109
      - 85
      - 72
+     - 69
    * - ``win_*`` out
      - 250
      - 297
      - 128
      - 92
      - 72
+     - 66
    * - ``stat_*`` out
      - 370
      - 325
      - 100
      - 73
      - 54
+     - 167
    * - ``beam_in_*`` in
      - 400
      - 464
      - 476
      - 446
      - 421
+     - 434
    * - ``beam_in_*`` out
      - 400
      - 466
      - 417
      - 411
      - 399
+     - 398
    * - ``res_out_*`` in
      - 330
      - 359
      - 396
      - 367
      - 331
+     - 349
    * - ``res_out_*`` out
      - 330
      - 478
      - 368
      - 347
      - 345
+     - 341
    * - ``rst_n`` in
      - 410
      - 398
      - 381
      - 361
      - 406
+     - 372
    * - ``scan_in*`` in
      - 500
      - 495
      - 478
      - 458
      - 450
+     - 447
    * - ``scan_out*`` out
      - 500
      - 527
      - 481
      - 472
      - 484
+     - 487
 
 The F3 and attempt-1 columns were measured with the midway mean and are shown here less 21 ps
 for inputs and 46 ps for outputs, so they are estimates within a few ps. Attempts 2 and 3 were
 measured with the counting above.
+
+The final layouts (F5) add the spare cells (run P17), which lengthened both clock trees, and
+take the partition's latency with the pin's slew in place, which put the partitions 13 to
+22 ps ahead of the top's registers at SS by the tree's estimate, against the aim of 10 ps, in
+steps of one delay buffer. The north inputs lost 13 to 18 ps against attempt 3 by it and the
+north outputs gained, which the attempts had shown to trade one for the other.
 
 The layouts of attempt 3: partition +5.1 ps setup and +8.1 ps hold after the ECO stage
 (56,057 cells), top +26.4 ps and +6.1 ps (42,979 cells), both with no router violation.
@@ -151,12 +171,16 @@ for the 10 ps hold margin at the top, which the final layouts carry.
 What limits the north ports
 ---------------------------
 
-Three groups stay over after three attempts: ``beam_in_*`` inputs (421 ps of 400),
-``res_out_*`` inputs (331 ps of 330) and ``res_out_*`` outputs (345 ps of 330). Their
-partition registers sit at the partition's north end, where the partition's tree reaches them
-through a subtree of its own below the clock gates' level, about 30 ps after the partition's
-mean at FF. Both levels hold their ports to a minimum delay of 0 ps from their own mean, so
-the partition pads those inputs' hold inside itself, and the top pads them again for the
-unshared part of its own tree (the OCV on about 170 ps of clock path at SS). On the outputs
-the top's port buffer and its wire take 35 to 45 ps at SS where the budget of the beam ports
-counts 30 ps. They stand in ``signoff/pending`` with their figures from the final layouts.
+Three groups stay over after three attempts, and in the final layouts: ``beam_in_*`` inputs
+(434 ps of 400), ``res_out_*`` inputs (349 ps of 330) and ``res_out_*`` outputs (341 ps of
+330). The time used outside at a north port is the top's port delay, the top's port buffer and
+its wire, and the offset between the register that the top's port delays count from and the
+instance's mean. The port buffers take 25 ps on the inputs and 35 to 45 ps on the outputs at
+SS, where the budgets of the beam ports leave 30 ps. Flat timing counts the top's port delays
+from the register nearest the chip-wide mean at every corner, and on these layouts that
+register lies about 20 ps after the instances' mean at SS, which the inputs pay and the outputs
+gain. Moving the partitions' clock moves time between the inputs and the outputs of the same
+ports (attempts 2 and 3, and the final layouts), so it cannot bring both sides within budget.
+A stronger port buffer was tried once on the top (BUFx4f for every port) and was dropped: it
+changed the top's placement so much that its global route missed setup by 52 ps. The three
+groups stand in ``signoff/pending`` with their figures from the final layouts.
