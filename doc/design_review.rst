@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements, and each finding below was
 shown with a concrete case. Findings 1 to 12 come from the first review and 13 to 17 from a
-second review of the plan. The plan and Interface carry the fixes. The last column names the
+second review of the plan. Findings 18 to 24 come from a review of the closed layouts against
+a production hand-off, and 25 and 26 from a review of the plan's lane-count section. The plan and Interface carry the fixes. The last column names the
 runs of the top testbench or of the flow that cover each case.
 
 .. list-table::
@@ -144,3 +145,77 @@ runs of the top testbench or of the flow that cover each case.
      - serious
      - AW and W are accepted only together, in one cycle.
      - Bench runs core_reset and registers. Passes (run B1).
+   * - 18
+     - The outlines fixed at RTL freeze were not among the sign-off's targets, so a later
+       layout could have grown either die without a failing check.
+     - minor
+     - The locked limits carry both outlines as goals on ``die_area_um2`` (partition
+       19,830.1 um2, top 143,172.3 um2), and both layouts keep them.
+     - Goals check of runs S6 and S7. Passes.
+   * - 19
+     - The top's sign-off took the joint estimator's registers out of the register check as
+       retimed, although none is retimed: synthesis names two-dimensional register arrays and
+       arrays written whole by element, where the check's reader names them by one flat index,
+       so 241 of 7,723 registers could not be paired (run S3).
+     - serious
+     - The estimator's arrays are one-dimensional and written element by element. The netlist
+       is the same cell for cell, and the entry is removed.
+     - Register check alone (run R1) and in the whole run on the final layout (runs R2, S7).
+       Passes with every register paired.
+   * - 20
+     - In eight port groups the top used more time outside the partition than the budget
+       leaves, up to 478 ps against 330 ps on the ``res_out_*`` outputs of ``u_beam_2``
+       (run F3, counted as in P16), although flat timing met.
+     - serious
+     - Hold repair pads only the ends that miss, each partition's stage is placed under its
+       partition, and the partition's latency is taken with its pin's slew in place.
+       Nine groups are within budget. The beam inputs and the residual inputs and outputs
+       stay over by 11 to 34 ps and are listed, with their cause in run P16.
+     - Budget-use check of ``make flat`` (runs P16, F5). Open for three groups.
+   * - 21
+     - Flat timing was run in functional mode only, while the scan chains cross every
+       partition boundary, and the top's sign-off with the partitions by their views read
+       13.8 ps more setup slack than flat timing (runs S4, F3).
+     - minor
+     - Flat timing runs in both modes at SS and FF, and a views session is compared with it.
+       The views agree within 2.7 ps at register-to-register ports. The differences at the
+       top's pins come from the register that each session counts the port delays from. The
+       views' latency file was short by 9 ps and is now taken with the pin's slew.
+     - Runs F4 and F5. Shift mode meets but at the forwarded AXI clock's hold, which is listed.
+   * - 22
+     - Behaviours that Interface specifies had no bench case: the wrap of the 16-bit offset, a
+       counter clear meeting an increment, a read and a write accepted on one edge,
+       cancel-stream length faults, and an old replica stream after a core reset.
+     - minor
+     - Bench cases for each. All pass, and four gaps in Interface that they showed are in the
+       run record.
+     - Bench runs wrap, registers, replica_errors and core_reset (run B5).
+   * - 23
+     - Five mutants survived, four of them said to change nothing that a port can show, with
+       no proof.
+     - minor
+     - A new backpressure case kills one. Proof runs of two others ended with no answer within
+       their budgets, and two were not run, so four stay survivors within the limits.
+     - Runs B5 and B6.
+   * - 24
+     - Neither level had spare cells, so a fix after tape-out would need new base layers.
+     - minor
+     - About 1% of each level's cell area in spare groups, on a grid and beside the banks, the
+       lanes and the strip's control logic, inputs tied, outputs open, out of the scan chains
+       (Plan, 'Spare cells').
+     - Runs P17, S6 and S7, and the placement check.
+   * - 25
+     - At two and three lanes a misaligned packet's first cancel beat can follow its last
+       estimate beat by 58 cycles, where the plan gave 57, so the worst totals at
+       L = 1,024 are 744 and 1,084 cycles.
+     - minor
+     - The plan and Interface give 58 cycles and the totals as bounds; both stay within 746
+       and 1,088.
+     - Bench at two and three lanes (runs L1, L2) for the total. No bench case times this
+       interval per alignment at those counts.
+   * - 26
+     - Interface counted replica beats from 0 in its pacing rule, and then named the last beat
+       L/4, so a correct stream of L = 64 would read as ending early.
+     - minor
+     - The replica error rule names the stream's L/4-th beat.
+     - Bench run replica_errors at four lanes. Not run for L = 64.

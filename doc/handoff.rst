@@ -171,7 +171,9 @@ partition the top keeps these clear:
 * the 4 um north margin, apart from the beam ports' buffers
 
 Under the south edge the top's rows come to within 0.54 um, so the clock delay buffers and
-the top's stages for each partition stand right under its pins.
+the top's stages for each partition stand right under its pins. Each partition's register
+stage (``g_partition[p].u_stage``) is held to a band 8.64 um high under partition p, and every
+stage register of the final top lies within 66 um of its pin (run K1).
 
 Inside the partition the SRAM pin faces have a hard keep-out of 1.08 um for their M4 pin
 fan-out and a soft one of 4.32 um beyond it for hold buffers.
@@ -194,7 +196,8 @@ Clocks
 the middle of its south edge. The partition's timing views carry its own tree as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``. The views session also
 writes the mean arrival at the partition's registers from its clock pin, which the top's
-clock stage reads.
+clock stage reads. That mean is taken with the pin at the slew that the top's delay buffer
+gives it in place (38 ps at SS, 27 ps at TT and 21 ps at FF).
 
 .. list-table:: Partition clock tree in its routed views, from the clock pin (ps)
    :header-rows: 1
@@ -204,26 +207,28 @@ clock stage reads.
      - Longest path
      - Mean at the registers
    * - slow (SS, 0.63 V, 100 C)
-     - 205.7
-     - 280.5
-     - 222.6
+     - 217.5
+     - 297.2
+     - 247.6
    * - typical (TT, 0.70 V, 25 C)
-     - 156.1
-     - 209.6
-     - 169.2
+     - 166.1
+     - 222.7
+     - 186.7
    * - fast (FF, 0.77 V, 0 C)
-     - 126.1
-     - 170.8
-     - 139.4
+     - 135.7
+     - 181.3
+     - 152.7
 
-The paths are at the smallest input slew of their tables. The tree builder balances a block
-by its longest path, while the partition's registers sit near the mean of their tree, so a
-tree built that way left the partitions' registers about 60 ps ahead of the top's (run P13).
-After the tree the top's clock stage therefore puts BUFx2_ASAP7_75t_R buffers in the channel
-under each partition's clock pin, one at a time, until the pin's arrival plus the partition's
-mean lies within half a buffer (8 ps) of the top registers' mean less 10 ps. The 10 ps favour
-the partitions' outputs to top pins, which had the least flat slack in run F1. Every partition
-of the final top has two buffers.
+The paths are at the smallest input slew of their tables, and the mean at the slews above.
+The tree builder balances a block by its longest path, while the partition's registers sit
+near the mean of their tree, so a tree built that way left the partitions' registers about
+60 ps ahead of the top's (run P13). After the tree the top's clock stage therefore puts
+BUFx2_ASAP7_75t_L buffers in the channel under each partition's clock pin, one at a time,
+until the pin's arrival plus the partition's mean lies within half a step of the top
+registers' mean less 10 ps. A step is the delay that the last buffer added, and 20 ps before
+the first. The 10 ps favour the partitions' outputs to top pins, which had the least flat
+slack in run F1. In the final top ``u_beam_3`` and ``u_beam_4`` have two buffers and the other
+partitions one.
 
 ``make clock-report`` on the final layouts gives the following. The limit is 37.0 ps, 5% of
 the period.
@@ -235,42 +240,44 @@ the period.
      - Clock pin
      - Partition mean
      - Registers
-     - Offset from the top's mean of 406.1
+     - Offset from the top's mean of 433.6
    * - ``u_beam_0``
-     - 193.6
-     - 222.6
-     - 416.2
-     - +10.2
+     - 176.5
+     - 247.6
+     - 424.1
+     - -9.5
    * - ``u_beam_1``
-     - 190.0
-     - 222.6
-     - 412.6
-     - +6.6
+     - 172.5
+     - 247.6
+     - 420.1
+     - -13.5
    * - ``u_beam_2``
-     - 193.6
-     - 222.6
-     - 416.2
-     - +10.1
+     - 171.1
+     - 247.6
+     - 418.7
+     - -14.9
    * - ``u_beam_3``
-     - 186.3
-     - 222.6
-     - 408.9
-     - +2.8
+     - 186.2
+     - 247.6
+     - 433.8
+     - +0.2
    * - ``u_beam_4``
-     - 190.5
-     - 222.6
-     - 413.1
-     - +7.0
+     - 181.3
+     - 247.6
+     - 428.9
+     - -4.7
    * - ``u_beam_5``
-     - 189.1
-     - 222.6
-     - 411.7
-     - +5.7
+     - 172.7
+     - 247.6
+     - 420.3
+     - -13.3
 
-The top's own registers see 398.4 to 416.1 ps of insertion delay at SS, and the partition's
-229.3 to 288.9 ps from its clock pin. At FF the furthest partition lies +15.1 ps from the
-top's mean. ``axi_clk`` is ``clk`` gated in ``clock_divider`` and forwarded on
-``axi_clk_out``, whose pin the AXI budgets count from.
+The clock stage aimed at the top's mean of 448.5 ps on placement parasitics, and the routed
+top's mean came out 15 ps earlier, so the offsets spread from -14.9 to +0.2 ps around the aim
+of -10 ps. The top's own registers see 422.8 to 443.4 ps of insertion delay at SS, and the
+partition's 240.1 to 305.1 ps from its clock pin. At FF the furthest partition lies +7.0 ps
+from the top's mean (``u_beam_3``). ``axi_clk`` is ``clk`` gated in ``clock_divider`` and
+forwarded on ``axi_clk_out``, whose pin the AXI budgets count from.
 
 Timing at the boundary
 ----------------------
@@ -316,11 +323,28 @@ the route across the strip. ``clk``, ``scan_en``, ``test_mode`` and the scan por
 buffers only, and every other partition port is registered at the boundary.
 
 ``make flat`` times both levels as one design with every instance's parasitics and writes the
-table of the time that each instance uses outside the partition against these budgets. Its
-record is kept in ``runs/``. Run F3 met in every instance: +4.1 ps of setup at SS
-(``beam_in_data[162]`` into ``u_beam_5``) and +9.4 ps of hold at FF. The top's sign-off, which
-times the partitions by their views, gave +17.9 ps of setup and +6.2 ps of hold (run S4), so
-the views read about 14 ps more setup slack than flat timing at the worst port.
+table of the time that each instance uses outside the partition against these budgets. Run F5
+on the final layouts met in ``func`` in every instance: +4.7 ps of setup at SS, inside the top
+(``u_correlation_collect.first_sum_q[0][63]`` to ``u_joint_estimator.product_shift[0]``),
+and +8.1 ps of hold at FF, inside every partition. The least slack on a partition port is
++24.1 ps of setup at SS (``scan_out*`` of ``u_beam_0``) and +13.2 ps of hold at FF (``beam_in_*`` into
+``u_beam_4``). In ``shift`` the forwarded ``axi_clk_out`` misses hold in flat timing (-21.3 ps
+at SS, -12.3 ps at FF), which ``signoff/pending`` lists with its cause.
+
+The top keeps within the budgets in nine of the twelve port groups. Three north groups stay over
+after three attempts (run P16) and stand in ``signoff/pending``:
+
+* ``beam_in_*`` inputs, 434.2 ps of 400 ps in ``u_beam_5``
+* ``res_out_*`` inputs, 349.0 ps of 330 ps in ``u_beam_0``
+* ``res_out_*`` outputs, 340.5 ps of 330 ps in ``u_beam_0``
+
+Flat timing still meets on them, because the partition alone is timed more harshly than in
+place. With the partitions timed by their views, the top reads the worst slack of each strip
+group (``rep_*``, ``cmd_*``, ``corr_*``, ``win_*``, ``stat_*``) within 1.3 ps of flat timing,
+the north inputs and ``scan_in*`` up to 5.5 ps lower, and ``scan_out*`` 17.0 ps higher (+41.1 ps
+against +24.1 ps in ``u_beam_0``, run F5). The top's sign-off, which times the partitions by
+their views, gave +21.4 ps of setup (``func`` at SS) and +3.9 ps of hold (``shift`` at FF) in
+run S7, against +4.7 ps in the top's own logic under flat timing (run F5).
 
 SRAM
 ----
@@ -341,15 +365,15 @@ layout. We therefore use these views:
 Sign-off coverage of the layouts
 --------------------------------
 
-The sign-off command ran DRC and LVS as follows (runs S2 and S4, read from each level's
-``report.json``).
+The sign-off command ran DRC and LVS on the final layouts as follows (runs S6 and S7, read
+from each level's ``report.json``).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``sic_beam`` (S2)
-     - ``sic_top`` (S4)
+     - ``sic_beam`` (S6)
+     - ``sic_top`` (S7)
    * - DRC deck
      - flow's KLayout deck, 258 rules, on 44 of 216 windows of 10 um
      - 258 rules, on 292 of 1,458 windows
@@ -357,15 +381,15 @@ The sign-off command ran DRC and LVS as follows (runs S2 and S4, read from each 
      - 0
      - 0
    * - Markers in rules that stock blocks break too, not judged
-     - 29,882 in 12 rules
-     - 344,129 in 15 rules
+     - 30,384 in 13 rules
+     - 342,001 in 15 rules
    * - GDS against the database
      - every wire, via, pin and cell present
      - every wire, via, pin and cell present
    * - LVS
-     - metal and vias traced to the cells' pins, 0 opens in 60,044 nets, 0 shorts, 324 ports
+     - metal and vias traced to the cells' pins, 0 opens in 58,205 nets, 0 shorts, 324 ports
        labelled
-     - traced likewise, 0 opens in 44,478 nets, 0 shorts, 765 ports labelled, partitions traced
+     - traced likewise, 0 opens in 43,932 nets, 0 shorts, 765 ports labelled, partitions traced
        to their pins only
    * - Wells
      - every n-well reaches a tap
@@ -389,13 +413,13 @@ Power is the sign-off command's, at TT in ``func`` over the testbench's sustaine
      - SRAMs or partitions (mW)
      - Run
    * - ``sic_beam``
-     - 61.8
+     - 62.0
      - 54.3 (eight SRAMs)
-     - S2
+     - S6
    * - ``sic_top`` with its six partitions
-     - 382.0
-     - 370.9 (six partitions at 61.8)
-     - S4
+     - 383.3
+     - 371.9 (six partitions at 62.0)
+     - S7
 
 Static IR drop is limited to 3% a rail, shared as 1% inside the partition and 2% in the top,
 because their drops add. The sign-off command takes ideal supplies at each level's own supply
@@ -409,19 +433,19 @@ pins.
      - VDD
      - VSS
      - Share
-   * - ``sic_beam`` (S2)
+   * - ``sic_beam`` (S6)
      - 43 M6 shapes a rail
-     - 0.24%
      - 0.26%
+     - 0.24%
      - 1%
-   * - ``sic_top`` (S4)
+   * - ``sic_top`` (S7)
      - 49 M9 shapes a rail
      - 0.76%
      - 0.82%
      - 2%
 
-The two add to at most 1.08% on VSS. ``make ir-share`` estimates both levels together at
-0.54% on VDD and 0.49% on VSS. The 3% starts at the top's M9 pins, so the chip's own drop to
+The two add to at most 1.06% on VSS. ``make ir-share`` estimates both levels together at
+0.51% on VDD and 0.49% on VSS. The 3% starts at the top's M9 pins, so the chip's own drop to
 those pins comes on top of it.
 
 Scan and test controls
@@ -446,15 +470,16 @@ table is from the chain descriptions that ``make handoff`` traced from the final
      - 2,014
    * - 4 to 51 (partition chains 0 to 7)
      - 859
-     - 939, 947, 1,063, 921, 1,041, 997, 971, 927
+     - 961, 965, 1,091, 935, 1,047, 1,009, 987, 939
 
-That is 49,287 scan flops. Each SDFH inverts from SI to QN, and repair has put inverter pairs
-into some scan paths, so a chain with an odd count delivers its data inverted. The scan chain
-descriptions list each chain's pins, length, inversions and registers from scan-in, in the
-database's names. They are traced by following each scan input net through buffers and
-inverters in ``final.odb``, and every chain of the partitions and the top is in the order
-that the placement stage stitched. ``make scan-shift`` shifts a pattern through every chain of
-the final netlists.
+That is 49,287 scan flops. The 315 spare flops (46 in each partition and 39 in the top) are SDFH
+flops as well and stay out of the chains. Each SDFH inverts from SI to QN, and repair has put
+inverter pairs into some scan paths, so a chain with an odd count delivers its data inverted.
+The scan chain descriptions list each chain's pins, length, inversions and registers from
+scan-in, in the database's names. They are traced by following each scan input net through
+buffers and inverters in ``final.odb``, and every chain of the partitions and the top is in the
+order that the placement stage stitched. ``make scan-shift`` shifts a pattern through every
+chain of the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +509,9 @@ Spare cells
 -----------
 
 Both levels carry spare gates for metal-only fixes. Plan, 'Spare cells', gives where they
-stand, how many there are of each and how a fix uses one. Spare flops sit in no chain, and the
-scan trace leaves out any scan flop whose output drives nothing.
+stand, how many there are of each and how a fix uses one. The final partition holds 46 groups
+(690 cells) and the final top 39 (585 cells). Spare flops sit in no chain, and the scan trace
+leaves out any scan flop whose output drives nothing.
 
 Limitations and open items
 --------------------------
@@ -500,10 +526,11 @@ Limitations and open items
 * The SDC files need ``at_mean_arrival`` from the sign-off command's ``/opt/signoff/sdc.tcl``.
 * Only ``func`` and ``shift`` are constrained. Capture with ``test_mode`` at 1 and ``scan_en``
   at 0 has no SDC of its own, and no ATPG has been run, so no fault coverage is known.
-* Flat timing was not run in ``shift`` or at TT.
-* The views read the worst boundary path about 14 ps more optimistically than flat timing
-  (runs S4 and F3).
-* Four control mutants survive in the partition and one in the top (runs S2 and S4),
-  and the bench leaves the cases that the README lists untested.
+* Flat timing was not run at TT. In ``shift`` it misses hold at ``axi_clk_out`` (run F5).
+* Three north port groups use more than their budgets outside the partition (run P16), and
+  flat timing meets on them.
+* The views read ``scan_out*`` 17 ps more optimistically than flat timing (run F5).
+* Three control mutants survive in the partition (run S6) and none in the top, where one other
+  mutant of 30 survives (run S7), and the bench leaves the cases that the README lists untested.
 * Only four lanes per beam are built, and synthesis gives more cells than planned, within the
   locked ceilings.
