@@ -13,9 +13,10 @@ register file.
 Both levels are routed to GDS with no router violation, and both are signed off: the
 partition's whole sign-off run ended with SIGNOFF PASS (run S6), and so did the top's, with the
 partition as its hardened block (run S7). Flat timing of both levels meets in all six
-instances in functional mode (run F5). Release 1.0 is tagged `v1.0`, on the commit whose
-layouts runs S6, S7 and F5 measured; `runs/README.rst` gives the release run from a clean
-checkout.
+instances in functional mode (run F5). The figures below come from runs S6, S7 and F5 on the
+layouts of commit a195af4's flow and RTL, which the later commits leave unchanged. The release
+run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) has not been made yet, so
+release 1.0 is not tagged.
 
 ## Release 1.0
 
@@ -123,6 +124,8 @@ reason from a report, a review or a failing test.
 | `tools/` | Everything that names a particular tool |
 
 ## Open items
+
+- The release run from a clean checkout, and the `v1.0` tag on its commit, are still to come.
 
 - `signoff/pending` lists the project's own open items; the sign-off command has none open.
   - Three north port groups use more time outside the partition than their budgets leave in
