@@ -20,7 +20,30 @@ package sic_tb_pkg;
   localparam int LANES = 4;
 `endif
   localparam int PACKET_CYCLES_LIMIT = (LANES == 4) ? 576 : (LANES == 3) ? 746 : 1088;
-  localparam int CANCEL_START_LIMIT = (LANES == 4) ? 54 : 57;
+
+  // PASS TIMING
+  // Cycles at the replica port without pauses (Interface, 'Scheduling'). The
+  // first limit holds every packet. The plan's tighter start of the cancel
+  // stream after an aligned packet with fewer lanes (Plan, 'Lane count') is
+  // held only where the alignment case times it.
+  localparam int CANCEL_START_LIMIT = (LANES == 4) ? 54 : 58;
+  localparam int CANCEL_START_ALIGNED = (LANES == 4) ? 54 : 56;
+
+  function automatic int estimate_span_limit(input int length, input int offset);
+    return (length + LANES - 1) / LANES + (offset % 4 != 0);
+  endfunction
+
+  function automatic int cancel_start_limit(input int offset);
+    return offset % 4 != 0 ? CANCEL_START_LIMIT : CANCEL_START_ALIGNED;
+  endfunction
+
+  // after the last cancel beat of a packet at this offset
+  function automatic int next_start_minimum(input int offset);
+    if (offset % 4 == 0) begin
+      return 4;
+    end
+    return LANES == 4 ? 5 : 6;
+  endfunction
 
   // SIZES
   localparam int BEAMS = 6;

@@ -301,6 +301,17 @@ module sic_top_tb;
     return least;
   endfunction
 
+  function automatic int most_sent();
+    int most;
+    most = 0;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (sent_count[beam] > most) begin
+        most = sent_count[beam];
+      end
+    end
+    return most;
+  endfunction
+
   task automatic wait_sent(input int count);
     int waited;
     waited = 0;
@@ -737,6 +748,7 @@ module sic_top_tb;
     end
     wait_streams(last, 30000);
     replica_pause_percent = 0;
+    check_alignment();
     finish_run(1);
   endtask
 
@@ -765,6 +777,95 @@ module sic_top_tb;
     launch(first);
     launch(second);
     launch(third);
+  endtask
+
+  // PASS TIMING BY ALIGNMENT
+  // Packets of 1,024 and 64 samples on all six beams, processed back to back
+  // with a remodulator that never pauses. Every misaligned packet is followed
+  // by an aligned one, so that only its own offset can lengthen the gap after
+  // it, and an aligned one by each offset mod 4. Every packet is
+  // committed before the first is released, so each waits only for the one
+  // ahead. The long packets overlap, so a beam keeps one amplitude within 25%
+  // for them, as in the workload.
+  task automatic check_alignment();
+    int lengths[14] = '{1024, 1024, 1024, 1024, 1024, 1024, 64, 64, 64, 64, 64, 64, 64, 64};
+    int residues[14] = '{1, 0, 2, 0, 3, 0, 0, 1, 0, 2, 0, 3, 0, 0};
+    int ids[14];
+    int offset;
+    int next;
+    int span;
+    int start_gap;
+    int next_gap;
+    int span_limit;
+    int start_limit;
+    int next_minimum;
+    real level[BEAMS];
+
+    // settle whatever the run sent before
+    for (int id = 0; id < packet_count; id++) begin
+      wait_streams(id, 60000);
+    end
+    replica_pause_percent = 0;
+    if (watchdog_cycles < cycle + 60000) begin
+      watchdog_cycles = cycle + 60000;
+    end
+
+    // plan the chain ahead of every beam
+    next = 4 * ((most_sent() + 256) / 4);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      level[beam] = random_real(4.0, 20.0);
+    end
+    for (int k = 0; k < 14; k++) begin
+      ids[k] = plan(6'h3F, next + residues[k], lengths[k], 6'h3F, 3.0, 30.0, 0.06);
+      if (lengths[k] == 1024) begin
+        for (int beam = 0; beam < BEAMS; beam++) begin
+          pkt_amplitude[ids[k]][beam] = level[beam] * random_real(0.8, 1.25);
+        end
+      end
+      next += k == 5 ? 1040 : lengths[k] == 1024 ? 360 : 80;
+      pkt_release_hold[ids[k]] = 1;
+      launch(ids[k]);
+    end
+
+    // release them together once the last one is committed
+    wait_sent(next + 8);
+    for (int k = 0; k < 14; k++) begin
+      pkt_release_hold[ids[k]] = 0;
+    end
+    wait_streams(ids[13], 30000);
+
+    $display("pass timing at %0d lanes, cycles at the replica port", LANES);
+    $display("  lanes  offset mod 4  L      estimate (limit)  cancel start (limit)  next offset mod 4  next start (least)");
+    for (int k = 0; k < 13; k++) begin
+      offset = pkt_offset[ids[k]];
+      span = pkt_estimate_last[ids[k]] - pkt_estimate_first[ids[k]] + 1;
+      start_gap = pkt_cancel_first[ids[k]] - pkt_estimate_last[ids[k]];
+      next_gap = pkt_estimate_first[ids[k + 1]] - pkt_cancel_last[ids[k]];
+      span_limit = estimate_span_limit(lengths[k], offset);
+      start_limit = cancel_start_limit(offset);
+      next_minimum = next_start_minimum(offset);
+      $display("  %5d  %12d  %5d  %8d (%5d)  %12d (%5d)  %17d  %10d (%5d)", LANES, offset % 4, lengths[k], span,
+               span_limit, start_gap, start_limit, pkt_offset[ids[k + 1]] % 4, next_gap, next_minimum);
+      if (span > span_limit) begin
+        fail($sformatf("tag %0d (L %0d, offset mod 4 %0d): estimate stream took %0d cycles, limit %0d",
+                       pkt_tag[ids[k]], lengths[k], offset % 4, span, span_limit));
+      end
+      if (start_gap > start_limit) begin
+        fail($sformatf("tag %0d (L %0d, offset mod 4 %0d): first cancel beat %0d cycles after the last estimate beat, limit %0d",
+                       pkt_tag[ids[k]], lengths[k], offset % 4, start_gap, start_limit));
+      end
+      if (next_gap < next_minimum) begin
+        fail($sformatf("tag %0d (L %0d, offset mod 4 %0d): next first estimate beat %0d cycles after the last cancel beat, at least %0d",
+                       pkt_tag[ids[k]], lengths[k], offset % 4, next_gap, next_minimum));
+      end
+    end
+  endtask
+
+  task automatic test_alignment();
+    start_run();
+    reg_write(REG_CTRL, 32'h1);
+    check_alignment();
+    finish_run(1);
   endtask
 
   // Early, timed-out, stale and malformed descriptors, each followed by a good packet.
@@ -1019,7 +1120,43 @@ module sic_top_tb;
       pkt_release_hold[ids[k]] = 0;
       wait_tag(ids[k], pkt_outcome[ids[k]], 10000);
     end
+    check_short_replica_errors();
     finish_run(1);
+  endtask
+
+  // The same faults at L = 64, whose streams end on their 16th beat: a stream
+  // one beat short and one without rep_last on beat 16, in each stream, with
+  // good packets of 64 around them. The short cancel stream is aligned, so its
+  // missing 16th beat is one whole word that must come out unchanged.
+  task automatic check_short_replica_errors();
+    int faults[9] = '{FAULT_NONE, FAULT_EARLY_LAST, FAULT_NONE, FAULT_MISSING_LAST, FAULT_NONE,
+                      FAULT_CANCEL_SHORT, FAULT_NONE, FAULT_CANCEL_LONG, FAULT_NONE};
+    int residues[9] = '{0, 1, 2, 3, 1, 0, 3, 2, 0};
+    int ids[9];
+    int base;
+    base = 4 * ((most_sent() + 64) / 4);
+    for (int k = 0; k < 9; k++) begin
+      ids[k] = plan(6'h3F, base + 80 * k + residues[k], 64, 6'h3F, 3.0, 30.0, 0.05);
+      pkt_release_hold[ids[k]] = 1;
+      pkt_fault[ids[k]] = faults[k];
+      if (faults[k] != FAULT_NONE) begin
+        pkt_outcome[ids[k]] = OUTCOME_REPLICA;
+      end
+    end
+    pkt_fault_beats[ids[1]] = 15;
+    pkt_fault_beats[ids[5]] = 15;
+    pkt_cancel_samples[ids[5]] = 4 * (15 - 2);
+    pkt_unjudged_samples[ids[5]] = 8;
+    pkt_fault_beats[ids[7]] = 6;
+    pkt_cancel_samples[ids[7]] = 64 - 8;
+    pkt_unjudged_samples[ids[7]] = 8;
+    for (int k = 0; k < 9; k++) begin
+      launch(ids[k]);
+    end
+    for (int k = 0; k < 9; k++) begin
+      pkt_release_hold[ids[k]] = 0;
+      wait_tag(ids[k], pkt_outcome[ids[k]], 10000);
+    end
   endtask
 
   // Reset values, register access rules and a full descriptor queue.
@@ -1578,6 +1715,7 @@ module sic_top_tb;
     case (test_name)
       "workload":       test_workload();
       "offsets":        test_offsets();
+      "alignment":      test_alignment();
       "descriptors":    test_descriptors();
       "backpressure":   test_backpressure();
       "replica_errors": test_replica_errors();

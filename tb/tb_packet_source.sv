@@ -20,6 +20,7 @@ module tb_packet_source
   int beat;
   int pause_left;
   int last_cancel_cycle;
+  int last_cancel_offset;
   bit stream_paused [MAX_PACKETS][2];
   logic [64:0] leftover[$];  // rep_last and data of an old stream kept through a reset
   int leftover_taken;
@@ -31,6 +32,7 @@ module tb_packet_source
     beat = 0;
     pause_left = 0;
     last_cancel_cycle = -1000;
+    last_cancel_offset = 0;
     leftover_taken = 0;
     desc_valid = 0;
     desc_data = '0;
@@ -81,14 +83,12 @@ module tb_packet_source
   // Only packets that are cancelled have pass timing, and only a stream that the
   // source never paused gives an upper bound.
   function automatic void check_timing(input int id);
-    int misaligned;
     int span;
-    misaligned = pkt_offset[id] % 4 != 0;
     if (pkt_outcome[id] != OUTCOME_DONE) begin
       return;
     end
     span = pkt_estimate_last[id] - pkt_estimate_first[id] + 1;
-    if (!stream_paused[id][0] && span > (pkt_length[id] + LANES - 1) / LANES + misaligned) begin
+    if (!stream_paused[id][0] && span > estimate_span_limit(pkt_length[id], pkt_offset[id])) begin
       fail($sformatf("tag %0d: estimate stream took %0d cycles for %0d beats", pkt_tag[id], span, pkt_length[id] / 4));
     end
     span = pkt_cancel_first[id] - pkt_estimate_last[id];
@@ -170,7 +170,7 @@ module tb_packet_source
             note($sformatf("tag %0d: first estimate beat %0d cycles after the last cancel beat", pkt_tag[id],
                            cycle - last_cancel_cycle));
             if (pkt_outcome[id] == OUTCOME_DONE) begin
-              if (cycle - last_cancel_cycle < 4 + (pkt_offset[id] % 4 != 0)) begin
+              if (cycle - last_cancel_cycle < next_start_minimum(last_cancel_offset)) begin
                 fail($sformatf("tag %0d: first estimate beat %0d cycles after the last cancel beat",
                                pkt_tag[id], cycle - last_cancel_cycle));
               end
@@ -198,6 +198,7 @@ module tb_packet_source
             check_timing(id);
             if (pkt_outcome[id] == OUTCOME_DONE) begin
               last_cancel_cycle = cycle;
+              last_cancel_offset = pkt_offset[id];
             end
             note($sformatf("replica streams of tag %0d done", pkt_tag[id]));
             stream_id = -1;
