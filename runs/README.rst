@@ -395,6 +395,16 @@ layouts.
      - 
      - 
      - `k2_bank_congestion.rst`
+   * - B7
+     - sic_top
+     - testbench, pass timing by alignment at 4, 3 and 2 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cancel start at most 53, 56 and 56 (limits 54, 58, 58); bench 15.4 s
+     - `b7_alignment_timing.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
