@@ -80,7 +80,7 @@ $(BUILD)/sic_top/gds.sum: $(BUILD)/sic_beam/final.gds
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl report.tcl scan.tcl spares.tcl $(1).tcl) $(wildcard $(FLOW_DIR)/$(1)_*.tcl) $(LAYOUT_HOOKS)
 LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
 
-.PHONY: all ci place route routed-checks signoff synth views routed-views pictures routed-pictures early bench bench-lanes-fault mutants checks check-fault equivalence clean FORCE
+.PHONY: all ci place route routed-checks signoff synth views routed-views pictures routed-pictures early bench bench-lanes-fault bench-alignment-fault mutants checks check-fault equivalence clean FORCE
 all: place views checks pictures
 
 # What CI runs on every landing: both levels through the ECO stage and GDS,
@@ -405,6 +405,28 @@ bench-lanes-fault: FORCE
 	@grep -m 3 "^FAIL\|BENCH FAIL\|Assertion" $(BUILD)/lanes_fault/bench.log
 	@echo "PASS  the two-lane bench fails on beats at the four-lane rate"
 
+# A copy of the RTL whose scheduler hears the estimator's done three cycles
+# late, and no longer checks its own bound, must fail the alignment case at
+# three lanes: an aligned packet's cancel stream then starts 57 cycles after
+# its estimate stream, past the plan's 56, which only that case holds.
+bench-alignment-fault: FORCE
+	@rm -rf $(BUILD)/alignment_fault
+	@mkdir -p $(BUILD)/alignment_fault/rtl
+	@cp rtl/*.sv $(BUILD)/alignment_fault/rtl/
+	@sed -i -e 's/^  logic          estimator_done;$$/&\n  logic [2:0]    done_late;\n  always_ff @(posedge clk) done_late <= {done_late[1:0], estimator_done};/' \
+	    -e 's/\.estimator_done      (estimator_done),/.estimator_done      (done_late[2]),/' $(BUILD)/alignment_fault/rtl/sic_top.sv
+	@sed -i 's/|-> quiet_q <= QUIET_LIMIT);/|-> 1'"'"'b1);/' $(BUILD)/alignment_fault/rtl/scheduler.sv
+	@if [ $$(grep -c "done_late" $(BUILD)/alignment_fault/rtl/sic_top.sv) -ne 3 ] || \
+	    cmp -s rtl/scheduler.sv $(BUILD)/alignment_fault/rtl/scheduler.sv; then echo "FAIL  the fault was not planted"; exit 1; fi
+	@if $(MAKE) --no-print-directory bench-sic_top LANES=3 BUILD=$(BUILD)/alignment_fault BENCH_RTL=$(BUILD)/alignment_fault/rtl \
+	    BENCH_RUNS="+test=alignment" > $(BUILD)/alignment_fault/bench.log 2>&1; then \
+	    echo "FAIL  the three-lane bench passed a late cancel stream"; exit 1; fi
+	@if ! grep -q "offset mod 4 0): first cancel beat 57 cycles after the last estimate beat, limit 56" \
+	    $(BUILD)/alignment_fault/bench/sic_top/test-alignment.log; then \
+	    echo "FAIL  the alignment case did not fail the aligned packets"; exit 1; fi
+	@grep -m 3 "limit 56" $(BUILD)/alignment_fault/bench/sic_top/test-alignment.log
+	@echo "PASS  the alignment case fails on a cancel stream 3 cycles late"
+
 mutants-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.mutants
 
@@ -414,7 +436,7 @@ mutants-%:
 # scripts. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
                flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault \
-               risks risks-fault mutant-proof-fault bench-lanes-fault
+               risks risks-fault mutant-proof-fault bench-lanes-fault bench-alignment-fault
 # SIGNOFF_FLAGS=--release runs the command with the release bars.
 SIGNOFF_FLAGS ?=
 

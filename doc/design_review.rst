@@ -211,11 +211,13 @@ runs of the top testbench or of the flow that cover each case.
      - minor
      - The plan and Interface give 58 cycles and the totals as bounds; both stay within 746
        and 1,088.
-     - Bench at two and three lanes (runs L1, L2) for the total. No bench case times this
-       interval per alignment at those counts.
+     - Bench at two and three lanes (runs L1, L2) for the total, and case `alignment` at
+       four, three and two lanes for each offset mod 4 (run B7): 56 cycles at most for a
+       misaligned packet, 54 for an aligned one. Its fault run fails at 57 (run B7).
    * - 26
      - Interface counted replica beats from 0 in its pacing rule, and then named the last beat
        L/4, so a correct stream of L = 64 would read as ending early.
      - minor
      - The replica error rule names the stream's L/4-th beat.
-     - Bench run replica_errors at four lanes. Not run for L = 64.
+     - Bench run replica_errors at four lanes, and its L = 64 part at four, three and two
+       lanes (run B7).

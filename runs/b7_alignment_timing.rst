@@ -240,9 +240,19 @@ a plusarg passes the case and gives the four-lane rows above.
 
 Each fault was caught by the check that every packet gets, which uses the same limits as the
 case. The first two runs stopped at the bench's limit of 25 failures, and the third at the
-assertion, before the case printed its table, so the case's own checks were not seen to fail.
-No fault was made for the plan's 56 cycles after an aligned packet at two and three lanes,
-which only the case checks.
+assertion, before the case printed its table.
+
+The case's own bound after an aligned packet at two and three lanes (56 cycles) is held by
+`make bench-alignment-fault`, which `make signoff` runs. It copies the RTL, delays the
+estimator's `done` into the scheduler by three cycles in `sic_top`, turns off the scheduler's
+own bound on that interval, and runs `+test=alignment` at three lanes. At commit 1a57871 plus
+the target it ended as it must (8 minutes at four threads, most of it the build)::
+
+    BENCH FAIL cycle 20292: tag 40 (L 1024, offset mod 4 0): first cancel beat 57 cycles after the last estimate beat, limit 56
+    BENCH FAIL cycle 20292: tag 54 (L 1024, offset mod 4 0): first cancel beat 57 cycles after the last estimate beat, limit 56
+    PASS  the alignment case fails on a cancel stream 3 cycles late
+
+Without the second edit the scheduler's assertion on the same interval stops the run first.
 
 `make NUM_CORES=1 bench-lanes-fault` still fails its two-lane workload run on the planted
 pacing fault, as before::
@@ -255,7 +265,7 @@ pacing fault, as before::
 Not run
 -------
 
-* The fault runs at two and three lanes, and a fault for the aligned limit of 56.
+* The fault runs of the general checks at two and three lanes.
 * Coverage and mutants at any lane count, and the partition's bench.
 * Packets other than 1,024 and 64 samples in the case, and pauses in the remodulator. With
   pauses Interface gives no timing.

@@ -141,9 +141,7 @@ reason from a report, a review or a failing test.
 - Three control mutants survive in the partition, and one mutant outside the control logic in
   the top. Proof runs of two of the four earlier survivors ended with no answer, and two were
   not run (runs B5, B6).
-- Interface leaves four outcomes open that the new bench cases met (run B5), and the plan's
-  lane-count timing per alignment has no bench case at two and three lanes (Design review,
-  finding 25).
+- Interface leaves four outcomes open that the new bench cases met (run B5).
 - Flat timing was not run at TT.
 - Lane counts 3 and 2 are simulated and synthesized only, with no layout or sign-off, and the
   coverage and mutant runs were not made for them (runs L1 and L2).
