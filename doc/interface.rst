@@ -65,8 +65,8 @@ Core reset alone (`rst_n`):
   `axi_clk` edge after the core has left reset.
 * The detector and the remodulator must discard every outstanding descriptor and replica
   stream while `rst_n` is low. After reset the remodulator starts with the first replica
-  beat of the first new descriptor. `rep_last` lets the scheduler find a stream boundary
-  again if a source misses this rule (see Replica).
+  beat of the first new descriptor. A remodulator that misses this rule puts the replica
+  streams out of step with the packets until the next core reset (see Replica).
 
 AXI reset alone (`axi_rst_n`):
 
@@ -181,14 +181,25 @@ transfer:
   L/8 (the first of the second half), or before beat L/8 + 1 when offset mod 4 is not 0,
   counting the stream's beats from 0.
 
-If `rep_last` arrives
-on an earlier beat than the stream's L/4-th, or is missing on that beat, the packet is counted in CNT_REP_ERR and the
-scheduler accepts and discards beats up to and including the next `rep_last`. An error in the
-estimate stream drops the packet in every beam: its cancel pass is run with amplitude 0, which
-writes every word back unchanged and releases the eviction hold. An error in the cancel stream
-is found only at its end, so the words already cancelled in every masked beam stay cancelled
-and the rest of the packet is written back unchanged. A packet that is dropped for any reason after it was accepted from the queue has
-both of its streams accepted and discarded in the same way, so the next packet gets its own.
+If `rep_last` arrives on an earlier beat than the stream's L/4-th, or is missing on that beat,
+the packet is counted in CNT_REP_ERR and the scheduler accepts and discards beats up to and
+including the next `rep_last`.
+
+* An error in the estimate stream drops the packet in every beam. Its cancel pass is run with
+  amplitude 0, which writes every word back unchanged and releases the eviction hold. The
+  beats discarded up to the next `rep_last` stand for the packet's cancel stream, also when
+  `rep_last` was missing, and the stream after them belongs to the next packet.
+* An error in the cancel stream is found only at its end, so the words already cancelled in
+  every masked beam stay cancelled and the rest of the packet is written back unchanged.
+
+A packet that is dropped for any other reason after it was accepted from the queue has both of
+its streams accepted and discarded, so the next packet gets its own.
+
+Beats that a remodulator sends after a core reset, against the reset rule (see Clocks and
+resets), wait on the port until the first packet starts, which takes them as its estimate
+stream. If they end early, that packet is dropped and takes its own estimate stream as its
+cancel stream, and every later packet then takes the stream that the previous one left over.
+Recovery is by core reset, which the remodulator must obey.
 
 Scheduling
 ----------
@@ -221,7 +232,7 @@ Pass timing at the top input register, when the remodulator does not pause:
      - 4 lanes
      - 2 or 3 lanes
    * - Estimate stream, first beat to last beat inclusive
-     - L/4 cycles, plus 1 when offset mod 4 is not 0
+     - L/4 cycles at most, plus 1 when offset mod 4 is not 0
      - ceil(L/lanes) cycles at most, plus 1 when offset mod 4 is not 0
    * - Last estimate beat to first cancel beat
      - 54 cycles at most
@@ -274,7 +285,7 @@ writable field lies above bit 19, so write data bits 31:20 and strobe bit 3 writ
      - CNT_DONE
      - RC
      - 0
-     - Packets cancelled.
+     - Packets cancelled. A packet whose cancel stream had the wrong length is not counted.
    * - 0x014
      - CNT_STALE
      - RC
@@ -325,6 +336,23 @@ writable field lies above bit 19, so write data bits 31:20 and strobe bit 3 writ
 
 The counters are 32 bits and wrap. RC means that a write of any value clears the counter.
 When a clear and an increment meet in one cycle, the counter becomes 1, so no event is lost.
+
+At the ports the clear is timed from the `clk` edge on which the write is accepted (an
+`axi_clk` edge). With the scheduler enabled and the descriptor queue empty, the clear of
+CNT_DESC_ERR behaves as follows for a malformed descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor accepted
+     - After the clear, CNT_DESC_ERR
+   * - 4 or more `clk` cycles before the write
+     - does not count it
+   * - 3 cycles before the write, or later
+     - counts it
+
+No such delay is specified for the other counters, whose events the ports do not show to the
+cycle.
 
 Test
 ----

@@ -113,17 +113,20 @@ write-and-read order, the cancel-stream faults or the stale stream beyond the mu
 Specification gaps
 ------------------
 
-* Interface, 'Registers' says that a counter that a clear and an increment meet becomes 1,
-  but gives no delay from a write to its clear. At the ports a lost increment then looks
-  like a clear that acts one cycle later, so the case cannot tell the two apart. It fails
-  on an increment that overrides the clear and on a sweep that never crosses the clear.
-* Interface, 'Replica' does not say whether the beats discarded up to the next `rep_last`
+The cases left four outcomes open in Interface. Each is now settled there, and the bench holds
+it (run B8, `b8_interface_outcomes.rst`).
+
+* Interface, 'Registers' said that a counter that a clear and an increment meet becomes 1,
+  but gave no delay from a write to its clear, so the case could not tell a lost increment
+  from a later clear. 'Registers' now gives the clear of CNT_DESC_ERR in cycles from the
+  write's handshake to the descriptor's, and the case checks every trial against it.
+* Interface, 'Replica' did not say whether the beats discarded up to the next `rep_last`
   after a missing `rep_last` in the estimate stream also stand for the packet's cancel
-  stream. The design takes them as both streams (the missing-`rep_last` case of
-  `replica_errors`). An old stream after a reset that is longer than the first packet's
-  stream would then leave the packet's own estimate stream to the next packet, so the case
-  keeps the old stream shorter.
+  stream. 'Replica' now says that they do, as the missing-`rep_last` case of
+  `replica_errors` shows.
 * Once a remodulator misses the reset rule, each later packet takes the previous one's
-  leftover stream, and Interface gives no way back short of another reset.
-* Interface does not say whether a packet whose cancel stream had the wrong length is
-  counted in CNT_DONE. The bench takes either, and the design does not count it.
+  leftover stream. 'Replica' now says so and gives recovery by core reset, and 'Clocks and
+  resets' refers to it.
+* Interface did not say whether a packet whose cancel stream had the wrong length is counted
+  in CNT_DONE. CNT_DONE's row in 'Registers' now says that it is not, and the bench requires
+  it.

@@ -75,6 +75,11 @@ package sic_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h51C0_0001;
   localparam logic [31:0] WAIT_LIMIT_RESET = 32'h0001_0000;
 
+  // A clear keeps a malformed descriptor accepted this many clk cycles after
+  // the clear's write or later, and drops one accepted earlier (Interface,
+  // 'Registers'). Negative values are before the write.
+  localparam int CLEAR_KEEPS_FROM = -3;
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 

@@ -534,6 +534,7 @@ module sic_top_tb;
       end
     end
 
+    // a packet whose cancel stream had the wrong length is not done
     if (check_counters) begin
       cancel_faults = 0;
       for (int id = 0; id < packet_count; id++) begin
@@ -542,8 +543,9 @@ module sic_top_tb;
         end
       end
       reg_read(REG_CNT_DONE, data);
-      if (data != expected_count(OUTCOME_DONE) && (cancel_faults == 0 || data != expected_count(OUTCOME_DONE) + cancel_faults)) begin
-        fail($sformatf("CNT_DONE (%h) reads %0d, expected %0d", REG_CNT_DONE, data, expected_count(OUTCOME_DONE)));
+      if (data != expected_count(OUTCOME_DONE)) begin
+        fail($sformatf("CNT_DONE (%h) reads %0d, expected %0d with %0d cancel streams of the wrong length not counted",
+                       REG_CNT_DONE, data, expected_count(OUTCOME_DONE), cancel_faults));
       end else if (cancel_faults > 0) begin
         $display("CNT_DONE %0d with %0d done packets and %0d whose cancel stream had the wrong length", data,
                  expected_count(OUTCOME_DONE), cancel_faults);
@@ -1303,12 +1305,9 @@ module sic_top_tb;
     reg_write(REG_WAIT_LIMIT, WAIT_LIMIT_RESET);
   endtask
 
-  // A malformed descriptor is counted in CNT_DESC_ERR a fixed time after it is
-  // accepted, and a clear a fixed time after its write. The descriptor is moved
-  // one cycle a trial across the clear, so that one trial puts both in the same
-  // cycle. Each trial counts one error before the clear. The counter must end at
-  // 0 while the error comes before the clear and at 1 from the trial where they
-  // meet on, never above 1.
+  // The malformed descriptor is moved one cycle a trial across the clear, with
+  // one error counted before each clear. The counter must read 0 for an error
+  // accepted before CLEAR_KEEPS_FROM and 1 from there on.
   task automatic check_clear_meets_increment();
     int bad;
     int seen[41];
@@ -1342,17 +1341,13 @@ module sic_top_tb;
     zeros = 0;
     ones = 0;
     for (int shift = 0; shift <= 40; shift++) begin
-      if (seen[shift] > 1) begin
-        fail($sformatf("CNT_DESC_ERR reads %0d after a clear and one error, with the error accepted %0d cycles after the clear",
-                       seen[shift], apart[shift]));
+      if (seen[shift] != int'(apart[shift] >= CLEAR_KEEPS_FROM)) begin
+        fail($sformatf("CNT_DESC_ERR reads %0d after a clear and one error, with the error accepted %0d cycles after the clear, expected %0d",
+                       seen[shift], apart[shift], int'(apart[shift] >= CLEAR_KEEPS_FROM)));
       end
       if (shift > 0 && apart[shift] != apart[shift - 1] + 1) begin
         fail($sformatf("descriptor accepted %0d cycles after the clear in one trial and %0d in the next", apart[shift - 1],
                        apart[shift]));
-      end
-      if (shift > 0 && seen[shift] < seen[shift - 1]) begin
-        fail($sformatf("CNT_DESC_ERR reads %0d with the error %0d cycles after the clear, and %0d with it %0d cycles after",
-                       seen[shift - 1], apart[shift - 1], seen[shift], apart[shift]));
       end
       zeros += seen[shift] == 0;
       ones += seen[shift] == 1;
