@@ -405,6 +405,16 @@ layouts.
      - 
      - cancel start at most 53, 56 and 56 (limits 54, 58, 58); bench 15.4 s
      - `b7_alignment_timing.rst`
+   * - B8
+     - sic_top
+     - testbench, interface outcomes settled and checked
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clear kept from 3 cycles before the write; two fault runs fail; bench 15.8 s
+     - `b8_interface_outcomes.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
