@@ -141,7 +141,9 @@ reason from a report, a review or a failing test.
 - Three control mutants survive in the partition, and one mutant outside the control logic in
   the top. Proof runs of two of the four earlier survivors ended with no answer, and two were
   not run (runs B5, B6).
-- Interface leaves four outcomes open that the new bench cases met (run B5).
+- Interface now settles the outcomes that the bench cases of run B5 met (run B8), but gives
+  the clear's timing for CNT_DESC_ERR only, and no bench case sends a second packet after a
+  stale stream before the next core reset.
 - Flat timing was not run at TT.
 - Lane counts 3 and 2 are simulated and synthesized only, with no layout or sign-off, and the
   coverage and mutant runs were not made for them (runs L1 and L2).
