@@ -415,6 +415,26 @@ layouts.
      - 
      - clear kept from 3 cycles before the write; two fault runs fail; bench 15.8 s
      - `b8_interface_outcomes.rst`
+   * - S8
+     - both
+     - ``make signoff`` with ``--release`` from a clean clone of 8419293
+     - +17.0 / +21.4
+     - 
+     - +5.7 / +3.9
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS at both levels, every own script passed; 65.5 minutes
+     - `s8_s9_release.rst`
+   * - S9
+     - both
+     - ``make signoff`` with ``--release`` from a clean clone of 16e8f0b (release 1.0)
+     - +17.0 / +21.4
+     - 
+     - +5.7 / +3.9
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS at both levels, every own script passed; 87.5 minutes
+     - `s8_s9_release.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
@@ -433,3 +453,10 @@ minutes at four threads. Its final layouts gave the same figures as the eight-th
 (partition +15.0 ps setup and +10.1 ps hold, top +3.6 ps and +9.4 ps, no router violation or
 unrouted net), and its mutant runs caught 30 of 30 and 29 of 30.
 
+CI5 ran `.ci/run` on a clean clone of commit ebdcac3, with the alignment case of run B7: exit 0
+in 25.1 minutes, with the flow's own figures for the final layouts (partition +11.7 ps setup and
++8.1 ps hold after the ECO stage, top +4.7 ps and +10.1 ps), equivalence proved at both levels
+and the same mutant survivors (three control mutants in the partition, one in the top).
+
+CI6 repeated it on commit 16e8f0b, the release commit, with the bench of run B8: exit 0 in
+28.2 minutes, with the same figures.

@@ -13,10 +13,10 @@ register file.
 Both levels are routed to GDS with no router violation, and both are signed off: the
 partition's whole sign-off run ended with SIGNOFF PASS (run S6), and so did the top's, with the
 partition as its hardened block (run S7). Flat timing of both levels meets in all six
-instances in functional mode (run F5). The figures below come from runs S6, S7 and F5 on the
-layouts of commit a195af4's flow and RTL, which the later commits leave unchanged. The release
-run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) has not been made yet, so
-release 1.0 is not tagged.
+instances in functional mode (run F5). The release run S9, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit, rebuilt both levels and
+ended with SIGNOFF PASS at both levels under the release bars and every own script passed. Its
+figures equal those of S6, S7 and F5, which the table below gives.
 
 ## Release 1.0
 
@@ -27,6 +27,10 @@ their bench and synthesis figures (runs L1 and L2). The released layout is the f
 the only count that meets 576 cycles. `make signoff` rebuilds everything from a clean checkout
 and runs the command on both levels and every own script; `make handoff` then writes the
 hand-off views. The integration notes are `doc/handoff.rst`.
+
+Release 1.0 is commit 16e8f0b, tagged `v1.0`. The release run S9 ran on it from a clean clone
+in 87.5 minutes at six threads, and CI passed on it (run CI6). The commits after the tag change
+run records and this README only.
 
 | Hand-off (`build/handoff/LEVEL/`, listed with sizes and SHA-256 in `MANIFEST.csv`) | Level |
 |---|---|
@@ -50,13 +54,14 @@ Each figure names the run that made it; the records are in `runs/`.
 | Port budgets, one set for all six instances | top within them | 9 of 12 groups; beam inputs 434 of 400 ps, residual inputs 349 of 330, residual outputs 341 of 330 (listed) | P16, F5 |
 | Port budgets rebudgeted once from the first flat run | one table | 4 of 12 port groups raised; table in `doc/plan.rst` and `runs/` | F1, F2 |
 | Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`) | S6, S7 |
+| Pass timing by offset alignment, 4, 3 and 2 lanes | Interface, 'Scheduling' | cancel start at most 53, 56 and 56 cycles (limits 54, 58, 58); bench case `alignment` | B7, S9 |
 | Cancellation depth, clean packet | 50 dB | 59.3 dB worst over 19 packet beams | bench `depth` |
 | Partition utilization at start | 66% | 65.97% at RTL freeze, 66.15% for the final netlist | P8, S6 |
 | Partition outline | 19,830.1 um2 (goal) | 85.104 x 233.010 um, 19,830.1 um2 | S6 |
 | Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S7 |
 | Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S6, S7 |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks` |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26%, top 0.82% (sign-off); own estimate of both together VDD 0.57%, VSS 0.47% | S6, S7, `make ir-share` |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26%, top 0.82% (sign-off); own estimate of both together VDD 0.51%, VSS 0.49% | S6, S7, `make ir-share` in S9 |
 | Partition registers against the top's | within 5% of the period | -14.9 to +0.2 ps at SS, -4.2 to +7.0 ps at FF; top insertion 423 to 443 ps at SS, partition 240 to 305 ps | `make clock-report` |
 | Router violations, unrouted nets | none | 0 and 0 at both levels | S6, S7 |
 | DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S6, S7 |
@@ -124,8 +129,6 @@ reason from a report, a review or a failing test.
 | `tools/` | Everything that names a particular tool |
 
 ## Open items
-
-- The release run from a clean checkout, and the `v1.0` tag on its commit, are still to come.
 
 - `signoff/pending` lists the project's own open items; the sign-off command has none open.
   - Three north port groups use more time outside the partition than their budgets leave in
