@@ -435,6 +435,16 @@ layouts.
      - 0 (kit deck, sampled)
      - SIGNOFF PASS at both levels, every own script passed; 87.5 minutes
      - `s8_s9_release.rst`
+   * - B9
+     - both
+     - mutant survivors of S9 traced to the ports, shadow runs of the bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no survivor reachable under Interface, all four stay; bench unchanged
+     - `b9_mutant_tests.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,

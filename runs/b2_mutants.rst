@@ -314,3 +314,13 @@ B6 found no difference, but it did not prove any of them either (see its record)
 survivors, within the bars. `pass_control_499_move_current.patch` is kept for the fault run
 of the bench case.
 
+
+Run B9: the survivors of release 1.0
+------------------------------------
+
+The release run S9 leaves the four survivors above, now at `rtl/pass_control.sv:316`, `:500`
+and `:646` (partition 94, 99 and 102) and `rtl/joint_estimator.sv:91` (top 2). Run B9 in
+`b9_mutant_tests.rst` traces each one again to the ports, with shadow runs of the bench on a
+scratch copy of the RTL. No input that Interface allows shows any of them, so no bench case
+was added, and the figures stay those of S9 (partition 30 of 30 and 17 of 20, top 29 of 30
+and 20 of 20).
