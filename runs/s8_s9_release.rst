@@ -85,8 +85,32 @@ functional mode with the same three port groups over their budgets in the budget
 mean clock arrival at SS and -4.2 to +7.0 ps at FF, and IR shares of both levels together of
 VDD 0.51% and VSS 0.49% against 3% (S8 and S9).
 
+Other DRC windows
+-----------------
+
+The DRC deck runs on a sample of each die's windows. On S9's layouts we drew other samples
+with ``signoff run ... --only drc --seed N``, which is no sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Windows
+     - Result
+   * - sic_beam
+     - S9, seed 2, seed 3
+     - 44 of 216 in each
+     - 0 violations in each; 30,384, 31,312 and 33,072 markers in rules that stock blocks break too
+   * - sic_top
+     - S9, seed 2
+     - 292 of 1,458 in each
+     - 0 violations in each; 342,001 and 338,741 such markers
+
+We did not count how far the draws overlap, so the windows covered in all are not known.
+
 Not run
 -------
 
 * Flat timing at TT, and the lane counts 2 and 3 beyond their bench and synthesis.
-* A second draw of sampled DRC windows and mutants (``--seed``).
+* Another draw of mutants (``--seed``).

@@ -64,7 +64,7 @@ Each figure names the run that made it; the records are in `runs/`.
 | Static IR drop | 1% partition, 2% top, 3% together | partition 0.26%, top 0.82% (sign-off); own estimate of both together VDD 0.51%, VSS 0.49% | S6, S7, `make ir-share` in S9 |
 | Partition registers against the top's | within 5% of the period | -14.9 to +0.2 ps at SS, -4.2 to +7.0 ps at FF; top insertion 423 to 443 ps at SS, partition 240 to 305 ps | `make clock-report` |
 | Router violations, unrouted nets | none | 0 and 0 at both levels | S6, S7 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S6, S7 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing); two more draws of the partition's windows and one of the top's also pass | S6, S7, S9 |
 | Equivalence of the final netlist with the RTL | proved | proved at both levels | `make equivalence` |
 | Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed | S6, S7 |
 | Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 98.9% | S6, S7 |
@@ -143,7 +143,9 @@ reason from a report, a review or a failing test.
   deck runs on a sample of the die's windows.
 - Three control mutants survive in the partition, and one mutant outside the control logic in
   the top. Proof runs of two of the four earlier survivors ended with no answer, and two were
-  not run (runs B5, B6).
+  not run (runs B5, B6). Run B9 traced all four to the ports and found no input that Interface
+  allows under which a port changes, and simulated shadow copies of them on the bench's traffic;
+  nothing was proved, so they stay survivors.
 - Interface now settles the outcomes that the bench cases of run B5 met (run B8), but gives
   the clear's timing for CNT_DESC_ERR only, and no bench case sends a second packet after a
   stale stream before the next core reset.
