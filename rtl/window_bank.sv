@@ -78,11 +78,32 @@ module window_bank (
     end
   end
 
+  // SRAM CLOCKS
+  // Each SRAM is clocked only on the edges that access it. The gate latches
+  // port_enable_q, the chip enable that the SRAM samples on the same edge.
+  // In shift mode scan_en opens both gates, as the SRAMs ran before gating.
+  logic sram_a_clk;
+  logic sram_b_clk;
+
+  clock_gate u_sram_a_gate (
+    .clk         (clk),
+    .enable      (port_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (sram_a_clk)
+  );
+
+  clock_gate u_sram_b_gate (
+    .clk         (clk),
+    .enable      (port_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (sram_b_clk)
+  );
+
   // SRAMS
   logic [127:0] result_q;
 
   sram_256x64 u_sram_a (
-    .clk        (clk),
+    .clk        (sram_a_clk),
     .enable     (port_enable_q),
     .write      (port_write_q),
     .address    (port_address_q),
@@ -91,7 +112,7 @@ module window_bank (
   );
 
   sram_256x64 u_sram_b (
-    .clk        (clk),
+    .clk        (sram_b_clk),
     .enable     (port_enable_q),
     .write      (port_write_q),
     .address    (port_address_q),
@@ -157,6 +178,26 @@ module window_bank (
     @(posedge clk) disable iff (!reset_n)
     $past(port_cancel_q, 3) |-> port_enable_q && port_write_q && port_address_q == $past(port_address_q, 3)
   );
+
+  // The gates change power only, so the bench cannot see a gate left open.
+  // The SRAM clocks must pulse only on an access, and the chip enable must be
+  // exactly the access that the slot arbiter granted an edge earlier.
+  port_enable_is_the_granted_access: assert property (
+    @(posedge clk) disable iff (!reset_n)
+    $past(reset_n) |-> port_enable_q == $past(pass_read | write_back_due_q | grant_read | grant_write)
+  );
+
+  always @(posedge sram_a_clk) begin
+    if (reset_n && !scan_en) begin
+      sram_a_clock_only_on_access: assert (port_enable_q);
+    end
+  end
+
+  always @(posedge sram_b_clk) begin
+    if (reset_n && !scan_en) begin
+      sram_b_clock_only_on_access: assert (port_enable_q);
+    end
+  end
 
   pass_read_not_on_write_back: assert property (
     @(posedge clk) disable iff (!reset_n)
