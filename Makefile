@@ -820,6 +820,30 @@ clock-report-fault: | $(BUILD)/sic_top/$(LAST_STAGE).odb $(ROUTED_VIEWS)/sic_bea
 	@grep "^clock: FAIL" $(OWN_DIR)/fault/clock.log
 	@echo "PASS  clock report fails on a partition latency 100 ps too long"
 
+# The SRAMs of the partition at a stage: each gated clock's arrival against the
+# registers, the read paths out of the SRAM and the hold at its inputs, and
+# the gate cells. Fails on a negative read slack or hold under the floor.
+SRAM_STAGE      ?= groute
+SRAM_HOLD_FLOOR := 0
+SRAM_SPEF        = $(if $(filter final,$(SRAM_STAGE)),$(BUILD)/sic_beam/reports/final.spef)
+.PHONY: sram-paths sram-paths-fault
+sram-paths: | $(BUILD)/sic_beam/$(SRAM_STAGE).odb
+	@mkdir -p $(OWN_DIR)
+	@$(call stage_env,sic_beam) INPUT_DB=$(BUILD)/sic_beam/$(SRAM_STAGE).odb SPEF_FILE=$(SRAM_SPEF) \
+	SRAM_REPORT=$(OWN_DIR)/sram_$(SRAM_STAGE).rpt SRAM_HOLD_FLOOR=$(SRAM_HOLD_FLOOR) \
+	$(LAYOUT) scripts/sram_paths.tcl $(call run,$(OWN_DIR)/sram_$(SRAM_STAGE).log)
+	@grep "^sram:" $(OWN_DIR)/sram_$(SRAM_STAGE).log
+
+# The report must fail when the SRAM inputs are asked for 1 ns of hold.
+sram-paths-fault: | $(BUILD)/sic_beam/$(LAST_STAGE).odb
+	@mkdir -p $(OWN_DIR)/fault
+	@if $(call stage_env,sic_beam) INPUT_DB=$(BUILD)/sic_beam/$(LAST_STAGE).odb SPEF_FILE=$(BUILD)/sic_beam/reports/$(LAST_STAGE).spef \
+	    SRAM_REPORT=$(OWN_DIR)/fault/sram.rpt SRAM_HOLD_FLOOR=1000 \
+	    $(LAYOUT) scripts/sram_paths.tcl > $(OWN_DIR)/fault/sram.log 2>&1; then \
+	    echo "FAIL  the SRAM report passed a hold floor of 1 ns"; exit 1; fi
+	@grep "^sram: FAIL" $(OWN_DIR)/fault/sram.log
+	@echo "PASS  the SRAM report fails on a hold floor of 1 ns"
+
 # The partition runs first, because the top takes its total power.
 ir_summary = python3 scripts/ir_budget.py summary --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE)
 ir-share: $(OWN_DIR)/ir_sic_beam.txt $(OWN_DIR)/ir_sic_top.txt

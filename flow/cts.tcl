@@ -5,16 +5,22 @@ source $::env(FLOW_DIR)/report.tcl
 set block [ord::get_db_block]
 set clock_net [$block findNet [get_name [get_nets -of_objects [get_ports $CLOCK_PORT]]]]
 
-# SRAM CLOCK PINS
-# Left on the clock, the SRAMs get a tree of their own that is clocked well
-# ahead of the registers, which costs hold buffers at every SRAM input. They
-# are taken off for the build and joined to the nearest register leaf after.
-# A hardened partition stays on the tree, which balances its own latency.
-set macro_pins {}
+# SRAM CLOCK GATES
+# Left on the clock, the SRAMs' gates get a tree of their own that is clocked
+# well ahead of the registers, which costs hold buffers at every SRAM input.
+# They are taken off for the build and joined to the nearest register leaf
+# after. A hardened partition stays on the tree, which balances its own
+# latency.
+set gate_pins {}
 foreach iterm [$clock_net getITerms] {
-    if {[info exists SRAM_MASTER] && [[[$iterm getInst] getMaster] getName] eq $SRAM_MASTER} {
-        lappend macro_pins $iterm
-        $iterm disconnect
+    set inst [$iterm getInst]
+    if {![info exists SRAM_MASTER] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq $SRAM_MASTER} {
+            lappend gate_pins $iterm
+            $iterm disconnect
+            break
+        }
     }
 }
 
@@ -55,7 +61,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach iterm $macro_pins {
+foreach iterm $gate_pins {
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     set best ""
     dict for {name xy} $leaves {
@@ -65,10 +71,9 @@ foreach iterm $macro_pins {
             set best_distance $distance
         }
     }
-    # An SRAM's clock pin and its wire would load the leaf past the slew limit
-    # of the leaf's registers. Each SRAM gets a buffer of its own beside the
-    # leaf's driver, fed from the same net, so that it is clocked at the
-    # level of the leaf's registers.
+    # The gate takes the place of a leaf buffer: it is fed from the net that
+    # feeds the leaf's driver, so that its SRAM is clocked at about the level
+    # of the leaf's registers.
     set leaf_driver ""
     foreach driver [[$block findNet $best] getITerms] {
         if {[$driver isOutputSignal]} {
@@ -76,14 +81,8 @@ foreach iterm $macro_pins {
         }
     }
     $iterm connect [[$leaf_driver findITerm A] getNet]
-    set name [[$iterm getInst] getName]
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [dict get $leaves $best] driver_x driver_y
-    insert_buffer -buffer_cell $SRAM_CLOCK_BUFFER -load_pins [get_pins $name/[[$iterm getMTerm] getName]] \
-        -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
-        -buffer_name clkbuf_sram -net_name clknet_sram
-    puts [format "cts: %s/%s through its own buffer beside the driver of %s, %.1f um away" $name \
-        [[$iterm getMTerm] getName] $best [expr {double($best_distance) / $dbu}]]
+    puts [format "cts: %s/%s on the input of %s's driver, %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $best [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # PORT BUDGETS

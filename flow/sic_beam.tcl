@@ -26,6 +26,8 @@ set SRAM_BANK_PATTERN {bank\D*(\d+)}    ;# bank index in the SRAM's instance nam
 set SRAM_A_PATTERN {*sram_a*}           ;# SRAM A of a bank, positions 0 and 1
 set MACRO_PIN_KEEPOUT 1.08              ;# hard keep-out along the pin face, 20 sites
 set MACRO_PIN_ZONE 4.32                 ;# soft blockage beyond it for hold buffers
+set SRAM_CLOCK_PIN clk
+set SRAM_CLOCK_GATE_CELL ICGx8DC_ASAP7_75t_L ;# 38 ps of slew into the clock pin at SS
 
 # PINS
 set IO_PLACER_H M4
@@ -96,14 +98,13 @@ set SPARE_UNITS {
 }
 
 # CLOCK TREE
-# LVT buffers only, no inverters, so that an SRAM can take any ungated leaf.
+# LVT buffers only, no inverters, so that an SRAM's gate can take any ungated leaf.
 # The skew bound keeps the registers on port paths near the mean arrival.
 set CLOCK_PORT clk
 set CLOCK_SINK_MASTERS SDFH*
 set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set CTS_MAX_SKEW 30
-set SRAM_CLOCK_BUFFER BUFx4_ASAP7_75t_L
 set CLOCK_WIRE_LAYER M5
 set MIN_CLOCK_LAYER M4
 
