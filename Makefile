@@ -427,6 +427,63 @@ bench-alignment-fault: FORCE
 	@grep -m 3 "limit 56" $(BUILD)/alignment_fault/bench/sic_top/test-alignment.log
 	@echo "PASS  the alignment case fails on a cancel stream 3 cycles late"
 
+# SRAM ENABLE DUTY
+# The workload run of the top testbench with a counter bound into every
+# window bank, over the whole run as the sign-off power check takes it, built
+# with Verilator as the bench at other lane counts is. The summary fails on a
+# missing or unread bank line, a run without BENCH PASS, and an SRAM whose
+# gated clock pulses differ from the edges that enable it. DUTY_RTL takes
+# another copy of the RTL, for the fault run below.
+DUTY_DIR       = $(BUILD)/sram_duty
+DUTY_RTL      ?= rtl
+DUTY_WORKLOAD := +test=workload +period_ns=0.7407
+duty_summary   = python3 scripts/sram_duty.py $(1) --liberty $(SRAM_LIB)
+
+.PHONY: sram-duty sram-duty-fault
+sram-duty: FORCE
+	@mkdir -p $(DUTY_DIR)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    designs/sic_top.json | sed 's#^rtl/#$(DUTY_RTL)/#' > $(DUTY_DIR)/files.f
+	@echo tests/sram_duty.sv >> $(DUTY_DIR)/files.f
+	@echo "sram duty at $(LANES) lanes: building"
+	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module sic_top_tb \
+	    -DSIC_LANES=$(LANES) --timescale 1ns/1ps -Mdir $(DUTY_DIR)/obj -j $(NUM_CORES) \
+	    $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL) -f $(DUTY_DIR)/files.f \
+	    $(call run,$(DUTY_DIR)/build.log)
+	@status=0; $(DUTY_DIR)/obj/Vsic_top_tb $(DUTY_WORKLOAD) > $(DUTY_DIR)/workload.log 2>&1 < /dev/null || status=$$?; \
+	grep -m 5 "BENCH FAIL\|Assertion\|rror" $(DUTY_DIR)/workload.log; \
+	$(call duty_summary,$(DUTY_DIR)/workload.log) | tee $(DUTY_DIR)/duty.txt; \
+	if [ $${PIPESTATUS[0]} -ne 0 ]; then exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL  sram duty: the workload run exited with $$status"; exit 1; fi
+
+# A copy of the RTL whose SRAM A gates are tied open, with their assertion
+# taken out, must fail the count of every bank's SRAM A, and the summary must
+# stop on the good log without one bank's line.
+DUTY_FAULT = $(BUILD)/sram_duty_fault
+
+sram-duty-fault: FORCE
+	@rm -rf $(DUTY_FAULT)
+	@mkdir -p $(DUTY_FAULT)/rtl
+	@cp rtl/*.sv $(DUTY_FAULT)/rtl/
+	@sed -i -e '/u_sram_a_gate (/,/);/ s/\.enable      (port_enable_q),/.enable      (1'"'"'b1),/' \
+	    -e 's/sram_a_clock_only_on_access: assert (port_enable_q);/sram_a_clock_only_on_access: assert (1'"'"'b1);/' \
+	    $(DUTY_FAULT)/rtl/window_bank.sv
+	@if [ $$(diff rtl/window_bank.sv $(DUTY_FAULT)/rtl/window_bank.sv | grep -c "^>") -ne 2 ]; then \
+	    echo "FAIL  the fault was not planted"; exit 1; fi
+	@if $(MAKE) --no-print-directory sram-duty BUILD=$(DUTY_FAULT) DUTY_RTL=$(DUTY_FAULT)/rtl \
+	    > $(DUTY_FAULT)/duty.log 2>&1; then \
+	    echo "FAIL  the duty count passed SRAM A gates tied open"; exit 1; fi
+	@if [ $$(grep -c "^FAIL  beam [0-5] bank [0-3]: SRAM A took [0-9]* gated pulses" $(DUTY_FAULT)/duty.log) -ne 24 ] || \
+	    grep -q "SRAM B took" $(DUTY_FAULT)/duty.log; then \
+	    echo "FAIL  the duty count did not fail exactly the 24 SRAMs A"; exit 1; fi
+	@grep -m 2 "^FAIL  beam" $(DUTY_FAULT)/duty.log
+	@test -s $(DUTY_DIR)/workload.log || { echo "FAIL  no workload log at $(DUTY_DIR); run make sram-duty first"; exit 1; }
+	@grep -v "^DUTY beam 3 bank 1 " $(DUTY_DIR)/workload.log > $(DUTY_FAULT)/missing.log
+	@if $(call duty_summary,$(DUTY_FAULT)/missing.log) > $(DUTY_FAULT)/missing_summary.log 2>&1; then \
+	    echo "FAIL  the duty summary passed a log without beam 3 bank 1"; exit 1; fi
+	@grep "^FAIL  sram duty: no line for beam 3 bank 1" $(DUTY_FAULT)/missing_summary.log
+	@echo "PASS  the duty count fails on SRAM A gates tied open, the summary on a missing bank line"
+
 mutants-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.mutants
 
