@@ -360,6 +360,14 @@ eight chains and the top four, stitched after placement. Timing is signed off at
 (0.63 V, 100 C), TT and FF corners with 5% OCV, 25 ps of setup uncertainty and 8 ps of hold
 uncertainty in both modes.
 
+The SRAMs' own gates follow the same rule, which makes the SRAMs behave in ``shift`` as in
+release 1.0. Both gates of a bank are open while ``scan_en`` is high, so each SRAM is clocked
+on every shift edge. The port registers are on the chains, so ``ce_in``, ``we_in``, the address
+and the write data take the shifted values, and the SRAMs' contents are lost. A scan test
+accepts this, because the core reset that follows it restarts the window counts, and the window
+is filled again before a pass reads it. In a capture cycle ``scan_en`` is low and each gate
+follows the scanned value of ``port_enable_q``.
+
 Core reset
 ~~~~~~~~~~
 
@@ -752,6 +760,91 @@ the partition and 2% in the top.
 Each SRAM is counted at 3 mW at full access on top of its Liberty clock power (about 3.6 mW with
 a free-running clock), so the grids are sized for about 6.7 mW an SRAM, or 54 mW for the eight
 SRAMs of a partition. This figure is an estimate, because the SRAM model is abstract.
+
+SRAM clock gating
+^^^^^^^^^^^^^^^^^
+
+The SRAM's Liberty charges its clock pin 1.345 pJ on every rising and every falling edge,
+whatever ``ce_in`` is (the library's energy unit follows from its 1 pF and 1 V units). That is
+2.69 pJ a cycle, or 3.64 mW an SRAM with a free-running clock at 1.35 GHz, and 29.1 mW for the
+eight SRAMs of a partition. With their leakage (1.0 mW), their data pins (0.15 mW) and the
+3 mW that sign-off adds to each, the SRAMs made 54.3 mW of the partition's 62.0 mW in release
+1.0 (run S6). The top's figure is its own 11.4 mW plus each partition at the partition's own
+figure, 383.3 mW in all (run S7).
+
+Release 1.1 clocks each SRAM through a clock gate of its own in ``window_bank``
+(``u_sram_a_gate`` and ``u_sram_b_gate``), enabled by ``port_enable_q``, the chip enable that
+the SRAM samples on the same edge. The clock pin then toggles only on an access. From Bank
+slots, a pass reads a bank on one edge in four, and the cancel pass adds the write-back for
+two in four. Ingest adds a read and a write for each word that it stores in the bank.
+
+We measured the duty in the workload run of the top testbench, over the whole run as the
+sign-off power check takes it (34,498 edges in 25,528 ns, run D1). A beam counts as in a
+packet's mask from the estimate command at its pass control to the last write-back of the
+cancel pass in the bank. Every packet of that run holds all six beams, so no edge falls in a
+packet that leaves a beam out, and the edges out of the mask are those of the window fill, with
+ingest alone. The six beams gave the same counts, and each SRAM's gated pulses equal its
+enabled edges.
+
+.. list-table:: SRAM enable duty by bank, the same in all six beams (run D1)
+   :header-rows: 1
+
+   * - Bank
+     - Whole run
+     - In the mask (5,690 edges)
+     - Out of the mask
+     - Ingest accesses, whole run
+   * - 0
+     - 7.96%
+     - 36.77%
+     - 2.27%
+     - 2.35%
+   * - 1
+     - 7.91%
+     - 36.50%
+     - 2.27%
+     - 2.35%
+   * - 2
+     - 7.95%
+     - 36.73%
+     - 2.27%
+     - 2.35%
+   * - 3
+     - 7.91%
+     - 36.50%
+     - 2.27%
+     - 2.35%
+
+Banks 0 and 2 take the extra words of the misaligned packets. The mean duty is 7.93%, so an
+SRAM's clock power falls from 3.64 to 0.29 mW, a saving of 3.35 mW an SRAM and 26.8 mW a
+partition. The 3 mW that sign-off adds to each SRAM does not depend on the activity and stays.
+A clock gate (ICGx1) costs about 0.9 uW over the workload (the mean of the partition's 76
+gates in run S6), or 7.5 uW for the eight new ones of a partition. The SRAM clock nets behind
+the gates, 21 uW each at the full rate in run S6, were left out of the estimate.
+
+.. list-table:: Expected power at TT over the workload, as sign-off measures it
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0 (runs S6, S7)
+     - Gated, workload duty 7.93%
+     - Gated, every edge in a packet (36.6%)
+     - Target
+   * - Partition
+     - 62.0 mW
+     - 35.2 mW
+     - 43.6 mW
+     - 48 mW
+   * - Top with its six partitions
+     - 383.3 mW
+     - 222.6 mW
+     - 272.7 mW
+     - 300 mW
+
+The third column is a bound for traffic with no pause between packets. Both levels meet
+their targets in either case. These figures are estimates, because the SRAM model is abstract
+and typical only, and because they add the measured duty to the figures of release 1.0
+instead of a sign-off run of the gated layout.
 
 Spare cells
 ~~~~~~~~~~~

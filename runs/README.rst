@@ -10,7 +10,7 @@ S4. Two figures with a slash are partition / top. F runs are flat timing of both
 all six instances, S runs whole ``signoff run`` at one level in both modes, R runs are the
 sign-off register check run alone, and L runs build other lane counts than the planned four,
 through synthesis and the top testbench only. K runs analyse the known risks on the final
-layouts.
+layouts, and D runs measure activity in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -445,6 +445,16 @@ layouts.
      - 
      - no survivor reachable under Interface, all four stay; bench unchanged
      - `b9_mutant_tests.rst`
+   * - D1
+     - both
+     - workload run of the top testbench with the SRAM enable counters
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SRAM enable duty 7.93% over the run, 36.6% in a packet's mask, the same in all six beams
+     - `d1_sram_duty.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
