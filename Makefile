@@ -86,7 +86,7 @@ all: place views checks pictures
 # What CI runs on every landing: both levels through the ECO stage and GDS,
 # the own checks, the mutant runs (which include lock, design and bench) and
 # the proofs and simulations of the final netlists.
-ci: place views route checks early routed-checks mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault
+ci: place views route checks early routed-checks sram-paths sram-paths-fault mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault
 place: detail-sic_beam detail-sic_top
 route: gds-sic_beam gds-sic_top
 routed-checks: routed-slack-sic_beam routed-slack-sic_top routed-slack-fault
@@ -456,9 +456,10 @@ sram-duty: FORCE
 	if [ $${PIPESTATUS[0]} -ne 0 ]; then exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "FAIL  sram duty: the workload run exited with $$status"; exit 1; fi
 
-# A copy of the RTL whose SRAM A gates are tied open, with their assertion
-# taken out, must fail the count of every bank's SRAM A, and the summary must
-# stop on the good log without one bank's line.
+# A copy of the RTL whose SRAM A gates are tied open must fail the workload
+# run on the RTL's assertion that a gated clock pulses only on an access. The
+# summary must fail a log in which one SRAM's pulses exceed its enabled edges,
+# and a log without one bank's line.
 DUTY_FAULT = $(BUILD)/sram_duty_fault
 
 sram-duty-fault: FORCE
@@ -466,23 +467,25 @@ sram-duty-fault: FORCE
 	@mkdir -p $(DUTY_FAULT)/rtl
 	@cp rtl/*.sv $(DUTY_FAULT)/rtl/
 	@sed -i -e '/u_sram_a_gate (/,/);/ s/\.enable      (port_enable_q),/.enable      (1'"'"'b1),/' \
-	    -e 's/sram_a_clock_only_on_access: assert (port_enable_q);/sram_a_clock_only_on_access: assert (1'"'"'b1);/' \
 	    $(DUTY_FAULT)/rtl/window_bank.sv
-	@if [ $$(diff rtl/window_bank.sv $(DUTY_FAULT)/rtl/window_bank.sv | grep -c "^>") -ne 2 ]; then \
+	@if [ $$(diff rtl/window_bank.sv $(DUTY_FAULT)/rtl/window_bank.sv | grep -c "^>") -ne 1 ]; then \
 	    echo "FAIL  the fault was not planted"; exit 1; fi
 	@if $(MAKE) --no-print-directory sram-duty BUILD=$(DUTY_FAULT) DUTY_RTL=$(DUTY_FAULT)/rtl \
 	    > $(DUTY_FAULT)/duty.log 2>&1; then \
-	    echo "FAIL  the duty count passed SRAM A gates tied open"; exit 1; fi
-	@if [ $$(grep -c "^FAIL  beam [0-5] bank [0-3]: SRAM A took [0-9]* gated pulses" $(DUTY_FAULT)/duty.log) -ne 24 ] || \
-	    grep -q "SRAM B took" $(DUTY_FAULT)/duty.log; then \
-	    echo "FAIL  the duty count did not fail exactly the 24 SRAMs A"; exit 1; fi
-	@grep -m 2 "^FAIL  beam" $(DUTY_FAULT)/duty.log
+	    echo "FAIL  the workload run passed SRAM A gates tied open"; exit 1; fi
+	@if ! grep -q "sram_a_clock_only_on_access" $(DUTY_FAULT)/sram_duty/workload.log; then \
+	    echo "FAIL  the assertion did not stop SRAM A gates tied open"; exit 1; fi
+	@grep -m 1 "sram_a_clock_only_on_access" $(DUTY_FAULT)/sram_duty/workload.log
 	@test -s $(DUTY_DIR)/workload.log || { echo "FAIL  no workload log at $(DUTY_DIR); run make sram-duty first"; exit 1; }
+	@sed -E '/^DUTY beam 0 bank 0 /s/pulses_a [0-9]+/pulses_a 34498/' $(DUTY_DIR)/workload.log > $(DUTY_FAULT)/open.log
+	@if $(call duty_summary,$(DUTY_FAULT)/open.log) > $(DUTY_FAULT)/open_summary.log 2>&1; then \
+	    echo "FAIL  the duty summary passed an SRAM pulsing on every edge"; exit 1; fi
+	@grep "^FAIL  beam 0 bank 0: SRAM A took 34498 gated pulses" $(DUTY_FAULT)/open_summary.log
 	@grep -v "^DUTY beam 3 bank 1 " $(DUTY_DIR)/workload.log > $(DUTY_FAULT)/missing.log
 	@if $(call duty_summary,$(DUTY_FAULT)/missing.log) > $(DUTY_FAULT)/missing_summary.log 2>&1; then \
 	    echo "FAIL  the duty summary passed a log without beam 3 bank 1"; exit 1; fi
 	@grep "^FAIL  sram duty: no line for beam 3 bank 1" $(DUTY_FAULT)/missing_summary.log
-	@echo "PASS  the duty count fails on SRAM A gates tied open, the summary on a missing bank line"
+	@echo "PASS  the assertion fails SRAM A gates tied open, the summary an SRAM pulsing on every edge and a missing bank line"
 
 mutants-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.mutants
@@ -492,6 +495,7 @@ mutants-%:
 # first because the top's levels check reads its result, then the own
 # scripts. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
+               sram-paths sram-paths-fault sram-duty sram-duty-fault \
                flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault \
                risks risks-fault mutant-proof-fault bench-lanes-fault bench-alignment-fault
 # SIGNOFF_FLAGS=--release runs the command with the release bars.
@@ -880,7 +884,7 @@ clock-report-fault: | $(BUILD)/sic_top/$(LAST_STAGE).odb $(ROUTED_VIEWS)/sic_bea
 # The SRAMs of the partition at a stage: each gated clock's arrival against the
 # registers, the read paths out of the SRAM and the hold at its inputs, and
 # the gate cells. Fails on a negative read slack or hold under the floor.
-SRAM_STAGE      ?= groute
+SRAM_STAGE      ?= $(LAST_STAGE)
 SRAM_HOLD_FLOOR := 0
 SRAM_SPEF        = $(if $(filter final,$(SRAM_STAGE)),$(BUILD)/sic_beam/reports/final.spef)
 .PHONY: sram-paths sram-paths-fault

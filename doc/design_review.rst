@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements, and each finding below was
 shown with a concrete case. Findings 1 to 12 come from the first review and 13 to 17 from a
 second review of the plan. Findings 18 to 24 come from a review of the closed layouts against
-a production hand-off, and 25 and 26 from a review of the plan's lane-count section. The plan and Interface carry the fixes. The last column names the
+a production hand-off, 25 and 26 from a review of the plan's lane-count section, and 27 to 36
+from a review of the SRAM clock gating of release 1.1, which got the requirements and the plan
+alone. The plan and Interface carry the fixes. The last column names the
 runs of the top testbench or of the flow that cover each case.
 
 .. list-table::
@@ -221,3 +223,81 @@ runs of the top testbench or of the flow that cover each case.
      - The replica error rule names the stream's L/4-th beat.
      - Bench run replica_errors at four lanes, and its L = 64 part at four, three and two
        lanes (run B7).
+   * - 27
+     - The plan's "every edge in a packet" power was given as a bound, but back-to-back packets
+       of L = 2,048 access a bank on 38.6% of the edges (against 36.6%), which gives 44 mW for
+       the partition from the SRAMs alone, and the rest of the partition was measured while the
+       beam was in a mask on 16.5% of the edges, so sustained traffic can pass 48 mW.
+     - serious
+     - The bound and its claim are gone from Plan, 'Power'. The workload figure that the target
+       names is measured by sign-off, and sustained-traffic power is listed as not measured in
+       Plan and in the integration notes, because the released testbench has no such run.
+     - Runs S10 and S11 for the workload; the sustained case is open.
+   * - 28
+     - A gate that passes every edge changes nothing that the testbench or equivalence sees and
+       costs 3.35 mW, so the partition's margin to 48 mW hides three such gates.
+     - serious
+     - Assertions in ``window_bank`` that each gated SRAM clock pulses only with its chip enable
+       high (scan shift aside) and that the chip enable is the access granted an edge before.
+       ``make sram-duty`` counts each SRAM's gated pulses against its enabled edges in the
+       workload run, and ``make sram-paths`` checks that each SRAM's clock pin is driven by its
+       sized gate on the final layout. The netlist's gate is proved equal to the RTL's.
+     - Every bench run (assertions); runs D1 and G1. The fault run ties SRAM A's gates open and
+       fails on the assertion, and the count fails a log with one SRAM pulsing on every edge.
+   * - 29
+     - The gate at the SRAM pin moves the old buffer's wire, up to 35 um, onto a register leaf's
+       input net after the tree is balanced.
+     - minor
+     - Kept, because the gate then adds no stage to the SRAM's clock and the wire before it runs
+       at the leaf's level. The skew that it adds is measured and signed off.
+     - Run G1: SRAM clocks 11 to 27 ps after the registers' mean at SS; sign-off clocks and
+       slack at SS and FF (run S10).
+   * - 30
+     - The plan gave no arrival target for the gated SRAM clocks, which set the hold of 592
+       SRAM inputs and the setup of every read path.
+     - minor
+     - Floorplan, 'Top' gives how the gates are hung and the arrivals, read slack, input hold
+       and hold buffers that follow; ``make sram-paths`` reports them at any stage and fails on
+       a negative read slack or input hold.
+     - Run G1 (1,611 hold buffers against 2,399 in release 1.0).
+   * - 31
+     - The clock tree step of release 1.0 hangs each SRAM's clock pin on a free-running buffer,
+       which would cut the SRAMs from their gates, and ICGx1 cannot drive the 25 fF pin within
+       the 60 ps clock slew limit.
+     - minor
+     - The tree step now takes the SRAMs' gates off the tree and hangs each gate where the
+       buffer was; the floorplan swaps them for ICGx8DC. Floorplan, 'Top' says so.
+     - ``make sram-paths`` in CI; sign-off clocks (run S10).
+   * - 32
+     - Sign-off now reads the static drop at the workload's low duty, while sustained traffic
+       draws at least 24% more.
+     - minor
+     - The grids stay sized for 6.7 mW an SRAM at full access, as in release 1.0, and Plan,
+       'Power' says so.
+     - Runs S10 and S11 (drop), and the own IR shares.
+   * - 33
+     - The SRAM clock load steps from a few mW to about 87 mW at the first cancel read, on the
+       same edge in all six partitions, where release 1.0 drew it steadily. Neither the
+       testbench nor sign-off can check the supply's response.
+     - minor
+     - The integration notes give the step for the chip's supply network.
+     - None; listed in the integration notes.
+   * - 34
+     - The first sign-off run of the gated layout fails its record check, because power moves
+       from 62.0 to about 35 mW, and the top's levels check needs the partition's passing run.
+     - minor
+     - The partition runs first with ``--record``, then the top, and the figures are committed.
+     - Runs S10 and S11.
+   * - 35
+     - The plan put the gates' cost at 7.5 uW a partition for ICGx1, but the layout's ICGx8DC
+       take 5.7 fF on every edge, about 50 uW a partition.
+     - minor
+     - Plan, 'Power' corrected; 0.1% of the target, so the estimate is unchanged.
+     - Run S10 (power).
+   * - 36
+     - No mode runs the SRAM clocks free apart from scan shift, so a fault of the abstract SRAM
+       model in gated use would need new masks.
+     - minor
+     - Plan, 'Power' names a metal-only change to the spare group's tie-high cell between the
+       bank's SRAMs. It has not been tried.
+     - None.

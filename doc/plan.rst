@@ -355,7 +355,8 @@ The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1, the divi
 ``clk`` pulse, both synchronized resets are held inactive, and all registers of both levels
 run on ``clk`` at 200 MHz. Each mode holds ``scan_en`` and ``test_mode`` constant by case
 analysis at the ports of both levels. All registers are scan flops, and the clock gates are
-ICGx1 cells behind ``clock_gate`` with their test enable on ``scan_en``. Each partition has
+ICGx1 cells behind ``clock_gate`` with their test enable on ``scan_en``, except the SRAMs'
+gates, which the layout sizes up (Floorplan, 'Top'). Each partition has
 eight chains and the top four, stitched after placement. Timing is signed off at the kit's SS
 (0.63 V, 100 C), TT and FF corners with 5% OCV, 25 ps of setup uncertainty and 8 ps of hold
 uncertainty in both modes.
@@ -730,10 +731,18 @@ stage puts one to four buffers in front of each partition's clock pin, until tha
 plus the partition's mean lies within half a buffer of the top registers' mean less 10 ps. The
 10 ps favour the partitions' outputs to top pins, which had the least flat slack.
 
-Inside the partition each SRAM's clock pin hangs on a buffer of its own beside the driver of
-the nearest register leaf, fed from that leaf's input net. The SRAMs are kept off the tree while
-it is built, so that they are not clocked ahead of the registers, and their own buffers keep
-their pins' load off the registers' leaves.
+Inside the partition each SRAM is clocked by its own gate (Power, 'SRAM clock gating'). The
+RTL's ICGx1 would drive the 25 fF clock pin with over 250 ps of slew at SS, so the floorplan
+swaps each of these eight gates for an ICGx8DC (38 ps into the pin at SS) and holds it on the
+free sites of the pin's row nearest the pin face, a few microns from the pin. The gates are
+kept off the tree while it is built, so that the SRAMs are not clocked ahead of the registers.
+Each gate is then fed from the input net of the nearest ungated register leaf's driver, where
+release 1.0 put the SRAM's own buffer, so the gate takes the buffer's place and adds no stage.
+That net also carries the wire to the gate, up to 35 um, which the tree did not see when it
+was balanced. On the routed partition the SRAM clocks arrive 11 to 27 ps after the registers'
+mean at SS and 5 to 13 ps after it at FF, every read path out of an SRAM has 21 ps of setup
+slack or more, and every SRAM input 8 ps of hold or more, with 1,611 hold buffers in the
+partition against 2,399 in release 1.0 (``make sram-paths``, run G1).
 
 RTL freeze
 ~~~~~~~~~~
@@ -819,8 +828,10 @@ Banks 0 and 2 take the extra words of the misaligned packets. The mean duty is 7
 SRAM's clock power falls from 3.64 to 0.29 mW, a saving of 3.35 mW an SRAM and 26.8 mW a
 partition. The 3 mW that sign-off adds to each SRAM does not depend on the activity and stays.
 A clock gate (ICGx1) costs about 0.9 uW over the workload (the mean of the partition's 76
-gates in run S6), or 7.5 uW for the eight new ones of a partition. The SRAM clock nets behind
-the gates, 21 uW each at the full rate in run S6, were left out of the estimate.
+gates in run S6). The SRAMs' gates are the larger ICGx8DC, whose clock pin takes 5.7 fF on
+every edge, about 5 to 7 uW each, or about 50 uW for the eight of a partition. That is 0.1% of
+the target, so the estimate leaves it out, as it leaves out the SRAM clock nets behind the
+gates (21 uW each at the full rate in run S6).
 
 .. list-table:: Expected power at TT over the workload, as sign-off measures it
    :header-rows: 1
@@ -828,23 +839,35 @@ the gates, 21 uW each at the full rate in run S6, were left out of the estimate.
    * - Level
      - Release 1.0 (runs S6, S7)
      - Gated, workload duty 7.93%
-     - Gated, every edge in a packet (36.6%)
      - Target
    * - Partition
      - 62.0 mW
      - 35.2 mW
-     - 43.6 mW
      - 48 mW
    * - Top with its six partitions
      - 383.3 mW
      - 222.6 mW
-     - 272.7 mW
      - 300 mW
 
-The third column is a bound for traffic with no pause between packets. Both levels meet
-their targets in either case. These figures are estimates, because the SRAM model is abstract
-and typical only, and because they add the measured duty to the figures of release 1.0
-instead of a sign-off run of the gated layout.
+These figures are estimates, because the SRAM model is abstract and typical only, and because
+they add the measured duty to the figures of release 1.0. The sign-off runs of the gated
+layouts gave 35.15 mW for the partition (run S10) and 222.14 mW for the top with its six partitions (run S11).
+
+The workload spends most of its run filling the window, so it says little about sustained
+traffic. With back-to-back packets of L = 2,048 a bank is accessed on about 38.6% of the edges
+at the highest ingest rate, which gives about 44 mW for the partition from the SRAMs' share
+alone. The rest of the partition, 7.7 mW in the workload, was measured while the beam was in a
+packet's mask on 16.5% of the edges, and the lanes, with 77% of the cells, work only in a
+pass. Sustained traffic can therefore take the partition past 48 mW. We have not measured it,
+because the released testbench has no such run, and the integration notes give it as open.
+
+The power grids stay as sized in release 1.0, for 6.7 mW an SRAM at full access, so the static
+drop that sign-off reads over the workload (run S10) is below what sustained traffic draws.
+A gate that stays open costs 3.35 mW and changes nothing that the testbench sees, so the RTL
+asserts that each gated SRAM clock pulses only on an access, and ``make sram-duty`` counts the
+pulses against the enabled edges. If an SRAM must run ungated after tape-out, its gate's enable
+can be moved to the tie-high cell of the spare group between its bank's two SRAMs with a
+metal-only change. That change has not been tried.
 
 Spare cells
 ~~~~~~~~~~~

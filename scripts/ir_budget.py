@@ -99,9 +99,10 @@ def summary(arguments):
             print(f"  {rail} worst {millivolts:.2f} mV at {inst} ({x}, {y} um)")
     print()
     print("note: these are static estimates from the flow's own grid analysis of the routed layout, fed along the")
-    print("note: supply pins. Each level's total is the sign-off power figure for the testbench workload, which")
-    print("note: already holds the macros. The macros keep their own figures and the cells share the rest in the")
-    print("note: proportions of the power analysis' default activity, because no per-instance activity is read.")
+    print("note: supply pins. The cells take their share of the sign-off power figure for the testbench workload,")
+    print("note: spread in the proportions of the power analysis' default activity, because no per-instance activity")
+    print("note: is read. The macros take the figures that the grids are sized for, each SRAM at full access and")
+    print("note: each partition at its own total so found, which the gated SRAMs' workload figure lies below.")
     print("note: The sum adds each level's worst drop, wherever it lies, and is an upper bound.")
 
     for failure in failures:

@@ -61,18 +61,21 @@ foreach inst [$block getInsts] {
     set macro_watts [expr {$macro_watts + [dict get $macro_power $master]}]
 }
 
-# The sign-off total already holds the macros, so they are taken out of it
-# once and the cells get the rest. A macro figure far from the own one means
-# that the report counts other macros, or none.
-if {abs($signoff_macro_watts - $macro_watts) > 0.05 * $macro_watts} {
+# The cells take their share of the sign-off total, and the macros the
+# figures above, which are those the grids are sized for: an SRAM at full
+# access, and a partition at its own total so found. The sign-off counts a
+# gated SRAM at the workload's activity, so its macro figure may lie below the
+# own one, never above it, and a sign-off figure of none or over the own one
+# means that the report counts other macros, or none.
+if {$signoff_macro_watts <= 0 || $signoff_macro_watts > 1.05 * $macro_watts} {
     error [format "sign-off macro power %.2f mW against the own %.2f mW" \
         [expr {1000 * $signoff_macro_watts}] [expr {1000 * $macro_watts}]]
 }
-set cell_watts [expr {$signoff_watts - $macro_watts}]
+set cell_watts [expr {$signoff_watts - $signoff_macro_watts}]
 if {$cell_watts <= 0} {
     error [format "sign-off power %.2f mW leaves nothing for the cells" [expr {1000 * $signoff_watts}]]
 }
-set total_watts $signoff_watts
+set total_watts [expr {$cell_watts + $macro_watts}]
 
 # CELL POWER
 # The design's power comes as internal, switching, leakage and total, first
