@@ -5,11 +5,14 @@
 # OpenROAD's own repair.
 set ::hold_repair_options {-hold_missed_only}
 
-# REPAIR PRICING
-# laypnr's repairs weigh cell area against slack and stop where buffers cost
-# more area than the slack that they win is priced at. A level whose core has
-# room sets, after its design is loaded, how many percent of area one percent
-# of the period is worth.
-proc repair_area_per_period {percent} {
-    set_opt_config -area_per_period $percent
+# LEVEL OPTIONS
+# Applied once the design and the level's settings are loaded. laypnr's
+# repairs weigh cell area against slack and stop where buffers cost more area
+# than the slack that they win is priced at. A level whose core has room sets
+# REPAIR_AREA_PER_PERIOD, the percent of area that one percent of the period
+# is worth.
+proc ::layout_options {} {
+    if {[info exists ::REPAIR_AREA_PER_PERIOD]} {
+        set_opt_config -area_per_period $::REPAIR_AREA_PER_PERIOD
+    }
 }
