@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME).tcl
 source $::env(FLOW_DIR)/scan.tcl
 
 # SCAN SWAP

@@ -1,7 +1,6 @@
 # The port budgets count from the tree's mean arrival from the start.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME).tcl
 source $::env(FLOW_DIR)/report.tcl
 set_propagated_clock [all_clocks]
 

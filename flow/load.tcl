@@ -48,5 +48,11 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
+
+# LEVEL SETTINGS
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME).tcl
+if {[llength [info procs ::layout_options]]} {
+    ::layout_options
+}
 source $::env(SET_RC_TCL)
 set_thread_count $::env(NUM_CORES)

@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME).tcl
 source $::env(FLOW_DIR)/report.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER

@@ -135,7 +135,7 @@ set PARTITION_CLOCK_OFFSET -10
 # repair at global route left it 42 ps short on BUFx2 and BUFx3 repeaters,
 # with 155% of the cells' area still free. The partitions fix the top's
 # outline, so its repairs may spend 20% of area on 1% of the period.
-repair_area_per_period 20
+set REPAIR_AREA_PER_PERIOD 20
 set HOLD_MARGIN 5
 # The top lost 35 ps from global to detailed route, mostly on the scan
 # outputs' hold buffers, so its repair at global route aims that much higher.

@@ -19,7 +19,6 @@ set signoff_macro_watts [dict get $signoff macro_power]
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME).tcl
 source $::env(FLOW_DIR)/report.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)

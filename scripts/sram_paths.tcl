@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME).tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
     foreach corner $corners {
