@@ -8,6 +8,26 @@ edge. The chip takes ``sic_top`` whole: its GDS holds the six partitions, and it
 instantiates them as ``sic_beam`` blocks. Ports, registers and resets are specified in
 Interface, and sizes, clocking and budgets in Plan.
 
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 as follows, and the sections named give the figures of
+both releases.
+
+* Each of the partition's eight SRAMs is clocked by a gate of its own, so its clock toggles
+  only on an access (SRAM, 'Clock gates'). Power over the workload falls by more than 40% at
+  both levels, and the SRAMs' clock load now steps at the start of a cancel pass (Power).
+* The partition was laid out again. Its pins moved along their edges, and its clock tree,
+  timing views and scan chains changed (Partition abstract, Clocks, Scan and test controls).
+* Every partition has one clock delay buffer in the top, and the partitions' registers now
+  sit a few picoseconds after the top's rather than before them (Clocks).
+* In ``shift`` the forwarded ``axi_clk_out`` is a generated clock and the AXI ports are timed
+  against it, so flat timing meets in both modes (Clocks, Timing at the boundary).
+* Four north port groups use more than their budgets, where release 1.0 had three (Timing at
+  the boundary).
+* The top's repairs may spend more area for each picosecond of slack, which took its cell area
+  from 6,533.7 um2 (run S7) to 6,690.2 um2 (run S11).
+
 Hand-off views
 --------------
 
@@ -113,6 +133,10 @@ The channels between partitions are 3.984 um wide and plain. All signal pins are
 of 0.024 by 0.084 um on the north or south edge. The partition pitch and each partition's x
 are whole M5 pitches (48 nm), which keeps these pins on the top's M5 tracks.
 
+Apart from ``clk``, the pin placer sets each pin's position along its edge, so the positions
+follow the netlist and the placement. Those of release 1.1 (run G1) differ from release 1.0
+on most ports, and the top must be built against the abstract of the same run.
+
 .. list-table::
    :header-rows: 1
 
@@ -123,35 +147,35 @@ are whole M5 pitches (48 nm), which keeps these pins on the top's M5 tracks.
    * - ``beam_in_valid``, ``beam_in_ready``, ``beam_in_data[31:0]``
      - north
      - 34
-     - 41.196 to 55.020
+     - 40.812 to 52.236
    * - ``res_out_valid``, ``res_out_ready``, ``res_out_data[31:0]``
      - north
      - 34
-     - 27.180 to 49.932
+     - 31.020 to 44.556
    * - ``rep_valid``, ``rep_data[63:0]``
      - south
      - 65
-     - 21.516 to 59.244
+     - 21.516 to 55.308
    * - ``cmd_*`` (pass, valid, offset, length, step, phase, amplitude)
      - south
      - 86
-     - 24.108 to 56.268
+     - 26.796 to 60.300
    * - ``corr_valid``, ``corr_data[63:0]``
      - south
      - 65
-     - 40.332 to 54.444
+     - 39.180 to 54.348
    * - ``win_count[13:0]``, ``win_full``
      - south
      - 15
-     - 45.420 to 50.316
+     - 57.516 to 60.588
    * - ``stat_busy``, ``stat_hold``, ``stat_saturated``
      - south
      - 3
-     - 41.676 to 47.148
+     - 54.444 to 58.188
    * - ``clk``, ``rst_n``, ``test_mode``
      - south
      - 3
-     - 42.588, 44.844, 45.612
+     - 42.588, 61.932, 60.876
    * - ``scan_en``
      - south
      - 1
@@ -159,7 +183,7 @@ are whole M5 pitches (48 nm), which keeps these pins on the top's M5 tracks.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - 16
-     - 0.780 to 84.300, 33.324 to 52.620
+     - 0.780 to 84.300, 47.052 to 49.068
 
 The abstract obstructs M1 to M6 and the threshold layers over the whole outline, so the top
 routes nothing below M7 over a partition and reaches the pins at the edge on M5. Around each
@@ -172,8 +196,9 @@ partition the top keeps these clear:
 
 Under the south edge the top's rows come to within 0.54 um, so the clock delay buffers and
 the top's stages for each partition stand right under its pins. Each partition's register
-stage (``g_partition[p].u_stage``) is held to a band 8.64 um high under partition p, and every
-stage register of the final top lies within 66 um of its pin (run K1).
+stage (``g_partition[p].u_stage``) is held to a band 8.64 um high under partition p. On the
+release 1.0 layouts every stage register lay within 66 um of its pin (run K1). That distance
+was not measured again on the layouts of release 1.1.
 
 Inside the partition the SRAM pin faces have a hard keep-out of 1.08 um for their M4 pin
 fan-out and a soft one of 4.32 um beyond it for hold buffers.
@@ -199,25 +224,29 @@ writes the mean arrival at the partition's registers from its clock pin, which t
 clock stage reads. That mean is taken with the pin at the slew that the top's delay buffer
 gives it in place (38 ps at SS, 27 ps at TT and 21 ps at FF).
 
-.. list-table:: Partition clock tree in its routed views, from the clock pin (ps)
+.. list-table:: Partition clock tree in its routed views of run G1, from the clock pin (ps)
    :header-rows: 1
 
    * - Corner
      - Shortest path
      - Longest path
      - Mean at the registers
+     - Release 1.0, same order
    * - slow (SS, 0.63 V, 100 C)
-     - 217.5
-     - 297.2
-     - 247.6
+     - 221.3
+     - 278.9
+     - 247.0
+     - 217.5, 297.2, 247.6
    * - typical (TT, 0.70 V, 25 C)
-     - 166.1
-     - 222.7
-     - 186.7
+     - 169.1
+     - 208.9
+     - 186.9
+     - 166.1, 222.7, 186.7
    * - fast (FF, 0.77 V, 0 C)
-     - 135.7
-     - 181.3
-     - 152.7
+     - 139.0
+     - 168.8
+     - 153.6
+     - 135.7, 181.3, 152.7
 
 The paths are at the smallest input slew of their tables, and the mean at the slews above.
 The tree builder balances a block by its longest path, while the partition's registers sit
@@ -227,57 +256,77 @@ BUFx2_ASAP7_75t_L buffers in the channel under each partition's clock pin, one a
 until the pin's arrival plus the partition's mean lies within half a step of the top
 registers' mean less 10 ps. A step is the delay that the last buffer added, and 20 ps before
 the first. The 10 ps favour the partitions' outputs to top pins, which had the least flat
-slack in run F1. In the final top ``u_beam_3`` and ``u_beam_4`` have two buffers and the other
-partitions one.
+slack in run F1. In the top of run G1 every partition has one buffer, where release 1.0 gave
+``u_beam_3`` and ``u_beam_4`` two.
 
-``make clock-report`` on the final layouts gives the following. The limit is 37.0 ps, 5% of
-the period.
+``make clock-report`` on the layouts of run G1 gives the following. The limit is 37.0 ps, 5%
+of the period.
 
-.. list-table:: Partition registers against the top's, slow corner (ps)
+.. list-table:: Partition registers against the top's (ps)
    :header-rows: 1
 
    * - Instance
-     - Clock pin
-     - Partition mean
-     - Registers
-     - Offset from the top's mean of 433.6
+     - Clock pin, SS
+     - Partition mean, SS
+     - Registers, SS
+     - Offset from the top's mean, SS (412.3)
+     - Offset from the top's mean, FF (244.7)
    * - ``u_beam_0``
-     - 176.5
-     - 247.6
-     - 424.1
-     - -9.5
+     - 168.8
+     - 247.0
+     - 415.8
+     - +3.5
+     - +12.7
    * - ``u_beam_1``
-     - 172.5
-     - 247.6
-     - 420.1
-     - -13.5
+     - 169.2
+     - 247.0
+     - 416.2
+     - +3.9
+     - +9.2
    * - ``u_beam_2``
-     - 171.1
-     - 247.6
-     - 418.7
-     - -14.9
+     - 170.4
+     - 247.0
+     - 417.4
+     - +5.1
+     - +9.9
    * - ``u_beam_3``
-     - 186.2
-     - 247.6
-     - 433.8
-     - +0.2
+     - 166.8
+     - 247.0
+     - 413.8
+     - +1.5
+     - +10.1
    * - ``u_beam_4``
-     - 181.3
-     - 247.6
-     - 428.9
-     - -4.7
+     - 171.2
+     - 247.0
+     - 418.2
+     - +6.0
+     - +9.8
    * - ``u_beam_5``
-     - 172.7
-     - 247.6
-     - 420.3
-     - -13.3
+     - 170.9
+     - 247.0
+     - 417.9
+     - +5.6
+     - +14.6
 
-The clock stage aimed at the top's mean of 448.5 ps on placement parasitics, and the routed
-top's mean came out 15 ps earlier, so the offsets spread from -14.9 to +0.2 ps around the aim
-of -10 ps. The top's own registers see 422.8 to 443.4 ps of insertion delay at SS, and the
-partition's 240.1 to 305.1 ps from its clock pin. At FF the furthest partition lies +7.0 ps
-from the top's mean (``u_beam_3``). ``axi_clk`` is ``clk`` gated in ``clock_divider`` and
-forwarded on ``axi_clk_out``, whose pin the AXI budgets count from.
+The clock stage aimed 10 ps under the top's mean of 426.3 ps on placement parasitics, and one
+buffer brought every partition to between -6.7 and +0.5 ps of that mean. On the routed top
+the top's mean came out 14.0 ps earlier and the partition pins 5.4 to 8.9 ps earlier, so the
+partitions ended +1.5 to +6.0 ps from the top's mean at SS. Release 1.0 had them at -14.9 to
++0.2 ps, and the later partitions cost the north inputs part of their budget (Timing at the
+boundary). The top's own registers see 399.3 to 425.6 ps of insertion delay at SS, and the
+partition's registers 244.0 to 287.0 ps from its clock pin (mean 251.0 ps), or 149.4 to
+171.9 ps at FF (mean 155.5 ps). At FF the furthest partition lies +14.6 ps from the top's mean
+(``u_beam_5``), against +7.0 ps in release 1.0.
+
+Each SRAM's clock pin is driven by a clock gate of its own, which hangs below a register leaf
+of the partition's tree (SRAM, 'Clock gates').
+
+``axi_clk`` is ``clk`` gated in ``clock_divider`` and forwarded on ``axi_clk_out``. The SDC of
+each mode defines ``axi_clk_out`` as a generated clock on its port, taken from the output of
+the divider's gate, and times the AXI ports against it with 590 ps in ``func`` and 2,000 ps
+(40% of the shift period) in ``shift``. In ``shift`` the divider passes every ``clk`` pulse,
+so ``axi_clk_out`` carries ``clk``. Release 1.0 timed that port in ``shift`` as data against
+the chip-wide reference register, which is where its flat hold miss came from.
 
 Timing at the boundary
 ----------------------
@@ -285,7 +334,8 @@ Timing at the boundary
 The chip sees the top's port budgets, which are the required I/O delays, each with a
 BUFx4_ASAP7_75t_R driver and a 5 fF load (Plan, 'Port budgets'). Inside, one set of partition
 budgets serves all six instances. It was rebudgeted once, from the first flat timing run
-(run F1), and the before-and-after table stands in Plan, 'Port budgets'.
+(run F1), and the before-and-after table stands in Plan, 'Port budgets'. The budgets are the
+same as in release 1.0.
 
 .. list-table:: Partition port budgets in ``func`` (ps, from the mean register clock arrival)
    :header-rows: 1
@@ -323,28 +373,80 @@ the route across the strip. ``clk``, ``scan_en``, ``test_mode`` and the scan por
 buffers only, and every other partition port is registered at the boundary.
 
 ``make flat`` times both levels as one design with every instance's parasitics and writes the
-table of the time that each instance uses outside the partition against these budgets. Run F5
-on the final layouts met in ``func`` in every instance: +4.7 ps of setup at SS, inside the top
-(``u_correlation_collect.first_sum_q[0][63]`` to ``u_joint_estimator.product_shift[0]``),
-and +8.1 ps of hold at FF, inside every partition. The least slack on a partition port is
-+24.1 ps of setup at SS (``scan_out*`` of ``u_beam_0``) and +13.2 ps of hold at FF (``beam_in_*`` into
-``u_beam_4``). In ``shift`` the forwarded ``axi_clk_out`` misses hold in flat timing (-21.3 ps
-at SS, -12.3 ps at FF), which ``signoff/pending`` lists with its cause.
+table of the time that each instance uses outside the partition against these budgets. Run F6
+on the layouts of run G1 meets in both modes at SS and FF in every instance.
 
-The top keeps within the budgets in nine of the twelve port groups. Three north groups stay over
-after three attempts (run P16) and stand in ``signoff/pending``:
+.. list-table:: Flat timing, worst slack (ps)
+   :header-rows: 1
 
-* ``beam_in_*`` inputs, 434.2 ps of 400 ps in ``u_beam_5``
-* ``res_out_*`` inputs, 349.0 ps of 330 ps in ``u_beam_0``
-* ``res_out_*`` outputs, 340.5 ps of 330 ps in ``u_beam_0``
+   * - Mode and check
+     - Run F6
+     - Where
+     - Release 1.0 (run F5)
+   * - ``func``, setup at SS
+     - +15.3
+     - inside the partitions (``g_lane[1].u_rotator.g_stage[5].g_register.x_q[17]`` in five of
+       the six)
+     - +4.7, inside the top
+   * - ``func``, hold at FF
+     - +8.1
+     - inside every partition (scan input of ``u_beam_ingest.in_data_q[31]``)
+     - +8.1
+   * - ``shift``, hold at SS
+     - +17.4
+     - inside the top (scan input of ``u_correlation_collect.second_sum_q[4][11]``)
+     - -21.3 at ``axi_clk_out``
+   * - ``shift``, hold at FF
+     - +8.1
+     - inside every partition, as in ``func``
+     - -12.3 at ``axi_clk_out``
 
-Flat timing still meets on them, because the partition alone is timed more harshly than in
-place. With the partitions timed by their views, the top reads the worst slack of each strip
-group (``rep_*``, ``cmd_*``, ``corr_*``, ``win_*``, ``stat_*``) within 1.3 ps of flat timing,
-the north inputs and ``scan_in*`` up to 5.5 ps lower, and ``scan_out*`` 17.0 ps higher (+41.1 ps
-against +24.1 ps in ``u_beam_0``, run F5). The top's sign-off, which times the partitions by
-their views, gave +21.4 ps of setup (``func`` at SS) and +3.9 ps of hold (``shift`` at FF) in
-run S7, against +4.7 ps in the top's own logic under flat timing (run F5).
+The least flat slack on a partition port is +29.9 ps of setup at SS (``scan_out*`` of
+``u_beam_0``) and +13.1 ps of hold at FF (``scan_in*`` into ``u_beam_1``).
+
+In ``func`` the top keeps within the budgets in eight of the twelve port groups. Four north
+groups use more than their budgets in their worst instance and stand in ``signoff/pending``.
+In ``shift`` every group is within its 2,200 ps.
+
+.. list-table:: Time used outside the partition at SS in ``func``, worst instance (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Budget
+     - Run F6
+     - Release 1.0 (run F5)
+   * - ``beam_in_*`` inputs
+     - 400
+     - 449.7 (``u_beam_0``)
+     - 434.2 (``u_beam_5``)
+   * - ``beam_in_*`` outputs
+     - 400
+     - 401.9 (``u_beam_2``)
+     - 398.0, within
+   * - ``res_out_*`` inputs
+     - 330
+     - 385.2 (``u_beam_0``)
+     - 349.0 (``u_beam_0``)
+   * - ``res_out_*`` outputs
+     - 330
+     - 343.9 (``u_beam_2``)
+     - 340.5 (``u_beam_0``)
+
+The two input groups and the residual outputs stayed over after three attempts (run P16). The
+top's port buffer and the offset of the chip-wide reference register set the time outside, and
+an input pays for every picosecond that the partition's registers are late against the top's.
+The later partitions of release 1.1 (Clocks) therefore cost the north inputs 15 to 36 ps. Flat
+timing meets on all four groups, because the partition alone is timed more harshly than in
+place.
+
+With the partitions timed by their views, the top reads the worst slack of each strip group
+(``rep_*``, ``cmd_*``, ``corr_*``, ``win_*``, ``stat_*``) within 2.5 ps of flat timing (run
+F6). The north and scan ports differ more. Over the six instances the views give the inputs
+up to 4.2 ps more setup and 7.7 ps less hold than flat timing, and the outputs 9.4 to 10.4 ps
+more hold. In one instance the views read up to 29.8 ps less setup on the outputs
+(``u_beam_4``) and up to 14.7 ps more hold (``u_beam_3`` to ``u_beam_5``). The top's
+sign-off, which times the partitions by their views, gave +35.8 ps of setup (``func`` at SS)
+and +7.6 ps of hold (``func`` at FF) in run S11, against +21.4 and +3.9 ps in run S7.
 
 SRAM
 ----
@@ -356,24 +458,95 @@ layout. We therefore use these views:
 
 * Timing at every corner uses the typical view, with its own cell arcs derated by 10% early
   and late in each mode's SDC. SRAM paths are estimates.
-* Power counts the view's clock power plus 3 mW an SRAM at full access, about 6.7 mW each, and
-  the IR drop rests on it. Both are estimates.
+* Power counts the view's clock energy on every edge of the SRAM's gated clock, plus 3 mW an
+  SRAM whatever its activity. The grids and the own IR estimate take each SRAM at full access,
+  about 6.7 mW (3.6 mW of free-running clock and the 3 mW). Both are estimates.
 * The GDS has no layout for the SRAMs, so DRC, LVS and density over them rest on their LEF
   pins and obstructions. LVS treats them as black boxes compared at their pins.
 * Simulation uses the project's own model, ``sim/fakeram_256x64.sv``.
 
+Clock gates
+~~~~~~~~~~~
+
+Each SRAM is clocked by a gate of its own in ``window_bank`` (``u_sram_a_gate`` and
+``u_sram_b_gate`` of each bank), enabled by ``port_enable_q``, the chip enable that the SRAM
+samples on the same edge. Its clock pin therefore toggles only on an access. The RTL asserts
+that each gated clock pulses only with its chip enable high, scan shift aside. The test enable
+is ``scan_en`` (Scan and test controls).
+
+The RTL's ICGx1 cannot drive the 25 fF clock pin within the 60 ps clock slew limit, so the
+floorplan sizes the eight gates to ICGx8DC_ASAP7_75t_L and places each on the free sites of
+the pin's row nearest the pin face, a few microns from the SRAM's clock pin. The clock tree
+stage keeps the gates off the tree while it is built, and then feeds each gate from the input
+net of the nearest ungated register leaf's driver. The gate takes the place of the buffer that
+release 1.0 put there, and it adds no stage to the SRAM's clock. Its wire, up to 35 um, was
+not seen by the tree when it was balanced.
+
+.. list-table:: SRAM clocks and paths in the final partition (``make sram-paths``, run G1, ps)
+   :header-rows: 1
+
+   * - SRAM
+     - Clock at SS, after the registers' mean of 251.0
+     - Clock at FF, after the registers' mean of 155.5
+     - Read setup slack at SS
+     - Input hold slack at FF
+   * - ``g_bank[0].u_bank.u_sram_a``
+     - 270.4, +19.4
+     - 164.9, +9.4
+     - 30.6
+     - 8.7
+   * - ``g_bank[0].u_bank.u_sram_b``
+     - 268.7, +17.7
+     - 163.7, +8.2
+     - 37.0
+     - 9.3
+   * - ``g_bank[1].u_bank.u_sram_a``
+     - 278.2, +27.2
+     - 167.4, +11.9
+     - 21.1
+     - 11.5
+   * - ``g_bank[1].u_bank.u_sram_b``
+     - 275.8, +24.8
+     - 168.6, +13.1
+     - 29.9
+     - 9.6
+   * - ``g_bank[2].u_bank.u_sram_a``
+     - 269.5, +18.5
+     - 164.5, +9.0
+     - 34.2
+     - 9.5
+   * - ``g_bank[2].u_bank.u_sram_b``
+     - 265.3, +14.3
+     - 161.6, +6.1
+     - 29.1
+     - 8.8
+   * - ``g_bank[3].u_bank.u_sram_a``
+     - 268.6, +17.6
+     - 162.3, +6.8
+     - 37.7
+     - 8.2
+   * - ``g_bank[3].u_bank.u_sram_b``
+     - 262.0, +11.0
+     - 160.2, +4.7
+     - 37.7
+     - 8.6
+
+The SRAMs are clocked 11 to 27 ps after the registers' mean at SS, every read path out of an
+SRAM has 21.1 ps of setup slack or more and every SRAM input 8.2 ps of hold or more. The
+partition holds 1,611 hold buffers, against 2,399 in release 1.0.
+
 Sign-off coverage of the layouts
 --------------------------------
 
-The sign-off command ran DRC and LVS on the final layouts as follows (runs S6 and S7, read
-from each level's ``report.json``).
+The sign-off command ran DRC and LVS on the layouts of run G1 as follows (runs S10 and S11,
+read from each level's ``report.json``).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``sic_beam`` (S6)
-     - ``sic_top`` (S7)
+     - ``sic_beam`` (S10)
+     - ``sic_top`` (S11)
    * - DRC deck
      - flow's KLayout deck, 258 rules, on 44 of 216 windows of 10 um
      - 258 rules, on 292 of 1,458 windows
@@ -381,15 +554,15 @@ from each level's ``report.json``).
      - 0
      - 0
    * - Markers in rules that stock blocks break too, not judged
-     - 30,384 in 13 rules
-     - 342,001 in 15 rules
+     - 29,908 in 12 rules
+     - 340,477 in 15 rules
    * - GDS against the database
      - every wire, via, pin and cell present
      - every wire, via, pin and cell present
    * - LVS
-     - metal and vias traced to the cells' pins, 0 opens in 58,205 nets, 0 shorts, 324 ports
+     - metal and vias traced to the cells' pins, 0 opens in 57,164 nets, 0 shorts, 324 ports
        labelled
-     - traced likewise, 0 opens in 43,932 nets, 0 shorts, 765 ports labelled, partitions traced
+     - traced likewise, 0 opens in 44,342 nets, 0 shorts, 765 ports labelled, partitions traced
        to their pins only
    * - Wells
      - every n-well reaches a tap
@@ -397,12 +570,13 @@ from each level's ``report.json``).
 
 ASAP7 has no LVS deck, so no device was extracted or compared, and each cell's layout is held
 to the kit's. The DRC deck runs on a fifth of the die's 10 um windows (at least 36), and
-another seed draws others. The kit has no antenna rules.
+another seed draws others. No other draw was run on these layouts. The kit has no antenna
+rules.
 
 Power
 -----
 
-Power is the sign-off command's, at TT in ``func`` over the testbench's sustained workload
+Power is the sign-off command's, at TT in ``func`` over the testbench's workload
 (``test=workload``), without glitch power.
 
 .. list-table::
@@ -411,19 +585,38 @@ Power is the sign-off command's, at TT in ``func`` over the testbench's sustaine
    * - Level
      - Total (mW)
      - SRAMs or partitions (mW)
-     - Run
-   * - ``sic_beam``
-     - 62.0
-     - 54.3 (eight SRAMs)
-     - S6
-   * - ``sic_top`` with its six partitions
-     - 383.3
-     - 371.9 (six partitions at 62.0)
-     - S7
+     - Target (mW)
+     - Release 1.0 (mW)
+   * - ``sic_beam`` (S10)
+     - 35.15
+     - 27.43 (eight SRAMs)
+     - 48
+     - 62.0, SRAMs 54.29 (S6)
+   * - ``sic_top`` with its six partitions (S11)
+     - 222.14
+     - 210.88 (six partitions at 35.15)
+     - 300
+     - 383.3 (S7)
+
+The saving is the SRAMs' clock power. Over the workload each SRAM's gate is enabled on 7.93%
+of the edges (run D1), so its clock pin draws 0.29 mW where it drew 3.64 mW with a
+free-running clock. The 3 mW that sign-off adds to each SRAM does not change. These figures rest on
+the abstract, typical-only SRAM model and are estimates.
+
+The workload spends most of its run filling the window, so it says little about sustained
+traffic. With back-to-back packets a bank is accessed on far more of its edges, which can take
+the partition past its 48 mW target (Plan, 'Power'). That case was not measured, because the
+released testbench has no such run.
+
+The SRAMs' clock load is no longer steady. While the windows fill, the clocks of the 48 SRAMs
+draw a few mW, and at the first cancel read of a packet they step to about 87 mW, on the same
+edge in all six partitions. Release 1.0 drew that power on every cycle. Neither the testbench
+nor sign-off checks how the supply answers the step, so the chip's supply network must be
+designed for it.
 
 Static IR drop is limited to 3% a rail, shared as 1% inside the partition and 2% in the top,
 because their drops add. The sign-off command takes ideal supplies at each level's own supply
-pins.
+pins and reads the drop over the workload.
 
 .. list-table::
    :header-rows: 1
@@ -433,28 +626,36 @@ pins.
      - VDD
      - VSS
      - Share
-   * - ``sic_beam`` (S6)
+     - Release 1.0, VDD and VSS
+   * - ``sic_beam`` (S10)
      - 43 M6 shapes a rail
-     - 0.26%
-     - 0.24%
+     - 0.29%
+     - 0.27%
      - 1%
-   * - ``sic_top`` (S7)
+     - 0.26%, 0.24% (S6)
+   * - ``sic_top`` (S11)
      - 49 M9 shapes a rail
-     - 0.76%
-     - 0.82%
+     - 0.57%
+     - 0.65%
      - 2%
+     - 0.76%, 0.82% (S7)
 
-The two add to at most 1.06% on VSS. ``make ir-share`` estimates both levels together at
-0.51% on VDD and 0.49% on VSS. The 3% starts at the top's M9 pins, so the chip's own drop to
-those pins comes on top of it.
+The two add to at most 0.92% on VSS. Because the SRAMs now draw with the workload's low duty,
+the sign-off drop is below what sustained traffic draws. The grids stay as sized in release 1.0
+for 6.7 mW an SRAM at full access, and ``make ir-share`` keeps every SRAM at that figure, with
+the cells' share of the sign-off power. On the layouts of run G1 it gives the partition 0.22%
+on VDD and 0.21% on VSS and the top 0.28% and 0.25%, so both levels together take 0.50% and
+0.46% of the 3% (0.51% and 0.49% in release 1.0). The 3% starts at the top's M9 pins, so the
+chip's own drop to those pins comes on top of it.
 
 Scan and test controls
 ----------------------
 
-Every register is an SDFH scan flop, and every clock gate is an ICGx1 whose test enable is
-``scan_en``. The top has 52 chains on ``scan_in[51:0]`` and ``scan_out[51:0]`` on its south
-edge. Chains 0 to 3 are the top's own, and chain c of partition p is chain 4 + 8p + c. The
-table is from the chain descriptions that ``make handoff`` traced from the final layouts.
+Every register is an SDFH scan flop, and every clock gate has its test enable on ``scan_en``.
+The gates are ICGx1, apart from the eight SRAM gates of each partition, which are ICGx8DC. The
+top has 52 chains on ``scan_in[51:0]`` and ``scan_out[51:0]`` on its south edge. Chains 0 to 3
+are the top's own, and chain c of partition p is chain 4 + 8p + c. The table is from the chain
+descriptions that ``make handoff`` traced from the layouts of run G1.
 
 .. list-table::
    :header-rows: 1
@@ -470,16 +671,17 @@ table is from the chain descriptions that ``make handoff`` traced from the final
      - 2,014
    * - 4 to 51 (partition chains 0 to 7)
      - 859
-     - 961, 965, 1,091, 935, 1,047, 1,009, 987, 939
+     - 937, 925, 983, 897, 983, 937, 925, 919
 
 That is 49,287 scan flops. The 315 spare flops (46 in each partition and 39 in the top) are SDFH
 flops as well and stay out of the chains. Each SDFH inverts from SI to QN, and repair has put
 inverter pairs into some scan paths, so a chain with an odd count delivers its data inverted.
-The scan chain descriptions list each chain's pins, length, inversions and registers from
-scan-in, in the database's names. They are traced by following each scan input net through
-buffers and inverters in ``final.odb``, and every chain of the partitions and the top is in the
-order that the placement stage stitched. ``make scan-shift`` shifts a pattern through every
-chain of the final netlists.
+The partition's chains were stitched afresh in release 1.1, so their inversion counts differ
+from those of release 1.0. The scan chain descriptions list each chain's pins, length,
+inversions and registers from scan-in, in the database's names. They are traced by following
+each scan input net through buffers and inverters in ``final.odb``, and every chain of the
+partitions and the top is in the order that the placement stage stitched. ``make scan-shift``
+shifts a pattern through every chain of the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +695,7 @@ chain of the final netlists.
        inactive
    * - ``scan_en``
      - 0
-     - 1: flops shift and every clock gate is enabled
+     - 1: flops shift and every clock gate is enabled, the SRAMs' gates included
    * - ``clk``
      - 1.35 GHz
      - 200 MHz
@@ -504,6 +706,13 @@ chain of the final netlists.
 Both controls are held by case analysis at the ports of both levels. In ``shift`` the reset
 pins are bounded by one shift period, without hold, because they only reach synchronizers held
 inactive.
+
+While ``scan_en`` is high every SRAM is clocked on each shift edge, as in release 1.0. Its
+chip enable, write enable, address and write data come from registers on the chains, so they
+take the shifted values, and a scan test overwrites the SRAMs' contents. The core reset that
+follows a scan test restarts the window counts, and the window is filled again before a pass
+reads it. In a capture cycle ``scan_en`` is low, and each SRAM's gate follows the scanned
+value of ``port_enable_q``.
 
 Spare cells
 -----------
@@ -518,6 +727,14 @@ Limitations and open items
 
 * The SRAMs have no layout and a typical Liberty only. Their timing, power and IR drop are
   estimates, and DRC, LVS and density over them rest on the LEF.
+* Power under sustained back-to-back traffic was not measured, because the released testbench
+  has no such run, and it can exceed the partition's 48 mW target.
+* The SRAMs' clock load steps to about 87 mW at the first cancel read of a packet, in all six
+  partitions on the same edge. The chip's supply network must take that step, and nothing in
+  the project checks it.
+* If an SRAM must run ungated after tape-out, its gate's enable can be moved to the tie-high
+  cell of the spare group between its bank's two SRAMs with a metal-only change. That change
+  has not been tried.
 * LVS traces metal to pins without extracting devices, and DRC runs on a sample of the
   windows.
 * The top has no abstract or timing view of its own. The chip times it from its netlist and
@@ -526,11 +743,16 @@ Limitations and open items
 * The SDC files need ``at_mean_arrival`` from the sign-off command's ``/opt/signoff/sdc.tcl``.
 * Only ``func`` and ``shift`` are constrained. Capture with ``test_mode`` at 1 and ``scan_en``
   at 0 has no SDC of its own, and no ATPG has been run, so no fault coverage is known.
-* Flat timing was not run at TT. In ``shift`` it misses hold at ``axi_clk_out`` (run F5).
-* Three north port groups use more than their budgets outside the partition (run P16), and
-  flat timing meets on them.
-* The views read ``scan_out*`` 17 ps more optimistically than flat timing (run F5).
-* Three control mutants survive in the partition (run S6) and none in the top, where one other
-  mutant of 30 survives (run S7), and the bench leaves the cases that the README lists untested.
+* Flat timing was not run at TT.
+* Four north port groups use more than their budgets outside the partition (run F6), and flat
+  timing meets on them.
+* On the north and scan outputs the views read up to 14.7 ps more hold than flat timing in one
+  instance (run F6).
+* The top's register check left 368 of its 25,596 compare points (the estimator's multiplier
+  products) on 20,000 random cycles rather than a proof (run S11), against 374 in release 1.0
+  (run R2). ``make equivalence`` proved the whole final netlist of both levels of run G1
+  equal to the RTL, which covers them.
+* Three control mutants survive in the partition (run S10) and none in the top, where one other
+  mutant of 30 survives (run S11), and the bench leaves the cases that the README lists untested.
 * Only four lanes per beam are built, and synthesis gives more cells than planned, within the
   locked ceilings.

@@ -455,6 +455,46 @@ layouts, and D runs measure activity in the testbench.
      - 
      - SRAM enable duty 7.93% over the run, 36.6% in a packet's mask, the same in all six beams
      - `d1_sram_duty.rst`
+   * - G1
+     - both
+     - both levels from synthesis to GDS with the SRAMs' clock gates, six threads
+     - +16.3 / +31.3
+     - 0 / 0
+     - +8.1 / +10.1
+     - none
+     - 0 router
+     - 7,850.4 / 6,733.7 um2 (flow's count)
+     - `g1_gated_layouts.rst`
+   * - S10
+     - sic_beam
+     - whole ``signoff run --record`` on G1's partition
+     - +21.7
+     - 
+     - +3.7
+     - none
+     - 0 (kit deck, sampled)
+     - 7,781.5 um2; 35.15 mW
+     - `s10_s11_gated_signoff.rst`
+   * - S11
+     - sic_top
+     - whole ``signoff run --record`` on G1's top, after S10
+     - +35.8
+     - 
+     - +7.6
+     - none
+     - 0 (kit deck, sampled)
+     - 6,690.2 um2; 222.14 mW with the partitions
+     - `s10_s11_gated_signoff.rst`
+   * - F6
+     - both
+     - ``make flat`` on G1's layouts, both modes
+     - +15.3 (func)
+     - 
+     - +8.1 (func), +8.1 (shift)
+     - 
+     - 
+     - four north port groups over budget
+     - `s10_s11_gated_signoff.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,

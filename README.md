@@ -10,27 +10,37 @@ register file.
 
 ![Placed and routed top level, supplies hidden: six partitions in a row over the south logic strip](doc/images/sic_top_placement.png)
 
-Both levels are routed to GDS with no router violation, and both are signed off: the
-partition's whole sign-off run ended with SIGNOFF PASS (run S6), and so did the top's, with the
-partition as its hardened block (run S7). Flat timing of both levels meets in all six
-instances in functional mode (run F5). The release run S9, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the release commit, rebuilt both levels and
-ended with SIGNOFF PASS at both levels under the release bars and every own script passed. Its
-figures equal those of S6, S7 and F5, which the table below gives.
+Release 1.1 clocks each of the partition's SRAMs through a clock gate enabled by its
+accesses, which takes the partition from 62.0 to 35.15 mW at TT over the testbench workload
+and the top with its six partitions from 383.3 to 222.14 mW. Both levels are routed to GDS
+with no router violation and signed off: the partition's whole sign-off run ended with SIGNOFF
+PASS (run S10), and so did the top's, with the partition as its hardened block (run S11).
+Flat timing of both levels meets in all six instances in both modes (run F6).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 holds the RTL at four lanes per beam, its testbench, the constraints of both modes,
-the flow from synthesis to GDS at both levels with its ECO stage, the partition's views, the
-sign-off configurations and the run records. Lane counts 2 and 3 are RTL configurations with
-their bench and synthesis figures (runs L1 and L2). The released layout is the four-lane one,
-the only count that meets 576 cycles. `make signoff` rebuilds everything from a clean checkout
-and runs the command on both levels and every own script; `make handoff` then writes the
-hand-off views. The integration notes are `doc/handoff.rst`.
+What changed against release 1.0:
 
-Release 1.0 is commit 16e8f0b, tagged `v1.0`. The release run S9 ran on it from a clean clone
-in 87.5 minutes at six threads, and CI passed on it (run CI6). The commits after the tag change
-run records and this README only.
+- Each SRAM of `window_bank` takes its clock from a gate of its own behind `clock_gate`,
+  enabled by `port_enable_q`, the chip enable that the SRAM samples on that edge. Its test
+  enable is `scan_en`, so the SRAMs run on every shift edge as before (Plan, 'Clocks, resets
+  and modes'). RTL assertions hold each gated clock to the accesses. The change, its measured
+  duty (run D1) and the saving are in Plan, 'Power', and its review is rows 27 to 36 of the
+  design review.
+- The floorplan sizes the SRAMs' gates to ICGx8DC and holds each beside its SRAM's clock pin;
+  the clock tree stage hangs each gate where the SRAM's own buffer stood (run G1).
+- In shift mode `axi_clk_out` is a generated clock on its port, and the AXI ports count from
+  it, so flat timing in shift mode now meets (run F6).
+- The top's repairs may spend more area on slack, which its replica broadcast needed once the
+  top was rebuilt against the new partition (run G1).
+- The own IR estimate keeps each SRAM at its full-access figure, for which the grids are sized.
+- Nothing else in the function changed. The testbench is the released one, unchanged, and
+  passes at 4, 3 and 2 lanes (runs S10, S11 and L3).
+
+The release run of 1.1 from a clean clone and its tag are still to come. Release 1.0 stays buildable from commit 16e8f0b (tag `v1.0`), whose
+figures are in `runs/` (runs S6, S7, F5 and S9).
+
+The hand-off of each release:
 
 | Hand-off (`build/handoff/LEVEL/`, listed with sizes and SHA-256 in `MANIFEST.csv`) | Level |
 |---|---|
@@ -39,43 +49,47 @@ run records and this README only.
 | LEF and Liberty at SS, TT and FF with the clock latency of the views | partition |
 
 The partition's LEF and timing views and both levels' scan chains are also committed under
-`views/`, and the sign-off's rebuilt check holds them equal to the built ones.
+`views/`, and the sign-off's rebuilt check holds them equal to the built ones. The integration
+notes are `doc/handoff.rst`.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`.
+Each figure names the run that made it; the records are in `runs/`. The figures are those of
+release 1.1; `runs/s10_s11_gated_signoff.rst` sets them against release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +17.0 ps setup, +5.7 ps hold (sign-off) | S6 |
-| | | top +21.4 ps setup, +3.9 ps hold (sign-off, partitions by their views) | S7 |
-| Flat timing, all six instances, extracted, functional mode | meets | +4.7 ps setup at SS, +8.1 ps hold at FF | F5 |
-| Flat timing, shift mode | meets | every instance meets; the top's forwarded clock misses hold by 21.3 ps (listed) | F5 |
-| Port budgets, one set for all six instances | top within them | 9 of 12 groups; beam inputs 434 of 400 ps, residual inputs 349 of 330, residual outputs 341 of 330 (listed) | P16, F5 |
+| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +21.7 ps setup, +3.7 ps hold (sign-off) | S10 |
+| | | top +35.8 ps setup, +7.6 ps hold (sign-off, partitions by their views) | S11 |
+| Flat timing, all six instances, extracted, functional mode | meets | +15.3 ps setup at SS, +8.1 ps hold at FF | F6 |
+| Flat timing, shift mode | meets | +17.4 ps hold at SS, +8.1 ps at FF, the forwarded clock described as a generated clock | F6 |
+| Port budgets, one set for all six instances | top within them | 8 of 12 groups; beam inputs 449.7 of 400 ps, beam outputs 401.9 of 400, residual inputs 385.2 of 330, residual outputs 343.9 of 330 (listed) | P16, F6 |
 | Port budgets rebudgeted once from the first flat run | one table | 4 of 12 port groups raised; table in `doc/plan.rst` and `runs/` | F1, F2 |
-| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`) | S6, S7 |
-| Pass timing by offset alignment, 4, 3 and 2 lanes | Interface, 'Scheduling' | cancel start at most 53, 56 and 56 cycles (limits 54, 58, 58); bench case `alignment` | B7, S9 |
+| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.15 mW (SRAMs 27.43 mW of it); top with its six partitions 222.14 mW | S10, S11 |
+| SRAM clock gating | each SRAM clocked only on its accesses | enable duty 7.93% over the workload; every gated pulse on an enabled edge | D1, `make sram-duty` |
+| SRAM clocks and their paths | read and hold slack | clocks 11 to 27 ps after the registers' mean at SS; read slack at least 21.1 ps, input hold at least 8.2 ps; 1,611 hold buffers (2,399 in 1.0) | G1, `make sram-paths` |
+| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`) | S10, S11 |
+| Pass timing by offset alignment, 4, 3 and 2 lanes | Interface, 'Scheduling' | cancel start at most 53, 56 and 56 cycles (limits 54, 58, 58); bench case `alignment` | B7, S10 |
 | Cancellation depth, clean packet | 50 dB | 59.3 dB worst over 19 packet beams | bench `depth` |
-| Partition utilization at start | 66% | 65.97% at RTL freeze, 66.15% for the final netlist | P8, S6 |
-| Partition outline | 19,830.1 um2 (goal) | 85.104 x 233.010 um, 19,830.1 um2 | S6 |
-| Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S7 |
-| Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S6, S7 |
+| Partition utilization at start | 66% | 65.97% at RTL freeze, 66.13% for the final netlist | P8, G1 |
+| Partition outline | 19,830.1 um2 (goal) | 85.104 x 233.010 um, 19,830.1 um2 | S10 |
+| Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S11 |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S10, S11 |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks` |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26%, top 0.82% (sign-off); own estimate of both together VDD 0.51%, VSS 0.49% | S6, S7, `make ir-share` in S9 |
-| Partition registers against the top's | within 5% of the period | -14.9 to +0.2 ps at SS, -4.2 to +7.0 ps at FF; top insertion 423 to 443 ps at SS, partition 240 to 305 ps | `make clock-report` |
-| Router violations, unrouted nets | none | 0 and 0 at both levels | S6, S7 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing); two more draws of the partition's windows and one of the top's also pass | S6, S7, S9 |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.29%, top 0.65% (sign-off, workload); own estimate of both together with the SRAMs at full access VDD 0.50%, VSS 0.46% | S10, S11, `make ir-share` |
+| Partition registers against the top's | within 5% of the period | +1.5 to +6.0 ps at SS, up to +14.6 ps at FF; top insertion 399 to 426 ps at SS, partition 244 to 287 ps | `make clock-report` |
+| Router violations, unrouted nets | none | 0 and 0 at both levels | S10, S11 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S10, S11 |
 | Equivalence of the final netlist with the RTL | proved | proved at both levels | `make equivalence` |
-| Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed | S6, S7 |
-| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 98.9% | S6, S7 |
-| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100% | S6, S7 |
+| Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed; the top's check left 368 of 25,596 compare points (the estimator's multiplier products) on 20,000 random cycles rather than a proof, as release 1.0 left 374 (run R2), which the equivalence proof of the whole netlist covers | S10, S11 |
+| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 98.9% | S10, S11 |
+| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100% | S10, S11 |
 | Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; all 52 shift through the final netlists | `make scan-shift` |
 | Control outputs after reset from X | known | known from reset cycle 7 of 16 | `make reset-x` |
 | Spare cells | about 1% of cell area | 46 groups (0.94%) in the partition, 39 (0.96%) at the top | P17 |
-| Cells, partition (planned 42,000, lock 84,000) | | 46,089 synthesized, 53,374 placed and routed; by unit in Plan, 'Sizes' | S6 |
-| Cells, top of its own (planned 30,000, lock 60,000) | | 34,498 synthesized (sign-off's count), 41,962 placed and routed; 309,705 at all levels | S7 |
-| Power at TT, sustained workload | | partition 62.0 mW; top with its six partitions 383.3 mW | S6, S7 |
-| Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench (packet_cycles 742 and 1,082 against 746 and 1,088) and synthesize to 38,340 and 29,702 partition cells, not laid out | L2, L1 |
+| Cells, partition (planned 42,000, lock 84,000) | | 46,091 synthesized, 52,484 placed and routed; by unit in Plan, 'Sizes' | S10 |
+| Cells, top of its own (planned 30,000, lock 60,000) | | 35,206 synthesized (sign-off's count), 42,444 placed and routed; 310,845 at all levels | S11 |
+| Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench (packet_cycles 742 and 1,082 against 746 and 1,088), not laid out | L3 |
 
 ## Building
 
@@ -87,8 +101,9 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: both levels through detailed route, the ECO stage and GDS; the floorplan, Vt, placed and routed slack checks (negative slack, router violations and unrouted nets fail unless `signoff/pending` lists them); `signoff --early` on each placed level; the bench, coverage and mutants through `signoff`; equivalence of each final netlist with the RTL; the scan shift through every chain and the four-state reset run. Each own check has a run that must fail on a bad input. |
-| `make signoff` | Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of the partition and then the top (`SIGNOFF_FLAGS=--release` for the release bars), and the own scripts: checks, routed checks, equivalence, scan shift, reset run, flat timing with its checks, clock report, IR shares, hand-off, risks and the fault runs. |
+| `make signoff` | Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of the partition and then the top (`SIGNOFF_FLAGS=--release` for the release bars), and the own scripts: checks, routed checks, equivalence, scan shift, reset run, SRAM paths and duty, flat timing with its checks, clock report, IR shares, hand-off, risks and the fault runs. |
 | `make gds-sic_top` | Both levels to GDS, with the partition's views in between |
+| `make sram-duty`, `make sram-paths` | Each SRAM's enable duty and gated clock pulses in the workload run; each SRAM's clock arrival, read and hold slack and gate cell at a layout stage (`SRAM_STAGE`, default the final one) |
 | `make flat` | Flat timing of both levels in both modes at SS and FF, the budget table, the budget-use check and the views comparison |
 | `make handoff` | The hand-off views of both levels with their manifest; `make handoff-views` copies the committed ones to `views/` |
 | `make risks` | The boundary wires by instance, the partition's congestion around the banks, and the pictures of `doc/images/` |
@@ -108,7 +123,10 @@ and the joint estimator's register arrays, made one-dimensional so that the regi
 pair them (runs R1 and R2), which renamed 288 register bits only. The outlines are the
 partition's 85.104 x 233.010 um (19,830.1 um2) and the top's 534.544 x 267.840 um
 (143,172.3 um2), held as goals of the sign-off runs. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Release 1.1 adds the SRAMs' clock gates and
+their assertions to `window_bank` (commit 5b12bd8), for the SRAMs' free-running clocks that
+made about 29 mW of the partition's 62.0 mW in run S6; the partition then synthesizes to 46,091
+cells, the two gates of each bank more.
 
 ## Layout of the repository
 
@@ -131,12 +149,14 @@ reason from a report, a review or a failing test.
 ## Open items
 
 - `signoff/pending` lists the project's own open items; the sign-off command has none open.
-  - Three north port groups use more time outside the partition than their budgets leave in
-    the worst instance: beam inputs 434.2 of 400 ps, residual inputs 349.0 of 330 ps and
-    residual outputs 340.5 of 330 ps, after three attempts (run P16). Flat timing meets there.
-  - In flat timing of shift mode the forwarded AXI clock misses hold by 21.3 ps at SS and
-    12.3 ps at FF, counted from a partition register that the chip-wide mean picks; the top's
-    own sign-off meets it by 20.2 ps (runs F5, S7).
+  - Four north port groups use more time outside the partition than their budgets leave in
+    the worst instance: beam inputs 449.7 of 400 ps, beam outputs 401.9 of 400 ps, residual
+    inputs 385.2 of 330 ps and residual outputs 343.9 of 330 ps (run F6). The first, third and
+    fourth stay after three attempts (run P16), and the beam outputs, 398.0 ps in release 1.0,
+    moved with the rebuilt top. Flat timing meets there.
+  - The placed top, on ideal clocks, misses setup by 15.9 ps in the joint estimator's Doppler
+    products, which the tree, the repairs and the ECO close: the routed top meets with
+    +31.3 ps (runs G1, S11).
 - The kit's 256x64 SRAM has no layout, so it stands in the partition's GDS as its LEF view, and
   its Liberty is typical only (derated by 10%); figures that rest on it are estimates. ASAP7 has
   no LVS deck, so LVS traces metal to the cells' pins without extracting devices, and the DRC
@@ -150,8 +170,16 @@ reason from a report, a review or a failing test.
   the clear's timing for CNT_DESC_ERR only, and no bench case sends a second packet after a
   stale stream before the next core reset.
 - Flat timing was not run at TT.
-- Lane counts 3 and 2 are simulated and synthesized only, with no layout or sign-off, and the
-  coverage and mutant runs were not made for them (runs L1 and L2).
-- Synthesis gives more cells than planned (46,089 in the partition against 42,000, 34,498 in
+- Power under sustained back-to-back traffic was not measured, because the released testbench
+  has no such run; from the SRAMs' duty alone it comes to about 44 mW a partition, and the
+  lanes' activity can take it past 48 mW (Plan, 'Power'). The SRAM clock load also steps by
+  about 87 mW on one edge at the first cancel read in all six partitions, which neither the
+  testbench nor sign-off checks (integration notes, 'Power').
+- No mutant of the draw fell on the SRAMs' gates; a gate tied open is shown failing only by
+  the RTL assertion in `make sram-duty-fault`, which sign-off's mutant runs do not carry.
+- Lane counts 3 and 2 are simulated only in release 1.1 (run L3), and were synthesized on the
+  release 1.0 RTL (runs L1 and L2), with no layout or sign-off, and the coverage and mutant
+  runs were not made for them.
+- Synthesis gives more cells than planned (46,091 in the partition against 42,000, 35,206 in
   the top against 30,000), within the locked ceilings. The plan's Sizes section gives them by
   unit.
