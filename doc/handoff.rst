@@ -197,8 +197,8 @@ partition the top keeps these clear:
 Under the south edge the top's rows come to within 0.54 um, so the clock delay buffers and
 the top's stages for each partition stand right under its pins. Each partition's register
 stage (``g_partition[p].u_stage``) is held to a band 8.64 um high under partition p. On the
-release 1.0 layouts every stage register lay within 66 um of its pin (run K1). That distance
-was not measured again on the layouts of release 1.1.
+release 1.0 layouts every stage register lay within 66 um of its pin (run K1), and on those
+of release 1.1 within 67.4 um (``make risks`` on the layouts of run G1).
 
 Inside the partition the SRAM pin faces have a hard keep-out of 1.08 um for their M4 pin
 fan-out and a soft one of 4.32 um beyond it for hold buffers.
