@@ -495,6 +495,16 @@ layouts, and D runs measure activity in the testbench.
      - 
      - four north port groups over budget
      - `s10_s11_gated_signoff.rst`
+   * - L3
+     - sic_top
+     - top testbench on the gated RTL at three and two lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - packet_cycles 742 and 1,082 (limits 746 and 1,088), every run passed
+     - `l3_lanes_gated.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
