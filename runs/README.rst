@@ -505,6 +505,16 @@ layouts, and D runs measure activity in the testbench.
      - 
      - packet_cycles 742 and 1,082 (limits 746 and 1,088), every run passed
      - `l3_lanes_gated.rst`
+   * - S12
+     - both
+     - ``make signoff`` with ``--release`` from a clean clone of 4cfe7dc (release 1.1)
+     - +21.7 / +35.8
+     - 
+     - +3.7 / +7.6
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS at both levels, every own script passed; 107.4 minutes
+     - `s12_release.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
@@ -530,3 +540,8 @@ and the same mutant survivors (three control mutants in the partition, one in th
 
 CI6 repeated it on commit 16e8f0b, the release commit, with the bench of run B8: exit 0 in
 28.2 minutes, with the same figures.
+
+CI7 ran `.ci/run` on a clean clone of commit 4cfe7dc, the release 1.1 commit, beside run S12:
+exit 0 in 28.6 minutes, with the flow's figures of run G1 (partition +16.3 ps setup and +8.1 ps
+hold after the ECO stage, top +31.3 ps and +10.1 ps), equivalence proved at both levels and the
+survivors of release 1.0 (three control mutants in the partition, one in the top).

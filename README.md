@@ -15,7 +15,8 @@ accesses, which takes the partition from 62.0 to 35.15 mW at TT over the testben
 and the top with its six partitions from 383.3 to 222.14 mW. Both levels are routed to GDS
 with no router violation and signed off: the partition's whole sign-off run ended with SIGNOFF
 PASS (run S10), and so did the top's, with the partition as its hardened block (run S11).
-Flat timing of both levels meets in all six instances in both modes (run F6).
+Flat timing of both levels meets in all six instances in both modes (run F6). The release
+run from a clean clone repeated all of it (run S12).
 
 ## Release 1.1
 
@@ -37,8 +38,30 @@ What changed against release 1.0:
 - Nothing else in the function changed. The testbench is the released one, unchanged, and
   passes at 4, 3 and 2 lanes (runs S10, S11 and L3).
 
-The release run of 1.1 from a clean clone and its tag are still to come. Release 1.0 stays buildable from commit 16e8f0b (tag `v1.0`), whose
-figures are in `runs/` (runs S6, S7, F5 and S9).
+Before and after, as sign-off and the own scripts read them (`runs/s10_s11_gated_signoff.rst`
+has the budget use of all twelve port groups):
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Power at TT over the workload, partition (SRAMs of it) | 61.99 mW (54.29) (S6) | 35.15 mW (27.43) (S10) |
+| Power at TT, top with its six partitions | 383.30 mW (S7) | 222.14 mW (S11) |
+| Partition clock at its registers, sign-off's mean at SS / FF and skew | 251.5 / 155.6 ps, skew 24.7 ps (S6) | 253.0 / 158.3 ps, skew 40.3 ps (S10) |
+| Hold buffers in the partition | 2,399 | 1,611 (G1) |
+| Cell area, partition / top | 7,822.6 / 6,533.7 um2 (S6, S7) | 7,781.5 / 6,690.2 um2 (S10, S11) |
+| Setup / hold slack, partition | +17.0 / +5.7 ps (S6) | +21.7 / +3.7 ps (S10) |
+| Setup / hold slack, top | +21.4 / +3.9 ps (S7) | +35.8 / +7.6 ps (S11) |
+| Flat, functional: setup at SS / hold at FF | +4.7 / +8.1 ps (F5) | +15.3 / +8.1 ps (F6) |
+| Flat, shift: hold at SS / FF | -21.3 / -12.3 ps at `axi_clk_out` (F5) | +17.4 / +8.1 ps (F6) |
+| Port groups within budget | 9 of 12 (F5) | 8 of 12 (F6) |
+
+Release 1.1 is commit 4cfe7dc, tagged `v1.1`. Its release run, `make NUM_CORES=6 signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit, ended with SIGNOFF PASS at both
+levels and every own script passing, and repeated the figures of runs G1, S10, S11 and F6
+exactly (run S12, 107.4 minutes); CI on the same commit passed (run CI7). The figures of this
+README come from the layouts of that commit's flow (runs G1 and S12) and from the sign-off
+records S10 and S11, made on the same layouts. The commits after the tag change the run
+records and this README only. Release 1.0 stays buildable from commit 16e8f0b (tag `v1.0`),
+whose figures are in `runs/` (runs S6, S7, F5 and S9).
 
 The hand-off of each release:
 
