@@ -66,8 +66,10 @@ read -0.7 ps of hold into one SRAM's inputs, which the repairs after global rout
      - 0, 0
      - 0, 0
 
-The partition came out byte for byte the same at eight and at six threads (the GDS checksum
-that run S10 records).
+The partition came out with the same figures at eight and at six threads. A GDS file also
+holds the dates on which it was written, so its checksum changes from run to run; compared
+record by record, the GDS files of runs S12 (six threads) and CI7 (four threads) differ in
+those dates alone (``runs/s12_release.rst``).
 
 The top's broadcast
 -------------------
