@@ -395,6 +395,16 @@ layouts, and D runs measure activity in the testbench.
      - 
      - 
      - `k2_bank_congestion.rst`
+   * - K3
+     - sic_beam
+     - clock skew traced on S12's partition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - skew 40.3 ps at SS from 88 registers on the eight leaves whose input nets carry the SRAM gates; 16.5 ps without them
+     - `k3_partition_skew.rst`
    * - B7
      - sic_top
      - testbench, pass timing by alignment at 4, 3 and 2 lanes

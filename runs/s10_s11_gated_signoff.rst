@@ -104,7 +104,8 @@ The partition's skew by sign-off's measure rose from 24.7 to 40.3 ps and its hol
 2 ps. The gates hang on leaf input nets after the tree is balanced, with up to 35 um of wire
 each, which slows the registers below those nets (design review, finding 29). Sign-off's
 clocks check passes. The own clock report, which takes the earliest and the latest register,
-shows a narrower spread than in release 1.0. We did not trace why the two measures move apart.
+shows a narrower spread than in release 1.0. Run K3 later traced sign-off's 40.3 ps to the 88
+registers on the eight leaves whose input nets carry the SRAMs' gates (``runs/k3_partition_skew.rst``).
 
 The release 1.0 figures of the own IR shares kept each SRAM at 6.7 mW because sign-off then
 counted the SRAMs at about that. The 1.1 script keeps the SRAMs at that full-access figure,

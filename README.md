@@ -200,6 +200,11 @@ cells, the two gates of each bank more.
   testbench nor sign-off checks (integration notes, 'Power').
 - No mutant of the draw fell on the SRAMs' gates; a gate tied open is shown failing only by
   the RTL assertion in `make sram-duty-fault`, which sign-off's mutant runs do not carry.
+- The partition's clock skew by sign-off's measure rose from 24.7 to 40.3 ps at SS: the 88
+  registers under the eight leaf buffers whose input nets also carry an SRAM's clock gate arrive
+  late, and the other 6,830 registers span 16.5 ps (run K3). Sign-off's clocks check passes.
+  Driving each gate from a small buffer of its own, as release 1.0 drove each SRAM's clock pin,
+  is the proposed remedy for a later release, not tried.
 - Lane counts 3 and 2 are simulated only in release 1.1 (run L3), and were synthesized on the
   release 1.0 RTL (runs L1 and L2), with no layout or sign-off, and the coverage and mutant
   runs were not made for them.
