@@ -515,6 +515,16 @@ layouts, and D runs measure activity in the testbench.
      - 
      - packet_cycles 742 and 1,082 (limits 746 and 1,088), every run passed
      - `l3_lanes_gated.rst`
+   * - L4
+     - sic_beam
+     - synthesis at 4, 3 and 2 lanes on releases 1.0 and 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.1: 46,091, 38,340 and 29,413 cells; clock met by the estimate at each
+     - `l4_lanes_synthesis.rst`
    * - S12
      - both
      - ``make signoff`` with ``--release`` from a clean clone of 4cfe7dc (release 1.1)

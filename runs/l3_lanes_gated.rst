@@ -14,4 +14,5 @@ list. All passed::
 The figures equal those of runs L2 and L1 on the release 1.0 RTL, against the limits of 746
 and 1,088 cycles. The four-lane bench passed in runs S10 and S11 (568 cycles).
 
-Not run: synthesis of the gated RTL at three and two lanes, and their coverage and mutants.
+Not run here: synthesis of the gated RTL at three and two lanes (made later, run L4), and
+their coverage and mutants.

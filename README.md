@@ -112,7 +112,7 @@ release 1.1; `runs/s10_s11_gated_signoff.rst` sets them against release 1.0.
 | Spare cells | about 1% of cell area | 46 groups (0.94%) in the partition, 39 (0.96%) at the top | P17 |
 | Cells, partition (planned 42,000, lock 84,000) | | 46,091 synthesized, 52,484 placed and routed; by unit in Plan, 'Sizes' | S10 |
 | Cells, top of its own (planned 30,000, lock 60,000) | | 35,206 synthesized (sign-off's count), 42,444 placed and routed; 310,845 at all levels | S11 |
-| Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench (packet_cycles 742 and 1,082 against 746 and 1,088), not laid out | L3 |
+| Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench (packet_cycles 742 and 1,082 against 746 and 1,088) and synthesize to 38,340 and 29,413 partition cells with the clock met by synthesis' estimate, not laid out | L3, L4 |
 
 ## Building
 
@@ -205,9 +205,9 @@ cells, the two gates of each bank more.
   late, and the other 6,830 registers span 16.5 ps (run K3). Sign-off's clocks check passes.
   Driving each gate from a small buffer of its own, as release 1.0 drove each SRAM's clock pin,
   is the proposed remedy for a later release, not tried.
-- Lane counts 3 and 2 are simulated only in release 1.1 (run L3), and were synthesized on the
-  release 1.0 RTL (runs L1 and L2), with no layout or sign-off, and the coverage and mutant
-  runs were not made for them.
+- Lane counts 3 and 2 are simulated (run L3) and the partition synthesized (run L4) in release
+  1.1, with no layout or sign-off, and the coverage, mutant and equivalence runs were not made
+  for them.
 - Synthesis gives more cells than planned (46,091 in the partition against 42,000, 35,206 in
   the top against 30,000), within the locked ceilings. The plan's Sizes section gives them by
   unit.
