@@ -565,3 +565,6 @@ CI7 ran `.ci/run` on a clean clone of commit 4cfe7dc, the release 1.1 commit, be
 exit 0 in 28.6 minutes, with the flow's figures of run G1 (partition +16.3 ps setup and +8.1 ps
 hold after the ECO stage, top +31.3 ps and +10.1 ps), equivalence proved at both levels and the
 survivors of release 1.0 (three control mutants in the partition, one in the top).
+
+CI8 repeated it on commit ca573c2, which adds the release record: exit 0 in 26.6 minutes, with
+the same figures and survivors.
