@@ -322,6 +322,12 @@ writable field lies above bit 19, so write data bits 31:20 and strobe bit 3 writ
      - RO
      - 0
      - Bits 23:0, the last fine Doppler step, signed.
+   * - 0x030
+     - BEAM_DISABLE
+     - RW
+     - 0
+     - Bits 5:0, bit p takes beam p out of cancellation (see Beam disable). Bits 31:6 read 0.
+       Release 1.2; in release 1.1 the address is unmapped.
    * - 0x040 + 4p
      - BEAM_PARAM
      - RO
@@ -353,6 +359,72 @@ CNT_DESC_ERR behaves as follows for a malformed descriptor.
 
 No such delay is specified for the other counters, whose events the ports do not show to the
 cycle.
+
+Beam disable
+~~~~~~~~~~~~
+
+BEAM_DISABLE takes beams out of cancellation without any change at the descriptor and replica
+ports, for instance while a beam's receive chain is recalibrated or has failed. The core reset
+clears it, and only a write with strobe bit 0 set writes it. With every bit 0 the block behaves
+as release 1.1 on every port, cycle for cycle.
+
+A packet's beams are the beams of its descriptor's mask whose BEAM_DISABLE bit is 0. The
+scheduler reads the register while the packet waits at the head of the queue and fixes the set
+on the edge that starts the packet, the edge on which its estimate pass command is registered.
+From then on the packet keeps that set through both passes and its estimate, whatever is
+written.
+
+A write changes the register on the third `clk` edge after the write is accepted on the AXI
+port, before its response, as for the counter clears above. Let S be the edge that starts a
+packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write accepted
+     - Set of beams of the packet
+   * - 4 or more cycles before S, also while the packet waits at the head
+     - the new one
+   * - 3 cycles before S, or later
+     - the old one
+   * - While the packet is in progress
+     - the old one, and the new one from the next packet on
+
+The window checks read the register two cycles ahead of the pass command. Setting a bit is
+therefore safe at any time, and it also releases a packet at the head that waits for that
+beam's window. A write accepted 4 or 5 cycles before S that clears a bit gives the packet a
+beam whose window was not checked. Software must clear bits only while CTRL.enable is 0, and
+set CTRL.enable again with a later write.
+
+A beam that is disabled for a packet is left out of it entirely.
+
+* Its window is not checked, so it can be early, evicted or never committed without delaying
+  or dropping the packet.
+* It gets no pass command, so the packet never changes its window, its residuals are its input
+  samples as far as this packet is concerned, and its ingest is never held for it.
+* Its half-window sums do not enter the joint estimate. FINE_STEP and the enabled beams' phases
+  and amplitudes are those of the same packet with only the enabled beams in its mask, bit for
+  bit as the reference model gives them.
+* Its BEAM_PARAM is not loaded and keeps its last value.
+* It adds nothing to CNT_SAT, CNT_STALE or CNT_TIMEOUT for this packet. STATUS bits 21:16 still
+  show whether its window has filled, because ingest goes on.
+
+The enabled beams are processed as in Scheduling, with the same pass timing and throughput, and
+the packet takes both of its replica streams whatever BEAM_DISABLE holds. Replica errors are
+handled as in Replica, for a packet with disabled beams as for any other.
+
+A packet whose masked beams are all disabled is still a packet, because the empty-mask check
+reads the mask as sent. It is not counted in CNT_DESC_ERR. It has no window to wait for, so it
+starts as soon as it is at the head, the scheduler is enabled and no packet is in progress. It
+takes its estimate and its cancel stream with the pass timing of Scheduling, changes no window
+and loads no BEAM_PARAM. With both streams of L/4 beats it is counted in CNT_DONE, and LAST_TAG
+shows its tag with outcome 0 (done). FINE_STEP is loaded with the estimator's result for no
+beam, which carries no Doppler information. It depends on L only, as the reference model gives
+it (0x002381 for L = 1,024). The next packet then takes its own streams. A descriptor whose
+mask as sent is empty is still a descriptor error and takes no stream.
+
+The core reset clears BEAM_DISABLE, so descriptors that reach the head before software's first
+write after a reset use every beam of their masks.
 
 Test
 ----
