@@ -85,8 +85,10 @@ all: place views checks pictures
 
 # What CI runs on every landing: both levels through the ECO stage and GDS,
 # the own checks, the mutant runs (which include lock, design and bench) and
-# the proofs and simulations of the final netlists.
-ci: place views route checks early routed-checks sram-paths sram-paths-fault mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault
+# the proofs and simulations of the final netlists, then the metal-only ECO
+# of release 1.2 through detailed route with its proof, bench and checks.
+ci: place views route checks early routed-checks sram-paths sram-paths-fault mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
+    eco-top eco-gds eco-routed-checks eco-early eco-bench eco-equivalence eco-scan-shift eco-scan-shift-fault eco-reset-x
 place: detail-sic_beam detail-sic_top
 route: gds-sic_beam gds-sic_top
 routed-checks: routed-slack-sic_beam routed-slack-sic_top routed-slack-fault
@@ -497,16 +499,17 @@ mutants-%:
 SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
                sram-paths sram-paths-fault sram-duty sram-duty-fault \
                flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault \
-               risks risks-fault mutant-proof-fault bench-lanes-fault bench-alignment-fault
+               risks risks-fault mutant-proof-fault bench-lanes-fault bench-alignment-fault \
+               eco-routed-checks eco-equivalence eco-scan-shift eco-scan-shift-fault eco-reset-x eco-flat eco-faults
 # SIGNOFF_FLAGS=--release runs the command with the release bars.
 SIGNOFF_FLAGS ?=
 
 # The hand-off comes first, because each level's rebuilt check compares the
 # committed views with it.
-signoff: route routed-views
+signoff: route routed-views eco-gds eco-synth
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	for level in sic_beam sic_top; do \
+	for level in sic_beam sic_top sic_top_eco; do \
 	    signoff run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$$level"; \
 	done; \
 	for target in $(SIGNOFF_OWN); do \
@@ -610,7 +613,7 @@ define scan_shift
 	python3 scripts/scan_expect.py $(SIM_DIR)/$(3)_chains.txt $(SCAN_REPORTS_$(1)) && \
 	cat $(SIM_DIR)/cells/files.f > $(SIM_DIR)/$(3).f && \
 	printf '%s\n' $(SRAM_MODEL) $(2) tests/scan_shift_tb.sv >> $(SIM_DIR)/$(3).f && \
-	$(call simulate_gates,scan_shift_tb,$(SIM_DIR)/$(3).f,SCAN_DESIGN=$(1) SCAN_CHAINS=$(SCAN_CHAINS_$(1)),+chains=$(SIM_DIR)/$(3)_chains.txt) \
+	$(call simulate_gates,scan_shift_tb,$(SIM_DIR)/$(3).f,SCAN_DESIGN=$(or $(SCAN_TOP_$(1)),$(1)) SCAN_CHAINS=$(SCAN_CHAINS_$(1)),+chains=$(SIM_DIR)/$(3)_chains.txt) \
 	    > $(SIM_DIR)/$(3).log 2>&1; status=$$?; touch $(SIM_DIR)/$(3).log; \
 	grep -E "^(PASS|FAIL|FATAL|ERROR|Error)" $(SIM_DIR)/$(3).log | head -20
 endef
@@ -685,7 +688,9 @@ FLAT_STAGE      ?= $(LAST_STAGE)
 FLAT_AFTER_SDC  ?=
 FLAT_AFTER_DIRS ?=
 FLAT_MARGIN     := 25  # setup uncertainty
-FLAT_INPUTS     = $(BUILD)/sic_beam/$(FLAT_STAGE).odb $(BUILD)/sic_top/$(FLAT_STAGE).odb
+# FLAT_TOP takes the top from another folder, such as an ECO's.
+FLAT_TOP       ?= $(BUILD)/sic_top
+FLAT_INPUTS     = $(BUILD)/sic_beam/$(FLAT_STAGE).odb $(FLAT_TOP)/$(FLAT_STAGE).odb
 FLAT_SPEF       = $(BUILD)/sic_beam/reports/$(FLAT_STAGE).spef
 FLAT_LIBS_slow := $(SLOW_CELL_LIBS) $(SRAM_LIB)
 FLAT_LIBS_fast := $(FAST_CELL_LIBS) $(SRAM_LIB)
@@ -700,8 +705,8 @@ FLAT_RUNS      := slow fast shift_slow shift_fast
 flat_mode = $(if $(1),$(1),func)
 flat_env = DESIGN_NAME=sic_top PARTITION_NAME=sic_beam CLOCK_NAME=clk PORT_GROUPS="$(FLAT_PORTS)" \
            MODE=$(call flat_mode,$(4)) CORNER=$(1) LIB_FILES="$(FLAT_LIBS_$(1))" \
-           SDC_FILE=$(FLAT_SDC_$(call flat_mode,$(4))) TOP_NETLIST=$(BUILD)/sic_top/$(FLAT_STAGE).v \
-           TOP_SPEF=$(BUILD)/sic_top/reports/$(FLAT_STAGE).spef \
+           SDC_FILE=$(FLAT_SDC_$(call flat_mode,$(4))) TOP_NETLIST=$(FLAT_TOP)/$(FLAT_STAGE).v \
+           TOP_SPEF=$(FLAT_TOP)/reports/$(FLAT_STAGE).spef \
            PARTITION_NETLIST=$(BUILD)/sic_beam/$(FLAT_STAGE).v PARTITION_SPEF=$(2) OUTPUT_DIR=$(3)
 
 # $(call flat_summary,PENDING,OUTPUT) and $(call flat_use,MODE,RUN,PENDING,OUTPUT)
@@ -753,11 +758,11 @@ flat-table: flat-slow flat-fast flat-alone
 
 # The top alone in functional mode, with each partition as a cell of its
 # routed view of the corner.
-flat-views-slow flat-views-fast: flat-views-%: | $(BUILD)/sic_top/$(FLAT_STAGE).odb $(ROUTED_VIEWS)/sic_beam_%.lib
+flat-views-slow flat-views-fast: flat-views-%: | $(FLAT_TOP)/$(FLAT_STAGE).odb $(ROUTED_VIEWS)/sic_beam_%.lib
 	@mkdir -p $(FLAT_DIR)/views_$*
 	@DESIGN_NAME=sic_top PARTITION_NAME=sic_beam PORT_GROUPS="$(FLAT_PORTS)" MODE=func CORNER=$* \
 	LIB_FILES="$(FLAT_LIBS_$*) $(ROUTED_VIEWS)/sic_beam_$*.lib" SDC_FILE=$(SDC_sic_top) \
-	TOP_NETLIST=$(BUILD)/sic_top/$(FLAT_STAGE).v TOP_SPEF=$(BUILD)/sic_top/reports/$(FLAT_STAGE).spef \
+	TOP_NETLIST=$(FLAT_TOP)/$(FLAT_STAGE).v TOP_SPEF=$(FLAT_TOP)/reports/$(FLAT_STAGE).spef \
 	OUTPUT_DIR=$(FLAT_DIR)/views_$* $(LAYOUT) scripts/view_timing.tcl $(call run,$(FLAT_DIR)/views_$*/views.log)
 	@grep "^views:" $(FLAT_DIR)/views_$*/views.log
 
@@ -1151,3 +1156,5 @@ risks-fault:
 	    echo "FAIL  the picture check passed a limit of 1 kB"; exit 1; fi
 	@grep "^FAIL" $(RISK_DIR)/fault/images.log
 	@echo "PASS  the risk reports fail on a missing port group, a group without ports and unnamed SRAMs, the pictures on their size"
+
+include eco/eco.mk

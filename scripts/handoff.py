@@ -190,6 +190,7 @@ def describe_chains(level, trace, out, partition_path, stitching_path):
 # LEVEL
 def level(args):
     name = args.level
+    stage = args.stage or f"eco-{name} (flow/eco.tcl)"
     source = os.path.join(args.build, name)
     out = os.path.join(args.out, name)
     rows = []
@@ -218,14 +219,14 @@ def level(args):
     copy(os.path.join(source, "final.gds"), os.path.join(out, f"{name}.gds"))
     add(f"{name}.gds", f"make gds-{name} (flow/gds.py)", f"{source}/final.gds")
     copy(os.path.join(source, "final.def"), os.path.join(out, f"{name}.def"))
-    add(f"{name}.def", f"make eco-{name} (flow/eco.tcl)", f"{source}/final.def")
+    add(f"{name}.def", f"make {stage}", f"{source}/final.def")
     copy(os.path.join(source, "reports", "final.spef"), os.path.join(out, f"{name}.spef"))
-    add(f"{name}.spef", f"make eco-{name} (flow/eco.tcl), one extraction for SS, TT and FF",
+    add(f"{name}.spef", f"make {stage}, one extraction for SS, TT and FF",
         f"{source}/reports/final.spef")
 
     # Constraints
     for mode in MODES:
-        sdc = os.path.join(args.constraints, f"{name}_{mode}.sdc")
+        sdc = os.path.join(args.constraints, f"{args.constraints_level or name}_{mode}.sdc")
         copy(sdc, os.path.join(out, f"{name}_{mode}.sdc"))
         add(f"{name}_{mode}.sdc", "committed constraints", sdc)
 
@@ -298,6 +299,8 @@ def main():
     one.add_argument("--out", required=True)
     one.add_argument("--work", required=True)
     one.add_argument("--constraints", default="constraints")
+    one.add_argument("--constraints-level", help="the level whose constraints this one keeps, for an ECO")
+    one.add_argument("--stage", help="the make target and script of the final layout stage")
     one.add_argument("--lef", help="the block's LEF that the top was built with")
     one.add_argument("--liberty", help="folder of the block's routed timing views")
     one.add_argument("--block-chains", help="the hardened block's own chain description")

@@ -1,0 +1,185 @@
+# RELEASE 1.2: BEAM DISABLE AS A METAL-ONLY ECO OF THE RELEASE 1.1 TOP
+# The ECO starts from the routed top of release 1.1, which the frozen flow
+# above rebuilds, and changes only wires and vias. Its RTL, testbench and
+# model changes are patches, applied to a copy of the sources.
+ECO_DIR       := $(BUILD)/sic_top_eco
+ECO_SRC       := $(BUILD)/eco/src
+ECO_SYNTH     := $(BUILD)/eco
+ECO_PATCHES   := eco/rtl.patch eco/model.patch $(wildcard eco/tb.patch)
+ECO_COPIED    := rtl tb model tests designs
+ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_LIBERTY   := $(SLOW_CELL_LIBS)
+
+.PHONY: eco-sources eco-synth eco-top eco-gds eco-route-checks eco-equivalence eco-bench eco-mutants
+
+# PATCHED SOURCES
+# A fresh copy whenever a patch or a copied file changes.
+eco-sources: $(ECO_SRC)/sources.sum
+
+$(ECO_DIR)/sources.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),)
+
+$(ECO_SRC)/sources.sum: $(ECO_DIR)/sources.stamp
+	@echo "eco sources"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@cp $< $@
+
+# The patched RTL, synthesized as the top is, as the reference of the
+# equivalence proof and of sign-off's netlist checks.
+eco-synth: $(ECO_SYNTH)/sic_top/synth.v
+
+$(ECO_SYNTH)/sic_top/synth.sum: FORCE | $(ECO_SRC)/sources.sum
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_sic_top) tools/synth.tcl $(VIEWS)/sic_beam_slow.lib,sic_top $(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_SETUP_UNCERTAINTY_sic_top) LANES=$(LANES))
+
+$(ECO_SYNTH)/sic_top/synth.v: $(ECO_SYNTH)/sic_top/synth.sum $(VIEWS)/sic_beam_slow.lib
+	@echo "synthesis sic_top with the eco"
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@rm -rf $(@D)/stages
+	@SYNTH_TOP=sic_top SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_THREADS=$(NUM_CORES) SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SLOW_MACRO_LIBS_sic_top)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEFS="$(call LEFS,sic_top)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_sic_top)" SYNTH_SOURCES="$(ECO_RTL_FILES)" SYNTH_SDC=$(SDC_sic_top) \
+	SYNTH_SETUP_UNCERTAINTY="$(SYNTH_SETUP_UNCERTAINTY_sic_top)" SYNTH_DEFINES="SIC_LANES=$(LANES)" \
+	$(SYNTHESIZE) $(call run,$(@D)/logs/synth.log)
+
+# NETS BY FUNCTION
+$(ECO_DIR)/eco_nets.sum: FORCE | $(BUILD)/sic_top/final.odb
+	$(call stamp,$(BUILD)/sic_top/final.v scripts/eco_nets.py,$(ECO_LIBERTY))
+
+$(ECO_DIR)/eco_nets.tcl: $(ECO_DIR)/eco_nets.sum
+	@python3 scripts/eco_nets.py $(BUILD)/sic_top/final.v --liberty $(ECO_LIBERTY) -o $@
+
+# ECO STAGE
+# Spares rewired, the touched nets routed again, and the final database,
+# netlist, parasitics and scan chains of the ECO top.
+ECO_STAGE_FILES = $(BUILD)/sic_top/final.odb $(BUILD)/sic_top/reports/final.spef $(BUILD)/sic_top/reports/scan_chains.txt \
+                  $(ECO_DIR)/eco_nets.tcl $(SDC_sic_top) $(HOLD_SDC_sic_top) $(call FLOW_SCRIPTS,sic_top) \
+                  $(FLOW_DIR)/eco_beam_disable.tcl $(ROUTED_VIEWS)/sic_beam_slow.lib $(ROUTED_VIEWS)/sic_beam_fast.lib
+
+$(ECO_DIR)/final.sum: FORCE | $(ECO_DIR)/eco_nets.tcl
+	$(call stamp,$(ECO_STAGE_FILES),$(VT_LIST) $(DONT_USE_CELLS))
+
+eco-top: $(ECO_DIR)/final.odb
+$(ECO_DIR)/final.odb: private SLOW_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_slow.lib
+$(ECO_DIR)/final.odb: private FAST_MACRO_LIBS_sic_top := $(ROUTED_VIEWS)/sic_beam_fast.lib
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum
+	@echo "eco beam disable"
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	@$(call stage_env,sic_top) REPORT_DIR=$(ECO_DIR)/reports SCAN_CHAIN_REPORT=$(ECO_DIR)/reports/scan_chains.txt \
+	INPUT_SCAN_REPORT=$(BUILD)/sic_top/reports/scan_chains.txt ECO_NETS=$(ECO_DIR)/eco_nets.tcl \
+	INPUT_DB=$(BUILD)/sic_top/final.odb INPUT_SPEF=$(BUILD)/sic_top/reports/final.spef \
+	OUTPUT_GROUTE_DB=$(ECO_DIR)/groute.odb OUTPUT_DB=$@ OUTPUT_DEF=$(ECO_DIR)/final.def \
+	OUTPUT_NETLIST=$(ECO_DIR)/final.v OUTPUT_SPEF=$(ECO_DIR)/reports/final.spef \
+	$(LAYOUT) $(FLOW_DIR)/eco_beam_disable.tcl $(call run,$(ECO_DIR)/logs/eco.log)
+	@grep -E "^eco" $(ECO_DIR)/logs/eco.log
+
+$(ECO_DIR)/gds.sum: FORCE | $(ECO_DIR)/final.odb
+	$(call stamp,$(ECO_DIR)/final.def $(FLOW_DIR)/gds.py $(call LEFS,sic_top) $(GDS_FILES) $(GDS_MACROS_sic_top) $(GDS_TECH),)
+
+eco-gds: $(ECO_DIR)/final.gds
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sum
+	@echo "gds sic_top eco"
+	@DEF_FILE=$(ECO_DIR)/final.def GDS_FILE=$@ TECH_FILE=$(GDS_TECH) LEF_FILES="$(abspath $(call LEFS,sic_top))" \
+	CELL_GDS="$(GDS_FILES) $(abspath $(GDS_MACROS_sic_top))" $(GDS_MERGE) $(FLOW_DIR)/gds.py $(call run,$(ECO_DIR)/logs/gds.log)
+	@grep -E "^gds" $(ECO_DIR)/logs/gds.log
+
+# EQUIVALENCE
+# The ECO's final netlist, scan and all, against the patched RTL in
+# functional mode.
+eco-equivalence: $(ECO_DIR)/final.odb $(ECO_SYNTH)/sic_top/synth.v
+	@echo "equivalence sic_top eco"
+	@$(EQUIVALENCE) sic_top $(ECO_DIR)/final.v $(ECO_SYNTH)/sic_top/stages $(ECO_DIR)/equivalence \
+	    "$(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS_sic_top)" "$(BLACKBOXES_sic_top)" "$(ASYNC_RESETS_sic_top)" $(ECO_RTL_FILES)
+
+# SCAN SHIFT AND RESET RUN
+# Every chain of the ECO top, with the six partitions, shifted through the
+# ECO's final netlist, and the reset run on the patched RTL from an unknown
+# state. The fault run swaps two scan inputs of the ECO's chain.
+SCAN_TOP_sic_top_eco     := sic_top
+SCAN_CHAINS_sic_top_eco  := $(SCAN_CHAINS_sic_top)
+SCAN_REPORTS_sic_top_eco := $(ECO_DIR)/reports/scan_chains.txt $(BUILD)/sic_beam/reports/scan_chains.txt
+ECO_SCAN_NETLISTS        := $(BUILD)/sic_beam/final.v $(ECO_DIR)/final.v
+ECO_SCAN_CHAIN            = $(shell sed -n 's/^eco: scan chain \([0-9]*\) gains.*/\1/p' $(ECO_DIR)/logs/eco.log)
+
+.PHONY: eco-scan-shift eco-scan-shift-fault eco-reset-x
+eco-scan-shift: $(BUILD)/sic_beam/final.odb $(ECO_DIR)/final.odb $(SIM_DIR)/cells/files.f
+	@$(call scan_shift,sic_top_eco,$(ECO_SCAN_NETLISTS),scan_sic_top_eco); exit $$status
+
+eco-scan-shift-fault: $(BUILD)/sic_beam/final.odb $(ECO_DIR)/final.odb $(SIM_DIR)/cells/files.f
+	@python3 scripts/scan_fault.py $(ECO_DIR)/final.v $(ECO_DIR)/reports/scan_chains.txt $(ECO_SCAN_CHAIN) swap $(SIM_DIR)/fault_eco.v
+	@$(call scan_shift,sic_top_eco,$(BUILD)/sic_beam/final.v $(SIM_DIR)/fault_eco.v,scan_fault_eco); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL  chain $(ECO_SCAN_CHAIN):" $(SIM_DIR)/scan_fault_eco.log; then \
+	    echo "FAIL  scan shift missed two swapped scan inputs in the ECO's chain"; exit 1; fi
+	@echo "PASS  scan shift fails on the ECO's broken chain"
+
+eco-reset-x: eco-sources
+	@mkdir -p $(SIM_DIR)
+	@$(call reset_x,$(ECO_RTL_FILES),reset_x_eco); exit $$status
+
+# FLAT TIMING
+# The ECO top with its six partitions, as make flat times release 1.1, in a
+# folder of its own.
+ECO_FLAT_DIR := $(BUILD)/flat_eco
+
+.PHONY: eco-flat eco-flat-fault
+eco-flat: $(ECO_DIR)/final.odb
+	@$(MAKE) --no-print-directory flat FLAT_TOP=$(ECO_DIR) FLAT_DIR=$(ECO_FLAT_DIR) FLAT_ALONE_DIR=$(ECO_FLAT_DIR)/partition
+
+# ROUTED CHECKS
+# Setup, hold, router violations and unrouted nets of the ECO stage, and the
+# placed layout's macros, keep-outs and pins, which the ECO must keep. Its
+# chains are held by the scan shift, because the used spare flops are no
+# longer tied as the chains check expects of spares.
+eco-routed-checks: $(ECO_DIR)/final.odb
+	@python3 scripts/check_slack.py $(ECO_DIR)/logs/eco.log sic_top_eco signoff/pending eco
+	@$(call check_env,sic_top) DEF_FILE=$(ECO_DIR)/final.def CHECKS="macros keepouts pins" \
+	$(VIEWER) scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|floorplan check|Error)"; test $${PIPESTATUS[0]} -eq 0
+	@python3 scripts/check_vt.py $(ECO_DIR)/final.v 28
+
+# SIGN-OFF ITEMS
+eco-bench: eco-sources
+	signoff run signoff/sic_top_eco.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/sic_top_eco.bench
+
+eco-mutants: eco-sources
+	signoff run signoff/sic_top_eco.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sic_top_eco.mutants
+
+eco-early: $(ECO_DIR)/final.odb eco-sources eco-synth routed-views
+	signoff run signoff/sic_top_eco.toml -j $(NUM_CORES) --early $(ECO_DIR)/final.def --out $(BUILD)/signoff/sic_top_eco.early
+
+# HAND-OFF
+# The ECO top's views beside those of release 1.1, with its own scan chains
+# and the constraints of the top, which the ECO keeps.
+HANDOFF_LEVELS += sic_top_eco
+HANDOFF_ARGS_sic_top_eco := --block-chains $(HANDOFF_DIR)/sic_beam/sic_beam_scan_chains.txt \
+                            --constraints-level sic_top --stage "eco-top (flow/eco_beam_disable.tcl)" \
+                            --made-from gds.sum=$(ECO_DIR)/final.def \
+                            --made-from gds.sum=$(BUILD)/sic_beam/final.gds \
+                            --made-from final.sum=$(BUILD)/sic_top/final.odb
+
+.PHONY: handoff-sic_top_eco
+handoff: handoff-sic_top_eco
+handoff-sic_top_eco: handoff-sic_beam $(ECO_DIR)/final.gds
+	@echo "hand-off sic_top_eco"
+	@rm -rf $(HANDOFF_DIR)/sic_top_eco $(HANDOFF_WORK)/sic_top_eco
+	@mkdir -p $(HANDOFF_DIR)/sic_top_eco $(HANDOFF_WORK)/sic_top_eco
+	@INPUT_DB=$(ECO_DIR)/final.odb OUTPUT_NETLIST=$(HANDOFF_DIR)/sic_top_eco/sic_top_eco.v \
+	OUTPUT_PG_NETLIST=$(HANDOFF_DIR)/sic_top_eco/sic_top_eco_pg.v SCAN_TRACE=$(HANDOFF_WORK)/sic_top_eco/scan_trace.txt \
+	$(LAYOUT) scripts/handoff.tcl $(call run,$(HANDOFF_WORK)/sic_top_eco/session.log)
+	@grep "^handoff:" $(HANDOFF_WORK)/sic_top_eco/session.log
+	@python3 scripts/handoff.py level sic_top_eco --build $(BUILD) --out $(HANDOFF_DIR) --work $(HANDOFF_WORK) $(HANDOFF_ARGS_sic_top_eco)
+
+handoff-views: handoff-views-eco
+.PHONY: handoff-views-eco
+handoff-views-eco:
+	cp $(HANDOFF_DIR)/sic_top_eco/sic_top_eco_scan_chains.txt $(COMMITTED_VIEWS)/
+
+# SPARES LEFT
+# The spare cells that the ECO used and those left, by kind and by group,
+# for the integration notes and a further change.
+eco-spares: $(ECO_DIR)/final.odb
+	@python3 scripts/spare_use.py $(ECO_DIR)/final.v $(BUILD)/sic_top/reports/spares.txt -o $(ECO_DIR)/reports/spare_use.csv
