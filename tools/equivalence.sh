@@ -24,7 +24,15 @@ body = text[head_end:]
 body = re.sub(r"\boutput(\s+\[[^\]]+\])?\s+scan_out\s*;", lambda m: "wire" + (m.group(1) or "") + " scan_out;", body, count=1)
 open(target, "w").write(text[:start] + head + body)
 PY
-cp -r "$stages" "$folder/in/stages"
+# Several stage folders may guide the search, such as an ECO's own
+# synthesis and the synthesis that its layout came from.
+hints=""
+index=0
+for stage in $stages; do
+    cp -r "$stage" "$folder/in/stages_$index"
+    hints="$hints${hints:+, }'in/stages_$index'"
+    index=$((index + 1))
+done
 
 lib_flags=""
 for lib in $libs; do lib_flags="$lib_flags --lib $lib"; done
@@ -53,7 +61,7 @@ fi
     echo "clock: ['clk']"
     echo "constants: {scan_en: 0}"
     echo "control_rule: off"
-    echo "hints: ['in/stages']"
+    echo "hints: [$hints]"
     echo "threads: ${NUM_CORES:-4}"
     echo "budget_wall_s: 3600"
     echo "report_json: 'report.json'"
