@@ -369,32 +369,34 @@ clears it, and only a write with strobe bit 0 set writes it. With every bit 0 th
 as release 1.1 on every port, cycle for cycle.
 
 A packet's beams are the beams of its descriptor's mask whose BEAM_DISABLE bit is 0. The
-scheduler reads the register while the packet waits at the head of the queue and fixes the set
-on the edge that starts the packet, the edge on which its estimate pass command is registered.
-From then on the packet keeps that set through both passes and its estimate, whatever is
-written.
+scheduler reads the register while the packet waits at the head of the queue, and fixes the set
+on the edge that starts the packet (S), the edge on which its estimate pass command is
+registered. From then on the packet keeps that set through both passes and its estimate,
+whatever is written. After a time with no pass, S is the edge before `rep_ready` rises for the
+packet's estimate stream.
 
 A write changes the register on the third `clk` edge after the write is accepted on the AXI
-port, before its response, as for the counter clears above. Let S be the edge that starts a
-packet.
+port (X), before its response, as for the counter clears above. The scheduler's checks of the
+head read the register two cycles ahead of its decisions, so a write made while some bit of
+BEAM_DISABLE is set holds back any start on the fourth and fifth edges after X. A write made
+while every bit is 0 holds nothing, so the block keeps the timing of release 1.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Write accepted
-     - Set of beams of the packet
-   * - 4 or more cycles before S, also while the packet waits at the head
-     - the new one
-   * - 3 cycles before S, or later
+   * - Edge of the decision on the head, counted from X
+     - Set of beams used
+   * - up to the third
      - the old one
-   * - While the packet is in progress
-     - the old one, and the new one from the next packet on
+   * - the fourth or fifth
+     - the old one for a drop (stale or timeout). No packet starts on these edges after a write
+       made while some bit was set.
+   * - the sixth and later
+     - the new one
 
-The window checks read the register two cycles ahead of the pass command. Setting a bit is
-therefore safe at any time, and it also releases a packet at the head that waits for that
-beam's window. A write accepted 4 or 5 cycles before S that clears a bit gives the packet a
-beam whose window was not checked. Software must clear bits only while CTRL.enable is 0, and
-set CTRL.enable again with a later write.
+A packet in progress keeps its set, and the new set applies from the next packet on. Setting a
+bit also releases a packet at the head that waits for that beam's window, and it keeps the
+beam's staleness from dropping the packet.
 
 A beam that is disabled for a packet is left out of it entirely.
 
@@ -423,8 +425,13 @@ beam, which carries no Doppler information. It depends on L only, as the referen
 it (0x002381 for L = 1,024). The next packet then takes its own streams. A descriptor whose
 mask as sent is empty is still a descriptor error and takes no stream.
 
-The core reset clears BEAM_DISABLE, so descriptors that reach the head before software's first
-write after a reset use every beam of their masks.
+The core reset clears BEAM_DISABLE and CTRL. Software that must keep a beam out from the start
+writes BEAM_DISABLE before it sets CTRL.enable, because no packet starts before that.
+
+A disabled beam still ingests its samples. If its samples stop, for instance because its
+channelizer has failed, its count of committed words falls behind the other beams, and the
+descriptors' offsets no longer name its samples. Such a beam must stay disabled until a core
+reset restarts every beam's count.
 
 Test
 ----

@@ -344,7 +344,8 @@ Beam disable (release 1.2)
 Release 1.2 lets the control software take beams out of cancellation through BEAM_DISABLE
 (Interface, 'Beam disable'), without any change at the descriptor or replica ports. It is made
 after tape-out of release 1.1, as a metal-only change of the routed top from its spare cells,
-so the partition, its views and its GDS stay those of release 1.1.
+so the partition, its views and its GDS stay those of release 1.1. A packet is now cancelled in
+every enabled beam of its mask, where the requirements' invariant says every beam of its mask.
 
 The scheduler's candidate register keeps the mask as sent. Its three uses of the packet's
 beams, the window checks, the estimate pass command and the current-packet mask, read the
@@ -356,52 +357,67 @@ no longer hold the packets of its masks until WAIT_LIMIT and drop them in all th
 The empty-mask check still reads the mask as sent, because a packet whose beams are all
 disabled must take its two replica streams. Dropped as a descriptor error it would take none,
 and every later packet would take the streams of the one before it. Such a packet runs as a
-packet of no beams, with both streams at the normal pass timing.
+packet of no beams. Its sums are complete at once, because no beam is masked, so its estimator
+starts at the end of its estimate stream, and the scheduler counts the beats of both streams
+itself.
 
-The window checks read the mask two cycles ahead of the pass command, through their
-registered flags. A beam enabled in those two cycles would join a packet unchecked. We leave
-that to a rule for software (clear bits only while the scheduler is disabled), because closing
-it in hardware needs a register stage on the mask, which the spare flops can hold but which
-moves every check a cycle later.
+The window checks read the mask two cycles ahead of the scheduler's decisions, through their
+registered flags. A beam enabled in those two cycles would join a packet without its window
+being checked. A write while some bit is set, the only kind that can enable a beam, therefore
+holds back the start in its own cycle and the next. A write while every bit is 0 holds
+nothing, so the timing of release 1.1 stays as it was.
 
 We weighed two other forms.
 
 * Clearing the disabled beams as the head is copied into the candidate register gives one set
   from the head on. But the empty-mask check then has to read the queue's head, and that path
-  leaves about 60 ps at the slow corner for a gate, where the check needs three. The layout
-  missed by 58 ps there.
+  leaves about 60 ps at the slow corner, where the check needs three more gates. The layout
+  missed by 58 ps there (run E1).
 * Running a disabled beam with amplitude 0, as a dropped packet's cancel pass already runs,
   changes no window either. But the beam is still checked, commanded and held, and forcing the
   amplitude needs a gate on each of 96 bits, or a change inside the estimator.
 
 BEAM_DISABLE is read back after the read data register. That register reads 0 at the
 register's word, and the read-back select is a flop that each access loads with its match of
-the word. The path into the read data register had no time for two more gates at the slow
-corner (the layout missed by 36 ps with the OR in front of it), while the path from it to the
-AXI slave kept at least 168 ps at the slow corner (run E1).
+the word. The slave takes the read data only when a read completes, before it issues any
+further access, so the read returns the register as it stood at the read. The path into the
+read data register had no time for two more gates at the slow corner (the layout missed by
+36 ps with the OR in front of it, run E1), while the path from it to the AXI slave kept at
+least 150 ps.
 
-.. list-table:: Cells of the change, all from the spare groups of release 1.1
+The decode taps nets that release 1.1 already has: the request address's bits 9:4 and bits 1:0
+not all zero (the other registers' decode), bits 3 and 2, the access write and strobe bit 0,
+the request, the acknowledge register's inverted output, and the first net of the core reset
+tree. The ECO stage finds each by its function (``scripts/eco_nets.py``), so the script names
+no generated net.
+
+.. list-table:: Cells of the change, all from the spare groups of release 1.1 (run E1)
    :header-rows: 1
 
    * - Function
      - Cells
    * - BEAM_DISABLE bits: flop, hold cleared in reset, write multiplexer, bit to the scheduler
      - 6 SDFHx1, 6 NOR2x1, 6 AO22x1, 6 INVx4
-   * - Read-back: select flop with its multiplexer, and the OR into the read data, bits 5:0
+   * - Read-back: select flop, its multiplexer with the inverter in its hold loop, and the OR
+       into the read data, bits 5:0
      - 1 SDFHx1, 1 AO22x1, 1 INVx2, 6 OAI21x1
    * - Access, address decode of 0x030, write enable with strobe 0 and the reset
      - 8 NAND2x1, 4 NOR2x1, 2 BUFx4
    * - Mask uses, in place of the inverters of the candidate mask register
      - 6 NOR2x1, 2 NAND2x1
+   * - Start hold: any bit set, the write's flop for the second cycle, the AND into the start
+       register
+     - 1 SDFHx1, 4 NAND2x1, 3 NOR2x1, 1 AOI21x1, 1 AO22x1, 1 BUFx4
    * - Scan links from each new flop to the next
-     - 7 BUFx2
+     - 8 BUFx2
 
-That is 62 of the top's 507 spare gates and flops (run E1). Each register bit takes one whole
-group near the read data register, the read-back select another, and the decode stands at the
-middle of those groups. The mask gates stand beside the inverters that they take over. The
-seven flops join one of the top's scan chains next to the register file, so full scan holds,
-and a buffer beside each drives the scan wire to the next, so that its QN carries only its
-group's loads. Run E1 has the paths of the change at global and detailed route.
+That is 74 of the top's 507 spare gates and flops. Each register bit takes one whole group near
+the read data register, the read-back select another, and the decode stands at the middle of
+those groups. The mask gates stand beside the inverters that they take over, and the start
+hold beside the start register. The eight flops join the top's chain 1, next to the register
+file, which grows from 2,014 to 2,022 flops and inversions. A buffer beside each drives the
+scan wire to the next, so that its QN carries only its own group's loads. Run E1 has the paths
+of the change at global and detailed route.
 
 Clocks, resets and modes
 ------------------------

@@ -90,10 +90,11 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sum
 
 # EQUIVALENCE
 # The ECO's final netlist, scan and all, against the patched RTL in
-# functional mode.
+# functional mode. The search takes the stages of both the patched
+# synthesis and the release 1.1 synthesis that the layout came from.
 eco-equivalence: $(ECO_DIR)/final.odb $(ECO_SYNTH)/sic_top/synth.v
 	@echo "equivalence sic_top eco"
-	@$(EQUIVALENCE) sic_top $(ECO_DIR)/final.v $(ECO_SYNTH)/sic_top/stages $(ECO_DIR)/equivalence \
+	@$(EQUIVALENCE) sic_top $(ECO_DIR)/final.v "$(ECO_SYNTH)/sic_top/stages $(BUILD)/sic_top/stages" $(ECO_DIR)/equivalence \
 	    "$(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS_sic_top)" "$(BLACKBOXES_sic_top)" "$(ASYNC_RESETS_sic_top)" $(ECO_RTL_FILES)
 
 # SCAN SHIFT AND RESET RUN
@@ -183,3 +184,29 @@ handoff-views-eco:
 # for the integration notes and a further change.
 eco-spares: $(ECO_DIR)/final.odb
 	@python3 scripts/spare_use.py $(ECO_DIR)/final.v $(BUILD)/sic_top/reports/spares.txt -o $(ECO_DIR)/reports/spare_use.csv
+
+# FAULT RUNS
+# The net search must stop on a netlist whose write strobe register has
+# another name, and the spare count on a netlist whose spares belong to no
+# group of the top.
+ECO_FAULT_DIR := $(ECO_DIR)/fault
+
+.PHONY: eco-faults eco-nets-fault eco-spares-fault
+eco-faults: eco-nets-fault eco-spares-fault
+
+eco-nets-fault: $(ECO_DIR)/eco_nets.tcl
+	@mkdir -p $(ECO_FAULT_DIR)
+	@sed 's/u_axi_lite_slave\.write_strobe_q\[0\]/u_axi_lite_slave.renamed_strobe_q[0]/' $(BUILD)/sic_top/final.v > $(ECO_FAULT_DIR)/renamed.v
+	@if cmp -s $(BUILD)/sic_top/final.v $(ECO_FAULT_DIR)/renamed.v; then echo "FAIL  the strobe register was not renamed"; exit 1; fi
+	@if python3 scripts/eco_nets.py $(ECO_FAULT_DIR)/renamed.v --liberty $(ECO_LIBERTY) -o $(ECO_FAULT_DIR)/nets.tcl \
+	    > $(ECO_FAULT_DIR)/nets.log 2>&1; then echo "FAIL  the net search passed without the strobe register"; exit 1; fi
+	@grep "^eco nets: register u_axi_lite_slave.write_strobe_q\[0\] matches 0 cells" $(ECO_FAULT_DIR)/nets.log
+	@echo "PASS  the net search stops on a missing register"
+
+eco-spares-fault: $(ECO_DIR)/final.odb
+	@mkdir -p $(ECO_FAULT_DIR)
+	@if python3 scripts/spare_use.py $(BUILD)/sic_beam/final.v $(BUILD)/sic_top/reports/spares.txt \
+	    -o $(ECO_FAULT_DIR)/spare_use.csv > $(ECO_FAULT_DIR)/spares.log 2>&1; then \
+	    echo "FAIL  the spare count passed spares of another level"; exit 1; fi
+	@grep "^spare use: spare_.* belongs to no group" $(ECO_FAULT_DIR)/spares.log
+	@echo "PASS  the spare count stops on spares outside the groups"

@@ -259,6 +259,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
     move_pin [inst_of $slave_name] $slave_pin $read
     wire_gate [dict get $bit_group($bit) INVx40] $stored A $stored_n
     set disable($bit) $stored
+    set disable_n($bit) $stored_n
 }
 
 # MASK USES
@@ -299,6 +300,48 @@ for {set bit 0} {$bit < 6} {incr bit} {
         }
     }
 }
+
+# START HOLD
+# The window flags are two cycles behind the register, so a write while
+# some bit is set, the only kind that can enable a beam, holds back the
+# start in its own cycle and the next. A flop beside the start register
+# keeps the inverse of such a write for the second cycle, and the start
+# register's D gives way to its AND with neither.
+set start_flop [inst_of $eco_flop(start_ready)]
+set start_point [centre $start_flop]
+set clear_01 [new_net clear_01]
+set clear_23 [new_net clear_23]
+set clear_45 [new_net clear_45]
+set low_set [new_net low_set]
+set low_clear [new_net low_clear]
+set some_set [new_net some_set]
+gate NOR2x1 $start_point $clear_01 A $disable(0) B $disable(1)
+gate NOR2x1 $start_point $clear_23 A $disable(2) B $disable(3)
+gate NOR2x1 $start_point $clear_45 A $disable(4) B $disable(5)
+gate NAND2x1 $start_point $low_set A $clear_01 B $clear_23
+gate NAND2x1 $start_point $low_clear A $low_set
+gate NAND2x1 $start_point $some_set A $low_clear B $clear_45
+
+# A buffer of its own takes the write enable to the start register, and
+# the AO22 with its B inputs left on the tie-low is the AND.
+set start_group [take_group {AOI21x10 AO22x10 NAND2x10} $start_point]
+set no_hold_flop [take_spare SDFHx1 $start_point]
+lappend new_flops $no_hold_flop
+set write_enable_far [new_net write_enable_far]
+set hold_write_n [new_net hold_write_n]
+set held_last [new_net held_last]
+set start_free [new_net start_free]
+set start_old [[$start_flop findITerm D] getNet]
+set start_new [new_net start_ready_new]
+lappend touched $start_old
+gate BUFx4 $register_point $write_enable_far A $write_enable_gate
+wire_gate [dict get $start_group NAND2x10] $hold_write_n A $write_enable_far B $some_set
+$no_hold_flop setDoNotTouch 0
+move_pin $no_hold_flop D $hold_write_n
+[$no_hold_flop findITerm QN] connect $held_last
+wire_gate [dict get $start_group AOI21x10] $start_free A1 $write_enable_far A2 $some_set B $held_last
+wire_gate [dict get $start_group AO22x10] $start_new A1 $start_old A2 $start_free
+move_pin $start_flop D $start_new
 
 # SCAN
 # The new flops join the chain whose flop lies nearest to them, between that

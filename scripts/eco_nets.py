@@ -279,6 +279,8 @@ def main():
         lines.append(f"set eco_net(read_data_n_{bit}) {{{read_n}}}")
         lines.append(f"set eco_pin(read_data_slave_{bit}) {{{slave[0][0]} {slave[0][1]}}}")
 
+    lines.append(f"set eco_flop(start_ready) {{{netlist.find_register('u_scheduler.start_ready_q')}}}")
+
     # SCHEDULER MASK USES
     # The candidate mask register keeps the mask as sent for the empty-mask
     # check and its own hold. Its other loads, the window checks and the two
