@@ -398,9 +398,9 @@ no generated net.
      - Cells
    * - BEAM_DISABLE bits: flop, hold cleared in reset, write multiplexer, bit to the scheduler
      - 6 SDFHx1, 6 NOR2x1, 6 AO22x1, 6 INVx4
-   * - Read-back: select flop, its multiplexer with the inverter in its hold loop, and the OR
-       into the read data, bits 5:0
-     - 1 SDFHx1, 1 AO22x1, 1 INVx2, 6 OAI21x1
+   * - Read-back: select flop, its multiplexer with the inverter in its hold loop, its buffer,
+       and the OR into the read data, bits 5:0
+     - 1 SDFHx1, 1 AO22x1, 1 INVx2, 1 BUFx4, 6 OAI21x1
    * - Access, address decode of 0x030, write enable with strobe 0 and the reset
      - 8 NAND2x1, 4 NOR2x1, 2 BUFx4
    * - Mask uses, in place of the inverters of the candidate mask register
@@ -411,10 +411,11 @@ no generated net.
    * - Scan links from each new flop to the next
      - 8 BUFx2
 
-That is 74 of the top's 507 spare gates and flops. Each register bit takes one whole group near
+That is 75 of the top's 507 spare gates and flops. Each register bit takes one whole group near
 the read data register, the read-back select another, and the decode stands at the middle of
 those groups. The mask gates stand beside the inverters that they take over, and the start
-hold beside the start register. The eight flops join the top's chain 1, next to the register
+hold beside the start register, in the groups nearest it that hold its cells. The eight flops
+join the top's chain 1, next to the register
 file, which grows from 2,014 to 2,022 flops and inversions. A buffer beside each drives the
 scan wire to the next, so that its QN carries only its own group's loads. Run E1 has the paths
 of the change at global and detailed route.

@@ -179,7 +179,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
     incr y_sum $y
 }
 set register_point [list [expr {$x_sum / 6}] [expr {$y_sum / 6}]]
-set select_group [take_group {SDFHx10 AO22x10 INVx20} $register_point]
+set select_group [take_group {SDFHx10 AO22x10 INVx20 BUFx40} $register_point]
 
 # ACCESS
 # The access out of reset, and with a write of byte 0, from the registers
@@ -222,7 +222,7 @@ gate BUFx4 $register_point $write_enable A $write_enable_gate
 
 # READ-BACK SELECT
 # A flop that an access loads with its match of the word, held like the
-# read data register.
+# read data register. Its group's BUFx4 drives the six bits' OR gates.
 set select_flop [dict get $select_group SDFHx10]
 set select_n [new_net disable_read_n]
 set select [new_net disable_read]
@@ -232,6 +232,8 @@ move_pin $select_flop D $select_next
 [$select_flop findITerm QN] connect $select_n
 wire_gate [dict get $select_group INVx20] $select A $select_n
 wire_gate [dict get $select_group AO22x10] $select_next A1 $decode_low A2 $read_word B1 [net_of $eco_net(hold)] B2 $select
+set select_n_drive [new_net disable_read_n_drive]
+wire_gate [dict get $select_group BUFx40] $select_n_drive A $select_n
 
 # REGISTER BITS
 # The write multiplexer keeps the bit, cleared in reset, while no write
@@ -254,7 +256,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
     wire_gate [dict get $bit_group($bit) NOR2x10] $kept A $stored_n B [net_of $eco_net(in_reset)]
     wire_gate [dict get $bit_group($bit) AO22x10] $next A1 $write_enable A2 [net_of $eco_net(write_data_$bit)] \
         B1 $write_enable_n B2 $kept
-    wire_gate [dict get $bit_group($bit) OAI21x10] $read A1 $select_n A2 $stored_n B [net_of $eco_net(read_data_n_$bit)]
+    wire_gate [dict get $bit_group($bit) OAI21x10] $read A1 $select_n_drive A2 $stored_n B [net_of $eco_net(read_data_n_$bit)]
     lassign $eco_pin(read_data_slave_$bit) slave_name slave_pin
     move_pin [inst_of $slave_name] $slave_pin $read
     wire_gate [dict get $bit_group($bit) INVx40] $stored A $stored_n
@@ -315,17 +317,19 @@ set clear_45 [new_net clear_45]
 set low_set [new_net low_set]
 set low_clear [new_net low_clear]
 set some_set [new_net some_set]
-gate NOR2x1 $start_point $clear_01 A $disable(0) B $disable(1)
-gate NOR2x1 $start_point $clear_23 A $disable(2) B $disable(3)
-gate NOR2x1 $start_point $clear_45 A $disable(4) B $disable(5)
-gate NAND2x1 $start_point $low_set A $clear_01 B $clear_23
-gate NAND2x1 $start_point $low_clear A $low_set
-gate NAND2x1 $start_point $some_set A $low_clear B $clear_45
+set start_group [take_group {AOI21x10 AO22x10 NAND2x10} $start_point]
+set hold_point [centre [dict get $start_group AOI21x10]]
+set tree_group [take_group {NOR2x10 NOR2x11 NAND2x10 NAND2x11} $hold_point]
+wire_gate [dict get $tree_group NOR2x10] $clear_01 A $disable(0) B $disable(1)
+wire_gate [dict get $tree_group NOR2x11] $clear_23 A $disable(2) B $disable(3)
+gate NOR2x1 $hold_point $clear_45 A $disable(4) B $disable(5)
+wire_gate [dict get $tree_group NAND2x10] $low_set A $clear_01 B $clear_23
+wire_gate [dict get $tree_group NAND2x11] $low_clear A $low_set
+gate NAND2x1 $hold_point $some_set A $low_clear B $clear_45
 
 # A buffer of its own takes the write enable to the start register, and
 # the AO22 with its B inputs left on the tie-low is the AND.
-set start_group [take_group {AOI21x10 AO22x10 NAND2x10} $start_point]
-set no_hold_flop [take_spare SDFHx1 $start_point]
+set no_hold_flop [take_spare SDFHx1 $hold_point]
 lappend new_flops $no_hold_flop
 set write_enable_far [new_net write_enable_far]
 set hold_write_n [new_net hold_write_n]
@@ -496,5 +500,6 @@ report_checks -path_delay max -through $new_pins -group_path_count 20 -endpoint_
     -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/eco_new_paths.txt
 report_checks -path_delay min -through $new_pins -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -digits 1 > $::env(REPORT_DIR)/eco_new_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/eco_electrical.rpt
 puts "eco: drc violations $violations"
 puts "eco: unrouted nets [unrouted_nets]"
