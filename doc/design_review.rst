@@ -6,8 +6,11 @@ shown with a concrete case. Findings 1 to 12 come from the first review and 13 t
 second review of the plan. Findings 18 to 24 come from a review of the closed layouts against
 a production hand-off, 25 and 26 from a review of the plan's lane-count section, and 27 to 36
 from a review of the SRAM clock gating of release 1.1, which got the requirements and the plan
-alone. The plan and Interface carry the fixes. The last column names the
-runs of the top testbench or of the flow that cover each case.
+alone. Findings 37 to 42 come from a review of the first form of release 1.2's BEAM_DISABLE,
+which cleared the disabled beams as the head was copied, and 43 to 52 from a review of the
+form that was built, each with the requirements, Plan and Interface alone. The first review's
+report was cut short after its sixth finding. The plan and Interface carry the fixes. The last
+column names the runs of the top testbench or of the flow that cover each case.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +304,111 @@ runs of the top testbench or of the flow that cover each case.
      - Plan, 'Power' names a metal-only change to the spare group's tie-high cell between the
        bank's SRAMs. It has not been tried.
      - None.
+   * - 37
+     - The write multiplexer of a BEAM_DISABLE bit, built as Plan, 'Spare cells' describes (the
+       AO22x1 with the INVx2 on the select), feeds the QN-only flop's inverted output back, so
+       the bit toggles on every edge without a write and cannot clear in reset.
+     - serious
+     - The INV turns QN into the bit for the hold input, the hold term is cleared in reset (a
+       NOR2 of QN and the core reset) and the write enable includes the reset (Plan, 'Beam
+       disable').
+     - Equivalence of the ECO's netlist with the patched RTL (``make eco-equivalence``, run E1),
+       the reset run of the patched RTL, and the bench's register cases.
+   * - 38
+     - A tree of NAND2 and NOR2 cannot form the match of 0x030 without an inversion, so the
+       listed decode is short unless the netlist already has nets of the right polarity.
+     - minor
+     - Plan lists the nets that the decode taps, found by function in the release 1.1
+       netlist, and the cells by function.
+     - Run E1 (the cells used), ``make eco-equivalence``.
+   * - 39
+     - The mask gates and the moved empty-mask check were right only for one polarity of the
+       candidate register's D, which the plan did not state. With the other, mask 0x01 would
+       give 0x3E, and an empty mask would wait for streams that never come.
+     - serious
+     - The form changed: the mask is cleared at its uses and the empty-mask check stays. The
+       ECO stage finds every pin by function and checks its polarity (``scripts/eco_nets.py``).
+     - ``make eco-equivalence``, and the bench's one-beam and all-beams cases.
+   * - 40
+     - For a packet whose beams are all disabled, Interface said CNT_DONE with no condition, and
+       Replica says a stream of the wrong length counts in CNT_REP_ERR.
+     - minor
+     - Interface says that replica errors are handled as for any other packet.
+     - Bench cases of an all-disabled packet with stream errors, each followed by a normal
+       packet.
+   * - 41
+     - The write-timing table had a gap for a descriptor that reaches the head between the
+       write's acceptance and its response, and no port showed the edges it named.
+     - minor
+     - The set is now fixed at the packet's start S, which follows ``rep_ready``, and the table
+       counts edges from the write's acceptance.
+     - Bench case of writes near a start.
+   * - 42
+     - After a core reset, a descriptor that reaches the head before software's first write
+       uses every beam and can wait out WAIT_LIMIT on a failed beam.
+     - minor
+     - Interface says to write BEAM_DISABLE before CTRL.enable after a reset, because nothing
+       starts before that.
+     - None; a rule for software.
+   * - 43
+     - The window flags read the mask two cycles ahead of the start. A write accepted 4 or 5
+       cycles before the start that clears a bit lets the packet take a beam whose window was
+       never checked, and cancel over unwritten words.
+     - serious
+     - A write while some bit is set holds back the start in its own cycle and the next (the
+       start hold). A write while every bit is 0 holds nothing.
+     - Bench case sweeping a clearing write around a start, with its fault run (the hold
+       removed), and ``make eco-equivalence``.
+   * - 44
+     - With the read-back after the read data register, a read and a write of 0x030 accepted
+       together could return the new value if the slave took the read data after the write.
+     - serious, unless the slave takes the read data first
+     - No change: the slave takes the read data when the read completes, before it issues the
+       write, so the read returns the old value. Plan, 'Beam disable' says so.
+     - Bench case of a read and a write of 0x030 accepted together, with its fault run.
+   * - 45
+     - The read-back select flop's multiplexer also needs its QN inverted in the hold loop.
+     - minor
+     - The select group's INVx2 is in the loop; Plan's table says so.
+     - ``make eco-equivalence``, and the bench's read-back after other registers.
+   * - 46
+     - The decode count had no margin and rested on nets that Plan did not list.
+     - minor
+     - Plan lists the nets and the cells, 75 of 507 spares.
+     - Run E1, bench cases of near addresses.
+   * - 47
+     - Interface's reset sentence contradicted its own start rule, because nothing starts
+       before CTRL.enable is set.
+     - minor
+     - Reworded.
+     - None.
+   * - 48
+     - The requirements' invariant, a packet cancelled in every beam of its mask, no longer
+       holds with a bit set.
+     - minor
+     - Plan states the invariant for the enabled beams of the mask.
+     - None.
+   * - 49
+     - A packet of no beams had no stated start of its estimator, end of its passes or time in
+       STATUS bit 8, where release 1.1 never had an empty current mask.
+     - minor
+     - Plan says that its sums are complete at once and that the scheduler counts the beats of
+       both streams itself.
+     - Bench cases of an all-disabled packet between normal packets.
+   * - 50
+     - A disabled beam whose samples stopped falls behind in its committed count, so once
+       enabled again its packets are cancelled at the wrong place or time out.
+     - minor
+     - Interface says that such a beam stays disabled until a core reset.
+     - None; a rule for software.
+   * - 51
+     - Plan did not say which chain takes the new flops or its new length.
+     - minor
+     - Plan gives chain 1 and its 2,022 flops and inversions.
+     - Scan shift of the ECO top through every chain (``make eco-scan-shift``).
+   * - 52
+     - Interface did not say that drops (stale, timeout) in the two cycles after a write still
+       use the old set.
+     - minor
+     - Interface's table gives drops and starts by edge.
+     - Bench case of writes near a start.

@@ -8,6 +8,26 @@ edge. The chip takes ``sic_top`` whole: its GDS holds the six partitions, and it
 instantiates them as ``sic_beam`` blocks. Ports, registers and resets are specified in
 Interface, and sizes, clocking and budgets in Plan.
 
+Release 1.2
+-----------
+
+Release 1.2 adds BEAM_DISABLE at 0x030 (Interface, 'Beam disable'), which takes beams out of
+cancellation. It is a metal-only ECO of the routed top of release 1.1 (``make eco-top``,
+``flow/eco_beam_disable.tcl``), so the chip takes the top of release 1.2 from
+``build/handoff/sic_top_eco/`` and keeps the partition of release 1.1 unchanged: its GDS, LEF,
+timing views and scan chains are those of release 1.1.
+
+* Cells, their places, the pins, the outline, the clock tree and the supply layers M8 and M9
+  are those of release 1.1. Only signal wires and vias on M1 to M7 changed, on the nets that
+  the change touched and some of their neighbours (Spare cells below).
+* The top's scan chain 1 takes the eight new flops after ``counter_q[4][8]`` of the register
+  file and now has 2,022 flops. ``views/sic_top_eco_scan_chains.txt`` gives the order, and the
+  inversions still equal the flops.
+* The SDC files are those of release 1.1. The top's hand-off names them
+  ``sic_top_eco_func.sdc`` and ``sic_top_eco_shift.sdc``.
+* With BEAM_DISABLE at 0 the top behaves as release 1.1 at every port. A packet then still
+  waits for every beam of its mask.
+
 Release 1.1
 -----------
 
@@ -719,8 +739,53 @@ Spare cells
 
 Both levels carry spare gates for metal-only fixes. Plan, 'Spare cells', gives where they
 stand, how many there are of each and how a fix uses one. The final partition holds 46 groups
-(690 cells) and the final top 39 (585 cells). Spare flops sit in no chain, and the scan trace
-leaves out any scan flop whose output drives nothing.
+(690 cells) and the top of release 1.1 39 (585 cells). Spare flops sit in no chain, and the
+scan trace leaves out any scan flop whose output drives nothing.
+
+The ECO of release 1.2 used 75 of the top's 507 spare gates and flops, all in the west half
+of the strip between x = 75 and x = 194 um (``make eco-spares`` writes
+``build/sic_top_eco/reports/spare_use.csv``). Every XOR2x2 is left, and 28 of the 39 groups
+are untouched: the 22 grid groups from x = 222.9 um eastward, the four of ``grid_0`` and
+``grid_1`` west of x = 46 um, ``grid_2_1`` and ``grid_6_1``. Around the register file and the
+scheduler, where a further change of the control logic would go, little is left.
+
+.. list-table:: Spare cells of the ECO top (release 1.2)
+   :header-rows: 1
+
+   * - Cell
+     - Left of 39 (78 for NAND2, NOR2)
+   * - NAND2x1, NOR2x1
+     - 64, 59
+   * - AOI21x1, OAI21x1, XOR2x2
+     - 38, 33, 39
+   * - AO22x1
+     - 31
+   * - INVx2, INVx4, BUFx2, BUFx4
+     - 38, 33, 31, 35
+   * - SDFHx1
+     - 31
+
+.. list-table:: Groups that the ECO used (x, y of the group in um, cells left of 13)
+   :header-rows: 1
+
+   * - Group
+     - Left
+   * - ``scheduler`` (158.1, 14.4), ``grid_5_0`` (163.7, 7.4), ``grid_5_1`` (163.7, 20.1)
+     - 3 each: AOI21, INVx2, XOR2
+   * - ``register_file`` (178.1, 8.5), ``grid_4_0`` (134.2, 7.4)
+     - 4 each: AOI21, BUFx4, INVx2, XOR2
+   * - ``grid_3_0`` (104.6, 7.4)
+     - 5: BUFx4, INVx2, INVx4, OAI21, XOR2
+   * - ``grid_4_1`` (134.2, 20.1)
+     - 6: AOI21, BUFx4, INVx2, 2 NAND2, XOR2
+   * - ``grid_6_0`` (193.3, 7.4)
+     - 8: AOI21, INVx4, 2 NAND2, 2 NOR2, OAI21, XOR2
+   * - ``grid_2_0`` (75.0, 7.4)
+     - 9: all but the two NAND2 and the two NOR2
+   * - ``grid_3_1`` (104.6, 20.1)
+     - 11: all but the two NOR2
+   * - ``descriptor_queue`` (80.9, 11.7)
+     - 12: all but one NOR2
 
 Limitations and open items
 --------------------------

@@ -382,8 +382,8 @@ register's word, and the read-back select is a flop that each access loads with 
 the word. The slave takes the read data only when a read completes, before it issues any
 further access, so the read returns the register as it stood at the read. The path into the
 read data register had no time for two more gates at the slow corner (the layout missed by
-36 ps with the OR in front of it, run E1), while the path from it to the AXI slave kept at
-least 150 ps.
+36 ps with the OR in front of it, run E1), while the path from it to the AXI slave kept
+274 ps.
 
 The decode taps nets that release 1.1 already has: the request address's bits 9:4 and bits 1:0
 not all zero (the other registers' decode), bits 3 and 2, the access write and strobe bit 0,
