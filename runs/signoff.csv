@@ -26,3 +26,17 @@ sic_top,setup_slack_ns,0.035772
 sic_top,synth_cells,35206
 sic_top,timed_endpoints,35110
 sic_top,wire_length_um,483559
+sic_top_eco,bench_packet_cycles,568
+sic_top_eco,cell_area_um2,6690.19
+sic_top_eco,core_area_um2,141473
+sic_top_eco,die_area_um2,143172
+sic_top_eco,excepted_endpoints,8
+sic_top_eco,exceptions,8
+sic_top_eco,hold_slack_ns,0.006972
+sic_top_eco,max_delays_ns,5.7407
+sic_top_eco,period_ns,0.7407
+sic_top_eco,power_mw,222.146
+sic_top_eco,setup_slack_ns,0.035772
+sic_top_eco,synth_cells,35184
+sic_top_eco,timed_endpoints,35142
+sic_top_eco,wire_length_um,486278
