@@ -10,7 +10,8 @@ S4. Two figures with a slash are partition / top. F runs are flat timing of both
 all six instances, S runs whole ``signoff run`` at one level in both modes, R runs are the
 sign-off register check run alone, and L runs build other lane counts than the planned four,
 through synthesis and the top testbench only. K runs analyse the known risks on the final
-layouts, and D runs measure activity in the testbench.
+layouts, and D runs measure activity in the testbench. E runs are the metal-only ECO of
+release 1.2 on the routed top of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +536,36 @@ layouts, and D runs measure activity in the testbench.
      - 0 (kit deck, sampled)
      - SIGNOFF PASS at both levels, every own script passed; 107.4 minutes
      - `s12_release.rst`
+   * - E1
+     - sic_top (ECO)
+     - release 1.2 ECO on the routed top of release 1.1, through detailed route
+     - +23.7
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 75 spares used, 0 cells added or moved, 139 nets touched
+     - `e1_beam_disable_eco.rst`
+   * - F7
+     - both (ECO top)
+     - flat timing of the ECO top with its six partitions, both modes
+     - +15.3 (func SS)
+     - 0
+     - +8.1 (FF, both modes)
+     - 
+     - 
+     - four north port groups over budget as in F6
+     - `e1_beam_disable_eco.rst`
+   * - S13
+     - sic_top (ECO)
+     - ``signoff run signoff/sic_top_eco.toml``, in three parts, with ``--record``
+     - +35.8
+     - 
+     - +7.0
+     - none
+     - 0 (kit deck, sampled)
+     - every check passed in three partial runs, record written; coverage, mutants and gate runs left to S14
+     - `s13_eco_signoff.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,

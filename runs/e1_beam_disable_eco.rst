@@ -114,3 +114,22 @@ found no difference in about half a minute, with the stages of both syntheses as
 the patched synthesis's stages alone, the proof of an earlier layout was still searching after
 1,140 seconds, and it was stopped. The scan shift through all 52 chains passes on the ECO's
 netlist (chain 1 now 2,022 flops), and the four-state reset run passes on the patched RTL.
+
+Flat timing (run F7)
+--------------------
+
+``make eco-flat`` timed the ECO top with its six partitions as ``make flat`` times release 1.1,
+in ``build/flat_eco``. Every instance meets in both modes at SS and FF, with the figures of run
+F6: functional setup +15.3 ps at SS (+16.2 ps in ``u_beam_4``), hold +8.1 ps at FF, and in shift
++17.4 ps hold at SS and +8.1 ps at FF. The partitions' mean clock arrivals lie between 412.9 and
+417.2 ps at SS. The budget-use check passes every group but the four north groups that
+``signoff/pending`` lists, each within 0.7 ps of its release 1.1 figure:
+
+::
+
+   OPEN  budget_use_func_beam_in_inputs: 450.4 ps of 400 ps (u_beam_0), listed in signoff/pending
+   OPEN  budget_use_func_beam_in_outputs: 402.6 ps of 400 ps (u_beam_2), listed in signoff/pending
+   OPEN  budget_use_func_res_out_inputs: 385.9 ps of 330 ps (u_beam_0), listed in signoff/pending
+   OPEN  budget_use_func_res_out_outputs: 344.6 ps of 330 ps (u_beam_2), listed in signoff/pending
+
+Flat timing at TT was not run, as in release 1.1.
