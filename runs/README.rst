@@ -599,3 +599,10 @@ survivors of release 1.0 (three control mutants in the partition, one in the top
 
 CI8 repeated it on commit ca573c2, which adds the release record: exit 0 in 26.6 minutes, with
 the same figures and survivors.
+
+CI10 ran `.ci/run` on a clean clone of commit c1dc828, the first with the patched bench of
+release 1.2, with ``CI=true`` and an empty HOME: exit 0 in 60.8 minutes while the release run
+S14 shared the machine. Its ECO stage at four threads gave the figures of run E1 at eight
+(+23.7 ps setup, +9.9 ps hold, 75 spares, 139 nets), the ECO's equivalence proof and the
+patched bench (15 of 15 items) passed, and so did every check of release 1.1 with its earlier
+figures.
