@@ -566,6 +566,26 @@ release 1.2 on the routed top of release 1.1.
      - 0 (kit deck, sampled)
      - every check passed in three partial runs, record written; coverage, mutants and gate runs left to S14
      - `s13_eco_signoff.rst`
+   * - S14
+     - all three
+     - ``make signoff`` with ``--release`` from a clean clone of 83e554c
+     - +21.7 / +35.8 / +35.8
+     - 
+     - +3.7 / +7.6 / +7.0
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS for the partition and the 1.1 top; ECO top 31 of 32, gatesim failed on a bench check; own scripts passed; 195 minutes
+     - `s14_s15_release.rst`
+   * - S15
+     - sic_top (ECO)
+     - function checks of the ECO top on 9dea135
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, coverage, mutants and gatesim passed
+     - `s14_s15_release.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,

@@ -48,8 +48,9 @@ disables every beam. The patched case reads and writes BEAM_DISABLE there instea
        and adds nothing to CNT_STALE or CNT_TIMEOUT
    * - Writes of 0 in the workload
      - ``workload``
-     - 225 writes of 0 while packets 2 to 7 pass, with each packet's gap after the previous
-       cancel beat equal to the others of its alignment
+     - about 225 writes of 0 while packets 2 to 7 pass, with each packet's gap after the
+       previous cancel beat equal to the others of the same pair of alignments (the cancelled
+       packet's offset mod 4 and the next one's)
 
 Every case passed on the patched RTL. Each of six planted faults (``eco/faults/``) fails its
 run in ``make eco-bench-faults``, on a bench built without the compiler's optimisation:
@@ -78,6 +79,18 @@ run in ``make eco-bench-faults``, on a bench built without the compiler's optimi
    * - ``param_for_disabled``, BEAM_PARAM loaded for a disabled beam
      - ``exact``
      - ``BEAM_PARAM 2 (048) reads ffff9b86, expected 36a5ae3a``
+
+The workload check first grouped the gaps by the cancelled packet's alignment alone. The
+gate-level runs of the release run S14, which reseed the bench's random stimulus, then failed
+it on the synthesized netlist from starts 2 and 3::
+
+   BENCH FAIL cycle 20745: tag 61: first estimate beat 5 cycles after the last cancel beat, 4 for other packets, with 226 writes of 0 to BEAM_DISABLE
+
+The scheduler adds the cycle after an aligned packet too when the next packet is misaligned,
+which Interface's least gap allows, and the reseeded offsets met that pair. The check now
+compares each gap with the others of the same pair of alignments (commit 9dea135), and six
+workload runs of the RTL with reseeded stimulus pass, one of them with gaps of 4 and 5 after
+aligned packets. The gate-level runs on the fixed bench are run S15.
 
 What the cases leave open:
 

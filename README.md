@@ -10,13 +10,69 @@ register file.
 
 ![Placed and routed top level, supplies hidden: six partitions in a row over the south logic strip](doc/images/sic_top_placement.png)
 
-Release 1.1 clocks each of the partition's SRAMs through a clock gate enabled by its
-accesses, which takes the partition from 62.0 to 35.15 mW at TT over the testbench workload
-and the top with its six partitions from 383.3 to 222.14 mW. Both levels are routed to GDS
-with no router violation and signed off: the partition's whole sign-off run ended with SIGNOFF
-PASS (run S10), and so did the top's, with the partition as its hardened block (run S11).
-Flat timing of both levels meets in all six instances in both modes (run F6). The release
-run from a clean clone repeated all of it (run S12).
+Release 1.2 adds BEAM_DISABLE, a register that takes beams out of cancellation, as a
+metal-only ECO of the routed top of release 1.1: 75 of the top's 507 spare cells are rewired,
+and no cell is added, removed, moved or resized. The partition is that of release 1.1. The
+ECO top passed every sign-off check (run S13, in parts), flat timing of both levels meets in
+both modes (run F7), and the ECO's netlist is proved equal to the patched RTL (run E1). The release run of
+1.2 (S14) gave SIGNOFF PASS for the partition and the release 1.1 top and passed every own
+script, and the ECO top passed 31 of its 32 checks there. Its gate-level workload check failed
+on a bench check stricter than Interface, which commit 9dea135 corrected, and the function
+checks then passed on that commit (run S15). Release 1.2 is thus not signed off by a single
+release run.
+
+## Release 1.2
+
+What changed against release 1.1:
+
+- BEAM_DISABLE at 0x030 (Interface, 'Registers' and 'Beam disable'). A disabled beam is left
+  out of a packet altogether: its window is not checked, it gets no pass command, so its
+  window and residuals are untouched, and its sums stay out of the joint estimate. A packet
+  whose beams are all disabled still takes its two replica streams. A write while some bit is
+  set holds back a start for two cycles, and with every bit 0 the top behaves as release 1.1.
+  Plan, 'Beam disable (release 1.2)' gives the form, the forms weighed and the cells, and the
+  design review rows 37 to 52 its two reviews.
+- The change is a scripted stage on the routed top of release 1.1 (`make eco-top`,
+  `flow/eco_beam_disable.tcl`). `scripts/eco_nets.py` finds the nets it connects to by their
+  function in the release 1.1 netlist, the stage takes the nearest free spares, stitches the
+  eight new flops into the top's chain 1 and routes the touched nets again (run E1).
+- The RTL, testbench and model changes are the patches `eco/rtl.patch`, `eco/tb.patch` and
+  `eco/model.patch`, which make applies to a copy in `build/eco/src`. `rtl/`, `tb/` and
+  `constraints/` are those of release 1.1, as locked.
+- `signoff/sic_top_eco.toml` signs off the ECO top under the locked limits of the top, with a
+  `[frozen]` table against the release 1.1 layout and goals of 0 cells added, removed, moved and
+  resized.
+
+Before and after, as sign-off and the own scripts read them:
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Top setup / hold, functional, SS / FF | +35.8 / +7.6 ps (S11) | +35.8 / +7.0 ps (S13) |
+| Top setup / hold, shift, SS / FF | +2,487.0 / +8.5 ps (S11) | +2,486.9 / +8.3 ps (S13) |
+| Flat, functional: setup at SS / hold at FF | +15.3 / +8.1 ps (F6) | +15.3 / +8.1 ps (F7) |
+| Flat, shift: hold at SS / FF | +17.4 / +8.1 ps (F6) | +17.4 / +8.1 ps (F7) |
+| North port groups over budget, worst instance | 449.7, 401.9, 385.2, 343.9 ps (F6) | 450.4, 402.6, 385.9, 344.6 ps (F7) |
+| Top cells placed, cell area | 42,444, 6,690.2 um2 (S11) | 42,444, 6,690.2 um2 (S13) |
+| Registers at the top | 8,055 | 8,063 |
+| Spare cells used / left | 0 / 507 | 75 / 432 (E1) |
+| Nets routed again by the ECO | | 765 of which 139 touched (S13, E1) |
+| Power at TT, top with its six partitions | 222.14 mW (S11) | 222.15 mW (S13) |
+| Static IR drop of the top | 0.65% (S11) | 0.65% (S13) |
+| Top's scan chain 1 | 2,014 flops | 2,022 flops |
+
+Spare cells left, of 39 of each kind (78 NAND2 and NOR2): NAND2 64, NOR2 59, AOI21 38, OAI21 33,
+XOR2 39, AO22 31, INVx2 38, INVx4 33, BUFx2 31, BUFx4 35, SDFHx1 31 (run E1; integration notes,
+'Spare cells', gives them by group).
+
+Release 1.2 is commit 9dea135, tagged `v1.2`. Its release run, `make NUM_CORES=8 signoff
+SIGNOFF_FLAGS=--release` from a clean clone, was made on commit 83e554c, whose flow and RTL are
+the same and whose bench lacks only the correction of the workload's gap check (run S14, 195
+minutes); run S15 made the bench, coverage, mutants and gate-level checks of the ECO top on
+9dea135 (bench 15 of 15, coverage 99.7% of lines and 99.0% of branches, mutants 29 of 30 and 20
+of 20, gate runs 24 of 24). CI on commit c1dc828 passed (run CI10). The figures of this release
+come from the layouts of that flow (runs E1, S13, F7, S14). Release 1.1 stays buildable: from commit 4cfe7dc (tag `v1.1`), and in this
+release's make, whose flow builds the release 1.1 top unchanged as the ECO's start and signs
+it off before the ECO top. Release 1.0 stays buildable from commit 16e8f0b (tag `v1.0`).
 
 ## Release 1.1
 
@@ -77,18 +133,20 @@ notes are `doc/handoff.rst`.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. The figures are those of
-release 1.1; `runs/s10_s11_gated_signoff.rst` sets them against release 1.0.
+Each figure names the run that made it; the records are in `runs/`. The top's figures are those
+of the ECO top of release 1.2 where a row says so, the rest those of release 1.1;
+`runs/s10_s11_gated_signoff.rst` sets release 1.1 against release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +21.7 ps setup, +3.7 ps hold (sign-off) | S10 |
 | | | top +35.8 ps setup, +7.6 ps hold (sign-off, partitions by their views) | S11 |
-| Flat timing, all six instances, extracted, functional mode | meets | +15.3 ps setup at SS, +8.1 ps hold at FF | F6 |
-| Flat timing, shift mode | meets | +17.4 ps hold at SS, +8.1 ps at FF, the forwarded clock described as a generated clock | F6 |
-| Port budgets, one set for all six instances | top within them | 8 of 12 groups; beam inputs 449.7 of 400 ps, beam outputs 401.9 of 400, residual inputs 385.2 of 330, residual outputs 343.9 of 330 (listed) | P16, F6 |
+| | | ECO top +35.8 ps setup, +7.0 ps hold | S13 |
+| Flat timing, all six instances, extracted, functional mode | meets | +15.3 ps setup at SS, +8.1 ps hold at FF, with the release 1.1 top and with the ECO top | F6, F7 |
+| Flat timing, shift mode | meets | +17.4 ps hold at SS, +8.1 ps at FF, the forwarded clock described as a generated clock, with both tops | F6, F7 |
+| Port budgets, one set for all six instances | top within them | 8 of 12 groups; beam inputs 449.7 of 400 ps, beam outputs 401.9 of 400, residual inputs 385.2 of 330, residual outputs 343.9 of 330 (listed); with the ECO top 450.4, 402.6, 385.9 and 344.6 ps | P16, F6, F7 |
 | Port budgets rebudgeted once from the first flat run | one table | 4 of 12 port groups raised; table in `doc/plan.rst` and `runs/` | F1, F2 |
-| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.15 mW (SRAMs 27.43 mW of it); top with its six partitions 222.14 mW | S10, S11 |
+| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.15 mW (SRAMs 27.43 mW of it); top with its six partitions 222.14 mW, ECO top 222.15 mW | S10, S11, S13 |
 | SRAM clock gating | each SRAM clocked only on its accesses | enable duty 7.93% over the workload; every gated pulse on an enabled edge | D1, `make sram-duty` |
 | SRAM clocks and their paths | read and hold slack | clocks 11 to 27 ps after the registers' mean at SS; read slack at least 21.1 ps, input hold at least 8.2 ps; 1,611 hold buffers (2,399 in 1.0) | G1, `make sram-paths` |
 | Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`) | S10, S11 |
@@ -103,13 +161,14 @@ release 1.1; `runs/s10_s11_gated_signoff.rst` sets them against release 1.0.
 | Partition registers against the top's | within 5% of the period | +1.5 to +6.0 ps at SS, up to +14.6 ps at FF; top insertion 399 to 426 ps at SS, partition 244 to 287 ps | `make clock-report` |
 | Router violations, unrouted nets | none | 0 and 0 at both levels | S10, S11 |
 | DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S10, S11 |
-| Equivalence of the final netlist with the RTL | proved | proved at both levels | `make equivalence` |
+| Equivalence of the final netlist with the RTL | proved | proved at both levels, and the ECO top's netlist against the patched RTL | `make equivalence`, E1 |
 | Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed; the top's check left 368 of 25,596 compare points (the estimator's multiplier products) on 20,000 random cycles rather than a proof, as release 1.0 left 374 (run R2), which the equivalence proof of the whole netlist covers | S10, S11 |
-| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 98.9% | S10, S11 |
-| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100% | S10, S11 |
-| Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; all 52 shift through the final netlists | `make scan-shift` |
+| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 98.9%, ECO top 99.7% and 99.0% | S10, S11, S15 |
+| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100%; ECO top 96.7% and 100% | S10, S11, S15 |
+| Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; all 52 shift through the final netlists, the ECO top's too (chain 1 of 2,022 flops) | `make scan-shift`, `make eco-scan-shift` |
 | Control outputs after reset from X | known | known from reset cycle 7 of 16 | `make reset-x` |
-| Spare cells | about 1% of cell area | 46 groups (0.94%) in the partition, 39 (0.96%) at the top | P17 |
+| Spare cells | about 1% of cell area | 46 groups (0.94%) in the partition, 39 (0.96%) at the top; the ECO used 75 of the top's 507 | P17, E1 |
+| BEAM_DISABLE as a metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; ports, placement, base layers, pins, outline, clock tree and M8, M9 kept; 765 nets rerouted | S13 |
 | Cells, partition (planned 42,000, lock 84,000) | | 46,091 synthesized, 52,484 placed and routed; by unit in Plan, 'Sizes' | S10 |
 | Cells, top of its own (planned 30,000, lock 60,000) | | 35,206 synthesized (sign-off's count), 42,444 placed and routed; 310,845 at all levels | S11 |
 | Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench (packet_cycles 742 and 1,082 against 746 and 1,088) and synthesize to 38,340 and 29,413 partition cells with the clock met by synthesis' estimate, not laid out | L3, L4 |
@@ -123,9 +182,11 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: both levels through detailed route, the ECO stage and GDS; the floorplan, Vt, placed and routed slack checks (negative slack, router violations and unrouted nets fail unless `signoff/pending` lists them); `signoff --early` on each placed level; the bench, coverage and mutants through `signoff`; equivalence of each final netlist with the RTL; the scan shift through every chain and the four-state reset run. Each own check has a run that must fail on a bad input. |
-| `make signoff` | Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of the partition and then the top (`SIGNOFF_FLAGS=--release` for the release bars), and the own scripts: checks, routed checks, equivalence, scan shift, reset run, SRAM paths and duty, flat timing with its checks, clock report, IR shares, hand-off, risks and the fault runs. |
+| `make ci` | The test command: both levels through detailed route, the ECO stage and GDS, then the release 1.2 ECO through detailed route with its proof, patched bench and checks; the floorplan, Vt, placed and routed slack checks (negative slack, router violations and unrouted nets fail unless `signoff/pending` lists them); `signoff --early` on each placed level; the bench, coverage and mutants through `signoff`; equivalence of each final netlist with the RTL; the scan shift through every chain and the four-state reset run. Each own check has a run that must fail on a bad input. |
+| `make signoff` | Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of the partition, the release 1.1 top and then the ECO top (`SIGNOFF_FLAGS=--release` for the release bars), and the own scripts: checks, routed checks, equivalence, scan shift, reset run, SRAM paths and duty, flat timing with its checks, clock report, IR shares, hand-off, risks and the fault runs. |
 | `make gds-sic_top` | Both levels to GDS, with the partition's views in between |
+| `make eco-top`, `make eco-gds` | The release 1.2 ECO on the routed top of release 1.1, and its GDS, in `build/sic_top_eco/` |
+| `make eco-equivalence`, `make eco-bench`, `make eco-flat` | The ECO's proof against the patched RTL, the patched bench through `signoff`, and flat timing of the ECO top |
 | `make sram-duty`, `make sram-paths` | Each SRAM's enable duty and gated clock pulses in the workload run; each SRAM's clock arrival, read and hold slack and gate cell at a layout stage (`SRAM_STAGE`, default the final one) |
 | `make flat` | Flat timing of both levels in both modes at SS and FF, the budget table, the budget-use check and the views comparison |
 | `make handoff` | The hand-off views of both levels with their manifest; `make handoff-views` copies the committed ones to `views/` |
@@ -165,7 +226,8 @@ cells, the two gates of each bank more.
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions for the sign-off command |
 | `doc/` | Plan, interface specification, integration notes and design review |
-| `views/` | Generated hand-off views of the partition and the scan chains of both levels |
+| `views/` | Generated hand-off views of the partition and the scan chains of both levels and of the ECO top |
+| `eco/` | The patches of release 1.2 (RTL, testbench, model), their fault patches, and the make include of the ECO's steps |
 | `runs/` | Run table and records, and `signoff.csv` that the sign-off runs recorded |
 | `tools/` | Everything that names a particular tool |
 
@@ -174,12 +236,31 @@ cells, the two gates of each bank more.
 - `signoff/pending` lists the project's own open items; the sign-off command has none open.
   - Four north port groups use more time outside the partition than their budgets leave in
     the worst instance: beam inputs 449.7 of 400 ps, beam outputs 401.9 of 400 ps, residual
-    inputs 385.2 of 330 ps and residual outputs 343.9 of 330 ps (run F6). The first, third and
-    fourth stay after three attempts (run P16), and the beam outputs, 398.0 ps in release 1.0,
-    moved with the rebuilt top. Flat timing meets there.
+    inputs 385.2 of 330 ps and residual outputs 343.9 of 330 ps (run F6), and 450.4, 402.6,
+    385.9 and 344.6 ps with the ECO top of release 1.2 (run F7). The first, third and fourth
+    stay after three attempts (run P16), and the beam outputs, 398.0 ps in release 1.0, moved
+    with the rebuilt top. Flat timing meets there.
   - The placed top, on ideal clocks, misses setup by 15.9 ps in the joint estimator's Doppler
     products, which the tree, the repairs and the ECO close: the routed top meets with
     +31.3 ps (runs G1, S11).
+- Release 1.2 has no single passing release run: S14 on 83e554c failed the ECO top's gate-level
+  workload check, corrected in 9dea135 and passed there in S15.
+- The bench does not catch an in-progress packet that follows a write made during it (a fault
+  whose sums and BEAM_PARAM take the live register); a case with a write in the middle of an
+  exact packet that does catch it was made but not taken into this release.
+- BEAM_DISABLE (run B10): the workload's writes of 0 did not catch the fault of a hold on
+  every write, which only the sweep in `beam_disable` catches; under the fault without the
+  start hold that run stops at its failure limit before the case of a beam that joins
+  unchecked, whose own message was seen only in a scratch copy; the sweep met the fourth and
+  fifth edges after a write on one clock parity only; a drop's use of the old set on those
+  edges cannot be seen at the ports and is not checked. The patched bench takes about 11 CPU
+  seconds more than the released one.
+- A disabled beam whose samples stop falls behind the others in its committed count and must
+  stay disabled until a core reset (Interface, 'Beam disable'); nothing in the hardware
+  enforces it.
+- Few spare cells are left around the register file and the scheduler after the ECO (integration
+  notes, 'Spare cells'); a further change of the control logic there would take cells from
+  groups 30 to 60 um away.
 - The kit's 256x64 SRAM has no layout, so it stands in the partition's GDS as its LEF view, and
   its Liberty is typical only (derated by 10%); figures that rest on it are estimates. ASAP7 has
   no LVS deck, so LVS traces metal to the cells' pins without extracting devices, and the DRC
