@@ -15,6 +15,8 @@ module register_file (
   // CONTROL
   output logic         enable,
   output logic [19:0]  wait_limit,
+  output logic [5:0]   beam_disable,
+  output logic         beam_disable_settling,
 
   // STATUS
   input  logic [4:0]   queue_level,
@@ -44,6 +46,7 @@ module register_file (
   localparam logic [9:0]  ADDRESS_COUNTER = 10'h004;    // six counters from here
   localparam logic [9:0]  ADDRESS_LAST_TAG = 10'h00A;
   localparam logic [9:0]  ADDRESS_FINE_STEP = 10'h00B;
+  localparam logic [9:0]  ADDRESS_BEAM_DISABLE = 10'h00C;
   localparam logic [9:0]  ADDRESS_BEAM_PARAM = 10'h010; // six beams from here
   localparam logic [9:0]  ADDRESS_ID = 10'h03F;
   localparam logic [31:0] BLOCK_ID = 32'h51C0_0001;
@@ -55,6 +58,11 @@ module register_file (
   logic [31:0] read_data_q;
   logic        enable_q;
   logic [19:0] wait_limit_q;
+  logic [5:0]  beam_disable_q;
+  logic        disable_read_q;           // the last access was to BEAM_DISABLE
+  logic        disable_write;
+  logic        disable_hold;             // a write while some beam is disabled
+  logic        no_hold_q;                // no such write in the last cycle
   logic [5:0]  win_full_q;
   logic        partition_busy_q;
   logic        saturated_q;
@@ -84,6 +92,7 @@ module register_file (
     if (!rst_n) begin
       enable_q <= 1'b0;
       wait_limit_q <= 20'h10000;
+      beam_disable_q <= '0;
     end else begin
       if (write_access && request_address == ADDRESS_CTRL && request_strobe[0]) begin
         enable_q <= request_data[0];
@@ -99,8 +108,29 @@ module register_file (
           wait_limit_q[19:16] <= request_data[19:16];
         end
       end
+      if (disable_write) begin
+        beam_disable_q <= request_data[5:0];
+      end
     end
   end
+
+  // BEAM_DISABLE WRITE
+  // A write can enable a beam only while some bit is set. Such a write holds
+  // back the scheduler's start in its own cycle and the next, while the
+  // window flags may still leave that beam out. With every bit 0 nothing is
+  // held, so the timing stays that of release 1.1.
+  assign disable_write = write_access && request_address == ADDRESS_BEAM_DISABLE && request_strobe[0];
+  assign disable_hold = disable_write && beam_disable_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      no_hold_q <= 1'b1;
+    end else begin
+      no_hold_q <= !disable_hold;
+    end
+  end
+
+  assign beam_disable_settling = disable_hold | !no_hold_q;
 
   // SECOND RETURN STAGE
   always_ff @(posedge clk) begin
@@ -192,9 +222,21 @@ module register_file (
     end
   end
 
+  // BEAM_DISABLE joins the read data after its register, which reads 0 at
+  // that word, because the path into the register has no time for another
+  // gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      disable_read_q <= 1'b0;
+    end else if (access) begin
+      disable_read_q <= request_address == ADDRESS_BEAM_DISABLE;
+    end
+  end
+
   assign acknowledge = acknowledge_q;
-  assign read_data = read_data_q;
+  assign read_data = read_data_q | {26'b0, beam_disable_q & {6{disable_read_q}}};
   assign enable = enable_q;
   assign wait_limit = wait_limit_q;
+  assign beam_disable = beam_disable_q;
 
 endmodule

@@ -8,6 +8,8 @@ module scheduler #(
   // CONTROL
   input  logic         enable,
   input  logic [19:0]  wait_limit,
+  input  logic [5:0]   beam_disable,
+  input  logic         beam_disable_settling,
 
   // DESCRIPTOR QUEUE
   input  logic         head_valid,
@@ -77,6 +79,7 @@ module scheduler #(
 
   logic        candidate_valid_q;
   logic [5:0]  candidate_mask_q;
+  logic [5:0]  packet_beams;             // the mask less the disabled beams
   logic [15:0] candidate_offset_q;
   logic [11:0] candidate_length_q;
   logic [15:0] candidate_doppler_q;
@@ -176,6 +179,14 @@ module scheduler #(
 
   assign candidate_misaligned = candidate_offset_q[1:0] != 2'd0;
 
+  // Disabled beams leave the packet where its beams are used: the window
+  // checks, the pass commands and the estimate. The empty-mask check still
+  // reads the mask as sent, so a packet whose beams are all disabled takes
+  // its two replica streams. The window flags are two cycles behind the
+  // register, so a write that may enable a beam holds back the start for
+  // those two cycles.
+  assign packet_beams = candidate_mask_q & ~beam_disable;
+
   // DERIVED WORDS AND LIMITS
   // With L a multiple of 8, the last word is w0 + L/4, less one for an
   // aligned packet, and 1,024 - M is 1,018 - L/32 at four lanes, 1,018 - L/16
@@ -210,7 +221,7 @@ module scheduler #(
     .win_count       (win_count),
     .candidate_valid (derived_valid_q),
     .flush           (pop),
-    .mask            (candidate_mask_q),
+    .mask            (packet_beams),
     .first_word      (candidate_offset_q[15:2]),
     .last_word       (last_word_q),
     .evict_limit     (evict_limit_q),
@@ -252,7 +263,7 @@ module scheduler #(
       bad_q <= enable && derived_valid_q && descriptor_bad_q && !pop;
       stale_q <= checked && any_stale;
       timeout_q <= checked && !any_stale && !all_committed && timed_out_q;
-      start_ready_q <= checked && !any_stale && all_committed;
+      start_ready_q <= checked && !any_stale && all_committed && !beam_disable_settling;
     end
   end
 
@@ -494,7 +505,7 @@ module scheduler #(
 
   always_ff @(posedge clk) begin
     if (issue_estimate) begin
-      current_mask_q <= candidate_mask_q;
+      current_mask_q <= packet_beams;
       current_tag_q <= candidate_tag_q;
     end
   end
@@ -528,7 +539,7 @@ module scheduler #(
       cmd_valid_q <= '0;
       cmd_pass_q <= 1'b0;
     end else if (issue_estimate) begin
-      cmd_valid_q <= candidate_mask_q;
+      cmd_valid_q <= packet_beams;
       cmd_pass_q <= 1'b0;
     end else if (issue_cancel) begin
       cmd_valid_q <= current_mask_q;

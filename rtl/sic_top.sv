@@ -71,6 +71,8 @@ module sic_top (
   logic [4:0]    queue_level;
   logic          enable;
   logic [19:0]   wait_limit;
+  logic [5:0]    beam_disable;
+  logic          beam_disable_settling;
   logic          scheduler_busy;
 
   // REPLICA AND PASS COMMAND
@@ -206,6 +208,8 @@ module sic_top (
     .rst_n               (core_reset_n),
     .enable              (enable),
     .wait_limit          (wait_limit),
+    .beam_disable        (beam_disable),
+    .beam_disable_settling (beam_disable_settling),
     .head_valid          (head_valid),
     .head_data           (head_data),
     .pop                 (pop),
@@ -543,6 +547,8 @@ module sic_top (
     .read_data        (read_data),
     .enable           (enable),
     .wait_limit       (wait_limit),
+    .beam_disable     (beam_disable),
+    .beam_disable_settling (beam_disable_settling),
     .queue_level      (queue_level),
     .scheduler_busy   (scheduler_busy),
     .win_full         (return_win_full),
