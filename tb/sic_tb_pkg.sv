@@ -52,7 +52,7 @@ package sic_tb_pkg;
   localparam int HISTORY = 65536;            // bench records, kept as a ring of sample counts
   localparam int OFFSET_WRAP = 65536;        // the descriptor offset is modulo this
   localparam int NEVER = 32'h7FFF_FFFF;
-  localparam int MAX_PACKETS = 96;
+  localparam int MAX_PACKETS = 128;
   localparam int MAX_LENGTH = 2048;
   localparam int QUEUE_ENTRIES = 24;
   localparam int RESET_CYCLES = 16;
@@ -70,6 +70,7 @@ package sic_tb_pkg;
   localparam logic [11:0] REG_CNT_SAT = 12'h024;
   localparam logic [11:0] REG_LAST_TAG = 12'h028;
   localparam logic [11:0] REG_FINE_STEP = 12'h02C;
+  localparam logic [11:0] REG_BEAM_DISABLE = 12'h030;
   localparam logic [11:0] REG_BEAM_PARAM = 12'h040;
   localparam logic [11:0] REG_ID = 12'h0FC;
   localparam logic [31:0] ID_VALUE = 32'h51C0_0001;
@@ -79,6 +80,18 @@ package sic_tb_pkg;
   // the clear's write or later, and drops one accepted earlier (Interface,
   // 'Registers'). Negative values are before the write.
   localparam int CLEAR_KEEPS_FROM = -3;
+
+  // Edges of a scheduler decision on the head, counted from the edge that
+  // accepts a BEAM_DISABLE write on the AXI port. Decisions up to the third use
+  // the old set of beams and from the sixth on the new one. After a write made
+  // while some bit was set, no packet starts on the fourth or fifth
+  // (Interface, 'Beam disable').
+  localparam int DISABLE_OLD_UNTIL = 3;
+  localparam int DISABLE_NEW_FROM = 6;
+
+  // FINE_STEP of a packet whose masked beams are all disabled, at L = 1,024
+  // (Interface, 'Beam disable').
+  localparam logic [23:0] NO_BEAM_FINE_STEP_1024 = 24'h002381;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -127,6 +140,7 @@ package sic_tb_pkg;
   int packet_count;
   int pkt_tag[MAX_PACKETS];
   int pkt_mask[MAX_PACKETS];
+  int pkt_disabled[MAX_PACKETS];        // BEAM_DISABLE bits that the packet takes
   int pkt_offset[MAX_PACKETS];
   int pkt_length[MAX_PACKETS];
   int pkt_doppler[MAX_PACKETS];
@@ -267,6 +281,7 @@ package sic_tb_pkg;
     packet_count++;
     pkt_tag[id] = (8'h21 + 8'(id * 7)) & 8'hFF;
     pkt_mask[id] = mask;
+    pkt_disabled[id] = 0;
     pkt_offset[id] = offset;
     pkt_length[id] = length;
     pkt_doppler[id] = doppler;
@@ -335,6 +350,15 @@ package sic_tb_pkg;
     word[49:34] = 16'(pkt_doppler[id]);
     word[57:50] = 8'(pkt_tag[id]);
     return word;
+  endfunction
+
+  // Beams that the packet is processed in: its mask less the disabled beams.
+  function automatic int packet_beams(input int id);
+    return pkt_mask[id] & ~pkt_disabled[id] & 6'h3F;
+  endfunction
+
+  function automatic bit packet_has_beam(input int id, input int beam);
+    return ((packet_beams(id) >> beam) & 1) != 0;
   endfunction
 
   function automatic bit descriptor_valid(input int mask, input int length);

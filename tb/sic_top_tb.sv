@@ -174,6 +174,7 @@ module sic_top_tb;
   int axi_rise_cycle;
   int watchdog_cycles;
   string test_name;
+  string next_test;          // run after test_name in the same simulation, from +also
 
   initial begin
     cycle = 0;
@@ -458,7 +459,7 @@ module sic_top_tb;
     for (int beam = 0; beam < BEAMS; beam++) begin
       last_end = 0;
       for (int id = 0; id < packet_count; id++) begin
-        if (cancel_extent(id) > 0 && pkt_mask[id][beam] && pkt_inject_mask[id][beam]
+        if (cancel_extent(id) > 0 && packet_has_beam(id, beam) && pkt_inject_mask[id][beam]
             && pkt_offset[id] + pkt_length[id] > last_end) begin
           last_end = pkt_offset[id] + pkt_length[id];
         end
@@ -491,7 +492,7 @@ module sic_top_tb;
     end
     for (int id = 0; id < packet_count; id++) begin
       if (cancel_extent(id) > 0 && pkt_descriptor_cycle[id] >= 0
-          && pkt_beams_checked[id] != $countones(pkt_mask[id] & pkt_inject_mask[id])) begin
+          && pkt_beams_checked[id] != $countones(packet_beams(id) & pkt_inject_mask[id])) begin
         fail($sformatf("tag %0d: only %0d of its beams were checked", pkt_tag[id], pkt_beams_checked[id]));
       end
       if (pkt_descriptor_cycle[id] < 0) begin
@@ -562,8 +563,17 @@ module sic_top_tb;
     verdict();
   endtask
 
+  // With a test to follow, the verdict is left to the last test, which counts
+  // the failures of both.
   task automatic verdict();
     wait_cycles(4);
+    if (next_test != "") begin
+      $display("run %s finished at cycle %0d with %0d failures, run %s follows", test_name, cycle, error_count,
+               next_test);
+      test_name = next_test;
+      next_test = "";
+      return;
+    end
     if (error_count == 0) begin
       $display("run %s finished at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
@@ -682,6 +692,35 @@ module sic_top_tb;
   // Each sample lies in about three packets. A beam keeps one amplitude within
   // 25% for all of them, because a packet much weaker than its neighbours is
   // limited by their cross-correlation and not by the design.
+  int zero_writes;
+  bit zero_writes_done;
+
+  // Every packet after a cancelled one must start the same number of cycles
+  // after its last cancel beat as the others of the same pair of alignments.
+  // Interface gives only a least gap, and the scheduler's gap follows both the
+  // cancelled packet's offset mod 4 and the next one's.
+  task automatic check_zero_write_gaps(input int ids[10]);
+    int least[4];
+    int gap;
+    int pair;
+    least = '{NEVER, NEVER, NEVER, NEVER};
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 1; k < 10; k++) begin
+        gap = pkt_estimate_first[ids[k]] - pkt_cancel_last[ids[k - 1]];
+        pair = 2 * int'(pkt_offset[ids[k - 1]] % 4 != 0) + int'(pkt_offset[ids[k]] % 4 != 0);
+        if (pass == 0 && gap < least[pair]) begin
+          least[pair] = gap;
+        end
+        if (pass == 1 && gap != least[pair]) begin
+          fail($sformatf("tag %0d: first estimate beat %0d cycles after the last cancel beat, %0d for other packets of its alignments, with %0d writes of 0 to BEAM_DISABLE",
+                         pkt_tag[ids[k]], gap, least[pair], zero_writes));
+        end
+      end
+    end
+    $display("BEAM_DISABLE written 0 %0d times in the workload: %0d, %0d, %0d and %0d cycles from the last cancel beat to the next packet",
+             zero_writes, least[0], least[1], least[2], least[3]);
+  endtask
+
   task automatic test_workload();
     int ids[10];
     int first_word;
@@ -690,6 +729,8 @@ module sic_top_tb;
     int start_count[BEAMS];
     real level[BEAMS];
     start_run();
+    zero_writes = 0;
+    zero_writes_done = 0;
     first_word = 40;
     for (int beam = 0; beam < BEAMS; beam++) begin
       level[beam] = random_real(4.0, 20.0);
@@ -707,7 +748,26 @@ module sic_top_tb;
       start_count[beam] = sent_count[beam];
     end
     start = cycle;
+
+    // BEAM_DISABLE written 0 while it holds 0 must leave the packets' timing alone
+    fork
+      begin
+        while (pkt_estimate_first[ids[2]] < 0) begin
+          wait_cycles(1);
+        end
+        while (!pkt_streams_done[ids[7]] && cycle < watchdog_cycles) begin
+          reg_write(REG_BEAM_DISABLE, 32'h0);
+          zero_writes++;
+          wait_cycles(random_range(0, 5));
+        end
+        zero_writes_done = 1;
+      end
+    join_none
     wait_streams(ids[9], 20000);
+    while (!zero_writes_done) begin
+      wait_cycles(1);
+    end
+    check_zero_write_gaps(ids);
 
     // No packet comes near eviction here, so no hold applies and every beam
     // takes a sample every 4 cycles while the passes run.
@@ -1163,7 +1223,7 @@ module sic_top_tb;
 
   // Reset values, register access rules and a full descriptor queue.
   task automatic test_registers();
-    logic [11:0] unmapped[8] = '{12'h00C, 12'h030, 12'h03C, 12'h058, 12'h0F8, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] unmapped[8] = '{12'h00C, 12'h034, 12'h03C, 12'h058, 12'h0F8, 12'h100, 12'h7FC, 12'hFFC};
     logic [11:0] read_only[9] = '{REG_STATUS, REG_LAST_TAG, REG_FINE_STEP, 12'h040, 12'h044, 12'h048,
                                   12'h04C, 12'h050, REG_ID};
     logic [31:0] data;
@@ -1194,6 +1254,10 @@ module sic_top_tb;
     reg_write(REG_CTRL, 32'h0);
     expect_reg(REG_CTRL, 32'h0, 32'h1, "CTRL");
     reg_write(REG_WAIT_LIMIT, WAIT_LIMIT_RESET);
+    reg_write(REG_BEAM_DISABLE, 32'hFFFF_FFFF);
+    expect_reg(REG_BEAM_DISABLE, 32'h0000_003F, '1, "BEAM_DISABLE");
+    reg_write(REG_BEAM_DISABLE, 32'h0);
+    expect_reg(REG_BEAM_DISABLE, 32'h0, '1, "BEAM_DISABLE");
 
     // writes to read-only and unmapped addresses change nothing
     foreach (read_only[k]) begin
@@ -1206,7 +1270,9 @@ module sic_top_tb;
     check_reset_values("after writes to read-only and unmapped addresses");
 
     // a write and a read of one register offered together and apart
-    check_write_read_order();
+    check_write_read_order(REG_WAIT_LIMIT, 32'h000F_FFFF, WAIT_LIMIT_RESET);
+    check_write_read_order(REG_BEAM_DISABLE, 32'h0000_003F, 32'h0);
+    check_disable_decode();
 
     // responses held by the master
     u_axi.response_delay = 12;
@@ -1258,7 +1324,8 @@ module sic_top_tb;
   // The read is offered up to three AXI cycles before or after the write, with
   // prompt and with held responses. A read accepted with the write or before it
   // returns the old value, and one accepted after the write was answered the new.
-  task automatic check_write_read_order();
+  task automatic check_write_read_order(input logic [11:0] address, input logic [31:0] field,
+                                       input logic [31:0] restore);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] read_data;
@@ -1271,15 +1338,15 @@ module sic_top_tb;
     string label;
     together = 0;
     trials = 0;
-    old_value = 32'h0000_BEEF;
-    reg_write(REG_WAIT_LIMIT, old_value);
+    old_value = 32'h0000_BEEF & field;
+    reg_write(address, old_value);
     for (int delay = 0; delay <= 12; delay += 12) begin
       u_axi.response_delay = delay;
       for (int lag = -3; lag <= 3; lag++) begin
-        new_value = 32'h0002_0000 | 32'((delay + 1) * 16 + lag + 4);
-        label = $sformatf("write and read of WAIT_LIMIT, read %0d AXI cycles after the write, responses held %0d",
+        new_value = (32'h0002_0000 | 32'((delay + 1) * 16 + lag + 4)) & field;
+        label = $sformatf("write and read of %h, read %0d AXI cycles after the write, responses held %0d", address,
                           lag, delay);
-        u_axi.write_and_read(REG_WAIT_LIMIT, new_value, lag, write_response, read_data, read_response, completed,
+        u_axi.write_and_read(address, new_value, lag, write_response, read_data, read_response, completed,
                              same_cycle);
         trials++;
         together += same_cycle;
@@ -1296,13 +1363,64 @@ module sic_top_tb;
         end else if (read_data !== old_value && read_data !== new_value) begin
           fail($sformatf("%s: read %h, neither %h nor %h", label, read_data, old_value, new_value));
         end
-        expect_reg(REG_WAIT_LIMIT, new_value, '1, {label, ": WAIT_LIMIT afterwards"});
+        expect_reg(address, new_value, '1, {label, ": the register afterwards"});
         old_value = new_value;
       end
     end
     u_axi.response_delay = 0;
-    $display("write and read of one register accepted on one AXI edge in %0d of %0d trials", together, trials);
-    reg_write(REG_WAIT_LIMIT, WAIT_LIMIT_RESET);
+    $display("write and read of %h accepted on one AXI edge in %0d of %0d trials", address, together, trials);
+    if (together == 0) begin
+      fail($sformatf("bench: no write and read of %h were accepted on one AXI edge", address));
+    end
+    reg_write(address, restore);
+  endtask
+
+  // BEAM_DISABLE decode: every strobe pattern, address bits 1:0, words that
+  // must not alias to it, and reads of other registers right after it.
+  task automatic check_disable_decode();
+    logic [11:0] apart[3] = '{12'h034, 12'h070, 12'h830};
+    logic [11:0] after[8] = '{REG_CTRL, REG_WAIT_LIMIT, REG_CNT_DONE, REG_LAST_TAG, REG_ID, 12'h034, 12'h070, 12'h830};
+    logic [31:0] after_value[8] = '{32'h0, WAIT_LIMIT_RESET, 32'h0, 32'h0, ID_VALUE, 32'h0, 32'h0, 32'h0};
+    logic [31:0] expected;
+    logic [31:0] data;
+    reg_write(REG_BEAM_DISABLE, 32'h0);
+    expected = 32'h0;
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      data = {4{8'hC0 | 8'((11 * strobe + 5) % 64)}};
+      u_axi.write_strobe = 4'(strobe);
+      reg_write(REG_BEAM_DISABLE, data);
+      u_axi.write_strobe = 4'hF;
+      if (strobe % 2 == 1) begin
+        expected = data & 32'h3F;
+      end
+      expect_reg(REG_BEAM_DISABLE, expected, '1, $sformatf("BEAM_DISABLE after a write of %h with strobes %b", data,
+                                                            4'(strobe)));
+    end
+
+    // byte addresses of the word
+    for (int low = 1; low < 4; low++) begin
+      reg_write(REG_BEAM_DISABLE + 12'(low), 32'(low * 9));
+      expect_reg(REG_BEAM_DISABLE + 12'((low + 1) % 4), 32'(low * 9), '1,
+                 $sformatf("BEAM_DISABLE at %h after a write to %h", REG_BEAM_DISABLE + 12'((low + 1) % 4),
+                           REG_BEAM_DISABLE + 12'(low)));
+    end
+
+    // neighbouring and aliased words
+    reg_write(REG_BEAM_DISABLE, 32'h2A);
+    foreach (apart[k]) begin
+      expect_reg(apart[k], 32'h0, '1, $sformatf("unmapped %h with BEAM_DISABLE 2A", apart[k]));
+      reg_write(apart[k], 32'hFFFF_FFD5);
+      expect_reg(REG_BEAM_DISABLE, 32'h2A, '1, $sformatf("BEAM_DISABLE after a write to %h", apart[k]));
+      expect_reg(apart[k], 32'h0, '1, $sformatf("unmapped %h after a write to it", apart[k]));
+    end
+
+    // the read-back belongs to the read of BEAM_DISABLE alone
+    reg_write(REG_BEAM_DISABLE, 32'h3F);
+    foreach (after[k]) begin
+      expect_reg(REG_BEAM_DISABLE, 32'h3F, '1, "BEAM_DISABLE before a read of another register");
+      expect_reg(after[k], after_value[k], '1, $sformatf("%h read right after BEAM_DISABLE 3F", after[k]));
+    end
+    reg_write(REG_BEAM_DISABLE, 32'h0);
   endtask
 
   // The malformed descriptor is moved one cycle a trial across the clear, with
@@ -1698,6 +1816,789 @@ module sic_top_tb;
     finish_run(1);
   endtask
 
+  // BEAM DISABLE
+  // Register, queue and window cases of BEAM_DISABLE (Interface, 'Beam disable').
+  // The bench gives each packet the bits that it must take in pkt_disabled, so
+  // a disabled beam's samples must come out unchanged and its sums count for
+  // nothing in the depth check.
+  int disable_free;          // first sample that no beam disable packet uses
+  int start_reference;       // clk cycles from acceptance to the first estimate beat, all beams committed
+  int no_beam_start;         // clk cycles from acceptance to the start of a packet of no beams
+
+  task automatic set_disable(input logic [31:0] value);
+    reg_write(REG_BEAM_DISABLE, value);
+    note($sformatf("BEAM_DISABLE written %h, accepted on edge %0d", value, u_axi.write_accept_cycle));
+  endtask
+
+  task automatic wait_accepted(input int id, input int limit);
+    int waited;
+    waited = 0;
+    while (pkt_descriptor_cycle[id] < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("descriptor of tag %0d not accepted within %0d cycles", pkt_tag[id], limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_beam_sent(input int beam, input int count);
+    int waited;
+    waited = 0;
+    while (sent_count[beam] < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("beam %0d did not reach %0d input samples (%0d)", beam, count, sent_count[beam]));
+        return;
+      end
+    end
+  endtask
+
+  // Outcome that LAST_TAG gives with the packet's tag, or -1 when the tag never shows.
+  task automatic read_outcome(input int id, input int limit, output int outcome);
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    outcome = -1;
+    while (cycle - start <= limit) begin
+      reg_read(REG_LAST_TAG, data);
+      if (data[7:0] === 8'(pkt_tag[id])) begin
+        outcome = int'(data[9:8]);
+        return;
+      end
+    end
+  endtask
+
+  function automatic int start_delay(input int id);
+    return pkt_estimate_first[id] - pkt_descriptor_cycle[id];
+  endfunction
+
+  // After a time with no pass, a packet starts on the edge before rep_ready
+  // rises for it. The source offers its first beat from the descriptor on, so
+  // the beat is taken on the edge after that rise.
+  function automatic int start_edge(input int id);
+    return pkt_estimate_first[id] - 2;
+  endfunction
+
+  // A packet whose windows were not all usable must start as promptly as one
+  // whose beams are all committed.
+  function automatic void check_start(input int id, input string label);
+    if (pkt_estimate_first[id] < 0 || pkt_descriptor_cycle[id] < 0) begin
+      fail($sformatf("tag %0d (%s): never started", pkt_tag[id], label));
+    end else if (start_reference >= 0 && start_delay(id) > start_reference) begin
+      fail($sformatf("tag %0d (%s): first estimate beat %0d cycles after its descriptor, %0d with every beam committed",
+                     pkt_tag[id], label, start_delay(id), start_reference));
+    end
+  endfunction
+
+  // A clean packet in the beams of inject_mask, with its gains and phases at random.
+  function automatic int plan_clean(input int mask, input int offset, input int length, input int inject_mask);
+    int id;
+    clean_packets = 1;
+    id = new_packet(mask, offset, length, random_range(-4000, 4000), random_real(-0.1, 0.1));
+    clean_packets = 0;
+    set_random_beams(id, inject_mask, 8.0, 120.0);
+    return id;
+  endfunction
+
+  // Offsets for the next packets, ahead of every beam.
+  function automatic int free_offset(input int ahead);
+    int offset;
+    offset = 4 * ((most_sent() + ahead + 3) / 4);
+    return offset > disable_free ? offset : disable_free;
+  endfunction
+
+  // BEAM_PARAM of a clean packet's beam within the bounds of the depth run.
+  task automatic expect_beam_param(input int id, input int beam, input string label);
+    logic [31:0] data;
+    real expected;
+    real seen;
+    real difference;
+    reg_read(REG_BEAM_PARAM + 12'(4 * beam), data);
+    expected = 256.0 * pkt_amplitude[id][beam] / CORDIC_GAIN;
+    seen = real'(data[31:16]);
+    difference = real'(data[15:0]) / 65536.0 - (pkt_phase[id][beam] - $floor(pkt_phase[id][beam]));
+    difference = difference - $floor(difference + 0.5);
+    if (seen > expected * 1.05 + 2.0 || seen < expected * 0.95 - 2.0 || difference > 0.016 || difference < -0.016) begin
+      fail($sformatf("%s: BEAM_PARAM %0d reads %h, expected amplitude about %0d and phase about %.4f from tag %0d",
+                     label, beam, data, $rtoi(expected), pkt_phase[id][beam] - $floor(pkt_phase[id][beam]),
+                     pkt_tag[id]));
+    end
+  endtask
+
+  task automatic test_beam_disable();
+    int stale;
+    int held;
+    start_run();
+    watchdog_cycles = cycle + 100000;
+    background_level = 0;
+    start_reference = -1;
+    check_disable_register();
+
+    // Two packets near the start of the window wait until the beams have run
+    // almost a window past them, so they are placed now and queued later.
+    stale = plan_clean(6'h3F, 160, 128, 6'h3F);
+    pkt_disabled[stale] = 6'h20;
+    pkt_release_samples[stale] = 0;
+    u_beams.place_packet(stale);
+    held = plan(6'h1F, 304, 64, 6'h1F, 3.0, 30.0, 0.05);
+    pkt_disabled[held] = 6'h01;
+    pkt_cancel_delay[held] = 1500;
+    pkt_release_mask[held] = 6'h1E;
+    pkt_release_samples[held] = 4 * (304 / 4 + 1005);
+    u_beams.place_packet(held);
+    disable_free = 384;
+    for (int beam = 0; beam < 5; beam++) begin
+      beam_stop_at[beam] = 4 * (160 / 4 + 980);
+    end
+
+    check_disable_queue();
+    check_all_disabled();
+    check_disabled_uncommitted();
+    check_disable_boundary();
+    check_disabled_stale(stale);
+    check_disabled_hold(held);
+    sweep_write_at_ready(1, -1, 32'h0, 32'h0);
+    sweep_write_at_ready(1, 2, 32'h04, 32'h0);
+    beam_stop_at[2] = NEVER;
+    check_no_beam_replica_errors();
+    finish_run(1);
+  endtask
+
+  // Reset value, read-back, strobes and both resets.
+  task automatic check_disable_register();
+    expect_reg(REG_BEAM_DISABLE, 32'h0, '1, "BEAM_DISABLE after reset");
+    reg_write(REG_BEAM_DISABLE, 32'h0000_002A);
+    expect_reg(REG_BEAM_DISABLE, 32'h0000_002A, '1, "BEAM_DISABLE after a write of 2A");
+    reg_write(REG_BEAM_DISABLE, 32'hFFFF_FFD5);
+    expect_reg(REG_BEAM_DISABLE, 32'h0000_0015, '1, "BEAM_DISABLE after a write of FFFFFFD5");
+    reg_write(REG_BEAM_DISABLE, 32'hFFFF_FFC0);
+    expect_reg(REG_BEAM_DISABLE, 32'h0, '1, "BEAM_DISABLE after a write of FFFFFFC0");
+    reg_write(REG_BEAM_DISABLE, 32'h0000_003F);
+    expect_reg(REG_BEAM_DISABLE, 32'h0000_003F, '1, "BEAM_DISABLE after a write of 3F");
+
+    // only strobe bit 0 writes the register
+    u_axi.write_strobe = 4'b1110;
+    reg_write(REG_BEAM_DISABLE, 32'h0000_0000);
+    u_axi.write_strobe = 4'hF;
+    expect_reg(REG_BEAM_DISABLE, 32'h0000_003F, '1, "BEAM_DISABLE after a write of 0 with strobes 1110");
+    u_axi.write_strobe = 4'b0001;
+    reg_write(REG_BEAM_DISABLE, 32'hFFFF_FF12);
+    u_axi.write_strobe = 4'hF;
+    expect_reg(REG_BEAM_DISABLE, 32'h0000_0012, '1, "BEAM_DISABLE after a write of FFFFFF12 with strobes 0001");
+
+    // the AXI reset keeps it, the core reset clears it
+    pulse_resets(0, 1, RESET_CYCLES);
+    expect_reg(REG_BEAM_DISABLE, 32'h0000_0012, '1, "BEAM_DISABLE after an AXI reset");
+    pulse_resets(1, 0, RESET_CYCLES);
+    expect_reg(REG_BEAM_DISABLE, 32'h0, '1, "BEAM_DISABLE after a core reset");
+  endtask
+
+  // Writes that meet packets at the head of the queue and in progress. A
+  // packet takes the set that the register holds when it starts, so the packet
+  // at the head takes the new set, whether the scheduler is stopped or the
+  // packet waits for its windows. The packet in progress keeps the old set.
+  task automatic check_disable_queue();
+    logic [31:0] kept;
+    int loading;
+    int first;
+    int second;
+    int third;
+    int early;
+    int after_early;
+    int running;
+    int head;
+    int behind;
+    int after_write;
+    int next;
+
+    // BEAM_PARAM 0 from a packet of both beams
+    reg_write(REG_CTRL, 32'h1);
+    next = free_offset(64);
+    loading = plan_clean(6'h03, next, 128, 6'h03);
+    launch(loading);
+    wait_tag(loading, OUTCOME_DONE, 3000);
+    reg_read(REG_BEAM_PARAM, kept);
+    reg_write(REG_CTRL, 32'h0);
+
+    // scheduler stopped: the first descriptor is at the head, the second behind it
+    next = free_offset(64);
+    first = plan_clean(6'h03, next, 128, 6'h03);
+    second = plan_clean(6'h03, next + 144, 128, 6'h03);
+    third = plan_clean(6'h03, next + 288, 128, 6'h03);
+    for (int id = first; id <= third; id++) begin
+      pkt_disabled[id] = 6'h01;
+      pkt_release_hold[id] = 1;
+      launch(id);
+    end
+    disable_free = next + 432;
+    wait_sent(pkt_offset[third] + 128);
+    pkt_release_hold[first] = 0;
+    wait_accepted(first, 200);
+    wait_cycles(4);
+    pkt_release_hold[second] = 0;
+    wait_accepted(second, 200);
+    wait_cycles(4);
+    set_disable(32'h01);
+    pkt_release_hold[third] = 0;
+    wait_accepted(third, 200);
+    if (pkt_estimate_first[first] >= 0) begin
+      fail($sformatf("tag %0d started while CTRL.enable was 0", pkt_tag[first]));
+    end
+    reg_write(REG_CTRL, 32'h1);
+    wait_tag(third, OUTCOME_DONE, 3000);
+    expect_reg(REG_BEAM_PARAM, kept, '1, "BEAM_PARAM 0 after packets whose beam 0 was disabled at the head");
+    expect_beam_param(third, 1, "beam 1 enabled throughout");
+
+    // a descriptor waiting for its windows at the head
+    next = free_offset(100);
+    early = plan(6'h06, next, 256, 6'h06, 3.0, 30.0, 0.05);
+    after_early = plan(6'h06, next + 272, 128, 6'h06, 3.0, 30.0, 0.05);
+    pkt_disabled[early] = 6'h05;
+    pkt_disabled[after_early] = 6'h05;
+    pkt_release_samples[early] = 0;
+    pkt_release_hold[after_early] = 1;
+    launch(early);
+    launch(after_early);
+    disable_free = next + 400;
+    wait_accepted(early, 200);
+    wait_cycles(4);
+    if (sent_count[1] >= next + 256 || sent_count[2] >= next + 256) begin
+      fail($sformatf("bench: tag %0d was committed before BEAM_DISABLE was written", pkt_tag[early]));
+    end
+    set_disable(32'h05);
+    if (pkt_estimate_first[early] >= 0) begin
+      fail($sformatf("tag %0d started before its windows were committed", pkt_tag[early]));
+    end
+    pkt_release_hold[after_early] = 0;
+    wait_tag(after_early, OUTCOME_DONE, 6000);
+
+    // a packet in progress, one at the head and one behind it
+    next = free_offset(64);
+    running = plan_clean(6'h3F, next, 256, 6'h3F);
+    head = plan(6'h3F, next + 272, 64, 6'h3F, 3.0, 30.0, 0.05);
+    behind = plan(6'h3F, next + 352, 64, 6'h3F, 3.0, 30.0, 0.05);
+    after_write = plan(6'h3F, next + 432, 64, 6'h3F, 3.0, 30.0, 0.05);
+    pkt_disabled[running] = 6'h05;
+    pkt_disabled[head] = 6'h0A;
+    pkt_disabled[behind] = 6'h0A;
+    pkt_disabled[after_write] = 6'h0A;
+    for (int id = running; id <= after_write; id++) begin
+      pkt_release_hold[id] = 1;
+      launch(id);
+    end
+    disable_free = next + 512;
+    wait_sent(pkt_offset[after_write] + 64);
+    pkt_release_hold[running] = 0;
+    while (pkt_estimate_first[running] < 0 && cycle < watchdog_cycles) begin
+      wait_cycles(1);
+    end
+    pkt_release_hold[head] = 0;
+    wait_accepted(head, 200);
+    wait_cycles(4);
+    pkt_release_hold[behind] = 0;
+    wait_accepted(behind, 200);
+    wait_cycles(4);
+    set_disable(32'h0A);
+    if (pkt_cancel_last[running] >= 0) begin
+      fail($sformatf("bench: tag %0d finished before BEAM_DISABLE was answered", pkt_tag[running]));
+    end
+    pkt_release_hold[after_write] = 0;
+    wait_tag(after_write, OUTCOME_DONE, 3000);
+  endtask
+
+  // A packet whose masked beams are all disabled runs as a packet of no beams,
+  // and the next packet takes its own streams. A descriptor whose mask is empty
+  // as sent stays a descriptor error and takes no stream.
+  task automatic check_all_disabled();
+    logic [31:0] kept[BEAMS];
+    int far;
+    int in_window;
+    int normal;
+    int empty;
+    int last;
+    int short_cancel;
+    int short_estimate;
+    int after_errors;
+    int next;
+    int outcome;
+    set_disable(32'h0F);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      reg_read(REG_BEAM_PARAM + 12'(4 * beam), kept[beam]);
+    end
+
+    // far ahead of every window, so it must not wait
+    far = new_packet(6'h0F, 4 * ((most_sent() + 16000) / 4), 1024, random_range(-4000, 4000), 0.0);
+    pkt_disabled[far] = 6'h0F;
+    pkt_release_samples[far] = 0;
+    launch(far);
+    wait_accepted(far, 200);
+    read_outcome(far, 3000, outcome);
+    if (outcome != OUTCOME_DONE) begin
+      fail($sformatf("tag %0d with every masked beam disabled: LAST_TAG outcome %0d, expected %0d", pkt_tag[far],
+                     outcome, OUTCOME_DONE));
+    end
+    wait_streams(far, 3000);
+    expect_reg(REG_FINE_STEP, 32'(NO_BEAM_FINE_STEP_1024), 32'h00FF_FFFF, "FINE_STEP after a packet of no beams, L = 1,024");
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      expect_reg(REG_BEAM_PARAM + 12'(4 * beam), kept[beam], '1,
+                 $sformatf("BEAM_PARAM %0d after a packet of no beams", beam));
+    end
+    expect_reg(REG_CNT_DONE, expected_count(OUTCOME_DONE), '1, "CNT_DONE after a packet of no beams");
+    expect_reg(REG_CNT_DESC_ERR, 32'h0, '1, "CNT_DESC_ERR after a packet of no beams");
+
+    // in the window with its signal, then normal packets around an empty mask
+    next = free_offset(64);
+    in_window = plan(6'h0F, next, 64, 6'h0F, 3.0, 30.0, 0.05);
+    normal = plan(6'h30, next + 80, 128, 6'h30, 3.0, 30.0, 0.05);
+    empty = new_packet(6'h00, next + 224, 64, 0, 0.0);
+    last = plan(6'h11, next + 240, 64, 6'h11, 3.0, 30.0, 0.05);
+    pkt_disabled[in_window] = 6'h0F;
+    pkt_disabled[normal] = 6'h0F;
+    pkt_disabled[empty] = 6'h0F;
+    pkt_disabled[last] = 6'h0F;
+    pkt_outcome[empty] = OUTCOME_DESCRIPTOR;
+    pkt_release_samples[empty] = 0;
+    launch(in_window);
+    launch(normal);
+    launch(empty);
+    launch(last);
+    disable_free = next + 320;
+    wait_tag(in_window, OUTCOME_DONE, 6000);
+    wait_tag(normal, OUTCOME_DONE, 3000);
+    if (pkt_cancel_last[in_window] < pkt_descriptor_cycle[normal] - 8) begin
+      start_reference = start_delay(normal);
+      note($sformatf("tag %0d started %0d cycles after its descriptor", pkt_tag[normal], start_reference));
+    end else begin
+      fail($sformatf("bench: tag %0d was not accepted into an idle queue", pkt_tag[normal]));
+    end
+    check_start(far, "every masked beam disabled, far ahead of the windows");
+    no_beam_start = start_edge(far) - pkt_descriptor_cycle[far];
+    wait_tag(last, OUTCOME_DONE, 3000);
+    expect_reg(REG_CNT_DESC_ERR, 32'h1, '1, "CNT_DESC_ERR after an empty mask with beams disabled");
+
+    // replica errors: a short cancel stream of no beams, a short estimate
+    // stream with beams disabled, and a normal packet after them
+    next = free_offset(64);
+    short_cancel = plan(6'h0F, next, 64, 6'h0F, 3.0, 30.0, 0.05);
+    short_estimate = plan(6'h33, next + 80, 64, 6'h33, 3.0, 30.0, 0.05);
+    after_errors = plan(6'h30, next + 160, 64, 6'h30, 3.0, 30.0, 0.05);
+    pkt_fault[short_cancel] = FAULT_CANCEL_SHORT;
+    pkt_fault_beats[short_cancel] = 15;
+    pkt_fault[short_estimate] = FAULT_EARLY_LAST;
+    pkt_fault_beats[short_estimate] = 10;
+    for (int id = short_cancel; id <= after_errors; id++) begin
+      pkt_disabled[id] = 6'h0F;
+      pkt_outcome[id] = id == after_errors ? OUTCOME_DONE : OUTCOME_REPLICA;
+      launch(id);
+    end
+    disable_free = next + 240;
+    wait_tag(short_cancel, OUTCOME_REPLICA, 3000);
+    wait_tag(short_estimate, OUTCOME_REPLICA, 3000);
+    wait_tag(after_errors, OUTCOME_DONE, 3000);
+    expect_reg(REG_CNT_REP_ERR, 32'h2, '1, "CNT_REP_ERR after replica errors with beams disabled");
+    expect_reg(REG_CNT_DONE, expected_count(OUTCOME_DONE), '1, "CNT_DONE after replica errors with beams disabled");
+  endtask
+
+  // A disabled beam that never commits the packet neither delays nor drops it.
+  task automatic check_disabled_uncommitted();
+    int id;
+    int next;
+    next = free_offset(64);
+    id = plan(6'h3F, next, 128, 6'h3F, 3.0, 30.0, 0.05);
+    pkt_disabled[id] = 6'h10;
+    pkt_release_mask[id] = 6'h2F;
+    disable_free = next + 144;
+    beam_stop_at[4] = next + 96;
+    reg_write(REG_WAIT_LIMIT, 1000);
+    set_disable(32'h10);
+    launch(id);
+    wait_tag(id, OUTCOME_DONE, 3000);
+    if (sent_count[4] >= next + 128) begin
+      fail($sformatf("bench: beam 4 committed tag %0d", pkt_tag[id]));
+    end
+    check_start(id, "beam 4 disabled and never committed");
+    expect_reg(REG_CNT_TIMEOUT, 32'h0, '1, "CNT_TIMEOUT after a packet with beam 4 disabled and never committed");
+    beam_stop_at[4] = beam_stop_at[0];
+  endtask
+
+  // The edge of the decision against a BEAM_DISABLE write. Each trial moves
+  // the descriptor one cycle against the write. In the first two sweeps the
+  // descriptor lies far ahead of the windows and masks one beam, so with that
+  // beam in its set it waits, and without it it is a packet of no beams and
+  // starts at once. The first sweep disables the beam of a waiting packet, and
+  // the write must start it no earlier than the new set allows: on the sixth
+  // edge after the write when some bit was set before it. The second sweep
+  // enables the beam of a packet of no beams. A packet that would start by the
+  // third edge after the write must start then, and any later one must wait
+  // and time out. In the third sweep the write changes only beams outside the
+  // mask of a committed packet, which must start when it would without the
+  // write, unless some bit was set before it and that start falls on the
+  // fourth or fifth edge after it.
+  localparam int DISABLE_SWEEP_TRIALS = 15;
+
+  task automatic check_disable_boundary();
+    int apart[3][DISABLE_SWEEP_TRIALS];
+    int first_shift[3] = '{9, 12, 15};
+    int outcome;
+    int beam;
+    int other;
+    int far_offset;
+    int idle_offset;
+    int committed_start;
+    int others;
+    int old_bits;
+    int new_bits;
+    int id;
+    int write_edge;
+    int natural;
+    int started;
+    int earliest;
+    int latest;
+    int held;
+    int dones;
+    int timeouts;
+    string label;
+    far_offset = 4 * ((most_sent() + 16000) / 4);
+    idle_offset = free_offset(0);
+    disable_free = idle_offset + 80;
+    committed_start = start_reference - 2;
+    held = 0;
+    for (int direction = 0; direction < 3; direction++) begin
+      dones = 0;
+      timeouts = 0;
+      reg_write(REG_WAIT_LIMIT, direction == 1 ? 64 : 4000);
+      if (direction == 2) begin
+        wait_sent(idle_offset + 64);
+
+        // The delay of a committed packet depends on its context, so it is
+        // measured here on one that no write meets.
+        set_disable(32'h0);
+        id = new_packet(1 << 3, idle_offset, 64, random_range(-4000, 4000), 0.0);
+        pkt_release_samples[id] = 0;
+        wait_cycles(20);
+        @(posedge axi_clk_out);
+        wait_cycles(20 + first_shift[direction]);
+        descriptor_fifo.push_back(id);
+        wait_accepted(id, 100);
+        wait_tag(id, OUTCOME_DONE, 3000);
+        wait_streams(id, 3000);
+        committed_start = start_edge(id) - pkt_descriptor_cycle[id];
+      end
+      for (int trial = 0; trial < DISABLE_SWEEP_TRIALS; trial++) begin
+        beam = (trial + 3 * direction) % BEAMS;
+        other = (beam + 1 + trial % 5) % BEAMS;
+        others = trial % 2 == 0 && direction != 1 ? 0 : random_range(1, 63) & ~(1 << beam);
+        if (direction == 0) begin
+          old_bits = others;
+          new_bits = old_bits | (1 << beam);
+        end else if (direction == 1) begin
+          old_bits = others | (1 << beam);
+          new_bits = others;
+        end else begin
+          old_bits = others;
+          new_bits = old_bits ^ (1 << other);
+        end
+        id = new_packet(1 << beam, direction == 2 ? idle_offset : far_offset, 64, random_range(-4000, 4000), 0.0);
+        pkt_release_samples[id] = 0;
+        set_disable(old_bits);
+        wait_cycles(20);
+        @(posedge axi_clk_out);
+        fork
+          begin
+            wait_cycles(20);
+            set_disable(new_bits);
+          end
+          begin
+            wait_cycles(first_shift[direction] + trial);
+            descriptor_fifo.push_back(id);
+          end
+        join
+        wait_accepted(id, 100);
+        write_edge = u_axi.write_accept_cycle;
+        apart[direction][trial] = pkt_descriptor_cycle[id] - write_edge;
+        natural = pkt_descriptor_cycle[id] + (direction == 2 ? committed_start : no_beam_start) - write_edge;
+        pkt_disabled[id] = direction == 1 && natural <= DISABLE_OLD_UNTIL ? old_bits : new_bits;
+        pkt_outcome[id] = ((pkt_disabled[id] >> beam) & 1) != 0 || direction == 2 ? OUTCOME_DONE : OUTCOME_TIMEOUT;
+        read_outcome(id, 6000, outcome);
+        wait_streams(id, 6000);
+        started = outcome == OUTCOME_DONE ? start_edge(id) - write_edge : -1000;
+        label = $sformatf("tag %0d, beam %0d, a write of BEAM_DISABLE from %h to %h, descriptor accepted %0d edges after the write, start without the write %0d edges after it",
+                          pkt_tag[id], beam, old_bits, new_bits, apart[direction][trial], natural);
+        note($sformatf("%s: outcome %0d, started %0d edges after the write", label, outcome, started));
+        dones += outcome == OUTCOME_DONE;
+        timeouts += outcome == OUTCOME_TIMEOUT;
+
+        // edges on which the packet may start
+        earliest = natural;
+        latest = natural;
+        if (direction == 0) begin
+          earliest = old_bits != 0 ? DISABLE_NEW_FROM : DISABLE_OLD_UNTIL + 1;
+          earliest = natural > earliest ? natural : earliest;
+          latest = natural > DISABLE_NEW_FROM ? natural : DISABLE_NEW_FROM;
+        end else if (old_bits != 0 && natural > DISABLE_OLD_UNTIL && natural < DISABLE_NEW_FROM) begin
+          earliest = DISABLE_NEW_FROM;
+          latest = DISABLE_NEW_FROM;
+        end
+        held += old_bits != 0 && natural < DISABLE_NEW_FROM && (direction == 0 || natural > DISABLE_OLD_UNTIL);
+        if (outcome != pkt_outcome[id]) begin
+          fail($sformatf("%s: LAST_TAG outcome %0d, expected %0d", label, outcome, pkt_outcome[id]));
+        end else if (outcome == OUTCOME_DONE && (started < earliest || started > latest)) begin
+          fail($sformatf("%s: started %0d edges after the write, expected %0d to %0d", label, started, earliest,
+                         latest));
+        end
+        if (trial > 0 && apart[direction][trial] != apart[direction][trial - 1] + 1) begin
+          fail($sformatf("descriptor accepted %0d cycles after the BEAM_DISABLE write in one trial and %0d in the next",
+                         apart[direction][trial - 1], apart[direction][trial]));
+        end
+      end
+      if (direction == 1 && (dones == 0 || timeouts == 0)) begin
+        fail($sformatf("the sweep that enables a beam did not cross the write: %0d packets done and %0d timed out",
+                       dones, timeouts));
+      end
+    end
+    if (held == 0) begin
+      fail("no sweep met a start held back by a write made while some bit was set");
+    end
+    $display("BEAM_DISABLE write: a packet of no beams starts %0d edges after its descriptor and a committed one %0d, the sweeps met %0d held starts",
+             no_beam_start, committed_start, held);
+  endtask
+
+  // A disabled beam that has evicted the packet neither delays nor drops it,
+  // and its window still shows as filled.
+  task automatic check_disabled_stale(input int id);
+    logic [31:0] kept;
+    for (int beam = 0; beam < 5; beam++) begin
+      wait_beam_sent(beam, beam_stop_at[beam]);
+    end
+    wait_beam_sent(5, 4 * (pkt_offset[id] / 4 + 1040));
+    reg_write(REG_WAIT_LIMIT, 1000);
+    set_disable(32'h20);
+    expect_reg(REG_STATUS, 32'h0020_0000, 32'h003F_0000, "STATUS filled windows with beam 5 alone filled and disabled");
+    reg_read(REG_BEAM_PARAM + 12'(4 * 5), kept);
+    descriptor_fifo.push_back(id);
+    wait_tag(id, OUTCOME_DONE, 3000);
+    check_start(id, "beam 5 disabled and evicted");
+    expect_reg(REG_BEAM_PARAM + 12'(4 * 5), kept, '1, "BEAM_PARAM 5 after a packet with beam 5 disabled");
+    expect_reg(REG_CNT_STALE, 32'h0, '1, "CNT_STALE after a packet with beam 5 disabled and evicted");
+    for (int beam = 0; beam < 5; beam++) begin
+      beam_stop_at[beam] = NEVER;
+    end
+  endtask
+
+  // The masked beams hold their ingest while the cancel stream is late, and
+  // the disabled beam goes on.
+  task automatic check_disabled_hold(input int id);
+    int evicting;
+    set_disable(32'h01);
+    descriptor_fifo.push_back(id);
+    while (pkt_cancel_first[id] < 0 && cycle < watchdog_cycles) begin
+      wait_cycles(1);
+    end
+    evicting = 4 * (pkt_offset[id] / 4 + WINDOW_WORDS);
+    for (int beam = 1; beam < 5; beam++) begin
+      if (sent_count[beam] > evicting + 4) begin
+        fail($sformatf("beam %0d took %0d samples before the late cancel stream of tag %0d, past its eviction hold at %0d",
+                       beam, sent_count[beam], pkt_tag[id], evicting));
+      end
+    end
+    if (sent_count[0] < evicting + 200) begin
+      fail($sformatf("beam 0, disabled for tag %0d, took only %0d samples while its cancel stream was late, %0d to evict its first word",
+                     pkt_tag[id], sent_count[0], evicting));
+    end
+    wait_tag(id, OUTCOME_DONE, 3000);
+  endtask
+
+  // A write of BEAM_DISABLE against a packet that becomes ready at the head on
+  // a cycle that the bench sets: the last sample of beam ready, held back at
+  // the source, commits the packet. Beam early is masked, stopped inside the
+  // packet and never commits it. Each trial moves the write one cycle against
+  // that sample, and the start that the packet has without a write is
+  // measured first. A start on the third edge after the write or earlier
+  // takes the old set, and from the sixth the new one, which waits for the
+  // early beam and times out. After a write made while some bit was set no
+  // packet starts on the fourth or fifth edge. The outcome is known only after
+  // the trial, so a sweep whose write can add a beam carries a signal in the
+  // early beam alone, which must come out unchanged either way.
+  localparam int READY_SWEEP_TRIALS = 12;
+
+  task automatic sweep_write_at_ready(input int ready, input int early, input logic [31:0] old_bits,
+                                      input logic [31:0] new_bits);
+    logic [31:0] kept;
+    logic [31:0] data;
+    int mask;
+    int id;
+    int offset;
+    int reference;
+    int last_cycle;
+    int write_edge;
+    int natural;
+    int started;
+    int outcome;
+    int expected;
+    int write_delay;
+    int next_free;
+    int seen[3];
+    bit joins;
+    string label;
+    mask = 1 << ready;
+    if (early >= 0) begin
+      mask |= 1 << early;
+    end
+    joins = ((old_bits & ~new_bits) & mask) != 0;
+    reg_write(REG_WAIT_LIMIT, 100);
+    if (early >= 0) begin
+      reg_read(REG_BEAM_PARAM + 12'(4 * early), kept);
+    end
+    reference = -1;
+    next_free = 0;
+    seen = '{0, 0, 0};
+    for (int trial = -1; trial < READY_SWEEP_TRIALS; trial++) begin
+      set_disable(old_bits);
+
+      // placed just ahead of the swept beams, which may lag the others
+      offset = sent_count[ready];
+      if (early >= 0 && sent_count[early] > offset) begin
+        offset = sent_count[early];
+      end
+      offset = 4 * ((offset + 48 + 3) / 4);
+      if (offset < next_free) begin
+        offset = next_free;
+      end
+      next_free = offset + 80;
+      if (disable_free < next_free) begin
+        disable_free = next_free;
+      end
+      id = plan(mask, offset, 64, joins ? 1 << early : mask, 3.0, 30.0, 0.05);
+      pkt_release_samples[id] = 0;
+      pkt_disabled[id] = old_bits;
+      u_beams.place_packet(id);
+      beam_stop_at[ready] = offset + 63;
+      if (early >= 0 && beam_stop_at[early] == NEVER) begin
+        beam_stop_at[early] = offset + 32;
+      end
+      wait_beam_sent(ready, offset + 63);
+      descriptor_fifo.push_back(id);
+      wait_accepted(id, 200);
+      wait_cycles(12);
+
+      // release of the last sample against the write
+      write_delay = reference < 0 ? 0 : 16 + reference - trial;
+      last_cycle = -1;
+      write_edge = -1;
+      @(posedge axi_clk_out);
+      fork
+        begin
+          wait_cycles(16);
+          beam_stop_at[ready] = NEVER;
+          while (sent_count[ready] < offset + 64) begin
+            @(posedge clk);
+          end
+          last_cycle = cycle;
+        end
+        begin
+          if (trial >= 0) begin
+            wait_cycles(write_delay > 0 ? write_delay : 0);
+            set_disable(new_bits);
+            write_edge = u_axi.write_accept_cycle;
+          end
+        end
+      join
+      read_outcome(id, 1500, outcome);
+      wait_streams(id, 1500);
+      started = outcome == OUTCOME_DONE ? start_edge(id) - last_cycle : -1000;
+      if (trial < 0) begin
+        reference = started;
+        note($sformatf("tag %0d starts %0d edges after its last sample with no write", pkt_tag[id], reference));
+        if (outcome != OUTCOME_DONE) begin
+          fail($sformatf("tag %0d with BEAM_DISABLE %h held: LAST_TAG outcome %0d, expected %0d", pkt_tag[id],
+                         old_bits, outcome, OUTCOME_DONE));
+        end
+        continue;
+      end
+
+      // outcome by the edge of the start without the write
+      natural = last_cycle + reference - write_edge;
+      expected = OUTCOME_DONE;
+      if (joins && natural > DISABLE_OLD_UNTIL) begin
+        expected = OUTCOME_TIMEOUT;
+      end
+      seen[natural <= DISABLE_OLD_UNTIL ? 0 : natural < DISABLE_NEW_FROM ? 1 : 2]++;
+      pkt_outcome[id] = expected;
+      label = $sformatf("tag %0d, BEAM_DISABLE written from %h to %h, start without the write %0d edges after it",
+                        pkt_tag[id], old_bits, new_bits, natural);
+      note($sformatf("%s: outcome %0d, started %0d edges after the write", label, outcome,
+                     outcome == OUTCOME_DONE ? start_edge(id) - write_edge : -1));
+      if (early >= 0) begin
+        reg_read(REG_BEAM_PARAM + 12'(4 * early), data);
+        if (data !== kept) begin
+          fail($sformatf("%s: BEAM_PARAM %0d changed from %h to %h, so the packet ran in beam %0d before its window was committed",
+                         label, early, kept, data, early));
+        end
+      end
+      if (outcome != expected) begin
+        fail($sformatf("%s: LAST_TAG outcome %0d, expected %0d", label, outcome, expected));
+      end else if (outcome == OUTCOME_DONE && started != reference) begin
+        fail($sformatf("%s: started %0d edges after its last sample, %0d with no write", label, started, reference));
+      end
+    end
+    if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0) begin
+      fail($sformatf("bench: the write of BEAM_DISABLE from %h to %h met %0d, %0d and %0d starts up to the third edge, on the fourth or fifth and later",
+                     old_bits, new_bits, seen[0], seen[1], seen[2]));
+    end
+    $display("BEAM_DISABLE written from %h to %h: start %0d edges after the last sample, %0d, %0d and %0d trials up to the third edge, on the fourth or fifth and later",
+             old_bits, new_bits, reference, seen[0], seen[1], seen[2]);
+  endtask
+
+  // Replica errors in packets whose masked beams are all disabled, each
+  // followed by a clean packet that must take its own streams.
+  task automatic check_no_beam_replica_errors();
+    int faults[3] = '{FAULT_EARLY_LAST, FAULT_MISSING_LAST, FAULT_CANCEL_SHORT};
+    int masks[3] = '{6'h03, 6'h05, 6'h0F};
+    logic [31:0] kept[BEAMS];
+    logic [31:0] done_before;
+    logic [31:0] errors_before;
+    int error_id;
+    int normal_id;
+    int next;
+    set_disable(32'h0F);
+    reg_read(REG_CNT_DONE, done_before);
+    reg_read(REG_CNT_REP_ERR, errors_before);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      reg_read(REG_BEAM_PARAM + 12'(4 * beam), kept[beam]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      next = free_offset(64);
+      error_id = plan(masks[k], next, 64, masks[k], 3.0, 30.0, 0.05);
+      normal_id = plan_clean(6'h30, next + 80, 128, 6'h30);
+      disable_free = next + 224;
+      pkt_disabled[error_id] = 6'h0F;
+      pkt_disabled[normal_id] = 6'h0F;
+      pkt_fault[error_id] = faults[k];
+      pkt_fault_beats[error_id] = 10;
+      pkt_outcome[error_id] = OUTCOME_REPLICA;
+      pkt_release_samples[error_id] = 0;
+      pkt_release_hold[normal_id] = 1;
+      launch(error_id);
+      launch(normal_id);
+      wait_tag(error_id, OUTCOME_REPLICA, 3000);
+      for (int beam = 0; beam < 4; beam++) begin
+        expect_reg(REG_BEAM_PARAM + 12'(4 * beam), kept[beam], '1,
+                   $sformatf("BEAM_PARAM %0d after a replica error of no beams, fault %0d", beam, faults[k]));
+      end
+      pkt_release_hold[normal_id] = 0;
+      wait_tag(normal_id, OUTCOME_DONE, 10000);
+      expect_reg(REG_CNT_REP_ERR, errors_before + 32'(k + 1), '1,
+                 $sformatf("CNT_REP_ERR after a replica error of no beams, fault %0d", faults[k]));
+      expect_reg(REG_CNT_DONE, done_before + 32'(k + 1), '1,
+                 $sformatf("CNT_DONE after a replica error of no beams and a good packet, fault %0d", faults[k]));
+    end
+    expect_reg(REG_CNT_DESC_ERR, expected_count(OUTCOME_DESCRIPTOR), '1, "CNT_DESC_ERR after replica errors of no beams");
+    set_disable(32'h0);
+  endtask
+
   // The design's own assertions are held off until the first reset has gone
   // through the synchronizers, because its state is random or X before that.
   initial begin
@@ -1705,9 +2606,8 @@ module sic_top_tb;
   end
 
   // DISPATCH
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":       test_workload();
       "offsets":        test_offsets();
       "alignment":      test_alignment();
@@ -1721,11 +2621,21 @@ module sic_top_tb;
       "depth":          test_depth();
       "wrap":           test_wrap();
       "exact":          u_exact.run();
+      "beam_disable":   test_beam_disable();
       default: begin
-        $display("BENCH FAIL: unknown test '%s'", test_name);
+        $display("BENCH FAIL: unknown test '%s'", name);
         $finish;
       end
     endcase
+  endtask
+
+  // A test returns only when +also names one to follow it.
+  initial begin
+    next_test = "";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("also=%s", next_test));
+    run_test(test_name);
+    run_test(test_name);
   end
 
 endmodule

@@ -28,6 +28,7 @@ module tb_axi_master
   localparam int TIMEOUT = 400;
 
   int response_delay;        // AXI cycles that BREADY and RREADY stay low
+  logic [3:0] write_strobe;  // WSTRB of the next writes
   int write_accept_cycle;    // core cycle of the last write acceptance
   int read_accept_cycle;
   int write_response_cycle;  // core cycle of the last write response
@@ -37,6 +38,7 @@ module tb_axi_master
 
   initial begin
     response_delay = 0;
+    write_strobe = 4'hF;
     write_accept_cycle = -1;
     read_accept_cycle = -1;
     write_response_cycle = -1;
@@ -167,6 +169,7 @@ module tb_axi_master
       if (request_write && write_start == 0) begin
         awaddr <= request_address;
         wdata <= request_data;
+        wstrb <= write_strobe;
         awvalid <= 1;
         wvalid <= 1;
       end
@@ -181,6 +184,7 @@ module tb_axi_master
       if (request_write && write_start > 0 && waited == write_start) begin
         awaddr <= request_address;
         wdata <= request_data;
+        wstrb <= write_strobe;
         awvalid <= 1;
         wvalid <= 1;
       end

@@ -104,9 +104,11 @@ module tb_beam_model
     int extent;
     bit cancelled;
     int slot;
+    int beams;
     offset = pkt_offset[id];
     length = pkt_length[id];
     extent = cancel_extent(id);
+    beams = packet_beams(id);
     cancelled = extent > 0;
     for (int beam = 0; beam < BEAMS; beam++) begin
       packet_energy[id][beam] = 0.0;
@@ -120,7 +122,7 @@ module tb_beam_model
           fail("bench packet beyond the recorded history");
           return;
         end
-        if (cancelled && pkt_mask[id][beam] && pkt_clean[id]) begin
+        if (cancelled && beams[beam] && pkt_clean[id]) begin
           check_clean(id, beam);
         end
         for (int index = 0; index < length; index++) begin
@@ -128,7 +130,7 @@ module tb_beam_model
           signal_i[beam][slot] += packet_signal_i(id, beam, index);
           signal_q[beam][slot] += packet_signal_q(id, beam, index);
         end
-        if (cancelled && pkt_mask[id][beam]) begin
+        if (cancelled && beams[beam]) begin
           for (int index = 0; index < extent; index++) begin
             slot = (offset + index) % HISTORY;
             cancel_i[beam][slot] += packet_signal_i(id, beam, index);
@@ -138,7 +140,7 @@ module tb_beam_model
             packet_energy[id][beam] += packet_power(id, beam, index);
           end
         end
-        if (pkt_mask[id][beam]) begin
+        if (beams[beam]) begin
           for (int index = extent; index < extent + pkt_unjudged_samples[id] && index < length; index++) begin
             unjudged[beam][(offset + index) % HISTORY] = 1;
           end
@@ -241,7 +243,7 @@ module tb_beam_model
     error = (real'($signed(seen[31:16])) - ideal_i) ** 2 + (real'($signed(seen[15:0])) - ideal_q) ** 2;
     for (int id = 0; id < packet_count; id++) begin
       relative = index - pkt_offset[id];
-      if (pkt_mask[id][beam] && pkt_inject_mask[id][beam] && relative >= 0 && relative < cancel_extent(id)) begin
+      if (packet_has_beam(id, beam) && pkt_inject_mask[id][beam] && relative >= 0 && relative < cancel_extent(id)) begin
         if (weight[beam][slot] > 0.0) begin
           error_energy[id][beam] += error * packet_power(id, beam, relative) / weight[beam][slot];
         end

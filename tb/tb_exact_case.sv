@@ -29,11 +29,13 @@ module tb_exact_case
   localparam int EXPECTED_BASE = 'h10000;
   localparam int BEAM_STRIDE = 'h2000;
   localparam int MAX_CASE_PACKETS = 15;
+  localparam int RECORD_DISABLE = 11;        // BEAM_DISABLE bits of the packet, 0 in the older cases
 
   logic [31:0] case_words [CASE_WORDS];
   string case_path;
   int sample_total;
   int case_packets;
+  logic [31:0] disable_bits;
 
   // RUN STATE
   bit driving;
@@ -252,6 +254,11 @@ module tb_exact_case
       play("tests/cases/exact_case.hex");
       restart();
       play("tests/cases/exact_datapath.hex");
+      restart();
+      if (sic_top_tb.watchdog_cycles < cycle + 40000) begin
+        sic_top_tb.watchdog_cycles = cycle + 40000;
+      end
+      play("tests/cases/exact_disable.hex");
     end
     sic_top_tb.verdict();
   endtask
@@ -277,6 +284,9 @@ module tb_exact_case
   task automatic play(input string path);
     int count;
     case_path = path;
+    foreach (case_words[address]) begin
+      case_words[address] = '0;
+    end
     $readmemh(path, case_words);
     sample_total = int'(case_words[0]);
     case_packets = int'(case_words[1]);
@@ -286,11 +296,18 @@ module tb_exact_case
       $finish;
     end
     sic_top_tb.reg_write(REG_CTRL, 32'h1);
+    disable_bits = 0;
     driving = 1;
 
     // packets, each sent once its last word is in every beam
     for (int number = 0; number < case_packets; number++) begin
       wait_sent(int'(record(number, 3)), 20000);
+
+      // The write is answered before the descriptor goes out, so the packet takes the new bits.
+      if (record(number, RECORD_DISABLE) !== disable_bits) begin
+        disable_bits = record(number, RECORD_DISABLE);
+        sic_top_tb.reg_write(REG_BEAM_DISABLE, disable_bits);
+      end
       streams_done = 0;
       request = number;
       wait_done(number, 20000);
