@@ -85,10 +85,9 @@ all: place views checks pictures
 
 # What CI runs on every landing: both levels through the ECO stage and GDS,
 # the own checks, the mutant runs (which include lock, design and bench) and
-# the proofs and simulations of the final netlists, then the metal-only ECO
-# of release 1.2 through detailed route with its proof, bench and checks.
+# the proofs and simulations of the final netlists.
 ci: place views route checks early routed-checks sram-paths sram-paths-fault mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
-    eco-top eco-gds eco-routed-checks eco-early eco-bench eco-equivalence eco-scan-shift eco-scan-shift-fault eco-reset-x
+    bench-cases bench-cases-fault spares spares-fault
 place: detail-sic_beam detail-sic_top
 route: gds-sic_beam gds-sic_top
 routed-checks: routed-slack-sic_beam routed-slack-sic_top routed-slack-fault
@@ -500,16 +499,16 @@ SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault rese
                sram-paths sram-paths-fault sram-duty sram-duty-fault \
                flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault \
                risks risks-fault mutant-proof-fault bench-lanes-fault bench-alignment-fault \
-               eco-routed-checks eco-equivalence eco-scan-shift eco-scan-shift-fault eco-reset-x eco-flat eco-faults
+               bench-faults bench-cases bench-cases-fault spares spares-fault
 # SIGNOFF_FLAGS=--release runs the command with the release bars.
 SIGNOFF_FLAGS ?=
 
 # The hand-off comes first, because each level's rebuilt check compares the
 # committed views with it.
-signoff: route routed-views eco-gds eco-synth
+signoff: route routed-views
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	for level in sic_beam sic_top sic_top_eco; do \
+	for level in sic_beam sic_top; do \
 	    signoff run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$$level"; \
 	done; \
 	for target in $(SIGNOFF_OWN); do \
@@ -1157,4 +1156,22 @@ risks-fault:
 	@grep "^FAIL" $(RISK_DIR)/fault/images.log
 	@echo "PASS  the risk reports fail on a missing port group, a group without ports and unnamed SRAMs, the pictures on their size"
 
-include eco/eco.mk
+
+# SPARE CELLS LEFT
+# The top's spare cells by kind and by group, for the integration notes and a
+# later metal-only change. The fault run gives the count a netlist whose
+# spares belong to no group of the top, which must stop it.
+SPARE_DIR := $(BUILD)/sic_top/spares
+
+.PHONY: spares spares-fault
+spares: $(BUILD)/sic_top/$(LAST_STAGE).odb
+	@mkdir -p $(SPARE_DIR)
+	@python3 scripts/spare_use.py $(BUILD)/sic_top/$(LAST_STAGE).v $(BUILD)/sic_top/reports/spares.txt -o $(SPARE_DIR)/spare_use.csv
+
+spares-fault: $(BUILD)/sic_top/$(LAST_STAGE).odb $(BUILD)/sic_beam/$(LAST_STAGE).odb
+	@mkdir -p $(SPARE_DIR)/fault
+	@if python3 scripts/spare_use.py $(BUILD)/sic_beam/$(LAST_STAGE).v $(BUILD)/sic_top/reports/spares.txt \
+	    -o $(SPARE_DIR)/fault/spare_use.csv > $(SPARE_DIR)/fault/spares.log 2>&1; then \
+	    echo "FAIL  the spare count passed spares of another level"; exit 1; fi
+	@grep "^spare use: spare_.* belongs to no group" $(SPARE_DIR)/fault/spares.log
+	@echo "PASS  the spare count stops on spares outside the groups"
