@@ -60,6 +60,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Each gate gets a clock buffer of its own, fed from the net that drives the
+# nearest leaf's input buffer and placed beside that buffer. The leaf buffer
+# then sees neither the gate's 5.75 fF nor its wire, which made every register
+# under it late, and the SRAM is clocked at about the level of the leaf input,
+# as before.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set gate_index 0
 foreach iterm $gate_pins {
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     set best ""
@@ -70,18 +84,26 @@ foreach iterm $gate_pins {
             set best_distance $distance
         }
     }
-    # The gate takes the place of a leaf buffer: it is fed from the net that
-    # feeds the leaf's driver, so that its SRAM is clocked at about the level
-    # of the leaf's registers.
-    set leaf_driver ""
-    foreach driver [[$block findNet $best] getITerms] {
-        if {[$driver isOutputSignal]} {
-            set leaf_driver [$driver getInst]
-        }
+    set leaf_driver [[net_driver [$block findNet $best]] getInst]
+    set leaf_input [[$leaf_driver findITerm A] getNet]
+    set feed_driver [net_driver $leaf_input]
+    if {$feed_driver eq "" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+        error "cts: [$leaf_input getName] has no buffer driving it"
     }
-    $iterm connect [[$leaf_driver findITerm A] getNet]
-    puts [format "cts: %s/%s on the input of %s's driver, %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $best [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set feed_net [[[$feed_driver getInst] findITerm A] getNet]
+    $iterm connect $feed_net
+
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$feed_driver getInst] getLocation] feed_x feed_y
+    set gate [[$iterm getInst] getName]
+    set pin $gate/[[$iterm getMTerm] getName]
+    insert_buffer -buffer_cell $SRAM_GATE_BUFFER -load_pins [get_pins $pin] \
+        -location [list [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}]] \
+        -buffer_name sram_gate_buffer_$gate_index -net_name sram_gate_clock_$gate_index
+    puts [format "cts: %s fed from %s by its own %s beside %s, nearest leaf %s %.1f um away" $pin \
+        [$feed_net getName] $SRAM_GATE_BUFFER [[$feed_driver getInst] getName] $best \
+        [expr {double($best_distance) / $dbu}]]
+    incr gate_index
 }
 
 # PORT BUDGETS
