@@ -75,8 +75,9 @@ set SCAN_CHAINS 4
 set SCAN_NOT_LAST {u_core_reset_sync.stage1_q* u_axi_reset_sync.stage1_q*}
 
 # SPARE CELLS
-# As in the partition, on a grid along the strip and at the middle of the
-# descriptor queue, the scheduler and the register file.
+# On a grid along the strip, and four groups in each of the descriptor queue,
+# the scheduler and the register file, where a control change lands. The grid
+# pitch is wider than in release 1.2 to keep about 1% of the cell area.
 set SPARE_PREFIX spare
 set SPARE_CELLS {
     NAND2x1_ASAP7_75t_L 2 high
@@ -93,8 +94,9 @@ set SPARE_CELLS {
 }
 set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_L
 set SPARE_TIE_LOW TIELOx1_ASAP7_75t_L
-set SPARE_PITCH_X 29.6
+set SPARE_PITCH_X 37.0
 set SPARE_PITCH_Y 12.8
+set SPARE_UNIT_GROUPS 4
 set SPARE_UNITS {
     descriptor_queue {^u_descriptor_queue\.}
     scheduler {^u_scheduler\.}

@@ -121,48 +121,69 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 set grid_groups [expr {[llength $points] / 3}]
 
-# A unit stands at the middle of the instances that match its pattern, which
-# are its registers (only these keep the unit's name) or its macros. A middle
-# that falls outside the rows moves to the nearest row that holds the group.
+# A unit's registers (only these keep the unit's name) or macros are split by
+# x into SPARE_UNIT_GROUPS parts of equal count, and a group stands at the
+# middle of each part. A middle that falls outside the rows, or on a group
+# already standing, moves to the nearest free place on a row.
+proc clear_of_groups {x y} {
+    foreach {name group_x group_y} $::points {
+        if {abs($group_x - $x) < 2 * $::half_width && [group_row $x $y] eq [group_row $group_x $group_y]} {
+            return 0
+        }
+    }
+    return 1
+}
+set unit_parts [expr {[info exists SPARE_UNIT_GROUPS] ? $SPARE_UNIT_GROUPS : 1}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach {unit pattern} $SPARE_UNITS {
-    set sums {}
+    set members {}
     foreach inst [$block getInsts] {
         if {![regexp $pattern [$inst getName] -> index]} continue
         set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set key [expr {$index eq "" ? $unit : "${unit}_$index"}]
-        if {![dict exists $sums $key]} {
-            dict set sums $key {0 0 0}
-        }
-        lassign [dict get $sums $key] x_sum y_sum count
-        dict set sums $key [list [expr {$x_sum + $x}] [expr {$y_sum + $y}] [incr count]]
+        dict lappend members $key [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {[dict size $sums] == 0} {
+    if {[dict size $members] == 0} {
         error "no cell matches the spare unit $unit ($pattern)"
     }
-    dict for {key sum} $sums {
-        lassign $sum x_sum y_sum count
-        set x [expr {$x_sum / $count}]
-        set y [expr {$y_sum / $count}]
-        set candidates {}
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            set row_x [expr {max([$box xMin] + $half_width, min([$box xMax] - $half_width, $x))}]
-            set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            lappend candidates [list [expr {abs($row_x - $x) + abs($row_y - $y)}] $row_x $row_y]
-        }
-        set found ""
-        foreach candidate [lsort -integer -index 0 $candidates] {
-            if {[group_row {*}[lrange $candidate 1 2]] ne ""} {
-                set found [lrange $candidate 1 2]
-                break
+    dict for {key places} $members {
+        set places [lsort -integer -index 0 $places]
+        set parts [expr {min($unit_parts, [llength $places])}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set first [expr {$part * [llength $places] / $parts}]
+            set last [expr {($part + 1) * [llength $places] / $parts - 1}]
+            set x_sum 0
+            set y_sum 0
+            foreach place [lrange $places $first $last] {
+                incr x_sum [lindex $place 0]
+                incr y_sum [lindex $place 1]
             }
+            set count [expr {$last - $first + 1}]
+            set x [expr {$x_sum / $count}]
+            set y [expr {$y_sum / $count}]
+            set candidates {}
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                foreach shift {0 1 -1 2 -2 3 -3} {
+                    set shifted [expr {$x + $shift * (2 * $half_width + $site_width)}]
+                    set row_x [expr {max([$box xMin] + $half_width, min([$box xMax] - $half_width, $shifted))}]
+                    lappend candidates [list [expr {abs($row_x - $x) + abs($row_y - $y)}] $row_x $row_y]
+                }
+            }
+            set found ""
+            foreach candidate [lsort -integer -index 0 $candidates] {
+                if {[group_row {*}[lrange $candidate 1 2]] ne "" && [clear_of_groups {*}[lrange $candidate 1 2]]} {
+                    set found [lrange $candidate 1 2]
+                    break
+                }
+            }
+            set name [expr {$parts == 1 ? $key : "${key}_$part"}]
+            if {$found eq ""} {
+                error "no row holds the spare group of $name"
+            }
+            lappend points $name {*}$found
         }
-        if {$found eq ""} {
-            error "no row holds the spare group of $key"
-        }
-        lappend points $key {*}$found
     }
 }
 
