@@ -87,7 +87,7 @@ all: place views checks pictures
 # the own checks, the mutant runs (which include lock, design and bench) and
 # the proofs and simulations of the final netlists.
 ci: place views route checks early routed-checks sram-paths sram-paths-fault mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
-    bench-cases bench-cases-fault spares spares-fault
+    bench-cases bench-cases-fault spares spares-fault disable-paths disable-paths-final disable-paths-fault
 place: detail-sic_beam detail-sic_top
 route: gds-sic_beam gds-sic_top
 routed-checks: routed-slack-sic_beam routed-slack-sic_top routed-slack-fault
@@ -499,7 +499,8 @@ SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault rese
                sram-paths sram-paths-fault sram-duty sram-duty-fault \
                flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault \
                risks risks-fault mutant-proof-fault bench-lanes-fault bench-alignment-fault \
-               bench-faults bench-cases bench-cases-fault spares spares-fault
+               bench-faults bench-cases bench-cases-fault spares spares-fault \
+               disable-paths disable-paths-final disable-paths-fault
 # SIGNOFF_FLAGS=--release runs the command with the release bars.
 SIGNOFF_FLAGS ?=
 
@@ -908,6 +909,40 @@ sram-paths-fault: | $(BUILD)/sic_beam/$(LAST_STAGE).odb
 	    echo "FAIL  the SRAM report passed a hold floor of 1 ns"; exit 1; fi
 	@grep "^sram: FAIL" $(OWN_DIR)/fault/sram.log
 	@echo "PASS  the SRAM report fails on a hold floor of 1 ns"
+
+# BEAM_DISABLE paths of the top at a stage: the disable bits into the pass
+# commands, the start hold and the read-back, setup at SS and hold at FF. The
+# placed stage runs on ideal clocks and placement estimates, the final one on
+# its parasitics. Fails on a slack under the floor or a group with no path.
+DISABLE_STAGE      ?= detail
+DISABLE_SLACK_FLOOR ?= 0
+DISABLE_SPEF        = $(if $(filter final,$(DISABLE_STAGE)),$(BUILD)/sic_top/reports/final.spef)
+DISABLE_PINS        = DISABLE_REGISTERS='u_register_file.beam_disable_q*' DISABLE_MASK_TO='u_scheduler.*' \
+                      DISABLE_START='u_scheduler.start_ready_q*' \
+                      DISABLE_READ_SELECT='u_register_file.disable_read_q*' DISABLE_READ_TO='u_axi_lite_slave.rdata_q*'
+.PHONY: disable-paths disable-paths-final disable-paths-fault
+disable-paths-final:
+	@$(MAKE) --no-print-directory disable-paths DISABLE_STAGE=final
+
+disable-paths: | $(BUILD)/sic_top/$(DISABLE_STAGE).odb
+	@mkdir -p $(OWN_DIR)
+	@$(call stage_env,sic_top) INPUT_DB=$(BUILD)/sic_top/$(DISABLE_STAGE).odb SPEF_FILE=$(DISABLE_SPEF) \
+	SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(ROUTED_VIEWS)/sic_beam_slow.lib" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(ROUTED_VIEWS)/sic_beam_fast.lib" \
+	DISABLE_REPORT=$(OWN_DIR)/disable_$(DISABLE_STAGE).rpt DISABLE_SLACK_FLOOR=$(DISABLE_SLACK_FLOOR) $(DISABLE_PINS) \
+	$(LAYOUT) scripts/disable_paths.tcl $(call run,$(OWN_DIR)/disable_$(DISABLE_STAGE).log)
+	@grep "^disable:" $(OWN_DIR)/disable_$(DISABLE_STAGE).log
+
+# The report must fail on a read-back select that matches no register.
+disable-paths-fault: | $(BUILD)/sic_top/$(DISABLE_STAGE).odb
+	@mkdir -p $(OWN_DIR)/fault
+	@if $(call stage_env,sic_top) INPUT_DB=$(BUILD)/sic_top/$(DISABLE_STAGE).odb SPEF_FILE=$(DISABLE_SPEF) \
+	    SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(ROUTED_VIEWS)/sic_beam_slow.lib" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(ROUTED_VIEWS)/sic_beam_fast.lib" \
+	    DISABLE_REPORT=$(OWN_DIR)/fault/disable.rpt DISABLE_SLACK_FLOOR=$(DISABLE_SLACK_FLOOR) $(DISABLE_PINS) \
+	    DISABLE_READ_SELECT='u_register_file.no_such_select_q*' \
+	    $(LAYOUT) scripts/disable_paths.tcl > $(OWN_DIR)/fault/disable.log 2>&1; then \
+	    echo "FAIL  the disable report passed a group without pins"; exit 1; fi
+	@grep "^disable: FAIL  read_back: no pin matches" $(OWN_DIR)/fault/disable.log
+	@echo "PASS  the disable report fails on a group without pins"
 
 # The partition runs first, because the top takes its total power.
 ir_summary = python3 scripts/ir_budget.py summary --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE)

@@ -451,6 +451,57 @@ accepts this, because the core reset that follows it restarts the window counts,
 is filled again before a pass reads it. In a capture cycle ``scan_en`` is low and each gate
 follows the scanned value of ``port_enable_q``.
 
+SRAM gates on the partition's clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built without the eight SRAM gates, because on the clock net the tree builder gives
+each gated SRAM a branch of its own, clocked well ahead of the registers, which costs hold
+buffers at every SRAM input. Once the tree stands, each gate is joined to it through a BUFx4 of
+its own:
+
+* The gate's leaf is the ungated register leaf whose driver lies nearest to the gate's clock pin.
+* The leaf's driver hangs on a short net, the leaf's input, driven by a BUFx4 of the tree. The
+  gate's buffer is placed beside that BUFx4 and takes its input from the same net, so it stands
+  one level above the leaf's input, and the SRAM is clocked at about the leaf input's arrival
+  plus one buffer, as in release 1.1.
+* The buffer drives the gate's clock pin (5.75 fF at SS) and the wire to the gate, up to 35 um,
+  alone. The tree's net gains one BUFx4 input (about 0.6 fF) and a short wire.
+
+In releases 1.1 and 1.2 each gate hung on the leaf's input net itself. The gate's load and wire
+slowed the leaf buffer's input edge, so the 88 registers under those eight leaves arrived 266 to
+287 ps at SS against 247 to 263 ps for the rest, and sign-off read a skew of 40.3 ps (run K3).
+With the gates on buffers of their own no register leaf buffer sees their load, and the skew is
+16.1 ps at SS (run G2). We kept the gate one level above the leaf input, not on the leaf input
+behind its buffer, because the SRAM's read path sets the partition's setup slack after the
+rotator, and a later SRAM clock would take that slack. Hanging the gates before the tree is
+balanced was not chosen, because the tree builder then builds the gated branches apart from
+the registers, as above.
+
+.. list-table:: SRAM clocks and paths at the final partition (``make sram-paths``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run G1)
+     - Release 1.3 (run G2)
+   * - SRAM clock after the registers' mean, SS
+     - +11 to +27 ps
+     - +8.7 to +20.7 ps
+   * - SRAM clock after the registers' mean, FF
+     - +4.7 to +11.9 ps (two SRAMs recorded)
+     - +3.5 to +8.8 ps
+   * - Read setup slack at SS, worst SRAM
+     - 21.1 ps
+     - 23.3 ps
+   * - Input hold slack at FF, worst SRAM
+     - 8.2 ps
+     - 8.3 ps
+   * - Hold buffers in the partition
+     - 1,611
+     - 1,729
+   * - Port registers' spread, sign-off's port skew at SS
+     - 18.9 ps (run K3)
+     - 7.6 ps
+
 Core reset
 ~~~~~~~~~~
 
@@ -818,13 +869,26 @@ RTL's ICGx1 would drive the 25 fF clock pin with over 250 ps of slew at SS, so t
 swaps each of these eight gates for an ICGx8DC (38 ps into the pin at SS) and holds it on the
 free sites of the pin's row nearest the pin face, a few microns from the pin. The gates are
 kept off the tree while it is built, so that the SRAMs are not clocked ahead of the registers.
-Each gate is then fed from the input net of the nearest ungated register leaf's driver, where
-release 1.0 put the SRAM's own buffer, so the gate takes the buffer's place and adds no stage.
-That net also carries the wire to the gate, up to 35 um, which the tree did not see when it
-was balanced. On the routed partition the SRAM clocks arrive 11 to 27 ps after the registers'
-mean at SS and 5 to 13 ps after it at FF, every read path out of an SRAM has 21 ps of setup
-slack or more, and every SRAM input 8 ps of hold or more, with 1,611 hold buffers in the
-partition against 2,399 in release 1.0 (``make sram-paths``, run G1).
+Each gate is then fed by a BUFx4 of its own, placed beside the tree buffer that drives the
+nearest ungated leaf's input and fed from that buffer's input (Clocks, resets and modes, 'SRAM
+gates on the partition's clock tree'). On the routed partition the SRAM clocks arrive 8.7 to
+20.7 ps after the registers' mean at SS and 3.5 to 8.8 ps after it at FF, every read path out
+of an SRAM has 23.3 ps of setup slack or more, and every SRAM input 8.3 ps of hold or more, with
+1,729 hold buffers in the partition (``make sram-paths``, run G2; release 1.1: 1,611).
+
+Spare groups of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's spare groups (Power, 'Spare cells') stand on a grid along the strip, 14 columns of
+about 37 um in its two row bands, and four in each unit where a control change lands: the
+descriptor queue, the scheduler and the register file. A unit's registers are sorted by x and
+split into four parts of equal count, and a group stands at the middle of each part's
+registers. A middle that falls off the rows, on a blockage or on a group already placed moves
+to the nearest free place on a row, trying the nearest rows and up to three group widths
+either side. The grid is wider than release 1.2's 29.6 um, so the top keeps about 1% of its
+cell area in spares while the control units hold 12 groups instead of three. The ECO of release
+1.2 took 75 spares, most of them from the strip between x = 75 and 194 um, where the
+register file and the scheduler lie, and left few there (integration notes, 'Spare cells').
 
 RTL freeze
 ~~~~~~~~~~

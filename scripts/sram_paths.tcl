@@ -1,16 +1,5 @@
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/load.tcl
-set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-    foreach corner $corners {
-        read_spef -corner $corner $::env(SPEF_FILE)
-    }
-    set parasitics "extracted parasitics"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimates"
-}
-set_cmd_units -time ps -capacitance fF
+source [file dirname [info script]]/stage_timing.tcl
 
 set report [open $::env(SRAM_REPORT) w]
 proc say {line} {
