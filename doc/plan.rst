@@ -1052,7 +1052,7 @@ drive nothing. The spare flops are left free, because a tree builder may refuse 
 dont_touch register on the clock. They came through every stage unchanged all the same (run
 P17).
 
-.. list-table:: Spare groups (run P17)
+.. list-table:: Spare groups (partition run P17, top run G2)
    :header-rows: 1
 
    * - Level
@@ -1068,11 +1068,12 @@ P17).
      - 690
      - 75.8 um2, 0.94% of the final cell area of 8,041.8 um2
    * - ``sic_top``
-     - grid of 18 by 21 points (about 29.6 by 12.7 um), of which only two rows fall in the strip
-       (36), and at the middle of the descriptor queue, the scheduler and the register file (3)
-     - 39
-     - 585
-     - 64.3 um2, 0.96% of the final cell area of 6,694.8 um2
+     - grid of 14 by 21 points (about 37.0 by 12.8 um), of which only two rows fall in the strip
+       (28), and four in each of the descriptor queue, the scheduler and the register file (12;
+       Floorplan, 'Spare groups of the top'). Release 1.2 had 36 and 3.
+     - 40
+     - 600
+     - 65.9 um2, 0.99% of the final cell area of 6,647.8 um2 (run G2)
 
 A group whose point lies in one of the partition's unit bands joins that band's unit, because
 the placer keeps a band to its own unit's cells. Each level's ``reports/spares.txt`` lists the
