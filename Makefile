@@ -48,6 +48,7 @@ SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
 RTL_FILES ?= $(wildcard rtl/*.sv)
 export FLOW_DIR         := flow
 export SCAN_ENABLE_PORT := scan_en
+export TEST_MODE_PORT := test_mode
 export SCAN_IN_PORT     := scan_in
 export SCAN_OUT_PORT    := scan_out
 export SCAN_OUT_BUFFER  := BUFx2_ASAP7_75t_R

@@ -21,7 +21,11 @@ report_hold groute_before_repair
 # As after the tree, with the scan enable free for hold.
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+# test_mode is constant in both modes, so the timer leaves its nets' slew
+# out, which sign-off checks; it is free for the electrical repair alone.
+unset_case_analysis [get_ports $::env(TEST_MODE_PORT)]
 repair_design
+set_case_analysis 0 [get_ports $::env(TEST_MODE_PORT)]
 repair_timing -setup -setup_margin $GROUTE_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$::hold_repair_options
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
