@@ -901,7 +901,8 @@ sram-paths: | $(BUILD)/sic_beam/$(SRAM_STAGE).odb
 	$(LAYOUT) scripts/sram_paths.tcl $(call run,$(OWN_DIR)/sram_$(SRAM_STAGE).log)
 	@grep "^sram:" $(OWN_DIR)/sram_$(SRAM_STAGE).log
 
-# The report must fail when the SRAM inputs are asked for 1 ns of hold.
+# The report must fail when the SRAM inputs are asked for 1 ns of hold, and
+# when the gates are expected on another buffer than the tree stage gives them.
 sram-paths-fault: | $(BUILD)/sic_beam/$(LAST_STAGE).odb
 	@mkdir -p $(OWN_DIR)/fault
 	@if $(call stage_env,sic_beam) INPUT_DB=$(BUILD)/sic_beam/$(LAST_STAGE).odb SPEF_FILE=$(BUILD)/sic_beam/reports/$(LAST_STAGE).spef \
@@ -909,7 +910,12 @@ sram-paths-fault: | $(BUILD)/sic_beam/$(LAST_STAGE).odb
 	    $(LAYOUT) scripts/sram_paths.tcl > $(OWN_DIR)/fault/sram.log 2>&1; then \
 	    echo "FAIL  the SRAM report passed a hold floor of 1 ns"; exit 1; fi
 	@grep "^sram: FAIL" $(OWN_DIR)/fault/sram.log
-	@echo "PASS  the SRAM report fails on a hold floor of 1 ns"
+	@if $(call stage_env,sic_beam) INPUT_DB=$(BUILD)/sic_beam/$(LAST_STAGE).odb SPEF_FILE=$(BUILD)/sic_beam/reports/$(LAST_STAGE).spef \
+	    SRAM_REPORT=$(OWN_DIR)/fault/sram_feed.rpt SRAM_HOLD_FLOOR=$(SRAM_HOLD_FLOOR) SRAM_GATE_BUFFER=BUFx2_ASAP7_75t_L \
+	    $(LAYOUT) scripts/sram_paths.tcl > $(OWN_DIR)/fault/sram_feed.log 2>&1; then \
+	    echo "FAIL  the SRAM report passed gates fed by another buffer than expected"; exit 1; fi
+	@grep -m 1 "^sram: FAIL .* gate is fed by BUFx4_ASAP7_75t_L" $(OWN_DIR)/fault/sram_feed.log
+	@echo "PASS  the SRAM report fails on a hold floor of 1 ns and on a gate not fed as expected"
 
 # BEAM_DISABLE paths of the top at a stage: the disable bits into the pass
 # commands, the start hold and the read-back, setup at SS and hold at FF. The

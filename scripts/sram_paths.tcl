@@ -65,6 +65,7 @@ foreach sram [lsort [lmap cell $srams {get_full_name $cell}]] {
 }
 
 # GATE CELLS
+set gate_buffer [expr {[info exists ::env(SRAM_GATE_BUFFER)] ? $::env(SRAM_GATE_BUFFER) : $SRAM_GATE_BUFFER}]
 set gates 0
 foreach sram $srams {
     set driver [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $sram]/$SRAM_CLOCK_PIN]] -filter "direction == output"]
@@ -74,6 +75,23 @@ foreach sram $srams {
         set failed 1
     }
     incr gates
+
+    # Each gate hangs on a buffer of its own, which drives nothing else.
+    set gate_clock ""
+    foreach pin [get_pins -of_objects [get_property $driver instance]] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+            set gate_clock [get_nets -of_objects $pin]
+        }
+    }
+    set feed [get_pins -quiet -of_objects $gate_clock -filter "direction == output"]
+    set loads [llength [get_pins -quiet -of_objects $gate_clock -filter "direction == input"]]
+    set feed_cell [expr {[llength $feed] == 1 ? [get_property [get_property $feed instance] ref_name] : "none"}]
+    if {$feed_cell ne $gate_buffer || $loads != 1} {
+        say "FAIL [get_full_name $sram]'s gate is fed by $feed_cell with $loads loads, not by its own $gate_buffer"
+        set failed 1
+    } else {
+        say "[get_full_name $sram]'s gate fed by [get_full_name [get_property $feed instance]] ($feed_cell) alone"
+    }
 }
 
 set hold_buffers [llength [get_cells -quiet hold*]]
