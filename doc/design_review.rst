@@ -8,7 +8,9 @@ a production hand-off, 25 and 26 from a review of the plan's lane-count section,
 from a review of the SRAM clock gating of release 1.1, which got the requirements and the plan
 alone. Findings 37 to 42 come from a review of the first form of release 1.2's BEAM_DISABLE,
 which cleared the disabled beams as the head was copied, and 43 to 52 from a review of the
-form that was built, each with the requirements, Plan and Interface alone. The first review's
+form that was built, each with the requirements, Plan and Interface alone. Findings 53 to 64
+come from a review of release 1.3's clock feed of the SRAM gates and of the top's spare
+placement, with the same three documents alone. The first review's
 report was cut short after its sixth finding. The plan and Interface carry the fixes. The last
 column names the runs of the top testbench or of the flow that cover each case.
 
@@ -412,3 +414,86 @@ column names the runs of the top testbench or of the flow that cover each case.
      - minor
      - Interface's table gives drops and starts by edge.
      - Bench case of writes near a start.
+   * - 53
+     - Plan did not say that release 1.3 carries BEAM_DISABLE in its RTL. Rebuilt from release 1.1's
+       RTL without the ECO script, the top would leave 0x030 unmapped again, and with the script it
+       would take 75 of the new spares.
+     - serious
+     - Plan, 'Beam disable (release 1.2)', now says that release 1.3 is an all-layer release built
+       from RTL that holds the register, that no ECO script runs and that every spare is free.
+     - The bench's BEAM_DISABLE cases on the RTL and the gate-level runs on both final netlists
+       (sign-off bench and gatesim, run S17), equivalence of the final netlists with ``rtl/``
+       (sign-off equiv, ``make equivalence``), ``make spares`` (520 of 520 spare gates and flops free).
+   * - 54
+     - No flat timing of release 1.3 was cited, while the clock change moves the partition's port
+       registers and thin boundary paths could miss.
+     - serious
+     - Flat timing of the rebuilt levels, both modes at SS and FF, with the budget use check and the
+       views-against-flat table.
+     - Run F8 (``make flat``).
+   * - 55
+     - The SRAM figures rest on the typical-only SRAM view, and Plan did not say under what
+       conditions they were read or whether the gates' enables are timed.
+     - moderate
+     - Plan now gives the conditions (flow extraction, the SDC's derates, the SRAM's 10%) and marks
+       the SRAM's arcs as estimates. The enables are sign-off endpoints.
+     - ``make sram-paths`` (run G2); sign-off slack at SS, TT and FF in both modes (run S17).
+   * - 56
+     - If the gates stayed off the clock from placement to the tree, the placed partition would hold
+       unclocked SRAMs and timing-driven steps would not see the read paths.
+     - moderate
+     - None needed. The gates leave the clock net for the tree build command alone and are joined
+       again in the same stage. Plan now says so.
+     - Sign-off's early run and constrained check on the placed partition (``make early``, CI).
+   * - 57
+     - The hook-up could meet a leaf input that no buffer drives, several gates on one feed net, or
+       a later repair that changes the gate's buffer.
+     - moderate
+     - The stage stops with an error on a leaf input without a buffer. Plan gives the shared feed
+       nets of the built partition. ``make sram-paths`` now checks that each gate hangs on a BUFx4
+       that drives nothing else.
+     - ``make sram-paths`` and ``make sram-paths-fault`` (run G2).
+   * - 58
+     - Hold buffers in the partition rose from 1,611 to 1,729 although the skew fell, and Plan did
+       not say where they went.
+     - moderate
+     - Not traced. The count is recorded, and the area stays within the outline.
+     - None; listed in the README's open items.
+   * - 59
+     - Power and static IR drop under sustained traffic are not checked, and the lanes' activity can
+       take a partition past 48 mW.
+     - moderate
+     - A bench run of back-to-back packets of L = 1,024 at the throughput limit, with its power at
+       TT from an own script. The static drop stays on the workload's activity.
+     - ``make power-back-to-back`` (run W1); static drop under sustained traffic not run.
+   * - 60
+     - The north margin has no spare group, so a change on a north port path has cells only about
+       240 um away.
+     - moderate
+     - Plan now says so. The margin is 4 um high and holds the port buffers.
+     - None.
+   * - 61
+     - Spare groups are legalized with the other cells, and Plan did not say what happens when no
+       place is free or whether the groups survive.
+     - moderate
+     - The stage stops with an error when no free place is found, and ``make spares`` counts every
+       spare of the routed top and which are used. The groups' final positions are not checked
+       against their points.
+     - ``make spares`` and ``make spares-fault``.
+   * - 62
+     - Every spare flop is on ``clk``, so an ``axi_clk`` register needs a multiplexer from the
+       group.
+     - minor
+     - Plan now gives the recipe (spare flop with the group's AO22x1 on the divider's enable).
+     - None; a rule for an ECO.
+   * - 63
+     - The fallback that runs an SRAM ungated through a metal-only change has not been tried on
+       release 1.3.
+     - minor
+     - None. It stays a fallback, not tried.
+     - None.
+   * - 64
+     - Plan's spare table and SRAM table mixed runs of earlier releases.
+     - minor
+     - Both tables now give the figures of run G2 and name the earlier runs they are set against.
+     - Run G2.

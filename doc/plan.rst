@@ -420,6 +420,14 @@ file, which grows from 2,014 to 2,022 flops and inversions. A buffer beside each
 scan wire to the next, so that its QN carries only its own group's loads. Run E1 has the paths
 of the change at global and detailed route.
 
+Release 1.3 is an all-layer release. BEAM_DISABLE is part of the RTL, in the form above, and
+both levels are built from it by synthesis and the whole flow, so no ECO script runs and every
+spare cell of both levels is free (``make spares``). The table of cells above belongs to release
+1.2 alone. On the placed top the paths of the register have ample slack on ideal clocks at SS:
+the disable bits into the scheduler +180.4 ps, the start hold +154.0 ps and the read-back into
+the AXI read data +421.2 ps (``make disable-paths``, run G2). None needed a fix, and the routed
+top keeps +82.8, +136.6 and +398.0 ps.
+
 Clocks, resets and modes
 ------------------------
 
@@ -456,7 +464,9 @@ SRAM gates on the partition's clock tree
 
 The tree is built without the eight SRAM gates, because on the clock net the tree builder gives
 each gated SRAM a branch of its own, clocked well ahead of the registers, which costs hold
-buffers at every SRAM input. Once the tree stands, each gate is joined to it through a BUFx4 of
+buffers at every SRAM input. The gates' clock pins are taken off the clock net for the tree
+build command alone and joined again in the same stage, before any timing or repair, so no
+stage sees an unclocked SRAM. Once the tree stands, each gate is joined to it through a BUFx4 of
 its own:
 
 * The gate's leaf is the ungated register leaf whose driver lies nearest to the gate's clock pin.
@@ -466,6 +476,12 @@ its own:
   plus one buffer, as in release 1.1.
 * The buffer drives the gate's clock pin (5.75 fF at SS) and the wire to the gate, up to 35 um,
   alone. The tree's net gains one BUFx4 input (about 0.6 fF) and a short wire.
+* The stage stops with an error where the leaf's input is not driven by a buffer. Gates may
+  share a feed net. On the partition of run G2 the four gates of banks 0 and 1 hang on one net
+  of the tree's fourth level, the two of bank 2 on one leaf net, and those of bank 3 on two.
+* ``make sram-paths`` checks on the final layout that each gate is the ICGx8DC and hangs on a
+  BUFx4 that drives nothing else. The buffers are not marked dont_touch, because the later
+  repairs leave clock nets alone, and that check would fail if one were changed.
 
 In releases 1.1 and 1.2 each gate hung on the leaf's input net itself. The gate's load and wire
 slowed the leaf buffer's input edge, so the 88 registers under those eight leaves arrived 266 to
@@ -476,6 +492,11 @@ behind its buffer, because the SRAM's read path sets the partition's setup slack
 rotator, and a later SRAM clock would take that slack. Hanging the gates before the tree is
 balanced was not chosen, because the tree builder then builds the gated branches apart from
 the registers, as above.
+
+The figures below come from the flow's extraction of the final partition, with the derates of
+the SDC (5% on cells and wires, 10% on the SRAM's own arcs). The SRAM has a typical view only,
+so its arcs are estimates at SS and FF alike. The gates' enable paths are endpoints of sign-off's
+setup and hold at every corner in both modes.
 
 .. list-table:: SRAM clocks and paths at the final partition (``make sram-paths``)
    :header-rows: 1
@@ -885,8 +906,13 @@ descriptor queue, the scheduler and the register file. A unit's registers are so
 split into four parts of equal count, and a group stands at the middle of each part's
 registers. A middle that falls off the rows, on a blockage or on a group already placed moves
 to the nearest free place on a row, trying the nearest rows and up to three group widths
-either side. The grid is wider than release 1.2's 29.6 um, so the top keeps about 1% of its
-cell area in spares while the control units hold 12 groups instead of three. The ECO of release
+either side, and the stage stops with an error where none is free. The grid is wider than
+release 1.2's 29.6 um, so the top keeps about 1% of its cell area in spares while the control
+units hold 12 groups instead of three. The north margin holds the beam port buffers and no
+group, so a change on a north port path takes cells from the strip, about 240 um away, and a
+register for it costs a long wire. Every spare flop is on ``clk``. A register on ``axi_clk``
+is made from a spare flop with the group's AO22x1 as a hold multiplexer on the divider's
+enable, which costs a whole group. The ECO of release
 1.2 took 75 spares, most of them from the strip between x = 75 and 194 um, where the
 register file and the scheduler lie, and left few there (integration notes, 'Spare cells').
 
@@ -1066,7 +1092,8 @@ P17).
        middle of each lane's rotator and scaling registers (4) and of each correlator's (4)
      - 46
      - 690
-     - 75.8 um2, 0.94% of the final cell area of 8,041.8 um2
+     - 75.8 um2, 0.97% of the final cell area of 7,846.4 um2 (run G2; 0.94% of 8,041.8 um2 in
+       run P17)
    * - ``sic_top``
      - grid of 14 by 21 points (about 37.0 by 12.8 um), of which only two rows fall in the strip
        (28), and four in each of the descriptor queue, the scheduler and the register file (12;
