@@ -586,6 +586,26 @@ release 1.2 on the routed top of release 1.1.
      - 
      - bench, coverage, mutants and gatesim passed
      - `s14_s15_release.rst`
+   * - G2
+     - both
+     - release 1.3: the partition from its floorplan with the SRAM gates on buffers of their own, the top from synthesis of the RTL with BEAM_DISABLE, four threads
+     - +10.0 / +15.7
+     - 0 / 0
+     - +7.7 / +10.0
+     - none
+     - 0 router
+     - 7,846.4 / 6,638.9 um2 (flow's count)
+     - `g2_f8_rebuilt_levels.rst`
+   * - F8
+     - flat
+     - both modes at SS and FF on the layouts of G2
+     - +10.0
+     - 
+     - +8.1
+     - 
+     - 
+     - three north groups over budget (listed), beam outputs within
+     - `g2_f8_rebuilt_levels.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
