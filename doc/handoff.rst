@@ -8,6 +8,22 @@ edge. The chip takes ``sic_top`` whole: its GDS holds the six partitions, and it
 instantiates them as ``sic_beam`` blocks. Ports, registers and resets are specified in
 Interface, and sizes, clocking and budgets in Plan.
 
+Release 1.3
+-----------
+
+Release 1.3 is an all-layer release with the function of release 1.2. BEAM_DISABLE at 0x030
+(Interface, 'Beam disable') is now part of the RTL, and both levels were rebuilt from it, so
+the chip takes both from ``build/handoff/sic_beam/`` and ``build/handoff/sic_top/`` again.
+
+* The partition's floorplan, pins, outline and LEF are those of release 1.1. Its clock tree
+  changed around the SRAM gates (SRAM, 'Clock gates'), so its GDS, timing views, latency and
+  scan chains are new. Its registers now sit a few picoseconds ahead of the top's, and no
+  partition has a clock delay buffer in the top (Clocks).
+* The top was synthesized and laid out again. Its cells, scan chains and spare groups differ
+  from release 1.2's, and every spare cell is free (Spare cells).
+* The SDC files are those of releases 1.1 and 1.2.
+* With BEAM_DISABLE at 0 the top behaves as release 1.1 at every port.
+
 Release 1.2
 -----------
 
@@ -244,42 +260,44 @@ writes the mean arrival at the partition's registers from its clock pin, which t
 clock stage reads. That mean is taken with the pin at the slew that the top's delay buffer
 gives it in place (38 ps at SS, 27 ps at TT and 21 ps at FF).
 
-.. list-table:: Partition clock tree in its routed views of run G1, from the clock pin (ps)
+.. list-table:: Partition clock tree in its routed views of run G2, from the clock pin (ps)
    :header-rows: 1
 
    * - Corner
      - Shortest path
      - Longest path
      - Mean at the registers
-     - Release 1.0, same order
+     - Release 1.1, same order
    * - slow (SS, 0.63 V, 100 C)
-     - 221.3
-     - 278.9
-     - 247.0
-     - 217.5, 297.2, 247.6
+     - 220.3
+     - 262.6
+     - 246.3
+     - 221.3, 278.9, 247.0
    * - typical (TT, 0.70 V, 25 C)
-     - 169.1
-     - 208.9
-     - 186.9
-     - 166.1, 222.7, 186.7
+     - 168.4
+     - 197.7
+     - 186.3
+     - 169.1, 208.9, 186.9
    * - fast (FF, 0.77 V, 0 C)
-     - 139.0
-     - 168.8
-     - 153.6
-     - 135.7, 181.3, 152.7
+     - 138.3
+     - 161.6
+     - 153.0
+     - 139.0, 168.8, 153.6
 
 The paths are at the smallest input slew of their tables, and the mean at the slews above.
-The tree builder balances a block by its longest path, while the partition's registers sit
-near the mean of their tree, so a tree built that way left the partitions' registers about
-60 ps ahead of the top's (run P13). After the tree the top's clock stage therefore puts
-BUFx2_ASAP7_75t_L buffers in the channel under each partition's clock pin, one at a time,
-until the pin's arrival plus the partition's mean lies within half a step of the top
+The longest path fell by 16 ps at SS, because the registers under the SRAM gates' leaves are
+no longer late. The tree builder balances a block by its longest path, while the partition's
+registers sit near the mean of their tree, so a tree built that way left the partitions'
+registers about 60 ps ahead of the top's (run P13). After the tree the top's clock stage
+therefore puts BUFx2_ASAP7_75t_L buffers in the channel under each partition's clock pin, one
+at a time, until the pin's arrival plus the partition's mean lies within half a step of the top
 registers' mean less 10 ps. A step is the delay that the last buffer added, and 20 ps before
 the first. The 10 ps favour the partitions' outputs to top pins, which had the least flat
-slack in run F1. In the top of run G1 every partition has one buffer, where release 1.0 gave
-``u_beam_3`` and ``u_beam_4`` two.
+slack in run F1. In the top of run G2 no partition has a buffer, because every partition
+already lay within half a step of that aim (399.2 ps against 390.3 ps on placement
+parasitics). Release 1.1 and 1.2 gave each partition one.
 
-``make clock-report`` on the layouts of run G1 gives the following. The limit is 37.0 ps, 5%
+``make clock-report`` on the layouts of run G2 gives the following. The limit is 37.0 ps, 5%
 of the period.
 
 .. list-table:: Partition registers against the top's (ps)
@@ -289,57 +307,52 @@ of the period.
      - Clock pin, SS
      - Partition mean, SS
      - Registers, SS
-     - Offset from the top's mean, SS (412.3)
-     - Offset from the top's mean, FF (244.7)
+     - Offset from the top's mean, SS (392.1)
+     - Offset from the top's mean, FF (236.3)
    * - ``u_beam_0``
-     - 168.8
-     - 247.0
-     - 415.8
-     - +3.5
-     - +12.7
+     - 146.7
+     - 246.3
+     - 393.0
+     - +0.9
+     - +10.7
    * - ``u_beam_1``
-     - 169.2
-     - 247.0
-     - 416.2
-     - +3.9
-     - +9.2
+     - 147.9
+     - 246.3
+     - 394.2
+     - +2.2
+     - +7.7
    * - ``u_beam_2``
-     - 170.4
-     - 247.0
-     - 417.4
-     - +5.1
-     - +9.9
+     - 148.3
+     - 246.3
+     - 394.6
+     - +2.5
+     - +7.9
    * - ``u_beam_3``
-     - 166.8
-     - 247.0
-     - 413.8
-     - +1.5
-     - +10.1
+     - 148.1
+     - 246.3
+     - 394.4
+     - +2.3
+     - +8.0
    * - ``u_beam_4``
-     - 171.2
-     - 247.0
-     - 418.2
-     - +6.0
-     - +9.8
+     - 146.4
+     - 246.3
+     - 392.7
+     - +0.6
+     - +6.3
    * - ``u_beam_5``
-     - 170.9
-     - 247.0
-     - 417.9
-     - +5.6
-     - +14.6
+     - 145.9
+     - 246.3
+     - 392.2
+     - +0.2
+     - +10.3
 
-The clock stage aimed 10 ps under the top's mean of 426.3 ps on placement parasitics, and one
-buffer brought every partition to between -6.7 and +0.5 ps of that mean. On the routed top
-the top's mean came out 14.0 ps earlier and the partition pins 5.4 to 8.9 ps earlier, so the
-partitions ended +1.5 to +6.0 ps from the top's mean at SS. Release 1.0 had them at -14.9 to
-+0.2 ps, and the later partitions cost the north inputs part of their budget (Timing at the
-boundary). The top's own registers see 399.3 to 425.6 ps of insertion delay at SS, and the
-partition's registers 244.0 to 287.0 ps from its clock pin (mean 251.0 ps), or 149.4 to
-171.9 ps at FF (mean 155.5 ps). At FF the furthest partition lies +14.6 ps from the top's mean
-(``u_beam_5``), against +7.0 ps in release 1.0.
+The partitions end +0.2 to +2.5 ps from the top's mean at SS (release 1.1: +1.5 to +6.0) and
++6.3 to +10.7 ps at FF (+9.2 to +14.6). The top's own registers see 381.8 to 403.5 ps of
+insertion delay at SS, and the partition's registers 243.0 to 271.0 ps from its clock pin (mean
+250.4 ps), or 148.5 to 163.7 ps at FF (mean 155.0 ps). Release 1.1 had 244.0 to 287.0 ps at SS.
 
-Each SRAM's clock pin is driven by a clock gate of its own, which hangs below a register leaf
-of the partition's tree (SRAM, 'Clock gates').
+Each SRAM's clock pin is driven by a clock gate of its own, which hangs on a clock buffer of
+its own beside the partition's tree (SRAM, 'Clock gates').
 
 ``axi_clk`` is ``clk`` gated in ``clock_divider`` and forwarded on ``axi_clk_out``. The SDC of
 each mode defines ``axi_clk_out`` as a generated clock on its port, taken from the output of
@@ -393,38 +406,37 @@ the route across the strip. ``clk``, ``scan_en``, ``test_mode`` and the scan por
 buffers only, and every other partition port is registered at the boundary.
 
 ``make flat`` times both levels as one design with every instance's parasitics and writes the
-table of the time that each instance uses outside the partition against these budgets. Run F6
-on the layouts of run G1 meets in both modes at SS and FF in every instance.
+table of the time that each instance uses outside the partition against these budgets. Run F8
+on the layouts of run G2 meets in both modes at SS and FF in every instance.
 
 .. list-table:: Flat timing, worst slack (ps)
    :header-rows: 1
 
    * - Mode and check
-     - Run F6
+     - Run F8
      - Where
-     - Release 1.0 (run F5)
+     - Release 1.2 (run F7)
    * - ``func``, setup at SS
+     - +10.0
+     - inside the partitions (``g_lane[2].u_rotator.g_stage[3].g_register.y_q[15]``)
      - +15.3
-     - inside the partitions (``g_lane[1].u_rotator.g_stage[5].g_register.x_q[17]`` in five of
-       the six)
-     - +4.7, inside the top
    * - ``func``, hold at FF
      - +8.1
-     - inside every partition (scan input of ``u_beam_ingest.in_data_q[31]``)
+     - inside the partitions (scan input of ``g_bank[0].u_bank.result_q[89]``)
      - +8.1
    * - ``shift``, hold at SS
+     - +23.5
+     - inside the top (scan input of ``u_correlation_collect.second_sum_q[2][34]``)
      - +17.4
-     - inside the top (scan input of ``u_correlation_collect.second_sum_q[4][11]``)
-     - -21.3 at ``axi_clk_out``
    * - ``shift``, hold at FF
      - +8.1
-     - inside every partition, as in ``func``
-     - -12.3 at ``axi_clk_out``
+     - inside the partitions, as in ``func``
+     - +8.1
 
-The least flat slack on a partition port is +29.9 ps of setup at SS (``scan_out*`` of
-``u_beam_0``) and +13.1 ps of hold at FF (``scan_in*`` into ``u_beam_1``).
+The least flat slack on a partition port is +28.5 ps of setup at SS (``scan_out*`` of
+``u_beam_0``) and +17.0 ps of hold at FF (``beam_in_*`` into ``u_beam_1``).
 
-In ``func`` the top keeps within the budgets in eight of the twelve port groups. Four north
+In ``func`` the top keeps within the budgets in nine of the twelve port groups. Three north
 groups use more than their budgets in their worst instance and stand in ``signoff/pending``.
 In ``shift`` every group is within its 2,200 ps.
 
@@ -433,40 +445,41 @@ In ``shift`` every group is within its 2,200 ps.
 
    * - Port group
      - Budget
-     - Run F6
-     - Release 1.0 (run F5)
+     - Run F8
+     - Release 1.2 (run F7)
    * - ``beam_in_*`` inputs
      - 400
-     - 449.7 (``u_beam_0``)
-     - 434.2 (``u_beam_5``)
+     - 438.3 (``u_beam_0``)
+     - 450.4
    * - ``beam_in_*`` outputs
      - 400
-     - 401.9 (``u_beam_2``)
-     - 398.0, within
+     - 397.4 (``u_beam_2``), within
+     - 402.6
    * - ``res_out_*`` inputs
      - 330
-     - 385.2 (``u_beam_0``)
-     - 349.0 (``u_beam_0``)
+     - 360.7 (``u_beam_5``)
+     - 385.9
    * - ``res_out_*`` outputs
      - 330
-     - 343.9 (``u_beam_2``)
-     - 340.5 (``u_beam_0``)
+     - 345.3 (``u_beam_2``)
+     - 344.6
 
-The two input groups and the residual outputs stayed over after three attempts (run P16). The
-top's port buffer and the offset of the chip-wide reference register set the time outside, and
-an input pays for every picosecond that the partition's registers are late against the top's.
-The later partitions of release 1.1 (Clocks) therefore cost the north inputs 15 to 36 ps. Flat
-timing meets on all four groups, because the partition alone is timed more harshly than in
+The two input groups and the residual outputs stayed over after three attempts in release 1.1
+(run P16). The top's port buffer and the offset of the chip-wide reference register set the
+time outside, and an input pays for every picosecond that the partition's registers are late
+against the top's. In release 1.3 the partitions sit closer to the top's mean (Clocks), which
+gives the inputs back 12 to 25 ps, and the beam outputs are within their budget again. Flat
+timing meets on all these groups, because the partition alone is timed more harshly than in
 place.
 
 With the partitions timed by their views, the top reads the worst slack of each strip group
-(``rep_*``, ``cmd_*``, ``corr_*``, ``win_*``, ``stat_*``) within 2.5 ps of flat timing (run
-F6). The north and scan ports differ more. Over the six instances the views give the inputs
-up to 4.2 ps more setup and 7.7 ps less hold than flat timing, and the outputs 9.4 to 10.4 ps
-more hold. In one instance the views read up to 29.8 ps less setup on the outputs
-(``u_beam_4``) and up to 14.7 ps more hold (``u_beam_3`` to ``u_beam_5``). The top's
-sign-off, which times the partitions by their views, gave +35.8 ps of setup (``func`` at SS)
-and +7.6 ps of hold (``func`` at FF) in run S11, against +21.4 and +3.9 ps in run S7.
+(``rep_*``, ``cmd_*``, ``corr_*``, ``win_*``, ``stat_*``) within 1.8 ps of flat timing (run
+F8, ``build/flat/views_against_flat.rst``). The north and scan ports differ more. Over the six
+instances the views give the inputs up to 3.3 ps less setup and 4.0 ps less hold than flat
+timing, and the outputs up to 10.1 ps more setup and 7.2 ps more hold. In one instance the
+difference reaches 30.3 ps on the north outputs (release 1.1: 29.8 ps). The top's sign-off,
+which times the partitions by their views, gave +28.7 ps of setup (``func`` at SS) and +7.8 ps
+of hold (``func`` at FF) in run S17, against +35.8 and +7.0 ps in run S13.
 
 SRAM
 ----
@@ -497,63 +510,69 @@ is ``scan_en`` (Scan and test controls).
 The RTL's ICGx1 cannot drive the 25 fF clock pin within the 60 ps clock slew limit, so the
 floorplan sizes the eight gates to ICGx8DC_ASAP7_75t_L and places each on the free sites of
 the pin's row nearest the pin face, a few microns from the SRAM's clock pin. The clock tree
-stage keeps the gates off the tree while it is built, and then feeds each gate from the input
-net of the nearest ungated register leaf's driver. The gate takes the place of the buffer that
-release 1.0 put there, and it adds no stage to the SRAM's clock. Its wire, up to 35 um, was
-not seen by the tree when it was balanced.
+stage takes the gates off the clock for the tree build and then joins each gate through a
+BUFx4 of its own (``sram_gate_buffer_*``, driving ``sram_gate_clock_*``). The buffer stands
+beside the tree buffer that drives the nearest ungated register leaf's input and is fed from
+that buffer's input net, so no register leaf buffer carries a gate's load, and the SRAM is
+clocked about one buffer after the leaf's input. In releases 1.1 and 1.2 the gate hung on the
+leaf's input net itself, which made the 88 registers under those eight leaves late and took
+the partition's skew to 40.3 ps at SS (run K3). It is now 16.1 ps (run S17). Plan, 'Clocks,
+resets and modes', gives the structure and its reason. ``make sram-paths`` checks the gates
+and their buffers on the final layout.
 
-.. list-table:: SRAM clocks and paths in the final partition (``make sram-paths``, run G1, ps)
+.. list-table:: SRAM clocks and paths in the final partition (``make sram-paths``, run G2, ps)
    :header-rows: 1
 
    * - SRAM
-     - Clock at SS, after the registers' mean of 251.0
-     - Clock at FF, after the registers' mean of 155.5
+     - Clock at SS, after the registers' mean of 250.4
+     - Clock at FF, after the registers' mean of 155.0
      - Read setup slack at SS
      - Input hold slack at FF
    * - ``g_bank[0].u_bank.u_sram_a``
-     - 270.4, +19.4
-     - 164.9, +9.4
-     - 30.6
-     - 8.7
+     - 266.0, +15.6
+     - 162.8, +7.8
+     - 24.6
+     - 10.4
    * - ``g_bank[0].u_bank.u_sram_b``
-     - 268.7, +17.7
-     - 163.7, +8.2
-     - 37.0
-     - 9.3
+     - 264.1, +13.7
+     - 161.4, +6.4
+     - 23.3
+     - 9.2
    * - ``g_bank[1].u_bank.u_sram_a``
-     - 278.2, +27.2
-     - 167.4, +11.9
-     - 21.1
-     - 11.5
+     - 271.0, +20.7
+     - 162.9, +7.9
+     - 27.6
+     - 11.7
    * - ``g_bank[1].u_bank.u_sram_b``
-     - 275.8, +24.8
-     - 168.6, +13.1
-     - 29.9
-     - 9.6
+     - 269.0, +18.7
+     - 163.2, +8.2
+     - 32.8
+     - 14.8
    * - ``g_bank[2].u_bank.u_sram_a``
-     - 269.5, +18.5
-     - 164.5, +9.0
-     - 34.2
-     - 9.5
+     - 269.2, +18.8
+     - 163.7, +8.8
+     - 23.5
+     - 9.0
    * - ``g_bank[2].u_bank.u_sram_b``
-     - 265.3, +14.3
-     - 161.6, +6.1
-     - 29.1
-     - 8.8
+     - 264.4, +14.0
+     - 160.9, +5.9
+     - 26.5
+     - 8.3
    * - ``g_bank[3].u_bank.u_sram_a``
-     - 268.6, +17.6
-     - 162.3, +6.8
-     - 37.7
-     - 8.2
+     - 268.3, +18.0
+     - 161.4, +6.5
+     - 40.7
+     - 8.9
    * - ``g_bank[3].u_bank.u_sram_b``
-     - 262.0, +11.0
-     - 160.2, +4.7
-     - 37.7
-     - 8.6
+     - 259.0, +8.7
+     - 158.4, +3.5
+     - 32.6
+     - 8.3
 
-The SRAMs are clocked 11 to 27 ps after the registers' mean at SS, every read path out of an
-SRAM has 21.1 ps of setup slack or more and every SRAM input 8.2 ps of hold or more. The
-partition holds 1,611 hold buffers, against 2,399 in release 1.0.
+The SRAMs are clocked 8.7 to 20.7 ps after the registers' mean at SS (release 1.1: 11 to 27),
+every read path out of an SRAM has 23.3 ps of setup slack or more (21.1) and every SRAM input
+8.3 ps of hold or more (8.2). The partition holds 1,729 hold buffers, against 1,611 in
+release 1.1 and 2,399 in release 1.0.
 
 Sign-off coverage of the layouts
 --------------------------------
@@ -737,55 +756,56 @@ value of ``port_enable_q``.
 Spare cells
 -----------
 
-Both levels carry spare gates for metal-only fixes. Plan, 'Spare cells', gives where they
-stand, how many there are of each and how a fix uses one. The final partition holds 46 groups
-(690 cells) and the top of release 1.1 39 (585 cells). Spare flops sit in no chain, and the
-scan trace leaves out any scan flop whose output drives nothing.
+Both levels carry spare gates for metal-only fixes. Plan, 'Spare cells', gives how many there
+are of each kind and how a fix uses one, and Plan, 'Floorplan', where they stand. The final
+partition holds 46 groups (598 spare gates and flops, with 92 tie cells) and the top 40 (520,
+with 80 tie cells). Every spare of release 1.3 is free (``make spares``, run G2). Spare flops
+sit in no chain, and the scan trace leaves out any scan flop whose output drives nothing.
 
-The ECO of release 1.2 used 75 of the top's 507 spare gates and flops, all in the west half
-of the strip between x = 75 and x = 194 um (``make eco-spares`` writes
-``build/sic_top_eco/reports/spare_use.csv``). Every XOR2x2 is left, and 28 of the 39 groups
-are untouched: the 22 grid groups from x = 222.9 um eastward, the four of ``grid_0`` and
-``grid_1`` west of x = 46 um, ``grid_2_1`` and ``grid_6_1``. Around the register file and the
-scheduler, where a further change of the control logic would go, little is left.
+Each group holds two NAND2x1 and two NOR2x1, and one each of AOI21x1, OAI21x1, XOR2x2, AO22x1,
+INVx2, INVx4, BUFx2, BUFx4 and SDFHx1. The top's groups stand in the south strip, which runs at
+y = 0 to 25.65 um. ``build/sic_top/spares/spare_use.csv`` lists each group with its point and
+the cells left in it.
 
-.. list-table:: Spare cells of the ECO top (release 1.2)
+.. list-table:: Spare groups of the top (run G2, x of the group's point in um)
    :header-rows: 1
 
-   * - Cell
-     - Left of 39 (78 for NAND2, NOR2)
-   * - NAND2x1, NOR2x1
-     - 64, 59
-   * - AOI21x1, OAI21x1, XOR2x2
-     - 38, 33, 39
-   * - AO22x1
-     - 31
-   * - INVx2, INVx4, BUFx2, BUFx4
-     - 38, 33, 31, 35
-   * - SDFHx1
-     - 31
+   * - Place
+     - Groups
+   * - Descriptor queue
+     - ``descriptor_queue_0`` to ``_3`` at x = 59.3, 76.6, 88.7, 102.0
+   * - Scheduler
+     - ``scheduler_0`` to ``_3`` at x = 116.4, 143.6, 165.6, 233.4
+   * - Register file
+     - ``register_file_0`` to ``_3`` at x = 155.0, 172.1, 188.7, 207.4
+   * - Grid, two rows (y = 7.4 and 20.1 um)
+     - ``grid_0`` to ``grid_13`` at x = 20.0 to 514.5, every 38.0 um
 
-.. list-table:: Groups that the ECO used (x, y of the group in um, cells left of 13)
-   :header-rows: 1
+Between x = 59 and 249 um, where the register file, the scheduler and the descriptor queue
+lie, there are 22 groups (286 spare gates and flops), against 15 in the same span of release
+1.2 before its ECO took 75 cells there. The north margin, with the beam port buffers, has no
+group.
 
-   * - Group
-     - Left
-   * - ``scheduler`` (158.1, 14.4), ``grid_5_0`` (163.7, 7.4), ``grid_5_1`` (163.7, 20.1)
-     - 3 each: AOI21, INVx2, XOR2
-   * - ``register_file`` (178.1, 8.5), ``grid_4_0`` (134.2, 7.4)
-     - 4 each: AOI21, BUFx4, INVx2, XOR2
-   * - ``grid_3_0`` (104.6, 7.4)
-     - 5: BUFx4, INVx2, INVx4, OAI21, XOR2
-   * - ``grid_4_1`` (134.2, 20.1)
-     - 6: AOI21, BUFx4, INVx2, 2 NAND2, XOR2
-   * - ``grid_6_0`` (193.3, 7.4)
-     - 8: AOI21, INVx4, 2 NAND2, 2 NOR2, OAI21, XOR2
-   * - ``grid_2_0`` (75.0, 7.4)
-     - 9: all but the two NAND2 and the two NOR2
-   * - ``grid_3_1`` (104.6, 20.1)
-     - 11: all but the two NOR2
-   * - ``descriptor_queue`` (80.9, 11.7)
-     - 12: all but one NOR2
+A metal-only change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's ECO stage, at tag ``v1.2`` (``flow/eco_beam_disable.tcl``, ``eco/eco.mk``,
+``signoff/sic_top_eco.toml``), is the pattern for a metal-only change of release 1.3. It left
+the tree with release 1.3, and a change is built on the same steps:
+
+* The RTL, bench and model changes go in patches under ``eco/``, which make applies to a copy
+  of the sources. ``rtl/`` and the flow stay those of this release, so make rebuilds the base
+  database unchanged.
+* A layout-tool script starts from ``build/sic_top/final.odb`` and its SPEF, finds the nets it
+  taps by their function in the final netlist, takes the nearest free spares of
+  ``build/sic_top/reports/spares.txt``, stitches any new flop into a chain, and routes the
+  touched nets again (incremental global route, ``dbWire_destroy`` on each touched net,
+  detailed route).
+* A sign-off configuration of its own includes the locked limits and adds a ``[frozen]``
+  table against this release's layout, with goals of no cell added, removed, moved or
+  resized.
+* The change's netlist is proved equal to the patched RTL, its chains are shifted, and the
+  patched bench runs on it.
 
 Limitations and open items
 --------------------------

@@ -78,7 +78,8 @@ Flat timing
 
 The beam outputs are back within their budget (397.4 of 400 ps), so their pending row went;
 the first flat run failed on it, listed but not over. The other eight groups stay within
-theirs, and the views-against-flat table differs by at most 2.1 ps in one instance.
+theirs. In the views-against-flat table the strip groups differ by at most 2.1 ps in one
+instance, and the north and scan outputs by up to 30.3 ps, as in release 1.1 (29.8 ps).
 
 .. list-table:: Release 1.2 against release 1.3
    :header-rows: 1
