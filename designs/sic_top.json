@@ -82,7 +82,7 @@
       "+test=descriptors +seed=3",
       "+test=backpressure +seed=5",
       "+test=replica_errors +seed=6",
-      "+test=registers +seed=7",
+      "+test=registers +seed=7 +also=beam_disable",
       "+test=core_reset +seed=8",
       "+test=axi_reset +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
