@@ -500,7 +500,8 @@ SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault rese
                sram-paths sram-paths-fault sram-duty sram-duty-fault \
                flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault \
                risks risks-fault mutant-proof-fault bench-lanes-fault bench-alignment-fault \
-               eco-routed-checks eco-equivalence eco-scan-shift eco-scan-shift-fault eco-reset-x eco-flat eco-faults
+               eco-routed-checks eco-equivalence eco-scan-shift eco-scan-shift-fault eco-reset-x eco-flat eco-faults \
+               bench-cases-fault bench-faults
 # SIGNOFF_FLAGS=--release runs the command with the release bars.
 SIGNOFF_FLAGS ?=
 
@@ -1158,3 +1159,4 @@ risks-fault:
 	@echo "PASS  the risk reports fail on a missing port group, a group without ports and unnamed SRAMs, the pictures on their size"
 
 include eco/eco.mk
+include tests/bench_faults.mk

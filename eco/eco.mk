@@ -188,11 +188,12 @@ eco-spares: $(ECO_DIR)/final.odb
 # FAULT RUNS
 # The net search must stop on a netlist whose write strobe register has
 # another name, and the spare count on a netlist whose spares belong to no
-# group of the top.
+# group of the top. The bench fault runs and the exact case check of
+# release 1.2 are in tests/bench_faults.mk.
 ECO_FAULT_DIR := $(ECO_DIR)/fault
 
 .PHONY: eco-faults eco-nets-fault eco-spares-fault
-eco-faults: eco-nets-fault eco-spares-fault eco-cases-fault eco-bench-faults
+eco-faults: eco-nets-fault eco-spares-fault
 
 eco-nets-fault: $(ECO_DIR)/eco_nets.tcl
 	@mkdir -p $(ECO_FAULT_DIR)
@@ -210,68 +211,3 @@ eco-spares-fault: $(ECO_DIR)/final.odb
 	    echo "FAIL  the spare count passed spares of another level"; exit 1; fi
 	@grep "^spare use: spare_.* belongs to no group" $(ECO_FAULT_DIR)/spares.log
 	@echo "PASS  the spare count stops on spares outside the groups"
-
-# BENCH FAULT RUNS
-# Each fault of eco/faults/ is planted in a copy of the patched sources,
-# whose bench is built as the sign-off bench is, and the run that
-# ECO_FAULT_RUN_NAME names must fail with the text of ECO_FAULT_SAYS_NAME.
-# The fault builds skip the compiler's optimisation, which takes a build
-# from about 20 minutes to about 3 here, and the runs stay short.
-ECO_BENCH_FAULTS := settling_zero hold_always write_on_read decode_low_bits empty_check_cleared param_for_disabled
-ECO_DISABLE_RUN  := +test=registers +seed=7 +also=beam_disable
-ECO_FAULT_RUN_settling_zero       := $(ECO_DISABLE_RUN)
-ECO_FAULT_SAYS_settling_zero      := LAST_TAG outcome 0, expected 2
-ECO_FAULT_RUN_hold_always         := $(ECO_DISABLE_RUN)
-ECO_FAULT_SAYS_hold_always        := 9 with no write
-ECO_FAULT_RUN_write_on_read       := $(ECO_DISABLE_RUN)
-ECO_FAULT_SAYS_write_on_read      := not the old value
-ECO_FAULT_RUN_decode_low_bits     := $(ECO_DISABLE_RUN)
-ECO_FAULT_SAYS_decode_low_bits    := unmapped 830 with BEAM_DISABLE 2A
-ECO_FAULT_RUN_empty_check_cleared := $(ECO_DISABLE_RUN)
-ECO_FAULT_SAYS_empty_check_cleared := LAST_TAG outcome -1, expected 0
-ECO_FAULT_RUN_param_for_disabled  := +test=exact
-ECO_FAULT_SAYS_param_for_disabled := BEAM_PARAM 2 (048) reads
-
-.PHONY: eco-bench-faults
-eco-bench-faults: $(addprefix eco-bench-fault-,$(ECO_BENCH_FAULTS))
-
-eco-bench-fault-%: eco-sources
-	@rm -rf $(ECO_FAULT_DIR)/$*
-	@mkdir -p $(ECO_FAULT_DIR)/$*
-	@cp -r $(ECO_SRC) $(ECO_FAULT_DIR)/$*/src
-	@patch -p1 -s -d $(ECO_FAULT_DIR)/$*/src < eco/faults/$*.patch || { echo "FAIL  eco/faults/$*.patch does not apply"; exit 1; }
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
-	    designs/sic_top_eco.json | sed 's#^$(ECO_SRC)/#$(ECO_FAULT_DIR)/$*/src/#' > $(ECO_FAULT_DIR)/$*/files.f
-	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module sic_top_tb \
-	    -DSIC_LANES=4 --timescale 1ns/1ps -Mdir $(ECO_FAULT_DIR)/$*/obj -j $(NUM_CORES) \
-	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	    $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL) -f $(ECO_FAULT_DIR)/$*/files.f \
-	    $(call run,$(ECO_FAULT_DIR)/$*/build.log)
-	@$(ECO_FAULT_DIR)/$*/obj/Vsic_top_tb $(ECO_FAULT_RUN_$*) +period_ns=0.7407 > $(ECO_FAULT_DIR)/$*/run.log 2>&1 < /dev/null; \
-	if grep -v '^- ' $(ECO_FAULT_DIR)/$*/run.log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(ECO_FAULT_DIR)/$*/run.log; then \
-	    echo "FAIL  the bench passed the fault $*"; exit 1; fi
-	@grep -m 1 -F "$(ECO_FAULT_SAYS_$*)" $(ECO_FAULT_DIR)/$*/run.log || { echo "FAIL  the fault $* failed without its message"; exit 1; }
-	@echo "PASS  the bench fails on the fault $*"
-
-# EXACT CASE OF THE ECO
-# tests/cases/exact_disable.hex is written by the patched model's
-# write_exact_case.py; this target writes it again and holds the committed
-# file equal to it.
-ECO_CASE := tests/cases/exact_disable.hex
-
-.PHONY: eco-cases
-eco-cases: eco-sources
-	@cd $(ECO_SRC)/model && python3 write_exact_case.py --case disable --seed 23 --out $(abspath $(ECO_DIR))/exact_disable.hex > /dev/null
-	@cmp $(ECO_DIR)/exact_disable.hex $(ECO_CASE) || { echo "FAIL  $(ECO_CASE) differs from its generator's output"; exit 1; }
-	@echo "PASS  $(ECO_CASE) equals its generator's output"
-
-# The case check must fail on a copy of the case with one word changed.
-.PHONY: eco-cases-fault
-eco-cases-fault: eco-cases
-	@mkdir -p $(ECO_FAULT_DIR)
-	@sed '10s/^\(.\)./\10/' $(ECO_CASE) > $(ECO_FAULT_DIR)/exact_disable.hex
-	@if cmp -s $(ECO_FAULT_DIR)/exact_disable.hex $(ECO_CASE); then echo "FAIL  the case was not changed"; exit 1; fi
-	@if $(MAKE) --no-print-directory eco-cases ECO_CASE=$(ECO_FAULT_DIR)/exact_disable.hex > $(ECO_FAULT_DIR)/cases.log 2>&1; then \
-	    echo "FAIL  the case check passed a changed case"; exit 1; fi
-	@grep "^FAIL  .* differs from its generator's output" $(ECO_FAULT_DIR)/cases.log
-	@echo "PASS  the case check fails on a changed case"
