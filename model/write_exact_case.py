@@ -21,7 +21,8 @@ TAG_BASE = 0xA0
 # count and the expected CNT_SAT. A packet record holds the descriptor (low word
 # first), the address of its replica beats, the sample count after which it is
 # sent, the expected FINE_STEP and BEAM_PARAM 0 to 5 once it is done, and in
-# the beam disable case the BEAM_DISABLE bits that it is sent with.
+# the beam disable case the BEAM_DISABLE bits that it is sent with and, with
+# bit 31 set, the bits written while it is in progress.
 HEADER_BASE = 0x00000
 RECORD_BASE = 0x00010
 RECORD_WORDS = 16
@@ -96,16 +97,17 @@ DATAPATH_PACKETS = [
 # before its descriptor. Packet 0 loads every BEAM_PARAM, so that the disabled
 # beams of the later packets have a value to keep. In packet 1 the disabled
 # beam is by far the strongest, so its sums would move the block exponent and
-# the Doppler estimate if they entered them. Packet 2 disables only beams
-# outside its mask. Every masked beam of packet 3 is disabled, and packet 4,
-# right after it, must take its own streams. Packet 5 keeps one beam of six,
-# and in packet 6 both beams carry rail spikes, which saturate only in the
-# enabled one.
+# the Doppler estimate if they entered them, and the bench writes other bits
+# while it is in progress, which must change nothing in it. Packet 2 disables
+# only beams outside its mask. Every masked beam of packet 3 is disabled, and
+# packet 4, right after it, must take its own streams. Packet 5 keeps one beam
+# of six, and in packet 6 both beams carry rail spikes, which saturate only in
+# the enabled one.
 DISABLE_PACKETS = [
     dict(offset=40, length=128, mask=0x3F, disabled=0x00, coarse=6000, residual=0.2, replica="envelope",
          gains=(30, 60, 90, 120, 150, 45), spikes=()),
-    dict(offset=205, length=192, mask=0x3F, disabled=0x04, coarse=-7000, residual=0.35, replica="uniform",
-         limit=40, gains=(6, 10, 160, 4, 12, 8), spikes=()),
+    dict(offset=205, length=192, mask=0x3F, disabled=0x04, written=0x19, coarse=-7000, residual=0.35,
+         replica="uniform", limit=40, gains=(6, 10, 160, 4, 12, 8), spikes=()),
     dict(offset=430, length=128, mask=0x19, disabled=0x26, coarse=2500, residual=-0.25, replica="filtered",
          gains=(70, 140, 120, 50, 90, 100), spikes=()),
     dict(offset=579, length=256, mask=0x2A, disabled=0x3F, coarse=-12000, residual=0.1, replica="envelope",
@@ -405,6 +407,9 @@ def write_case(path, name, seed, case, packets):
         if "disabled" in packet:
             record.append(packet["disabled"])
             disabled = f", disabled {packet['disabled']:02x}"
+        if "written" in packet:
+            record.append(1 << 31 | packet["written"])
+            disabled += f", {packet['written']:02x} written in progress"
         lines.append(f"// packet {number}: tag {packet['tag']:02x}, offset {packet['offset']}, "
                      f"length {packet['length']}, mask {packet['mask']:02x}{disabled}, coarse {packet['coarse']}, "
                      f"{packet['saturated_words']} words saturated")

@@ -30,6 +30,7 @@ module tb_exact_case
   localparam int BEAM_STRIDE = 'h2000;
   localparam int MAX_CASE_PACKETS = 15;
   localparam int RECORD_DISABLE = 11;        // BEAM_DISABLE bits of the packet, 0 in the older cases
+  localparam int RECORD_WRITTEN = 12;        // bits written while it is in progress, with bit 31 set
 
   logic [31:0] case_words [CASE_WORDS];
   string case_path;
@@ -48,6 +49,7 @@ module tb_exact_case
   int beat;
   bit streaming;
   bit streams_done;
+  int estimate_last_cycle;   // last estimate beat of the packet on the ports, or -1
 
   initial begin
     exact_active = 0;
@@ -66,6 +68,7 @@ module tb_exact_case
     beat = 0;
     streaming = 0;
     streams_done = 0;
+    estimate_last_cycle = -1;
     for (int beam = 0; beam < BEAMS; beam++) begin
       sent[beam] = 0;
       received[beam] = 0;
@@ -174,6 +177,9 @@ module tb_exact_case
     if (exact_rep_valid && rep_ready === 1'b1) begin
       beat++;
       if (beat == packet_length(packet) / 4) begin
+        if (stream == 0) begin
+          estimate_last_cycle = cycle;
+        end
         beat = 0;
         stream++;
         streaming = stream < 2;
@@ -185,6 +191,7 @@ module tb_exact_case
       request = -1;
       stream = 0;
       beat = 0;
+      estimate_last_cycle = -1;
       exact_desc_data <= descriptor(packet);
       exact_desc_valid <= 1'b1;
     end
@@ -232,6 +239,26 @@ module tb_exact_case
                        packet_tag(number)));
         return;
       end
+    end
+  endtask
+
+  // A write halfway through the estimate stream, which the packet in progress
+  // must not see. The next packet's own bits are written before its descriptor.
+  task automatic write_in_progress(input int number);
+    int waited;
+    waited = 0;
+    while (!(streaming && stream == 0 && beat >= packet_length(number) / 8)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("exact packet %0d: estimate stream not taken within 20000 cycles", number));
+        return;
+      end
+    end
+    disable_bits = record(number, RECORD_WRITTEN) & 32'h3F;
+    sic_top_tb.reg_write(REG_BEAM_DISABLE, disable_bits);
+    if (estimate_last_cycle >= 0 && sic_top_tb.u_axi.write_accept_cycle > estimate_last_cycle) begin
+      fail($sformatf("bench: exact packet %0d: BEAM_DISABLE write accepted after its last estimate beat", number));
     end
   endtask
 
@@ -283,6 +310,7 @@ module tb_exact_case
 
   task automatic play(input string path);
     int count;
+    logic [31:0] written;
     case_path = path;
     foreach (case_words[address]) begin
       case_words[address] = '0;
@@ -310,6 +338,10 @@ module tb_exact_case
       end
       streams_done = 0;
       request = number;
+      written = record(number, RECORD_WRITTEN);
+      if (written[31]) begin
+        write_in_progress(number);
+      end
       wait_done(number, 20000);
       sic_top_tb.expect_reg(REG_FINE_STEP, record(number, 4), 32'h00FF_FFFF,
                             $sformatf("%s packet %0d: FINE_STEP", path, number));

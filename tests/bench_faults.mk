@@ -6,7 +6,8 @@
 # 10 to 25 minutes to about 3 here, and the runs stay short.
 BENCH_FAULT_DIR    := $(BUILD)/bench_faults
 BENCH_FAULT_COPIED := rtl tb model tests designs
-BENCH_FAULTS       := settling_zero hold_always write_on_read decode_low_bits empty_check_cleared param_for_disabled
+BENCH_FAULTS       := settling_zero hold_always write_on_read decode_low_bits empty_check_cleared param_for_disabled \
+                      packet_mask_live
 BENCH_DISABLE_RUN  := +test=registers +seed=7 +also=beam_disable
 
 BENCH_FAULT_RUN_settling_zero          := $(BENCH_DISABLE_RUN)
@@ -21,6 +22,8 @@ BENCH_FAULT_RUN_empty_check_cleared    := $(BENCH_DISABLE_RUN)
 BENCH_FAULT_SAYS_empty_check_cleared   := LAST_TAG outcome -1, expected 0
 BENCH_FAULT_RUN_param_for_disabled     := +test=exact
 BENCH_FAULT_SAYS_param_for_disabled    := BEAM_PARAM 2 (048) reads
+BENCH_FAULT_RUN_packet_mask_live       := +test=exact
+BENCH_FAULT_SAYS_packet_mask_live      := exact_disable.hex packet 1: FINE_STEP (02c) reads
 
 .PHONY: bench-faults bench-cases bench-cases-fault
 bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
