@@ -1824,6 +1824,7 @@ module sic_top_tb;
   int disable_free;          // first sample that no beam disable packet uses
   int start_reference;       // clk cycles from acceptance to the first estimate beat, all beams committed
   int no_beam_start;         // clk cycles from acceptance to the start of a packet of no beams
+  int hold_edges_met[2][2];  // sweep trials against the commit, by write that can add a beam and by edge 4 or 5
 
   task automatic set_disable(input logic [31:0] value);
     reg_write(REG_BEAM_DISABLE, value);
@@ -1932,7 +1933,7 @@ module sic_top_tb;
     int stale;
     int held;
     start_run();
-    watchdog_cycles = cycle + 100000;
+    watchdog_cycles = cycle + 130000;
     background_level = 0;
     start_reference = -1;
     check_disable_register();
@@ -1957,12 +1958,24 @@ module sic_top_tb;
     check_disable_queue();
     check_all_disabled();
     check_disabled_uncommitted();
-    check_disable_boundary();
     check_disabled_stale(stale);
     check_disabled_hold(held);
+
+    // The first sweeps against the commit run ahead of the boundary sweeps,
+    // so that a fault of the start hold meets the beam that joins unchecked
+    // before the boundary sweeps' failures reach the run's limit. The second
+    // pair runs with beam 1's input on the other parity.
+    hold_edges_met = '{'{0, 0}, '{0, 0}};
     sweep_write_at_ready(1, -1, 32'h0, 32'h0);
     sweep_write_at_ready(1, 2, 32'h04, 32'h0);
     beam_stop_at[2] = NEVER;
+    check_disable_boundary();
+    shift_input_phase(1);
+    sweep_write_at_ready(1, -1, 32'h0, 32'h0);
+    sweep_write_at_ready(1, 2, 32'h04, 32'h0);
+    beam_stop_at[2] = NEVER;
+    check_hold_edges_met();
+
     check_no_beam_replica_errors();
     finish_run(1);
   endtask
@@ -2526,6 +2539,9 @@ module sic_top_tb;
         expected = OUTCOME_TIMEOUT;
       end
       seen[natural <= DISABLE_OLD_UNTIL ? 0 : natural < DISABLE_NEW_FROM ? 1 : 2]++;
+      if (natural > DISABLE_OLD_UNTIL && natural < DISABLE_NEW_FROM) begin
+        hold_edges_met[joins][natural - DISABLE_OLD_UNTIL - 1]++;
+      end
       pkt_outcome[id] = expected;
       label = $sformatf("tag %0d, BEAM_DISABLE written from %h to %h, start without the write %0d edges after it",
                         pkt_tag[id], old_bits, new_bits, natural);
@@ -2550,6 +2566,54 @@ module sic_top_tb;
     end
     $display("BEAM_DISABLE written from %h to %h: start %0d edges after the last sample, %0d, %0d and %0d trials up to the third edge, on the fourth or fifth and later",
              old_bits, new_bits, reference, seen[0], seen[1], seen[2]);
+  endtask
+
+  // Parity of a beam's input handshakes against the rising edges of axi_clk.
+  function automatic int input_parity(input int beam);
+    return (u_beams.last_accept_cycle[beam] - axi_edge_cycle) & 1;
+  endfunction
+
+  // A write is accepted on an axi_clk edge and the commit that releases the
+  // packet follows the beam's input, whose ready is offered every 4 cycles, so
+  // a sweep against the commit meets only one parity of start edges. The
+  // bench moves the beam's input by one clk cycle: it holds the beam's
+  // residual output until the input stops at the end of a word, and lets it go
+  // one cycle later on each attempt until the input has changed parity.
+  task automatic shift_input_phase(input int beam);
+    int first_parity;
+    int last;
+    first_parity = input_parity(beam);
+    for (int attempt = 0; attempt < 4 && input_parity(beam) == first_parity; attempt++) begin
+      residual_hold[beam] = 1;
+      last = -1;
+      for (int waited = 0; sent_count[beam] != last && waited < 200; waited++) begin
+        last = sent_count[beam];
+        wait_cycles(12);
+      end
+      @(posedge axi_clk_out);
+      wait_cycles(attempt);
+      residual_hold[beam] = 0;
+      wait_beam_sent(beam, last + 8);
+    end
+    if (input_parity(beam) == first_parity) begin
+      fail($sformatf("bench: beam %0d takes its input on the same parity against axi_clk after its residual was held",
+                     beam));
+    end
+    note($sformatf("beam %0d input moved to parity %0d against axi_clk", beam, input_parity(beam)));
+  endtask
+
+  // starts on the fourth and fifth edges, both parities
+  task automatic check_hold_edges_met();
+    for (int joins = 0; joins < 2; joins++) begin
+      for (int edge_index = 0; edge_index < 2; edge_index++) begin
+        if (hold_edges_met[joins][edge_index] == 0) begin
+          fail($sformatf("bench: no sweep against the commit %s met a start on edge %0d after the write",
+                         joins ? "that enables a beam" : "with 0 written", DISABLE_OLD_UNTIL + 1 + edge_index));
+        end
+      end
+    end
+    $display("BEAM_DISABLE writes against the commit: %0d and %0d trials on the fourth and fifth edges with 0 written, %0d and %0d with a beam enabled",
+             hold_edges_met[0][0], hold_edges_met[0][1], hold_edges_met[1][0], hold_edges_met[1][1]);
   endtask
 
   // Replica errors in packets whose masked beams are all disabled, each

@@ -7,7 +7,7 @@
 BENCH_FAULT_DIR    := $(BUILD)/bench_faults
 BENCH_FAULT_COPIED := rtl tb model tests designs
 BENCH_FAULTS       := settling_zero hold_always write_on_read decode_low_bits empty_check_cleared param_for_disabled \
-                      packet_mask_live
+                      packet_mask_live hold_after_zero_write hold_short
 BENCH_DISABLE_RUN  := +test=registers +seed=7 +also=beam_disable
 
 BENCH_FAULT_RUN_settling_zero          := $(BENCH_DISABLE_RUN)
@@ -24,6 +24,10 @@ BENCH_FAULT_RUN_param_for_disabled     := +test=exact
 BENCH_FAULT_SAYS_param_for_disabled    := BEAM_PARAM 2 (048) reads
 BENCH_FAULT_RUN_packet_mask_live       := +test=exact
 BENCH_FAULT_SAYS_packet_mask_live      := exact_disable.hex packet 1: FINE_STEP (02c) reads
+BENCH_FAULT_RUN_hold_after_zero_write  := $(BENCH_DISABLE_RUN)
+BENCH_FAULT_SAYS_hold_after_zero_write := from 00000000 to 00000000, start without the write 4 edges after it: started
+BENCH_FAULT_RUN_hold_short             := $(BENCH_DISABLE_RUN)
+BENCH_FAULT_SAYS_hold_short            := so the packet ran in beam 2 before its window was committed
 
 .PHONY: bench-faults bench-cases bench-cases-fault
 bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
