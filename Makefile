@@ -1217,3 +1217,5 @@ spares-fault: $(BUILD)/sic_top/$(LAST_STAGE).odb $(BUILD)/sic_beam/$(LAST_STAGE)
 	    echo "FAIL  the spare count passed spares of another level"; exit 1; fi
 	@grep "^spare use: spare_.* belongs to no group" $(SPARE_DIR)/fault/spares.log
 	@echo "PASS  the spare count stops on spares outside the groups"
+
+include tests/bench_faults.mk
