@@ -790,6 +790,119 @@ module sic_top_tb;
     finish_run(1);
   endtask
 
+  // Back-to-back 1,024-sample packets on all six beams at the scheduler's
+  // limit, after the windows have filled. Every beam brings a sample every
+  // 8 cycles, the nominal rate, and every descriptor is queued before its
+  // turn, so the scheduler never waits. The beams bring only about 71 samples
+  // a packet, so the packets must overlap. They start 244 samples apart, and
+  // each sample lies in about four of them. Closer packets lose depth to the
+  // cross-correlation of their uncancelled neighbours (seven to a sample gave
+  // 20 dB), and at this spacing all sixteen stay committed ahead of their turn
+  // and clear of eviction. A beam keeps its packets within 10% of one level,
+  // low enough that their sum never saturates.
+  // sustained is high from the first estimate beat of the second packet to
+  // that of the last, a whole number of packet periods.
+  localparam int SUSTAINED_PACKETS = 16;
+  localparam int SUSTAINED_SPACING = 244;
+  localparam int SUSTAINED_LEAD = 3850;     // samples in the window ahead of the first packet at the start
+  localparam int NOMINAL_GAP = 8;
+  bit sustained;
+  real sustained_start_ns;
+  real sustained_end_ns;
+
+  initial begin
+    sustained = 0;
+  end
+
+  task automatic test_back_to_back();
+    int ids[SUSTAINED_PACKETS];
+    int first_offset;
+    int last;
+    int start_cycle;
+    int start_count[BEAMS];
+    int spacing;
+    int periods;
+    real level[BEAMS];
+    real mean_cycles;
+    real rate;
+    real limit_rate;
+    start_run();
+    first_offset = 800;
+    last = SUSTAINED_PACKETS - 1;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      level[beam] = random_real(3.0, 8.0);
+    end
+    for (int k = 0; k < SUSTAINED_PACKETS; k++) begin
+      ids[k] = plan(6'h3F, first_offset + SUSTAINED_SPACING * k + random_range(0, 3), 1024, 6'h3F, 1.0, 1.0, 0.06);
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        pkt_amplitude[ids[k]][beam] = level[beam] * random_real(0.9, 1.1);
+      end
+      launch(ids[k]);
+    end
+
+    // fill at the highest rate, then the nominal rate from the first packet on
+    wait_sent(first_offset + SUSTAINED_LEAD);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_gap[beam] = NOMINAL_GAP;
+    end
+    reg_write(REG_CTRL, 32'h1);
+
+    // SUSTAINED WINDOW
+    while (pkt_estimate_first[ids[1]] < 0) begin
+      wait_cycles(1);
+    end
+    sustained = 1;
+    sustained_start_ns = $realtime;
+    start_cycle = cycle;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      start_count[beam] = sent_count[beam];
+    end
+    while (pkt_estimate_first[ids[last]] < 0) begin
+      wait_cycles(1);
+    end
+    sustained = 0;
+    sustained_end_ns = $realtime;
+
+    // no beam was held back by the eviction hold
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (sent_count[beam] - start_count[beam] < (cycle - start_cycle) / NOMINAL_GAP - 2) begin
+        fail($sformatf("beam %0d took %0d samples in the %0d cycles of the sustained window, %0d at the nominal rate",
+                       beam, sent_count[beam] - start_count[beam], cycle - start_cycle,
+                       (cycle - start_cycle) / NOMINAL_GAP));
+      end
+    end
+
+    // the queue never ran dry and no packet took longer than the limit
+    for (int k = 1; k < SUSTAINED_PACKETS; k++) begin
+      spacing = pkt_estimate_first[ids[k]] - pkt_estimate_first[ids[k - 1]];
+      if (pkt_descriptor_cycle[ids[k]] < 0 || pkt_descriptor_cycle[ids[k]] > pkt_cancel_last[ids[k - 1]]) begin
+        fail($sformatf("tag %0d: descriptor accepted on cycle %0d, after the last cancel beat of the packet before it (%0d)",
+                       pkt_tag[ids[k]], pkt_descriptor_cycle[ids[k]], pkt_cancel_last[ids[k - 1]]));
+      end
+      if (spacing > PACKET_CYCLES_LIMIT) begin
+        fail($sformatf("tag %0d: first estimate beat %0d cycles after that of the packet before it, limit %0d",
+                       pkt_tag[ids[k]], spacing, PACKET_CYCLES_LIMIT));
+      end
+    end
+
+    periods = last - 1;
+    mean_cycles = real'(pkt_estimate_first[ids[last]] - pkt_estimate_first[ids[1]]) / real'(periods);
+    rate = 1.0e3 / (mean_cycles * period_ns);
+    limit_rate = 1.0e3 / (real'(PACKET_CYCLES_LIMIT) * period_ns);
+    $display("FIGURE sustained_start_ns %.3f", sustained_start_ns);
+    $display("FIGURE sustained_end_ns %.3f", sustained_end_ns);
+    $display("FIGURE sustained_packet_cycles %.2f", mean_cycles);
+    $display("sustained window %.3f to %.3f ns: %0d packets, %.2f cycles each, %.4f million packets a second against the limit of %.4f million (%0d cycles)",
+             sustained_start_ns, sustained_end_ns, periods, mean_cycles, rate, limit_rate, PACKET_CYCLES_LIMIT);
+
+    // the rest of the windows drain at the highest rate
+    wait_streams(ids[last], 2000);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_gap[beam] = 0;
+    end
+    finish_run(1);
+  endtask
+
   // Every offset mod 4, lengths from 64 to 2,048 and replica gaps, then chains of
   // packets processed back to back whose ranges share a word, with the shared
   // word in each of the four banks.
@@ -2609,6 +2722,7 @@ module sic_top_tb;
   task automatic run_test(input string name);
     case (name)
       "workload":       test_workload();
+      "back_to_back":   test_back_to_back();
       "offsets":        test_offsets();
       "alignment":      test_alignment();
       "descriptors":    test_descriptors();
