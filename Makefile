@@ -48,6 +48,7 @@ SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
 RTL_FILES ?= $(wildcard rtl/*.sv)
 export FLOW_DIR         := flow
 export SCAN_ENABLE_PORT := scan_en
+export TEST_MODE_PORT := test_mode
 export SCAN_IN_PORT     := scan_in
 export SCAN_OUT_PORT    := scan_out
 export SCAN_OUT_BUFFER  := BUFx2_ASAP7_75t_R
@@ -85,10 +86,9 @@ all: place views checks pictures
 
 # What CI runs on every landing: both levels through the ECO stage and GDS,
 # the own checks, the mutant runs (which include lock, design and bench) and
-# the proofs and simulations of the final netlists, then the metal-only ECO
-# of release 1.2 through detailed route with its proof, bench and checks.
+# the proofs and simulations of the final netlists.
 ci: place views route checks early routed-checks sram-paths sram-paths-fault mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
-    eco-top eco-gds eco-routed-checks eco-early eco-bench eco-equivalence eco-scan-shift eco-scan-shift-fault eco-reset-x
+    bench-cases bench-cases-fault spares spares-fault disable-paths disable-paths-final disable-paths-fault
 place: detail-sic_beam detail-sic_top
 route: gds-sic_beam gds-sic_top
 routed-checks: routed-slack-sic_beam routed-slack-sic_top routed-slack-fault
@@ -500,16 +500,17 @@ SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault rese
                sram-paths sram-paths-fault sram-duty sram-duty-fault \
                flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault \
                risks risks-fault mutant-proof-fault bench-lanes-fault bench-alignment-fault \
-               eco-routed-checks eco-equivalence eco-scan-shift eco-scan-shift-fault eco-reset-x eco-flat eco-faults
+               bench-faults bench-cases bench-cases-fault spares spares-fault \
+               disable-paths disable-paths-final disable-paths-fault
 # SIGNOFF_FLAGS=--release runs the command with the release bars.
 SIGNOFF_FLAGS ?=
 
 # The hand-off comes first, because each level's rebuilt check compares the
 # committed views with it.
-signoff: route routed-views eco-gds eco-synth
+signoff: route routed-views
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	for level in sic_beam sic_top sic_top_eco; do \
+	for level in sic_beam sic_top; do \
 	    signoff run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$$level"; \
 	done; \
 	for target in $(SIGNOFF_OWN); do \
@@ -900,7 +901,8 @@ sram-paths: | $(BUILD)/sic_beam/$(SRAM_STAGE).odb
 	$(LAYOUT) scripts/sram_paths.tcl $(call run,$(OWN_DIR)/sram_$(SRAM_STAGE).log)
 	@grep "^sram:" $(OWN_DIR)/sram_$(SRAM_STAGE).log
 
-# The report must fail when the SRAM inputs are asked for 1 ns of hold.
+# The report must fail when the SRAM inputs are asked for 1 ns of hold, and
+# when the gates are expected on another buffer than the tree stage gives them.
 sram-paths-fault: | $(BUILD)/sic_beam/$(LAST_STAGE).odb
 	@mkdir -p $(OWN_DIR)/fault
 	@if $(call stage_env,sic_beam) INPUT_DB=$(BUILD)/sic_beam/$(LAST_STAGE).odb SPEF_FILE=$(BUILD)/sic_beam/reports/$(LAST_STAGE).spef \
@@ -908,7 +910,46 @@ sram-paths-fault: | $(BUILD)/sic_beam/$(LAST_STAGE).odb
 	    $(LAYOUT) scripts/sram_paths.tcl > $(OWN_DIR)/fault/sram.log 2>&1; then \
 	    echo "FAIL  the SRAM report passed a hold floor of 1 ns"; exit 1; fi
 	@grep "^sram: FAIL" $(OWN_DIR)/fault/sram.log
-	@echo "PASS  the SRAM report fails on a hold floor of 1 ns"
+	@if $(call stage_env,sic_beam) INPUT_DB=$(BUILD)/sic_beam/$(LAST_STAGE).odb SPEF_FILE=$(BUILD)/sic_beam/reports/$(LAST_STAGE).spef \
+	    SRAM_REPORT=$(OWN_DIR)/fault/sram_feed.rpt SRAM_HOLD_FLOOR=$(SRAM_HOLD_FLOOR) SRAM_GATE_BUFFER=BUFx2_ASAP7_75t_L \
+	    $(LAYOUT) scripts/sram_paths.tcl > $(OWN_DIR)/fault/sram_feed.log 2>&1; then \
+	    echo "FAIL  the SRAM report passed gates fed by another buffer than expected"; exit 1; fi
+	@grep -m 1 "^sram: FAIL .* gate is fed by BUFx4_ASAP7_75t_L" $(OWN_DIR)/fault/sram_feed.log
+	@echo "PASS  the SRAM report fails on a hold floor of 1 ns and on a gate not fed as expected"
+
+# BEAM_DISABLE paths of the top at a stage: the disable bits into the pass
+# commands, the start hold and the read-back, setup at SS and hold at FF. The
+# placed stage runs on ideal clocks and placement estimates, the final one on
+# its parasitics. Fails on a slack under the floor or a group with no path.
+DISABLE_STAGE      ?= detail
+DISABLE_SLACK_FLOOR ?= 0
+DISABLE_SPEF        = $(if $(filter final,$(DISABLE_STAGE)),$(BUILD)/sic_top/reports/final.spef)
+DISABLE_PINS        = DISABLE_REGISTERS='u_register_file.beam_disable_q*' DISABLE_MASK_TO='u_scheduler.*' \
+                      DISABLE_START='u_scheduler.start_ready_q*' \
+                      DISABLE_READ_SELECT='u_register_file.disable_read_q*' DISABLE_READ_TO='u_axi_lite_slave.rdata_q*'
+.PHONY: disable-paths disable-paths-final disable-paths-fault
+disable-paths-final:
+	@$(MAKE) --no-print-directory disable-paths DISABLE_STAGE=final
+
+disable-paths: | $(BUILD)/sic_top/$(DISABLE_STAGE).odb
+	@mkdir -p $(OWN_DIR)
+	@$(call stage_env,sic_top) INPUT_DB=$(BUILD)/sic_top/$(DISABLE_STAGE).odb SPEF_FILE=$(DISABLE_SPEF) \
+	SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(ROUTED_VIEWS)/sic_beam_slow.lib" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(ROUTED_VIEWS)/sic_beam_fast.lib" \
+	DISABLE_REPORT=$(OWN_DIR)/disable_$(DISABLE_STAGE).rpt DISABLE_SLACK_FLOOR=$(DISABLE_SLACK_FLOOR) $(DISABLE_PINS) \
+	$(LAYOUT) scripts/disable_paths.tcl $(call run,$(OWN_DIR)/disable_$(DISABLE_STAGE).log)
+	@grep "^disable:" $(OWN_DIR)/disable_$(DISABLE_STAGE).log
+
+# The report must fail on a read-back select that matches no register.
+disable-paths-fault: | $(BUILD)/sic_top/$(DISABLE_STAGE).odb
+	@mkdir -p $(OWN_DIR)/fault
+	@if $(call stage_env,sic_top) INPUT_DB=$(BUILD)/sic_top/$(DISABLE_STAGE).odb SPEF_FILE=$(DISABLE_SPEF) \
+	    SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(ROUTED_VIEWS)/sic_beam_slow.lib" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(ROUTED_VIEWS)/sic_beam_fast.lib" \
+	    DISABLE_REPORT=$(OWN_DIR)/fault/disable.rpt DISABLE_SLACK_FLOOR=$(DISABLE_SLACK_FLOOR) $(DISABLE_PINS) \
+	    DISABLE_READ_SELECT='u_register_file.no_such_select_q*' \
+	    $(LAYOUT) scripts/disable_paths.tcl > $(OWN_DIR)/fault/disable.log 2>&1; then \
+	    echo "FAIL  the disable report passed a group without pins"; exit 1; fi
+	@grep "^disable: FAIL  read_back: no pin matches" $(OWN_DIR)/fault/disable.log
+	@echo "PASS  the disable report fails on a group without pins"
 
 # The partition runs first, because the top takes its total power.
 ir_summary = python3 scripts/ir_budget.py summary --budget $(IR_BUDGET_PCT) --stage $(LAST_STAGE)
@@ -1157,4 +1198,24 @@ risks-fault:
 	@grep "^FAIL" $(RISK_DIR)/fault/images.log
 	@echo "PASS  the risk reports fail on a missing port group, a group without ports and unnamed SRAMs, the pictures on their size"
 
-include eco/eco.mk
+
+# SPARE CELLS LEFT
+# The top's spare cells by kind and by group, for the integration notes and a
+# later metal-only change. The fault run gives the count a netlist whose
+# spares belong to no group of the top, which must stop it.
+SPARE_DIR := $(BUILD)/sic_top/spares
+
+.PHONY: spares spares-fault
+spares: $(BUILD)/sic_top/$(LAST_STAGE).odb
+	@mkdir -p $(SPARE_DIR)
+	@python3 scripts/spare_use.py $(BUILD)/sic_top/$(LAST_STAGE).v $(BUILD)/sic_top/reports/spares.txt -o $(SPARE_DIR)/spare_use.csv
+
+spares-fault: $(BUILD)/sic_top/$(LAST_STAGE).odb $(BUILD)/sic_beam/$(LAST_STAGE).odb
+	@mkdir -p $(SPARE_DIR)/fault
+	@if python3 scripts/spare_use.py $(BUILD)/sic_beam/$(LAST_STAGE).v $(BUILD)/sic_top/reports/spares.txt \
+	    -o $(SPARE_DIR)/fault/spare_use.csv > $(SPARE_DIR)/fault/spares.log 2>&1; then \
+	    echo "FAIL  the spare count passed spares of another level"; exit 1; fi
+	@grep "^spare use: spare_.* belongs to no group" $(SPARE_DIR)/fault/spares.log
+	@echo "PASS  the spare count stops on spares outside the groups"
+
+include tests/bench_faults.mk
