@@ -1219,3 +1219,4 @@ spares-fault: $(BUILD)/sic_top/$(LAST_STAGE).odb $(BUILD)/sic_beam/$(LAST_STAGE)
 	@echo "PASS  the spare count stops on spares outside the groups"
 
 include tests/bench_faults.mk
+include scripts/power.mk

@@ -42,35 +42,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # ANNOTATION
 # A driver without parasitics counts only where its net has a load, across
-# the partition's ports too. Dangling outputs (the second output of an adder,
-# buffers on a tie net) have none.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set lines [split $annotation "\n"]
-set first [lsearch -regexp $lines {^Found [0-9]+ unannotated drivers}]
-set second [lsearch -regexp $lines {^Found [0-9]+ partially unannotated drivers}]
-if {$first < 0 || $second < $first} {
-    error "flat: unreadable parasitic annotation report"
-}
+# the partition's ports too.
 set unannotated {}
 set dangling 0
 set file [open $output_dir/unannotated.txt w]
-foreach line [concat [lrange $lines $first+1 $second-1] [lrange $lines $second+1 end]] {
-    set name [string trim $line]
-    if {$name eq ""} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        error "flat: unannotated driver $name is no pin of the design"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    set loads 0
-    if {[llength $net]} {
-        with_output_to_variable report {report_net [get_full_name $net]}
-        if {![regexp -line {^\s*Number of loads: ([0-9]+)} $report -> loads]} {
-            error "flat: no load count in the report of net [get_full_name $net]"
-        }
-    }
+foreach driver [unannotated_drivers] {
+    lassign $driver name loads
     if {$loads > 0} {
         lappend unannotated $name
         puts $file "$name loads $loads"

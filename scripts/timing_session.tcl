@@ -66,3 +66,39 @@ proc csv_row {fields} {
     }
     join $quoted ,
 }
+
+# PARASITICS
+# The drivers that the parasitics leave out, as {pin loads} pairs. A driver
+# without loads (the second output of an adder, a buffer on a tie net) is
+# harmless, so the caller decides by the count.
+proc unannotated_drivers {} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set lines [split $annotation "\n"]
+    set first [lsearch -regexp $lines {^Found [0-9]+ unannotated drivers}]
+    set second [lsearch -regexp $lines {^Found [0-9]+ partially unannotated drivers}]
+    if {$first < 0 || $second < $first} {
+        error "$::message_prefix: unreadable parasitic annotation report"
+    }
+    set drivers {}
+    foreach line [concat [lrange $lines $first+1 $second-1] [lrange $lines $second+1 end]] {
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            error "$::message_prefix: unannotated driver $name is no pin of the design"
+        }
+        # The net of a dangling output comes back as NULL.
+        set net [get_nets -quiet -of_objects $pin]
+        set loads 0
+        if {[llength $net] && $net ne "NULL"} {
+            with_output_to_variable report {report_net [get_full_name $net]}
+            if {![regexp -line {^\s*Number of loads: ([0-9]+)} $report -> loads]} {
+                error "$::message_prefix: no load count in the report of net [get_full_name $net]"
+            }
+        }
+        lappend drivers [list $name $loads]
+    }
+    return $drivers
+}
