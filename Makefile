@@ -85,9 +85,11 @@ LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(1))
 all: place views checks pictures
 
 # What CI runs on every landing: both levels through the ECO stage and GDS,
-# the own checks, the mutant runs (which include lock, design and bench) and
-# the proofs and simulations of the final netlists.
-ci: place views route checks early routed-checks sram-paths sram-paths-fault mutants equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
+# the own checks, the bench through sign-off and the proofs and simulations of
+# the final netlists. The bench's coverage and mutant runs build the top
+# testbench twice more at each level, which can take CI past its limit, so they
+# run in make signoff only.
+ci: place views route checks early routed-checks sram-paths sram-paths-fault bench equivalence scan-shift scan-shift-fault reset-x reset-x-fault \
     bench-cases bench-cases-fault spares spares-fault disable-paths disable-paths-final disable-paths-fault
 place: detail-sic_beam detail-sic_top
 route: gds-sic_beam gds-sic_top

@@ -10,16 +10,73 @@ register file.
 
 ![Placed and routed top level, supplies hidden: six partitions in a row over the south logic strip](doc/images/sic_top_placement.png)
 
-Release 1.2 adds BEAM_DISABLE, a register that takes beams out of cancellation, as a
-metal-only ECO of the routed top of release 1.1: 75 of the top's 507 spare cells are rewired,
-and no cell is added, removed, moved or resized. The partition is that of release 1.1. The
-ECO top passed every sign-off check (run S13, in parts), flat timing of both levels meets in
-both modes (run F7), and the ECO's netlist is proved equal to the patched RTL (run E1). The release run of
-1.2 (S14) gave SIGNOFF PASS for the partition and the release 1.1 top and passed every own
-script, and the ECO top passed 31 of its 32 checks there. Its gate-level workload check failed
-on a bench check stricter than Interface, which commit 9dea135 corrected, and the function
-checks then passed on that commit (run S15). Release 1.2 is thus not signed off by a single
-release run.
+Release 1.3 is an all-layer release with the function of release 1.2. BEAM_DISABLE, a register
+that takes beams out of cancellation and that release 1.2 added as a metal-only ECO, is now
+part of the RTL, and both levels were rebuilt from it. Each SRAM's clock gate in the partition
+hangs on a clock buffer of its own, which brings the partition's clock skew at SS from 40.3 to
+16.1 ps, and the top has more spare groups beside the register file, the scheduler and the
+descriptor queue. ⟪VERDICT⟫ Under sustained back-to-back traffic both levels draw more
+than their power targets, which hold over the workload (run W1, 'Open items').
+
+## Release 1.3
+
+What changed against release 1.2:
+
+- BEAM_DISABLE is part of the RTL: `rtl/` is release 1.1's with the RTL patch of release 1.2
+  applied and nothing else, so the function is exactly the one that release 1.2 signed off, the
+  start hold included. `model/` takes the model patch the same way, and `tb/` is the patched
+  bench of release 1.2 with new cases (below). The ECO stage, its patches and its sign-off
+  configuration left the tree, and both levels are built from synthesis by the whole flow.
+- Each SRAM clock gate of the partition hangs on a BUFx4 of its own, placed beside the tree
+  buffer that drives the nearest leaf's input and fed from that buffer's input, so no register
+  leaf buffer carries a gate's load (Plan, 'Clocks, resets and modes'). The 88 registers that
+  arrived late under those leaves in release 1.1 (run K3) are back with the rest.
+- The top has 40 spare groups, four in each of the register file, the scheduler and the
+  descriptor queue where their registers lie, and 28 on the grid; 22 of them stand between
+  x = 59 and 249 um, where release 1.2 had 15 before its ECO took 75 cells there (Plan,
+  'Floorplan').
+- The repair at global route runs with `test_mode` free, as with `scan_en`, because the
+  repair had left the nets after its inverter over the slew limit (run G2).
+- The bench has three new kinds of case: a BEAM_DISABLE write in the middle of an exact packet,
+  writes against a start on both clock parities of the fourth and fifth edges after the write,
+  and a commit sweep ahead of the boundary sweeps, so that a beam that joins a packet unchecked
+  fails on its own check. Each new case is seen to catch its planted fault (`make
+  bench-faults`, nine faults in `tests/faults/`). A back-to-back run measures power under
+  sustained traffic (`make power-back-to-back`, run W1).
+- New own checks: each SRAM gate on its own clock buffer (`make sram-paths`), the BEAM_DISABLE
+  paths at placement and on the routed top (`make disable-paths`), and the spare count (`make
+  spares`).
+
+Before and after, as sign-off and the own scripts read them:
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Partition clock skew at SS, sign-off | 40.3 ps (S10) | 16.1 ps (S17) |
+| Partition clock at its registers, mean at SS / FF | 253.0 / 158.3 ps (S10) | 257.6 / 162.3 ps (S17) |
+| SRAM clocks after the registers' mean, SS / FF | 11 to 27 ps / not read (G1) | +8.7 to +20.7 / +3.5 to +8.8 ps (G2, O1) |
+| SRAM read slack / input hold slack, least | 21.1 / 8.2 ps (G1) | 23.3 / 8.3 ps (G2, O1) |
+| Hold buffers, partition / top | 1,611 / 2,081 | 1,729 / 2,146 (G2) |
+| Partition setup / hold, functional, SS / FF | +21.7 / +3.7 ps (S10) | +7.4 / +4.3 ps (S17) |
+| Partition shift setup at SS / hold at SS | | +2,413.9 / +24.0 ps (S17) |
+| Top setup / hold, functional, SS / FF | +35.8 / +7.0 ps (S13) | +28.7 / +7.8 ps (S17) |
+| Top setup / hold, shift, SS / FF | +2,486.9 / +8.3 ps (S13) | +2,509.4 / +7.8 ps (S17) |
+| Flat, functional: setup at SS / hold at FF | +15.3 / +8.1 ps (F7) | +10.0 / +8.1 ps (F8, O1) |
+| Flat, shift: hold at SS / FF | +17.4 / +8.1 ps (F7) | +23.5 / +8.1 ps (F8, O1) |
+| North groups: beam in, beam out, residual in, residual out | 450.4, 402.6, 385.9, 344.6 ps (F7) | 438.3, 397.4, 360.7, 345.3 ps (F8, O1) |
+| Port groups within budget | 8 of 12 (F7) | 9 of 12 (F8, O1) |
+| Cells placed, cell area, partition | 52,484, 7,781.5 um2 (S10) | 52,434, 7,777.4 um2 (S17) |
+| Cells placed, cell area, top | 42,444, 6,690.2 um2 (S13) | 42,420, 6,595.4 um2 (S17) |
+| Synthesized cells, partition / top | 46,091 / 35,184 (S10, S13) | 46,091 / 35,184 (S17) |
+| Power at TT over the workload, partition / top with its six partitions | 35.15 / 222.15 mW (S10, S13) | 35.16 / ⟪TP⟫ mW (S17) |
+| Power at TT under sustained traffic, partition / top | not measured | 68.0 / 424.5 mW, over both targets (W1) |
+| Static IR drop, partition / top | 0.29% / 0.65% (S10, S13) | 0.30% / ⟪TIR⟫ (S17) |
+| Spare groups, top; spares free | 39; 432 of 507 after the ECO (E1) | 40, 22 of them by the control units; 520 of 520 (G2, O1) |
+| Bench items, top / coverage, lines and branches | 15 of 15 / 99.7% and 99.0% (S15) | 15 of 15 / 99.7% and 99.0% (S17) |
+| Mutants caught, top, all and control | 96.7% and 100% (S15) | 96.7% and 100% (S17) |
+
+Release 1.3 is commit ⟪RELEASE⟫, tagged `v1.3`. ⟪RELEASE_RUN⟫ Release 1.2 stays buildable from
+commit 9dea135 (tag `v1.2`), release 1.1 from commit 4cfe7dc (tag `v1.1`) and release 1.0 from
+commit 16e8f0b (tag `v1.0`).
 
 ## Release 1.2
 
@@ -69,7 +126,10 @@ SIGNOFF_FLAGS=--release` from a clean clone, was made on commit 83e554c, whose f
 the same and whose bench lacks only the correction of the workload's gap check (run S14, 195
 minutes); run S15 made the bench, coverage, mutants and gate-level checks of the ECO top on
 9dea135 (bench 15 of 15, coverage 99.7% of lines and 99.0% of branches, mutants 29 of 30 and 20
-of 20, gate runs 24 of 24). CI on commit c1dc828 passed (run CI10). The figures of this release
+of 20, gate runs 24 of 24). CI on commit c1dc828 passed (run CI10). A release run on 9dea135
+itself (run S16) passed the partition and the release 1.1 top with the figures of S10 and S11,
+and repeated the ECO of run E1, but the machine's out-of-memory killer ended the ECO top's
+sign-off before its bench, coverage, mutant, gate-level, power and DRC checks had ended. The figures of this release
 come from the layouts of that flow (runs E1, S13, F7, S14). Release 1.1 stays buildable: from commit 4cfe7dc (tag `v1.1`), and in this
 release's make, whose flow builds the release 1.1 top unchanged as the ECO's start and signs
 it off before the ECO top. Release 1.0 stays buildable from commit 16e8f0b (tag `v1.0`).
@@ -133,45 +193,47 @@ notes are `doc/handoff.rst`.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. The top's figures are those
-of the ECO top of release 1.2 where a row says so, the rest those of release 1.1;
-`runs/s10_s11_gated_signoff.rst` sets release 1.1 against release 1.0.
+Each figure names the run that made it; the records are in `runs/`. The figures are those of
+release 1.3 (layouts of run G2, sign-off runs S17, own scripts O1); the sections above set them
+against earlier releases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +21.7 ps setup, +3.7 ps hold (sign-off) | S10 |
-| | | top +35.8 ps setup, +7.6 ps hold (sign-off, partitions by their views) | S11 |
-| | | ECO top +35.8 ps setup, +7.0 ps hold | S13 |
-| Flat timing, all six instances, extracted, functional mode | meets | +15.3 ps setup at SS, +8.1 ps hold at FF, with the release 1.1 top and with the ECO top | F6, F7 |
-| Flat timing, shift mode | meets | +17.4 ps hold at SS, +8.1 ps at FF, the forwarded clock described as a generated clock, with both tops | F6, F7 |
-| Port budgets, one set for all six instances | top within them | 8 of 12 groups; beam inputs 449.7 of 400 ps, beam outputs 401.9 of 400, residual inputs 385.2 of 330, residual outputs 343.9 of 330 (listed); with the ECO top 450.4, 402.6, 385.9 and 344.6 ps | P16, F6, F7 |
+| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +7.4 ps setup, +4.3 ps hold (sign-off) | S17 |
+| | | top +28.7 ps setup, +7.8 ps hold (sign-off, partitions by their views) | S17 |
+| Flat timing, all six instances, extracted, functional mode | meets | +10.0 ps setup at SS, +8.1 ps hold at FF | F8, O1 |
+| Flat timing, shift mode | meets | +23.5 ps hold at SS, +8.1 ps at FF | F8, O1 |
+| Port budgets, one set for all six instances | top within them | 9 of 12 groups; beam inputs 438.3 of 400 ps, residual inputs 360.7 of 330, residual outputs 345.3 of 330 (listed); beam outputs 397.4 of 400 | F8, O1 |
+| North groups against release 1.2 | none more than 2 ps over its 1.2 figure | beam in 438.3 (450.4), beam out 397.4 (402.6), residual in 360.7 (385.9), residual out 345.3 (344.6) ps; no other group over | F8 |
 | Port budgets rebudgeted once from the first flat run | one table | 4 of 12 port groups raised; table in `doc/plan.rst` and `runs/` | F1, F2 |
-| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.15 mW (SRAMs 27.43 mW of it); top with its six partitions 222.14 mW, ECO top 222.15 mW | S10, S11, S13 |
-| SRAM clock gating | each SRAM clocked only on its accesses | enable duty 7.93% over the workload; every gated pulse on an enabled edge | D1, `make sram-duty` |
-| SRAM clocks and their paths | read and hold slack | clocks 11 to 27 ps after the registers' mean at SS; read slack at least 21.1 ps, input hold at least 8.2 ps; 1,611 hold buffers (2,399 in 1.0) | G1, `make sram-paths` |
-| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`) | S10, S11 |
-| Pass timing by offset alignment, 4, 3 and 2 lanes | Interface, 'Scheduling' | cancel start at most 53, 56 and 56 cycles (limits 54, 58, 58); bench case `alignment` | B7, S10 |
+| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.16 mW (SRAMs 27.43 mW of it); top with its six partitions {t_power} mW | S17 |
+| Power at TT under sustained back-to-back traffic | partition 48 mW, top 300 mW | **over both**: partition 67.9 to 68.0 mW (SRAMs 35.8 mW of it), top with its six partitions 424.5 mW; 43.9 and 280.5 mW without the 3 mW a SRAM that sign-off adds | W1 |
+| Partition clock skew at SS | 25 ps (own target) | 16.1 ps (sign-off); registers' mean 257.6 ps at SS, 162.3 ps at FF | S17 |
+| SRAM clock gating | each SRAM clocked only on its accesses | every gated pulse on an enabled edge over the workload | O1, `make sram-duty` |
+| SRAM clocks and their paths | read and hold slack, each gate on its own buffer | clocks +8.7 to +20.7 ps after the registers' mean at SS, +3.5 to +8.8 at FF; read slack at least 23.3 ps, input hold at least 8.3 ps (release 1.1: 21.1 and 8.2); each gate's BUFx4 drives it alone; 1,729 hold buffers (1,611 in 1.1) | G2, O1, `make sram-paths` |
+| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`); 567.6 cycles a packet under sustained traffic | S17, W1 |
+| Pass timing by offset alignment, 4, 3 and 2 lanes | Interface, 'Scheduling' | cancel start at most 53, 56 and 56 cycles (limits 54, 58, 58); bench case `alignment` | B7, S17 |
 | Cancellation depth, clean packet | 50 dB | 59.3 dB worst over 19 packet beams | bench `depth` |
-| Partition utilization at start | 66% | 65.97% at RTL freeze, 66.13% for the final netlist | P8, G1 |
-| Partition outline | 19,830.1 um2 (goal) | 85.104 x 233.010 um, 19,830.1 um2 | S10 |
-| Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S11 |
-| Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S10, S11 |
-| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks` |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.29%, top 0.65% (sign-off, workload); own estimate of both together with the SRAMs at full access VDD 0.50%, VSS 0.46% | S10, S11, `make ir-share` |
-| Partition registers against the top's | within 5% of the period | +1.5 to +6.0 ps at SS, up to +14.6 ps at FF; top insertion 399 to 426 ps at SS, partition 244 to 287 ps | `make clock-report` |
-| Router violations, unrouted nets | none | 0 and 0 at both levels | S10, S11 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S10, S11 |
-| Equivalence of the final netlist with the RTL | proved | proved at both levels, and the ECO top's netlist against the patched RTL | `make equivalence`, E1 |
-| Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed; the top's check left 368 of 25,596 compare points (the estimator's multiplier products) on 20,000 random cycles rather than a proof, as release 1.0 left 374 (run R2), which the equivalence proof of the whole netlist covers | S10, S11 |
-| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 98.9%, ECO top 99.7% and 99.0% | S10, S11, S15 |
-| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100%; ECO top 96.7% and 100% | S10, S11, S15 |
-| Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; all 52 shift through the final netlists, the ECO top's too (chain 1 of 2,022 flops) | `make scan-shift`, `make eco-scan-shift` |
-| Control outputs after reset from X | known | known from reset cycle 7 of 16 | `make reset-x` |
-| Spare cells | about 1% of cell area | 46 groups (0.94%) in the partition, 39 (0.96%) at the top; the ECO used 75 of the top's 507 | P17, E1 |
-| BEAM_DISABLE as a metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; ports, placement, base layers, pins, outline, clock tree and M8, M9 kept; 765 nets rerouted | S13 |
-| Cells, partition (planned 42,000, lock 84,000) | | 46,091 synthesized, 52,484 placed and routed; by unit in Plan, 'Sizes' | S10 |
-| Cells, top of its own (planned 30,000, lock 60,000) | | 35,206 synthesized (sign-off's count), 42,444 placed and routed; 310,845 at all levels | S11 |
-| Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench (packet_cycles 742 and 1,082 against 746 and 1,088) and synthesize to 38,340 and 29,413 partition cells with the clock met by synthesis' estimate, not laid out | L3, L4 |
+| Partition utilization at start | 66% | 66.13% for the final netlist | G2 |
+| Partition outline | 19,830.1 um2 (goal) | 85.104 x 233.010 um, 19,830.1 um2 | S17 |
+| Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S17 |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S17 |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks`, O1 |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.30%, top {t_ir}% (sign-off, workload); own estimate of both together with the SRAMs at full access {ir_share} | S17, O1 |
+| Partition registers against the top's | within 5% of the period | +0.2 to +2.5 ps at SS, +6.3 to +10.7 ps at FF from the top's mean | `make clock-report`, O1 |
+| Router violations, unrouted nets | none | 0 and 0 at both levels | S17 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S17 |
+| Equivalence of the final netlist with the RTL | proved | proved at both levels against `rtl/` with BEAM_DISABLE | O1, `make equivalence` |
+| Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed; the top's check left 374 of 25,620 compare points (the estimator's multiplier products) on 20,000 random cycles rather than a proof, as release 1.1 left 368, which the equivalence proof of the whole netlist covers | S17 |
+| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.0% | S17 |
+| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100% | S17 |
+| Bench faults of BEAM_DISABLE | each new case catches its planted fault | 9 of 9 planted faults caught, each with its own message | `make bench-faults` |
+| Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; all 52 shift through the final netlists (top chains of 2,015 and 2,016 flops) | O1, `make scan-shift` |
+| Control outputs after reset from X | known | known from reset cycle 7 of 16 | O1, `make reset-x` |
+| Spare cells | about 1% of cell area | 46 groups in the partition, 40 (65.9 um2, 0.99%) at the top with 22 between the register file, the scheduler and the descriptor queue; all 520 of the top's spare gates and flops free | G2, O1, `make spares` |
+| Cells, partition (planned 42,000, lock 84,000) | | 46,091 synthesized, 52,434 placed and routed; by unit in Plan, 'Sizes' | S17 |
+| Cells, top of its own (planned 30,000, lock 60,000) | | 35,184 synthesized (sign-off's count), 42,420 placed and routed; {all_cells} at all levels | S17 |
+| Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench of release 1.1 and synthesize, not laid out | L3, L4 |
 
 ## Building
 
@@ -182,18 +244,19 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: both levels through detailed route, the ECO stage and GDS, then the release 1.2 ECO through detailed route with its proof, patched bench and checks; the floorplan, Vt, placed and routed slack checks (negative slack, router violations and unrouted nets fail unless `signoff/pending` lists them); `signoff --early` on each placed level; the bench, coverage and mutants through `signoff`; equivalence of each final netlist with the RTL; the scan shift through every chain and the four-state reset run. Each own check has a run that must fail on a bad input. |
-| `make signoff` | Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of the partition, the release 1.1 top and then the ECO top (`SIGNOFF_FLAGS=--release` for the release bars), and the own scripts: checks, routed checks, equivalence, scan shift, reset run, SRAM paths and duty, flat timing with its checks, clock report, IR shares, hand-off, risks and the fault runs. |
+| `make ci` | The test command: both levels through detailed route, the ECO stage and GDS; the floorplan, Vt, placed and routed slack checks (negative slack, router violations and unrouted nets fail unless `signoff/pending` lists them); `signoff --early` on each placed level; the bench through `signoff` (coverage and mutants run in `make signoff`); equivalence of each final netlist with the RTL; the scan shift through every chain and the four-state reset run; the SRAM paths and gate feeds, the BEAM_DISABLE paths at placement and at the end, the spare count and the generated bench case. Each own check has a run that must fail on a bad input. |
+| `make signoff` | Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of the partition and then the top (`SIGNOFF_FLAGS=--release` for the release bars), and the own scripts: checks, routed checks, equivalence, scan shift, reset run, SRAM paths and duty, BEAM_DISABLE paths, flat timing with its checks, clock report, IR shares, hand-off, risks, spares, the bench's planted faults, back-to-back power and the fault runs. |
 | `make gds-sic_top` | Both levels to GDS, with the partition's views in between |
-| `make eco-top`, `make eco-gds` | The release 1.2 ECO on the routed top of release 1.1, and its GDS, in `build/sic_top_eco/` |
-| `make eco-equivalence`, `make eco-bench`, `make eco-flat` | The ECO's proof against the patched RTL, the patched bench through `signoff`, and flat timing of the ECO top |
 | `make sram-duty`, `make sram-paths` | Each SRAM's enable duty and gated clock pulses in the workload run; each SRAM's clock arrival, read and hold slack and gate cell at a layout stage (`SRAM_STAGE`, default the final one) |
+| `make disable-paths` | The BEAM_DISABLE paths of the top at a stage (`DISABLE_STAGE`, default the placed one; `disable-paths-final` for the routed one) |
 | `make flat` | Flat timing of both levels in both modes at SS and FF, the budget table, the budget-use check and the views comparison |
 | `make handoff` | The hand-off views of both levels with their manifest; `make handoff-views` copies the committed ones to `views/` |
 | `make risks` | The boundary wires by instance, the partition's congestion around the banks, and the pictures of `doc/images/` |
 | `make bench-sic_top LANES=3` | The top testbench at another lane count (2 or 3), with its own build folder `build/lanes_N`; `make synth-sic_beam LANES=3` synthesizes the partition there |
 | `make modules-sic_beam` | The partition's synthesized cells by unit |
 | `make routed-pictures` | Pictures of the final layouts with their power grid, in `build/LEVEL/final.png` |
+| `make spares` | The top's spare cells by kind and group, used and left, in `build/sic_top/spares/spare_use.csv` |
+| `make bench-faults`, `make bench-fault-NAME` | Each planted RTL fault of `tests/faults/` in a copy of the sources, with the bench run that must fail on it |
 | `python3 model/sic_run.py depth` | The reference model's cancellation-depth study |
 
 `build/` holds every result and is never committed. The hand-off views are written to
@@ -210,7 +273,10 @@ partition's 85.104 x 233.010 um (19,830.1 um2) and the top's 534.544 x 267.840 u
 reason from a report, a review or a failing test. Release 1.1 adds the SRAMs' clock gates and
 their assertions to `window_bank` (commit 5b12bd8), for the SRAMs' free-running clocks that
 made about 29 mW of the partition's 62.0 mW in run S6; the partition then synthesizes to 46,091
-cells, the two gates of each bank more.
+cells, the two gates of each bank more. Release 1.3 takes BEAM_DISABLE into `register_file`,
+`scheduler` and `sic_top`, exactly the patch that release 1.2 signed off as a metal-only change
+(`eco/rtl.patch` of commit 9dea135), for the all-layer mask set; nothing else in `rtl/`
+changed.
 
 ## Layout of the repository
 
@@ -219,76 +285,72 @@ cells, the two gates of each bank more.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | Self-checking top-level testbench (its own README lists the runs) |
 | `model/` | Bit-exact reference model and the generators of `tests/cases/` and `rtl/loss_table.sv` |
-| `tests/` | Generated cases, mutant patches and proof harnesses, the scan shift and the reset testbenches |
+| `tests/` | Generated cases, planted RTL faults of the bench, mutant patches and proof harnesses, the scan shift and the reset testbenches |
 | `constraints/` | SDC by level and mode, and the top's flow-only hold additions |
-| `flow/` | Floorplan, macros, pins, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
+| `flow/` | Floorplan, macros, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | Own checks and reports: floorplan targets, Vt share, slack, flat timing, budgets and budget use, clock insertion and skew, IR shares, hand-off, risk analyses and pictures |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions for the sign-off command |
 | `doc/` | Plan, interface specification, integration notes and design review |
-| `views/` | Generated hand-off views of the partition and the scan chains of both levels and of the ECO top |
-| `eco/` | The patches of release 1.2 (RTL, testbench, model), their fault patches, and the make include of the ECO's steps |
+| `views/` | Generated hand-off views of the partition and the scan chains of both levels |
 | `runs/` | Run table and records, and `signoff.csv` that the sign-off runs recorded |
 | `tools/` | Everything that names a particular tool |
 
 ## Open items
 
 - `signoff/pending` lists the project's own open items; the sign-off command has none open.
-  - Four north port groups use more time outside the partition than their budgets leave in
-    the worst instance: beam inputs 449.7 of 400 ps, beam outputs 401.9 of 400 ps, residual
-    inputs 385.2 of 330 ps and residual outputs 343.9 of 330 ps (run F6), and 450.4, 402.6,
-    385.9 and 344.6 ps with the ECO top of release 1.2 (run F7). The first, third and fourth
-    stay after three attempts (run P16), and the beam outputs, 398.0 ps in release 1.0, moved
-    with the rebuilt top. Flat timing meets there.
-  - The placed top, on ideal clocks, misses setup by 15.9 ps in the joint estimator's Doppler
-    products, which the tree, the repairs and the ECO close: the routed top meets with
-    +31.3 ps (runs G1, S11).
+  Three north port groups use more time outside the partition than their budgets leave in the
+  worst instance: beam inputs 438.3 of 400 ps, residual inputs 360.7 of 330 ps and residual
+  outputs 345.3 of 330 ps (run F8; 450.4, 385.9 and 344.6 ps in release 1.2). They stay after
+  three attempts (run P16), and flat timing meets there. The beam outputs are back within their
+  budget (397.4 of 400 ps).
+- Under sustained back-to-back traffic both levels are over their power targets: a partition
+  draws 67.9 to 68.0 mW against 48 mW and the top with its six partitions 424.5 mW against 300 mW
+  at TT (run W1). The targets are met over the workload, which sign-off measures. The static IR
+  drop under that traffic was not read, and the SRAM clock load still steps by about 87 mW on one
+  edge at the first cancel read in all six partitions, which neither the testbench nor sign-off
+  checks (integration notes, 'Power').
 - Release 1.2 has no single passing release run: S14 on 83e554c failed the ECO top's gate-level
-  workload check, corrected in 9dea135 and passed there in S15.
-- The bench does not catch an in-progress packet that follows a write made during it (a fault
-  whose sums and BEAM_PARAM take the live register); a case with a write in the middle of an
-  exact packet that does catch it was made but not taken into this release.
-- BEAM_DISABLE (run B10): the workload's writes of 0 did not catch the fault of a hold on
-  every write, which only the sweep in `beam_disable` catches; under the fault without the
-  start hold that run stops at its failure limit before the case of a beam that joins
-  unchecked, whose own message was seen only in a scratch copy; the sweep met the fourth and
-  fifth edges after a write on one clock parity only; a drop's use of the old set on those
-  edges cannot be seen at the ports and is not checked. The patched bench takes about 11 CPU
-  seconds more than the released one.
+  workload check, corrected in 9dea135 and passed there in S15, and S16 on 9dea135 lost the ECO
+  top's sign-off to the machine's out-of-memory killer while other runs shared the machine. A
+  release run of 9dea135 alone on the machine remains to be made.
+- ⟪RELEASE13_RUN⟫
+- The bench's own list of what it does not cover is in `tb/README.rst`, 'Not covered'. Among
+  them: a drop decided on the fourth or fifth edge after a BEAM_DISABLE write, which takes the old
+  set and cannot be seen at the ports; a start on those edges after a write made while every bit
+  was 0, for which Interface gives no set; and the boundary sweeps' writes of 0, which meet starts
+  of one clock parity only (the commit sweeps of 0 cover both). A run stops after 25 failures,
+  so a fault that breaks several cases can hide the later ones; only the commit sweeps are
+  ordered ahead of the boundary sweeps for that reason.
 - A disabled beam whose samples stop falls behind the others in its committed count and must
   stay disabled until a core reset (Interface, 'Beam disable'); nothing in the hardware
   enforces it.
-- Few spare cells are left around the register file and the scheduler after the ECO (integration
-  notes, 'Spare cells'); a further change of the control logic there would take cells from
-  groups 30 to 60 um away.
+- The top testbench compiles to two C++ files of about 44 MB each, and every sign-off check that
+  builds it (bench, activity, coverage, mutants, gate-level runs) takes tens of minutes to
+  compile when the machine is shared; run S17 took ⟪S17_TIME⟫. CI therefore runs the bench of
+  both levels through `signoff` but no longer its coverage and mutant runs, which a CI run
+  (CI11) had not finished after 107 minutes for the partition alone on the shared machine; they
+  run in `make signoff`.
 - The kit's 256x64 SRAM has no layout, so it stands in the partition's GDS as its LEF view, and
   its Liberty is typical only (derated by 10%); figures that rest on it are estimates. ASAP7 has
   no LVS deck, so LVS traces metal to the cells' pins without extracting devices, and the DRC
   deck runs on a sample of the die's windows.
-- Three control mutants survive in the partition, and one mutant outside the control logic in
-  the top. Proof runs of two of the four earlier survivors ended with no answer, and two were
-  not run (runs B5, B6). Run B9 traced all four to the ports and found no input that Interface
-  allows under which a port changes, and simulated shadow copies of them on the bench's traffic;
-  nothing was proved, so they stay survivors.
+- Three control mutants survive in the partition (run S17), as in releases 1.0 and 1.1, and
+  one mutant outside the control logic survives in the top (run S17), as in release 1.1. Proof runs of two of the earlier survivors ended with no answer, and two were
+  not run (runs B5, B6). Run B9 traced four of them to the ports and found no input that
+  Interface allows under which a port changes; nothing was proved, so they stay survivors.
 - Interface now settles the outcomes that the bench cases of run B5 met (run B8), but gives
   the clear's timing for CNT_DESC_ERR only, and no bench case sends a second packet after a
   stale stream before the next core reset.
 - Flat timing was not run at TT.
-- Power under sustained back-to-back traffic was not measured, because the released testbench
-  has no such run; from the SRAMs' duty alone it comes to about 44 mW a partition, and the
-  lanes' activity can take it past 48 mW (Plan, 'Power'). The SRAM clock load also steps by
-  about 87 mW on one edge at the first cancel read in all six partitions, which neither the
-  testbench nor sign-off checks (integration notes, 'Power').
 - No mutant of the draw fell on the SRAMs' gates; a gate tied open is shown failing only by
   the RTL assertion in `make sram-duty-fault`, which sign-off's mutant runs do not carry.
-- The partition's clock skew by sign-off's measure rose from 24.7 to 40.3 ps at SS: the 88
-  registers under the eight leaf buffers whose input nets also carry an SRAM's clock gate arrive
-  late, and the other 6,830 registers span 16.5 ps (run K3). Sign-off's clocks check passes.
-  Driving each gate from a small buffer of its own, as release 1.0 drove each SRAM's clock pin,
-  is the proposed remedy for a later release, not tried.
-- Lane counts 3 and 2 are simulated (run L3) and the partition synthesized (run L4) in release
-  1.1, with no layout or sign-off, and the coverage, mutant and equivalence runs were not made
-  for them.
-- Synthesis gives more cells than planned (46,091 in the partition against 42,000, 35,206 in
+- The partition has 1,729 hold buffers, 118 more than release 1.1 although its skew fell; where
+  they went was not traced (design review, row 58).
+- If an SRAM must run ungated after tape-out, the metal-only change that Plan gives for it has
+  not been tried on release 1.3.
+- Lane counts 3 and 2 were simulated (run L3) and the partition synthesized (run L4) in release
+  1.1, with no layout or sign-off, and they were not run again for release 1.3.
+- Synthesis gives more cells than planned (46,091 in the partition against 42,000, 35,184 in
   the top against 30,000), within the locked ceilings. The plan's Sizes section gives them by
   unit.
