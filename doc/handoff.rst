@@ -233,8 +233,9 @@ partition the top keeps these clear:
 Under the south edge the top's rows come to within 0.54 um, so the clock delay buffers and
 the top's stages for each partition stand right under its pins. Each partition's register
 stage (``g_partition[p].u_stage``) is held to a band 8.64 um high under partition p. On the
-release 1.0 layouts every stage register lay within 66 um of its pin (run K1), and on those
-of release 1.1 within 67.4 um (``make risks`` on the layouts of run G1).
+release 1.0 layouts every stage register lay within 66 um of its pin (run K1), on those of
+release 1.1 within 67.4 um, and on those of release 1.3 within 66.7 um (``make risks`` on the
+layouts of runs G1 and G2).
 
 Inside the partition the SRAM pin faces have a hard keep-out of 1.08 um for their M4 pin
 fan-out and a soft one of 4.32 um beyond it for hold buffers.
@@ -643,9 +644,34 @@ free-running clock. The 3 mW that sign-off adds to each SRAM does not change. Th
 the abstract, typical-only SRAM model and are estimates.
 
 The workload spends most of its run filling the window, so it says little about sustained
-traffic. With back-to-back packets a bank is accessed on far more of its edges, which can take
-the partition past its 48 mW target (Plan, 'Power'). That case was not measured, because the
-released testbench has no such run.
+traffic. The testbench's ``back_to_back`` run sends packets of L = 1,024 on all six beams at the
+scheduler's limit, and ``make power-back-to-back`` gives the power at TT of each level over its
+sustained window, from the routed netlists' own activity (run W1).
+
+.. list-table:: Power at TT, own script (run W1)
+   :header-rows: 1
+
+   * - Level
+     - Sustained traffic (mW)
+     - Workload (mW)
+     - Target (mW)
+   * - ``sic_beam``, each of the six
+     - 67.85 to 68.01, SRAMs 35.77
+     - 35.25 to 35.31
+     - 48
+   * - ``sic_top`` with its six partitions
+     - 424.48
+     - 224.34
+     - 300
+
+Under sustained traffic both levels are over their targets, the partition by 20 mW and the top
+by 124 mW. Each SRAM's gate is open on 35.5% of the edges, against 7.9% over the workload, and
+the lanes work nearly all the time. The 3 mW that sign-off adds to each SRAM is 24 mW of a
+partition's figure; without it the partition draws 43.9 mW and the top 280.5 mW. Over the
+workload the same script comes within 1% of sign-off's figures (partition 35.15 mW in run S10,
+top 222.14 mW in run S11), so the method agrees with sign-off where both were run. The figures
+are for one seed at TT, without glitch power, and rest on the typical-only SRAM model. The chip's
+supply and package must be sized for the sustained figure, not the workload's.
 
 The SRAMs' clock load is no longer steady. While the windows fill, the clocks of the 48 SRAMs
 draw a few mW, and at the first cancel read of a packet they step to about 87 mW, on the same
@@ -694,7 +720,7 @@ Every register is an SDFH scan flop, and every clock gate has its test enable on
 The gates are ICGx1, apart from the eight SRAM gates of each partition, which are ICGx8DC. The
 top has 52 chains on ``scan_in[51:0]`` and ``scan_out[51:0]`` on its south edge. Chains 0 to 3
 are the top's own, and chain c of partition p is chain 4 + 8p + c. The table is from the chain
-descriptions that ``make handoff`` traced from the layouts of run G1.
+descriptions that ``make handoff`` traced from the layouts of run G2.
 
 .. list-table::
    :header-rows: 1
@@ -703,16 +729,16 @@ descriptions that ``make handoff`` traced from the layouts of run G1.
      - Flops each
      - Inversions, scan-in to scan-out
    * - 0
-     - 2,013
-     - 2,013
+     - 2,015
+     - 2,015
    * - 1 to 3
-     - 2,014
-     - 2,014
+     - 2,016
+     - 2,016
    * - 4 to 51 (partition chains 0 to 7)
      - 859
      - 937, 925, 983, 897, 983, 937, 925, 919
 
-That is 49,287 scan flops. The 315 spare flops (46 in each partition and 39 in the top) are SDFH
+That is 49,295 scan flops. The 316 spare flops (46 in each partition and 40 in the top) are SDFH
 flops as well and stay out of the chains. Each SDFH inverts from SI to QN, and repair has put
 inverter pairs into some scan paths, so a chain with an odd count delivers its data inverted.
 The partition's chains were stitched afresh in release 1.1, so their inversion counts differ
@@ -812,8 +838,9 @@ Limitations and open items
 
 * The SRAMs have no layout and a typical Liberty only. Their timing, power and IR drop are
   estimates, and DRC, LVS and density over them rest on the LEF.
-* Power under sustained back-to-back traffic was not measured, because the released testbench
-  has no such run, and it can exceed the partition's 48 mW target.
+* Under sustained back-to-back traffic a partition draws about 68 mW and the top with its six
+  partitions 424.5 mW at TT, over the 48 mW and 300 mW targets (run W1, Power). Static IR drop
+  was not read under that traffic.
 * The SRAMs' clock load steps to about 87 mW at the first cancel read of a packet, in all six
   partitions on the same edge. The chip's supply network must take that step, and nothing in
   the project checks it.

@@ -425,8 +425,9 @@ both levels are built from it by synthesis and the whole flow, so no ECO script 
 spare cell of both levels is free (``make spares``). The table of cells above belongs to release
 1.2 alone. On the placed top the paths of the register have ample slack on ideal clocks at SS:
 the disable bits into the scheduler +180.4 ps, the start hold +154.0 ps and the read-back into
-the AXI read data +421.2 ps (``make disable-paths``, run G2). None needed a fix, and the routed
-top keeps +82.8, +136.6 and +398.0 ps.
+the AXI read data +421.2 ps (``make disable-paths``, run G2). None needed a fix, and the final
+top keeps +87.6, +160.5 and +400.5 ps, with at least 50.2 ps of hold at FF
+(``make disable-paths-final``, run O1).
 
 Clocks, resets and modes
 ------------------------
@@ -1030,8 +1031,12 @@ traffic. With back-to-back packets of L = 2,048 a bank is accessed on about 38.6
 at the highest ingest rate, which gives about 44 mW for the partition from the SRAMs' share
 alone. The rest of the partition, 7.7 mW in the workload, was measured while the beam was in a
 packet's mask on 16.5% of the edges, and the lanes, with 77% of the cells, work only in a
-pass. Sustained traffic can therefore take the partition past 48 mW. We have not measured it,
-because the released testbench has no such run, and the integration notes give it as open.
+pass. Sustained traffic can therefore take the partition past 48 mW. The testbench's
+``back_to_back`` run measures it (``make power-back-to-back``, run W1): with packets of
+L = 1,024 on all six beams at the scheduler's limit each SRAM gate opens on 35.5% of the edges,
+and a partition draws 67.9 to 68.0 mW and the top with its partitions 424.5 mW at TT. Both
+are over their targets, which hold for the workload only, and the integration notes give the
+figures to the chip.
 
 The power grids stay as sized in release 1.0, for 6.7 mW an SRAM at full access, so the static
 drop that sign-off reads over the workload (run S10) is below what sustained traffic draws.

@@ -11,7 +11,8 @@ all six instances, S runs whole ``signoff run`` at one level in both modes, R ru
 sign-off register check run alone, and L runs build other lane counts than the planned four,
 through synthesis and the top testbench only. K runs analyse the known risks on the final
 layouts, and D runs measure activity in the testbench. E runs are the metal-only ECO of
-release 1.2 on the routed top of release 1.1.
+release 1.2 on the routed top of release 1.1. W runs measure power in the testbench's runs, and
+O runs are the own scripts of ``make signoff`` run on their own.
 
 .. list-table::
    :header-rows: 1
@@ -606,6 +607,26 @@ release 1.2 on the routed top of release 1.1.
      - 
      - three north groups over budget (listed), beam outputs within
      - `g2_f8_rebuilt_levels.rst`
+   * - W1
+     - both
+     - ``make power-back-to-back`` on the layouts of G2: the ``back_to_back`` and workload runs with the six routed partitions, power at TT, three threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 67.9 to 68.0 mW, top 424.5 mW, over 48 and 300 mW; workload 35.3 and 224.3 mW
+     - `w1_back_to_back_power.rst`
+   * - S16
+     - all three
+     - ``make signoff`` with ``--release`` from a clean clone of 9dea135 (release 1.2), eight threads
+     - +21.7 / +35.8 / 
+     - 
+     - +3.7 / +7.6 / 
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS for the partition and the 1.1 top, figures equal to S10 and S11; ECO top's sign-off killed by the out-of-memory killer after 21 checks; stopped
+     - `s16_release_1_2.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
