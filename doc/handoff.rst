@@ -578,15 +578,15 @@ release 1.1 and 2,399 in release 1.0.
 Sign-off coverage of the layouts
 --------------------------------
 
-The sign-off command ran DRC and LVS on the layouts of run G1 as follows (runs S10 and S11,
-read from each level's ``report.json``).
+The sign-off command ran DRC and LVS on the layouts of release 1.3 (run G2's flow) as follows
+(run S17, read from each level's ``report.json``).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``sic_beam`` (S10)
-     - ``sic_top`` (S11)
+     - ``sic_beam`` (S17)
+     - ``sic_top`` (S17)
    * - DRC deck
      - flow's KLayout deck, 258 rules, on 44 of 216 windows of 10 um
      - 258 rules, on 292 of 1,458 windows
@@ -594,15 +594,15 @@ read from each level's ``report.json``).
      - 0
      - 0
    * - Markers in rules that stock blocks break too, not judged
-     - 29,908 in 12 rules
-     - 340,477 in 15 rules
+     - 29,857 in 12 rules
+     - 340,320 in 15 rules
    * - GDS against the database
      - every wire, via, pin and cell present
      - every wire, via, pin and cell present
    * - LVS
-     - metal and vias traced to the cells' pins, 0 opens in 57,164 nets, 0 shorts, 324 ports
+     - metal and vias traced to the cells' pins, 0 opens in 57,132 nets, 0 shorts, 324 ports
        labelled
-     - traced likewise, 0 opens in 44,342 nets, 0 shorts, 765 ports labelled, partitions traced
+     - traced likewise, 0 opens in 44,407 nets, 0 shorts, 765 ports labelled, partitions traced
        to their pins only
    * - Wells
      - every n-well reaches a tap
@@ -626,17 +626,17 @@ Power is the sign-off command's, at TT in ``func`` over the testbench's workload
      - Total (mW)
      - SRAMs or partitions (mW)
      - Target (mW)
-     - Release 1.0 (mW)
-   * - ``sic_beam`` (S10)
-     - 35.15
+     - Release 1.1 (mW)
+   * - ``sic_beam`` (S17)
+     - 35.16
      - 27.43 (eight SRAMs)
      - 48
-     - 62.0, SRAMs 54.29 (S6)
-   * - ``sic_top`` with its six partitions (S11)
-     - 222.14
-     - 210.88 (six partitions at 35.15)
+     - 35.15 (S10)
+   * - ``sic_top`` with its six partitions (S17)
+     - 222.75
+     - 210.97 (six partitions at 35.16)
      - 300
-     - 383.3 (S7)
+     - 222.14 (S11)
 
 The saving is the SRAMs' clock power. Over the workload each SRAM's gate is enabled on 7.93%
 of the edges (run D1), so its clock pin draws 0.29 mW where it drew 3.64 mW with a
@@ -668,8 +668,8 @@ Under sustained traffic both levels are over their targets, the partition by 20 
 by 124 mW. Each SRAM's gate is open on 35.5% of the edges, against 7.9% over the workload, and
 the lanes work nearly all the time. The 3 mW that sign-off adds to each SRAM is 24 mW of a
 partition's figure; without it the partition draws 43.9 mW and the top 280.5 mW. Over the
-workload the same script comes within 1% of sign-off's figures (partition 35.15 mW in run S10,
-top 222.14 mW in run S11), so the method agrees with sign-off where both were run. The figures
+workload the same script comes within 1% of sign-off's figures (partition 35.16 mW and top
+222.75 mW in run S17), so the method agrees with sign-off where both were run. The figures
 are for one seed at TT, without glitch power, and rest on the typical-only SRAM model. The chip's
 supply and package must be sized for the sustained figure, not the workload's.
 
@@ -691,26 +691,26 @@ pins and reads the drop over the workload.
      - VDD
      - VSS
      - Share
-     - Release 1.0, VDD and VSS
-   * - ``sic_beam`` (S10)
+     - Release 1.1, VDD and VSS
+   * - ``sic_beam`` (S17)
      - 43 M6 shapes a rail
-     - 0.29%
+     - 0.30%
      - 0.27%
      - 1%
-     - 0.26%, 0.24% (S6)
-   * - ``sic_top`` (S11)
+     - 0.29%, 0.27% (S10)
+   * - ``sic_top`` (S17)
      - 49 M9 shapes a rail
-     - 0.57%
-     - 0.65%
+     - 0.45%
+     - 0.47%
      - 2%
-     - 0.76%, 0.82% (S7)
+     - 0.57%, 0.65% (S11)
 
-The two add to at most 0.92% on VSS. Because the SRAMs now draw with the workload's low duty,
+The two add to at most 0.75% on VDD and 0.74% on VSS. Because the SRAMs now draw with the workload's low duty,
 the sign-off drop is below what sustained traffic draws. The grids stay as sized in release 1.0
 for 6.7 mW an SRAM at full access, and ``make ir-share`` keeps every SRAM at that figure, with
-the cells' share of the sign-off power. On the layouts of run G1 it gives the partition 0.22%
-on VDD and 0.21% on VSS and the top 0.28% and 0.25%, so both levels together take 0.50% and
-0.46% of the 3% (0.51% and 0.49% in release 1.0). The 3% starts at the top's M9 pins, so the
+the cells' share of the sign-off power. On the layouts of release 1.3 it gives the partition 0.22%
+on VDD and 0.21% on VSS and the top 0.33% and 0.26%, so both levels together take 0.55% and
+0.47% of the 3% (0.50% and 0.46% in release 1.1; ``make ir-share``, run O1). The 3% starts at the top's M9 pins, so the
 chip's own drop to those pins comes on top of it.
 
 Scan and test controls
@@ -856,15 +856,15 @@ Limitations and open items
 * Only ``func`` and ``shift`` are constrained. Capture with ``test_mode`` at 1 and ``scan_en``
   at 0 has no SDC of its own, and no ATPG has been run, so no fault coverage is known.
 * Flat timing was not run at TT.
-* Four north port groups use more than their budgets outside the partition (run F6), and flat
+* Three north port groups use more than their budgets outside the partition (run F8), and flat
   timing meets on them.
-* On the north and scan outputs the views read up to 14.7 ps more hold than flat timing in one
-  instance (run F6).
-* The top's register check left 368 of its 25,596 compare points (the estimator's multiplier
-  products) on 20,000 random cycles rather than a proof (run S11), against 374 in release 1.0
-  (run R2). ``make equivalence`` proved the whole final netlist of both levels of run G1
-  equal to the RTL, which covers them.
-* Three control mutants survive in the partition (run S10) and none in the top, where one other
-  mutant of 30 survives (run S11), and the bench leaves the cases that the README lists untested.
+* On the residual outputs the views read up to 7.2 ps more hold than flat timing, and on the
+  north and scan outputs up to 30.3 ps less setup, in one instance (``make flat``, run O1).
+* The top's register check left 374 of its 25,620 compare points (the estimator's multiplier
+  products) on 20,000 random cycles rather than a proof (run S17), against 368 in release 1.1.
+  ``make equivalence`` proved the whole final netlist of both levels equal to the RTL (run O1),
+  which covers them.
+* Three control mutants survive in the partition and none in the top, where one other mutant of
+  30 survives (run S17), and the bench leaves the cases that the README lists untested.
 * Only four lanes per beam are built, and synthesis gives more cells than planned, within the
   locked ceilings.

@@ -1024,7 +1024,8 @@ gates (21 uW each at the full rate in run S6).
 
 These figures are estimates, because the SRAM model is abstract and typical only, and because
 they add the measured duty to the figures of release 1.0. The sign-off runs of the gated
-layouts gave 35.15 mW for the partition (run S10) and 222.14 mW for the top with its six partitions (run S11).
+layouts gave 35.15 mW for the partition (run S10) and 222.14 mW for the top with its six partitions (run S11),
+and those of release 1.3 gave 35.16 mW and 222.75 mW (run S17).
 
 The workload spends most of its run filling the window, so it says little about sustained
 traffic. With back-to-back packets of L = 2,048 a bank is accessed on about 38.6% of the edges

@@ -627,6 +627,26 @@ O runs are the own scripts of ``make signoff`` run on their own.
      - 0 (kit deck, sampled)
      - SIGNOFF PASS for the partition and the 1.1 top, figures equal to S10 and S11; ECO top's sign-off killed by the out-of-memory killer after 21 checks; stopped
      - `s16_release_1_2.rst`
+   * - S17
+     - both
+     - ``signoff run --record`` on the layouts of G2; the top run again after the partition's had ended
+     - +7.4 / +28.7
+     - 
+     - +4.3 / +7.8
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS at both levels (the top's first run failed ``levels`` only, started too early); power 35.16 / 222.75 mW, skew 16.1 ps, records written
+     - `s17_o1_release_1_3.rst`
+   * - O1
+     - both
+     - the own scripts of ``make signoff`` on the layouts of G2, three threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every target and fault run passed; flat repeats F8; ``bench-faults`` and power not run here
+     - `s17_o1_release_1_3.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,

@@ -15,8 +15,9 @@ that takes beams out of cancellation and that release 1.2 added as a metal-only 
 part of the RTL, and both levels were rebuilt from it. Each SRAM's clock gate in the partition
 hangs on a clock buffer of its own, which brings the partition's clock skew at SS from 40.3 to
 16.1 ps, and the top has more spare groups beside the register file, the scheduler and the
-descriptor queue. ⟪VERDICT⟫ Under sustained back-to-back traffic both levels draw more
-than their power targets, which hold over the workload (run W1, 'Open items').
+descriptor queue. Both levels end with SIGNOFF PASS (run S17), and flat timing of the top with
+its six partitions meets in both modes (run F8). Under sustained back-to-back traffic both
+levels draw more than their power targets, which hold over the workload (run W1, Open items).
 
 ## Release 1.3
 
@@ -67,20 +68,26 @@ Before and after, as sign-off and the own scripts read them:
 | Cells placed, cell area, partition | 52,484, 7,781.5 um2 (S10) | 52,434, 7,777.4 um2 (S17) |
 | Cells placed, cell area, top | 42,444, 6,690.2 um2 (S13) | 42,420, 6,595.4 um2 (S17) |
 | Synthesized cells, partition / top | 46,091 / 35,184 (S10, S13) | 46,091 / 35,184 (S17) |
-| Power at TT over the workload, partition / top with its six partitions | 35.15 / 222.15 mW (S10, S13) | 35.16 / ⟪TP⟫ mW (S17) |
+| Power at TT over the workload, partition / top with its six partitions | 35.15 / 222.15 mW (S10, S13) | 35.16 / 222.75 mW (S17) |
 | Power at TT under sustained traffic, partition / top | not measured | 68.0 / 424.5 mW, over both targets (W1) |
-| Static IR drop, partition / top | 0.29% / 0.65% (S10, S13) | 0.30% / ⟪TIR⟫ (S17) |
+| Static IR drop, partition / top | 0.29% / 0.65% (S10, S13) | 0.30% / 0.47% (S17) |
 | Spare groups, top; spares free | 39; 432 of 507 after the ECO (E1) | 40, 22 of them by the control units; 520 of 520 (G2, O1) |
 | Bench items, top / coverage, lines and branches | 15 of 15 / 99.7% and 99.0% (S15) | 15 of 15 / 99.7% and 99.0% (S17) |
 | Mutants caught, top, all and control | 96.7% and 100% (S15) | 96.7% and 100% (S17) |
 
-Release 1.3 is commit ⟪RELEASE⟫, tagged `v1.3`. ⟪RELEASE_RUN⟫ Release 1.2 stays buildable from
-commit 9dea135 (tag `v1.2`), release 1.1 from commit 4cfe7dc (tag `v1.1`) and release 1.0 from
-commit 16e8f0b (tag `v1.0`).
+Release 1.3 is the commit tagged `v1.3`; the commits after it change the run records and this
+README only. Its layouts are those of the flow of commit 37f07ed, which later commits keep (run
+G2), rebuilt from an empty build folder on commit 758f8e7 with the same figures. The sign-off
+command ran whole on them with `--record` (run S17, records in `runs/signoff.csv`), and the own
+scripts of `make signoff` ran on them one by one (run O1), apart from the back-to-back power
+run, made as run W1, and the bench's planted faults, run while the bench cases were written. No
+single `make signoff SIGNOFF_FLAGS=--release` run of the release commit was made (Open items).
+Release 1.2 stays buildable from commit 9dea135 (tag `v1.2`), release 1.1 from commit 4cfe7dc
+(tag `v1.1`) and release 1.0 from commit 16e8f0b (tag `v1.0`).
 
 ## Release 1.2
 
-What changed against release 1.1:
+What changed against release 1.1 (the ECO's files are at tag `v1.2`):
 
 - BEAM_DISABLE at 0x030 (Interface, 'Registers' and 'Beam disable'). A disabled beam is left
   out of a packet altogether: its window is not checked, it gets no pass command, so its
@@ -206,7 +213,7 @@ against earlier releases.
 | Port budgets, one set for all six instances | top within them | 9 of 12 groups; beam inputs 438.3 of 400 ps, residual inputs 360.7 of 330, residual outputs 345.3 of 330 (listed); beam outputs 397.4 of 400 | F8, O1 |
 | North groups against release 1.2 | none more than 2 ps over its 1.2 figure | beam in 438.3 (450.4), beam out 397.4 (402.6), residual in 360.7 (385.9), residual out 345.3 (344.6) ps; no other group over | F8 |
 | Port budgets rebudgeted once from the first flat run | one table | 4 of 12 port groups raised; table in `doc/plan.rst` and `runs/` | F1, F2 |
-| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.16 mW (SRAMs 27.43 mW of it); top with its six partitions {t_power} mW | S17 |
+| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.16 mW (SRAMs 27.43 mW of it); top with its six partitions 222.75 mW | S17 |
 | Power at TT under sustained back-to-back traffic | partition 48 mW, top 300 mW | **over both**: partition 67.9 to 68.0 mW (SRAMs 35.8 mW of it), top with its six partitions 424.5 mW; 43.9 and 280.5 mW without the 3 mW a SRAM that sign-off adds | W1 |
 | Partition clock skew at SS | 25 ps (own target) | 16.1 ps (sign-off); registers' mean 257.6 ps at SS, 162.3 ps at FF | S17 |
 | SRAM clock gating | each SRAM clocked only on its accesses | every gated pulse on an enabled edge over the workload | O1, `make sram-duty` |
@@ -219,7 +226,7 @@ against earlier releases.
 | Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S17 |
 | Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S17 |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks`, O1 |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.30%, top {t_ir}% (sign-off, workload); own estimate of both together with the SRAMs at full access {ir_share} | S17, O1 |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.30%, top 0.47% (sign-off, workload, worst rail); own estimate of both together with the SRAMs at full access VDD 0.55%, VSS 0.47% | S17, O1 |
 | Partition registers against the top's | within 5% of the period | +0.2 to +2.5 ps at SS, +6.3 to +10.7 ps at FF from the top's mean | `make clock-report`, O1 |
 | Router violations, unrouted nets | none | 0 and 0 at both levels | S17 |
 | DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S17 |
@@ -232,7 +239,7 @@ against earlier releases.
 | Control outputs after reset from X | known | known from reset cycle 7 of 16 | O1, `make reset-x` |
 | Spare cells | about 1% of cell area | 46 groups in the partition, 40 (65.9 um2, 0.99%) at the top with 22 between the register file, the scheduler and the descriptor queue; all 520 of the top's spare gates and flops free | G2, O1, `make spares` |
 | Cells, partition (planned 42,000, lock 84,000) | | 46,091 synthesized, 52,434 placed and routed; by unit in Plan, 'Sizes' | S17 |
-| Cells, top of its own (planned 30,000, lock 60,000) | | 35,184 synthesized (sign-off's count), 42,420 placed and routed; {all_cells} at all levels | S17 |
+| Cells, top of its own (planned 30,000, lock 60,000) | | 35,184 synthesized (sign-off's count), 42,420 placed and routed; 310,823 at all levels | S17 |
 | Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench of release 1.1 and synthesize, not laid out | L3, L4 |
 
 ## Building
@@ -314,7 +321,10 @@ changed.
   workload check, corrected in 9dea135 and passed there in S15, and S16 on 9dea135 lost the ECO
   top's sign-off to the machine's out-of-memory killer while other runs shared the machine. A
   release run of 9dea135 alone on the machine remains to be made.
-- ⟪RELEASE13_RUN⟫
+- Release 1.3 has no single release run: its sign-off (S17) and own scripts (O1, W1) were run in
+  parts on the layouts of its flow, each part passing, but `make signoff SIGNOFF_FLAGS=--release`
+  from a clean clone of the release commit was not made. One such run takes several hours with
+  this testbench and should be made alone on the machine.
 - The bench's own list of what it does not cover is in `tb/README.rst`, 'Not covered'. Among
   them: a drop decided on the fourth or fifth edge after a BEAM_DISABLE write, which takes the old
   set and cannot be seen at the ports; a start on those edges after a write made while every bit
@@ -327,7 +337,7 @@ changed.
   enforces it.
 - The top testbench compiles to two C++ files of about 44 MB each, and every sign-off check that
   builds it (bench, activity, coverage, mutants, gate-level runs) takes tens of minutes to
-  compile when the machine is shared; run S17 took ⟪S17_TIME⟫. CI therefore runs the bench of
+  compile when the machine is shared; the partition's sign-off run S17 took 222 minutes at four threads on the shared machine and the top's 86 minutes at fourteen. CI therefore runs the bench of
   both levels through `signoff` but no longer its coverage and mutant runs, which a CI run
   (CI11) had not finished after 107 minutes for the partition alone on the shared machine; they
   run in `make signoff`.
