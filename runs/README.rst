@@ -687,3 +687,15 @@ S14 shared the machine. Its ECO stage at four threads gave the figures of run E1
 (+23.7 ps setup, +9.9 ps hold, 75 spares, 139 nets), the ECO's equivalence proof and the
 patched bench (15 of 15 items) passed, and so did every check of release 1.1 with its earlier
 figures.
+
+CI11 ran `.ci/run` on a clean clone of commit 8ce971b, whose CI still ran the bench's coverage
+and mutant targets, while S17, S16 and O1 shared the machine. Its flow, checks and early runs
+passed, and the partition's bench and coverage passed, but its mutant target had run 107 minutes
+for the partition alone when it was stopped, so CI now runs the bench only.
+
+CI12 ran `.ci/run` on a clean clone of commit b61e4bd, with ``CI=true`` and an empty HOME, while
+the top's second sign-off run (S17) held fourteen threads: exit 0 in 95.2 minutes. Its layouts at
+four threads gave the figures of run G2 (partition +10.0 ps setup and +7.7 ps hold after the ECO
+stage, top +15.7 ps and +10.0 ps), the bench passed at both levels (15 of 15 items each),
+equivalence was proved at both levels, and every own check and fault run passed. Release 1.3's
+commit b3a11b3 differs from b61e4bd in documents and run records only.

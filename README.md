@@ -82,8 +82,10 @@ command ran whole on them with `--record` (run S17, records in `runs/signoff.csv
 scripts of `make signoff` ran on them one by one (run O1), apart from the back-to-back power
 run, made as run W1, and the bench's planted faults, run while the bench cases were written. No
 single `make signoff SIGNOFF_FLAGS=--release` run of the release commit was made (Open items).
-Release 1.2 stays buildable from commit 9dea135 (tag `v1.2`), release 1.1 from commit 4cfe7dc
-(tag `v1.1`) and release 1.0 from commit 16e8f0b (tag `v1.0`).
+CI passed on commit b61e4bd, whose flow, bench and scripts are those of the release (run CI12,
+95.2 minutes on a shared machine), and release 1.3 is commit b3a11b3. Release 1.2 stays
+buildable from commit 9dea135 (tag `v1.2`), release 1.1 from commit 4cfe7dc (tag `v1.1`) and
+release 1.0 from commit 16e8f0b (tag `v1.0`).
 
 ## Release 1.2
 
@@ -136,10 +138,11 @@ minutes); run S15 made the bench, coverage, mutants and gate-level checks of the
 of 20, gate runs 24 of 24). CI on commit c1dc828 passed (run CI10). A release run on 9dea135
 itself (run S16) passed the partition and the release 1.1 top with the figures of S10 and S11,
 and repeated the ECO of run E1, but the machine's out-of-memory killer ended the ECO top's
-sign-off before its bench, coverage, mutant, gate-level, power and DRC checks had ended. The figures of this release
-come from the layouts of that flow (runs E1, S13, F7, S14). Release 1.1 stays buildable: from commit 4cfe7dc (tag `v1.1`), and in this
-release's make, whose flow builds the release 1.1 top unchanged as the ECO's start and signs
-it off before the ECO top. Release 1.0 stays buildable from commit 16e8f0b (tag `v1.0`).
+sign-off before its bench, coverage, mutant, gate-level, power and DRC checks had ended. The
+figures of this release come from the layouts of that flow (runs E1, S13, F7, S14). Release 1.1
+stays buildable: from commit 4cfe7dc (tag `v1.1`), and in this release's make, whose flow
+builds the release 1.1 top unchanged as the ECO's start and signs it off before the ECO top.
+Release 1.0 stays buildable from commit 16e8f0b (tag `v1.0`).
 
 ## Release 1.1
 
@@ -234,7 +237,7 @@ against earlier releases.
 | Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed; the top's check left 374 of 25,620 compare points (the estimator's multiplier products) on 20,000 random cycles rather than a proof, as release 1.1 left 368, which the equivalence proof of the whole netlist covers | S17 |
 | Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.0% | S17 |
 | Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100% | S17 |
-| Bench faults of BEAM_DISABLE | each new case catches its planted fault | 9 of 9 planted faults caught, each with its own message | `make bench-faults` |
+| Bench faults of BEAM_DISABLE | each new case catches its planted fault | 9 of 9 planted faults caught, each with its own message, when the cases were written; not repeated in O1 | `make bench-faults` |
 | Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; all 52 shift through the final netlists (top chains of 2,015 and 2,016 flops) | O1, `make scan-shift` |
 | Control outputs after reset from X | known | known from reset cycle 7 of 16 | O1, `make reset-x` |
 | Spare cells | about 1% of cell area | 46 groups in the partition, 40 (65.9 um2, 0.99%) at the top with 22 between the register file, the scheduler and the descriptor queue; all 520 of the top's spare gates and flops free | G2, O1, `make spares` |
@@ -337,18 +340,20 @@ changed.
   enforces it.
 - The top testbench compiles to two C++ files of about 44 MB each, and every sign-off check that
   builds it (bench, activity, coverage, mutants, gate-level runs) takes tens of minutes to
-  compile when the machine is shared; the partition's sign-off run S17 took 222 minutes at four threads on the shared machine and the top's 86 minutes at fourteen. CI therefore runs the bench of
-  both levels through `signoff` but no longer its coverage and mutant runs, which a CI run
-  (CI11) had not finished after 107 minutes for the partition alone on the shared machine; they
-  run in `make signoff`.
+  compile when the machine is shared; the partition's sign-off run S17 took 222 minutes at four
+  threads on the shared machine and the top's 86 minutes at fourteen. CI therefore runs the
+  bench of both levels through `signoff` but no longer its coverage and mutant runs, which a CI
+  run (CI11) had not finished after 107 minutes for the partition alone on the shared machine;
+  they run in `make signoff`.
 - The kit's 256x64 SRAM has no layout, so it stands in the partition's GDS as its LEF view, and
   its Liberty is typical only (derated by 10%); figures that rest on it are estimates. ASAP7 has
   no LVS deck, so LVS traces metal to the cells' pins without extracting devices, and the DRC
   deck runs on a sample of the die's windows.
-- Three control mutants survive in the partition (run S17), as in releases 1.0 and 1.1, and
-  one mutant outside the control logic survives in the top (run S17), as in release 1.1. Proof runs of two of the earlier survivors ended with no answer, and two were
-  not run (runs B5, B6). Run B9 traced four of them to the ports and found no input that
-  Interface allows under which a port changes; nothing was proved, so they stay survivors.
+- Three control mutants survive in the partition (run S17), as in releases 1.0 and 1.1, and one
+  mutant outside the control logic survives in the top (run S17), as in release 1.1. Proof runs
+  of two of the earlier survivors ended with no answer, and two were not run (runs B5, B6). Run
+  B9 traced four of them to the ports and found no input that Interface allows under which a
+  port changes; nothing was proved, so they stay survivors.
 - Interface now settles the outcomes that the bench cases of run B5 met (run B8), but gives
   the clear's timing for CNT_DESC_ERR only, and no bench case sends a second packet after a
   stale stream before the next core reset.
