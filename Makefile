@@ -889,6 +889,34 @@ clock-report-fault: | $(BUILD)/sic_top/$(LAST_STAGE).odb $(ROUTED_VIEWS)/sic_bea
 	@grep "^clock: FAIL" $(OWN_DIR)/fault/clock.log
 	@echo "PASS  clock report fails on a partition latency 100 ps too long"
 
+# PARTITION READINGS
+# The worst setup endpoints at SS and every hold buffer's chain at FF, on the
+# sign-off's parasitics, as tables for the run records. The layout is read as
+# it stands, never rebuilt. The tables of two layouts are set side by side
+# by scripts/setup_compare.py and scripts/hold_groups.py.
+READING_DB       ?= $(BUILD)/sic_beam/$(LAST_STAGE).odb
+READING_SPEF_DIR ?= $(BUILD)/signoff/sic_beam/parasitics
+READING_DIR      ?= $(OWN_DIR)/readings
+SETUP_ENDPOINTS  ?= 3000
+reading_inputs    = for file in $(1); do test -s $$file || { echo "reading: missing $$file"; exit 1; }; done
+.PHONY: setup-paths hold-buffers
+setup-paths:
+	@$(call reading_inputs,$(READING_DB) $(READING_SPEF_DIR)/SS.spef)
+	@mkdir -p $(READING_DIR)
+	@$(call stage_env,sic_beam) CORNERS=slow INPUT_DB=$(READING_DB) SPEF_FILE=$(READING_SPEF_DIR)/SS.spef \
+	SETUP_ENDPOINTS=$(SETUP_ENDPOINTS) SETUP_REPORT=$(READING_DIR)/setup_paths.csv \
+	$(LAYOUT) scripts/setup_paths.tcl $(call run,$(READING_DIR)/setup_paths.log)
+	@grep "^setup paths:" $(READING_DIR)/setup_paths.log
+
+hold-buffers:
+	@$(call reading_inputs,$(READING_DB) $(READING_SPEF_DIR)/FF.spef)
+	@mkdir -p $(READING_DIR)
+	@$(call stage_env,sic_beam) CORNERS=fast INPUT_DB=$(READING_DB) SPEF_FILE=$(READING_SPEF_DIR)/FF.spef \
+	HOLD_REPORT=$(READING_DIR)/hold_buffers.csv \
+	$(LAYOUT) scripts/hold_buffers.tcl $(call run,$(READING_DIR)/hold_buffers.log)
+	@grep "^hold buffers:" $(READING_DIR)/hold_buffers.log
+	@python3 scripts/hold_groups.py layout=$(READING_DIR)/hold_buffers.csv
+
 # The SRAMs of the partition at a stage: each gated clock's arrival against the
 # registers, the read paths out of the SRAM and the hold at its inputs, and
 # the gate cells. Fails on a negative read slack or hold under the floor.
