@@ -457,8 +457,11 @@ column names the runs of the top testbench or of the flow that cover each case.
      - Hold buffers in the partition rose from 1,611 to 1,729 although the skew fell, and Plan did
        not say where they went.
      - moderate
-     - Not traced. The count is recorded, and the area stays within the outline.
-     - None; listed in the README's open items.
+     - Traced (Plan, 'Hold repair'): SRAM inputs 1,046, input ports 497, scan 186, none on
+       register-to-register paths. Chains are as many as in 1.1 and the skew of their paths is
+       unchanged; each repair overshot a little more. The hold repairs get a setup margin in the
+       next all-layer release, since one ECO-stage buffer took the partition's worst setup.
+     - Runs A1 and A2 (``make setup-paths``, ``make hold-buffers``).
    * - 59
      - Power and static IR drop under sustained traffic are not checked, and the lanes' activity can
        take a partition past 48 mW.

@@ -524,6 +524,31 @@ setup and hold at every corner in both modes.
      - 18.9 ps (run K3)
      - 7.6 ps
 
+Hold repair
+~~~~~~~~~~~
+
+The flow repairs hold at the clock tree stage, at global route and in the ECO stage, with the
+scan enable free so that shift paths are repaired with the functional ones. In the partition of
+release 1.3 the 1,729 hold buffers stand on four kinds of path (run A2):
+
+* SRAM inputs, 1,046. The SRAM model asks 50 ps of hold, and the SRAM clock arrives about
+  25 ps after the launching registers at FF with the derates, so each address, data and enable
+  input takes two or three buffers.
+* Input ports into their registers, 497. The port budgets give no minimum delay outside.
+* Scan stitching, 174, one on each hop where the next flop is clocked later, and the scan
+  inputs from the ports, 12.
+* No register-to-register path of the lanes or the control takes one.
+
+The count moves with the repairs' stepwise choices, by about 7% from run to run (1,611 in
+release 1.1 on the same paths), and not with the clock skew that sign-off reports.
+
+The hold repairs keep no setup margin. In release 1.3 the ECO stage put a third buffer on the
+scan input ``scan_in[6]`` into ``u_pass_control.request_address_q[1]``, whose functional setup
+then fell from +39.8 to +7.3 ps, the partition's worst (run A1). For the next all-layer release
+every ``repair_timing -hold`` of the partition is given ``-setup_margin``, about 15 ps, so that
+no hold buffer takes a path's setup under it. The release 1.1 layout closed that path's hold
+with two buffers.
+
 Core reset
 ~~~~~~~~~~
 

@@ -11,8 +11,9 @@ all six instances, S runs whole ``signoff run`` at one level in both modes, R ru
 sign-off register check run alone, and L runs build other lane counts than the planned four,
 through synthesis and the top testbench only. K runs analyse the known risks on the final
 layouts, and D runs measure activity in the testbench. E runs are the metal-only ECO of
-release 1.2 on the routed top of release 1.1. W runs measure power in the testbench's runs, and
-O runs are the own scripts of ``make signoff`` run on their own.
+release 1.2 on the routed top of release 1.1. W runs measure power in the testbench's runs, O
+runs are the own scripts of ``make signoff`` run on their own, and A runs read finished layouts
+against each other without changing them.
 
 .. list-table::
    :header-rows: 1
@@ -647,6 +648,26 @@ O runs are the own scripts of ``make signoff`` run on their own.
      - 
      - every target and fault run passed; flat repeats F8; ``bench-faults`` and power not run here
      - `s17_o1_release_1_3.rst`
+   * - A1
+     - sic_beam
+     - ``make setup-paths`` on the final partitions of 1.3 (G2, S17 parasitics) and 1.1 (S16), one thread
+     - +7.3 / +20.2 (1.3 / 1.1)
+     - 
+     - 
+     - 
+     - 
+     - worst endpoint is ``scan_in[6]`` into an SI pin, 33 ps longer for a third hold buffer from the ECO stage; clocks and SRAM reads unchanged
+     - `a1_a2_setup_margin_hold_buffers.rst`
+   * - A2
+     - sic_beam
+     - ``make hold-buffers`` on the same two partitions, one thread
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,729 / 1,611 hold buffers: SRAM inputs 1,046, input ports 497, scan 186; more buffers a chain, not more chains
+     - `a1_a2_setup_margin_hold_buffers.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
