@@ -147,3 +147,82 @@ power-back-to-back-fault:
 	    echo "FAIL  the table passed a result without its clock group"; exit 1; fi
 	@grep "^FAIL  power table: .*sic_beam_u_beam_2.power has no clock line" $(POWER_FAULT)/table.log
 	@echo "PASS  the power run fails on missing SRAM clocks and a window of no length, the table on a missing figure"
+
+# STATIC DROP UNDER TRAFFIC
+# Each level's static drop at TT with every cell at the power that the timer
+# gives it under the activity of a power run, for both runs above. The SRAMs
+# stay at the full-access figure that the grid is sized for, and the top takes
+# every partition at the highest total of the partition's six instances in the
+# same run. The layouts and activity files are read as they stand, never made.
+IR_TRAFFIC_DIR    := $(BUILD)/ir_traffic
+IR_TRAFFIC_INPUTS := $(foreach level,sic_beam sic_top,$(BUILD)/$(level)/$(LAST_STAGE).odb \
+                     $(BUILD)/$(level)/reports/$(LAST_STAGE).spef) $(ROUTED_VIEWS)/sic_beam_typical.lib $(VIEWS)/sic_beam.lef
+IR_TRAFFIC_LABEL_workload     := workload
+IR_TRAFFIC_LABEL_back_to_back := sustained
+
+# $(call ir_traffic_cases,FOLDER,SUFFIX) names a file for each partition instance.
+# $(call ir_traffic_env,LEVEL,RUN,ACTIVITY,RESULTS,PARTITION_RESULTS)
+# $(call ir_traffic_summary,FOLDER,PARTITION_SHARE,BUDGET)
+ir_traffic_cases   = $(foreach instance,$(POWER_INSTANCES),$(1)/sic_beam_$(instance).$(2))
+ir_traffic_env     = $(call own_env,$(1),$(IR_CORNER)) TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(TYPICAL_MACRO_LIBS_$(1))" \
+                     IR_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) REPORT_DIR=$(IR_TRAFFIC_DIR)/$(2)/$(1) \
+                     ACTIVITY="$(strip $(3))" IR_RESULT="$(strip $(4))" PARTITION_RESULT="$(strip $(5))"
+ir_traffic_summary = python3 scripts/ir_traffic.py --stage $(LAST_STAGE) --instances $(POWER_INSTANCES) \
+                     $(foreach run,workload back_to_back,--run $(IR_TRAFFIC_LABEL_$(run)) $(1)/$(run)) \
+                     --share sic_beam $(2) --share sic_top $(IR_SHARE_sic_top) --budget $(3) \
+                     --own sic_beam $(OWN_DIR)/ir_sic_beam.txt --own sic_top $(OWN_DIR)/ir_sic_top.txt \
+                     --signoff sic_beam $(SIGNOFF_REPORT_sic_beam) --signoff sic_top $(SIGNOFF_REPORT_sic_top)
+
+.PHONY: ir-traffic ir-traffic-fault $(addprefix ir-traffic-,$(POWER_RUNS))
+ir-traffic: $(addprefix ir-traffic-,$(POWER_RUNS))
+	@$(call ir_traffic_summary,$(IR_TRAFFIC_DIR),$(IR_SHARE_sic_beam),$(IR_BUDGET_PCT)) > $(IR_TRAFFIC_DIR)/summary.txt; \
+	status=$$?; cat $(IR_TRAFFIC_DIR)/summary.txt; exit $$status
+
+# The partition's six cases share one session, and the top follows with the
+# partition's results of the same run.
+$(addprefix ir-traffic-,$(POWER_RUNS)): ir-traffic-%:
+	@$(call power_inputs,$(IR_TRAFFIC_INPUTS) $(call ir_traffic_cases,$(POWER_DIR)/$*,activity) $(POWER_DIR)/$*/sic_top.activity)
+	@rm -rf $(IR_TRAFFIC_DIR)/$*
+	@mkdir -p $(IR_TRAFFIC_DIR)/$*/sic_beam $(IR_TRAFFIC_DIR)/$*/sic_top
+	@$(call ir_traffic_env,sic_beam,$*,$(call ir_traffic_cases,$(POWER_DIR)/$*,activity),$(call ir_traffic_cases,$(IR_TRAFFIC_DIR)/$*,txt)) \
+	$(LAYOUT) scripts/ir_share.tcl $(call run,$(IR_TRAFFIC_DIR)/$*/sic_beam/ir.log)
+	@grep "^ir:" $(IR_TRAFFIC_DIR)/$*/sic_beam/ir.log
+	@$(call ir_traffic_env,sic_top,$*,$(POWER_DIR)/$*/sic_top.activity,$(IR_TRAFFIC_DIR)/$*/sic_top.txt,$(call ir_traffic_cases,$(IR_TRAFFIC_DIR)/$*,txt)) \
+	$(LAYOUT) scripts/ir_share.tcl $(call run,$(IR_TRAFFIC_DIR)/$*/sic_top/ir.log)
+	@grep "^ir:" $(IR_TRAFFIC_DIR)/$*/sic_top/ir.log
+
+# The summary must fail with the partition's share at 0.01%, with 0.1% for
+# both levels together, and on a top result without its VSS line. The
+# partition's session must stop, before it writes a result, on an activity
+# file with a pin that the layout lacks, on one with a line of three fields
+# and on a missing one.
+IR_TRAFFIC_FAULT := $(IR_TRAFFIC_DIR)/fault
+IR_TRAFFIC_GOOD  := $(POWER_DIR)/back_to_back/sic_beam_u_beam_1.activity
+ir_traffic_fault = $(call ir_traffic_env,sic_beam,fault,$(IR_TRAFFIC_FAULT)/$(1).activity,$(IR_TRAFFIC_FAULT)/$(1).txt) \
+                   REPORT_DIR=$(IR_TRAFFIC_FAULT) $(LAYOUT) scripts/ir_share.tcl > $(IR_TRAFFIC_FAULT)/$(1).log 2>&1
+
+ir-traffic-fault:
+	@$(call power_inputs,$(IR_TRAFFIC_INPUTS) $(IR_TRAFFIC_GOOD) $(IR_TRAFFIC_DIR)/back_to_back/sic_top.txt)
+	@rm -rf $(IR_TRAFFIC_FAULT)
+	@mkdir -p $(IR_TRAFFIC_FAULT)/no_vss
+	@if $(call ir_traffic_summary,$(IR_TRAFFIC_DIR),0.01,$(IR_BUDGET_PCT)) > $(IR_TRAFFIC_FAULT)/share.log 2>&1; then \
+	    echo "FAIL  the IR summary passed a partition share of 0.01%"; exit 1; fi
+	@grep "^FAIL  sic_beam VDD .* in sustained, over its 0.01% share" $(IR_TRAFFIC_FAULT)/share.log
+	@if $(call ir_traffic_summary,$(IR_TRAFFIC_DIR),$(IR_SHARE_sic_beam),0.1) > $(IR_TRAFFIC_FAULT)/budget.log 2>&1; then \
+	    echo "FAIL  the IR summary passed a budget of 0.1% for both levels"; exit 1; fi
+	@grep "^FAIL  VDD .* for both levels together in sustained, over the 0.10% budget" $(IR_TRAFFIC_FAULT)/budget.log
+	@cp -r $(IR_TRAFFIC_DIR)/workload $(IR_TRAFFIC_DIR)/back_to_back $(IR_TRAFFIC_FAULT)/no_vss/
+	@sed -i '/^drop VSS/d' $(IR_TRAFFIC_FAULT)/no_vss/back_to_back/sic_top.txt
+	@if $(call ir_traffic_summary,$(IR_TRAFFIC_FAULT)/no_vss,$(IR_SHARE_sic_beam),$(IR_BUDGET_PCT)) \
+	    > $(IR_TRAFFIC_FAULT)/no_vss.log 2>&1; then echo "FAIL  the IR summary passed a result without VSS"; exit 1; fi
+	@grep "^FAIL  ir traffic: .*/no_vss/back_to_back/sic_top.txt has no VSS drop" $(IR_TRAFFIC_FAULT)/no_vss.log
+	@sed '0,/^pin /s|^pin \([^ ]*\)/[^/ ]* |pin \1/NO_SUCH_PIN |' $(IR_TRAFFIC_GOOD) > $(IR_TRAFFIC_FAULT)/unknown_pin.activity
+	@if $(call ir_traffic_fault,unknown_pin); then echo "FAIL  the IR run passed an activity file with an unknown pin"; exit 1; fi
+	@grep "ir: no pin .*/NO_SUCH_PIN in sic_beam" $(IR_TRAFFIC_FAULT)/unknown_pin.log
+	@sed '2i pin g_bank_0 0.5' $(IR_TRAFFIC_GOOD) > $(IR_TRAFFIC_FAULT)/three_fields.activity
+	@if $(call ir_traffic_fault,three_fields); then echo "FAIL  the IR run passed an activity line of three fields"; exit 1; fi
+	@grep "ir: cannot read 'pin g_bank_0 0.5'" $(IR_TRAFFIC_FAULT)/three_fields.log
+	@if $(call ir_traffic_fault,missing); then echo "FAIL  the IR run passed a missing activity file"; exit 1; fi
+	@grep "ir: missing activity file $(IR_TRAFFIC_FAULT)/missing.activity" $(IR_TRAFFIC_FAULT)/missing.log
+	@test ! -e $(IR_TRAFFIC_FAULT)/unknown_pin.txt -a ! -e $(IR_TRAFFIC_FAULT)/three_fields.txt -a ! -e $(IR_TRAFFIC_FAULT)/missing.txt
+	@echo "PASS  the IR summary fails on a share of 0.01%, a budget of 0.1% and a missing rail, the drop run on an unknown pin, an unreadable line and a missing activity file"

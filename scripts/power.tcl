@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] timing_session.tcl]
+source [file join [file dirname [info script]] activity.tcl]
 
 # INPUTS
 set message_prefix power
@@ -34,52 +35,6 @@ foreach driver [unannotated_drivers] {
 }
 if {$bare > 0} {
     error "power: $bare loaded drivers have no parasitics in $::env(SPEF_FILE)"
-}
-
-# ACTIVITY
-# Each line gives a port or pin, its transitions a clock period and its share
-# of the window high. The names are the netlist's, so they are escaped for the
-# pattern match of the object query. Every file of a session annotates the
-# same pins, so each one replaces all that the one before it set.
-proc exact {name} {
-    string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name
-}
-
-proc annotate {path} {
-    set file [open $path]
-    set window {}
-    set annotated 0
-    while {[gets $file line] >= 0} {
-        if {[regexp {^# window ([0-9.]+) ([0-9.]+) ns} $line -> start end]} {
-            set window [list $start $end]
-            continue
-        }
-        if {[llength $line] != 4} {
-            error "power: cannot read '$line' in $path"
-        }
-        lassign $line kind name activity duty
-        if {$kind eq "port"} {
-            set object [get_ports -quiet [exact $name]]
-            if {[llength $object] != 1} {
-                error "power: no port $name in $::env(DESIGN_NAME)"
-            }
-            set_power_activity -input_ports $object -activity $activity -duty $duty
-        } elseif {$kind eq "pin"} {
-            set object [get_pins -quiet [exact $name]]
-            if {[llength $object] != 1} {
-                error "power: no pin $name in $::env(DESIGN_NAME)"
-            }
-            set_power_activity -pins $object -activity $activity -duty $duty
-        } else {
-            error "power: cannot read '$line' in $path"
-        }
-        incr annotated
-    }
-    close $file
-    if {![llength $window] || $annotated == 0} {
-        error "power: $path gives no window or no activity"
-    }
-    list $window $annotated
 }
 
 # POWER
