@@ -503,7 +503,8 @@ SIGNOFF_OWN := checks routed-checks equivalence scan-shift scan-shift-fault rese
                flat flat-fault clock-report clock-report-fault ir-share ir-share-fault handoff-fault \
                risks risks-fault mutant-proof-fault bench-lanes-fault bench-alignment-fault \
                bench-faults bench-cases bench-cases-fault spares spares-fault \
-               disable-paths disable-paths-final disable-paths-fault power-back-to-back power-back-to-back-fault
+               disable-paths disable-paths-final disable-paths-fault power-back-to-back power-back-to-back-fault \
+               ir-traffic ir-traffic-fault
 # SIGNOFF_FLAGS=--release runs the command with the release bars.
 SIGNOFF_FLAGS ?=
 
