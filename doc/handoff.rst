@@ -713,6 +713,37 @@ on VDD and 0.21% on VSS and the top 0.33% and 0.26%, so both levels together tak
 0.47% of the 3% (0.50% and 0.46% in release 1.1; ``make ir-share``, run O1). The 3% starts at the top's M9 pins, so the
 chip's own drop to those pins comes on top of it.
 
+``make ir-traffic`` reads the same drop with every cell at the power that the timer gives it
+under the activity of run W1, for the sustained window and for the workload, with the SRAMs at
+6.7 mW and the top's six partitions at the partition's own total of the same run (85.8 mW
+under sustained traffic). Under sustained traffic both levels stay within their shares.
+
+.. list-table:: Static IR drop at TT with the activity of run W1 (run W2), VDD / VSS
+   :header-rows: 1
+
+   * - Level
+     - Sustained traffic
+     - Workload
+     - Share
+   * - ``sic_beam``
+     - 0.42% / 0.39%
+     - 0.35% / 0.34%
+     - 1%
+   * - ``sic_top``
+     - 0.77% / 0.60%
+     - 0.55% / 0.55%
+     - 2%
+   * - Both together
+     - 1.19% / 0.98%
+     - 0.90% / 0.89%
+     - 3%
+
+The worst drop lies at leaf clock buffers, in the partition's south band and the top's south
+logic strip. The workload's own activity reads higher than ``make ir-share`` at the same total,
+because ``ir-share`` spreads the cells' power by default activity and gives the clock buffers
+too little of it. The figures are static, for one seed at TT, with ideal supplies at the top's
+M9 pins.
+
 Scan and test controls
 ----------------------
 

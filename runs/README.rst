@@ -648,6 +648,16 @@ against each other without changing them.
      - 
      - every target and fault run passed; flat repeats F8; ``bench-faults`` and power not run here
      - `s17_o1_release_1_3.rst`
+   * - W2
+     - both
+     - ``make ir-traffic`` and ``ir-traffic-fault`` on the layouts of G2 with W1's activity, one thread
+     - 
+     - 
+     - 
+     - 
+     - 
+     - static drop under sustained traffic: partition 0.42% / 0.39%, top 0.77% / 0.60%, together 1.19% / 0.98% of 3%; fault run passed
+     - `w2_ir_traffic.rst`
    * - A1
      - sic_beam
      - ``make setup-paths`` on the final partitions of 1.3 (G2, S17 parasitics) and 1.1 (S16), one thread
