@@ -467,9 +467,10 @@ column names the runs of the top testbench or of the flow that cover each case.
        take a partition past 48 mW.
      - moderate
      - A bench run of back-to-back packets of L = 1,024 at the throughput limit, with its power at
-       TT from an own script. The static drop stays on the workload's activity.
+       TT from an own script, and the static drop of both levels with that run's activity.
      - ``make power-back-to-back`` (run W1: 68.0 mW a partition and 424.5 mW for the top, over
-       both targets); static drop under sustained traffic not run.
+       both targets); ``make ir-traffic`` (run W2: 1.19% on VDD and 0.98% on VSS together, each
+       level within its share).
    * - 60
      - The north margin has no spare group, so a change on a north port path has cells only about
        240 um away.
