@@ -168,4 +168,5 @@ Not checked
   sources are ideal, with no package or bump model.
 * TT only, with one seed of ``back_to_back``, and without glitch power. Decap, filler and tap
   cells have no Liberty and draw nothing.
-* ``make signoff`` does not run ``ir-traffic`` among its own scripts.
+* ``make signoff`` runs ``ir-traffic`` and its fault run among its own scripts from commit
+  4e4a0bc on. Release 1.3's commit b3a11b3 predates them, so its release run does not run them.
