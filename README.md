@@ -209,7 +209,7 @@ against earlier releases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +7.4 ps setup, +4.3 ps hold (sign-off) | S17 |
+| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +7.4 ps setup, +4.3 ps hold (sign-off); the worst setup path is `scan_in[6]` into an SI pin in functional mode, behind three hold buffers (1.1: +21.7 ps on a rotator path) | S17, A1 |
 | | | top +28.7 ps setup, +7.8 ps hold (sign-off, partitions by their views) | S17 |
 | Flat timing, all six instances, extracted, functional mode | meets | +10.0 ps setup at SS, +8.1 ps hold at FF | F8, O1 |
 | Flat timing, shift mode | meets | +23.5 ps hold at SS, +8.1 ps at FF | F8, O1 |
@@ -220,7 +220,8 @@ against earlier releases.
 | Power at TT under sustained back-to-back traffic | partition 48 mW, top 300 mW | **over both**: partition 67.9 to 68.0 mW (SRAMs 35.8 mW of it), top with its six partitions 424.5 mW; 43.9 and 280.5 mW without the 3 mW a SRAM that sign-off adds | W1 |
 | Partition clock skew at SS | 25 ps (own target) | 16.1 ps (sign-off); registers' mean 257.6 ps at SS, 162.3 ps at FF | S17 |
 | SRAM clock gating | each SRAM clocked only on its accesses | every gated pulse on an enabled edge over the workload | O1, `make sram-duty` |
-| SRAM clocks and their paths | read and hold slack, each gate on its own buffer | clocks +8.7 to +20.7 ps after the registers' mean at SS, +3.5 to +8.8 at FF; read slack at least 23.3 ps, input hold at least 8.3 ps (release 1.1: 21.1 and 8.2); each gate's BUFx4 drives it alone; 1,729 hold buffers (1,611 in 1.1) | G2, O1, `make sram-paths` |
+| SRAM clocks and their paths | read and hold slack, each gate on its own buffer | clocks +8.7 to +20.7 ps after the registers' mean at SS, +3.5 to +8.8 at FF; read slack at least 23.3 ps, input hold at least 8.3 ps (release 1.1: 21.1 and 8.2); each gate's BUFx4 drives it alone | G2, O1, `make sram-paths` |
+| Hold buffers, partition | where they stand | 1,729 (1,611 in 1.1): SRAM inputs 1,046, input ports 497, scan 186, none on register-to-register paths; as many chains as in 1.1, a little more overshoot (Plan, 'Hold repair') | A2, `make hold-buffers` |
 | Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`); 567.6 cycles a packet under sustained traffic | S17, W1 |
 | Pass timing by offset alignment, 4, 3 and 2 lanes | Interface, 'Scheduling' | cancel start at most 53, 56 and 56 cycles (limits 54, 58, 58); bench case `alignment` | B7, S17 |
 | Cancellation depth, clean packet | 50 dB | 59.3 dB worst over 19 packet beams | bench `depth` |
@@ -230,6 +231,7 @@ against earlier releases.
 | Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S17 |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks`, O1 |
 | Static IR drop | 1% partition, 2% top, 3% together | partition 0.30%, top 0.47% (sign-off, workload, worst rail); own estimate of both together with the SRAMs at full access VDD 0.55%, VSS 0.47% | S17, O1 |
+| Static IR drop under sustained back-to-back traffic | 1% partition, 2% top, 3% together | partition 0.42% / 0.39%, top 0.77% / 0.60%, both together 1.19% / 0.98% (VDD / VSS, cells at the activity of W1, SRAMs at full access) | W2, `make ir-traffic` |
 | Partition registers against the top's | within 5% of the period | +0.2 to +2.5 ps at SS, +6.3 to +10.7 ps at FF from the top's mean | `make clock-report`, O1 |
 | Router violations, unrouted nets | none | 0 and 0 at both levels | S17 |
 | DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S17 |
@@ -255,7 +257,7 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: both levels through detailed route, the ECO stage and GDS; the floorplan, Vt, placed and routed slack checks (negative slack, router violations and unrouted nets fail unless `signoff/pending` lists them); `signoff --early` on each placed level; the bench through `signoff` (coverage and mutants run in `make signoff`); equivalence of each final netlist with the RTL; the scan shift through every chain and the four-state reset run; the SRAM paths and gate feeds, the BEAM_DISABLE paths at placement and at the end, the spare count and the generated bench case. Each own check has a run that must fail on a bad input. |
-| `make signoff` | Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of the partition and then the top (`SIGNOFF_FLAGS=--release` for the release bars), and the own scripts: checks, routed checks, equivalence, scan shift, reset run, SRAM paths and duty, BEAM_DISABLE paths, flat timing with its checks, clock report, IR shares, hand-off, risks, spares, the bench's planted faults, back-to-back power and the fault runs. |
+| `make signoff` | Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of the partition and then the top (`SIGNOFF_FLAGS=--release` for the release bars), and the own scripts: checks, routed checks, equivalence, scan shift, reset run, SRAM paths and duty, BEAM_DISABLE paths, flat timing with its checks, clock report, IR shares, hand-off, risks, spares, the bench's planted faults, back-to-back power, the IR drop under that traffic and the fault runs. |
 | `make gds-sic_top` | Both levels to GDS, with the partition's views in between |
 | `make sram-duty`, `make sram-paths` | Each SRAM's enable duty and gated clock pulses in the workload run; each SRAM's clock arrival, read and hold slack and gate cell at a layout stage (`SRAM_STAGE`, default the final one) |
 | `make disable-paths` | The BEAM_DISABLE paths of the top at a stage (`DISABLE_STAGE`, default the placed one; `disable-paths-final` for the routed one) |
@@ -267,6 +269,8 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 | `make routed-pictures` | Pictures of the final layouts with their power grid, in `build/LEVEL/final.png` |
 | `make spares` | The top's spare cells by kind and group, used and left, in `build/sic_top/spares/spare_use.csv` |
 | `make bench-faults`, `make bench-fault-NAME` | Each planted RTL fault of `tests/faults/` in a copy of the sources, with the bench run that must fail on it |
+| `make power-back-to-back`, `make ir-traffic` | Power at TT of both levels under sustained back-to-back traffic and over the workload, from the testbench with the routed partitions; the static IR drop of both levels with that activity against the shares |
+| `make setup-paths`, `make hold-buffers` | Readings of a final partition (`READING_DB`, with the sign-off's parasitics in `READING_SPEF_DIR`): the worst setup endpoints with their clock arrivals and data delay, and every hold buffer chain by endpoint and cause; `scripts/setup_compare.py` and `scripts/hold_groups.py` set two layouts side by side |
 | `python3 model/sic_run.py depth` | The reference model's cancellation-depth study |
 
 `build/` holds every result and is never committed. The hand-off views are written to
@@ -317,9 +321,10 @@ changed.
 - Under sustained back-to-back traffic both levels are over their power targets: a partition
   draws 67.9 to 68.0 mW against 48 mW and the top with its six partitions 424.5 mW against 300 mW
   at TT (run W1). The targets are met over the workload, which sign-off measures. The static IR
-  drop under that traffic was not read, and the SRAM clock load still steps by about 87 mW on one
-  edge at the first cancel read in all six partitions, which neither the testbench nor sign-off
-  checks (integration notes, 'Power').
+  drop under that traffic stays within its shares (run W2: both levels together 1.19% on VDD and
+  0.98% on VSS of 3%, with the SRAMs at full access). The SRAM clock load still steps by about
+  87 mW on one edge at the first cancel read in all six partitions, which neither the testbench
+  nor sign-off checks, and the drop was read static only (integration notes, 'Power').
 - Release 1.2 has no single passing release run: S14 on 83e554c failed the ECO top's gate-level
   workload check, corrected in 9dea135 and passed there in S15, and S16 on 9dea135 lost the ECO
   top's sign-off to the machine's out-of-memory killer while other runs shared the machine. A
@@ -360,8 +365,10 @@ changed.
 - Flat timing was not run at TT.
 - No mutant of the draw fell on the SRAMs' gates; a gate tied open is shown failing only by
   the RTL assertion in `make sram-duty-fault`, which sign-off's mutant runs do not carry.
-- The partition has 1,729 hold buffers, 118 more than release 1.1 although its skew fell; where
-  they went was not traced (design review, row 58).
+- The partition's hold repairs keep no setup margin, and in release 1.3 a hold buffer that the
+  ECO stage added on the scan input `scan_in[6]` took the partition's worst setup slack to
+  +7.4 ps (run A1). The next all-layer release gives every hold repair a setup margin (Plan,
+  'Hold repair'); the layouts of 1.3 are not rebuilt for it.
 - If an SRAM must run ungated after tape-out, the metal-only change that Plan gives for it has
   not been tried on release 1.3.
 - Lane counts 3 and 2 were simulated (run L3) and the partition synthesized (run L4) in release
