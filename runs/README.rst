@@ -648,6 +648,16 @@ against each other without changing them.
      - 
      - every target and fault run passed; flat repeats F8; ``bench-faults`` and power not run here
      - `s17_o1_release_1_3.rst`
+   * - S18
+     - both
+     - ``make signoff`` with ``--release`` from a clean clone of b3a11b3 (release 1.3), twelve threads, alone; own scripts after the mutant proof's fault run continued in the same build
+     - +7.4 / +28.7
+     - 
+     - +4.3 / +7.8
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS at both levels, every figure equal to S17; own scripts as O1, bench faults 9 of 9, power as W1; lane and alignment fault runs not finished
+     - `s18_release_1_3.rst`
    * - W2
      - both
      - ``make ir-traffic`` and ``ir-traffic-fault`` on the layouts of G2 with W1's activity, one thread

@@ -15,9 +15,11 @@ that takes beams out of cancellation and that release 1.2 added as a metal-only 
 part of the RTL, and both levels were rebuilt from it. Each SRAM's clock gate in the partition
 hangs on a clock buffer of its own, which brings the partition's clock skew at SS from 40.3 to
 16.1 ps, and the top has more spare groups beside the register file, the scheduler and the
-descriptor queue. Both levels end with SIGNOFF PASS (run S17), and flat timing of the top with
-its six partitions meets in both modes (run F8). Under sustained back-to-back traffic both
-levels draw more than their power targets, which hold over the workload (run W1, Open items).
+descriptor queue. Both levels end with SIGNOFF PASS (run S17, and again in the release run S18
+of the release commit, alone on the machine), and flat timing of the top with its six
+partitions meets in both modes (run F8). Under sustained back-to-back traffic both levels draw
+more than their power targets, which hold over the workload (run W1, Open items), and their
+static IR drop stays within its shares (run W2).
 
 ## Release 1.3
 
@@ -80,12 +82,43 @@ README only. Its layouts are those of the flow of commit 37f07ed, which later co
 G2), rebuilt from an empty build folder on commit 758f8e7 with the same figures. The sign-off
 command ran whole on them with `--record` (run S17, records in `runs/signoff.csv`), and the own
 scripts of `make signoff` ran on them one by one (run O1), apart from the back-to-back power
-run, made as run W1, and the bench's planted faults, run while the bench cases were written. No
-single `make signoff SIGNOFF_FLAGS=--release` run of the release commit was made (Open items).
+run, made as run W1, and the bench's planted faults, run while the bench cases were written.
 CI passed on commit b61e4bd, whose flow, bench and scripts are those of the release (run CI12,
 95.2 minutes on a shared machine), and release 1.3 is commit b3a11b3. Release 1.2 stays
 buildable from commit 9dea135 (tag `v1.2`), release 1.1 from commit 4cfe7dc (tag `v1.1`) and
 release 1.0 from commit 16e8f0b (tag `v1.0`).
+
+Release 1.3 is signed off by run S18: `make NUM_CORES=12 signoff SIGNOFF_FLAGS=--release` on a
+clean clone of b3a11b3 with an empty build folder, alone on the machine. It rebuilt both levels
+with the figures of G2, and both ended with SIGNOFF PASS under the release bars, every figure
+equal to S17's. Its own scripts passed in order up to the mutant proof's fault run. The rest
+(the bench's lane and alignment fault runs, the nine planted bench faults, the bench case,
+spares, BEAM_DISABLE paths and back-to-back power) would have taken about three hours more in
+series, so we stopped the loop there and ran them in the same checkout and build folder as
+make runs side by side. All of them passed with the figures of O1 and W1, apart from the lane
+and alignment fault runs, whose builds had not ended when the session closed (they passed in
+O1). Every other step of `make signoff` has passed on the release commit's one build, in two
+parts rather than one uninterrupted run (Open items). Record: `runs/s18_release_1_3.rst`.
+
+### Records after the release
+
+The commits after b3a11b3 change no RTL, bench, constraints, flow or sign-off configuration.
+They add readings of the finished layouts and the records above:
+
+- The partition's setup slack fell from +21.7 ps (1.1) to +7.4 ps because a hold buffer that the
+  ECO stage added on the scan input `scan_in[6]` lengthened its functional path into an SI pin
+  by 30 ps; the clocks, the SRAM read paths and the skew change are not the cause (run A1,
+  `make setup-paths`). The next all-layer release gives every hold repair a setup margin (Plan,
+  'Hold repair').
+- The 1,729 hold buffers stand on SRAM inputs (1,046), input ports (497) and scan hops (186),
+  on as many chains as in release 1.1; each repair overshot a little more (run A2, `make
+  hold-buffers`).
+- The static IR drop under sustained traffic is 1.19% on VDD and 0.98% on VSS for both levels
+  together, each level within its share (run W2, `make ir-traffic`, now among the own scripts
+  of `make signoff`).
+
+The figures of these runs come from commits dd9710c (A1, A2) and bf83880 (W2) on the release
+layouts; `runs/README.rst` lists them.
 
 ## Release 1.2
 
@@ -276,6 +309,16 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 `build/` holds every result and is never committed. The hand-off views are written to
 `build/handoff/`, and the constraints are `constraints/LEVEL_{func,shift}.sdc`.
 
+A release run needs the machine to itself. On this machine (15 cores, 47 GB) at twelve threads
+(run S18), the flow takes 7 minutes for both levels, the partition's sign-off 82 minutes and the
+top's 99, and the own scripts up to the mutant proof's fault run 65 minutes. The remaining own
+scripts build the top testbench again and again, about 25 minutes a build with optimisation and
+3 without: in series they take about three hours more, so a whole run takes about seven hours.
+Memory in use on the machine peaked at 27.1 GiB, during the top's sign-off, and the largest
+single process that was measured took 7.5 GiB (the conversion of the back-to-back power bench). Several sign-off runs at once have
+run the machine out of memory (run S16). The top's sign-off copies the project when it starts,
+so it must start after the partition's report exists, as `make signoff` does.
+
 ## RTL freeze
 
 The RTL is frozen at commit 97c4fa9. Two changes followed, and at four lanes both levels still
@@ -328,11 +371,15 @@ changed.
 - Release 1.2 has no single passing release run: S14 on 83e554c failed the ECO top's gate-level
   workload check, corrected in 9dea135 and passed there in S15, and S16 on 9dea135 lost the ECO
   top's sign-off to the machine's out-of-memory killer while other runs shared the machine. A
-  release run of 9dea135 alone on the machine remains to be made.
-- Release 1.3 has no single release run: its sign-off (S17) and own scripts (O1, W1) were run in
-  parts on the layouts of its flow, each part passing, but `make signoff SIGNOFF_FLAGS=--release`
-  from a clean clone of the release commit was not made. One such run takes several hours with
-  this testbench and should be made alone on the machine.
+  release run of 9dea135 alone on the machine remains to be made; it was not started after S18,
+  because it could not have ended in the time left.
+- Release 1.3's release run S18 passed every sign-off check and every own script that it ran on
+  one clean build of b3a11b3 alone on the machine, but in two parts: the own scripts' loop was
+  stopped after the mutant proof's fault run, and the rest ran in the same build as separate
+  make runs, since in series they would have taken about three hours more. The lane and
+  alignment fault runs of the bench did not finish there (they passed in O1). An uninterrupted run takes about
+  seven hours here. Running the own scripts side by side in `make signoff` would shorten it; that
+  is a change for the next release.
 - The bench's own list of what it does not cover is in `tb/README.rst`, 'Not covered'. Among
   them: a drop decided on the fourth or fifth edge after a BEAM_DISABLE write, which takes the old
   set and cannot be seen at the ports; a start on those edges after a write made while every bit
@@ -345,8 +392,8 @@ changed.
   enforces it.
 - The top testbench compiles to two C++ files of about 44 MB each, and every sign-off check that
   builds it (bench, activity, coverage, mutants, gate-level runs) takes tens of minutes to
-  compile when the machine is shared; the partition's sign-off run S17 took 222 minutes at four
-  threads on the shared machine and the top's 86 minutes at fourteen. CI therefore runs the
+  compile; the partition's sign-off took 82 minutes and the top's 99 at twelve threads alone on
+  the machine (S18), and 222 and 86 minutes on the shared machine (S17). CI therefore runs the
   bench of both levels through `signoff` but no longer its coverage and mutant runs, which a CI
   run (CI11) had not finished after 107 minutes for the partition alone on the shared machine;
   they run in `make signoff`.
