@@ -134,9 +134,12 @@ column names the runs of the top testbench or of the flow that cover each case.
        the wrong descriptors.
      - serious
      - The detector and the remodulator discard outstanding packets while ``rst_n`` is low.
-       ``rep_last`` ends each stream, a length mismatch drops the packet (CNT_REP_ERR), and
-       the scheduler resynchronizes on the next ``rep_last``.
-     - Bench runs core_reset and replica_errors. Passes (run B1).
+       ``rep_last`` ends each stream, and a length mismatch drops the packet (CNT_REP_ERR).
+       The beats discarded after a missing ``rep_last`` are counted to tell a lost flag from
+       extra beats, so one lost flag costs at most two packets. Streams left over from before
+       a reset stay out of step until the next core reset, which the reset rule forbids.
+     - Bench runs core_reset and replica_errors, with a lost flag and extra beats in each
+       stream.
    * - 16
      - A short core reset could pass the AXI slave unseen and hang it, or let it accept an
        access during the reset.

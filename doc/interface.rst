@@ -181,16 +181,41 @@ transfer:
   L/8 (the first of the second half), or before beat L/8 + 1 when offset mod 4 is not 0,
   counting the stream's beats from 0.
 
-If `rep_last` arrives on an earlier beat than the stream's L/4-th, or is missing on that beat,
-the packet is counted in CNT_REP_ERR and the scheduler accepts and discards beats up to and
-including the next `rep_last`.
+A stream of the wrong length is a replica error: the packet is counted in CNT_REP_ERR, and
+LAST_TAG gives outcome 3.
 
-* An error in the estimate stream drops the packet in every beam. Its cancel pass is run with
-  amplitude 0, which writes every word back unchanged and releases the eviction hold. The
-  beats discarded up to the next `rep_last` stand for the packet's cancel stream, also when
-  `rep_last` was missing, and the stream after them belongs to the next packet.
-* An error in the cancel stream is found only at its end, so the words already cancelled in
-  every masked beam stay cancelled and the rest of the packet is written back unchanged.
+* A `rep_last` on a beat before the stream's L/4-th ends the stream early.
+* Without `rep_last` on the L/4-th beat, the scheduler accepts and discards beats up to and
+  including the next `rep_last`, and counts them. The count tells a lost flag from extra
+  beats. In an estimate stream, a count of exactly L/4 means a lost flag, and the discarded
+  beats were the packet's own cancel stream. In a cancel stream, a count of exactly L'/4
+  means a lost flag, where L' is the length of the well-formed descriptor at the head of the
+  queue when that `rep_last` is accepted, and the discarded beats were that next packet's
+  estimate stream. Any other count, or no well-formed descriptor at the head, means extra
+  beats.
+
+What each error costs:
+
+* An error in the estimate stream drops the packet in every beam, and the packet loads
+  neither FINE_STEP nor BEAM_PARAM. Its cancel pass still runs, with amplitude 0, which writes
+  every word back unchanged and releases the eviction hold. After an early `rep_last` or
+  extra beats, the cancel pass runs on the next stream, which is discarded up to its
+  `rep_last` as the packet's cancel stream. After a lost flag it runs on zero beats that
+  follow the discarded ones (a further L/4 cycles at four lanes), and the masked beams stay
+  held until it ends.
+* An error in the cancel stream is found only at its end. A short stream is filled with zero
+  beats, so every sample of the beats received is cancelled in every masked beam, also in a
+  word that the last beat received shares with the first missing one, and the rest of the
+  packet is written back unchanged. Extra beats cost nothing more.
+* A lost flag in a cancel stream also costs the next packet, whose estimate stream was
+  discarded. When it reaches the head of the queue, it is dropped without a window check as
+  soon as no packet is in progress and CTRL.enable is 1, counted in CNT_REP_ERR with outcome 3
+  and its own tag, and only its cancel stream is accepted and discarded.
+
+One lost flag thus costs at most the packet whose stream lost it and the next one, and later
+packets take their own streams. Extra beats whose count happens to be the one of a lost flag
+are taken for a lost flag, and the streams then stay out of step with the packets until a core
+reset.
 
 A packet that is dropped for any other reason after it was accepted from the queue has both of
 its streams accepted and discarded, so the next packet gets its own.

@@ -280,7 +280,9 @@ slots every 16 cycles.
 
 The read-modify-write stays inside the bank. The SRAM output goes straight into the bank's own
 subtractors, and their result register drives the SRAM's write data. Only the cancellation terms
-(four lanes of 32 bits) travel from the lanes to the banks.
+travel from the lanes to the banks, four a beat with 17-bit I and Q. A term can exceed 16 bits
+when the amplitude is large, and it is saturated to 17 bits only, because the window sample has
+16 and the subtraction then gives the residual of Interface, 'Numeric formats', exactly.
 
 Hazards
 ~~~~~~~
@@ -318,8 +320,9 @@ are these.
 * A beam is too close to eviction when C - w0 > 1,024 - M, where M = (2L/lanes + 64)/16 + 2
   words. The first term is what the beam can ingest at one sample every 4 cycles while the
   packet is processed, and the 2 words cover the pipeline between the pointer and the
-  scheduler. Taking M rounded up to a whole word gives the same comparison, so 1,024 - M is
-  1,018 - L/32 with four lanes, 1,018 - L/16 with two and 1,018 - ceil(L/24) with three.
+  scheduler. Counts are whole words, so M is rounded up, and the limit 1,024 - M is
+  1,018 - ceil(L/32) with four lanes, 1,018 - ceil(L/16) with two and 1,018 - ceil(L/24) with
+  three.
 * At L = 1,024 with four lanes, M is 38 words, and the packet starts only if all masked beams
   have C - w0 <= 986. A packet at offset 0 with 4,000 samples committed (C = 1,000) is dropped and
   counted in CNT_STALE.
@@ -334,9 +337,12 @@ masked beams, but it cannot corrupt a packet or a newer sample.
 A descriptor with an empty mask or a length out of range is dropped at the head of the queue,
 counted in CNT_DESC_ERR, and takes no replica stream. The scheduler raises ``rep_ready`` only
 for a stream that it expects, and ``rep_last`` ends each stream. A stream of the wrong length
-drops the packet in all its beams and is counted in CNT_REP_ERR, and the scheduler discards
-beats up to and including the next ``rep_last``. A packet dropped after it left the queue has
-both of its streams accepted and discarded, and the next packet thus gets its own.
+is counted in CNT_REP_ERR. After a missing ``rep_last`` the scheduler discards beats up to the
+next one and counts them, which tells a lost flag from extra beats: a lost flag in a cancel
+stream has taken the next packet's estimate stream, so that packet is dropped too and only its
+cancel stream is discarded. One lost flag thus costs at most two packets (Interface, 'Replica').
+A packet dropped after it left the queue has both of its streams accepted and discarded, and
+the next packet thus gets its own.
 
 Beam disable (release 1.2)
 --------------------------
@@ -564,8 +570,10 @@ register file is in reset. The sequence is as follows.
 * AW and W are accepted only together, in one cycle. A reset then cannot find a write whose
   address was accepted without its data.
 * The detector and the remodulator discard all outstanding descriptors and replica streams
-  while ``rst_n`` is low. If a source misses this rule, ``rep_last`` lets the scheduler find a
-  stream boundary again.
+  while ``rst_n`` is low. A stream left over from before the reset is taken by the first
+  packet, and the streams then stay out of step with the packets until the next core reset.
+  Within one reset period, the count of beats after a missing ``rep_last`` keeps the packets
+  and their streams in step.
 
 SRAM contents survive a core reset, but the window counts restart from zero. An AXI reset alone
 clears only the slave, and traffic on the other ports goes on.
