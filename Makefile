@@ -57,7 +57,6 @@ export SCAN_OUT_BUFFER  := BUFx2_ASAP7_75t_R
 VIEWS                    := $(BUILD)/sic_beam/views
 SDC_sic_beam             := constraints/sic_beam_func.sdc
 SDC_sic_top              := constraints/sic_top_func.sdc
-HOLD_SDC_sic_top         := constraints/sic_top_flow_hold.sdc
 MACRO_LEFS_sic_beam      := $(SRAM_LEF)
 MACRO_LEFS_sic_top       := $(VIEWS)/sic_beam.lef
 SLOW_MACRO_LIBS_sic_beam := $(SRAM_LIB)
@@ -116,7 +115,7 @@ endef
 run = > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 
 # Environment of a layout step of level $(1).
-stage_env = DESIGN_NAME=$(1) SDC_FILE=$(SDC_$(1)) HOLD_SDC_FILE=$(HOLD_SDC_$(1)) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
+stage_env = DESIGN_NAME=$(1) SDC_FILE=$(SDC_$(1)) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
             ADDITIONAL_LEFS="$(MACRO_LEFS_$(1))" \
             SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS_$(1))" \
             FAST_LIB_FILES="$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS_$(1))" \
@@ -159,7 +158,7 @@ globalplace-%: $(BUILD)/%/place.odb ;
 detail-%: $(BUILD)/%/detail.odb ;
 
 $(BUILD)/%/floorplan.sum: FORCE | $(BUILD)/%/synth.v
-	$(call stamp,$(BUILD)/$*/synth.v $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/floorplan.tcl \
+	$(call stamp,$(BUILD)/$*/synth.v $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/floorplan.tcl \
 	    $(MACRO_LEFS_$*) $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
@@ -169,7 +168,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
 	@grep -E "^(outline|macros|floorplan):" $(@D)/logs/floorplan.log
 
 $(BUILD)/%/place.sum: FORCE | $(BUILD)/%/floorplan.odb
-	$(call stamp,$(BUILD)/$*/floorplan.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/place.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/floorplan.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/place.tcl,$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	@echo "global placement $*"
@@ -178,7 +177,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	@grep -E "^(scan|place):" $(@D)/logs/place.log
 
 $(BUILD)/%/detail.sum: FORCE | $(BUILD)/%/place.odb
-	$(call stamp,$(BUILD)/$*/place.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/detail.tcl,$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/place.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/detail.tcl,$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/detail.odb: $(BUILD)/%/detail.sum
 	@echo "detailed placement $*"
@@ -198,7 +197,7 @@ eco-%: $(BUILD)/%/final.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 
 $(BUILD)/%/cts.sum: FORCE | $(BUILD)/%/detail.odb
-	$(call stamp,$(BUILD)/$*/detail.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/cts.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*) $(LATENCY_$*),$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/detail.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/cts.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*) $(LATENCY_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	@echo "clock tree $*"
@@ -207,7 +206,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	@grep -E "^cts" $(@D)/logs/cts.log
 
 $(BUILD)/%/groute.sum: FORCE | $(BUILD)/%/cts.odb
-	$(call stamp,$(BUILD)/$*/cts.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/groute.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/cts.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/groute.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/groute.odb: $(BUILD)/%/groute.sum
 	@echo "global route $*"
@@ -216,7 +215,7 @@ $(BUILD)/%/groute.odb: $(BUILD)/%/groute.sum
 	@grep -E "^groute|GRT-9038|GRT-9011" $(@D)/logs/groute.log
 
 $(BUILD)/%/route.sum: FORCE | $(BUILD)/%/groute.odb
-	$(call stamp,$(BUILD)/$*/groute.odb $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/route.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/groute.odb $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/route.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
 	@echo "detailed route $*"
@@ -227,7 +226,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
 # eco: repair on the extracted parasitics of the routed layout, and an
 # incremental route; its database is the level's final one
 $(BUILD)/%/eco.sum: FORCE | $(BUILD)/%/route.odb
-	$(call stamp,$(BUILD)/$*/route.odb $(BUILD)/$*/reports/route.spef $(SDC_$*) $(HOLD_SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/eco.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/$*/route.odb $(BUILD)/$*/reports/route.spef $(SDC_$*) $(call FLOW_SCRIPTS,$*) $(FLOW_DIR)/eco.tcl $(SLOW_MACRO_LIBS_$*) $(FAST_MACRO_LIBS_$*),$(VT_LIST) $(DONT_USE_CELLS))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.sum
 	@echo "eco $*"

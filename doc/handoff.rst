@@ -148,8 +148,7 @@ are in ps and the loads in fF. Every SDC sources ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, which counts the port budgets from the mean clock arrival at the
 registers: before the tree it gives ``-clock clk``, and after it adds ``-reference_pin`` on the
 register clock pin nearest that mean. A timer without that file needs a procedure of the same
-name and result. ``constraints/sic_top_flow_hold.sdc`` holds flow-only hold additions and is
-not handed off.
+name and result.
 
 Committed views
 ~~~~~~~~~~~~~~~

@@ -30,13 +30,8 @@ foreach corner $corners {
 }
 
 # CONSTRAINTS
-# The level's functional constraints and, where a level has them, the flow's
-# own additions for hold repair.
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
-    if {[info exists ::env(HOLD_SDC_FILE)] && $::env(HOLD_SDC_FILE) ne ""} {
-        read_sdc $::env(HOLD_SDC_FILE)
-    }
 }
 
 # DESIGN

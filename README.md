@@ -343,7 +343,7 @@ changed.
 | `tb/` | Self-checking top-level testbench (its own README lists the runs) |
 | `model/` | Bit-exact reference model and the generators of `tests/cases/` and `rtl/loss_table.sv` |
 | `tests/` | Generated cases, planted RTL faults of the bench, mutant patches and proof harnesses, the scan shift and the reset testbenches |
-| `constraints/` | SDC by level and mode, and the top's flow-only hold additions |
+| `constraints/` | SDC by level and mode |
 | `flow/` | Floorplan, macros, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | Own checks and reports: floorplan targets, Vt share, slack, flat timing, budgets and budget use, clock insertion and skew, IR shares, hand-off, risk analyses and pictures |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
