@@ -122,9 +122,10 @@ after every cancellation that reached it. Before 1,024 words have been written, 
 evicted.
 
 `beam_in_ready` is low while the residual buffer holds a whole word that has not been sent,
-so a stalled residual output stalls the input of the same beam. It is also low while the
-next write would evict the first word of a packet whose cancel pass has not finished in this
-beam (eviction hold). The other beams are not affected.
+so a stalled residual output stalls the input of the same beam. It also holds the beam while
+the next word's write would evict the first word of a packet whose cancel pass has not finished
+in this beam (eviction hold). Ingest may take the samples of that word, but the word's write
+waits until the cancel pass has finished. The other beams are not affected.
 
 Descriptors
 -----------
@@ -158,8 +159,9 @@ Descriptors
 
 The queue holds 24 descriptors. `desc_ready` is low while it is full, so a descriptor offered
 to a full queue waits on the port and is never lost. A descriptor with an empty mask or a
-length out of range is dropped at the head of the queue, counted in CNT_DESC_ERR, and takes no
-replica stream.
+length out of range is dropped at the head of the queue once no packet is in progress and
+CTRL.enable is 1, and until then it counts in the STATUS queue level. It is counted in
+CNT_DESC_ERR and takes no replica stream.
 
 Replica
 -------
@@ -177,9 +179,11 @@ transfer:
 * With two lanes, `rep_ready` is low in the cycle after a beat was accepted.
 * With three lanes, it is low in the cycle after three beats were accepted in consecutive
   cycles.
-* In the estimate stream, if a beat was accepted in the previous cycle, it is low before beat
-  L/8 (the first of the second half), or before beat L/8 + 1 when offset mod 4 is not 0,
-  counting the stream's beats from 0.
+* In the estimate stream of a packet that starts, if a beat was accepted in the previous
+  cycle, it is low before beat L/8 (the first of the second half), or before beat L/8 + 1 when
+  offset mod 4 is not 0, counting the stream's beats from 0.
+
+The streams of a dropped packet are taken at the lane pacing alone.
 
 A stream of the wrong length is a replica error: the packet is counted in CNT_REP_ERR, and
 LAST_TAG gives outcome 3.
@@ -241,7 +245,11 @@ word and w1 = (offset + L - 1) >> 2 its last, all modulo 16,384. Differences are
 * The head packet starts once every masked beam is committed and none is too close to
   eviction. If one is too close, the packet is dropped and counted in CNT_STALE. If a
   masked beam has not committed the packet within WAIT_LIMIT cycles of the descriptor
-  reaching the head of the queue, the packet is dropped and counted in CNT_TIMEOUT.
+  reaching the head of the queue, the packet is dropped and counted in CNT_TIMEOUT. The wait
+  counts the cycles in which CTRL.enable is 1 from the descriptor reaching the head, also
+  while another packet is in progress. It is compared with WAIT_LIMIT as the register stands,
+  so a write takes effect on a packet that waits. The drop is made once no packet is in
+  progress.
 * A packet is processed in every masked beam or in none.
 * From the pass command of the estimate pass until its cancel pass has been written back,
   each masked beam holds its ingest before evicting the packet's first word. A remodulator
@@ -267,7 +275,8 @@ Pass timing at the top input register, when the remodulator does not pause:
      - 4 cycles at least, plus 2 when the cancelled packet's offset mod 4 is not 0
 
 The extra cycles after a misaligned packet are there because its extra word is written back
-last.
+last. The intervals apply to packets that start. The streams of a dropped packet follow a
+cancel pass with no minimum gap.
 
 Registers
 ---------
@@ -275,8 +284,9 @@ Registers
 AXI4-Lite, 32-bit data, 12-bit byte address, one outstanding transfer. AW and W are accepted
 only together, in one cycle with AWVALID and WVALID both high, so that a core reset never
 finds a write with its address accepted and its data not. Unmapped addresses read 0 and
-ignore writes, with OKAY. A read and a write accepted in the same `axi_clk` cycle are served
-read first, so a read of the register being written returns the old value.
+ignore writes, with OKAY. A read and a write offered together are served read first, whether
+or not they are accepted in the same `axi_clk` cycle, so a read of the register being written
+returns the old value.
 
 Every register is a 32-bit word, so address bits 1:0 are not decoded, and `axi_awprot` and
 `axi_arprot` do not change an access. `axi_wstrb` bit n enables the write of byte n. No
@@ -294,7 +304,8 @@ writable field lies above bit 19, so write data bits 31:20 and strobe bit 3 writ
      - CTRL
      - RW
      - 0
-     - Bit 0 enables the scheduler. While it is 0 no packet leaves the queue.
+     - Bit 0 enables the scheduler. While it is 0 no descriptor leaves the queue, a malformed
+       one included.
    * - 0x004
      - WAIT_LIMIT
      - RW
@@ -341,12 +352,12 @@ writable field lies above bit 19, so write data bits 31:20 and strobe bit 3 writ
      - RO
      - 0
      - Bits 7:0 tag of the last packet finished or dropped, bits 9:8 its outcome (0 done,
-       1 stale, 2 timeout, 3 replica error).
+       1 stale, 2 timeout, 3 replica error). A descriptor error leaves it unchanged.
    * - 0x02C
      - FINE_STEP
      - RO
      - 0
-     - Bits 23:0, the last fine Doppler step, signed.
+     - Bits 23:0, the last fine Doppler step, signed. Bits 31:24 read 0.
    * - 0x030
      - BEAM_DISABLE
      - RW
@@ -365,7 +376,8 @@ writable field lies above bit 19, so write data bits 31:20 and strobe bit 3 writ
      - 0x51C00001
      - Block identifier.
 
-The counters are 32 bits and wrap. RC means that a write of any value clears the counter.
+The counters are 32 bits and wrap. RC means that any write to the counter clears it, whatever
+its data and strobes, a write with every strobe bit clear included.
 When a clear and an increment meet in one cycle, the counter becomes 1, so no event is lost.
 
 At the ports the clear is timed from the `clk` edge on which the write is accepted (an
@@ -402,9 +414,10 @@ packet's estimate stream.
 
 A write changes the register on the third `clk` edge after the write is accepted on the AXI
 port (X), before its response, as for the counter clears above. The scheduler's checks of the
-head read the register two cycles ahead of its decisions, so a write made while some bit of
-BEAM_DISABLE is set holds back any start on the fourth and fifth edges after X. A write made
-while every bit is 0 holds nothing, so the block keeps the timing of release 1.1.
+head read the register two cycles ahead of its decisions, so a write with strobe bit 0 set,
+made while some bit of BEAM_DISABLE is set, holds back any start on the fourth and fifth edges
+after X. No other write holds anything: one made while every bit is 0 keeps the timing of
+release 1.1, and one with strobe bit 0 clear writes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -610,10 +623,11 @@ Cancellation depth
 
 A clean packet is cancelled by at least 50 dB, counted as the packet's energy in the window
 over the energy left in its samples after the cancel pass. This holds for a replica of
-constant envelope, a residual Doppler after the coarse step within half a bin (at most
-1/(2L) turns a sample), any phase, and a packet gain over the replica from 4 to 160, which
-keeps the window samples within 16 bits. Below a gain of 4 the rounding of the window samples
-to 16 bits sets the floor.
+constant envelope at a magnitude near the 8-bit full scale (120 in the reference model's
+study), a residual Doppler after the coarse step within half a bin (at most 1/(2L) turns a
+sample), any phase, and a packet gain over the replica from 4 to 160, which keeps the window
+samples within 16 bits. Below a gain of 4, with a replica at that level, the rounding of the
+window samples to 16 bits sets the floor. A weaker replica gives less depth.
 The reference model's study gives 53.8 dB as its worst case over 4,860 such packets.
 
 A replica whose envelope varies loses depth once there is residual Doppler, because the

@@ -1351,8 +1351,8 @@ Cancellation depth          see below                                 depth run 
 Cancellation depth
 ------------------
 
-A clean packet of constant envelope, with residual Doppler within half a bin, is cancelled by at
-least 50 dB (Interface, 'Cancellation depth'). The reference model's study (``model/sic_run.py
+A clean packet whose replica has a constant envelope near the 8-bit full scale, with residual
+Doppler within half a bin, is cancelled by at least 50 dB (Interface, 'Cancellation depth'). The reference model's study (``model/sic_run.py
 depth``) gives 53.8 dB as the worst case, with the 16-bit rounding of weak packets setting the
 floor. The same study shows what the fixes of review findings 7 and 8 are worth: with the phase
 left at the packet's middle the worst depth is -3.0 dB, without the loss correction 8.8 dB, and
