@@ -189,14 +189,14 @@ module scheduler #(
 
   // DERIVED WORDS AND LIMITS
   // With L a multiple of 8, the last word is w0 + L/4, less one for an
-  // aligned packet, and 1,024 - M is 1,018 - L/32 at four lanes, 1,018 - L/16
-  // at two and 1,018 - L/24 rounded down at three.
+  // aligned packet. The eviction limit 1,024 - M is 1,018 - ceil(L/32) at
+  // four lanes, 1,018 - ceil(L/16) at two and 1,018 - ceil(L/24) at three.
   logic [9:0] evict_margin;
 
   if (LANES == 4) begin : g_margin_four
-    assign evict_margin = {3'b0, candidate_length_q[11:5]};
+    assign evict_margin = {3'b0, candidate_length_q[11:5]} + {9'b0, candidate_length_q[4:0] != 5'd0};
   end else if (LANES == 2) begin : g_margin_two
-    assign evict_margin = {2'b0, candidate_length_q[11:4]};
+    assign evict_margin = {2'b0, candidate_length_q[11:4]} + {9'b0, candidate_length_q[3:0] != 4'd0};
   end else begin : g_margin_three
     assign evict_margin = 10'(({1'b0, candidate_length_q[11:3]} + 10'd2) / 10'd3);
   end
