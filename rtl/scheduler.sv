@@ -108,6 +108,9 @@ module scheduler #(
   logic        act_stale;
   logic        act_timeout;
   logic        act_start;
+  logic        act_marked;
+  logic        head_marked_q;            // the head's estimate stream was taken by the cancel pass before it
+  logic        head_well_formed;
 
   logic [5:0]  current_mask_q;
   logic [7:0]  current_tag_q;
@@ -115,6 +118,7 @@ module scheduler #(
   logic        gap_extra_q;              // one more idle cycle before the next pass
   logic        packet_error_q;
   logic        merged_q;                 // the estimate stream ran on into the cancel stream
+  logic [9:0]  extra_count_q;            // beats after a missing rep_last, the one in the register included
 
   logic [9:0]  remaining_q;              // beats still owed to the partitions
   logic        remaining_one_q;
@@ -128,6 +132,8 @@ module scheduler #(
   logic        fill_needed;
   logic        pass_complete;
   logic        length_error;
+  logic        flag_missing;
+  logic        extra_end;
   logic        issue_estimate;
   logic        issue_cancel;
 
@@ -267,13 +273,17 @@ module scheduler #(
     end
   end
 
+  // A marked head is dropped before any other decision. The decisions
+  // registered in the cycle that set the mark are masked here, because they
+  // were settled without it.
   assign idle = state_q == IDLE;
-  assign act_bad = idle & bad_q;
-  assign act_stale = idle & stale_q;
-  assign act_timeout = idle & timeout_q;
-  assign act_start = idle & start_ready_q;
+  assign act_marked = idle & enable & head_marked_q;
+  assign act_bad = idle & ~head_marked_q & bad_q;
+  assign act_stale = idle & ~head_marked_q & stale_q;
+  assign act_timeout = idle & ~head_marked_q & timeout_q;
+  assign act_start = idle & ~head_marked_q & start_ready_q;
 
-  assign pop = act_bad | act_stale | act_timeout | act_start;
+  assign pop = act_bad | act_stale | act_timeout | act_start | act_marked;
 
   // PASS BEATS
   logic fill_hold;
@@ -379,6 +389,34 @@ module scheduler #(
 
   assign length_error = state_q == STREAM && beat_valid && beat_last != remaining_one_q && !packet_error_q;
 
+  // MISSING REP_LAST
+  // Beats are taken on to the next rep_last and counted. A count equal to
+  // the length of the stream that was due next means a lost flag, any other
+  // count extra beats. Every stream is counted, also the cancel stream of a
+  // packet already in error, so that one lost flag never puts later packets
+  // out of step.
+  assign flag_missing = state_q == STREAM && beat_valid && remaining_one_q && !beat_last;
+  assign extra_end = state_q == STREAM && beat_valid && beat_last && remaining_zero_q;
+  assign head_well_formed = candidate_valid_q && derived_valid_q && !descriptor_bad_q;
+
+  always_ff @(posedge clk) begin
+    if (flag_missing) begin
+      extra_count_q <= 10'd1;
+    end else if (state_q == STREAM && beat_valid && remaining_zero_q && extra_count_q != '1) begin
+      extra_count_q <= extra_count_q + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_marked_q <= 1'b0;
+    end else if (act_marked) begin
+      head_marked_q <= 1'b0;
+    end else if (extra_end && cmd_pass_q && head_well_formed && extra_count_q == candidate_length_q[11:2]) begin
+      head_marked_q <= 1'b1;
+    end
+  end
+
   assign issue_estimate = act_start;
   assign issue_cancel = (state_q == ESTIMATE && estimator_done) || (state_q == COLLECT && sums_complete && packet_error_q);
 
@@ -424,7 +462,7 @@ module scheduler #(
       IDLE: begin
         if (act_start) begin
           state_next = OPEN;
-        end else if (act_stale || act_timeout) begin
+        end else if (act_stale || act_timeout || act_marked) begin
           state_next = DRAIN;
         end
       end
@@ -497,7 +535,7 @@ module scheduler #(
       end
       if (issue_estimate) begin
         merged_q <= 1'b0;
-      end else if (length_error && !cmd_pass_q && !beat_last) begin
+      end else if (extra_end && !cmd_pass_q && extra_count_q == cmd_length_q[11:2]) begin
         merged_q <= 1'b1;
       end
     end
@@ -512,11 +550,11 @@ module scheduler #(
 
   // REPLICA READY
   // A stream is taken up to and including its rep_last beat. A dropped
-  // packet keeps the ready up across the boundary of its two streams. An
-  // estimate stream without rep_last on its last beat is taken on to the
-  // next rep_last, which also ends the packet, so its cancel pass is made
-  // of zero beats alone.
-  assign rep_opening = (state_q == OPEN && quiet_ok && !merged_q) || act_stale || act_timeout;
+  // packet keeps the ready up across the boundary of its two streams, and a
+  // marked head takes its cancel stream alone. After a lost flag in the
+  // estimate stream the packet's cancel stream is already taken, so its
+  // cancel pass is made of zero beats alone.
+  assign rep_opening = (state_q == OPEN && quiet_ok && !merged_q) || act_stale || act_timeout || act_marked;
   assign rep_closing = rep_valid && rep_ready && rep_last && !(state_q == DRAIN && drain_two_q);
 
   always_ff @(posedge clk) begin
@@ -582,8 +620,8 @@ module scheduler #(
       event_stale_q <= act_stale;
       event_timeout_q <= act_timeout;
       event_desc_error_q <= act_bad;
-      event_rep_error_q <= length_error;
-      tag_valid_q <= act_stale || act_timeout || length_error || (pass_complete && cmd_pass_q && !packet_error_q);
+      event_rep_error_q <= length_error || act_marked;
+      tag_valid_q <= act_stale || act_timeout || act_marked || length_error || (pass_complete && cmd_pass_q && !packet_error_q);
       param_valid_q <= state_q == ESTIMATE && estimator_done;
     end
   end
@@ -593,6 +631,8 @@ module scheduler #(
       tag_record_q <= {OUTCOME_STALE, candidate_tag_q};
     end else if (act_timeout) begin
       tag_record_q <= {OUTCOME_TIMEOUT, candidate_tag_q};
+    end else if (act_marked) begin
+      tag_record_q <= {OUTCOME_REPLICA, candidate_tag_q};
     end else if (length_error) begin
       tag_record_q <= {OUTCOME_REPLICA, current_tag_q};
     end else if (pass_complete && cmd_pass_q) begin
@@ -643,5 +683,8 @@ module scheduler #(
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !packet_error_q && (state_q == COLLECT || state_q == ESTIMATE || (state_q == OPEN && cmd_pass_q)) |-> quiet_q <= QUIET_LIMIT);
+
+  // A marked head stays at the head and never starts.
+  assert property (@(posedge clk) disable iff (!rst_n) head_marked_q |-> candidate_valid_q && !issue_estimate);
 
 endmodule
