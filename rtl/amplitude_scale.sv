@@ -1,4 +1,4 @@
-// Cancellation term of one lane: rotated replica times the amplitude code, rounded and saturated.
+// Cancellation term of one lane: rotated replica times the amplitude code, rounded and saturated to 17 bits.
 module amplitude_scale (
   input  logic        clk,
   input  logic        scan_en,
@@ -8,7 +8,7 @@ module amplitude_scale (
   input  logic [8:0]  digit_one,        // amplitude code as radix-4 Booth digits
   input  logic [8:0]  digit_two,
   input  logic [8:0]  digit_negative,
-  output logic [31:0] term              // I in 31:16, Q in 15:0
+  output logic [33:0] term              // I in 33:17, Q in 16:0
 );
 
   logic product_clk;
@@ -77,16 +77,19 @@ module amplitude_scale (
   end
 
   // FINAL SUM AND SATURATION
+  // The term keeps 17 bits, one more than the window sample, so that the
+  // bank's residual is the same as with the whole term.
   logic [31:0] in_phase_product;
   logic [31:0] quadrature_product;
-  logic [15:0] in_phase_term;
-  logic [15:0] quadrature_term;
+  logic [16:0] in_phase_term;
+  logic [16:0] quadrature_term;
 
   assign in_phase_product = in_phase_sum_q + in_phase_carry_q;
   assign quadrature_product = quadrature_sum_q + quadrature_carry_q;
 
   saturate #(
-    .WIDTH (18)
+    .WIDTH        (18),
+    .OUTPUT_WIDTH (17)
   ) u_in_phase_saturate (
     .value     (in_phase_product[31:14]),
     .saturated (in_phase_term),
@@ -94,7 +97,8 @@ module amplitude_scale (
   );
 
   saturate #(
-    .WIDTH (18)
+    .WIDTH        (18),
+    .OUTPUT_WIDTH (17)
   ) u_quadrature_saturate (
     .value     (quadrature_product[31:14]),
     .saturated (quadrature_term),

@@ -156,8 +156,8 @@ module sic_beam #(
   logic [3:0][15:0]       beat_angle;
   logic [LANES-1:0][15:0] lane_sample;
   logic [LANES-1:0][15:0] lane_angle;
-  logic [LANES-1:0][31:0] term;
-  logic [3:0][31:0]       beat_term;
+  logic [LANES-1:0][33:0] term;
+  logic [3:0][33:0]       beat_term;
 
   replica_input u_replica_input (
     .clk           (clk),
@@ -253,7 +253,7 @@ module sic_beam #(
   end
 
   // ALIGNMENT
-  logic [127:0]           bank_term;
+  logic [135:0]           bank_term;
   logic [3:0][127:0]      read_data;
   logic [3:0][31:0]       window_positions;
   logic [3:0][31:0]       replica_positions;

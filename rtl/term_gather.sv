@@ -7,8 +7,8 @@ module term_gather #(
   input  logic                   scan_en,
   input  logic                   group_load,   // the lanes' term registers take a group at this edge
   input  logic                   beat_head,    // that group holds the first positions of a beat
-  input  logic [LANES-1:0][31:0] term,         // the lanes' term registers
-  output logic [3:0][31:0]       beat_term     // the beat whose last positions are in term
+  input  logic [LANES-1:0][33:0] term,         // the lanes' term registers
+  output logic [3:0][33:0]       beat_term     // the beat whose last positions are in term
 );
 
   // The groups reach the term registers in the order in which the lane
@@ -19,7 +19,7 @@ module term_gather #(
   logic [1:0]             term_tail_q;   // tail lanes of the group in term
   logic [1:0]             held_tail_q;   // tail lanes of the group in held_q
   logic                   held_clk;
-  logic [LANES-1:0][31:0] held_q;
+  logic [LANES-1:0][33:0] held_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -45,9 +45,9 @@ module term_gather #(
   // POSITIONS
   // The held group and the group in term form one sequence of lanes, and the
   // beat starts in it after the held group's tail lanes.
-  logic [7:0][31:0] joined;
+  logic [7:0][33:0] joined;
 
-  assign joined = {{(8 - 2 * LANES){32'd0}}, term, held_q};
+  assign joined = {{(8 - 2 * LANES){34'd0}}, term, held_q};
 
   for (genvar position = 0; position < 4; position++) begin : g_position
     assign beat_term[position] = joined[3'(position) + {1'b0, held_tail_q}];

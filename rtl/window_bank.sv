@@ -8,7 +8,7 @@ module window_bank (
   input  logic           pass_read,          // read this bank on the edge after next
   input  logic           pass_cancel,        // that read is a cancel read
   input  logic [7:0]     pass_address,
-  input  logic [127:0]   bank_term,          // terms of the read issued on the next edge
+  input  logic [135:0]   bank_term,          // 17-bit terms of the read issued on the next edge
 
   // INGEST
   input  logic           ingest_read,        // evicted word wanted
@@ -123,9 +123,11 @@ module window_bank (
   // SUBTRACT AND SATURATE
   // The SRAM output goes straight into the subtractors. Positions outside the
   // packet have a zero term and come back unchanged.
+  // A term that the lane clipped to 65,535 against a sample of 32,767 gives
+  // -32,768 unflagged, although the whole term would have saturated it.
   logic         term_clk;
   logic         result_clk;
-  logic [127:0] term_q;
+  logic [135:0] term_q;
   logic [127:0] difference;
   logic [7:0]   clipped;
 
@@ -148,12 +150,12 @@ module window_bank (
   end
 
   for (genvar part = 0; part < 8; part++) begin : g_part
-    logic signed [16:0] wide;
+    logic signed [17:0] wide;
 
-    assign wide = 17'(signed'(read_data[16*part +: 16])) - 17'(signed'(term_q[16*part +: 16]));
+    assign wide = 18'(signed'(read_data[16*part +: 16])) - 18'(signed'(term_q[17*part +: 17]));
 
     saturate #(
-      .WIDTH (17)
+      .WIDTH (18)
     ) u_saturate (
       .value     (wide),
       .saturated (difference[16*part +: 16]),

@@ -8,8 +8,8 @@ module word_align (
   input  logic                   term_first,        // first word of the packet
   input  logic                   term_extra,        // word after the last beat
   input  logic [1:0]             term_offset,       // offset mod 4
-  input  logic [3:0][31:0]       term,              // lane order, beat of this read
-  output logic [127:0]           bank_term,         // word order
+  input  logic [3:0][33:0]       term,              // lane order, beat of this read
+  output logic [135:0]           bank_term,         // word order
 
   // WINDOW TOWARD THE LANES
   input  logic                   window_event,      // an estimate read returns data
@@ -41,18 +41,26 @@ module word_align (
   // The previous beat's lanes complete a word that straddles two beats. The
   // second hold keeps one beat more for the estimate, whose window lanes of a
   // beat are only complete when the next word has been read.
-  logic [3:0][31:0] previous_term_q;
-  logic [3:0][31:0] earlier_term_q;
+  logic [3:0][33:0] previous_term_q;
+  logic [3:0][31:0] previous_replica;
+  logic [3:0][31:0] earlier_replica_q;
+
+  // The estimate pass scales by exactly 1, so its terms are the rotated
+  // replica, whose 16-bit I and Q are the low bits of each 17-bit half. Only
+  // those go on to the second hold and the correlator.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_replica
+    assign previous_replica[lane] = {previous_term_q[lane][32:17], previous_term_q[lane][15:0]};
+  end
 
   always_ff @(posedge hold_clk) begin
     previous_term_q <= term;
-    earlier_term_q <= previous_term_q;
+    earlier_replica_q <= previous_replica;
   end
 
   // TERMS TO WORD POSITIONS
   // Position p takes lane p - offset of this beat, or lane p - offset + 4 of
   // the previous one. Positions outside the packet get a zero term.
-  logic [7:0][31:0] term_sequence;
+  logic [7:0][33:0] term_sequence;
   logic [2:0]       term_start;
 
   assign term_sequence = {term, previous_term_q};
@@ -62,7 +70,7 @@ module word_align (
     logic in_packet;
 
     assign in_packet = (position >= term_offset) ? ~term_extra : ~term_first;
-    assign bank_term[32*position +: 32] = in_packet ? term_sequence[term_start + 3'(position)] : 32'd0;
+    assign bank_term[34*position +: 34] = in_packet ? term_sequence[term_start + 3'(position)] : 34'd0;
   end
 
   // WINDOW TO LANES
@@ -89,7 +97,7 @@ module word_align (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign window_lanes[lane] = window_sequence[window_start + 3'(lane)];
-    assign replica_lanes[lane] = (window_offset == 2'd0) ? previous_term_q[lane] : earlier_term_q[lane];
+    assign replica_lanes[lane] = (window_offset == 2'd0) ? previous_replica[lane] : earlier_replica_q[lane];
   end
 
 endmodule
