@@ -609,7 +609,9 @@ CORDIC.
   in 32-bit I and Q.
 * Cancel pass: phase and step come from the estimator. The term is
   (r'[m] * amplitude + 2^13) >> 14, and the residual is x[m] - term, saturated to 16 bits.
-  Positions outside the packet are written back unchanged.
+  Positions outside the packet are written back unchanged. The term reaches the subtraction
+  saturated to 17 bits, which leaves every residual as given. Only CNT_SAT can differ: a
+  sample of 32,767 against a term above 65,535 gives -32,768 and is not counted.
 * Estimator: the fine step is the angle of the sum over the mask of S2 * conj(S1), divided by
   L/2. Each beam's phase is the angle of S1 + S2, moved back by the fine step times
   (L - 1)/2, because the estimate pass had already removed the coarse ramp. The cancel step
