@@ -119,8 +119,19 @@ DISABLE_PACKETS = [
     dict(offset=1134, length=96, mask=0x24, disabled=0x20, coarse=-25000, residual=0.4, replica="filtered",
          gains=(0, 0, 110, 0, 0, 150), spikes=(1, 2)),
 ]
+
+# WIDE TERM PACKET
+# The fourth case puts a full-scale QPSK replica into every beam at a gain near
+# 190, so that window samples lie at the rails and some cancel terms need 17
+# bits. A term clipped to 16 bits before the subtraction then gives another
+# residual. Each beam has its own phase, so that the wide terms fall on I in
+# some beams and on Q in others, of either sign.
+TERM_PACKETS = [
+    dict(offset=40, length=64, mask=0x3F, coarse=0, residual=0.0, replica="corner",
+         gains=(192, 190, 190, 190, 190, 190), phases=(0.075, 0.3375, 0.5875, 0.1625, 0.4125, 0.6625), spikes=()),
+]
 CASES = dict(main=(PACKETS, 21, "exact_case.hex"), datapath=(DATAPATH_PACKETS, 22, "exact_datapath.hex"),
-             disable=(DISABLE_PACKETS, 23, "exact_disable.hex"))
+             disable=(DISABLE_PACKETS, 23, "exact_disable.hex"), term=(TERM_PACKETS, 24, "exact_term.hex"))
 PROBE_BAND = 16                             # product distance to a rounding step that a probe sample may have
 PROBE_TRIES = 6                             # replacements tried for each replica sample
 TUNE_RANGE = 24                             # change of a window sample's I and Q while tuning a sum
@@ -334,6 +345,8 @@ def build_case(packets, seed):
     beam_param = [0] * BEAMS
     saturated_words = 0
     clipped_places = set()
+    wide_terms = 0
+    narrow_differs = 0
     for packet in packets:
         offset, length, mask = packet["offset"], packet["length"], packet["mask"]
         disabled = packet.get("disabled", 0)
@@ -354,6 +367,10 @@ def build_case(packets, seed):
             term_q = (rot_q * result["amplitudes"][beam] + (1 << 13)) >> 14
             clipped_i = new_i != windows[beam][0] - term_i
             clipped_q = new_q != windows[beam][1] - term_q
+            for window, term, new in ((windows[beam][0], term_i, new_i), (windows[beam][1], term_q, new_q)):
+                narrow = np.clip(window - np.clip(term, -32768, 32767), -32768, 32767)
+                wide_terms += int(np.count_nonzero((term < -32768) | (term > 32767)))
+                narrow_differs += int(np.count_nonzero(narrow != new))
             for component, clipped in enumerate((clipped_i, clipped_q)):
                 for index in np.flatnonzero(clipped):
                     sample = offset + int(index)
@@ -372,7 +389,8 @@ def build_case(packets, seed):
         packet["amplitudes"] = result["amplitudes"]
         packet["phases"] = result["phases"]
     return dict(count=count, samples=(samples_i, samples_q), residuals=(residual_i, residual_q),
-                saturated_words=saturated_words, clipped_places=len(clipped_places))
+                saturated_words=saturated_words, clipped_places=len(clipped_places), wide_terms=wide_terms,
+                narrow_differs=narrow_differs)
 
 
 def descriptor(packet):
@@ -460,6 +478,8 @@ def main():
               f"amplitudes {packet['amplitudes']}, phases {[hex(value) for value in packet['phases']]}, "
               f"{packet['saturated_words']} words saturated{probed}")
     print(f"saturated: {case['clipped_places']} of {BEAMS * 32} beam, bank, word position and I or Q")
+    print(f"terms beyond 16 bits: {case['wide_terms']}, residuals that a term clipped to 16 bits would change: "
+          f"{case['narrow_differs']}")
     print(f"wrote {out} ({out.stat().st_size} bytes, {case['count']} samples a beam)")
     if arguments.faults:
         import datapath_faults

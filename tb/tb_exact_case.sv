@@ -263,8 +263,8 @@ module tb_exact_case
   endtask
 
   // RUN
-  // Without +exact_case the run replays the main case and then the datapath
-  // case, with a core reset between them so that each starts from sample 0.
+  // Without +exact_case the run replays the four cases of tests/cases in turn,
+  // with a core reset between them so that each starts from sample 0.
   task automatic run();
     string path;
 
@@ -286,6 +286,11 @@ module tb_exact_case
         sic_top_tb.watchdog_cycles = cycle + 40000;
       end
       play("tests/cases/exact_disable.hex");
+      restart();
+      if (sic_top_tb.watchdog_cycles < cycle + 25000) begin
+        sic_top_tb.watchdog_cycles = cycle + 25000;
+      end
+      play("tests/cases/exact_term.hex");
     end
     sic_top_tb.verdict();
   endtask

@@ -54,22 +54,32 @@ bench-fault-%: FORCE
 	    { echo "FAIL  the fault $* failed without its message"; exit 1; }
 	@echo "PASS  the bench fails on the fault $*"
 
-# EXACT CASE OF BEAM DISABLE
-# tests/cases/exact_disable.hex is written by model/write_exact_case.py. The
-# target writes it again and holds the committed file equal to it.
-BENCH_CASE := tests/cases/exact_disable.hex
+# EXACT CASES WRITTEN BY THE MODEL
+# tests/cases/exact_disable.hex and exact_term.hex are written by
+# model/write_exact_case.py. The target writes them again and holds the
+# committed files equal to them.
+BENCH_CASE      := tests/cases/exact_disable.hex
+BENCH_TERM_CASE := tests/cases/exact_term.hex
 
 bench-cases:
 	@mkdir -p $(BENCH_FAULT_DIR)
 	@cd model && python3 write_exact_case.py --case disable --seed 23 --out $(abspath $(BENCH_FAULT_DIR))/exact_disable.hex > /dev/null
 	@cmp $(BENCH_FAULT_DIR)/exact_disable.hex $(BENCH_CASE) || { echo "FAIL  $(BENCH_CASE) differs from its generator's output"; exit 1; }
 	@echo "PASS  $(BENCH_CASE) equals its generator's output"
+	@cd model && python3 write_exact_case.py --case term --seed 24 --out $(abspath $(BENCH_FAULT_DIR))/exact_term.hex > /dev/null
+	@cmp $(BENCH_FAULT_DIR)/exact_term.hex $(BENCH_TERM_CASE) || { echo "FAIL  $(BENCH_TERM_CASE) differs from its generator's output"; exit 1; }
+	@echo "PASS  $(BENCH_TERM_CASE) equals its generator's output"
 
-# The case check must fail on a copy of the case with one word changed.
+# The case check must fail on a copy of either case with one word changed.
 bench-cases-fault: bench-cases
 	@sed '10s/^\(.\)./\10/' $(BENCH_CASE) > $(BENCH_FAULT_DIR)/exact_disable_changed.hex
-	@if cmp -s $(BENCH_FAULT_DIR)/exact_disable_changed.hex $(BENCH_CASE); then echo "FAIL  the case was not changed"; exit 1; fi
+	@sed '10s/^\(.\)./\10/' $(BENCH_TERM_CASE) > $(BENCH_FAULT_DIR)/exact_term_changed.hex
+	@if cmp -s $(BENCH_FAULT_DIR)/exact_disable_changed.hex $(BENCH_CASE) \
+	    || cmp -s $(BENCH_FAULT_DIR)/exact_term_changed.hex $(BENCH_TERM_CASE); then echo "FAIL  a case was not changed"; exit 1; fi
 	@if $(MAKE) --no-print-directory bench-cases BENCH_CASE=$(BENCH_FAULT_DIR)/exact_disable_changed.hex \
 	    > $(BENCH_FAULT_DIR)/cases.log 2>&1; then echo "FAIL  the case check passed a changed case"; exit 1; fi
 	@grep "^FAIL  .* differs from its generator's output" $(BENCH_FAULT_DIR)/cases.log
+	@if $(MAKE) --no-print-directory bench-cases BENCH_TERM_CASE=$(BENCH_FAULT_DIR)/exact_term_changed.hex \
+	    > $(BENCH_FAULT_DIR)/cases_term.log 2>&1; then echo "FAIL  the case check passed a changed case"; exit 1; fi
+	@grep "^FAIL  .* differs from its generator's output" $(BENCH_FAULT_DIR)/cases_term.log
 	@echo "PASS  the case check fails on a changed case"
