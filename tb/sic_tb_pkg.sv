@@ -45,6 +45,13 @@ package sic_tb_pkg;
     return LANES == 4 ? 5 : 6;
   endfunction
 
+  // STALE LIMIT
+  // Largest C - w0 at which a committed packet still starts (Interface,
+  // 'Scheduling'). M is rounded up at every lane count.
+  function automatic int stale_limit(input int length);
+    return 1024 - ((2 * length + 64 * LANES + 16 * LANES - 1) / (16 * LANES) + 2);
+  endfunction
+
   // SIZES
   localparam int BEAMS = 6;
   localparam int WINDOW_SAMPLES = 4096;
@@ -110,6 +117,8 @@ package sic_tb_pkg;
   localparam int FAULT_MISSING_LAST = 2;
   localparam int FAULT_CANCEL_SHORT = 3;     // rep_last on cancel beat fault_beats - 1
   localparam int FAULT_CANCEL_LONG = 4;      // no rep_last on cancel beat L/4 - 1, fault_beats more follow
+  localparam int FAULT_CANCEL_LOST = 5;      // no rep_last on cancel beat L/4 - 1, and no beat more
+  localparam int FAULT_ESTIMATE_LONG = 6;    // estimate stream of L/4 + fault_beats, rep_last on its end
 
   // RUN STATE
   int cycle;

@@ -439,9 +439,14 @@ module sic_top_tb;
     $asserton;
   endtask
 
+  task automatic finish_run(input bit check_counters);
+    check_end(check_counters);
+    verdict();
+  endtask
+
   // Runs the input until every cancelled packet has left the window, drains the
   // residuals and compares the counters with the packets' planned outcomes.
-  task automatic finish_run(input bit check_counters);
+  task automatic check_end(input bit check_counters);
     int last_end;
     int waited;
     int expected;
@@ -539,7 +544,8 @@ module sic_top_tb;
     if (check_counters) begin
       cancel_faults = 0;
       for (int id = 0; id < packet_count; id++) begin
-        if ((pkt_fault[id] == FAULT_CANCEL_SHORT || pkt_fault[id] == FAULT_CANCEL_LONG) && pkt_descriptor_cycle[id] >= 0) begin
+        if ((pkt_fault[id] == FAULT_CANCEL_SHORT || pkt_fault[id] == FAULT_CANCEL_LONG || pkt_fault[id] == FAULT_CANCEL_LOST)
+            && pkt_descriptor_cycle[id] >= 0) begin
           cancel_faults++;
         end
       end
@@ -560,7 +566,6 @@ module sic_top_tb;
     if (data[4:0] != 0 || data[8] != 0) begin
       fail($sformatf("STATUS %h: queue or packet still busy at the end", data));
     end
-    verdict();
   endtask
 
   // With a test to follow, the verdict is left to the last test, which counts
@@ -1056,6 +1061,9 @@ module sic_top_tb;
     int odd_length;
     int too_short;
     int after_errors;
+    int limit_ids[4];
+    int limit_lengths[4] = '{72, 72, 200, 200};
+    int limit_offsets[4] = '{3000, 3200, 3400, 3700};
     start_run();
     reg_write(REG_WAIT_LIMIT, 1500);
     reg_write(REG_CTRL, 32'h1);
@@ -1092,6 +1100,12 @@ module sic_top_tb;
     for (int id = early; id <= after_errors; id++) begin
       launch(id);
     end
+    for (int k = 0; k < 4; k++) begin
+      limit_ids[k] = plan(6'h3F, limit_offsets[k], limit_lengths[k], 6'h3F, 3.0, 30.0, 0.05);
+      pkt_outcome[limit_ids[k]] = k % 2 == 0 ? OUTCOME_STALE : OUTCOME_DONE;
+      pkt_release_hold[limit_ids[k]] = 1;
+      launch(limit_ids[k]);
+    end
 
     // beam 5 stops inside the packet that then commits in beam 0 only
     beam_stop_at[5] = 1480;
@@ -1117,7 +1131,41 @@ module sic_top_tb;
       pkt_release_hold[id] = 0;
     end
     wait_tag(after_errors, OUTCOME_DONE, 4000);
+    check_stale_limit(limit_ids);
     finish_run(1);
+  endtask
+
+  // Every beam stops at C committed words while the packet is decided. One word
+  // past the stale limit the packet must be dropped, and at the limit it must
+  // be cancelled.
+  task automatic check_stale_limit(input int ids[4]);
+    int distance;
+    int outcome;
+    for (int k = 0; k < 4; k++) begin
+      distance = stale_limit(pkt_length[ids[k]]) + (pkt_outcome[ids[k]] == OUTCOME_STALE ? 1 : 0);
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        beam_stop_at[beam] = 4 * (pkt_offset[ids[k]] / 4 + distance);
+      end
+      wait_sent(beam_stop_at[0]);
+      wait_cycles(40);
+      if (most_sent() != beam_stop_at[0]) begin
+        fail($sformatf("bench: beams at %0d to %0d samples, not stopped at %0d", least_sent(), most_sent(),
+                       beam_stop_at[0]));
+      end
+      pkt_release_hold[ids[k]] = 0;
+      read_outcome(ids[k], 4000, outcome);
+      if (outcome != pkt_outcome[ids[k]]) begin
+        fail($sformatf("stale limit: tag %0d with L = %0d, C - w0 = %0d, limit %0d at %0d lanes: LAST_TAG outcome %0d, expected %0d",
+                       pkt_tag[ids[k]], pkt_length[ids[k]], distance, stale_limit(pkt_length[ids[k]]), LANES, outcome,
+                       pkt_outcome[ids[k]]));
+      end
+      wait_streams(ids[k], 2000);
+      expect_reg(REG_CNT_STALE, expected_count(OUTCOME_STALE), '1,
+                 $sformatf("stale limit: CNT_STALE after tag %0d", pkt_tag[ids[k]]));
+    end
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_stop_at[beam] = NEVER;
+    end
   endtask
 
   // First input accepted by a beam after the last cancel beat of a packet that
@@ -1265,6 +1313,8 @@ module sic_top_tb;
     int offsets[10] = '{200, 520, 1100, 1300, 1850, 1950, 2602, 2900, 3001, 3300};
     int lengths[10] = '{256, 512, 136, 512, 64, 512, 256, 64, 256, 128};
     int masks[10] = '{6'h3F, 6'h3F, 6'h3F, 6'h2D, 6'h3F, 6'h3F, 6'h3F, 6'h15, 6'h3B, 6'h3F};
+    int lost_ids[3];
+    int errors;
     start_run();
     reg_write(REG_CTRL, 32'h1);
     replica_pause_percent = 25;
@@ -1295,8 +1345,140 @@ module sic_top_tb;
       pkt_release_hold[ids[k]] = 0;
       wait_tag(ids[k], pkt_outcome[ids[k]], 10000);
     end
+    plan_lost_cancel_flag(lost_ids);
     check_short_replica_errors();
-    finish_run(1);
+    errors = error_count;
+    check_lost_cancel_flag(lost_ids);
+
+    // A failed case leaves the streams out of step with the packets, and the
+    // end checks would only wait for the watchdog. The next case then starts
+    // from a core reset, given with the beams quiet so that no residual in
+    // flight is taken for one of the new epoch.
+    if (error_count == errors) begin
+      check_end(1);
+    end
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_enable[beam] = 0;
+      residual_hold[beam] = 1;
+    end
+    wait_cycles(4);
+    pulse_resets(1, 1, RESET_CYCLES);
+    start_run();
+    if (watchdog_cycles < cycle + 40000) begin
+      watchdog_cycles = cycle + 40000;
+    end
+    reg_write(REG_CTRL, 32'h1);
+    errors = error_count;
+    check_long_estimate();
+    if (error_count == errors) begin
+      check_end(1);
+    end
+    verdict();
+  endtask
+
+  // LOST FLAG IN A CANCEL STREAM
+  // Tags 60, 61 and 62 share one length and are committed and queued together.
+  // The cancel stream of 60 misses rep_last on its last beat, so the estimate
+  // stream of 61 is counted as its lost flag. The signals are placed ahead of
+  // the short faults, whose descriptors must not queue behind these.
+  task automatic plan_lost_cancel_flag(output int ids[3]);
+    int base;
+    int masks[3] = '{6'h3F, 6'h1B, 6'h3F};
+    base = 4 * ((most_sent() + 800) / 4);
+    for (int k = 0; k < 3; k++) begin
+      ids[k] = plan(masks[k], base + 250 * k + k, 192, 6'h3F, 3.0, 30.0, 0.05);
+      pkt_tag[ids[k]] = 60 + k;
+      pkt_release_hold[ids[k]] = 1;
+      u_beams.place_packet(ids[k]);
+    end
+    pkt_fault[ids[0]] = FAULT_CANCEL_LOST;
+    pkt_outcome[ids[0]] = OUTCOME_REPLICA;
+    pkt_cancel_samples[ids[0]] = pkt_length[ids[0]];
+    pkt_outcome[ids[1]] = OUTCOME_REPLICA;
+  endtask
+
+  task automatic check_lost_cancel_flag(input int ids[3]);
+    int outcome;
+    int evicted;
+    int limit;
+    int waited;
+    logic [31:0] data;
+    replica_pause_percent = 0;
+    wait_sent(pkt_offset[ids[2]] + pkt_length[ids[2]] + 8 > WINDOW_SAMPLES + 8 ?
+              pkt_offset[ids[2]] + pkt_length[ids[2]] + 8 : WINDOW_SAMPLES + 8);
+    for (int k = 0; k < 3; k++) begin
+      descriptor_fifo.push_back(ids[k]);
+      pkt_release_hold[ids[k]] = 0;
+    end
+
+    // 61 shows in LAST_TAG only while the streams of 62 are sent
+    read_outcome(ids[1], 4000, outcome);
+    if (outcome != OUTCOME_REPLICA) begin
+      fail($sformatf("lost rep_last in the cancel stream of tag 60: tag 61 gave LAST_TAG outcome %0d, expected 3", outcome));
+    end
+    read_outcome(ids[2], 4000, outcome);
+    if (outcome != OUTCOME_DONE) begin
+      fail($sformatf("lost rep_last in the cancel stream of tag 60: tag 62 gave LAST_TAG outcome %0d, expected 0", outcome));
+    end
+    wait_streams(ids[2], 4000);
+    expect_reg(REG_CNT_REP_ERR, expected_count(OUTCOME_REPLICA), '1, "lost rep_last in the cancel stream of tag 60: CNT_REP_ERR");
+    expect_reg(REG_CNT_DONE, expected_count(OUTCOME_DONE), '1, "lost rep_last in the cancel stream of tag 60: CNT_DONE");
+    reg_read(REG_STATUS, data);
+    if (data[8]) begin
+      fail($sformatf("lost rep_last in the cancel stream of tag 60: STATUS %h shows a packet in progress after the streams of tag 62",
+                     data));
+    end
+
+    // no beam held at the eviction of the first word of 62
+    evicted = 4 * (pkt_offset[ids[2]] / 4 + WINDOW_WORDS) + 64;
+    limit = 4 * (evicted - least_sent()) + 2000;
+    waited = 0;
+    while (least_sent() < evicted && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (least_sent() < evicted) begin
+      fail($sformatf("lost rep_last in the cancel stream of tag 60: a beam held at %0d samples, short of %0d past the first word of tag 62",
+                     least_sent(), evicted));
+    end
+  endtask
+
+  // EXTRA BEATS IN AN ESTIMATE STREAM
+  // Five beats follow the last one before rep_last. The packet is dropped and
+  // takes its own cancel stream under amplitude 0, and the next packet takes
+  // its own streams.
+  task automatic check_long_estimate();
+    int long_id;
+    int next_id;
+    int outcome;
+    int waited;
+    long_id = plan(6'h3F, 200, 128, 6'h3F, 3.0, 30.0, 0.05);
+    pkt_fault[long_id] = FAULT_ESTIMATE_LONG;
+    pkt_fault_beats[long_id] = 5;
+    pkt_outcome[long_id] = OUTCOME_REPLICA;
+    next_id = plan(6'h3F, 402, 256, 6'h3F, 3.0, 30.0, 0.05);
+    pkt_release_samples[long_id] = pkt_release_samples[next_id];
+    launch(long_id);
+    launch(next_id);
+    read_outcome(long_id, 8000, outcome);
+    if (outcome != OUTCOME_REPLICA) begin
+      fail($sformatf("5 extra beats in the estimate stream of tag %0d: LAST_TAG outcome %0d, expected 3", pkt_tag[long_id],
+                     outcome));
+    end
+    waited = 0;
+    while (!pkt_streams_done[next_id] && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!pkt_streams_done[next_id]) begin
+      fail($sformatf("5 extra beats in the estimate stream of tag %0d: the streams of tag %0d not taken within 2000 cycles",
+                     pkt_tag[long_id], pkt_tag[next_id]));
+    end
+    read_outcome(next_id, 2000, outcome);
+    if (outcome != OUTCOME_DONE) begin
+      fail($sformatf("5 extra beats in the estimate stream of tag %0d: tag %0d gave LAST_TAG outcome %0d, expected 0",
+                     pkt_tag[long_id], pkt_tag[next_id], outcome));
+    end
   endtask
 
   // The same faults at L = 64, whose streams end on their 16th beat: a stream

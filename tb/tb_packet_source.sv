@@ -62,6 +62,9 @@ module tb_packet_source
     if (number == 0 && pkt_fault[id] == FAULT_EARLY_LAST) begin
       return pkt_fault_beats[id];
     end
+    if (number == 0 && pkt_fault[id] == FAULT_ESTIMATE_LONG) begin
+      return pkt_length[id] / 4 + pkt_fault_beats[id];
+    end
     if (number == 1 && pkt_fault[id] == FAULT_CANCEL_SHORT) begin
       return pkt_fault_beats[id];
     end
@@ -229,7 +232,8 @@ module tb_packet_source
         rep_valid <= 1;
         rep_data <= beat_data(stream_id, beat);
         rep_last <= beat == stream_beats(stream_id, stream_number) - 1
-                    && !(stream_number == 0 && pkt_fault[stream_id] == FAULT_MISSING_LAST);
+                    && !(stream_number == 0 && pkt_fault[stream_id] == FAULT_MISSING_LAST)
+                    && !(stream_number == 1 && pkt_fault[stream_id] == FAULT_CANCEL_LOST);
       end else begin
         rep_valid <= 0;
         rep_last <= 0;
