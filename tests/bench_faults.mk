@@ -7,7 +7,8 @@
 BENCH_FAULT_DIR    := $(BUILD)/bench_faults
 BENCH_FAULT_COPIED := rtl tb model tests designs
 BENCH_FAULTS       := settling_zero hold_always write_on_read decode_low_bits empty_check_cleared param_for_disabled \
-                      packet_mask_live hold_after_zero_write hold_short
+                      packet_mask_live hold_after_zero_write hold_short term_clipped stale_floor \
+                      estimate_count_ignored cancel_count_ignored
 BENCH_DISABLE_RUN  := +test=registers +seed=7 +also=beam_disable
 
 BENCH_FAULT_RUN_settling_zero          := $(BENCH_DISABLE_RUN)
@@ -28,6 +29,14 @@ BENCH_FAULT_RUN_hold_after_zero_write  := $(BENCH_DISABLE_RUN)
 BENCH_FAULT_SAYS_hold_after_zero_write := from 00000000 to 00000000, start without the write 4 edges after it: started
 BENCH_FAULT_RUN_hold_short             := $(BENCH_DISABLE_RUN)
 BENCH_FAULT_SAYS_hold_short            := so the packet ran in beam 2 before its window was committed
+BENCH_FAULT_RUN_term_clipped           := +test=exact
+BENCH_FAULT_SAYS_term_clipped          := exact_term.hex: beam 5: 31 of 168 residuals differ from the model
+BENCH_FAULT_RUN_stale_floor            := +test=descriptors +seed=3
+BENCH_FAULT_SAYS_stale_floor           := C - w0 = 1016, limit 1015 at 4 lanes: LAST_TAG outcome 0, expected 1
+BENCH_FAULT_RUN_estimate_count_ignored := +test=replica_errors +seed=6
+BENCH_FAULT_SAYS_estimate_count_ignored := 5 extra beats in the estimate stream of tag 33: the streams of tag 40 not taken
+BENCH_FAULT_RUN_cancel_count_ignored   := +test=replica_errors +seed=6
+BENCH_FAULT_SAYS_cancel_count_ignored  := lost rep_last in the cancel stream of tag 60: tag 61 gave LAST_TAG outcome 0, expected 3
 
 .PHONY: bench-faults bench-cases bench-cases-fault
 bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
