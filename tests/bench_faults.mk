@@ -7,7 +7,8 @@
 BENCH_FAULT_DIR    := $(BUILD)/bench_faults
 BENCH_FAULT_COPIED := rtl tb model tests designs
 BENCH_FAULTS       := settling_zero hold_always write_on_read decode_low_bits empty_check_cleared param_for_disabled \
-                      packet_mask_live hold_after_zero_write hold_short
+                      packet_mask_live hold_after_zero_write hold_short term_clipped stale_floor \
+                      estimate_count_ignored cancel_count_ignored
 BENCH_DISABLE_RUN  := +test=registers +seed=7 +also=beam_disable
 
 BENCH_FAULT_RUN_settling_zero          := $(BENCH_DISABLE_RUN)
@@ -28,6 +29,14 @@ BENCH_FAULT_RUN_hold_after_zero_write  := $(BENCH_DISABLE_RUN)
 BENCH_FAULT_SAYS_hold_after_zero_write := from 00000000 to 00000000, start without the write 4 edges after it: started
 BENCH_FAULT_RUN_hold_short             := $(BENCH_DISABLE_RUN)
 BENCH_FAULT_SAYS_hold_short            := so the packet ran in beam 2 before its window was committed
+BENCH_FAULT_RUN_term_clipped           := +test=exact
+BENCH_FAULT_SAYS_term_clipped          := exact_term.hex: beam 5: 31 of 168 residuals differ from the model
+BENCH_FAULT_RUN_stale_floor            := +test=descriptors +seed=3
+BENCH_FAULT_SAYS_stale_floor           := C - w0 = 1016, limit 1015 at 4 lanes: LAST_TAG outcome 0, expected 1
+BENCH_FAULT_RUN_estimate_count_ignored := +test=replica_errors +seed=6
+BENCH_FAULT_SAYS_estimate_count_ignored := 5 extra beats in the estimate stream of tag 33: the streams of tag 40 not taken
+BENCH_FAULT_RUN_cancel_count_ignored   := +test=replica_errors +seed=6
+BENCH_FAULT_SAYS_cancel_count_ignored  := lost rep_last in the cancel stream of tag 60: tag 61 gave LAST_TAG outcome 0, expected 3
 
 .PHONY: bench-faults bench-cases bench-cases-fault
 bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
@@ -54,22 +63,32 @@ bench-fault-%: FORCE
 	    { echo "FAIL  the fault $* failed without its message"; exit 1; }
 	@echo "PASS  the bench fails on the fault $*"
 
-# EXACT CASE OF BEAM DISABLE
-# tests/cases/exact_disable.hex is written by model/write_exact_case.py. The
-# target writes it again and holds the committed file equal to it.
-BENCH_CASE := tests/cases/exact_disable.hex
+# EXACT CASES WRITTEN BY THE MODEL
+# tests/cases/exact_disable.hex and exact_term.hex are written by
+# model/write_exact_case.py. The target writes them again and holds the
+# committed files equal to them.
+BENCH_CASE      := tests/cases/exact_disable.hex
+BENCH_TERM_CASE := tests/cases/exact_term.hex
 
 bench-cases:
 	@mkdir -p $(BENCH_FAULT_DIR)
 	@cd model && python3 write_exact_case.py --case disable --seed 23 --out $(abspath $(BENCH_FAULT_DIR))/exact_disable.hex > /dev/null
 	@cmp $(BENCH_FAULT_DIR)/exact_disable.hex $(BENCH_CASE) || { echo "FAIL  $(BENCH_CASE) differs from its generator's output"; exit 1; }
 	@echo "PASS  $(BENCH_CASE) equals its generator's output"
+	@cd model && python3 write_exact_case.py --case term --seed 24 --out $(abspath $(BENCH_FAULT_DIR))/exact_term.hex > /dev/null
+	@cmp $(BENCH_FAULT_DIR)/exact_term.hex $(BENCH_TERM_CASE) || { echo "FAIL  $(BENCH_TERM_CASE) differs from its generator's output"; exit 1; }
+	@echo "PASS  $(BENCH_TERM_CASE) equals its generator's output"
 
-# The case check must fail on a copy of the case with one word changed.
+# The case check must fail on a copy of either case with one word changed.
 bench-cases-fault: bench-cases
 	@sed '10s/^\(.\)./\10/' $(BENCH_CASE) > $(BENCH_FAULT_DIR)/exact_disable_changed.hex
-	@if cmp -s $(BENCH_FAULT_DIR)/exact_disable_changed.hex $(BENCH_CASE); then echo "FAIL  the case was not changed"; exit 1; fi
+	@sed '10s/^\(.\)./\10/' $(BENCH_TERM_CASE) > $(BENCH_FAULT_DIR)/exact_term_changed.hex
+	@if cmp -s $(BENCH_FAULT_DIR)/exact_disable_changed.hex $(BENCH_CASE) \
+	    || cmp -s $(BENCH_FAULT_DIR)/exact_term_changed.hex $(BENCH_TERM_CASE); then echo "FAIL  a case was not changed"; exit 1; fi
 	@if $(MAKE) --no-print-directory bench-cases BENCH_CASE=$(BENCH_FAULT_DIR)/exact_disable_changed.hex \
 	    > $(BENCH_FAULT_DIR)/cases.log 2>&1; then echo "FAIL  the case check passed a changed case"; exit 1; fi
 	@grep "^FAIL  .* differs from its generator's output" $(BENCH_FAULT_DIR)/cases.log
+	@if $(MAKE) --no-print-directory bench-cases BENCH_TERM_CASE=$(BENCH_FAULT_DIR)/exact_term_changed.hex \
+	    > $(BENCH_FAULT_DIR)/cases_term.log 2>&1; then echo "FAIL  the case check passed a changed case"; exit 1; fi
+	@grep "^FAIL  .* differs from its generator's output" $(BENCH_FAULT_DIR)/cases_term.log
 	@echo "PASS  the case check fails on a changed case"
