@@ -550,10 +550,12 @@ release 1.1 on the same paths), and not with the clock skew that sign-off report
 
 The hold repairs keep no setup margin. In release 1.3 the ECO stage put a third buffer on the
 scan input ``scan_in[6]`` into ``u_pass_control.request_address_q[1]``, whose functional setup
-then fell from +39.8 to +7.3 ps, the partition's worst (run A1). For the next all-layer release
-every ``repair_timing -hold`` of the partition is given ``-setup_margin``, about 15 ps, so that
-no hold buffer takes a path's setup under it. The release 1.1 layout closed that path's hold
-with two buffers.
+then fell from +39.8 to +7.3 ps, the partition's worst (run A1). The release 1.1 layout closed
+that path's hold with two buffers. Release 1.4 changed the RTL and constraints only where its
+repairs needed, and its partition's worst setup path is again a scan input behind three hold
+buffers, ``scan_in[6]`` into ``u_pass_control.tag_last_q[0]`` at +7.3 ps in the flow (run G3).
+Giving every ``repair_timing -hold`` of the partition a ``-setup_margin`` of about 15 ps, so
+that no hold buffer takes a path's setup under it, stays the fix for a later layout.
 
 Core reset
 ~~~~~~~~~~
