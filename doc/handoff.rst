@@ -625,17 +625,17 @@ Power is the sign-off command's, at TT in ``func`` over the testbench's workload
      - Total (mW)
      - SRAMs or partitions (mW)
      - Target (mW)
-     - Release 1.1 (mW)
-   * - ``sic_beam`` (S17)
-     - 35.16
-     - 27.43 (eight SRAMs)
+     - Release 1.3 (mW)
+   * - ``sic_beam`` (S19)
+     - 35.15
+     - 27.42 (eight SRAMs)
      - 48
-     - 35.15 (S10)
-   * - ``sic_top`` with its six partitions (S17)
-     - 222.75
-     - 210.97 (six partitions at 35.16)
+     - 35.16 (S17)
+   * - ``sic_top`` with its six partitions (S19)
+     - 222.26
+     - 210.89 (six partitions at 35.15)
      - 300
-     - 222.14 (S11)
+     - 222.75 (S17)
 
 The saving is the SRAMs' clock power. Over the workload each SRAM's gate is enabled on 7.93%
 of the edges (run D1), so its clock pin draws 0.29 mW where it drew 3.64 mW with a
@@ -645,9 +645,9 @@ the abstract, typical-only SRAM model and are estimates.
 The workload spends most of its run filling the window, so it says little about sustained
 traffic. The testbench's ``back_to_back`` run sends packets of L = 1,024 on all six beams at the
 scheduler's limit, and ``make power-back-to-back`` gives the power at TT of each level over its
-sustained window, from the routed netlists' own activity (run W1).
+sustained window, from the routed netlists' own activity (run W3).
 
-.. list-table:: Power at TT, own script (run W1)
+.. list-table:: Power at TT, own script (run W3)
    :header-rows: 1
 
    * - Level
@@ -655,20 +655,20 @@ sustained window, from the routed netlists' own activity (run W1).
      - Workload (mW)
      - Target (mW)
    * - ``sic_beam``, each of the six
-     - 67.85 to 68.01, SRAMs 35.77
-     - 35.25 to 35.31
+     - 67.98 to 68.14, SRAMs 35.75
+     - 35.24 to 35.30
      - 48
    * - ``sic_top`` with its six partitions
-     - 424.48
-     - 224.34
+     - 424.70
+     - 223.80
      - 300
 
 Under sustained traffic both levels are over their targets, the partition by 20 mW and the top
 by 124 mW. Each SRAM's gate is open on 35.5% of the edges, against 7.9% over the workload, and
 the lanes work nearly all the time. The 3 mW that sign-off adds to each SRAM is 24 mW of a
-partition's figure; without it the partition draws 43.9 mW and the top 280.5 mW. Over the
-workload the same script comes within 1% of sign-off's figures (partition 35.16 mW and top
-222.75 mW in run S17), so the method agrees with sign-off where both were run. The figures
+partition's figure; without it the partition draws 44.1 mW and the top 280.7 mW. Over the
+workload the same script comes within 1% of sign-off's figures (partition 35.15 mW and top
+222.26 mW in run S19), so the method agrees with sign-off where both were run. The figures
 are for one seed at TT, without glitch power, and rest on the typical-only SRAM model. The chip's
 supply and package must be sized for the sustained figure, not the workload's.
 
@@ -690,34 +690,34 @@ pins and reads the drop over the workload.
      - VDD
      - VSS
      - Share
-     - Release 1.1, VDD and VSS
-   * - ``sic_beam`` (S17)
+     - Release 1.3, VDD and VSS
+   * - ``sic_beam`` (S19)
      - 43 M6 shapes a rail
-     - 0.30%
-     - 0.27%
+     - 0.26%
+     - 0.23%
      - 1%
-     - 0.29%, 0.27% (S10)
-   * - ``sic_top`` (S17)
+     - 0.30%, 0.27% (S17)
+   * - ``sic_top`` (S19)
      - 49 M9 shapes a rail
-     - 0.45%
-     - 0.47%
+     - 0.50%
+     - 0.50%
      - 2%
-     - 0.57%, 0.65% (S11)
+     - 0.45%, 0.47% (S17)
 
-The two add to at most 0.75% on VDD and 0.74% on VSS. Because the SRAMs now draw with the workload's low duty,
+The two add to at most 0.76% on VDD and 0.73% on VSS. Because the SRAMs now draw with the workload's low duty,
 the sign-off drop is below what sustained traffic draws. The grids stay as sized in release 1.0
 for 6.7 mW an SRAM at full access, and ``make ir-share`` keeps every SRAM at that figure, with
-the cells' share of the sign-off power. On the layouts of release 1.3 it gives the partition 0.22%
-on VDD and 0.21% on VSS and the top 0.33% and 0.26%, so both levels together take 0.55% and
-0.47% of the 3% (0.50% and 0.46% in release 1.1; ``make ir-share``, run O1). The 3% starts at the top's M9 pins, so the
+the cells' share of the sign-off power. On the layouts of release 1.4 it gives the partition 0.22%
+on VDD and 0.21% on VSS and the top 0.32% and 0.28%, so both levels together take 0.54% and
+0.49% of the 3% (0.55% and 0.47% in release 1.3; ``make ir-share``, runs O2 and O1). The 3% starts at the top's M9 pins, so the
 chip's own drop to those pins comes on top of it.
 
 ``make ir-traffic`` reads the same drop with every cell at the power that the timer gives it
-under the activity of run W1, for the sustained window and for the workload, with the SRAMs at
-6.7 mW and the top's six partitions at the partition's own total of the same run (85.8 mW
+under the activity of run W3, for the sustained window and for the workload, with the SRAMs at
+6.7 mW and the top's six partitions at the partition's own total of the same run (86.0 mW
 under sustained traffic). Under sustained traffic both levels stay within their shares.
 
-.. list-table:: Static IR drop at TT with the activity of run W1 (run W2), VDD / VSS
+.. list-table:: Static IR drop at TT under the activity of the testbench runs (run W3), VDD / VSS
    :header-rows: 1
 
    * - Level
@@ -725,20 +725,20 @@ under sustained traffic). Under sustained traffic both levels stay within their 
      - Workload
      - Share
    * - ``sic_beam``
-     - 0.42% / 0.39%
-     - 0.35% / 0.34%
+     - 0.46% / 0.43%
+     - 0.29% / 0.28%
      - 1%
    * - ``sic_top``
-     - 0.77% / 0.60%
-     - 0.55% / 0.55%
+     - 0.75% / 0.66%
+     - 0.70% / 0.60%
      - 2%
    * - Both together
-     - 1.19% / 0.98%
-     - 0.90% / 0.89%
+     - 1.20% / 1.09%
+     - 1.00% / 0.88%
      - 3%
 
-The worst drop lies at leaf clock buffers, in the partition's south band and the top's south
-logic strip. The workload's own activity reads higher than ``make ir-share`` at the same total,
+The worst drop lies at clock buffers, in the partition's south band and the top's south logic
+strip. The workload's own activity reads higher than ``make ir-share`` at the same total,
 because ``ir-share`` spreads the cells' power by default activity and gives the clock buffers
 too little of it. The figures are static, for one seed at TT, with ideal supplies at the top's
 M9 pins.
@@ -869,8 +869,8 @@ Limitations and open items
 * The SRAMs have no layout and a typical Liberty only. Their timing, power and IR drop are
   estimates, and DRC, LVS and density over them rest on the LEF.
 * Under sustained back-to-back traffic a partition draws about 68 mW and the top with its six
-  partitions 424.5 mW at TT, over the 48 mW and 300 mW targets (run W1, Power). Static IR drop
-  was not read under that traffic.
+  partitions 424.7 mW at TT, over the 48 mW and 300 mW targets (run W3, Power). The static IR
+  drop under that traffic stays within its shares (run W3); the dynamic drop was not read.
 * The SRAMs' clock load steps to about 87 mW at the first cancel read of a packet, in all six
   partitions on the same edge. The chip's supply network must take that step, and nothing in
   the project checks it.
