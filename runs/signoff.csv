@@ -1,31 +1,31 @@
 name,figure,value
 sic_beam,bench_packet_cycles,568
-sic_beam,cell_area_um2,7777.42
+sic_beam,cell_area_um2,7833.29
 sic_beam,core_area_um2,19172.6
 sic_beam,die_area_um2,19830.1
 sic_beam,excepted_endpoints,0
 sic_beam,exceptions,4
-sic_beam,hold_slack_ns,0.004319
+sic_beam,hold_slack_ns,0.003765
 sic_beam,period_ns,0.7407
-sic_beam,power_mw,35.1614
-sic_beam,setup_slack_ns,0.007383
-sic_beam,synth_cells,46091
-sic_beam,timed_endpoints,28778
-sic_beam,wire_length_um,441163
+sic_beam,power_mw,35.1486
+sic_beam,setup_slack_ns,0.005076
+sic_beam,synth_cells,46108
+sic_beam,timed_endpoints,28962
+sic_beam,wire_length_um,437368
 sic_top,bench_packet_cycles,568
-sic_top,cell_area_um2,6595.37
+sic_top,cell_area_um2,6512.86
 sic_top,core_area_um2,141473
 sic_top,die_area_um2,143172
 sic_top,excepted_endpoints,8
 sic_top,exceptions,8
-sic_top,hold_slack_ns,0.007781
+sic_top,hold_slack_ns,0.00565
 sic_top,max_delays_ns,5.7407
 sic_top,period_ns,0.7407
-sic_top,power_mw,222.754
-sic_top,setup_slack_ns,0.028672
-sic_top,synth_cells,35184
-sic_top,timed_endpoints,35142
-sic_top,wire_length_um,475990
+sic_top,power_mw,222.26
+sic_top,setup_slack_ns,0.021337
+sic_top,synth_cells,35036
+sic_top,timed_endpoints,35186
+sic_top,wire_length_um,481688
 sic_top_eco,bench_packet_cycles,568
 sic_top_eco,cell_area_um2,6690.19
 sic_top_eco,core_area_um2,141473
