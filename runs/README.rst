@@ -688,6 +688,76 @@ against each other without changing them.
      - 
      - 1,729 / 1,611 hold buffers: SRAM inputs 1,046, input ports 497, scan 186; more buffers a chain, not more chains
      - `a1_a2_setup_margin_hold_buffers.rst`
+   * - B11
+     - top bench
+     - the stale limit, term and replica error cases, built without optimisation at 4, 3 and 2 lanes on the RTL of release 1.3 and on the repaired RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - each case fails on the release 1.3 RTL where its defect applies and passes on the repaired RTL; the four planted faults are caught
+     - `g3_b11_f9_release_1_4.rst`
+   * - G3
+     - both
+     - release 1.4: both levels from synthesis of the repaired RTL, without the top's flow-only hold constraints, eight threads (four in CI13, same figures)
+     - +7.3 / +25.8
+     - 0 / 0
+     - +8.1 / +10.1
+     - none
+     - 0 router
+     - 7,902.3 / 6,556.4 um2 (flow's count); hold buffers 1,917 / 1,419
+     - `g3_b11_f9_release_1_4.rst`
+   * - F9
+     - flat
+     - both modes at SS and FF on the layouts of G3
+     - +9.6
+     - 
+     - +8.1
+     - 
+     - 
+     - four north groups over budget (listed), beam outputs 1.6 ps over in u_beam_3
+     - `g3_b11_f9_release_1_4.rst`
+   * - S19
+     - both
+     - ``signoff run`` with ``--record`` on the layouts of G3 (commit ccc76ca), ten and eleven threads, beside CI13 and O2
+     - +5.1 / +21.3
+     - 
+     - +3.8 / +5.7
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS at both levels (29 and 30 checks), figures recorded in ``signoff.csv``; partition +5.1 / +3.8 ps, top +21.3 / +5.7 ps, shift hold of the top +27.6 ps at SS and +5.7 ps at FF
+     - `s19_o2_release_1_4.rst`
+   * - O2
+     - both
+     - the own scripts of ``make signoff`` on the layouts of G3, four to eight threads, in three make runs beside S19
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every own script passed; the first runs of checks and flat failed on the unlisted placed slack and beam outputs, listed since; bench faults 13 of 13
+     - `s19_o2_release_1_4.rst`
+   * - W3
+     - both
+     - ``make power-back-to-back`` and ``make ir-traffic`` on the layouts of G3, four threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 68.0 to 68.1 mW, top 424.7 mW under sustained traffic, over 48 and 300 mW; static drop together 1.20% / 1.09% of 3%
+     - `s19_o2_release_1_4.rst`
+   * - A3
+     - sic_beam
+     - ``make setup-paths`` and ``make hold-buffers`` on the final partition of G3 with S19's parasitics, one thread
+     - +4.6
+     - 
+     - 
+     - 
+     - 
+     - worst four endpoints are scan inputs behind three hold buffers; 1,917 hold buffers in 846 chains (SRAM inputs 1,047, input ports 676, scan 194)
+     - `s19_o2_release_1_4.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
@@ -740,3 +810,9 @@ four threads gave the figures of run G2 (partition +10.0 ps setup and +7.7 ps ho
 stage, top +15.7 ps and +10.0 ps), the bench passed at both levels (15 of 15 items each),
 equivalence was proved at both levels, and every own check and fault run passed. Release 1.3's
 commit b3a11b3 differs from b61e4bd in documents and run records only.
+
+CI13 ran `.ci/run` on a clean clone of commit ccc76ca, the commit whose build release 1.4 was
+signed off on, with ``CI=true`` and an empty HOME, while S19 and the own scripts of O2 shared
+the machine: exit 0 in 100.0 minutes. Its layouts at four threads gave the figures of run G3,
+the bench passed at both levels (15 of 15 items each), equivalence was proved at both levels,
+and every own check and fault run passed, with the top's placed slack listed.
