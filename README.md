@@ -10,16 +10,101 @@ register file.
 
 ![Placed and routed top level, supplies hidden: six partitions in a row over the south logic strip](doc/images/sic_top_placement.png)
 
-Release 1.3 is an all-layer release with the function of release 1.2. BEAM_DISABLE, a register
-that takes beams out of cancellation and that release 1.2 added as a metal-only ECO, is now
-part of the RTL, and both levels were rebuilt from it. Each SRAM's clock gate in the partition
-hangs on a clock buffer of its own, which brings the partition's clock skew at SS from 40.3 to
-16.1 ps, and the top has more spare groups beside the register file, the scheduler and the
-descriptor queue. Both levels end with SIGNOFF PASS (run S17, and again in the release run S18
-of the release commit, alone on the machine), and flat timing of the top with its six
-partitions meets in both modes (run F8). Under sustained back-to-back traffic both levels draw
-more than their power targets, which hold over the workload (run W1, Open items), and their
-static IR drop stays within its shares (run W2).
+Release 1.4 is an all-layer release that repairs three defects of release 1.3 seen at the
+ports: the stale limit at four and two lanes, the saturation of the cancellation term before the
+subtraction, and the replica streams after a lost `rep_last`. It also drops the top's flow-only
+hold constraints, which timed the AXI inputs in a view that no mode has. Both levels were laid
+out again from the repaired RTL, both end with SIGNOFF PASS (run S19), and flat timing of the
+top with its six partitions meets in both modes (run F9). Under sustained back-to-back traffic
+both levels draw more than their power targets, which hold over the workload (run W3, Open
+items), and their static IR drop stays within its shares.
+
+## Release 1.4
+
+What changed against release 1.3:
+
+- The stale limit rounds M up at every lane count (Interface, 'Scheduling'). At four and two
+  lanes it had been one word high for every length that is not a multiple of 32 or 16, so a
+  packet of L = 72 with C - w0 = 1,016 started where it must be dropped.
+- The cancellation term leaves the lane saturated to 17 bits a component, not 16, and reaches
+  the banks' subtractors whole, so that only the residual is saturated to 16 bits (Interface,
+  'Numeric formats'). A term saturated to 16 bits in the lane had changed the residual of a
+  window sample near full scale.
+- After a missing `rep_last` the scheduler counts the beats up to the next one, which tells a
+  lost flag from extra beats (Interface, 'Replica'). A lost flag in a cancel stream now costs
+  that packet and the next, whose estimate stream it took; before, every later packet went out
+  of step with its streams until a core reset.
+- The top's flow-only hold constraints are gone. They gave the AXI inputs a view that no
+  sign-off mode has, and the top's hold repair now sees the constraints of the functional mode
+  alone (1,419 hold buffers at the top, 2,146 in release 1.3).
+- The bench has a case for each defect, each seen to fail on the RTL of release 1.3 and to pass
+  on the repaired RTL at 4, 3 and 2 lanes where it applies (run B11), and four planted faults
+  that put the defects back (`make bench-faults`, thirteen faults).
+- Interface settles a dozen cases that a reader had to guess (registers, malformed descriptors,
+  the wait limit, the eviction hold, BEAM_DISABLE strobes, pacing of dropped packets and the
+  replica level of the depth promise), with no change to the function.
+
+Both levels were laid out again by the whole flow from the repaired RTL (run G3), and the
+metal-only ECO of release 1.2 is not used; its files stay in the tree as they run at commit
+9dea135 (Layout of the repository).
+
+Before and after, as sign-off and the own scripts read them:
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Partition setup / hold, functional, SS / FF | +7.4 / +4.3 ps (S17) | +5.1 / +3.8 ps (S19) |
+| Partition shift setup at SS / hold at SS | +2,413.9 / +24.0 ps (S17) | +2,420.2 / +21.0 ps (S19) |
+| Partition clock skew at SS, sign-off | 16.1 ps (S17) | 17.6 ps (S19) |
+| Partition clock at its registers, mean at SS / FF | 257.6 / 162.3 ps (S17) | 249.9 / 156.0 ps (S19) |
+| Top setup / hold, functional, SS / FF | +28.7 / +7.8 ps (S17) | +21.3 / +5.7 ps (S19) |
+| Top setup / hold, shift, SS / FF | +2,509.4 / +7.8 ps (S17) | +2,493.2 / +5.7 ps (S19) |
+| Hold buffers, partition / top | 1,729 / 2,146 (G2) | 1,917 / 1,419 (G3) |
+| SRAM read slack / input hold slack, least | 23.3 / 8.3 ps (G2, O1) | 17.1 / 8.2 ps (G3, O2) |
+| Flat, functional: setup at SS / hold at FF | +10.0 / +8.1 ps (F8, O1) | +9.6 / +8.1 ps (F9) |
+| Flat, shift: hold at SS / FF | +23.5 / +8.1 ps (F8, O1) | +19.7 / +8.1 ps (F9) |
+| North groups: beam in, beam out, residual in, residual out | 438.3, 397.4, 360.7, 345.3 ps (F8) | 443.1, 401.6, 360.2, 344.6 ps (F9) |
+| Port groups within budget | 9 of 12 (F8) | 8 of 12 (F9) |
+| Cells placed, cell area, partition | 52,434, 7,777.4 um2 (S17) | 53,083, 7,833.3 um2 (S19) |
+| Cells placed, cell area, top | 42,420, 6,595.4 um2 (S17) | 41,494, 6,512.9 um2 (S19) |
+| Synthesized cells, partition / top | 46,091 / 35,184 (S17) | 46,108 / 35,036 (S19) |
+| Power at TT over the workload, partition / top with its six partitions | 35.16 / 222.75 mW (S17) | 35.15 / 222.26 mW (S19) |
+| Static IR drop, partition / top | 0.30% / 0.47% (S17) | 0.26% / 0.50% (S19) |
+| Power at TT under sustained traffic, partition / top | 68.0 / 424.5 mW, over both targets (W1) | 68.1 / 424.7 mW, over both targets (W3) |
+| Static IR drop under sustained traffic, both levels together, VDD / VSS | 1.19% / 0.98% (W2) | 1.20% / 1.09% (W3) |
+| Bench items, top / coverage, lines and branches | 15 of 15 / 99.7% and 99.0% (S17) | 15 of 15 / 99.7% and 99.0% (S19) |
+| Mutants caught, partition and top, all and control | 100% and 85%; 96.7% and 100% (S17) | 100% and 85%; 96.7% and 100% (S19) |
+
+Worse than in release 1.3, each with its cause (runs G3, S19 and A3):
+
+- Partition setup, +7.4 to +5.1 ps: the worst paths are again scan inputs into SI pins behind
+  three hold buffers each (Plan, 'Hold repair'); the first register path has +15.0 ps.
+- Partition hold, +4.3 to +3.8 ps: an SRAM's write data against its 50 ps hold, as before.
+- Top setup, +28.7 to +21.3 ps: the residual-ready input of u_beam_5 runs from its port through a
+  hold buffer into the partition's pin.
+- Top hold at FF, +7.8 to +5.7 ps in both modes: a scan hop inside the joint estimator.
+- SRAM read slack, 23.3 to 17.1 ps, and the beam ports: another placement of the partition, whose
+  pins were placed again for the new netlist. The beam inputs use 4.8 ps and the beam outputs
+  4.2 ps more, and the beam outputs of u_beam_3 are 1.6 ps over their budget (listed).
+- Partition skew, 16.1 to 17.6 ps, the top's IR drop, 0.47 to 0.50%, and the drop under
+  sustained traffic, 0.98 to 1.09% on VSS for both levels together, all within their limits: the
+  cells draw what they drew in release 1.3 (32.3 against 32.2 mW in a partition), and the worst
+  points are clock buffers of the new clock trees.
+- Power under sustained traffic, 424.5 to 424.7 mW for the top with its six partitions, over its
+  target as in release 1.3.
+
+Release 1.4 is the commit tagged `v1.4`. Its RTL, bench, constraints and flow are those of
+commit ccc76ca, and the commits between ccc76ca and the tag add documents, run records, the
+figures that sign-off recorded and the kept ECO files of release 1.2.
+Its layouts are those of the flow of commit 0e929a8 (run G3), and ccc76ca adds the bench cases
+without changing any stage's inputs. The sign-off command ran whole on both
+levels with `--record` on ccc76ca (run S19, figures in `runs/signoff.csv`), and the own scripts
+of `make signoff` ran on the same build (run O2), in three make runs beside the sign-off and CI
+rather than in one `make signoff`. CI passed on ccc76ca (run CI13, 100.0 minutes on a shared
+machine). No release run of `make signoff SIGNOFF_FLAGS=--release` was made on the release
+commit (Open items). No design review was held on the changes of this release; design review
+row 15 was brought into line with the new replica rule. Release 1.3 stays buildable from commit
+b3a11b3 (tag `v1.3`), release 1.2 from 9dea135 (tag `v1.2`), release 1.1 from 4cfe7dc (tag
+`v1.1`) and release 1.0 from 16e8f0b (tag `v1.0`).
 
 ## Release 1.3
 
@@ -237,48 +322,48 @@ notes are `doc/handoff.rst`.
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. The figures are those of
-release 1.3 (layouts of run G2, sign-off runs S17, own scripts O1); the sections above set them
-against earlier releases.
+release 1.4 (layouts of run G3, sign-off run S19, own scripts O2, flat timing F9); the sections
+above set them against earlier releases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +7.4 ps setup, +4.3 ps hold (sign-off); the worst setup path is `scan_in[6]` into an SI pin in functional mode, behind three hold buffers (1.1: +21.7 ps on a rotator path) | S17, A1 |
-| | | top +28.7 ps setup, +7.8 ps hold (sign-off, partitions by their views) | S17 |
-| Flat timing, all six instances, extracted, functional mode | meets | +10.0 ps setup at SS, +8.1 ps hold at FF | F8, O1 |
-| Flat timing, shift mode | meets | +23.5 ps hold at SS, +8.1 ps at FF | F8, O1 |
-| Port budgets, one set for all six instances | top within them | 9 of 12 groups; beam inputs 438.3 of 400 ps, residual inputs 360.7 of 330, residual outputs 345.3 of 330 (listed); beam outputs 397.4 of 400 | F8, O1 |
-| North groups against release 1.2 | none more than 2 ps over its 1.2 figure | beam in 438.3 (450.4), beam out 397.4 (402.6), residual in 360.7 (385.9), residual out 345.3 (344.6) ps; no other group over | F8 |
+| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +5.1 ps setup, +3.8 ps hold (sign-off); the worst setup paths are scan inputs into SI pins in functional mode, behind three hold buffers each (release 1.3: +7.4 ps, the same cause) | S19, A3 |
+| | | top +21.3 ps setup, +5.7 ps hold (sign-off, partitions by their views); shift mode +2,493.2 ps setup at SS, hold +27.6 ps at SS and +5.7 ps at FF | S19 |
+| Flat timing, all six instances, extracted, functional mode | meets | +9.6 ps setup at SS, +8.1 ps hold at FF | F9 |
+| Flat timing, shift mode | meets | +19.7 ps hold at SS, +8.1 ps at FF | F9 |
+| Port budgets, one set for all six instances | top within them | 8 of 12 groups; beam inputs 443.1 of 400 ps, beam outputs 401.6 of 400, residual inputs 360.2 of 330, residual outputs 344.6 of 330 (listed) | F9 |
+| North groups against release 1.2 | none more than 2 ps over its 1.2 figure | beam in 443.1 (450.4), beam out 401.6 (402.6), residual in 360.2 (385.9), residual out 344.6 (344.6) ps; no other group over | F9 |
 | Port budgets rebudgeted once from the first flat run | one table | 4 of 12 port groups raised; table in `doc/plan.rst` and `runs/` | F1, F2 |
-| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.16 mW (SRAMs 27.43 mW of it); top with its six partitions 222.75 mW | S17 |
-| Power at TT under sustained back-to-back traffic | partition 48 mW, top 300 mW | **over both**: partition 67.9 to 68.0 mW (SRAMs 35.8 mW of it), top with its six partitions 424.5 mW; 43.9 and 280.5 mW without the 3 mW a SRAM that sign-off adds | W1 |
-| Partition clock skew at SS | 25 ps (own target) | 16.1 ps (sign-off); registers' mean 257.6 ps at SS, 162.3 ps at FF | S17 |
-| SRAM clock gating | each SRAM clocked only on its accesses | every gated pulse on an enabled edge over the workload | O1, `make sram-duty` |
-| SRAM clocks and their paths | read and hold slack, each gate on its own buffer | clocks +8.7 to +20.7 ps after the registers' mean at SS, +3.5 to +8.8 at FF; read slack at least 23.3 ps, input hold at least 8.3 ps (release 1.1: 21.1 and 8.2); each gate's BUFx4 drives it alone | G2, O1, `make sram-paths` |
-| Hold buffers, partition | where they stand | 1,729 (1,611 in 1.1): SRAM inputs 1,046, input ports 497, scan 186, none on register-to-register paths; as many chains as in 1.1, a little more overshoot (Plan, 'Hold repair') | A2, `make hold-buffers` |
-| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`); 567.6 cycles a packet under sustained traffic | S17, W1 |
+| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.15 mW (SRAMs 27.42 mW of it); top with its six partitions 222.26 mW | S19 |
+| Power at TT under sustained back-to-back traffic | partition 48 mW, top 300 mW | **over both**: partition 68.0 to 68.1 mW (SRAMs 35.8 mW of it), top with its six partitions 424.7 mW; 44.1 and 280.7 mW without the 3 mW a SRAM that sign-off adds | W3 |
+| Partition clock skew at SS | 25 ps (own target) | 17.6 ps (sign-off); registers' mean 249.9 ps at SS, 156.0 ps at FF | S19 |
+| SRAM clock gating | each SRAM clocked only on its accesses | every gated pulse on an enabled edge over the workload | O2, `make sram-duty` |
+| SRAM clocks and their paths | read and hold slack, each gate on its own buffer | clocks +5.5 to +24.9 ps after the registers' mean at SS, -0.8 to +13.9 at FF; read slack at least 17.1 ps, input hold at least 8.2 ps (release 1.3: 23.3 and 8.3); each gate's BUFx4 drives it alone | G3, O2, `make sram-paths` |
+| Hold buffers, partition | where they stand | 1,917 in 846 chains (1,729 in release 1.3): SRAM inputs 1,047, input ports 676, scan 194, none on register-to-register paths (Plan, 'Hold repair') | A3, `make hold-buffers` |
+| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`); 567.6 cycles a packet under sustained traffic | S19, W3 |
 | Pass timing by offset alignment, 4, 3 and 2 lanes | Interface, 'Scheduling' | cancel start at most 53, 56 and 56 cycles (limits 54, 58, 58); bench case `alignment` | B7, S17 |
 | Cancellation depth, clean packet | 50 dB | 59.3 dB worst over 19 packet beams | bench `depth` |
-| Partition utilization at start | 66% | 66.13% for the final netlist | G2 |
-| Partition outline | 19,830.1 um2 (goal) | 85.104 x 233.010 um, 19,830.1 um2 | S17 |
-| Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S17 |
-| Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S17 |
-| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks`, O1 |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.30%, top 0.47% (sign-off, workload, worst rail); own estimate of both together with the SRAMs at full access VDD 0.55%, VSS 0.47% | S17, O1 |
-| Static IR drop under sustained back-to-back traffic | 1% partition, 2% top, 3% together | partition 0.42% / 0.39%, top 0.77% / 0.60%, both together 1.19% / 0.98% (VDD / VSS, cells at the activity of W1, SRAMs at full access) | W2, `make ir-traffic` |
-| Partition registers against the top's | within 5% of the period | +0.2 to +2.5 ps at SS, +6.3 to +10.7 ps at FF from the top's mean | `make clock-report`, O1 |
-| Router violations, unrouted nets | none | 0 and 0 at both levels | S17 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S17 |
-| Equivalence of the final netlist with the RTL | proved | proved at both levels against `rtl/` with BEAM_DISABLE | O1, `make equivalence` |
-| Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed; the top's check left 374 of 25,620 compare points (the estimator's multiplier products) on 20,000 random cycles rather than a proof, as release 1.1 left 368, which the equivalence proof of the whole netlist covers | S17 |
-| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.0% | S17 |
-| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100% | S17 |
-| Bench faults of BEAM_DISABLE | each new case catches its planted fault | 9 of 9 planted faults caught, each with its own message, when the cases were written; not repeated in O1 | `make bench-faults` |
-| Scan chains | 8 a partition, 4 at the top | 8 of 859 flops; all 52 shift through the final netlists (top chains of 2,015 and 2,016 flops) | O1, `make scan-shift` |
-| Control outputs after reset from X | known | known from reset cycle 7 of 16 | O1, `make reset-x` |
-| Spare cells | about 1% of cell area | 46 groups in the partition, 40 (65.9 um2, 0.99%) at the top with 22 between the register file, the scheduler and the descriptor queue; all 520 of the top's spare gates and flops free | G2, O1, `make spares` |
-| Cells, partition (planned 42,000, lock 84,000) | | 46,091 synthesized, 52,434 placed and routed; by unit in Plan, 'Sizes' | S17 |
-| Cells, top of its own (planned 30,000, lock 60,000) | | 35,184 synthesized (sign-off's count), 42,420 placed and routed; 310,823 at all levels | S17 |
-| Lanes per beam | 2 to 4 | 4 built and signed off; 3 and 2 pass the top testbench of release 1.1 and synthesize, not laid out | L3, L4 |
+| Partition utilization at start | 66% | 66.30% for the final netlist (66.32% by `make checks`) | G3 |
+| Partition outline | 19,830.1 um2 (goal) | 85.104 x 233.010 um, 19,830.1 um2 | S19 |
+| Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S19 |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S19 |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks`, O2 |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26%, top 0.50% (sign-off, workload, worst rail); own estimate of both together with the SRAMs at full access VDD 0.54%, VSS 0.49% | S19, O2 |
+| Static IR drop under sustained back-to-back traffic | 1% partition, 2% top, 3% together | partition 0.46% / 0.43%, top 0.75% / 0.66%, both together 1.20% / 1.09% (VDD / VSS, cells at the activity of W3, SRAMs at full access) | W3, `make ir-traffic` |
+| Partition registers against the top's | within 5% of the period | the furthest +9.8 ps at SS and +15.8 ps at FF from the top's mean | `make clock-report`, O2 |
+| Router violations, unrouted nets | none | 0 and 0 at both levels | S19 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S19 |
+| Equivalence of the final netlist with the RTL | proved | proved at both levels against `rtl/` | O2, CI13, `make equivalence` |
+| Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed; at the top 7,706 of 8,075 registers' next states proved and the rest compared over 64 random runs of 20,000 cycles with no difference, which the equivalence proof of the whole netlist covers | S19 |
+| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.0% | S19 |
+| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100% | S19 |
+| Bench faults | each case of a repair or of BEAM_DISABLE catches its planted fault | 13 of 13 planted faults caught, each with its own message | O2, `make bench-faults` |
+| Scan chains | 8 a partition, 4 at the top | 8 chains of up to 865 flops; all 52 shift through the final netlists (longest top chain 2,019 flops) | O2, `make scan-shift` |
+| Control outputs after reset from X | known | known from reset cycle 7 of 16 | O2, `make reset-x` |
+| Spare cells | about 1% of cell area | 46 groups in the partition, 40 (65.9 um2) at the top with 22 between the register file, the scheduler and the descriptor queue; all 520 of the top's spare gates and flops free | G3, O2, `make spares` |
+| Cells, partition (planned 42,000, lock 84,000) | | 46,108 synthesized (sign-off's count), 53,083 placed and routed | S19 |
+| Cells, top of its own (planned 30,000, lock 60,000) | | 35,036 synthesized (sign-off's count), 41,494 placed and routed; 310,597 at all levels | S19 |
+| Lanes per beam | 2 to 4 | 4 built and signed off; at 3 and 2 the runs `descriptors`, `replica_errors` and `exact` of release 1.4 pass, and the whole bench of release 1.1 passed; not laid out | B11, L3, L4 |
 
 ## Building
 
@@ -311,7 +396,9 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 
 A release run needs the machine to itself. On this machine (15 cores, 47 GB) at twelve threads
 (run S18), the flow takes 7 minutes for both levels, the partition's sign-off 82 minutes and the
-top's 99, and the own scripts up to the mutant proof's fault run 65 minutes. The remaining own
+top's 99, and the own scripts up to the mutant proof's fault run 65 minutes. Release 1.4's
+sign-off took 98 and 86 minutes at ten and eleven threads beside CI and the own scripts (run
+S19), with memory in use peaking at 36.1 GiB. The remaining own
 scripts build the top testbench again and again, about 25 minutes a build with optimisation and
 3 without: in series they take about three hours more, so a whole run takes about seven hours.
 Memory in use on the machine peaked at 27.1 GiB, during the top's sign-off, and the largest
@@ -332,8 +419,15 @@ their assertions to `window_bank` (commit 5b12bd8), for the SRAMs' free-running 
 made about 29 mW of the partition's 62.0 mW in run S6; the partition then synthesizes to 46,091
 cells, the two gates of each bank more. Release 1.3 takes BEAM_DISABLE into `register_file`,
 `scheduler` and `sic_top`, exactly the patch that release 1.2 signed off as a metal-only change
-(`eco/rtl.patch` of commit 9dea135), for the all-layer mask set; nothing else in `rtl/`
-changed.
+(`eco/rtl.patch` of commit 9dea135), for the all-layer mask set. Release 1.4 changes three
+things, each for a test that failed at the ports (run B11): `scheduler` rounds the stale margin
+up at four and two lanes (commit 24b6096), because the limit was one word high for lengths
+that are not a multiple of 32 or 16; `scheduler` counts the beats after a missing `rep_last`
+and drops a packet whose estimate stream a lost flag took (commit 152506a), because a lost flag
+in a cancel stream put every later packet out of step; and the cancellation terms travel from
+`amplitude_scale` through `term_gather` and `word_align` to `window_bank` with 17 bits a
+component (commit 8d51e1e), because a term saturated to 16 bits changed the residual. The
+partition then synthesizes to 46,116 cells and the top to 35,042.
 
 ## Layout of the repository
 
@@ -347,6 +441,7 @@ changed.
 | `flow/` | Floorplan, macros, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | Own checks and reports: floorplan targets, Vt share, slack, flat timing, budgets and budget use, clock insertion and skew, IR shares, hand-off, risk analyses and pictures |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `eco/` | The metal-only ECO of release 1.2, kept as it runs at commit 9dea135 (tag `v1.2`) with `flow/eco_beam_disable.tcl`, `scripts/eco_nets.py`, `designs/sic_top_eco.json` and `signoff/sic_top_eco.toml`; no target of this release reads them |
 | `designs/` | Design descriptions for the sign-off command |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `views/` | Generated hand-off views of the partition and the scan chains of both levels |
@@ -356,16 +451,19 @@ changed.
 ## Open items
 
 - `signoff/pending` lists the project's own open items; the sign-off command has none open.
-  Three north port groups use more time outside the partition than their budgets leave in the
-  worst instance: beam inputs 438.3 of 400 ps, residual inputs 360.7 of 330 ps and residual
-  outputs 345.3 of 330 ps (run F8; 450.4, 385.9 and 344.6 ps in release 1.2). They stay after
-  three attempts (run P16), and flat timing meets there. The beam outputs are back within their
-  budget (397.4 of 400 ps).
+  Four north port groups use more time outside the partition than their budgets leave in the
+  worst instance: beam inputs 443.1 of 400 ps, beam outputs 401.6 of 400 ps, residual inputs
+  360.2 of 330 ps and residual outputs 344.6 of 330 ps (run F9; 450.4, 402.6, 385.9 and 344.6 ps
+  in release 1.2). Three stay after three attempts (run P16), the beam outputs are over again
+  since the partition's pins were placed for the new netlist, and flat timing meets there. The
+  top's placed design misses by -13.5 ps with ideal clocks on a joint estimator path that the
+  clock tree stage repairs (run G3); the routed top has +25.8 ps in the flow.
 - Under sustained back-to-back traffic both levels are over their power targets: a partition
-  draws 67.9 to 68.0 mW against 48 mW and the top with its six partitions 424.5 mW against 300 mW
-  at TT (run W1). The targets are met over the workload, which sign-off measures. The static IR
-  drop under that traffic stays within its shares (run W2: both levels together 1.19% on VDD and
-  0.98% on VSS of 3%, with the SRAMs at full access). The SRAM clock load still steps by about
+  draws 68.0 to 68.1 mW against 48 mW and the top with its six partitions 424.7 mW against 300 mW
+  at TT (run W3; 67.9 to 68.0 and 424.5 mW in release 1.3, run W1). The targets are met over the
+  workload, which sign-off measures. The static IR drop under that traffic stays within its
+  shares (run W3: both levels together 1.20% on VDD and 1.09% on VSS of 3%, with the SRAMs at
+  full access). The SRAM clock load still steps by about
   87 mW on one edge at the first cancel read in all six partitions, which neither the testbench
   nor sign-off checks, and the drop was read static only (integration notes, 'Power').
 - Release 1.2 has no single passing release run: S14 on 83e554c failed the ECO top's gate-level
@@ -377,9 +475,13 @@ changed.
   one clean build of b3a11b3 alone on the machine, but in two parts: the own scripts' loop was
   stopped after the mutant proof's fault run, and the rest ran in the same build as separate
   make runs, since in series they would have taken about three hours more. The lane and
-  alignment fault runs of the bench did not finish there (they passed in O1). An uninterrupted run takes about
-  seven hours here. Running the own scripts side by side in `make signoff` would shorten it; that
-  is a change for the next release.
+  alignment fault runs of the bench did not finish there (they passed in O1). An uninterrupted
+  run takes about seven hours here. Running the own scripts side by side in `make signoff` would
+  shorten it; that change was not made in release 1.4, which adds no work beyond its repairs.
+- Release 1.4 has no release run with `--release` on its release commit. Its sign-off (S19) ran
+  with `--record` on the layouts of G3 at both levels, and its own scripts (O2) in three make runs
+  beside the sign-off and CI, all on one build of commit ccc76ca, whose design inputs are those
+  of the release.
 - The bench's own list of what it does not cover is in `tb/README.rst`, 'Not covered'. Among
   them: a drop decided on the fourth or fifth edge after a BEAM_DISABLE write, which takes the old
   set and cannot be seen at the ports; a start on those edges after a write made while every bit
@@ -393,7 +495,8 @@ changed.
 - The top testbench compiles to two C++ files of about 44 MB each, and every sign-off check that
   builds it (bench, activity, coverage, mutants, gate-level runs) takes tens of minutes to
   compile; the partition's sign-off took 82 minutes and the top's 99 at twelve threads alone on
-  the machine (S18), and 222 and 86 minutes on the shared machine (S17). CI therefore runs the
+  the machine (S18), and 98 and 86 minutes at ten and eleven threads beside CI and the own
+  scripts (S19). CI therefore runs the
   bench of both levels through `signoff` but no longer its coverage and mutant runs, which a CI
   run (CI11) had not finished after 107 minutes for the partition alone on the shared machine;
   they run in `make signoff`.
@@ -401,8 +504,8 @@ changed.
   its Liberty is typical only (derated by 10%); figures that rest on it are estimates. ASAP7 has
   no LVS deck, so LVS traces metal to the cells' pins without extracting devices, and the DRC
   deck runs on a sample of the die's windows.
-- Three control mutants survive in the partition (run S17), as in releases 1.0 and 1.1, and one
-  mutant outside the control logic survives in the top (run S17), as in release 1.1. Proof runs
+- Three control mutants survive in the partition (run S19), as in releases 1.0 to 1.3, and one
+  mutant outside the control logic survives in the top (run S19), as in release 1.1. Proof runs
   of two of the earlier survivors ended with no answer, and two were not run (runs B5, B6). Run
   B9 traced four of them to the ports and found no input that Interface allows under which a
   port changes; nothing was proved, so they stay survivors.
@@ -412,14 +515,20 @@ changed.
 - Flat timing was not run at TT.
 - No mutant of the draw fell on the SRAMs' gates; a gate tied open is shown failing only by
   the RTL assertion in `make sram-duty-fault`, which sign-off's mutant runs do not carry.
-- The partition's hold repairs keep no setup margin, and in release 1.3 a hold buffer that the
-  ECO stage added on the scan input `scan_in[6]` took the partition's worst setup slack to
-  +7.4 ps (run A1). The next all-layer release gives every hold repair a setup margin (Plan,
-  'Hold repair'); the layouts of 1.3 are not rebuilt for it.
+- The partition's hold repairs keep no setup margin. Hold buffers on the scan inputs set the
+  partition's worst setup slack, +7.4 ps in release 1.3 (run A1) and +5.1 ps in release 1.4
+  (runs S19, A3). Giving every hold repair a setup margin (Plan, 'Hold repair') stays for a
+  later layout, because release 1.4 takes its four repairs only.
+- CNT_SAT does not count a residual that saturates only because a term above 65,535 was clipped
+  to 17 bits against a sample of 32,767 (Interface, 'Numeric formats'); the residual itself is
+  right. Carrying the whole 18-bit term would count it, at about 67 um2 more of the partition's
+  cells in the fixed outline (run G3).
 - If an SRAM must run ungated after tape-out, the metal-only change that Plan gives for it has
-  not been tried on release 1.3.
-- Lane counts 3 and 2 were simulated (run L3) and the partition synthesized (run L4) in release
-  1.1, with no layout or sign-off, and they were not run again for release 1.3.
-- Synthesis gives more cells than planned (46,091 in the partition against 42,000, 35,184 in
-  the top against 30,000), within the locked ceilings. The plan's Sizes section gives them by
-  unit.
+  not been tried on release 1.4.
+- Lane counts 3 and 2 were simulated in full (run L3) and the partition synthesized (run L4) in
+  release 1.1, with no layout or sign-off. For release 1.4 the runs `descriptors`,
+  `replica_errors` and `exact` pass at 3 and 2 lanes (run B11), and the rest of the bench was not
+  run there again.
+- Synthesis gives more cells than planned (46,108 in the partition against 42,000, 35,036 in
+  the top against 30,000, sign-off's counts), within the locked ceilings. The plan's Sizes
+  section gives them by unit for release 1.0 (runs S2 and S4).
