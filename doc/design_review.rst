@@ -139,7 +139,7 @@ column names the runs of the top testbench or of the flow that cover each case.
        extra beats, so one lost flag costs at most two packets. Streams left over from before
        a reset stay out of step until the next core reset, which the reset rule forbids.
      - Bench runs core_reset and replica_errors, with a lost flag and extra beats in each
-       stream.
+       stream. Passes (runs B11, S19).
    * - 16
      - A short core reset could pass the AXI slave unseen and hang it, or let it accept an
        access during the reset.

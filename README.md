@@ -40,7 +40,7 @@ What changed against release 1.3:
 - The bench has a case for each defect, each seen to fail on the RTL of release 1.3 and to pass
   on the repaired RTL at 4, 3 and 2 lanes where it applies (run B11), and four planted faults
   that put the defects back (`make bench-faults`, thirteen faults).
-- Interface settles a dozen cases that a reader had to guess (registers, malformed descriptors,
+- Interface settles fourteen cases that a reader had to guess (registers, malformed descriptors,
   the wait limit, the eviction hold, BEAM_DISABLE strobes, pacing of dropped packets and the
   replica level of the depth promise), with no change to the function.
 
