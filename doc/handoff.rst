@@ -8,6 +8,25 @@ edge. The chip takes ``sic_top`` whole: its GDS holds the six partitions, and it
 instantiates them as ``sic_beam`` blocks. Ports, registers and resets are specified in
 Interface, and sizes, clocking and budgets in Plan.
 
+Release 1.4
+-----------
+
+Release 1.4 is an all-layer release. It repairs three RTL defects seen at the ports, in the
+scheduler's limit, the cancellation term and the handling of replica errors (Interface,
+'Scheduling', 'Numeric formats' and 'Replica'). Both levels were synthesized from the repaired
+RTL and laid out again (run G3). The chip takes both from ``build/handoff/sic_beam/`` and
+``build/handoff/sic_top/``, which sign-off run S19 passed at both levels.
+
+* The partition's floorplan and outline are those of release 1.1. Its pins were placed again
+  for the new netlist (Partition abstract), so its LEF, GDS, timing views, latency and scan
+  chains are new, and the top must be built against this abstract.
+* Every partition again has one clock delay buffer in the top (Clocks).
+* The top was synthesized and laid out again. Its cells and scan chains differ from release
+  1.3's, and every spare cell is free (Spare cells).
+* The SDC files of both modes are those of releases 1.1 to 1.3.
+* Four north port groups now use more than their budgets, where release 1.3 had three (Timing
+  at the boundary). Flat timing meets on all of them.
+
 Release 1.3
 -----------
 
@@ -17,8 +36,8 @@ the chip takes both from ``build/handoff/sic_beam/`` and ``build/handoff/sic_top
 
 * The partition's floorplan, pins, outline and LEF are those of release 1.1. Its clock tree
   changed around the SRAM gates (SRAM, 'Clock gates'), so its GDS, timing views, latency and
-  scan chains are new. Its registers now sit a few picoseconds ahead of the top's, and no
-  partition has a clock delay buffer in the top (Clocks).
+  scan chains are new. Its registers sat a few picoseconds ahead of the top's, and no
+  partition had a clock delay buffer in the top.
 * The top was synthesized and laid out again. Its cells, scan chains and spare groups differ
   from release 1.2's, and every spare cell is free (Spare cells).
 * The SDC files are those of releases 1.1 and 1.2.
@@ -169,10 +188,11 @@ of 0.024 by 0.084 um on the north or south edge. The partition pitch and each pa
 are whole M5 pitches (48 nm), which keeps these pins on the top's M5 tracks.
 
 Apart from ``clk``, the pin placer sets each pin's position along its edge, so the positions
-follow the netlist and the placement. Those of release 1.1 (run G1) differ from release 1.0
-on most ports, and the top must be built against the abstract of the same run.
+follow the netlist and the placement. Those of release 1.1 (run G1) differed from release 1.0
+on most ports and served until release 1.3. Release 1.4 (run G3) placed them again for its new
+netlist, and the top must be built against the abstract of the same run.
 
-.. list-table::
+.. list-table:: Partition pins of run G3
    :header-rows: 1
 
    * - Ports
@@ -182,43 +202,43 @@ on most ports, and the top must be built against the abstract of the same run.
    * - ``beam_in_valid``, ``beam_in_ready``, ``beam_in_data[31:0]``
      - north
      - 34
-     - 40.812 to 52.236
+     - 34.764 to 52.812
    * - ``res_out_valid``, ``res_out_ready``, ``res_out_data[31:0]``
      - north
      - 34
-     - 31.020 to 44.556
+     - 31.116 to 49.068
    * - ``rep_valid``, ``rep_data[63:0]``
      - south
      - 65
-     - 21.516 to 55.308
+     - 21.516 to 59.052
    * - ``cmd_*`` (pass, valid, offset, length, step, phase, amplitude)
      - south
      - 86
-     - 26.796 to 60.300
+     - 25.452 to 54.444
    * - ``corr_valid``, ``corr_data[63:0]``
      - south
      - 65
-     - 39.180 to 54.348
+     - 35.628 to 51.084
    * - ``win_count[13:0]``, ``win_full``
      - south
      - 15
-     - 57.516 to 60.588
+     - 27.660 to 31.500
    * - ``stat_busy``, ``stat_hold``, ``stat_saturated``
      - south
      - 3
-     - 54.444 to 58.188
+     - 31.884 to 35.052
    * - ``clk``, ``rst_n``, ``test_mode``
      - south
      - 3
-     - 42.588, 61.932, 60.876
+     - 42.588, 26.508, 28.524
    * - ``scan_en``
      - south
      - 1
-     - 8.364
+     - 40.428
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - 16
-     - 0.780 to 84.300, 47.052 to 49.068
+     - 0.780 to 84.300, 32.940 to 61.452
 
 The abstract obstructs M1 to M6 and the threshold layers over the whole outline, so the top
 routes nothing below M7 over a partition and reaches the pins at the edge on M5. Around each
@@ -233,8 +253,9 @@ Under the south edge the top's rows come to within 0.54 um, so the clock delay b
 the top's stages for each partition stand right under its pins. Each partition's register
 stage (``g_partition[p].u_stage``) is held to a band 8.64 um high under partition p. On the
 release 1.0 layouts every stage register lay within 66 um of its pin (run K1), on those of
-release 1.1 within 67.4 um, and on those of release 1.3 within 66.7 um (``make risks`` on the
-layouts of runs G1 and G2).
+release 1.1 within 67.4 um and on those of release 1.3 within 66.7 um (``make risks`` on the
+layouts of runs G1 and G2). On the layouts of release 1.4 the farthest lies 61.6 um from its pin
+(``rep_data[31]`` of ``u_beam_5``, ``make risks`` in run O2 on the layouts of run G3).
 
 Inside the partition the SRAM pin faces have a hard keep-out of 1.08 um for their M4 pin
 fan-out and a soft one of 4.32 um beyond it for hold buffers.
@@ -260,45 +281,46 @@ writes the mean arrival at the partition's registers from its clock pin, which t
 clock stage reads. That mean is taken with the pin at the slew that the top's delay buffer
 gives it in place (38 ps at SS, 27 ps at TT and 21 ps at FF).
 
-.. list-table:: Partition clock tree in its routed views of run G2, from the clock pin (ps)
+.. list-table:: Partition clock tree in its routed views of run G3, from the clock pin (ps)
    :header-rows: 1
 
    * - Corner
      - Shortest path
      - Longest path
      - Mean at the registers
-     - Release 1.1, same order
+     - Release 1.3 (run G2), same order
    * - slow (SS, 0.63 V, 100 C)
-     - 220.3
-     - 262.6
-     - 246.3
-     - 221.3, 278.9, 247.0
+     - 220.0
+     - 266.7
+     - 245.0
+     - 220.3, 262.6, 246.3
    * - typical (TT, 0.70 V, 25 C)
-     - 168.4
-     - 197.7
-     - 186.3
-     - 169.1, 208.9, 186.9
+     - 167.2
+     - 201.3
+     - 185.4
+     - 168.4, 197.7, 186.3
    * - fast (FF, 0.77 V, 0 C)
-     - 138.3
-     - 161.6
-     - 153.0
-     - 139.0, 168.8, 153.6
+     - 137.5
+     - 165.6
+     - 152.2
+     - 138.3, 161.6, 153.0
 
-The paths are at the smallest input slew of their tables, and the mean at the slews above.
-The longest path fell by 16 ps at SS, because the registers under the SRAM gates' leaves are
-no longer late. The tree builder balances a block by its longest path, while the partition's
-registers sit near the mean of their tree, so a tree built that way left the partitions'
-registers about 60 ps ahead of the top's (run P13). After the tree the top's clock stage
-therefore puts BUFx2_ASAP7_75t_L buffers in the channel under each partition's clock pin, one
-at a time, until the pin's arrival plus the partition's mean lies within half a step of the top
-registers' mean less 10 ps. A step is the delay that the last buffer added, and 20 ps before
-the first. The 10 ps favour the partitions' outputs to top pins, which had the least flat
-slack in run F1. In the top of run G2 no partition has a buffer, because every partition
-already lay within half a step of that aim (399.2 ps against 390.3 ps on placement
-parasitics). Release 1.1 and 1.2 gave each partition one.
+The paths are at the smallest input slew of their tables, and the mean at the slews above. The
+longest path at SS is 4.1 ps longer than in release 1.3 and 12.2 ps shorter than in release 1.1
+(278.9 ps), where the registers under the SRAM gates' leaves were late. The tree builder
+balances a block by its longest path, while the partition's registers sit near the mean of
+their tree, so a tree built that way left the partitions' registers about 60 ps ahead of the
+top's (run P13). After the tree the top's clock stage therefore puts BUFx2_ASAP7_75t_L buffers
+in the channel under each partition's clock pin, one at a time, until the pin's arrival plus
+the partition's mean lies within half a step of the top registers' mean less 10 ps. A step is
+the delay that the last buffer added, and 20 ps before the first. The 10 ps favour the
+partitions' outputs to top pins, which had the least flat slack in run F1. In the top of run G3
+every partition has one buffer, after which its registers lie at 414.6 to 426.8 ps against the
+top's 423.8 ps on placement parasitics. Releases 1.1 and 1.2 also gave each partition one, and
+release 1.3 (run G2) gave none.
 
-``make clock-report`` on the layouts of run G2 gives the following. The limit is 37.0 ps, 5%
-of the period.
+``make clock-report`` on the layouts of run G3 gives the following (run O2). The limit is 37.0
+ps, 5% of the period.
 
 .. list-table:: Partition registers against the top's (ps)
    :header-rows: 1
@@ -307,49 +329,50 @@ of the period.
      - Clock pin, SS
      - Partition mean, SS
      - Registers, SS
-     - Offset from the top's mean, SS (392.1)
-     - Offset from the top's mean, FF (236.3)
+     - Offset from the top's mean, SS (411.3)
+     - Offset from the top's mean, FF (244.2)
    * - ``u_beam_0``
-     - 146.7
-     - 246.3
-     - 393.0
-     - +0.9
-     - +10.7
-   * - ``u_beam_1``
-     - 147.9
-     - 246.3
-     - 394.2
-     - +2.2
+     - 174.0
+     - 245.0
+     - 419.0
      - +7.7
+     - +15.8
+   * - ``u_beam_1``
+     - 165.0
+     - 245.0
+     - 410.0
+     - -1.3
+     - +6.5
    * - ``u_beam_2``
-     - 148.3
-     - 246.3
-     - 394.6
-     - +2.5
-     - +7.9
+     - 170.3
+     - 245.0
+     - 415.3
+     - +3.9
+     - +11.8
    * - ``u_beam_3``
-     - 148.1
-     - 246.3
-     - 394.4
-     - +2.3
-     - +8.0
+     - 176.2
+     - 245.0
+     - 421.2
+     - +9.8
+     - +14.4
    * - ``u_beam_4``
-     - 146.4
-     - 246.3
-     - 392.7
-     - +0.6
-     - +6.3
+     - 174.6
+     - 245.0
+     - 419.6
+     - +8.2
+     - +12.8
    * - ``u_beam_5``
-     - 145.9
-     - 246.3
-     - 392.2
-     - +0.2
-     - +10.3
+     - 172.6
+     - 245.0
+     - 417.6
+     - +6.3
+     - +15.6
 
-The partitions end +0.2 to +2.5 ps from the top's mean at SS (release 1.1: +1.5 to +6.0) and
-+6.3 to +10.7 ps at FF (+9.2 to +14.6). The top's own registers see 381.8 to 403.5 ps of
-insertion delay at SS, and the partition's registers 243.0 to 271.0 ps from its clock pin (mean
-250.4 ps), or 148.5 to 163.7 ps at FF (mean 155.0 ps). Release 1.1 had 244.0 to 287.0 ps at SS.
+The partitions end -1.3 to +9.8 ps from the top's mean at SS (release 1.3: +0.2 to +2.5) and
++6.5 to +15.8 ps at FF (+6.3 to +10.7). The top's own registers see 401.9 to 423.8 ps of
+insertion delay at SS (381.8 to 403.5 ps in release 1.3), and the partition's registers 241.5
+to 273.9 ps from its clock pin (mean 249.0 ps), or 147.8 to 168.0 ps at FF (mean 154.1 ps).
+Release 1.3 had 243.0 to 271.0 ps at SS and 148.5 to 163.7 ps at FF.
 
 Each SRAM's clock pin is driven by a clock gate of its own, which hangs on a clock buffer of
 its own beside the partition's tree (SRAM, 'Clock gates').
@@ -406,37 +429,38 @@ the route across the strip. ``clk``, ``scan_en``, ``test_mode`` and the scan por
 buffers only, and every other partition port is registered at the boundary.
 
 ``make flat`` times both levels as one design with every instance's parasitics and writes the
-table of the time that each instance uses outside the partition against these budgets. Run F8
-on the layouts of run G2 meets in both modes at SS and FF in every instance.
+table of the time that each instance uses outside the partition against these budgets. Run F9
+on the layouts of run G3 meets in both modes at SS and FF in every instance.
 
 .. list-table:: Flat timing, worst slack (ps)
    :header-rows: 1
 
    * - Mode and check
-     - Run F8
+     - Run F9
      - Where
-     - Release 1.2 (run F7)
+     - Release 1.3 (run F8)
    * - ``func``, setup at SS
+     - +9.6
+     - inside the partitions (``g_lane[1].u_rotator.rotated[29]`` of ``u_beam_4``)
      - +10.0
-     - inside the partitions (``g_lane[2].u_rotator.g_stage[3].g_register.y_q[15]``)
-     - +15.3
    * - ``func``, hold at FF
      - +8.1
-     - inside the partitions (scan input of ``g_bank[0].u_bank.result_q[89]``)
+     - inside the partitions (scan input of ``u_correlation_reduce.quadrature_carry_q[2]``)
      - +8.1
    * - ``shift``, hold at SS
+     - +19.7
+     - inside the partitions (scan input of ``g_lane[3].u_scale.quadrature_sum_q[5]``)
      - +23.5
-     - inside the top (scan input of ``u_correlation_collect.second_sum_q[2][34]``)
-     - +17.4
    * - ``shift``, hold at FF
      - +8.1
      - inside the partitions, as in ``func``
      - +8.1
 
-The least flat slack on a partition port is +28.5 ps of setup at SS (``scan_out*`` of
-``u_beam_0``) and +17.0 ps of hold at FF (``beam_in_*`` into ``u_beam_1``).
+The least flat slack on a partition port is +19.8 ps of setup at SS (``res_out_*`` into
+``u_beam_5``) and +21.3 ps of hold at FF (``beam_in_*`` into ``u_beam_2``). In release 1.3
+(run F8) it was +28.5 ps and +17.0 ps.
 
-In ``func`` the top keeps within the budgets in nine of the twelve port groups. Three north
+In ``func`` the top keeps within the budgets in eight of the twelve port groups. The four north
 groups use more than their budgets in their worst instance and stand in ``signoff/pending``.
 In ``shift`` every group is within its 2,200 ps.
 
@@ -445,41 +469,45 @@ In ``shift`` every group is within its 2,200 ps.
 
    * - Port group
      - Budget
-     - Run F8
-     - Release 1.2 (run F7)
+     - Run F9
+     - Release 1.3 (run F8)
    * - ``beam_in_*`` inputs
      - 400
-     - 438.3 (``u_beam_0``)
-     - 450.4
+     - 443.1 (``u_beam_5``)
+     - 438.3
    * - ``beam_in_*`` outputs
      - 400
-     - 397.4 (``u_beam_2``), within
-     - 402.6
+     - 401.6 (``u_beam_3``)
+     - 397.4, within
    * - ``res_out_*`` inputs
      - 330
-     - 360.7 (``u_beam_5``)
-     - 385.9
+     - 360.2 (``u_beam_5``)
+     - 360.7
    * - ``res_out_*`` outputs
      - 330
-     - 345.3 (``u_beam_2``)
-     - 344.6
+     - 344.6 (``u_beam_3``)
+     - 345.3
 
 The two input groups and the residual outputs stayed over after three attempts in release 1.1
 (run P16). The top's port buffer and the offset of the chip-wide reference register set the
 time outside, and an input pays for every picosecond that the partition's registers are late
-against the top's. In release 1.3 the partitions sit closer to the top's mean (Clocks), which
-gives the inputs back 12 to 25 ps, and the beam outputs are within their budget again. Flat
-timing meets on all these groups, because the partition alone is timed more harshly than in
-place.
+against the top's. In release 1.3 the partitions sat closer to the top's mean, which gave the
+inputs back 12 to 25 ps and brought the beam outputs within their budget. In release 1.4 the
+partition's pins were placed again for the new netlist, the beam inputs use 4.8 ps more than
+in release 1.3 and the beam outputs 4.2 ps more, which puts them 1.6 ps over their budget in
+``u_beam_3``. Flat timing meets on all these groups, because the partition alone is timed more
+harshly than in place.
 
 With the partitions timed by their views, the top reads the worst slack of each strip group
-(``rep_*``, ``cmd_*``, ``corr_*``, ``win_*``, ``stat_*``) within 1.8 ps of flat timing (run
-F8, ``build/flat/views_against_flat.rst``). The north and scan ports differ more. Over the six
-instances the views give the inputs up to 3.3 ps less setup and 4.0 ps less hold than flat
-timing, and the outputs up to 10.1 ps more setup and 7.2 ps more hold. In one instance the
-difference reaches 30.3 ps on the north outputs (release 1.1: 29.8 ps). The top's sign-off,
-which times the partitions by their views, gave +28.7 ps of setup (``func`` at SS) and +7.8 ps
-of hold (``func`` at FF) in run S17, against +35.8 and +7.0 ps in run S13.
+(``rep_*``, ``cmd_*``, ``corr_*``, ``win_*``, ``stat_*``) within 1.9 ps of flat timing (run
+F9, ``build/flat/views_against_flat.rst``), against 1.8 ps in run F8. The north and scan ports
+differ more. Over the six instances the views give the inputs up to 4.2 ps more setup and 9.1
+ps less hold than flat timing, and the outputs up to 6.2 ps less setup and 11.9 ps more hold.
+In run F8 the inputs had up to 3.3 ps less setup and 4.0 ps less hold, the outputs up to 10.1
+ps more setup and 7.2 ps more hold, and one instance differed by 30.3 ps on the north outputs.
+The top's sign-off, which times the partitions by their views, gave +21.3 ps of setup
+(``func`` at SS) and +5.7 ps of hold (``func`` at FF) in run S19, against +28.7 and +7.8 ps in
+run S17.
 
 SRAM
 ----
@@ -508,84 +536,84 @@ that each gated clock pulses only with its chip enable high, scan shift aside. T
 is ``scan_en`` (Scan and test controls).
 
 The RTL's ICGx1 cannot drive the 25 fF clock pin within the 60 ps clock slew limit, so the
-floorplan sizes the eight gates to ICGx8DC_ASAP7_75t_L and places each on the free sites of
-the pin's row nearest the pin face, a few microns from the SRAM's clock pin. The clock tree
-stage takes the gates off the clock for the tree build and then joins each gate through a
-BUFx4 of its own (``sram_gate_buffer_*``, driving ``sram_gate_clock_*``). The buffer stands
-beside the tree buffer that drives the nearest ungated register leaf's input and is fed from
-that buffer's input net, so no register leaf buffer carries a gate's load, and the SRAM is
-clocked about one buffer after the leaf's input. In releases 1.1 and 1.2 the gate hung on the
-leaf's input net itself, which made the 88 registers under those eight leaves late and took
-the partition's skew to 40.3 ps at SS (run K3). It is now 16.1 ps (run S17). Plan, 'Clocks,
-resets and modes', gives the structure and its reason. ``make sram-paths`` checks the gates
-and their buffers on the final layout.
+floorplan sizes the eight gates to ICGx8DC_ASAP7_75t_L and places each on the free sites of the
+pin's row nearest the pin face, a few microns from the SRAM's clock pin. The clock tree stage
+takes the gates off the clock for the tree build and then joins each gate through a BUFx4 of
+its own (``sram_gate_buffer_*``, driving ``sram_gate_clock_*``). The buffer stands beside the
+tree buffer that drives the nearest ungated register leaf's input and is fed from that buffer's
+input net, so no register leaf buffer carries a gate's load, and the SRAM is clocked about one
+buffer after the leaf's input. In releases 1.1 and 1.2 the gate hung on the leaf's input net
+itself, which made the 88 registers under those eight leaves late and took the partition's skew
+to 40.3 ps at SS (run K3). It is now 17.6 ps (run S19), against 16.1 ps in release 1.3 (run
+S17). Plan, 'Clocks, resets and modes', gives the structure and its reason. ``make sram-paths``
+checks the gates and their buffers on the final layout.
 
-.. list-table:: SRAM clocks and paths in the final partition (``make sram-paths``, run G2, ps)
+.. list-table:: SRAM clocks and paths in the partition of run G3 (``make sram-paths`` in run O2, ps)
    :header-rows: 1
 
    * - SRAM
-     - Clock at SS, after the registers' mean of 250.4
-     - Clock at FF, after the registers' mean of 155.0
+     - Clock at SS, after the registers' mean of 249.0
+     - Clock at FF, after the registers' mean of 154.1
      - Read setup slack at SS
      - Input hold slack at FF
    * - ``g_bank[0].u_bank.u_sram_a``
-     - 266.0, +15.6
-     - 162.8, +7.8
-     - 24.6
-     - 10.4
+     - 263.1, +14.1
+     - 159.8, +5.7
+     - 28.0
+     - 9.3
    * - ``g_bank[0].u_bank.u_sram_b``
-     - 264.1, +13.7
-     - 161.4, +6.4
-     - 23.3
-     - 9.2
+     - 273.9, +24.9
+     - 166.2, +12.0
+     - 18.4
+     - 10.2
    * - ``g_bank[1].u_bank.u_sram_a``
-     - 271.0, +20.7
-     - 162.9, +7.9
-     - 27.6
-     - 11.7
+     - 261.2, +12.2
+     - 155.2, +1.0
+     - 17.1
+     - 13.0
    * - ``g_bank[1].u_bank.u_sram_b``
-     - 269.0, +18.7
-     - 163.2, +8.2
-     - 32.8
-     - 14.8
+     - 263.1, +14.1
+     - 156.2, +2.1
+     - 20.3
+     - 17.2
    * - ``g_bank[2].u_bank.u_sram_a``
-     - 269.2, +18.8
-     - 163.7, +8.8
-     - 23.5
-     - 9.0
+     - 254.5, +5.5
+     - 153.4, -0.8
+     - 24.4
+     - 9.2
    * - ``g_bank[2].u_bank.u_sram_b``
-     - 264.4, +14.0
-     - 160.9, +5.9
-     - 26.5
-     - 8.3
+     - 271.5, +22.5
+     - 168.0, +13.9
+     - 35.2
+     - 9.5
    * - ``g_bank[3].u_bank.u_sram_a``
-     - 268.3, +18.0
-     - 161.4, +6.5
-     - 40.7
-     - 8.9
+     - 258.8, +9.8
+     - 158.5, +4.4
+     - 23.4
+     - 8.2
    * - ``g_bank[3].u_bank.u_sram_b``
-     - 259.0, +8.7
-     - 158.4, +3.5
-     - 32.6
-     - 8.3
+     - 263.9, +14.9
+     - 163.5, +9.4
+     - 24.0
+     - 8.5
 
-The SRAMs are clocked 8.7 to 20.7 ps after the registers' mean at SS (release 1.1: 11 to 27),
-every read path out of an SRAM has 23.3 ps of setup slack or more (21.1) and every SRAM input
-8.3 ps of hold or more (8.2). The partition holds 1,729 hold buffers, against 1,611 in
-release 1.1 and 2,399 in release 1.0.
+The SRAMs are clocked 5.5 to 24.9 ps after the registers' mean at SS (release 1.3: 8.7 to
+20.7), every read path out of an SRAM has 17.1 ps of setup slack or more (23.3) and every SRAM
+input 8.2 ps of hold or more (8.3). The partition holds 1,917 hold buffers, against 1,729 in
+release 1.3, 1,611 in release 1.1 and 2,399 in release 1.0.
 
 Sign-off coverage of the layouts
 --------------------------------
 
-The sign-off command ran DRC and LVS on the layouts of release 1.3 (run G2's flow) as follows
-(run S17, read from each level's ``report.json``).
+The sign-off command ran DRC and LVS on the layouts of release 1.4 (run G3) as follows (run
+S19, read from each level's ``report.json``). Both pass at both levels.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``sic_beam`` (S17)
-     - ``sic_top`` (S17)
+     - ``sic_beam`` (S19)
+     - ``sic_top`` (S19)
    * - DRC deck
      - flow's KLayout deck, 258 rules, on 44 of 216 windows of 10 um
      - 258 rules, on 292 of 1,458 windows
@@ -593,15 +621,15 @@ The sign-off command ran DRC and LVS on the layouts of release 1.3 (run G2's flo
      - 0
      - 0
    * - Markers in rules that stock blocks break too, not judged
-     - 29,857 in 12 rules
-     - 340,320 in 15 rules
+     - 29,772 in 12 rules
+     - 345,040 in 15 rules
    * - GDS against the database
      - every wire, via, pin and cell present
      - every wire, via, pin and cell present
    * - LVS
-     - metal and vias traced to the cells' pins, 0 opens in 57,132 nets, 0 shorts, 324 ports
+     - metal and vias traced to the cells' pins, 0 opens in 57,846 nets, 0 shorts, 324 ports
        labelled
-     - traced likewise, 0 opens in 44,407 nets, 0 shorts, 765 ports labelled, partitions traced
+     - traced likewise, 0 opens in 43,516 nets, 0 shorts, 765 ports labelled, partitions traced
        to their pins only
    * - Wells
      - every n-well reaches a tap
@@ -750,7 +778,7 @@ Every register is an SDFH scan flop, and every clock gate has its test enable on
 The gates are ICGx1, apart from the eight SRAM gates of each partition, which are ICGx8DC. The
 top has 52 chains on ``scan_in[51:0]`` and ``scan_out[51:0]`` on its south edge. Chains 0 to 3
 are the top's own, and chain c of partition p is chain 4 + 8p + c. The table is from the chain
-descriptions that ``make handoff`` traced from the layouts of run G2.
+descriptions that ``make handoff`` traced from the layouts of run G3.
 
 .. list-table::
    :header-rows: 1
@@ -758,25 +786,26 @@ descriptions that ``make handoff`` traced from the layouts of run G2.
    * - Chains
      - Flops each
      - Inversions, scan-in to scan-out
-   * - 0
-     - 2,015
-     - 2,015
-   * - 1 to 3
-     - 2,016
-     - 2,016
+   * - 0 and 2
+     - 2,018
+     - 2,018
+   * - 1 and 3
+     - 2,019
+     - 2,019
    * - 4 to 51 (partition chains 0 to 7)
-     - 859
-     - 937, 925, 983, 897, 983, 937, 925, 919
+     - 864, 865, 865, 865, 864, 865, 865, 865
+     - 998, 1,035, 1,055, 993, 1,026, 1,005, 1,033, 959
 
-That is 49,295 scan flops. The 316 spare flops (46 in each partition and 40 in the top) are SDFH
-flops as well and stay out of the chains. Each SDFH inverts from SI to QN, and repair has put
-inverter pairs into some scan paths, so a chain with an odd count delivers its data inverted.
-The partition's chains were stitched afresh in release 1.1, so their inversion counts differ
-from those of release 1.0. The scan chain descriptions list each chain's pins, length,
-inversions and registers from scan-in, in the database's names. They are traced by following
-each scan input net through buffers and inverters in ``final.odb``, and every chain of the
-partitions and the top is in the order that the placement stage stitched. ``make scan-shift``
-shifts a pattern through every chain of the final netlists.
+That is 49,582 scan flops, 6,918 in each partition and 8,074 in the top. The 316 spare flops
+(46 in each partition and 40 in the top) are SDFH flops as well and stay out of the chains.
+Each SDFH inverts from SI to QN, and repair has put inverter pairs into some scan paths, so a
+chain with an odd count delivers its data inverted. The partition's chains were stitched afresh
+in release 1.1, so their inversion counts differ from those of release 1.0. The scan chain
+descriptions list each chain's pins, length, inversions and registers from scan-in, in the
+database's names. They are traced by following each scan input net through buffers and
+inverters in ``final.odb``, and every chain of the partitions and the top is in the order that
+the placement stage stitched. ``make scan-shift`` shifts a pattern through every chain of the
+final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -815,39 +844,42 @@ Spare cells
 Both levels carry spare gates for metal-only fixes. Plan, 'Spare cells', gives how many there
 are of each kind and how a fix uses one, and Plan, 'Floorplan', where they stand. The final
 partition holds 46 groups (598 spare gates and flops, with 92 tie cells) and the top 40 (520,
-with 80 tie cells). Every spare of release 1.3 is free (``make spares``, run G2). Spare flops
-sit in no chain, and the scan trace leaves out any scan flop whose output drives nothing.
+with 80 tie cells). Every spare of release 1.4 is free (``make spares`` in run O2 on the
+layouts of run G3). Spare flops sit in no chain, and the scan trace leaves out any scan flop
+whose output drives nothing.
 
 Each group holds two NAND2x1 and two NOR2x1, and one each of AOI21x1, OAI21x1, XOR2x2, AO22x1,
 INVx2, INVx4, BUFx2, BUFx4 and SDFHx1. The top's groups stand in the south strip, which runs at
 y = 0 to 25.65 um. ``build/sic_top/spares/spare_use.csv`` lists each group with its point and
 the cells left in it.
 
-.. list-table:: Spare groups of the top (run G2, x of the group's point in um)
+.. list-table:: Spare groups of the top (run G3, x of the group's point in um)
    :header-rows: 1
 
    * - Place
      - Groups
    * - Descriptor queue
-     - ``descriptor_queue_0`` to ``_3`` at x = 59.3, 76.6, 88.7, 102.0
+     - ``descriptor_queue_0`` to ``_3`` at x = 53.7, 72.2, 87.9, 101.3
    * - Scheduler
-     - ``scheduler_0`` to ``_3`` at x = 116.4, 143.6, 165.6, 233.4
+     - ``scheduler_0`` to ``_3`` at x = 113.2, 144.3, 166.9, 223.1
    * - Register file
-     - ``register_file_0`` to ``_3`` at x = 155.0, 172.1, 188.7, 207.4
+     - ``register_file_0`` to ``_3`` at x = 159.9, 179.0, 189.9, 204.8
    * - Grid, two rows (y = 7.4 and 20.1 um)
      - ``grid_0`` to ``grid_13`` at x = 20.0 to 514.5, every 38.0 um
 
-Between x = 59 and 249 um, where the register file, the scheduler and the descriptor queue
-lie, there are 22 groups (286 spare gates and flops), against 15 in the same span of release
-1.2 before its ECO took 75 cells there. The north margin, with the beam port buffers, has no
-group.
+Between x = 59 and 249 um, where the register file, the scheduler and most of the descriptor
+queue lie, there are 21 groups (273 spare gates and flops), against 22 in release 1.3 (run G2)
+and 15 in release 1.2 before its ECO took 75 cells there. The north margin, with the beam port
+buffers, has no group.
 
-A metal-only change of release 1.3
+A metal-only change of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's ECO stage, at tag ``v1.2`` (``flow/eco_beam_disable.tcl``, ``eco/eco.mk``,
-``signoff/sic_top_eco.toml``), is the pattern for a metal-only change of release 1.3. It left
-the tree with release 1.3, and a change is built on the same steps:
+Release 1.2's ECO stage is in the tree as the pattern for a metal-only change of release 1.4:
+``eco/``, ``flow/eco_beam_disable.tcl``, ``scripts/eco_nets.py``, ``designs/sic_top_eco.json``
+and ``signoff/sic_top_eco.toml``. These files are unchanged since commit 9dea135 (tag
+``v1.2``), where they run, and no make target of release 1.4 reads them. A change is built on
+the same steps:
 
 * The RTL, bench and model changes go in patches under ``eco/``, which make applies to a copy
   of the sources. ``rtl/`` and the flow stay those of this release, so make rebuilds the base
@@ -886,15 +918,15 @@ Limitations and open items
 * Only ``func`` and ``shift`` are constrained. Capture with ``test_mode`` at 1 and ``scan_en``
   at 0 has no SDC of its own, and no ATPG has been run, so no fault coverage is known.
 * Flat timing was not run at TT.
-* Three north port groups use more than their budgets outside the partition (run F8), and flat
+* Four north port groups use more than their budgets outside the partition (run F9), and flat
   timing meets on them.
-* On the residual outputs the views read up to 7.2 ps more hold than flat timing, and on the
-  north and scan outputs up to 30.3 ps less setup, in one instance (``make flat``, run O1).
-* The top's register check left 374 of its 25,620 compare points (the estimator's multiplier
-  products) on 20,000 random cycles rather than a proof (run S17), against 368 in release 1.1.
-  ``make equivalence`` proved the whole final netlist of both levels equal to the RTL (run O1),
-  which covers them.
+* On the north and scan ports the views read up to 9.1 ps less hold than flat timing on the
+  inputs and up to 11.9 ps more hold on the outputs (``make flat``, run F9).
+* The top's register check left 369 of its 25,653 compare points (the estimator's multiplier
+  products) on 20,000 random cycles rather than a proof (run S19), against 374 of 25,620 in
+  release 1.3 (run S17). ``make equivalence`` proved the whole final netlist of both levels
+  equal to the RTL (run O2), which covers them.
 * Three control mutants survive in the partition and none in the top, where one other mutant of
-  30 survives (run S17), and the bench leaves the cases that the README lists untested.
+  30 survives (run S19), and the bench leaves the cases that the README lists untested.
 * Only four lanes per beam are built, and synthesis gives more cells than planned, within the
   locked ceilings.
