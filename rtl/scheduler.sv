@@ -109,8 +109,12 @@ module scheduler #(
   logic        act_timeout;
   logic        act_start;
   logic        act_marked;
-  logic        head_marked_q;            // the head's estimate stream was taken by the cancel pass before it
+  logic        head_marked_q;            // the head's estimate stream was taken by the stream before it
   logic        head_well_formed;
+  logic        count_pending_q;          // a count after a missing rep_last waits for the next head
+  logic [9:0]  pending_count_q;
+  logic        set_pending;
+  logic [9:0]  set_pending_count;
 
   logic [5:0]  current_mask_q;
   logic [7:0]  current_tag_q;
@@ -141,6 +145,12 @@ module scheduler #(
   logic        rep_opening;
   logic        rep_closing;
   logic        drain_two_q;              // both streams of a dropped packet still to come
+  logic [9:0]  drain_length_q;           // beats in each stream of the dropped packet
+  logic [10:0] drain_count_q;            // beats taken in the current stream of the drop
+  logic [11:0] drain_position;
+  logic        drain_beat;
+  logic        drain_lost_estimate;
+  logic        drain_extra_end;
 
   logic [5:0]  cmd_valid_q;
   logic        cmd_pass_q;
@@ -273,15 +283,16 @@ module scheduler #(
     end
   end
 
-  // A marked head is dropped before any other decision. The decisions
-  // registered in the cycle that set the mark are masked here, because they
-  // were settled without it.
+  // A marked head is dropped before any other decision. A well-formed head
+  // waits while a count is pending, and the decisions registered in the
+  // cycle that set the mark are masked, because they were settled without it.
+  // A malformed head takes no stream, so it is dropped past a pending count.
   assign idle = state_q == IDLE;
   assign act_marked = idle & enable & head_marked_q;
   assign act_bad = idle & ~head_marked_q & bad_q;
-  assign act_stale = idle & ~head_marked_q & stale_q;
-  assign act_timeout = idle & ~head_marked_q & timeout_q;
-  assign act_start = idle & ~head_marked_q & start_ready_q;
+  assign act_stale = idle & ~head_marked_q & ~count_pending_q & stale_q;
+  assign act_timeout = idle & ~head_marked_q & ~count_pending_q & timeout_q;
+  assign act_start = idle & ~head_marked_q & ~count_pending_q & start_ready_q;
 
   assign pop = act_bad | act_stale | act_timeout | act_start | act_marked;
 
@@ -392,9 +403,12 @@ module scheduler #(
   // MISSING REP_LAST
   // Beats are taken on to the next rep_last and counted. A count equal to
   // the length of the stream that was due next means a lost flag, any other
-  // count extra beats. Every stream is counted, also the cancel stream of a
-  // packet already in error, so that one lost flag never puts later packets
-  // out of step.
+  // count extra beats. Every stream is counted, those of a dropped or marked
+  // packet and the cancel stream of a packet already in error too, so that
+  // one lost flag never puts later packets out of step. After an estimate
+  // stream the packet's own cancel stream was due. After a cancel stream the
+  // count waits for the next well-formed head, because a malformed one takes
+  // no stream, and marks that head if its estimate stream was taken.
   assign flag_missing = state_q == STREAM && beat_valid && remaining_one_q && !beat_last;
   assign extra_end = state_q == STREAM && beat_valid && beat_last && remaining_zero_q;
   assign head_well_formed = candidate_valid_q && derived_valid_q && !descriptor_bad_q;
@@ -407,12 +421,62 @@ module scheduler #(
     end
   end
 
+  // Dropped packets are counted at the port, where their streams are closed.
+  assign drain_beat = state_q == DRAIN && rep_valid && rep_ready;
+  assign drain_position = {1'b0, drain_count_q} + 12'd1;
+  assign drain_lost_estimate = drain_two_q && drain_position == {1'b0, drain_length_q, 1'b0};
+  assign drain_extra_end = drain_beat && rep_last && !drain_two_q && drain_position > {2'b0, drain_length_q};
+
+  always_ff @(posedge clk) begin
+    if (act_stale || act_timeout || act_marked) begin
+      drain_length_q <= candidate_length_q[11:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act_stale || act_timeout || act_marked) begin
+      drain_count_q <= '0;
+    end else if (drain_beat && rep_last && drain_two_q) begin
+      drain_count_q <= '0;
+    end else if (drain_beat && drain_count_q != '1) begin
+      drain_count_q <= drain_count_q + 11'd1;
+    end
+  end
+
+  assign set_pending = (extra_end && cmd_pass_q) || drain_extra_end;
+
+  always_comb begin
+    if (extra_end) begin
+      set_pending_count = extra_count_q;
+    end else if (drain_position - {2'b0, drain_length_q} > 12'd1023) begin
+      set_pending_count = '1;
+    end else begin
+      set_pending_count = 10'(drain_position - {2'b0, drain_length_q});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_pending) begin
+      pending_count_q <= set_pending_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_pending_q <= 1'b0;
+    end else if (set_pending) begin
+      count_pending_q <= 1'b1;
+    end else if (head_well_formed) begin
+      count_pending_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_marked_q <= 1'b0;
     end else if (act_marked) begin
       head_marked_q <= 1'b0;
-    end else if (extra_end && cmd_pass_q && head_well_formed && extra_count_q == candidate_length_q[11:2]) begin
+    end else if (count_pending_q && head_well_formed && pending_count_q == candidate_length_q[11:2]) begin
       head_marked_q <= 1'b1;
     end
   end
@@ -550,12 +614,13 @@ module scheduler #(
 
   // REPLICA READY
   // A stream is taken up to and including its rep_last beat. A dropped
-  // packet keeps the ready up across the boundary of its two streams, and a
+  // packet keeps the ready up across the boundary of its two streams, unless
+  // its estimate stream lost its flag and took the cancel stream, and a
   // marked head takes its cancel stream alone. After a lost flag in the
-  // estimate stream the packet's cancel stream is already taken, so its
-  // cancel pass is made of zero beats alone.
+  // estimate stream of a packet that started, its cancel stream is already
+  // taken, so its cancel pass is made of zero beats alone.
   assign rep_opening = (state_q == OPEN && quiet_ok && !merged_q) || act_stale || act_timeout || act_marked;
-  assign rep_closing = rep_valid && rep_ready && rep_last && !(state_q == DRAIN && drain_two_q);
+  assign rep_closing = rep_valid && rep_ready && rep_last && !(state_q == DRAIN && drain_two_q && !drain_lost_estimate);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -686,5 +751,8 @@ module scheduler #(
 
   // A marked head stays at the head and never starts.
   assert property (@(posedge clk) disable iff (!rst_n) head_marked_q |-> candidate_valid_q && !issue_estimate);
+
+  // No packet leaves the queue with streams while a count waits for it.
+  assert property (@(posedge clk) disable iff (!rst_n) count_pending_q |-> !act_start && !act_stale && !act_timeout);
 
 endmodule
