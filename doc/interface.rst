@@ -190,39 +190,46 @@ LAST_TAG gives outcome 3.
 
 * A `rep_last` on a beat before the stream's L/4-th ends the stream early.
 * Without `rep_last` on the L/4-th beat, the scheduler accepts and discards beats up to and
-  including the next `rep_last`, and counts them. The count tells a lost flag from extra
-  beats. In an estimate stream, a count of exactly L/4 means a lost flag, and the discarded
-  beats were the packet's own cancel stream. In a cancel stream, a count of exactly L'/4
-  means a lost flag, where L' is the length of the well-formed descriptor at the head of the
-  queue when that `rep_last` is accepted, and the discarded beats were that next packet's
-  estimate stream. Any other count, or no well-formed descriptor at the head, means extra
-  beats.
+  including the next `rep_last`, and counts them. A count equal to the length of the stream
+  that was due next means a lost flag, and the discarded beats were that stream. Any other
+  count means extra beats.
+
+After an estimate stream, the stream due next is the same packet's cancel stream, of L/4
+beats. After a cancel stream, it is the estimate stream of the next well-formed descriptor, of
+L'/4 beats. A malformed descriptor takes no stream and is passed over, so the count is kept
+until a well-formed descriptor reaches the head of the queue and is compared with it then.
+Every stream that the scheduler takes is counted: the two of a packet that starts, the two of
+a packet dropped as stale or timed out, and the one of a packet dropped for a lost flag.
 
 What each error costs:
 
-* An error in the estimate stream drops the packet in every beam, and the packet loads
-  neither FINE_STEP nor BEAM_PARAM. Its cancel pass still runs, with amplitude 0, which writes
-  every word back unchanged and releases the eviction hold. After an early `rep_last` or
-  extra beats, the cancel pass runs on the next stream, which is discarded up to its
-  `rep_last` as the packet's cancel stream. After a lost flag it runs on zero beats that
-  follow the discarded ones (a further L/4 cycles at four lanes), and the masked beams stay
-  held until it ends.
-* An error in the cancel stream is found only at its end. A short stream is filled with zero
-  beats, so every sample of the beats received is cancelled in every masked beam, also in a
-  word that the last beat received shares with the first missing one, and the rest of the
-  packet is written back unchanged. Extra beats cost nothing more.
-* A lost flag in a cancel stream also costs the next packet, whose estimate stream was
-  discarded. When it reaches the head of the queue, it is dropped without a window check as
-  soon as no packet is in progress and CTRL.enable is 1, counted in CNT_REP_ERR with outcome 3
-  and its own tag, and only its cancel stream is accepted and discarded.
+* An error in the estimate stream of a packet that starts drops the packet in every beam, and
+  the packet loads neither FINE_STEP nor BEAM_PARAM. Its cancel pass still runs, with
+  amplitude 0, which writes every word back unchanged and releases the eviction hold. After an
+  early `rep_last` or extra beats, the cancel pass runs on the next stream, which is discarded
+  up to its `rep_last` as the packet's cancel stream. After a lost flag it runs on zero beats
+  that follow the discarded ones (a further L/4 cycles at four lanes), and the masked beams
+  stay held until it ends.
+* An error in the cancel stream of a packet that starts is found only at its end. A short
+  stream is filled with zero beats, so every sample of the beats received is cancelled in
+  every masked beam, also in a word that the last beat received shares with the first missing
+  one, and the rest of the packet is written back unchanged. Extra beats cost nothing more.
+* A packet dropped as stale or timed out has both of its streams accepted and discarded, and
+  a wrong length in them adds no count of its own. The packet is counted in CNT_STALE or
+  CNT_TIMEOUT alone, and LAST_TAG gives outcome 1 or 2 for it. A lost flag in its estimate
+  stream ends the drop with the beats of its cancel stream. After an early `rep_last` or extra
+  beats in its estimate stream, the next stream is discarded as its cancel stream.
+* A lost flag in a cancel stream, of any packet, also costs the next packet that takes
+  streams, whose estimate stream was discarded. When its descriptor reaches the head of the
+  queue, it is dropped without a window check as soon as no packet is in progress and
+  CTRL.enable is 1, counted in CNT_REP_ERR with outcome 3 and its own tag, and only its cancel
+  stream is accepted and discarded. A malformed descriptor ahead of it is dropped first, as
+  usual.
 
-One lost flag thus costs at most the packet whose stream lost it and the next one, and later
-packets take their own streams. Extra beats whose count happens to be the one of a lost flag
-are taken for a lost flag, and the streams then stay out of step with the packets until a core
-reset.
-
-A packet that is dropped for any other reason after it was accepted from the queue has both of
-its streams accepted and discarded, so the next packet gets its own.
+One lost flag thus costs at most the packet whose stream lost it and the next packet that
+takes streams, and later packets take their own streams. Extra beats whose count happens to be
+the one of a lost flag are taken for a lost flag, and the streams then stay out of step with
+the packets until a core reset.
 
 Beats that a remodulator sends after a core reset, against the reset rule (see Clocks and
 resets), wait on the port until the first packet starts, which takes them as its estimate

@@ -337,12 +337,16 @@ masked beams, but it cannot corrupt a packet or a newer sample.
 A descriptor with an empty mask or a length out of range is dropped at the head of the queue,
 counted in CNT_DESC_ERR, and takes no replica stream. The scheduler raises ``rep_ready`` only
 for a stream that it expects, and ``rep_last`` ends each stream. A stream of the wrong length
-is counted in CNT_REP_ERR. After a missing ``rep_last`` the scheduler discards beats up to the
-next one and counts them, which tells a lost flag from extra beats: a lost flag in a cancel
-stream has taken the next packet's estimate stream, so that packet is dropped too and only its
-cancel stream is discarded. One lost flag thus costs at most two packets (Interface, 'Replica').
-A packet dropped after it left the queue has both of its streams accepted and discarded, and
-the next packet thus gets its own.
+is counted in CNT_REP_ERR. After a missing ``rep_last`` in any stream that the scheduler takes,
+a dropped packet's included, it discards beats up to the next one and counts them. The count is
+compared with the stream that was due next, which is the packet's own cancel stream after an
+estimate stream, or the estimate stream of the next well-formed descriptor after a cancel
+stream. The scheduler keeps the count until such a descriptor reaches the head, because a
+malformed one takes no stream. A lost flag in a cancel stream has taken the next packet's
+estimate stream, so that packet is dropped too and only its cancel stream is discarded. One
+lost flag thus costs at most two packets (Interface, 'Replica'). A packet dropped as stale or
+timed out has both of its streams accepted and discarded, is counted for its drop alone, and
+leaves the next packet its own streams.
 
 Beam disable (release 1.2)
 --------------------------
@@ -574,8 +578,8 @@ register file is in reset. The sequence is as follows.
 * The detector and the remodulator discard all outstanding descriptors and replica streams
   while ``rst_n`` is low. A stream left over from before the reset is taken by the first
   packet, and the streams then stay out of step with the packets until the next core reset.
-  Within one reset period, the count of beats after a missing ``rep_last`` keeps the packets
-  and their streams in step.
+  Within one reset period, the count of beats after a missing ``rep_last``, taken in every
+  stream that the scheduler accepts, keeps the packets and their streams in step.
 
 SRAM contents survive a core reset, but the window counts restart from zero. An AXI reset alone
 clears only the slave, and traffic on the other ports goes on.
