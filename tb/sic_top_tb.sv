@@ -326,6 +326,19 @@ module sic_top_tb;
     end
   endtask
 
+  // Waits until every beam has sent count samples, at most as long as that
+  // takes at one sample every 4 cycles and 2,000 cycles more.
+  task automatic wait_all_sent(input int count);
+    int limit;
+    int waited;
+    limit = 4 * (count - least_sent()) + 2000;
+    waited = 0;
+    while (least_sent() < count && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
   task automatic wait_streams(input int id, input int limit);
     int waited;
     waited = 0;
@@ -545,7 +558,7 @@ module sic_top_tb;
       cancel_faults = 0;
       for (int id = 0; id < packet_count; id++) begin
         if ((pkt_fault[id] == FAULT_CANCEL_SHORT || pkt_fault[id] == FAULT_CANCEL_LONG || pkt_fault[id] == FAULT_CANCEL_LOST)
-            && pkt_descriptor_cycle[id] >= 0) begin
+            && pkt_outcome[id] == OUTCOME_REPLICA && pkt_descriptor_cycle[id] >= 0) begin
           cancel_faults++;
         end
       end
@@ -1352,11 +1365,23 @@ module sic_top_tb;
 
     // A failed case leaves the streams out of step with the packets, and the
     // end checks would only wait for the watchdog. The next case then starts
-    // from a core reset, given with the beams quiet so that no residual in
-    // flight is taken for one of the new epoch.
+    // from a core reset.
     if (error_count == errors) begin
       check_end(1);
     end
+    restart_core(40000);
+    errors = error_count;
+    check_long_estimate();
+    if (error_count == errors) begin
+      check_end(1);
+    end
+    check_lost_flag_cases();
+    verdict();
+  endtask
+
+  // A core reset given with the beams quiet, so that no residual in flight is
+  // taken for one of the new epoch.
+  task automatic restart_core(input int budget);
     for (int beam = 0; beam < BEAMS; beam++) begin
       beam_enable[beam] = 0;
       residual_hold[beam] = 1;
@@ -1364,16 +1389,10 @@ module sic_top_tb;
     wait_cycles(4);
     pulse_resets(1, 1, RESET_CYCLES);
     start_run();
-    if (watchdog_cycles < cycle + 40000) begin
-      watchdog_cycles = cycle + 40000;
+    if (watchdog_cycles < cycle + budget) begin
+      watchdog_cycles = cycle + budget;
     end
     reg_write(REG_CTRL, 32'h1);
-    errors = error_count;
-    check_long_estimate();
-    if (error_count == errors) begin
-      check_end(1);
-    end
-    verdict();
   endtask
 
   // LOST FLAG IN A CANCEL STREAM
@@ -1400,8 +1419,6 @@ module sic_top_tb;
   task automatic check_lost_cancel_flag(input int ids[3]);
     int outcome;
     int evicted;
-    int limit;
-    int waited;
     logic [31:0] data;
     replica_pause_percent = 0;
     wait_sent(pkt_offset[ids[2]] + pkt_length[ids[2]] + 8 > WINDOW_SAMPLES + 8 ?
@@ -1431,12 +1448,7 @@ module sic_top_tb;
 
     // no beam held at the eviction of the first word of 62
     evicted = 4 * (pkt_offset[ids[2]] / 4 + WINDOW_WORDS) + 64;
-    limit = 4 * (evicted - least_sent()) + 2000;
-    waited = 0;
-    while (least_sent() < evicted && waited < limit) begin
-      wait_cycles(1);
-      waited++;
-    end
+    wait_all_sent(evicted);
     if (least_sent() < evicted) begin
       fail($sformatf("lost rep_last in the cancel stream of tag 60: a beam held at %0d samples, short of %0d past the first word of tag 62",
                      least_sent(), evicted));
@@ -1513,6 +1525,259 @@ module sic_top_tb;
     for (int k = 0; k < 9; k++) begin
       pkt_release_hold[ids[k]] = 0;
       wait_tag(ids[k], pkt_outcome[ids[k]], 10000);
+    end
+  endtask
+
+  // LOST FLAG NEXT TO A DROPPED OR MALFORMED DESCRIPTOR
+  // In the first four cases the head packet is dropped as stale or timed out,
+  // and one of its own streams misses rep_last. In the last two a started
+  // packet misses rep_last on its cancel stream while a malformed descriptor
+  // waits at the head. The last packet of a case to start is placed oldest in
+  // the window, so that its first word is evicted before any residual of the
+  // case is judged. A case goes out once its windows have filled, and the next
+  // one once every residual of this one has been checked. A failed case is
+  // followed by a core reset, and the cases left are planned again.
+  localparam int LOST_FLAG_CASES = 6;
+  localparam int LOST_FLAG_FIRST_RELEASE = 1100;  // words, so that the stale head fits behind the beams
+  localparam int LOST_FLAG_OLDEST_AGE = 900;      // words, which keeps the last packet clear of its stale limit at two lanes
+
+  int lost_flag_ids[LOST_FLAG_CASES][5];
+  int lost_flag_count[LOST_FLAG_CASES];
+  int lost_flag_release[LOST_FLAG_CASES];  // words that every beam has sent when the descriptors go out
+  int lost_flag_done_at[LOST_FLAG_CASES];  // samples by which every residual of the case has been checked
+
+  function automatic string lost_flag_label(input int number);
+    int tag;
+    tag = 70 + 10 * number;
+    case (number)
+      0: return $sformatf("stale tag %0d, lost rep_last in its cancel stream", tag);
+      1: return $sformatf("stale tag %0d, lost rep_last in its estimate stream", tag);
+      2: return $sformatf("timed-out tag %0d, lost rep_last in its cancel stream", tag);
+      3: return $sformatf("timed-out tag %0d, lost rep_last in its estimate stream", tag);
+      4: return $sformatf("lost rep_last in the cancel stream of tag %0d, tag %0d with an empty mask at the head", tag,
+                          tag + 1);
+      default: return $sformatf("lost rep_last in the cancel stream of tag %0d, tag %0d with a length of 60 at the head",
+                                tag, tag + 1);
+    endcase
+  endfunction
+
+  // Plans and queues the packets of a case that goes out at the word count
+  // release_words, and returns the word count at which the next case can go out.
+  function automatic int plan_lost_flag_case(input int number, input int release_words);
+    bit dropped_head;
+    int count;
+    int lengths[5];
+    int masks[5];
+    int offsets[5];
+    int sample;
+    int id;
+    dropped_head = number < 4;
+    if (dropped_head) begin
+      count = 4;
+      lengths = '{192, 280, 208, 272, 0};
+      masks = '{6'h04, 6'h3F, 6'h2D, 6'h1B, 0};
+    end else begin
+      count = 5;
+      lengths = '{216, number == 4 ? 64 : 60, 160, 232, 256};
+      masks = '{6'h3F, number == 4 ? 0 : 6'h3F, 6'h36, 6'h3F, 6'h1D};
+    end
+
+    // packets that take streams, from the last to start back to the first
+    sample = 4 * (release_words - LOST_FLAG_OLDEST_AGE);
+    for (int k = count - 1; k >= 0; k--) begin
+      if (dropped_head ? k == 0 : k == 1) begin
+        continue;
+      end
+      offsets[k] = sample + (k + number) % 4;
+      sample = 4 * ((offsets[k] + lengths[k] + 3) / 4 + 2);
+    end
+    lost_flag_release[number] = release_words;
+    lost_flag_done_at[number] = 4 * (sample / 4 - 2 + WINDOW_WORDS) + 8;
+
+    // The stale head is 60 words past its limit, and the timed-out one a
+    // whole window ahead of the beams. Neither carries a signal.
+    if (number < 2) begin
+      offsets[0] = 4 * (release_words - stale_limit(lengths[0]) - 60);
+    end else if (dropped_head) begin
+      offsets[0] = 4 * (release_words + WINDOW_WORDS);
+    end else begin
+      offsets[1] = offsets[0];
+    end
+
+    for (int k = 0; k < count; k++) begin
+      id = plan(masks[k], offsets[k], lengths[k], (dropped_head ? k == 0 : k == 1) ? 6'h00 : 6'h3F, 3.0, 30.0, 0.05);
+      pkt_tag[id] = 70 + 10 * number + k;
+      pkt_release_samples[id] = 4 * release_words;
+      pkt_release_mask[id] = 6'h3F;
+      lost_flag_ids[number][k] = id;
+    end
+    lost_flag_count[number] = count;
+
+    // outcomes before placement, which records what must be cancelled
+    id = lost_flag_ids[number][0];
+    if (dropped_head) begin
+      pkt_outcome[id] = number < 2 ? OUTCOME_STALE : OUTCOME_TIMEOUT;
+      pkt_fault[id] = number % 2 == 0 ? FAULT_CANCEL_LOST : FAULT_MISSING_LAST;
+      if (number % 2 == 0) begin
+        pkt_outcome[lost_flag_ids[number][1]] = OUTCOME_REPLICA;
+      end
+    end else begin
+      pkt_fault[id] = FAULT_CANCEL_LOST;
+      pkt_outcome[id] = OUTCOME_REPLICA;
+      pkt_cancel_samples[id] = lengths[0];
+      pkt_outcome[lost_flag_ids[number][1]] = OUTCOME_DESCRIPTOR;
+      pkt_outcome[lost_flag_ids[number][2]] = OUTCOME_REPLICA;
+    end
+    for (int k = 0; k < count; k++) begin
+      launch(lost_flag_ids[number][k]);
+    end
+    return lost_flag_done_at[number] / 4 + 8;
+  endfunction
+
+  task automatic check_lost_flag_cases();
+    int first;
+    int release_words;
+    int errors;
+    first = 0;
+    errors = error_count;
+    while (first < LOST_FLAG_CASES) begin
+      restart_core(16 * LOST_FLAG_FIRST_RELEASE + 40000);
+      reg_write(REG_WAIT_LIMIT, 400);
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        beam_gap[beam] = 4;
+      end
+      release_words = LOST_FLAG_FIRST_RELEASE;
+      for (int number = first; number < LOST_FLAG_CASES; number++) begin
+        release_words = plan_lost_flag_case(number, release_words);
+      end
+      errors = error_count;
+      for (int number = first; number < LOST_FLAG_CASES && error_count == errors; number++) begin
+        check_lost_flag_case(number);
+        first = number + 1;
+      end
+    end
+    if (error_count == errors) begin
+      check_end(1);
+    end
+  endtask
+
+  task automatic check_lost_flag_case(input int number);
+    string label;
+    int count;
+    int id;
+    int last;
+    int oldest;
+    int outcome;
+    int waited;
+    int target;
+    int limit;
+    int errors;
+    bit ready_seen;
+    logic [31:0] data;
+    label = lost_flag_label(number);
+    count = lost_flag_count[number];
+    last = lost_flag_ids[number][count - 1];
+    oldest = last;
+    errors = error_count;
+    limit = 16 * (lost_flag_release[number] - least_sent() / 4) + 2000;
+    if (watchdog_cycles < cycle + limit + 40000) begin
+      watchdog_cycles = cycle + limit + 40000;
+    end
+    wait_accepted(lost_flag_ids[number][0], limit);
+    note($sformatf("%s: descriptors out with the beams at %0d to %0d samples", label, least_sent(), most_sent()));
+
+    // Every beam stops 16 words past the eviction of the oldest packet's first
+    // word, so that a beam left running beside a held one sends no residual
+    // of a younger packet before the hold is judged.
+    target = 4 * (pkt_offset[oldest] / 4 + WINDOW_WORDS + 16);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_stop_at[beam] = target;
+    end
+
+    // LAST_TAG up to the first outcome that differs. The replica error of a
+    // started head shows in the counters only, because the drop after it
+    // overwrites LAST_TAG within a few cycles.
+    for (int k = 0; k < count; k++) begin
+      id = lost_flag_ids[number][k];
+      if (pkt_outcome[id] == OUTCOME_DESCRIPTOR || (number >= 4 && k == 0)) begin
+        continue;
+      end
+      read_outcome(id, 4000, outcome);
+      if (outcome != pkt_outcome[id]) begin
+        fail($sformatf("%s: tag %0d gave LAST_TAG outcome %0d, expected %0d", label, pkt_tag[id], outcome,
+                       pkt_outcome[id]));
+        break;
+      end
+    end
+
+    // every stream taken, and none expected after them
+    waited = 0;
+    while (!pkt_streams_done[last] && waited < 6000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(40);
+    ready_seen = 0;
+    repeat (100) begin
+      @(posedge clk);
+      ready_seen |= rep_ready === 1'b1;
+    end
+    reg_read(REG_STATUS, data);
+    if (!pkt_streams_done[last]) begin
+      fail($sformatf("%s: the streams of tag %0d not taken within 6000 cycles, STATUS %h", label, pkt_tag[last], data));
+    end else if (ready_seen) begin
+      fail($sformatf("%s: rep_ready high after the streams of tag %0d, STATUS %h", label, pkt_tag[last], data));
+    end else if (data[8] || data[4:0] != 0) begin
+      fail($sformatf("%s: STATUS %h shows a packet queued or in progress after the streams of tag %0d", label, data,
+                     pkt_tag[last]));
+    end
+    expect_counters(label);
+
+    // no beam held at the eviction of the oldest packet's first word
+    wait_all_sent(target);
+    if (least_sent() < target) begin
+      fail($sformatf("%s: a beam held at %0d samples, short of %0d past the first word of tag %0d", label, least_sent(),
+                     target, pkt_tag[oldest]));
+    end
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_stop_at[beam] = NEVER;
+    end
+
+    // After a failure the residuals would only repeat it, and the case is
+    // left to the core reset.
+    if (error_count != errors) begin
+      return;
+    end
+    target = lost_flag_done_at[number];
+    wait_all_sent(target);
+    if (least_sent() < target) begin
+      fail($sformatf("%s: a beam stopped at %0d samples, short of %0d", label, least_sent(), target));
+    end
+    for (int k = 0; k < count; k++) begin
+      id = lost_flag_ids[number][k];
+      if (cancel_extent(id) > 0 && pkt_beams_checked[id] != $countones(packet_beams(id) & pkt_inject_mask[id])) begin
+        fail($sformatf("%s: tag %0d checked in %0d of its beams", label, pkt_tag[id], pkt_beams_checked[id]));
+      end
+    end
+  endtask
+
+  // Every counter against the outcomes of the accepted descriptors, in one message.
+  task automatic expect_counters(input string label);
+    logic [11:0] addresses[5] = '{REG_CNT_DONE, REG_CNT_STALE, REG_CNT_TIMEOUT, REG_CNT_DESC_ERR, REG_CNT_REP_ERR};
+    string names[5] = '{"CNT_DONE", "CNT_STALE", "CNT_TIMEOUT", "CNT_DESC_ERR", "CNT_REP_ERR"};
+    int outcomes[5] = '{OUTCOME_DONE, OUTCOME_STALE, OUTCOME_TIMEOUT, OUTCOME_DESCRIPTOR, OUTCOME_REPLICA};
+    string differences;
+    logic [31:0] data;
+    differences = "";
+    for (int k = 0; k < 5; k++) begin
+      reg_read(addresses[k], data);
+      if (data != expected_count(outcomes[k])) begin
+        differences = {differences, differences == "" ? "" : ", ",
+                       $sformatf("%s %0d (expected %0d)", names[k], data, expected_count(outcomes[k]))};
+      end
+    end
+    if (differences != "") begin
+      fail($sformatf("%s: %s", label, differences));
     end
   endtask
 
