@@ -1408,18 +1408,25 @@ module sic_top_tb;
       ids[k] = plan(masks[k], base + 250 * k + k, 192, 6'h3F, 3.0, 30.0, 0.05);
       pkt_tag[ids[k]] = 60 + k;
       pkt_release_hold[ids[k]] = 1;
-      u_beams.place_packet(ids[k]);
     end
     pkt_fault[ids[0]] = FAULT_CANCEL_LOST;
     pkt_outcome[ids[0]] = OUTCOME_REPLICA;
     pkt_cancel_samples[ids[0]] = pkt_length[ids[0]];
     pkt_outcome[ids[1]] = OUTCOME_REPLICA;
+
+    // The outcomes are set first, because the placement records which samples
+    // must be cancelled and which must come out unchanged.
+    for (int k = 0; k < 3; k++) begin
+      u_beams.place_packet(ids[k]);
+    end
   endtask
 
   task automatic check_lost_cancel_flag(input int ids[3]);
     int outcome;
     int evicted;
+    int errors;
     logic [31:0] data;
+    errors = error_count;
     replica_pause_percent = 0;
     wait_sent(pkt_offset[ids[2]] + pkt_length[ids[2]] + 8 > WINDOW_SAMPLES + 8 ?
               pkt_offset[ids[2]] + pkt_length[ids[2]] + 8 : WINDOW_SAMPLES + 8);
@@ -1446,7 +1453,11 @@ module sic_top_tb;
                      data));
     end
 
-    // no beam held at the eviction of the first word of 62
+    // No beam held at the eviction of the first word of 62. The residuals of
+    // 61 leave first, and after a failure they would only repeat it.
+    if (error_count != errors) begin
+      return;
+    end
     evicted = 4 * (pkt_offset[ids[2]] / 4 + WINDOW_WORDS) + 64;
     wait_all_sent(evicted);
     if (least_sent() < evicted) begin
