@@ -8,7 +8,7 @@ BENCH_FAULT_DIR    := $(BUILD)/bench_faults
 BENCH_FAULT_COPIED := rtl tb model tests designs
 BENCH_FAULTS       := settling_zero hold_always write_on_read decode_low_bits empty_check_cleared param_for_disabled \
                       packet_mask_live hold_after_zero_write hold_short term_clipped stale_floor \
-                      estimate_count_ignored cancel_count_ignored
+                      estimate_count_ignored cancel_count_ignored drain_count_ignored cancel_count_at_head
 BENCH_DISABLE_RUN  := +test=registers +seed=7 +also=beam_disable
 
 BENCH_FAULT_RUN_settling_zero          := $(BENCH_DISABLE_RUN)
@@ -37,6 +37,10 @@ BENCH_FAULT_RUN_estimate_count_ignored := +test=replica_errors +seed=6
 BENCH_FAULT_SAYS_estimate_count_ignored := 5 extra beats in the estimate stream of tag 33: the streams of tag 40 not taken
 BENCH_FAULT_RUN_cancel_count_ignored   := +test=replica_errors +seed=6
 BENCH_FAULT_SAYS_cancel_count_ignored  := lost rep_last in the cancel stream of tag 60: tag 61 gave LAST_TAG outcome 0, expected 3
+BENCH_FAULT_RUN_drain_count_ignored    := +test=replica_errors +seed=6
+BENCH_FAULT_SAYS_drain_count_ignored   := stale tag 70, lost rep_last in its cancel stream: tag 72 gave LAST_TAG outcome 3, expected 0
+BENCH_FAULT_RUN_cancel_count_at_head   := +test=replica_errors +seed=6
+BENCH_FAULT_SAYS_cancel_count_at_head  := tag 111 with an empty mask at the head: tag 113 gave LAST_TAG outcome 3, expected 0
 
 .PHONY: bench-faults bench-cases bench-cases-fault
 bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
