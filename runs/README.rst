@@ -758,6 +758,46 @@ against each other without changing them.
      - 
      - worst four endpoints are scan inputs behind three hold buffers; 1,917 hold buffers in 846 chains (SRAM inputs 1,047, input ports 676, scan 194)
      - `s19_o2_release_1_4.rst`
+   * - B12
+     - top bench
+     - the cases of a lost flag next to a dropped or malformed head, built without optimisation at 4, 3 and 2 lanes on the RTL of release 1.4 and on the mended RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - each of the six cases fails on the release 1.4 RTL and passes on the mended RTL; the two planted faults are caught
+     - `g4_b12_f10_release_1_5.rst`
+   * - G4
+     - sic_top
+     - release 1.5: the top from synthesis of the mended scheduler, eight threads; the partition's synthesis gave the netlist of G3, whose layout stands
+     - +7.3 / +24.5
+     - 0 / 0
+     - +8.1 / +10.0
+     - none
+     - 0 router
+     - top 6,742.6 um2 (flow's count), placed -8.3 ps with ideal clocks (listed); hold buffers 1,917 / 1,378
+     - `g4_b12_f10_release_1_5.rst`
+   * - F10
+     - flat
+     - both modes at SS and FF on the layouts of G4
+     - +9.6
+     - 
+     - +3.9
+     - 
+     - 
+     - three north groups over budget (listed), beam outputs within; shift hold +2.9 ps at SS on ``rep_last``
+     - `g4_b12_f10_release_1_5.rst`
+   * - A4
+     - both
+     - release 1.4 built again from commit 0cc41a6 in a scratch checkout at six threads, with its flat run, read against G4
+     - +7.3 / +25.8
+     - 
+     - +8.1 / +10.1
+     - none
+     - 0 router
+     - figures of G3 and F9 exactly; on ``rep_last`` G4 has two rebuffers where G3 had a rebuffer and a hold buffer of 82 ps
+     - `g4_b12_f10_release_1_5.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,
