@@ -135,11 +135,15 @@ column names the runs of the top testbench or of the flow that cover each case.
      - serious
      - The detector and the remodulator discard outstanding packets while ``rst_n`` is low.
        ``rep_last`` ends each stream, and a length mismatch drops the packet (CNT_REP_ERR).
-       The beats discarded after a missing ``rep_last`` are counted to tell a lost flag from
-       extra beats, so one lost flag costs at most two packets. Streams left over from before
-       a reset stay out of step until the next core reset, which the reset rule forbids.
+       The beats discarded after a missing ``rep_last`` are counted in every stream that the
+       scheduler takes, a dropped packet's included, and compared with the stream due next,
+       which after a cancel stream is the estimate stream of the next well-formed descriptor.
+       One lost flag thus costs at most two packets. Streams left over from before a reset
+       stay out of step until the next core reset, which the reset rule forbids.
      - Bench runs core_reset and replica_errors, with a lost flag and extra beats in each
-       stream. Passes (runs B11, S19).
+       stream of a packet that starts, a lost flag in each stream of a stale and of a
+       timed-out packet, and a lost flag in a cancel stream behind a malformed descriptor.
+       Passes (runs B12, S20).
    * - 16
      - A short core reset could pass the AXI slave unseen and hang it, or let it accept an
        access during the reset.

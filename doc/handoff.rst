@@ -8,6 +8,24 @@ edge. The chip takes ``sic_top`` whole: its GDS holds the six partitions, and it
 instantiates them as ``sic_beam`` blocks. Ports, registers and resets are specified in
 Interface, and sizes, clocking and budgets in Plan.
 
+Release 1.5
+-----------
+
+Release 1.5 is an all-layer release of the top. It mends the scheduler's count of the beats
+after a missing ``rep_last`` (Interface, 'Replica'), and the top was synthesized and laid out
+again from the mended RTL (run G4). The partition is that of release 1.4, and the chip takes
+both levels from ``build/handoff/sic_beam/`` and ``build/handoff/sic_top/``, which sign-off run
+S20 passed at both levels.
+
+* The partition's LEF, GDS, timing views, latency and scan chains are those of release 1.4.
+* The partitions get no clock delay buffer in the top, as in release 1.3 (Clocks).
+* The top's cells and scan chains differ from release 1.4's, and every spare cell is free
+  (Spare cells).
+* The SDC files of both modes are those of releases 1.1 to 1.4.
+* Three north port groups use more than their budgets, where release 1.4 had four, and the
+  beam outputs are back within theirs (Timing at the boundary). Flat timing meets on all of
+  them.
+
 Release 1.4
 -----------
 
@@ -254,8 +272,9 @@ the top's stages for each partition stand right under its pins. Each partition's
 stage (``g_partition[p].u_stage``) is held to a band 8.64 um high under partition p. On the
 release 1.0 layouts every stage register lay within 66 um of its pin (run K1), on those of
 release 1.1 within 67.4 um and on those of release 1.3 within 66.7 um (``make risks`` on the
-layouts of runs G1 and G2). On the layouts of release 1.4 the farthest lies 61.6 um from its pin
-(``rep_data[31]`` of ``u_beam_5``, ``make risks`` in run O2 on the layouts of run G3).
+layouts of runs G1 and G2). On the layouts of release 1.4 the farthest lay 61.6 um from its pin
+(``rep_data[31]`` of ``u_beam_5``, run O2 on run G3), and on those of release 1.5 63.8 um
+(``rep_data[20]`` of ``u_beam_5``, ``make risks`` in run O3 on the layouts of run G4).
 
 Inside the partition the SRAM pin faces have a hard keep-out of 1.08 um for their M4 pin
 fan-out and a soft one of 4.32 um beyond it for hold buffers.
@@ -314,12 +333,12 @@ top's (run P13). After the tree the top's clock stage therefore puts BUFx2_ASAP7
 in the channel under each partition's clock pin, one at a time, until the pin's arrival plus
 the partition's mean lies within half a step of the top registers' mean less 10 ps. A step is
 the delay that the last buffer added, and 20 ps before the first. The 10 ps favour the
-partitions' outputs to top pins, which had the least flat slack in run F1. In the top of run G3
-every partition has one buffer, after which its registers lie at 414.6 to 426.8 ps against the
-top's 423.8 ps on placement parasitics. Releases 1.1 and 1.2 also gave each partition one, and
-release 1.3 (run G2) gave none.
+partitions' outputs to top pins, which had the least flat slack in run F1. In the top of run G4
+no partition needs one, because its registers already lie at 389.1 to 395.9 ps, within half a
+step of the top's 408.4 ps less 10 ps on placement parasitics. Releases 1.1, 1.2 and 1.4 gave
+each partition one, and release 1.3 (run G2) gave none.
 
-``make clock-report`` on the layouts of run G3 gives the following (run O2). The limit is 37.0
+``make clock-report`` on the layouts of run G4 gives the following (run O3). The limit is 37.0
 ps, 5% of the period.
 
 .. list-table:: Partition registers against the top's (ps)
@@ -329,50 +348,50 @@ ps, 5% of the period.
      - Clock pin, SS
      - Partition mean, SS
      - Registers, SS
-     - Offset from the top's mean, SS (411.3)
+     - Offset from the top's mean, SS (405.2)
      - Offset from the top's mean, FF (244.2)
    * - ``u_beam_0``
-     - 174.0
+     - 140.7
      - 245.0
-     - 419.0
-     - +7.7
-     - +15.8
+     - 385.7
+     - -19.5
+     - -2.7
    * - ``u_beam_1``
-     - 165.0
+     - 139.0
      - 245.0
-     - 410.0
-     - -1.3
-     - +6.5
+     - 384.0
+     - -21.2
+     - -4.3
    * - ``u_beam_2``
-     - 170.3
+     - 142.1
      - 245.0
-     - 415.3
-     - +3.9
-     - +11.8
+     - 387.1
+     - -18.1
+     - -4.9
    * - ``u_beam_3``
-     - 176.2
+     - 137.5
      - 245.0
-     - 421.2
-     - +9.8
-     - +14.4
+     - 382.5
+     - -22.7
+     - -7.9
    * - ``u_beam_4``
-     - 174.6
+     - 137.3
      - 245.0
-     - 419.6
-     - +8.2
-     - +12.8
+     - 382.3
+     - -22.9
+     - -8.5
    * - ``u_beam_5``
-     - 172.6
+     - 134.9
      - 245.0
-     - 417.6
-     - +6.3
-     - +15.6
+     - 379.9
+     - -25.3
+     - -6.5
 
-The partitions end -1.3 to +9.8 ps from the top's mean at SS (release 1.3: +0.2 to +2.5) and
-+6.5 to +15.8 ps at FF (+6.3 to +10.7). The top's own registers see 401.9 to 423.8 ps of
-insertion delay at SS (381.8 to 403.5 ps in release 1.3), and the partition's registers 241.5
-to 273.9 ps from its clock pin (mean 249.0 ps), or 147.8 to 168.0 ps at FF (mean 154.1 ps).
-Release 1.3 had 243.0 to 271.0 ps at SS and 148.5 to 163.7 ps at FF.
+The partitions end -25.3 to -18.1 ps from the top's mean at SS (release 1.4: -1.3 to +9.8) and
+-8.5 to -2.7 ps at FF (+6.5 to +15.8), within the limit and earlier than the top, because no
+delay buffer was needed. The top's own registers see 396.0 to 421.2 ps of insertion delay at SS
+(401.9 to 423.8 ps in release 1.4), and the partition's registers 241.5 to 273.9 ps from its
+clock pin (mean 249.0 ps), or 147.8 to 168.0 ps at FF (mean 154.1 ps), as in release 1.4.
 
 Each SRAM's clock pin is driven by a clock gate of its own, which hangs on a clock buffer of
 its own beside the partition's tree (SRAM, 'Clock gates').
@@ -429,38 +448,43 @@ the route across the strip. ``clk``, ``scan_en``, ``test_mode`` and the scan por
 buffers only, and every other partition port is registered at the boundary.
 
 ``make flat`` times both levels as one design with every instance's parasitics and writes the
-table of the time that each instance uses outside the partition against these budgets. Run F9
-on the layouts of run G3 meets in both modes at SS and FF in every instance.
+table of the time that each instance uses outside the partition against these budgets. Run F10
+on the layouts of run G4 meets in both modes at SS and FF in every instance.
 
 .. list-table:: Flat timing, worst slack (ps)
    :header-rows: 1
 
    * - Mode and check
-     - Run F9
+     - Run F10
      - Where
-     - Release 1.3 (run F8)
+     - Release 1.4 (run F9)
    * - ``func``, setup at SS
      - +9.6
-     - inside the partitions (``g_lane[1].u_rotator.rotated[29]`` of ``u_beam_4``)
-     - +10.0
+     - inside the partitions (``g_lane[1].u_rotator.rotated[29]`` of ``u_beam_3``)
+     - +9.6
    * - ``func``, hold at FF
-     - +8.1
-     - inside the partitions (scan input of ``u_correlation_reduce.quadrature_carry_q[2]``)
+     - +3.9
+     - the top, ``desc_data[25]`` into the descriptor queue's input register
      - +8.1
    * - ``shift``, hold at SS
+     - +2.9
+     - the top, ``rep_last`` into the replica broadcast's ``beat_last_q``
      - +19.7
-     - inside the partitions (scan input of ``g_lane[3].u_scale.quadrature_sum_q[5]``)
-     - +23.5
    * - ``shift``, hold at FF
-     - +8.1
-     - inside the partitions, as in ``func``
+     - +3.8
+     - the top, as in ``func``
      - +8.1
 
-The least flat slack on a partition port is +19.8 ps of setup at SS (``res_out_*`` into
-``u_beam_5``) and +21.3 ps of hold at FF (``beam_in_*`` into ``u_beam_2``). In release 1.3
-(run F8) it was +28.5 ps and +17.0 ps.
+Inside the partitions every figure is that of run F9 (+8.1 ps hold at FF, +19.7 ps shift hold
+at SS). The three top paths are input ports. The top's own timing sets their input delays from
+the mean clock arrival of its registers, where they pass with the rest (+10.0 ps hold at the
+ECO stage), while flat timing sets them from the chip-wide reference register (run A4).
 
-In ``func`` the top keeps within the budgets in eight of the twelve port groups. The four north
+The least flat slack on a partition port is +52.5 ps of setup at SS (``scan_in*`` into
+``u_beam_0``) and +8.7 ps of hold at FF (``beam_in_*`` into ``u_beam_0``). In release 1.4 (run
+F9) it was +19.8 ps and +21.3 ps.
+
+In ``func`` the top keeps within the budgets in nine of the twelve port groups. Three north
 groups use more than their budgets in their worst instance and stand in ``signoff/pending``.
 In ``shift`` every group is within its 2,200 ps.
 
@@ -469,45 +493,43 @@ In ``shift`` every group is within its 2,200 ps.
 
    * - Port group
      - Budget
-     - Run F9
-     - Release 1.3 (run F8)
+     - Run F10
+     - Release 1.4 (run F9)
    * - ``beam_in_*`` inputs
      - 400
-     - 443.1 (``u_beam_5``)
-     - 438.3
+     - 401.0 (``u_beam_5``)
+     - 443.1
    * - ``beam_in_*`` outputs
      - 400
-     - 401.6 (``u_beam_3``)
-     - 397.4, within
+     - 399.3 (``u_beam_5``), within
+     - 401.6
    * - ``res_out_*`` inputs
      - 330
-     - 360.2 (``u_beam_5``)
-     - 360.7
+     - 330.4 (``u_beam_5``)
+     - 360.2
    * - ``res_out_*`` outputs
      - 330
-     - 344.6 (``u_beam_3``)
-     - 345.3
+     - 336.6 (``u_beam_3``)
+     - 344.6
 
 The two input groups and the residual outputs stayed over after three attempts in release 1.1
 (run P16). The top's port buffer and the offset of the chip-wide reference register set the
 time outside, and an input pays for every picosecond that the partition's registers are late
-against the top's. In release 1.3 the partitions sat closer to the top's mean, which gave the
-inputs back 12 to 25 ps and brought the beam outputs within their budget. In release 1.4 the
-partition's pins were placed again for the new netlist, the beam inputs use 4.8 ps more than
-in release 1.3 and the beam outputs 4.2 ps more, which puts them 1.6 ps over their budget in
-``u_beam_3``. Flat timing meets on all these groups, because the partition alone is timed more
-harshly than in place.
+against the top's. In release 1.5 the north groups use 2 to 42 ps less than in release 1.4,
+with the partitions' registers 18.1 to 25.3 ps ahead of the top's mean at SS (Clocks) and a new
+placement of the top; which of the two gave it back was not traced. Flat timing meets on all these groups, because the partition alone is timed more harshly than
+in place.
 
 With the partitions timed by their views, the top reads the worst slack of each strip group
-(``rep_*``, ``cmd_*``, ``corr_*``, ``win_*``, ``stat_*``) within 1.9 ps of flat timing (run
-F9, ``build/flat/views_against_flat.rst``), against 1.8 ps in run F8. The north and scan ports
-differ more. Over the six instances the views give the inputs up to 4.2 ps more setup and 9.1
-ps less hold than flat timing, and the outputs up to 6.2 ps less setup and 11.9 ps more hold.
-In run F8 the inputs had up to 3.3 ps less setup and 4.0 ps less hold, the outputs up to 10.1
-ps more setup and 7.2 ps more hold, and one instance differed by 30.3 ps on the north outputs.
-The top's sign-off, which times the partitions by their views, gave +21.3 ps of setup
-(``func`` at SS) and +5.7 ps of hold (``func`` at FF) in run S19, against +28.7 and +7.8 ps in
-run S17.
+(``rep_*``, ``cmd_*``, ``corr_*``, ``win_*``, ``stat_*``) within 1.5 ps of flat timing (run
+F10, ``build/flat/views_against_flat.rst``), against 1.9 ps in run F9. The north and scan ports
+differ more, because the partitions' clocks sit ahead of the top's: over the six instances the
+views give the inputs up to 23.5 ps less setup and 6.3 ps more hold than flat timing, and the
+outputs up to 19.2 ps more setup and 9.7 ps less hold. In run F9 the inputs had up to 4.2 ps
+more setup and 9.1 ps less hold, and the outputs up to 6.2 ps less setup and 11.9 ps more hold.
+The top's sign-off, which times the partitions by their views, gave +22.1 ps of setup
+(``func`` at SS) and +7.8 ps of hold (``func`` at FF) in run S20,
+against +21.3 and +5.7 ps in run S19.
 
 SRAM
 ----
@@ -605,15 +627,15 @@ release 1.3, 1,611 in release 1.1 and 2,399 in release 1.0.
 Sign-off coverage of the layouts
 --------------------------------
 
-The sign-off command ran DRC and LVS on the layouts of release 1.4 (run G3) as follows (run
-S19, read from each level's ``report.json``). Both pass at both levels.
+The sign-off command ran DRC and LVS on the layouts of release 1.5 (runs G3 and G4) as follows
+(run S20, read from each level's ``report.json``). Both pass at both levels.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``sic_beam`` (S19)
-     - ``sic_top`` (S19)
+     - ``sic_beam`` (S20)
+     - ``sic_top`` (S20)
    * - DRC deck
      - flow's KLayout deck, 258 rules, on 44 of 216 windows of 10 um
      - 258 rules, on 292 of 1,458 windows
@@ -622,14 +644,14 @@ S19, read from each level's ``report.json``). Both pass at both levels.
      - 0
    * - Markers in rules that stock blocks break too, not judged
      - 29,772 in 12 rules
-     - 345,040 in 15 rules
+     - 340,994 in 14 rules
    * - GDS against the database
      - every wire, via, pin and cell present
      - every wire, via, pin and cell present
    * - LVS
      - metal and vias traced to the cells' pins, 0 opens in 57,846 nets, 0 shorts, 324 ports
        labelled
-     - traced likewise, 0 opens in 43,516 nets, 0 shorts, 765 ports labelled, partitions traced
+     - traced likewise, 0 opens in 43,592 nets, 0 shorts, 765 ports labelled, partitions traced
        to their pins only
    * - Wells
      - every n-well reaches a tap
@@ -653,17 +675,17 @@ Power is the sign-off command's, at TT in ``func`` over the testbench's workload
      - Total (mW)
      - SRAMs or partitions (mW)
      - Target (mW)
-     - Release 1.3 (mW)
-   * - ``sic_beam`` (S19)
+     - Release 1.4 (mW)
+   * - ``sic_beam`` (S20)
      - 35.15
      - 27.42 (eight SRAMs)
      - 48
-     - 35.16 (S17)
-   * - ``sic_top`` with its six partitions (S19)
-     - 222.26
+     - 35.15 (S19)
+   * - ``sic_top`` with its six partitions (S20)
+     - 222.30
      - 210.89 (six partitions at 35.15)
      - 300
-     - 222.75 (S17)
+     - 222.26 (S19)
 
 The saving is the SRAMs' clock power. Over the workload each SRAM's gate is enabled on 7.93%
 of the edges (run D1), so its clock pin draws 0.29 mW where it drew 3.64 mW with a
@@ -673,9 +695,9 @@ the abstract, typical-only SRAM model and are estimates.
 The workload spends most of its run filling the window, so it says little about sustained
 traffic. The testbench's ``back_to_back`` run sends packets of L = 1,024 on all six beams at the
 scheduler's limit, and ``make power-back-to-back`` gives the power at TT of each level over its
-sustained window, from the routed netlists' own activity (run W3).
+sustained window, from the routed netlists' own activity (run W4).
 
-.. list-table:: Power at TT, own script (run W3)
+.. list-table:: Power at TT, own script (run W4)
    :header-rows: 1
 
    * - Level
@@ -687,16 +709,16 @@ sustained window, from the routed netlists' own activity (run W3).
      - 35.24 to 35.30
      - 48
    * - ``sic_top`` with its six partitions
-     - 424.70
-     - 223.80
+     - 424.76
+     - 223.89
      - 300
 
 Under sustained traffic both levels are over their targets, the partition by 20 mW and the top
 by 124 mW. Each SRAM's gate is open on 35.5% of the edges, against 7.9% over the workload, and
 the lanes work nearly all the time. The 3 mW that sign-off adds to each SRAM is 24 mW of a
-partition's figure; without it the partition draws 44.1 mW and the top 280.7 mW. Over the
+partition's figure; without it the partition draws 44.1 mW and the top 280.8 mW. Over the
 workload the same script comes within 1% of sign-off's figures (partition 35.15 mW and top
-222.26 mW in run S19), so the method agrees with sign-off where both were run. The figures
+222.30 mW in run S20), so the method agrees with sign-off where both were run. The figures
 are for one seed at TT, without glitch power, and rest on the typical-only SRAM model. The chip's
 supply and package must be sized for the sustained figure, not the workload's.
 
@@ -718,34 +740,35 @@ pins and reads the drop over the workload.
      - VDD
      - VSS
      - Share
-     - Release 1.3, VDD and VSS
-   * - ``sic_beam`` (S19)
+     - Release 1.4, VDD and VSS
+   * - ``sic_beam`` (S20)
      - 43 M6 shapes a rail
      - 0.26%
      - 0.23%
      - 1%
-     - 0.30%, 0.27% (S17)
-   * - ``sic_top`` (S19)
+     - 0.26%, 0.23% (S19)
+   * - ``sic_top`` (S20)
      - 49 M9 shapes a rail
-     - 0.50%
-     - 0.50%
+     - 0.60%
+     - 0.48%
      - 2%
-     - 0.45%, 0.47% (S17)
+     - 0.50%, 0.50% (S19)
 
-The two add to at most 0.76% on VDD and 0.73% on VSS. Because the SRAMs now draw with the workload's low duty,
+The two add to at most 0.86% on VDD and 0.71% on VSS. The top's worst point is the clock buffer
+``clkbuf_3_0__f_clk`` of its new tree, at x = 217.1 um beside a leaf buffer in the strip. Because the SRAMs now draw with the workload's low duty,
 the sign-off drop is below what sustained traffic draws. The grids stay as sized in release 1.0
 for 6.7 mW an SRAM at full access, and ``make ir-share`` keeps every SRAM at that figure, with
-the cells' share of the sign-off power. On the layouts of release 1.4 it gives the partition 0.22%
-on VDD and 0.21% on VSS and the top 0.32% and 0.28%, so both levels together take 0.54% and
-0.49% of the 3% (0.55% and 0.47% in release 1.3; ``make ir-share``, runs O2 and O1). The 3% starts at the top's M9 pins, so the
+the cells' share of the sign-off power. On the layouts of release 1.5 it gives the partition 0.22%
+on VDD and 0.21% on VSS and the top 0.41% and 0.31%, so both levels together take 0.63% and
+0.52% of the 3% (0.54% and 0.49% in release 1.4; ``make ir-share``, runs O3 and O2). The 3% starts at the top's M9 pins, so the
 chip's own drop to those pins comes on top of it.
 
 ``make ir-traffic`` reads the same drop with every cell at the power that the timer gives it
-under the activity of run W3, for the sustained window and for the workload, with the SRAMs at
+under the activity of run W4, for the sustained window and for the workload, with the SRAMs at
 6.7 mW and the top's six partitions at the partition's own total of the same run (86.0 mW
 under sustained traffic). Under sustained traffic both levels stay within their shares.
 
-.. list-table:: Static IR drop at TT under the activity of the testbench runs (run W3), VDD / VSS
+.. list-table:: Static IR drop at TT under the activity of the testbench runs (run W4), VDD / VSS
    :header-rows: 1
 
    * - Level
@@ -757,12 +780,12 @@ under sustained traffic). Under sustained traffic both levels stay within their 
      - 0.29% / 0.28%
      - 1%
    * - ``sic_top``
-     - 0.75% / 0.66%
-     - 0.70% / 0.60%
+     - 0.86% / 0.61%
+     - 0.75% / 0.56%
      - 2%
    * - Both together
-     - 1.20% / 1.09%
-     - 1.00% / 0.88%
+     - 1.31% / 1.04%
+     - 1.05% / 0.84%
      - 3%
 
 The worst drop lies at clock buffers, in the partition's south band and the top's south logic
@@ -778,7 +801,7 @@ Every register is an SDFH scan flop, and every clock gate has its test enable on
 The gates are ICGx1, apart from the eight SRAM gates of each partition, which are ICGx8DC. The
 top has 52 chains on ``scan_in[51:0]`` and ``scan_out[51:0]`` on its south edge. Chains 0 to 3
 are the top's own, and chain c of partition p is chain 4 + 8p + c. The table is from the chain
-descriptions that ``make handoff`` traced from the layouts of run G3.
+descriptions that ``make handoff`` traced from the layouts of run G4.
 
 .. list-table::
    :header-rows: 1
@@ -787,16 +810,16 @@ descriptions that ``make handoff`` traced from the layouts of run G3.
      - Flops each
      - Inversions, scan-in to scan-out
    * - 0 and 2
-     - 2,018
-     - 2,018
+     - 2,026
+     - 2,026
    * - 1 and 3
-     - 2,019
-     - 2,019
+     - 2,027
+     - 2,027
    * - 4 to 51 (partition chains 0 to 7)
      - 864, 865, 865, 865, 864, 865, 865, 865
      - 998, 1,035, 1,055, 993, 1,026, 1,005, 1,033, 959
 
-That is 49,582 scan flops, 6,918 in each partition and 8,074 in the top. The 316 spare flops
+That is 49,614 scan flops, 6,918 in each partition and 8,106 in the top. The 316 spare flops
 (46 in each partition and 40 in the top) are SDFH flops as well and stay out of the chains.
 Each SDFH inverts from SI to QN, and repair has put inverter pairs into some scan paths, so a
 chain with an odd count delivers its data inverted. The partition's chains were stitched afresh
@@ -844,8 +867,8 @@ Spare cells
 Both levels carry spare gates for metal-only fixes. Plan, 'Spare cells', gives how many there
 are of each kind and how a fix uses one, and Plan, 'Floorplan', where they stand. The final
 partition holds 46 groups (598 spare gates and flops, with 92 tie cells) and the top 40 (520,
-with 80 tie cells). Every spare of release 1.4 is free (``make spares`` in run O2 on the
-layouts of run G3). Spare flops sit in no chain, and the scan trace leaves out any scan flop
+with 80 tie cells). Every spare of release 1.5 is free (``make spares`` in run O3 on the
+layouts of run G4). Spare flops sit in no chain, and the scan trace leaves out any scan flop
 whose output drives nothing.
 
 Each group holds two NAND2x1 and two NOR2x1, and one each of AOI21x1, OAI21x1, XOR2x2, AO22x1,
@@ -853,32 +876,32 @@ INVx2, INVx4, BUFx2, BUFx4 and SDFHx1. The top's groups stand in the south strip
 y = 0 to 25.65 um. ``build/sic_top/spares/spare_use.csv`` lists each group with its point and
 the cells left in it.
 
-.. list-table:: Spare groups of the top (run G3, x of the group's point in um)
+.. list-table:: Spare groups of the top (run G4, x of the group's point in um)
    :header-rows: 1
 
    * - Place
      - Groups
    * - Descriptor queue
-     - ``descriptor_queue_0`` to ``_3`` at x = 53.7, 72.2, 87.9, 101.3
+     - ``descriptor_queue_0`` to ``_3`` at x = 61.1, 79.5, 92.0, 104.8
    * - Scheduler
-     - ``scheduler_0`` to ``_3`` at x = 113.2, 144.3, 166.9, 223.1
+     - ``scheduler_0`` to ``_3`` at x = 110.2, 137.3, 161.4, 219.8
    * - Register file
-     - ``register_file_0`` to ``_3`` at x = 159.9, 179.0, 189.9, 204.8
+     - ``register_file_0`` to ``_3`` at x = 159.3, 176.4, 187.7, 205.6
    * - Grid, two rows (y = 7.4 and 20.1 um)
      - ``grid_0`` to ``grid_13`` at x = 20.0 to 514.5, every 38.0 um
 
 Between x = 59 and 249 um, where the register file, the scheduler and most of the descriptor
-queue lie, there are 21 groups (273 spare gates and flops), against 22 in release 1.3 (run G2)
-and 15 in release 1.2 before its ECO took 75 cells there. The north margin, with the beam port
+queue lie, there are 22 groups (286 spare gates and flops), against 21 in release 1.4 (run G3),
+22 in release 1.3 (run G2) and 15 in release 1.2 before its ECO took 75 cells there. The north margin, with the beam port
 buffers, has no group.
 
-A metal-only change of release 1.4
+A metal-only change of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's ECO stage is in the tree as the pattern for a metal-only change of release 1.4:
+Release 1.2's ECO stage is in the tree as the pattern for a metal-only change of release 1.5:
 ``eco/``, ``flow/eco_beam_disable.tcl``, ``scripts/eco_nets.py``, ``designs/sic_top_eco.json``
-and ``signoff/sic_top_eco.toml``. These files are unchanged since commit 9dea135 (tag
-``v1.2``), where they run, and no make target of release 1.4 reads them. A change is built on
+and ``signoff/sic_top_eco.toml``. These files are unchanged since commit 9dea135, where they
+run, and no make target of release 1.5 reads them. A change is built on
 the same steps:
 
 * The RTL, bench and model changes go in patches under ``eco/``, which make applies to a copy
@@ -901,8 +924,8 @@ Limitations and open items
 * The SRAMs have no layout and a typical Liberty only. Their timing, power and IR drop are
   estimates, and DRC, LVS and density over them rest on the LEF.
 * Under sustained back-to-back traffic a partition draws about 68 mW and the top with its six
-  partitions 424.7 mW at TT, over the 48 mW and 300 mW targets (run W3, Power). The static IR
-  drop under that traffic stays within its shares (run W3); the dynamic drop was not read.
+  partitions 424.8 mW at TT, over the 48 mW and 300 mW targets (run W4, Power). The static IR
+  drop under that traffic stays within its shares (run W4); the dynamic drop was not read.
 * The SRAMs' clock load steps to about 87 mW at the first cancel read of a packet, in all six
   partitions on the same edge. The chip's supply network must take that step, and nothing in
   the project checks it.
@@ -918,15 +941,18 @@ Limitations and open items
 * Only ``func`` and ``shift`` are constrained. Capture with ``test_mode`` at 1 and ``scan_en``
   at 0 has no SDC of its own, and no ATPG has been run, so no fault coverage is known.
 * Flat timing was not run at TT.
-* Four north port groups use more than their budgets outside the partition (run F9), and flat
-  timing meets on them.
-* On the north and scan ports the views read up to 9.1 ps less hold than flat timing on the
-  inputs and up to 11.9 ps more hold on the outputs (``make flat``, run F9).
-* The top's register check left 369 of its 25,653 compare points (the estimator's multiplier
-  products) on 20,000 random cycles rather than a proof (run S19), against 374 of 25,620 in
-  release 1.3 (run S17). ``make equivalence`` proved the whole final netlist of both levels
-  equal to the RTL (run O2), which covers them.
+* Three north port groups use more than their budgets outside the partition (run F10), and
+  flat timing meets on them.
+* The partitions' clocks sit 18.1 to 25.3 ps ahead of the top's mean at SS (Clocks). On the
+  north and scan ports the views then read up to 23.5 ps less setup and 6.3 ps more hold than
+  flat timing on the inputs and up to 19.2 ps more setup and 9.7 ps less hold on the outputs
+  (``make flat``, run F10). Two of the top's input ports keep +2.9 to +6.0 ps of flat hold
+  (Timing at the boundary).
+* The top's register check left 375 of its 25,749 compare points (the estimator's multiplier
+  products) on 20,000 random cycles rather than a proof (run S20), against 369 of 25,653 in
+  release 1.4 (run S19). ``make equivalence`` proved the whole final netlist of both levels
+  equal to the RTL (run O3), which covers them.
 * Three control mutants survive in the partition and none in the top, where one other mutant of
-  30 survives (run S19), and the bench leaves the cases that the README lists untested.
+  30 survives (run S20), and the bench leaves the cases that the README lists untested.
 * Only four lanes per beam are built, and synthesis gives more cells than planned, within the
   locked ceilings.

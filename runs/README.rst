@@ -798,6 +798,36 @@ against each other without changing them.
      - 0 router
      - figures of G3 and F9 exactly; on ``rep_last`` G4 has two rebuffers where G3 had a rebuffer and a hold buffer of 82 ps
      - `g4_b12_f10_release_1_5.rst`
+   * - S20
+     - both
+     - ``signoff run`` with ``--record`` on the layouts of G4 and G3 (design inputs of commit b570a44), eleven threads, beside O3
+     - +5.1 / +22.1
+     - 
+     - +3.8 / +7.8
+     - none
+     - 0 (kit deck, sampled)
+     - SIGNOFF PASS at both levels (29 and 30 checks), figures recorded in ``signoff.csv``; top shift hold +19.2 ps at SS and +7.8 ps at FF, IR 0.60% / 0.48%
+     - `s20_o3_release_1_5.rst`
+   * - O3
+     - both
+     - the own scripts of ``make signoff`` on the layouts of G4 and G3, four threads, in make runs beside each other and S20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every own script passed; the first flat run failed on a pending row of a group now within budget, removed since; bench faults 15 of 15
+     - `s20_o3_release_1_5.rst`
+   * - W4
+     - both
+     - ``make power-back-to-back`` and ``make ir-traffic`` on the layouts of G4 and G3, four threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 67.98 to 68.14 mW, top 424.76 mW under sustained traffic, over 48 and 300 mW; static drop together 1.31% / 1.04% of 3%
+     - `s20_o3_release_1_5.rst`
 
 CI1 ran `.ci/run` on a clean clone of commit 51f67dd in 21 minutes and ended with exit 0: both
 levels through placement, every own check and its fault run, `signoff --early` (lock, placement,

@@ -13,19 +13,19 @@ sic_beam,synth_cells,46108
 sic_beam,timed_endpoints,28962
 sic_beam,wire_length_um,437368
 sic_top,bench_packet_cycles,568
-sic_top,cell_area_um2,6512.86
+sic_top,cell_area_um2,6699.09
 sic_top,core_area_um2,141473
 sic_top,die_area_um2,143172
 sic_top,excepted_endpoints,8
 sic_top,exceptions,8
-sic_top,hold_slack_ns,0.00565
+sic_top,hold_slack_ns,0.007804
 sic_top,max_delays_ns,5.7407
 sic_top,period_ns,0.7407
-sic_top,power_mw,222.26
-sic_top,setup_slack_ns,0.021337
-sic_top,synth_cells,35036
-sic_top,timed_endpoints,35186
-sic_top,wire_length_um,481688
+sic_top,power_mw,222.304
+sic_top,setup_slack_ns,0.022125
+sic_top,synth_cells,35305
+sic_top,timed_endpoints,35314
+sic_top,wire_length_um,473386
 sic_top_eco,bench_packet_cycles,568
 sic_top_eco,cell_area_um2,6690.19
 sic_top_eco,core_area_um2,141473

@@ -10,14 +10,105 @@ register file.
 
 ![Placed and routed top level, supplies hidden: six partitions in a row over the south logic strip](doc/images/sic_top_placement.png)
 
-Release 1.4 is an all-layer release that repairs three defects of release 1.3 seen at the
-ports: the stale limit at four and two lanes, the saturation of the cancellation term before the
-subtraction, and the replica streams after a lost `rep_last`. It also drops the top's flow-only
-hold constraints, which timed the AXI inputs in a view that no mode has. Both levels were laid
-out again from the repaired RTL, both end with SIGNOFF PASS (run S19), and flat timing of the
-top with its six partitions meets in both modes (run F9). Under sustained back-to-back traffic
-both levels draw more than their power targets, which hold over the workload (run W3, Open
-items), and their static IR drop stays within its shares.
+Release 1.5 is an all-layer release of the top alone. It mends the scheduler where a lost
+`rep_last` still put every later packet out of step with its replica streams: in a stream of a
+packet dropped as stale or timed out, and in a cancel stream while a malformed descriptor waits
+at the head of the queue. The partition's RTL and layout are those of release 1.4. The top was
+laid out again from the mended RTL, both levels end with SIGNOFF PASS (run S20), and flat timing
+of the top with its six partitions meets in both modes (run F10). Under sustained back-to-back
+traffic both levels draw more than their power targets, which hold over the workload (run W4,
+Open items), and their static IR drop stays within its shares.
+
+## Release 1.5
+
+What changed against release 1.4:
+
+- After a missing `rep_last` the scheduler counts the beats of every stream that it takes,
+  those of a packet dropped as stale or timed out included, and compares the count with the
+  stream that was due next (Interface, 'Replica'). A lost flag in the estimate stream of a
+  dropped packet ends the drop with its own cancel stream, and the count after a cancel stream
+  waits for the next well-formed descriptor, past malformed ones, which take no stream. Before,
+  a drop counted nothing, and a malformed descriptor at the head made a lost flag pass for extra
+  beats, so every later packet took the wrong streams until a core reset and the last one held
+  its beams.
+- The bench has six cases for it in `replica_errors`: a lost flag in each stream of a stale and
+  of a timed-out packet, and in a cancel stream behind a descriptor with an empty mask or a
+  length of 60. Each fails on the RTL of release 1.4 and passes on the mended RTL at 4, 3 and
+  2 lanes (run B12). Two planted faults put each cause back, and the case of a lost flag in a
+  cancel stream of release 1.4 now judges the samples of the dropped packet in every beam
+  (`make bench-faults`, fifteen faults).
+
+The top was laid out again by the whole flow from the mended RTL (run G4). The partition's
+synthesis gave the same netlist, so its layout, views and sign-off inputs are those of release
+1.4 (run G3). The metal-only ECO of release 1.2 is not used; its files stay in the tree as they
+run at commit 9dea135 (Layout of the repository).
+
+Before and after, as sign-off and the own scripts read them:
+
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| Partition setup / hold, functional, SS / FF | +5.1 / +3.8 ps (S19) | +5.1 / +3.8 ps (S20, same layout) |
+| Top setup / hold, functional, SS / FF | +21.3 / +5.7 ps (S19) | +22.1 / +7.8 ps (S20) |
+| Top setup / hold, shift, SS / hold at SS and FF | +2,493.2 / +27.6 / +5.7 ps (S19) | +2,495.2 / +19.2 / +7.8 ps (S20) |
+| Top after the ECO stage, setup / hold | +25.8 / +10.1 ps (G3) | +24.5 / +10.0 ps (G4) |
+| Top placed slack, ideal clocks | -13.5 ps (G3, listed) | -8.3 ps (G4, listed) |
+| Hold buffers, partition / top | 1,917 / 1,419 (G3) | 1,917 / 1,378 (G3, G4) |
+| Partitions' registers against the top's mean, SS / FF | +9.8 / +15.8 ps furthest (O2) | -25.3 / -8.5 ps furthest (O3) |
+| Flat, functional: setup at SS / hold at FF | +9.6 / +8.1 ps (F9) | +9.6 / +3.9 ps (F10) |
+| Flat, shift: hold at SS / FF | +19.7 / +8.1 ps (F9) | +2.9 / +3.8 ps (F10) |
+| North groups: beam in, beam out, residual in, residual out | 443.1, 401.6, 360.2, 344.6 ps (F9) | 401.0, 399.3, 330.4, 336.6 ps (F10) |
+| Port groups within budget | 8 of 12 (F9) | 9 of 12 (F10) |
+| Cells placed, cell area, top | 41,494, 6,512.9 um2 (S19) | 41,629, 6,699.1 um2 (S20) |
+| Synthesized cells, partition / top | 46,108 / 35,036 (S19) | 46,108 / 35,305 (S20) |
+| Power at TT over the workload, partition / top with its six partitions | 35.15 / 222.26 mW (S19) | 35.15 / 222.30 mW (S20) |
+| Static IR drop, partition / top, worst rail | 0.26% / 0.50% (S19) | 0.26% / 0.60% (S20) |
+| Static IR drop, own estimate with the SRAMs at full access, together, VDD / VSS | 0.54% / 0.49% (O2) | 0.63% / 0.52% (O3) |
+| Power at TT under sustained traffic, partition / top | 68.1 / 424.7 mW, over both targets (W3) | 68.1 / 424.8 mW, over both targets (W4) |
+| Static IR drop under sustained traffic, both levels together, VDD / VSS | 1.20% / 1.09% (W3) | 1.31% / 1.04% (W4) |
+| Bench items, top / coverage, lines and branches | 15 of 15 / 99.7% and 99.0% (S19) | 15 of 15 / 99.7% and 99.0% (S20) |
+| Mutants caught, partition and top, all and control | 100% and 85%; 96.7% and 100% (S19) | 100% and 85%; 96.7% and 100% (S20) |
+| Bench faults caught | 13 of 13 (O2) | 15 of 15 (O3) |
+
+Worse than in release 1.4, each with its cause (runs G4, F10, A4, S20, O3 and W4):
+
+- Flat hold, +8.1 to +3.9 ps at FF in functional mode and +19.7 to +2.9 ps at SS in shift mode:
+  two top input paths, `rep_last` into the replica broadcast's `beat_last_q` and
+  `desc_data[25]` into the descriptor queue's input register. `rep_last` now also feeds the
+  drop's count, and the setup repair gave it two rebuffers where release 1.4 had a rebuffer and
+  a hold buffer, 40 ps less at SS. The top's own timing, which sets its input delays from the
+  mean clock arrival of its registers, passes them with the rest (+10.0 ps hold at the ECO
+  stage), but the flat run sets them from the chip-wide reference register. No partition path
+  changed.
+- Top setup and hold after the ECO stage, +25.8 to +24.5 ps and +10.1 to +10.0 ps: a new
+  placement of the top around 269 more cells.
+- Top shift hold at SS, +27.6 to +19.2 ps: a scan hop inside the joint estimator
+  (`g_result[0].angle_q[1]` into `move_back[14]`), from the new placement and stitching.
+- Partitions' registers against the top's mean, from +9.8 to -25.3 ps at SS at the furthest,
+  within the 37 ps limit: the top's clock stage found them within half a delay buffer of its aim
+  and added none, where release 1.4 gave each partition one (integration notes, 'Clocks'). The
+  partition views then read the north ports up to 23.5 ps apart from flat timing.
+- The top's static IR drop, 0.50% to 0.60% on VDD (share 2%), the own estimate together, 0.54%
+  to 0.63%, and the drop under sustained traffic together, 1.20% to 1.31% on VDD, all within
+  their shares: in sign-off and under traffic the worst point is a clock buffer of the new top
+  tree (`clkbuf_3_0__f_clk`, at x = 217 um beside a leaf buffer), and in the own estimate a cell
+  at the strip's south edge (x = 288 um); the top draws 222.30 mW against 222.26 mW.
+- Power under sustained traffic, 424.70 to 424.76 mW for the top with its six partitions, over
+  its target as in release 1.4, and 222.26 to 222.30 mW over the workload: the top's 269 more
+  cells, with the partitions' figures unchanged.
+
+The north port groups use 2 to 42 ps less, and the beam outputs are back within their budget.
+The partitions now get no clock delay buffer, because their registers lie within half a buffer
+of the top's mean (408.4 ps, against 423.8 ps in release 1.4), and the top was placed anew;
+which of the two gave the time back was not traced.
+
+Release 1.5's RTL, bench, constraints and flow are those of commit b570a44,
+ on whose build the sign-off command ran whole on both levels with `--record` (run S20,
+figures in `runs/signoff.csv`) and the own scripts of `make signoff` ran (run O3), in make runs
+beside each other rather than in one `make signoff`. CI was not run on release 1.5 before it was submitted. No release run of `make signoff
+SIGNOFF_FLAGS=--release` was made (Open items). No design review was held on the change; design
+review row 15 was brought into line with it. Release 1.4 stays buildable from commit 0cc41a6,
+release 1.3 from b3a11b3, release 1.2 from 9dea135, release 1.1 from 4cfe7dc and release 1.0
+from 16e8f0b.
 
 ## Release 1.4
 
@@ -92,8 +183,8 @@ Worse than in release 1.3, each with its cause (runs G3, S19 and A3):
 - Power under sustained traffic, 424.5 to 424.7 mW for the top with its six partitions, over its
   target as in release 1.3.
 
-Release 1.4 is the commit tagged `v1.4`. Its RTL, bench, constraints and flow are those of
-commit ccc76ca, and the commits between ccc76ca and the tag add documents, run records, the
+Release 1.4 is commit 0cc41a6. Its RTL, bench, constraints and flow are those of commit
+ccc76ca, and the commits between ccc76ca and 0cc41a6 add documents, run records, the
 figures that sign-off recorded and the kept ECO files of release 1.2.
 Its layouts are those of the flow of commit 0e929a8 (run G3), and ccc76ca adds the bench cases
 without changing any stage's inputs. The sign-off command ran whole on both
@@ -103,8 +194,7 @@ rather than in one `make signoff`. CI passed on ccc76ca (run CI13, 100.0 minutes
 machine). No release run of `make signoff SIGNOFF_FLAGS=--release` was made on the release
 commit (Open items). No design review was held on the changes of this release; design review
 row 15 was brought into line with the new replica rule. Release 1.3 stays buildable from commit
-b3a11b3 (tag `v1.3`), release 1.2 from 9dea135 (tag `v1.2`), release 1.1 from 4cfe7dc (tag
-`v1.1`) and release 1.0 from 16e8f0b (tag `v1.0`).
+b3a11b3, release 1.2 from 9dea135, release 1.1 from 4cfe7dc and release 1.0 from 16e8f0b.
 
 ## Release 1.3
 
@@ -162,7 +252,7 @@ Before and after, as sign-off and the own scripts read them:
 | Bench items, top / coverage, lines and branches | 15 of 15 / 99.7% and 99.0% (S15) | 15 of 15 / 99.7% and 99.0% (S17) |
 | Mutants caught, top, all and control | 96.7% and 100% (S15) | 96.7% and 100% (S17) |
 
-Release 1.3 is the commit tagged `v1.3`; the commits after it change the run records and this
+Release 1.3 is commit b3a11b3; the commits after it change the run records and this
 README only. Its layouts are those of the flow of commit 37f07ed, which later commits keep (run
 G2), rebuilt from an empty build folder on commit 758f8e7 with the same figures. The sign-off
 command ran whole on them with `--record` (run S17, records in `runs/signoff.csv`), and the own
@@ -170,8 +260,8 @@ scripts of `make signoff` ran on them one by one (run O1), apart from the back-t
 run, made as run W1, and the bench's planted faults, run while the bench cases were written.
 CI passed on commit b61e4bd, whose flow, bench and scripts are those of the release (run CI12,
 95.2 minutes on a shared machine), and release 1.3 is commit b3a11b3. Release 1.2 stays
-buildable from commit 9dea135 (tag `v1.2`), release 1.1 from commit 4cfe7dc (tag `v1.1`) and
-release 1.0 from commit 16e8f0b (tag `v1.0`).
+buildable from commit 9dea135, release 1.1 from commit 4cfe7dc and
+release 1.0 from commit 16e8f0b.
 
 Release 1.3 is signed off by run S18: `make NUM_CORES=12 signoff SIGNOFF_FLAGS=--release` on a
 clean clone of b3a11b3 with an empty build folder, alone on the machine. It rebuilt both levels
@@ -207,7 +297,7 @@ layouts; `runs/README.rst` lists them.
 
 ## Release 1.2
 
-What changed against release 1.1 (the ECO's files are at tag `v1.2`):
+What changed against release 1.1 (the ECO's files are at commit 9dea135):
 
 - BEAM_DISABLE at 0x030 (Interface, 'Registers' and 'Beam disable'). A disabled beam is left
   out of a packet altogether: its window is not checked, it gets no pass command, so its
@@ -248,7 +338,7 @@ Spare cells left, of 39 of each kind (78 NAND2 and NOR2): NAND2 64, NOR2 59, AOI
 XOR2 39, AO22 31, INVx2 38, INVx4 33, BUFx2 31, BUFx4 35, SDFHx1 31 (run E1; integration notes,
 'Spare cells', gives them by group).
 
-Release 1.2 is commit 9dea135, tagged `v1.2`. Its release run, `make NUM_CORES=8 signoff
+Release 1.2 is commit 9dea135. Its release run, `make NUM_CORES=8 signoff
 SIGNOFF_FLAGS=--release` from a clean clone, was made on commit 83e554c, whose flow and RTL are
 the same and whose bench lacks only the correction of the workload's gap check (run S14, 195
 minutes); run S15 made the bench, coverage, mutants and gate-level checks of the ECO top on
@@ -258,9 +348,9 @@ itself (run S16) passed the partition and the release 1.1 top with the figures o
 and repeated the ECO of run E1, but the machine's out-of-memory killer ended the ECO top's
 sign-off before its bench, coverage, mutant, gate-level, power and DRC checks had ended. The
 figures of this release come from the layouts of that flow (runs E1, S13, F7, S14). Release 1.1
-stays buildable: from commit 4cfe7dc (tag `v1.1`), and in this release's make, whose flow
+stays buildable: from commit 4cfe7dc, and in this release's make, whose flow
 builds the release 1.1 top unchanged as the ECO's start and signs it off before the ECO top.
-Release 1.0 stays buildable from commit 16e8f0b (tag `v1.0`).
+Release 1.0 stays buildable from commit 16e8f0b.
 
 ## Release 1.1
 
@@ -298,13 +388,13 @@ has the budget use of all twelve port groups):
 | Flat, shift: hold at SS / FF | -21.3 / -12.3 ps at `axi_clk_out` (F5) | +17.4 / +8.1 ps (F6) |
 | Port groups within budget | 9 of 12 (F5) | 8 of 12 (F6) |
 
-Release 1.1 is commit 4cfe7dc, tagged `v1.1`. Its release run, `make NUM_CORES=6 signoff
+Release 1.1 is commit 4cfe7dc. Its release run, `make NUM_CORES=6 signoff
 SIGNOFF_FLAGS=--release` from a clean clone of that commit, ended with SIGNOFF PASS at both
 levels and every own script passing, and repeated the figures of runs G1, S10, S11 and F6
 exactly (run S12, 107.4 minutes); CI on the same commit passed (run CI7). The figures of this
 README come from the layouts of that commit's flow (runs G1 and S12) and from the sign-off
-records S10 and S11, made on the same layouts. The commits after the tag change the run
-records and this README only. Release 1.0 stays buildable from commit 16e8f0b (tag `v1.0`),
+records S10 and S11, made on the same layouts. The commits after 4cfe7dc change the run
+records and this README only. Release 1.0 stays buildable from commit 16e8f0b,
 whose figures are in `runs/` (runs S6, S7, F5 and S9).
 
 The hand-off of each release:
@@ -322,48 +412,49 @@ notes are `doc/handoff.rst`.
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. The figures are those of
-release 1.4 (layouts of run G3, sign-off run S19, own scripts O2, flat timing F9); the sections
-above set them against earlier releases.
+release 1.5 (the top's layout of run G4 and the partition's of run G3, sign-off run S20, own
+scripts O3, flat timing F10), and a figure of the partition that release 1.5 did not read again
+names its release 1.4 run; the sections above set them against earlier releases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +5.1 ps setup, +3.8 ps hold (sign-off); the worst setup paths are scan inputs into SI pins in functional mode, behind three hold buffers each (release 1.3: +7.4 ps, the same cause) | S19, A3 |
-| | | top +21.3 ps setup, +5.7 ps hold (sign-off, partitions by their views); shift mode +2,493.2 ps setup at SS, hold +27.6 ps at SS and +5.7 ps at FF | S19 |
-| Flat timing, all six instances, extracted, functional mode | meets | +9.6 ps setup at SS, +8.1 ps hold at FF | F9 |
-| Flat timing, shift mode | meets | +19.7 ps hold at SS, +8.1 ps at FF | F9 |
-| Port budgets, one set for all six instances | top within them | 8 of 12 groups; beam inputs 443.1 of 400 ps, beam outputs 401.6 of 400, residual inputs 360.2 of 330, residual outputs 344.6 of 330 (listed) | F9 |
-| North groups against release 1.2 | none more than 2 ps over its 1.2 figure | beam in 443.1 (450.4), beam out 401.6 (402.6), residual in 360.2 (385.9), residual out 344.6 (344.6) ps; no other group over | F9 |
+| Core clock, SS with 5% OCV, hold at FF, both modes | 740.7 ps | partition +5.1 ps setup, +3.8 ps hold (sign-off); the worst setup paths are scan inputs into SI pins in functional mode, behind three hold buffers each (release 1.3: +7.4 ps, the same cause) | S20, A3 |
+| | | top +22.1 ps setup, +7.8 ps hold (sign-off, partitions by their views); shift mode +2,495.2 ps setup at SS, hold +19.2 ps at SS and +7.8 ps at FF | S20 |
+| Flat timing, all six instances, extracted, functional mode | meets | +9.6 ps setup at SS, +3.9 ps hold at FF (a top input port; inside the partitions +8.1 ps) | F10 |
+| Flat timing, shift mode | meets | +2.9 ps hold at SS, +3.8 ps at FF (top input ports; inside the partitions +19.7 and +8.1 ps) | F10 |
+| Port budgets, one set for all six instances | top within them | 9 of 12 groups; beam inputs 401.0 of 400 ps, residual inputs 330.4 of 330, residual outputs 336.6 of 330 (listed) | F10 |
+| North groups against release 1.2 | none more than 2 ps over its 1.2 figure | beam in 401.0 (450.4), beam out 399.3 (402.6), residual in 330.4 (385.9), residual out 336.6 (344.6) ps; no other group over | F10 |
 | Port budgets rebudgeted once from the first flat run | one table | 4 of 12 port groups raised; table in `doc/plan.rst` and `runs/` | F1, F2 |
-| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.15 mW (SRAMs 27.42 mW of it); top with its six partitions 222.26 mW | S19 |
-| Power at TT under sustained back-to-back traffic | partition 48 mW, top 300 mW | **over both**: partition 68.0 to 68.1 mW (SRAMs 35.8 mW of it), top with its six partitions 424.7 mW; 44.1 and 280.7 mW without the 3 mW a SRAM that sign-off adds | W3 |
-| Partition clock skew at SS | 25 ps (own target) | 17.6 ps (sign-off); registers' mean 249.9 ps at SS, 156.0 ps at FF | S19 |
-| SRAM clock gating | each SRAM clocked only on its accesses | every gated pulse on an enabled edge over the workload | O2, `make sram-duty` |
-| SRAM clocks and their paths | read and hold slack, each gate on its own buffer | clocks +5.5 to +24.9 ps after the registers' mean at SS, -0.8 to +13.9 at FF; read slack at least 17.1 ps, input hold at least 8.2 ps (release 1.3: 23.3 and 8.3); each gate's BUFx4 drives it alone | G3, O2, `make sram-paths` |
+| Power at TT over the testbench workload | partition 48 mW, top 300 mW | partition 35.15 mW (SRAMs 27.42 mW of it); top with its six partitions 222.30 mW | S20 |
+| Power at TT under sustained back-to-back traffic | partition 48 mW, top 300 mW | **over both**: partition 68.0 to 68.1 mW (SRAMs 35.8 mW of it), top with its six partitions 424.8 mW; 44.1 and 280.8 mW without the 3 mW a SRAM that sign-off adds | W4 |
+| Partition clock skew at SS | 25 ps (own target) | 17.6 ps (sign-off); registers' mean 249.9 ps at SS, 156.0 ps at FF | S20 |
+| SRAM clock gating | each SRAM clocked only on its accesses | every gated pulse on an enabled edge over the workload | O3, `make sram-duty` |
+| SRAM clocks and their paths | read and hold slack, each gate on its own buffer | clocks +5.5 to +24.9 ps after the registers' mean at SS, -0.8 to +13.9 at FF; read slack at least 17.1 ps, input hold at least 8.2 ps (release 1.3: 23.3 and 8.3); each gate's BUFx4 drives it alone | G3, O3, `make sram-paths` |
 | Hold buffers, partition | where they stand | 1,917 in 846 chains (1,729 in release 1.3): SRAM inputs 1,047, input ports 676, scan 194, none on register-to-register paths (Plan, 'Hold repair') | A3, `make hold-buffers` |
-| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`); 567.6 cycles a packet under sustained traffic | S19, W3 |
+| Throughput at L = 1,024 | 576 cycles | 568 cycles (`bench_packet_cycles`); 567.6 cycles a packet under sustained traffic | S20, W4 |
 | Pass timing by offset alignment, 4, 3 and 2 lanes | Interface, 'Scheduling' | cancel start at most 53, 56 and 56 cycles (limits 54, 58, 58); bench case `alignment` | B7, S17 |
 | Cancellation depth, clean packet | 50 dB | 59.3 dB worst over 19 packet beams | bench `depth` |
 | Partition utilization at start | 66% | 66.30% for the final netlist (66.32% by `make checks`) | G3 |
-| Partition outline | 19,830.1 um2 (goal) | 85.104 x 233.010 um, 19,830.1 um2 | S19 |
-| Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S19 |
-| Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S19 |
-| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks`, O2 |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26%, top 0.50% (sign-off, workload, worst rail); own estimate of both together with the SRAMs at full access VDD 0.54%, VSS 0.49% | S19, O2 |
-| Static IR drop under sustained back-to-back traffic | 1% partition, 2% top, 3% together | partition 0.46% / 0.43%, top 0.75% / 0.66%, both together 1.20% / 1.09% (VDD / VSS, cells at the activity of W3, SRAMs at full access) | W3, `make ir-traffic` |
-| Partition registers against the top's | within 5% of the period | the furthest +9.8 ps at SS and +15.8 ps at FF from the top's mean | `make clock-report`, O2 |
-| Router violations, unrouted nets | none | 0 and 0 at both levels | S19 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S19 |
-| Equivalence of the final netlist with the RTL | proved | proved at both levels against `rtl/` | O2, CI13, `make equivalence` |
-| Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed; at the top 7,706 of 8,075 registers' next states proved and the rest compared over 64 random runs of 20,000 cycles with no difference, which the equivalence proof of the whole netlist covers | S19 |
-| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.0% | S19 |
-| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100% | S19 |
-| Bench faults | each case of a repair or of BEAM_DISABLE catches its planted fault | 13 of 13 planted faults caught, each with its own message | O2, `make bench-faults` |
-| Scan chains | 8 a partition, 4 at the top | 8 chains of up to 865 flops; all 52 shift through the final netlists (longest top chain 2,019 flops) | O2, `make scan-shift` |
-| Control outputs after reset from X | known | known from reset cycle 7 of 16 | O2, `make reset-x` |
-| Spare cells | about 1% of cell area | 46 groups in the partition, 40 (65.9 um2) at the top with 22 between the register file, the scheduler and the descriptor queue; all 520 of the top's spare gates and flops free | G3, O2, `make spares` |
-| Cells, partition (planned 42,000, lock 84,000) | | 46,108 synthesized (sign-off's count), 53,083 placed and routed | S19 |
-| Cells, top of its own (planned 30,000, lock 60,000) | | 35,036 synthesized (sign-off's count), 41,494 placed and routed; 310,597 at all levels | S19 |
-| Lanes per beam | 2 to 4 | 4 built and signed off; at 3 and 2 the runs `descriptors`, `replica_errors` and `exact` of release 1.4 pass, and the whole bench of release 1.1 passed; not laid out | B11, L3, L4 |
+| Partition outline | 19,830.1 um2 (goal) | 85.104 x 233.010 um, 19,830.1 um2 | S20 |
+| Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S20 |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S20 |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks`, O3 |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26%, top 0.60% (sign-off, workload, worst rail); own estimate of both together with the SRAMs at full access VDD 0.62%, VSS 0.52% | S20, O3 |
+| Static IR drop under sustained back-to-back traffic | 1% partition, 2% top, 3% together | partition 0.46% / 0.43%, top 0.86% / 0.61%, both together 1.31% / 1.04% (VDD / VSS, cells at the activity of W4, SRAMs at full access) | W4, `make ir-traffic` |
+| Partition registers against the top's | within 5% of the period | the furthest -25.3 ps at SS and -8.5 ps at FF from the top's mean (no delay buffer on the partitions' clocks) | `make clock-report`, O3 |
+| Router violations, unrouted nets | none | 0 and 0 at both levels | S20 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled DRC windows, LVS by tracing) | S20 |
+| Equivalence of the final netlist with the RTL | proved | proved at both levels against `rtl/` | O3, `make equivalence` |
+| Register check of the final netlist against the RTL | every register | every register paired at both levels, nothing listed as retimed; at the top 7,732 of 8,107 registers' next states proved and the rest compared over 64 random runs of 20,000 cycles with no difference, which the equivalence proof of the whole netlist covers | S20 |
+| Bench coverage, lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.0% | S20 |
+| Mutants caught, all and control | 85% and 70% | partition 100% and 85%; top 96.7% and 100% | S20 |
+| Bench faults | each case of a repair or of BEAM_DISABLE catches its planted fault | 15 of 15 planted faults caught, each with its own message | O3, `make bench-faults` |
+| Scan chains | 8 a partition, 4 at the top | 8 chains of up to 865 flops; all 52 shift through the final netlists (longest top chain 2,027 flops) | O3, `make scan-shift` |
+| Control outputs after reset from X | known | known from reset cycle 7 of 16 | O3, `make reset-x` |
+| Spare cells | about 1% of cell area | 46 groups in the partition, 40 (65.9 um2) at the top with 22 between the register file, the scheduler and the descriptor queue; all 520 of the top's spare gates and flops free | G4, O3, `make spares` |
+| Cells, partition (planned 42,000, lock 84,000) | | 46,108 synthesized (sign-off's count), 53,083 placed and routed | S20 |
+| Cells, top of its own (planned 30,000, lock 60,000) | | 35,305 synthesized (sign-off's count), 41,629 placed and routed; 310,866 at all levels | S20 |
+| Lanes per beam | 2 to 4 | 4 built and signed off; at 3 and 2 the runs `descriptors` and `exact` of release 1.4 and `replica_errors` of release 1.5 pass, and the whole bench of release 1.1 passed; not laid out | B11, B12, L3, L4 |
 
 ## Building
 
@@ -398,7 +489,8 @@ A release run needs the machine to itself. On this machine (15 cores, 47 GB) at 
 (run S18), the flow takes 7 minutes for both levels, the partition's sign-off 82 minutes and the
 top's 99, and the own scripts up to the mutant proof's fault run 65 minutes. Release 1.4's
 sign-off took 98 and 86 minutes at ten and eleven threads beside CI and the own scripts (run
-S19), with memory in use peaking at 36.1 GiB. The remaining own
+S19), with memory in use peaking at 36.1 GiB, and release 1.5's 90 and 103 minutes at eleven
+threads beside the own scripts (run S20). The remaining own
 scripts build the top testbench again and again, about 25 minutes a build with optimisation and
 3 without: in series they take about three hours more, so a whole run takes about seven hours.
 Memory in use on the machine peaked at 27.1 GiB, during the top's sign-off, and the largest
@@ -427,7 +519,11 @@ and drops a packet whose estimate stream a lost flag took (commit 152506a), beca
 in a cancel stream put every later packet out of step; and the cancellation terms travel from
 `amplitude_scale` through `term_gather` and `word_align` to `window_bank` with 17 bits a
 component (commit 8d51e1e), because a term saturated to 16 bits changed the residual. The
-partition then synthesizes to 46,116 cells and the top to 35,042.
+partition then synthesizes to 46,116 cells and the top to 35,042. Release 1.5 changes
+`scheduler` alone (commit c328d35), for six tests that failed at the ports (run B12): the beats
+after a missing `rep_last` are counted in the streams of a dropped packet too, and a cancel
+stream's count waits for the next well-formed descriptor, because a lost flag there still put
+every later packet out of step. The top then synthesizes to 35,311 cells, 32 registers more.
 
 ## Layout of the repository
 
@@ -441,7 +537,7 @@ partition then synthesizes to 46,116 cells and the top to 35,042.
 | `flow/` | Floorplan, macros, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and GDS scripts |
 | `scripts/` | Own checks and reports: floorplan targets, Vt share, slack, flat timing, budgets and budget use, clock insertion and skew, IR shares, hand-off, risk analyses and pictures |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
-| `eco/` | The metal-only ECO of release 1.2, kept as it runs at commit 9dea135 (tag `v1.2`) with `flow/eco_beam_disable.tcl`, `scripts/eco_nets.py`, `designs/sic_top_eco.json` and `signoff/sic_top_eco.toml`; no target of this release reads them |
+| `eco/` | The metal-only ECO of release 1.2, kept as it runs at commit 9dea135 with `flow/eco_beam_disable.tcl`, `scripts/eco_nets.py`, `designs/sic_top_eco.json` and `signoff/sic_top_eco.toml`; no target of this release reads them |
 | `designs/` | Design descriptions for the sign-off command |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `views/` | Generated hand-off views of the partition and the scan chains of both levels |
@@ -451,18 +547,22 @@ partition then synthesizes to 46,116 cells and the top to 35,042.
 ## Open items
 
 - `signoff/pending` lists the project's own open items; the sign-off command has none open.
-  Four north port groups use more time outside the partition than their budgets leave in the
-  worst instance: beam inputs 443.1 of 400 ps, beam outputs 401.6 of 400 ps, residual inputs
-  360.2 of 330 ps and residual outputs 344.6 of 330 ps (run F9; 450.4, 402.6, 385.9 and 344.6 ps
-  in release 1.2). Three stay after three attempts (run P16), the beam outputs are over again
-  since the partition's pins were placed for the new netlist, and flat timing meets there. The
-  top's placed design misses by -13.5 ps with ideal clocks on a joint estimator path that the
-  clock tree stage repairs (run G3); the routed top has +25.8 ps in the flow.
+  Three north port groups use more time outside the partition than their budgets leave in the
+  worst instance: beam inputs 401.0 of 400 ps, residual inputs 330.4 of 330 ps and residual
+  outputs 336.6 of 330 ps (run F10; 450.4, 385.9 and 344.6 ps in release 1.2). They stay after
+  three attempts (run P16), and flat timing meets there. The top's placed design misses by
+  -8.3 ps with ideal clocks on a scan input that the clock tree stage repairs (run G4); the
+  routed top has +24.5 ps in the flow.
+- The partitions' registers lie 18.1 to 25.3 ps ahead of the top's mean at SS (run O3, within
+  the 37 ps limit), because the top's clock stage found them within half a delay buffer of its
+  aim and added none. The partition views then read the north ports up to 23.5 ps apart from
+  flat timing (run F10), and two top input paths keep +2.9 to +6.0 ps of flat hold, where the
+  top's own timing gives them +10 ps at least (run A4).
 - Under sustained back-to-back traffic both levels are over their power targets: a partition
-  draws 68.0 to 68.1 mW against 48 mW and the top with its six partitions 424.7 mW against 300 mW
-  at TT (run W3; 67.9 to 68.0 and 424.5 mW in release 1.3, run W1). The targets are met over the
+  draws 68.0 to 68.1 mW against 48 mW and the top with its six partitions 424.8 mW against 300 mW
+  at TT (run W4; 67.9 to 68.0 and 424.5 mW in release 1.3, run W1). The targets are met over the
   workload, which sign-off measures. The static IR drop under that traffic stays within its
-  shares (run W3: both levels together 1.20% on VDD and 1.09% on VSS of 3%, with the SRAMs at
+  shares (run W4: both levels together 1.31% on VDD and 1.04% on VSS of 3%, with the SRAMs at
   full access). The SRAM clock load still steps by about
   87 mW on one edge at the first cancel read in all six partitions, which neither the testbench
   nor sign-off checks, and the drop was read static only (integration notes, 'Power').
@@ -477,11 +577,14 @@ partition then synthesizes to 46,116 cells and the top to 35,042.
   make runs, since in series they would have taken about three hours more. The lane and
   alignment fault runs of the bench did not finish there (they passed in O1). An uninterrupted
   run takes about seven hours here. Running the own scripts side by side in `make signoff` would
-  shorten it; that change was not made in release 1.4, which adds no work beyond its repairs.
-- Release 1.4 has no release run with `--release` on its release commit. Its sign-off (S19) ran
-  with `--record` on the layouts of G3 at both levels, and its own scripts (O2) in three make runs
-  beside the sign-off and CI, all on one build of commit ccc76ca, whose design inputs are those
-  of the release.
+  shorten it; that change was not made in releases 1.4 and 1.5, which add no work beyond their
+  repairs.
+- Releases 1.4 and 1.5 have no release run with `--release` on their release commits. The
+  sign-off of release 1.5 (S20) ran with `--record` on the layouts of G4 at both levels, and its
+  own scripts (O3) in make runs beside it, all on one build whose design inputs are those of
+  commit b570a44; release 1.4's likewise (S19, O2 on ccc76ca). The sign-off command refuses
+  `--release` with `--record`, and a release run must be on a figure record that is already
+  committed.
 - The bench's own list of what it does not cover is in `tb/README.rst`, 'Not covered'. Among
   them: a drop decided on the fourth or fifth edge after a BEAM_DISABLE write, which takes the old
   set and cannot be seen at the ports; a start on those edges after a write made while every bit
@@ -495,8 +598,10 @@ partition then synthesizes to 46,116 cells and the top to 35,042.
 - The top testbench compiles to two C++ files of about 44 MB each, and every sign-off check that
   builds it (bench, activity, coverage, mutants, gate-level runs) takes tens of minutes to
   compile; the partition's sign-off took 82 minutes and the top's 99 at twelve threads alone on
-  the machine (S18), and 98 and 86 minutes at ten and eleven threads beside CI and the own
-  scripts (S19). CI therefore runs the
+  the machine (S18), and 90 and 103 minutes at eleven threads beside the own scripts (S20). The
+  twelve bench runs took 25.9 s in the partition's run and 37.0 s in the top's, on a loaded
+  machine, against the 40 s that the sign-off bench allows; `replica_errors` now simulates
+  106,600 cycles. CI therefore runs the
   bench of both levels through `signoff` but no longer its coverage and mutant runs, which a CI
   run (CI11) had not finished after 107 minutes for the partition alone on the shared machine;
   they run in `make signoff`.
@@ -504,8 +609,8 @@ partition then synthesizes to 46,116 cells and the top to 35,042.
   its Liberty is typical only (derated by 10%); figures that rest on it are estimates. ASAP7 has
   no LVS deck, so LVS traces metal to the cells' pins without extracting devices, and the DRC
   deck runs on a sample of the die's windows.
-- Three control mutants survive in the partition (run S19), as in releases 1.0 to 1.3, and one
-  mutant outside the control logic survives in the top (run S19), as in release 1.1. Proof runs
+- Three control mutants survive in the partition (run S20), as in releases 1.0 to 1.4, and one
+  mutant outside the control logic survives in the top (run S20), as in release 1.1. Proof runs
   of two of the earlier survivors ended with no answer, and two were not run (runs B5, B6). Run
   B9 traced four of them to the ports and found no input that Interface allows under which a
   port changes; nothing was proved, so they stay survivors.
@@ -516,19 +621,19 @@ partition then synthesizes to 46,116 cells and the top to 35,042.
 - No mutant of the draw fell on the SRAMs' gates; a gate tied open is shown failing only by
   the RTL assertion in `make sram-duty-fault`, which sign-off's mutant runs do not carry.
 - The partition's hold repairs keep no setup margin. Hold buffers on the scan inputs set the
-  partition's worst setup slack, +7.4 ps in release 1.3 (run A1) and +5.1 ps in release 1.4
-  (runs S19, A3). Giving every hold repair a setup margin (Plan, 'Hold repair') stays for a
-  later layout, because release 1.4 takes its four repairs only.
+  partition's worst setup slack, +7.4 ps in release 1.3 (run A1) and +5.1 ps in releases 1.4 and
+  1.5 (runs S19, S20, A3). Giving every hold repair a setup margin (Plan, 'Hold repair') stays
+  for a later layout of the partition, which releases 1.4 and 1.5 did not lay out anew.
 - CNT_SAT does not count a residual that saturates only because a term above 65,535 was clipped
   to 17 bits against a sample of 32,767 (Interface, 'Numeric formats'); the residual itself is
   right. Carrying the whole 18-bit term would count it, at about 67 um2 more of the partition's
   cells in the fixed outline (run G3).
 - If an SRAM must run ungated after tape-out, the metal-only change that Plan gives for it has
-  not been tried on release 1.4.
+  not been tried on releases 1.4 and 1.5.
 - Lane counts 3 and 2 were simulated in full (run L3) and the partition synthesized (run L4) in
-  release 1.1, with no layout or sign-off. For release 1.4 the runs `descriptors`,
-  `replica_errors` and `exact` pass at 3 and 2 lanes (run B11), and the rest of the bench was not
-  run there again.
-- Synthesis gives more cells than planned (46,108 in the partition against 42,000, 35,036 in
+  release 1.1, with no layout or sign-off. The runs `descriptors` and `exact` pass at 3 and 2
+  lanes in release 1.4 (run B11) and `replica_errors` in release 1.5 (run B12), and the rest of
+  the bench was not run there again.
+- Synthesis gives more cells than planned (46,108 in the partition against 42,000, 35,305 in
   the top against 30,000, sign-off's counts), within the locked ceilings. The plan's Sizes
   section gives them by unit for release 1.0 (runs S2 and S4).
