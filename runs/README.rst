@@ -886,3 +886,11 @@ signed off on, with ``CI=true`` and an empty HOME, while S19 and the own scripts
 the machine: exit 0 in 100.0 minutes. Its layouts at four threads gave the figures of run G3,
 the bench passed at both levels (15 of 15 items each), equivalence was proved at both levels,
 and every own check and fault run passed, with the top's placed slack listed.
+
+CI14 ran `.ci/run` on a clean clone of commit 1e81a83, with ``CI=true`` and an empty HOME at
+four threads, as a rehearsal before release 1.5 was submitted. Its layouts gave the figures of
+runs G3 and G4 exactly (partition +7.3 ps setup and +8.1 ps hold after the ECO stage, top +24.5
+ps and +10.0 ps, the top's placed -8.3 ps listed), and the floorplan, Vt, placed and routed slack
+checks with their fault runs, the SRAM paths and ``signoff --early`` at both levels passed. It
+was stopped by hand after 55 minutes, during the partition's bench build, so that the release
+could land in time; the bench, equivalence, scan, reset and later steps of CI were not reached.
