@@ -104,10 +104,13 @@ which of the two gave the time back was not traced.
 Release 1.5's RTL, bench, constraints and flow are those of commit b570a44,
  on whose build the sign-off command ran whole on both levels with `--record` (run S20,
 figures in `runs/signoff.csv`) and the own scripts of `make signoff` ran (run O3), in make runs
-beside each other rather than in one `make signoff`. CI was not run on release 1.5 before it was submitted. No release run of `make signoff
-SIGNOFF_FLAGS=--release` was made (Open items). No design review was held on the change; design
-review row 15 was brought into line with it. Release 1.4 stays buildable from commit 0cc41a6,
-release 1.3 from b3a11b3, release 1.2 from 9dea135, release 1.1 from 4cfe7dc and release 1.0
+beside each other rather than in one `make signoff`. Run CI14 ran `.ci/run` on a clean clone of
+commit 1e81a83 and was stopped by hand after 55 minutes, during the partition's bench build: the
+flow, the floorplan, Vt and slack checks with their fault runs, the SRAM paths and the early
+sign-off checks had passed, and the bench, equivalence, scan and reset steps were not reached.
+No release run of `make signoff SIGNOFF_FLAGS=--release` was made (Open items). No design review
+was held on the change; design review row 15 was brought into line with it. Release 1.4 stays
+buildable from commit 0cc41a6, release 1.3 from b3a11b3, release 1.2 from 9dea135, release 1.1 from 4cfe7dc and release 1.0
 from 16e8f0b.
 
 ## Release 1.4
@@ -439,7 +442,7 @@ names its release 1.4 run; the sections above set them against earlier releases.
 | Top outline | about 2:1, channels at most 8 um, 143,172.3 um2 (goal) | 534.544 x 267.840 um (2.00:1), 143,172.3 um2, channels 3.984 um | S20 |
 | Routing layers | partition M1 to M6, top M1 to M7 | as limited; top supply on M9 | S20 |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | `make checks`, O3 |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26%, top 0.60% (sign-off, workload, worst rail); own estimate of both together with the SRAMs at full access VDD 0.62%, VSS 0.52% | S20, O3 |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.26%, top 0.60% (sign-off, workload, worst rail); own estimate of both together with the SRAMs at full access VDD 0.63%, VSS 0.52% | S20, O3 |
 | Static IR drop under sustained back-to-back traffic | 1% partition, 2% top, 3% together | partition 0.46% / 0.43%, top 0.86% / 0.61%, both together 1.31% / 1.04% (VDD / VSS, cells at the activity of W4, SRAMs at full access) | W4, `make ir-traffic` |
 | Partition registers against the top's | within 5% of the period | the furthest -25.3 ps at SS and -8.5 ps at FF from the top's mean (no delay buffer on the partitions' clocks) | `make clock-report`, O3 |
 | Router violations, unrouted nets | none | 0 and 0 at both levels | S20 |
